@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build, check and sign-off targets of the block
+# ----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+CONFIG       := signoff/chameleon_dcmp.toml
+SIGNOFF_JOBS ?= 4
+PYTHON       ?= python3
+
+.PHONY: all ci test-model cases check-cases bench mutants early model signoff clean
+
+all: ci
+
+# Functional checks
+test-model:
+	$(PYTHON) -m pytest -q tests/model
+
+cases:
+	$(PYTHON) model/make_cases.py --out tests/cases
+
+check-cases:
+	rm -rf build/cases && mkdir -p build/cases
+	$(PYTHON) model/make_cases.py --out build/cases
+	diff -r -x README.rst tests/cases build/cases
+
+bench:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
+
+# Protocol model
+model:
+	bash model/murphi/run.sh build/murphi
+
+# Implementation stages
+-include Makefile.flow.mk
+
+early:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
+
+# Continuous integration
+ci: test-model check-cases mutants place check-floorplan early
+
+# Sign-off
+signoff:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+
+clean:
+	rm -rf build/*

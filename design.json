@@ -1,0 +1,40 @@
+{
+  "top": "chameleon_dcmp",
+  "files": [
+    "rtl/dcmp_pkg.sv",
+    "rtl/dcmp_sync2.sv",
+    "rtl/dcmp_clock_gate.sv",
+    "rtl/dcmp_sram_64x256.sv",
+    "rtl/dcmp_sram_256x256.sv",
+    "rtl/dcmp_sram_256x128.sv",
+    "rtl/dcmp_crc32c_lane.sv",
+    "rtl/dcmp_copy_engine.sv",
+    "rtl/dcmp_tag_frontend.sv",
+    "rtl/dcmp_chunk_parser.sv",
+    "rtl/dcmp_reorder_buffer.sv",
+    "rtl/dcmp_fabric_pipe.sv",
+    "rtl/chameleon_dcmp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.9, "target_ns": 0.9},
+    {"port": "fab_clk", "period_ns": 1.0, "target_ns": 1.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "chameleon_dcmp_tb",
+    "files": ["tb/chameleon_dcmp_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/snappy_model.py",
+  "macros": ["fakeram7_64x256", "fakeram7_256x256", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_output_bytes_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

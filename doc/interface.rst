@@ -1,0 +1,320 @@
+=====================================
+Chameleon-DCMP interface specification
+=====================================
+
+.. sectnum::
+
+Overview
+========
+
+Chameleon-DCMP decompresses column pages in the Snappy framing format. Pages arrive on a
+256-bit AXI4-Stream input in up to four interleaved contexts. Each data chunk is decoded by
+one of ``NUM_DECODERS`` tag decoders (2 to 4, default 4), and the decoded chunks leave on a
+256-bit AXI4-Stream output in the order in which the block accepted their headers, each with
+an error flag and cause. A 544-bit bus of the neighboring slice passes through the block in
+two register stages on its own clock.
+
+This document states what is seen at the ports. Internal structure and budgets are in the
+block's plan (Chameleon-DCMP plan). Figures that verification needs are given once here.
+
+Ports
+=====
+
+All ports are listed in the table below. Directions are as seen from the block.
+
+================== ===== ===== =========== ================================================
+Port               Dir   Width Clock       Description
+================== ===== ===== =========== ================================================
+core_clk           in    1                 Core clock, 900 ps
+core_rst_n         in    1     async       Core reset, active low
+fab_clk            in    1                 Fabric clock, 1,000 ps, asynchronous to core_clk
+fab_rst_n          in    1     async       Fabric reset, active low
+s_axis_tdata       in    256   core_clk    Input stream data, byte 0 in bits 7:0
+s_axis_tkeep       in    32    core_clk    Input byte enables
+s_axis_tlast       in    1     core_clk    Last beat of a page
+s_axis_tid         in    2     core_clk    Context of the beat
+s_axis_tvalid      in    1     core_clk    Input beat valid
+s_axis_tready      out   1     core_clk    Input beat accepted
+s_axis_room        out   4     core_clk    Room for four more beats, one bit per context
+m_axis_tdata       out   256   core_clk    Output stream data, byte 0 in bits 7:0
+m_axis_tkeep       out   32    core_clk    Output byte enables
+m_axis_tlast       out   1     core_clk    Last beat of a chunk
+m_axis_tid         out   2     core_clk    Context of the chunk
+m_axis_tuser       out   4     core_clk    Bit 0 error flag, bits 3:1 error cause
+m_axis_tvalid      out   1     core_clk    Output beat valid
+m_axis_tready      in    1     core_clk    Output beat accepted
+fab_in_data        in    544   fab_clk     Pass-through bus input
+fab_in_valid       in    1     fab_clk     Pass-through bus input valid
+fab_out_data       out   544   fab_clk     Pass-through bus output
+fab_out_valid      out   1     fab_clk     Pass-through bus output valid
+scan_en            in    1     both        Scan shift enable
+scan_mode          in    1     both        Scan test mode
+scan_in            in    18    both        Scan chain inputs
+scan_out           out   18    both        Scan chain outputs
+================== ===== ===== =========== ================================================
+
+A beat is transferred on a rising edge of its clock where both valid and ready are high.
+In functional operation ``scan_en`` and ``scan_mode`` are 0. The scan chains are inserted
+during implementation. In the RTL ``scan_out`` is driven low and ``scan_in`` is unused.
+
+Input stream
+============
+
+Pages and contexts
+------------------
+
+A page is one complete framed stream. It starts with a stream identifier chunk and ends on
+the beat that carries ``s_axis_tlast``. Each context (``s_axis_tid``) carries a sequence
+of pages, and the beats of different contexts may be interleaved in any order. Bytes are
+taken in the order of the beats of their context and, within a beat, from byte 0 upwards.
+
+Every beat of a page carries 32 bytes (``s_axis_tkeep`` all ones) except the last, whose
+enables must be contiguous from byte 0 and name at least one byte. Other enable patterns
+are not allowed.
+
+Room flags
+----------
+
+Each context has an ingress buffer of four beats. ``s_axis_room[c]`` is high in a cycle
+when context c's ingress buffer has four free entries at the start of that cycle. A sender
+may send a beat of context c in cycle t only if ``s_axis_room[c]`` was high in cycle t - L,
+where L is the sender's own fixed latency of 0 to 3 cycles. A sender that keeps this rule
+never finds an ingress buffer full.
+
+``s_axis_tready`` is high in every cycle in which the core is out of reset. A context whose
+next chunk is waiting for a decoder or a sequence number holds its beats in its ingress
+buffer and lowers only its own room flag, so it never stops the other contexts.
+
+Framing
+-------
+
+Each chunk starts with a 4-byte header, one type byte followed by a 24-bit length in
+little-endian order, and the length counts the bytes after the header. The table below
+gives the action for each chunk type.
+
+============ =========================== =====================================================
+Type         Name                        Action
+============ =========================== =====================================================
+0xff         Stream identifier           Checked, then dropped
+0x00         Compressed data             Dispatched to a decoder
+0x01         Uncompressed data           Dispatched to a decoder
+0x02 - 0x7f  Reserved, unskippable       Framing error, chunk skipped
+0x80         Configuration               Applied, then dropped
+0x81 - 0xfd  Skippable                   Dropped
+0xfe         Padding                     Dropped
+============ =========================== =====================================================
+
+A stream identifier chunk has a length of 6 and the bytes ``sNaPpY``. It must be the first
+chunk of a page, and it may be repeated later in the page.
+
+A data chunk's payload starts with the masked CRC-32C of its uncompressed data (4 bytes,
+little-endian). The rest is a Snappy block (compressed chunk) or the data itself
+(uncompressed chunk). The masked CRC is ``((crc >> 15) | (crc << 17)) + 0xa282ead8`` over 32
+bits, where crc is the CRC-32C (Castagnoli polynomial 0x1edc6f41, reflected, initial value
+and final XOR 0xffffffff) of the uncompressed data.
+
+The lengths that are accepted are given in the table below. A chunk outside them is a framing
+error.
+
+===================== ============= ==============
+Chunk                 Least length  Greatest length
+===================== ============= ==============
+Compressed data       5             76,494
+Uncompressed data     5             65,540
+Configuration         4             4
+Stream identifier     6             6
+===================== ============= ==============
+
+Configuration chunk
+-------------------
+
+The configuration chunk carries one 32-bit little-endian word. Its fields are given below.
+
+======== ====================== =========================================================
+Bits     Field                  Meaning
+======== ====================== =========================================================
+0        crc_enable             1 compares each data chunk's CRC, 0 skips the compare
+1        drop_errors            0 delivers a chunk with a CRC error with its flag, 1 drops it
+7:2      reserved               Must be 0
+11:8     decoder_mask           Decoders that may take chunks, bit d for decoder d
+31:12    reserved               Must be 0
+======== ====================== =========================================================
+
+A word with a reserved bit set, a mask that names none of the present decoders, or a chunk
+whose length is not 4 is a framing error with cause 7, and it leaves the configuration
+unchanged. Otherwise all three fields are stored, with only the mask bits of present
+decoders kept. After a core reset ``crc_enable`` is 1, ``drop_errors`` is 0 and every
+present decoder is enabled.
+
+A configuration applies to every data chunk whose header is dispatched after the
+configuration chunk is read. Within one context this is every later chunk. Between
+contexts the order in which headers are read is free, so a sender that needs a
+configuration to apply to another context's chunks must wait until the configuration's
+context has been read up to that point (for example by waiting for an earlier chunk of that
+context to be released). A chunk keeps the ``crc_enable`` and ``drop_errors`` that were in
+force when it was dispatched, and a decoder that is disabled finishes its current chunk.
+
+Output stream
+=============
+
+Chunks and beats
+----------------
+
+Each data chunk and each framing error leaves as one output chunk. An output chunk is a
+sequence of beats ending with ``m_axis_tlast``. ``m_axis_tid`` is the context of the chunk,
+and ``m_axis_tuser`` is the same on every beat of it.
+
+A chunk with data is sent in 32-byte beats, byte 0 of the chunk in bits 7:0 of the first
+beat. Every beat has all 32 enables set except the last, whose enables are contiguous from
+byte 0. A chunk without data is one beat with ``m_axis_tkeep`` zero and
+``m_axis_tlast`` high, and its ``m_axis_tdata`` is not defined.
+
+A data chunk with no error and no bytes (a Snappy block of length 0) is one beat without
+data and with ``m_axis_tuser`` zero.
+
+Order
+-----
+
+Output chunks leave in the order in which the block read their headers. Within one context
+this is the order of the chunks in its pages. Between contexts the order is free, and a
+testbench should check each context's chunks in order and every chunk once.
+
+Backpressure on ``m_axis_tready`` holds the output beat and everything behind it. The input
+keeps flowing until the block's buffers are full, which then lowers the room flags.
+
+Error causes
+------------
+
+Bit 0 of ``m_axis_tuser`` is set when bits 3:1 hold a cause other than 0. The causes are
+given in the table below.
+
+====== ================= ============================================================================
+Cause  Name              Condition
+====== ================= ============================================================================
+0      none              No error
+1      stream_id         The first chunk of a page is not a stream identifier, or an identifier has a
+                         length other than 6 or other bytes than ``sNaPpY``
+2      reserved_type     A chunk of type 0x02 to 0x7f
+3      length            A data chunk whose length is outside the accepted range
+4      truncated         The page ends (``s_axis_tlast``) inside a chunk or a header
+5      decode            The Snappy block is malformed, as listed below
+6      crc               ``crc_enable`` is 1 and the masked CRC of the output differs from the stored one
+7      config            A configuration chunk with a bad length or word
+====== ================= ============================================================================
+
+A Snappy block is malformed (cause 5) when any of the following holds.
+
+- Its preamble (the uncompressed length, a little-endian base-128 number) has more than three
+  bytes, does not end inside the chunk, or gives more than 65,536.
+- A tag or the bytes that it needs run past the end of the chunk.
+- A copy has an offset of 0 or an offset greater than the number of bytes already produced.
+- The tags produce more bytes than the preamble gives, or the chunk ends with fewer.
+
+When a chunk has several faults, the first one in the order of the chunk's bytes gives the
+cause. A CRC compare is made only for a chunk without any other fault.
+
+Error policy
+------------
+
+A chunk with cause 6 (crc) is delivered with all its data and its flag when ``drop_errors``
+is 0, and as one beat without data when it is 1. A chunk with any other cause is always one
+beat without data.
+
+Actions after errors
+--------------------
+
+Each framing error takes its place in the output order as described above. After the
+error the block continues as follows.
+
+====== ===========================================================================================
+Cause  Continuation
+====== ===========================================================================================
+1      The rest of the page, up to and including its ``s_axis_tlast`` beat, is dropped
+2      The chunk's length is skipped and parsing continues with the next chunk
+3      The chunk's length is skipped and parsing continues with the next chunk
+4      The next beat of the context starts a new page
+7      Parsing continues with the next chunk
+====== ===========================================================================================
+
+A chunk of cause 5 or 6 has already used its full length, and parsing continues with the
+next chunk. A decoder that finds a fault reads and discards the rest of the chunk's payload.
+
+One input chunk gives at most one output chunk. A chunk already reported with cause 2 or 3
+that the page's end then cuts gives no second error. Any other chunk, of any type, that the
+page's end cuts after its header has begun is reported with cause 4.
+
+Limits
+------
+
+At most 16 output chunks are in flight, counted from the reading of their headers to the
+last beat of their output. A header that would be the seventeenth waits in its ingress
+buffer. A data chunk's output holds at most 65,536 bytes.
+
+Shared resources
+================
+
+Requests meet on the resources listed in the table below. For each one the table gives the
+outcome or states that the order is free. None of them changes the output, only its timing.
+
+===================================== ================================= ===========================================================================
+Resource                              Requests                          Outcome
+===================================== ================================= ===========================================================================
+Chunk parser                          Beats waiting in several contexts The contexts are served in turn, one step a cycle, skipping a context whose
+                                                                        head waits for a decoder or a sequence number
+Decoders                              A header and several free         The lowest-numbered free enabled decoder takes it
+                                      decoders
+Sequence numbers                      Headers of several contexts       Given in the order in which headers are read, one a cycle
+Input buffer port (one per decoder)   Parser write and front-end read   Taken in turn when both wait; neither waits more than one cycle
+Window bank (eight per decoder)       Row write, copy read, drain read  Write first, then the copy read, then the drain read
+Reorder buffer bank pair              Release read, decoder drains      Release first, then the drains in turn
+Reorder buffer pages                  Head chunk and later chunks       The head chunk may take any free page; a later chunk only while more than
+                                                                        four pages are free
+===================================== ================================= ===========================================================================
+
+Clocks and resets
+=================
+
+The two clocks have no path between them. Each reset input is asynchronous and is brought
+into its clock by two flip-flops, so that it acts on the logic from the second or third
+rising edge after it changes.
+
+The minimum length of each reset is given below, in cycles of its own clock with the clock
+running.
+
+=========== ================ ==============================================================
+Reset       Minimum length   What it clears
+=========== ================ ==============================================================
+core_rst_n  8 core_clk       Ingress buffers, parser, decoders, reorder buffer, configuration
+fab_rst_n   8 fab_clk        Pass-through valid stages
+=========== ================ ==============================================================
+
+Core reset
+----------
+
+While the core is in reset, ``s_axis_tready``, ``s_axis_room`` and ``m_axis_tvalid`` are
+low. These outputs fall within three core_clk cycles after ``core_rst_n`` falls and rise no
+earlier than two cycles after it rises. Every chunk in flight is lost, and an output chunk
+in progress ends without ``m_axis_tlast``. The SRAM contents are not cleared and are not
+read before they are written again. After the reset every context starts a new page, and
+the configuration is the reset value. The fabric pipe keeps running.
+
+Fabric reset
+------------
+
+While the fabric domain is in reset, ``fab_out_valid`` is low. It falls within three
+fab_clk cycles after ``fab_rst_n`` falls. The core keeps running.
+
+Pass-through bus
+================
+
+``fab_out_data`` and ``fab_out_valid`` repeat ``fab_in_data`` and ``fab_in_valid`` two
+fab_clk cycles later. The data stages are not reset, and ``fab_out_data`` is not defined
+while ``fab_out_valid`` is low.
+
+Throughput
+==========
+
+The block's output is bounded by one 32-byte beat a cycle. On the workload of the plan
+(64 KiB chunks compressed 2:1, four contexts, ``m_axis_tready`` high) it must average at
+least 28 bytes a cycle, counted from the last beat of the fourth released chunk to the last
+beat of the last chunk.
