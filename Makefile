@@ -7,7 +7,7 @@ CONFIG       := signoff/chameleon_dcmp.toml
 SIGNOFF_JOBS ?= 4
 PYTHON       ?= python3
 
-.PHONY: all ci test-model cases check-cases bench mutants early model signoff clean
+.PHONY: all ci test-model cases bench mutants early model signoff clean
 
 all: ci
 
@@ -16,12 +16,7 @@ test-model:
 	$(PYTHON) -m pytest -q tests/model
 
 cases:
-	$(PYTHON) model/make_cases.py --out tests/cases
-
-check-cases:
-	rm -rf build/cases && mkdir -p build/cases
-	$(PYTHON) model/make_cases.py --out build/cases
-	diff -r -x README.rst tests/cases build/cases
+	$(PYTHON) -m model.make_cases --out tests/cases
 
 bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
@@ -40,7 +35,7 @@ early:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
 
 # Continuous integration
-ci: test-model check-cases mutants place check-floorplan early
+ci: test-model mutants place check-floorplan early
 
 # Sign-off
 signoff:

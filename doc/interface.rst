@@ -211,14 +211,18 @@ A Snappy block is malformed (cause 5) when any of the following holds.
 - The tags produce more bytes than the preamble gives, or the chunk ends with fewer.
 
 When a chunk has several faults, the first one in the order of the chunk's bytes gives the
-cause. A CRC compare is made only for a chunk without any other fault.
+cause. A decode fault is placed at the byte that shows it (a preamble byte, a tag byte or a
+literal's last length byte), so a tag that declares bytes past the chunk's end is cause 5
+even when the page then ends before the chunk does. A CRC compare is made only for a chunk
+without any other fault.
 
 Error policy
 ------------
 
 A chunk with cause 6 (crc) is delivered with all its data and its flag when ``drop_errors``
 is 0, and as one beat without data when it is 1. A chunk with any other cause is always one
-beat without data.
+beat without data. A chunk of cause 6 whose block holds no bytes is one beat without data in
+either case.
 
 Actions after errors
 --------------------
@@ -239,8 +243,8 @@ Cause  Continuation
 A chunk of cause 5 or 6 has already used its full length, and parsing continues with the
 next chunk. A decoder that finds a fault reads and discards the rest of the chunk's payload.
 
-One input chunk gives at most one output chunk. A chunk already reported with cause 2 or 3
-that the page's end then cuts gives no second error. Any other chunk, of any type, that the
+One input chunk gives at most one output chunk. A chunk already reported with cause 2, 3 or
+7 at its header that the page's end then cuts gives no second error. Any other chunk, of any type, that the
 page's end cuts after its header has begun is reported with cause 4.
 
 Limits
