@@ -1,0 +1,792 @@
+// ----------------------------------------------------------------------------
+// dcmp_copy_engine.sv  Window writes, copy reads and drain
+// ----------------------------------------------------------------------------
+
+module dcmp_copy_engine
+  import dcmp_pkg::*;
+#(
+  parameter int CMD_DEPTH = 10
+) (
+  input  logic                   clk,
+  input  logic                   crc_clk,
+  input  logic                   rst,
+  output logic                   active,
+  output logic                   crc_active,
+
+  input  logic                   cmd_valid,
+  input  command_t               cmd,
+  output logic                   credit_return,
+  output logic                   ready_for_chunk,
+
+  output logic                   res_valid,
+  input  logic                   res_ready,
+  output logic [SEQ_BITS-1:0]    res_seq,
+  output logic [1:0]             res_tid,
+  output logic [LENGTH_BITS-1:0] res_length,
+  output logic [2:0]             res_cause,
+  output logic                   res_has_data,
+
+  output logic                   drain_valid,
+  input  logic                   drain_ready,
+  output logic [255:0]           drain_data,
+  output logic                   drain_last
+);
+
+  localparam int PTR_BITS      = (CMD_DEPTH > 1) ? $clog2(CMD_DEPTH) : 1;
+  localparam int COUNT_BITS    = $clog2(CMD_DEPTH + 1);
+  localparam int HISTORY_REACH = 112;
+  localparam int BANKS         = 8;
+
+  // One pipeline slot: a whole command, or one segment of a split command
+  typedef struct packed {
+    logic [1:0]               kind;
+    logic [HALF_ROW_BITS-1:0] half_row;
+    logic [15:0]              mask1;
+    logic [15:0]              mask2;
+    logic                     copy1;
+    logic                     copy2;
+    logic                     window1;
+    logic                     window2;
+    logic [6:0]               base1;
+    logic [6:0]               base2;
+    logic [2:0]               upper1;
+    logic [2:0]               upper2;
+    logic                     pair_odd;
+    logic                     last_op;
+    logic [4:0]               end_lane;
+    logic [2:0]               cause;
+    logic [127:0]             data;
+  } slot_t;
+
+  typedef enum logic [1:0] {
+    FINISH_IDLE,
+    FINISH_CRC,
+    FINISH_RESULT,
+    FINISH_DRAIN
+  } finish_state_t;
+
+  // ===========================================================================
+  // Command FIFO
+  // ===========================================================================
+
+  command_t                fifo_entry [CMD_DEPTH];
+  logic [1:0]              fifo_window [CMD_DEPTH];
+  logic [PTR_BITS-1:0]     fifo_write_ptr;
+  logic [PTR_BITS-1:0]     fifo_read_ptr;
+  logic [COUNT_BITS-1:0]   fifo_count;
+  logic                    fifo_pop;
+  command_t                fifo_in;
+  logic [1:0]              fifo_in_window;
+  command_t                fifo_head;
+  logic [1:0]              fifo_head_window;
+
+  function automatic logic [PTR_BITS-1:0] next_ptr(input logic [PTR_BITS-1:0] ptr);
+    return (ptr == PTR_BITS'(CMD_DEPTH - 1)) ? '0 : ptr + PTR_BITS'(1);
+  endfunction
+
+  // Data commands are stored with the position of each segment's lane 0 source
+  // byte in place of its offset, which keeps the subtract off the FIFO read path
+  always_comb begin
+    fifo_in        = cmd;
+    fifo_in_window = 2'b00;
+    if (cmd.kind == KIND_DATA) begin
+      fifo_in.offset1   = {cmd.half_row, 4'b0000} - cmd.offset1;
+      fifo_in.offset2   = {cmd.half_row, 4'b0000} - cmd.offset2;
+      fifo_in_window[0] = cmd.copy1 && (cmd.split_lane > {1'b0, cmd.first_lane}) &&
+                          (cmd.offset1 > OFFSET_BITS'(HISTORY_REACH));
+      fifo_in_window[1] = cmd.copy2 && (cmd.end_lane > cmd.split_lane) &&
+                          (cmd.offset2 > OFFSET_BITS'(HISTORY_REACH));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_valid) begin
+      fifo_entry[fifo_write_ptr]  <= fifo_in;
+      fifo_window[fifo_write_ptr] <= fifo_in_window;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_write_ptr <= '0;
+      fifo_read_ptr  <= '0;
+      fifo_count     <= '0;
+      credit_return  <= 1'b0;
+    end else begin
+      if (cmd_valid) begin
+        fifo_write_ptr <= next_ptr(fifo_write_ptr);
+      end
+      if (fifo_pop) begin
+        fifo_read_ptr <= next_ptr(fifo_read_ptr);
+      end
+      fifo_count    <= fifo_count + COUNT_BITS'(cmd_valid) - COUNT_BITS'(fifo_pop);
+      credit_return <= fifo_pop;
+    end
+  end
+
+  assign fifo_head        = fifo_entry[fifo_read_ptr];
+  assign fifo_head_window = fifo_window[fifo_read_ptr];
+
+  // ===========================================================================
+  // Stage A: source positions and lane masks
+  // ===========================================================================
+
+  logic                    a_valid;
+  command_t                a_cmd;
+  logic [15:0]             a_base1;
+  logic [15:0]             a_base2;
+  logic                    a_window1;
+  logic                    a_window2;
+  logic [15:0]             a_mask1;
+  logic [15:0]             a_mask2;
+  logic [BANKS-1:0]        a_banks1;
+  logic [BANKS-1:0]        a_banks2;
+  logic                    a_same_rows;
+  logic                    a_take;
+  logic                    a_load;
+
+  logic [15:0]             head_mask1;
+  logic [15:0]             head_mask2;
+
+  function automatic logic [BANKS-1:0] pair_banks(input logic [2:0] bank);
+    logic [BANKS-1:0] banks;
+    for (int index = 0; index < BANKS; index++) begin
+      banks[index] = (3'(index) == bank) || (3'(index) == bank + 3'd1);
+    end
+    return banks;
+  endfunction
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      head_mask1[lane] = (5'(lane) >= {1'b0, fifo_head.first_lane}) && (5'(lane) < fifo_head.split_lane);
+      head_mask2[lane] = (5'(lane) >= fifo_head.split_lane) && (5'(lane) < fifo_head.end_lane);
+    end
+  end
+
+  assign a_load   = (fifo_count != '0) && (!a_valid || a_take);
+  assign fifo_pop = a_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_valid <= 1'b0;
+    end else if (a_load) begin
+      a_valid <= 1'b1;
+    end else if (a_take) begin
+      a_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_load) begin
+      a_cmd       <= fifo_head;
+      a_base1     <= fifo_head.offset1;
+      a_base2     <= fifo_head.offset2;
+      a_window1   <= fifo_head_window[0];
+      a_window2   <= fifo_head_window[1];
+      a_mask1     <= head_mask1;
+      a_mask2     <= head_mask2;
+      a_banks1    <= pair_banks(fifo_head.offset1[7:5]);
+      a_banks2    <= pair_banks(fifo_head.offset2[7:5]);
+      a_same_rows <= (fifo_head.offset1[15:5] == fifo_head.offset2[15:5]);
+    end
+  end
+
+  // ===========================================================================
+  // Stage B: issue, window read and stalls
+  // ===========================================================================
+
+  start_t                  a_start;
+  end_t                    a_end;
+  logic                    a_is_data;
+  logic                    a_is_start;
+  logic                    a_is_end;
+
+  logic                    b_phase;
+  logic                    kept_valid;
+  logic [10:0]             kept_row;
+
+  logic [10:0]             row1;
+  logic [10:0]             row2;
+  logic                    kept_hit1;
+  logic                    kept_hit2;
+  logic                    op_first;
+  logic [10:0]             op_row;
+  logic [10:0]             op_row_next;
+  logic [BANKS-1:0]        op_banks;
+  logic                    split;
+  logic                    fresh;
+  logic                    fresh_candidate;
+  logic [2:0]              bank_low;
+  logic [BANKS-1:0]        write_banks;
+  logic                    write_conflict;
+  logic                    protect_stall;
+  logic                    start_stall;
+  logic                    end_stall;
+  logic                    b_fire;
+  logic                    end_in_flight;
+
+  logic                    p_valid;
+  slot_t                   p_op;
+  logic                    p_fresh;
+  logic [1:0]              p_even_bank;
+  logic [1:0]              p_odd_bank;
+  logic                    m_valid;
+  slot_t                   m_op;
+  logic                    m_fresh;
+  logic [1:0]              m_even_bank;
+  logic [1:0]              m_odd_bank;
+  logic                    e_valid;
+  slot_t                   e_op;
+  slot_t                   b_op;
+
+  finish_state_t           finish_state;
+  logic [11:0]             drain_accept_row;
+
+  logic                    e_write;
+
+  logic [SEQ_BITS-1:0]     chunk_seq;
+  logic [1:0]              chunk_tid;
+  logic                    chunk_crc_enable;
+  logic                    chunk_drop_errors;
+  logic [31:0]             chunk_stored_crc;
+  logic [LENGTH_BITS-1:0]  chunk_out_length;
+
+  assign a_start    = start_t'(a_cmd);
+  assign a_end      = end_t'(a_cmd);
+  assign a_is_data  = (a_cmd.kind == KIND_DATA);
+  assign a_is_start = (a_cmd.kind == KIND_START);
+  assign a_is_end   = (a_cmd.kind == KIND_END);
+
+  // Row pair of this slot
+  assign row1        = a_base1[15:5];
+  assign row2        = a_base2[15:5];
+  assign kept_hit1   = kept_valid && (kept_row == row1);
+  assign kept_hit2   = kept_valid && (kept_row == row2);
+  assign op_first    = !b_phase && a_window1;
+  assign op_row      = op_first ? row1 : row2;
+  assign op_row_next = op_row + 11'd1;
+  assign op_banks    = op_first ? a_banks1 : a_banks2;
+  assign split       = op_first && a_window2 && !a_same_rows;
+  assign fresh       = op_first ? !kept_hit1 : (a_window2 && !kept_hit2);
+  assign bank_low    = op_row[2:0];
+
+  // Stalls
+  assign end_in_flight  = (p_valid && (p_op.kind == KIND_END)) ||
+                          (m_valid && (m_op.kind == KIND_END)) ||
+                          (e_valid && (e_op.kind == KIND_END));
+  assign write_conflict = fresh && ((op_banks & write_banks) != '0);
+  assign protect_stall  = a_is_data && (finish_state == FINISH_DRAIN) &&
+                          ({1'b0, a_cmd.half_row[11:1]} >= drain_accept_row);
+  assign start_stall    = a_is_start && (end_in_flight || (finish_state == FINISH_CRC) ||
+                                         (finish_state == FINISH_RESULT));
+  assign end_stall      = a_is_end && (finish_state != FINISH_IDLE);
+
+  assign b_fire = a_valid && !write_conflict && !protect_stall && !start_stall && !end_stall;
+  assign a_take = b_fire && !split;
+
+  always_comb begin
+    b_op          = '0;
+    b_op.kind     = a_cmd.kind;
+    b_op.half_row = a_cmd.half_row;
+    b_op.mask1    = b_phase ? 16'd0 : a_mask1;
+    b_op.mask2    = split ? 16'd0 : a_mask2;
+    b_op.copy1    = a_cmd.copy1;
+    b_op.copy2    = a_cmd.copy2;
+    b_op.window1  = a_window1;
+    b_op.window2  = a_window2;
+    b_op.base1    = a_base1[6:0];
+    b_op.base2    = a_base2[6:0];
+    b_op.upper1   = a_base1[6:4] + 3'd1;
+    b_op.upper2   = a_base2[6:4] + 3'd1;
+    b_op.pair_odd = op_row[0];
+    b_op.last_op  = !split;
+    b_op.end_lane = a_cmd.end_lane;
+    b_op.cause    = a_end.cause;
+    b_op.data     = a_cmd.data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b_phase    <= 1'b0;
+      kept_valid <= 1'b0;
+    end else if (b_fire) begin
+      b_phase <= split;
+      if (a_is_start) begin
+        kept_valid <= 1'b0;
+      end else if (fresh) begin
+        kept_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_fire && fresh) begin
+      kept_row <= op_row;
+    end
+  end
+
+  // Chunk parameters
+  always_ff @(posedge clk) begin
+    if (b_fire && a_is_start) begin
+      chunk_seq         <= a_start.seq;
+      chunk_tid         <= a_start.tid;
+      chunk_crc_enable  <= a_start.crc_enable;
+      chunk_drop_errors <= a_start.drop_errors;
+      chunk_stored_crc  <= a_start.stored_crc;
+      chunk_out_length  <= a_start.out_length;
+    end
+  end
+
+  // ===========================================================================
+  // Stages P, M and E: fixed delay behind the window read
+  // ===========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p_valid <= 1'b0;
+      m_valid <= 1'b0;
+      e_valid <= 1'b0;
+      p_fresh <= 1'b0;
+      m_fresh <= 1'b0;
+    end else begin
+      p_valid <= b_fire;
+      m_valid <= p_valid;
+      e_valid <= m_valid;
+      p_fresh <= b_fire && fresh;
+      m_fresh <= p_fresh;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p_op        <= b_op;
+    m_op        <= p_op;
+    e_op        <= m_op;
+    p_odd_bank  <= op_row[2:1];
+    p_even_bank <= op_row[2:1] + {1'b0, op_row[0]};
+    m_odd_bank  <= p_odd_bank;
+    m_even_bank <= p_even_bank;
+  end
+
+  // ===========================================================================
+  // Window banks
+  // ===========================================================================
+
+  logic [BANKS-1:0]        bank_ce;
+  logic [BANKS-1:0]        bank_we;
+  logic [7:0]              bank_addr [BANKS];
+  logic [255:0]            bank_rdata [BANKS];
+  logic [255:0]            write_data;
+
+  logic [BANKS-1:0]        write_hit;
+  logic [BANKS-1:0]        copy_hit;
+  logic [BANKS-1:0]        drain_hit;
+  logic [10:0]             e_write_row;
+  logic [2:0]              e_write_bank;
+  logic [255:0]            e_write_data;
+
+  logic                    drain_issue;
+  logic [11:0]             drain_issue_row;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      write_hit[bank] = e_write && (e_write_bank == 3'(bank));
+      copy_hit[bank]  = b_fire && fresh && op_banks[bank];
+      drain_hit[bank] = drain_issue && (drain_issue_row[2:0] == 3'(bank));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_ce <= '0;
+      bank_we <= '0;
+    end else begin
+      bank_ce <= write_hit | copy_hit | drain_hit;
+      bank_we <= write_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (write_hit[bank]) begin
+        bank_addr[bank] <= e_write_row[10:3];
+      end else if (copy_hit[bank]) begin
+        bank_addr[bank] <= (bank_low == 3'(bank)) ? op_row[10:3] : op_row_next[10:3];
+      end else if (drain_hit[bank]) begin
+        bank_addr[bank] <= drain_issue_row[10:3];
+      end
+    end
+    if (e_write) begin
+      write_data <= e_write_data;
+    end
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    dcmp_sram_256x256 u_sram (
+      .clk   (clk),
+      .ce    (bank_ce[bank]),
+      .we    (bank_we[bank]),
+      .addr  (bank_addr[bank]),
+      .wdata (write_data),
+      .rdata (bank_rdata[bank])
+    );
+  end
+
+  // Read lanes after the bank select
+  logic [255:0]            even_lane;
+  logic [255:0]            odd_lane;
+
+  always_ff @(posedge clk) begin
+    if (m_fresh) begin
+      even_lane <= bank_rdata[{m_even_bank, 1'b0}];
+      odd_lane  <= bank_rdata[{m_odd_bank, 1'b1}];
+    end
+  end
+
+  // ===========================================================================
+  // Stage E: merge into the history
+  // ===========================================================================
+
+  logic [127:0]            history [8];
+  logic [LENGTH_BITS-1:0]  produced;
+
+  logic [2:0]              slot1;
+  logic [2:0]              slot2;
+  logic [255:0]            history_pair1;
+  logic [255:0]            history_pair2;
+  logic [511:0]            window_rows;
+  logic [255:0]            window_pair1;
+  logic [255:0]            window_pair2;
+  logic [255:0]            source1;
+  logic [255:0]            source2;
+  logic [255:0]            shifted1;
+  logic [255:0]            shifted2;
+  logic [127:0]            current;
+  logic [127:0]            merged;
+
+  logic                    e_data;
+  logic                    e_start;
+  logic                    e_end;
+  logic                    e_complete_half;
+  logic                    e_row_write;
+  logic                    e_flush;
+  logic [1:0]              e_pair_slot;
+  logic [2:0]              tail_slot;
+  logic [LENGTH_BITS-1:0]  e_produced;
+
+  assign e_data  = e_valid && (e_op.kind == KIND_DATA);
+  assign e_start = e_valid && (e_op.kind == KIND_START);
+  assign e_end   = e_valid && (e_op.kind == KIND_END);
+
+  // Source half-rows
+  assign slot1         = e_op.base1[6:4];
+  assign slot2         = e_op.base2[6:4];
+  assign history_pair1 = {history[e_op.upper1], history[slot1]};
+  assign history_pair2 = {history[e_op.upper2], history[slot2]};
+  assign window_rows   = e_op.pair_odd ? {even_lane, odd_lane} : {odd_lane, even_lane};
+  assign window_pair1  = e_op.base1[4] ? window_rows[383:128] : window_rows[255:0];
+  assign window_pair2  = e_op.base2[4] ? window_rows[383:128] : window_rows[255:0];
+  assign source1       = e_op.window1 ? window_pair1 : history_pair1;
+  assign source2       = e_op.window2 ? window_pair2 : history_pair2;
+  assign shifted1      = source1 >> {e_op.base1[3:0], 3'b000};
+  assign shifted2      = source2 >> {e_op.base2[3:0], 3'b000};
+  assign current       = history[e_op.half_row[2:0]];
+
+  // Lane merge
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      if (e_op.mask1[lane]) begin
+        merged[lane*8 +: 8] = e_op.copy1 ? shifted1[lane*8 +: 8] : e_op.data[lane*8 +: 8];
+      end else if (e_op.mask2[lane]) begin
+        merged[lane*8 +: 8] = e_op.copy2 ? shifted2[lane*8 +: 8] : e_op.data[lane*8 +: 8];
+      end else begin
+        merged[lane*8 +: 8] = current[lane*8 +: 8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (e_data) begin
+      history[e_op.half_row[2:0]] <= merged;
+    end
+  end
+
+  assign e_produced = {1'b0, e_op.half_row, 4'b0000} + {{(LENGTH_BITS-5){1'b0}}, e_op.end_lane};
+
+  always_ff @(posedge clk) begin
+    if (e_start) begin
+      produced <= '0;
+    end else if (e_data && e_op.last_op) begin
+      produced <= e_produced;
+    end
+  end
+
+  // Row writes, and the partial last row at the chunk end
+  assign e_complete_half = e_data && e_op.last_op && e_op.end_lane[4];
+  assign e_row_write     = e_complete_half && e_op.half_row[0];
+  assign e_flush         = e_end && (produced[4:0] != 5'd0);
+  assign e_write         = e_row_write || e_flush;
+  assign e_write_row     = e_flush ? produced[15:5] : e_op.half_row[11:1];
+  assign e_write_bank    = e_write_row[2:0];
+  assign write_banks     = write_hit;
+  assign e_pair_slot     = e_flush ? produced[6:5] : e_op.half_row[2:1];
+  assign e_write_data    = {e_flush ? history[{e_pair_slot, 1'b1}] : merged, history[{e_pair_slot, 1'b0}]};
+  assign tail_slot       = produced[6:4];
+
+  // ===========================================================================
+  // CRC lane requests
+  // ===========================================================================
+
+  logic                    crc_start;
+  logic                    crc_block_valid;
+  logic                    crc_last_valid;
+  logic [127:0]            crc_data;
+  logic [3:0]              crc_last_count;
+  logic                    crc_busy;
+  logic                    crc_done;
+  logic                    crc_match;
+  logic                    finish_check_crc;
+
+  assign finish_check_crc = chunk_crc_enable && (e_op.cause == CAUSE_NONE);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      crc_start       <= 1'b0;
+      crc_block_valid <= 1'b0;
+      crc_last_valid  <= 1'b0;
+    end else begin
+      crc_start       <= e_start && chunk_crc_enable;
+      crc_block_valid <= e_complete_half && chunk_crc_enable;
+      crc_last_valid  <= e_end && finish_check_crc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (e_end) begin
+      crc_data       <= history[tail_slot];
+      crc_last_count <= produced[3:0];
+    end else if (e_complete_half) begin
+      crc_data <= merged;
+    end
+  end
+
+  dcmp_crc32c_lane u_crc (
+    .clk         (crc_clk),
+    .rst         (rst),
+    .active      (crc_busy),
+    .start       (crc_start),
+    .block_valid (crc_block_valid),
+    .last_valid  (crc_last_valid),
+    .data        (crc_data),
+    .last_count  (crc_last_count),
+    .expected    (chunk_stored_crc),
+    .done        (crc_done),
+    .match       (crc_match)
+  );
+
+  assign crc_active = crc_busy || crc_start || crc_block_valid || crc_last_valid;
+
+  // ===========================================================================
+  // Chunk result
+  // ===========================================================================
+
+  logic                    finish_drop_errors;
+  logic [11:0]             drain_rows;
+  logic                    enter_drain;
+
+  assign res_valid   = (finish_state == FINISH_RESULT);
+  assign enter_drain = res_valid && res_ready && res_has_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      finish_state <= FINISH_IDLE;
+    end else begin
+      case (finish_state)
+        FINISH_IDLE: begin
+          if (e_end) begin
+            finish_state <= finish_check_crc ? FINISH_CRC : FINISH_RESULT;
+          end
+        end
+        FINISH_CRC: begin
+          if (crc_done && !crc_last_valid) begin
+            finish_state <= FINISH_RESULT;
+          end
+        end
+        FINISH_RESULT: begin
+          if (res_ready) begin
+            finish_state <= res_has_data ? FINISH_DRAIN : FINISH_IDLE;
+          end
+        end
+        default: begin
+          if (drain_valid && drain_ready && drain_last) begin
+            finish_state <= FINISH_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (e_end) begin
+      res_seq            <= chunk_seq;
+      res_tid            <= chunk_tid;
+      res_length         <= produced;
+      res_cause          <= e_op.cause;
+      res_has_data       <= (e_op.cause == CAUSE_NONE) && (produced != '0);
+      finish_drop_errors <= chunk_drop_errors;
+      drain_rows         <= 12'((produced + LENGTH_BITS'(31)) >> 5);
+    end else if ((finish_state == FINISH_CRC) && crc_done && !crc_last_valid && !crc_match) begin
+      res_cause    <= CAUSE_CRC;
+      res_has_data <= !finish_drop_errors && (res_length != '0);
+    end
+  end
+
+  // ===========================================================================
+  // Drain
+  // ===========================================================================
+
+  logic                    drain_p_valid;
+  logic [11:0]             drain_p_row;
+  logic                    drain_m_valid;
+  logic [11:0]             drain_m_row;
+  logic                    drain_want;
+  logic                    drain_accept;
+  logic                    drain_squash;
+  logic [BANKS-1:0]        bank_busy;
+
+  // The drain yields to any fresh read that only a write can stall, so that it
+  // does not wait on the whole issue decision
+  assign fresh_candidate = a_valid && fresh && !protect_stall;
+  assign bank_busy       = write_hit | (fresh_candidate ? op_banks : '0);
+  assign drain_want   = (finish_state == FINISH_DRAIN) && (drain_issue_row < drain_rows) &&
+                        !(drain_valid && !drain_ready) && !drain_squash;
+  assign drain_issue  = drain_want && !bank_busy[drain_issue_row[2:0]];
+  assign drain_accept = drain_m_valid && (!drain_valid || drain_ready);
+  assign drain_squash = drain_m_valid && !drain_accept;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_p_valid <= 1'b0;
+      drain_m_valid <= 1'b0;
+      drain_valid   <= 1'b0;
+    end else begin
+      drain_p_valid <= drain_issue;
+      drain_m_valid <= drain_p_valid && !drain_squash;
+      if (drain_accept) begin
+        drain_valid <= 1'b1;
+      end else if (drain_ready) begin
+        drain_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_issue_row  <= '0;
+      drain_accept_row <= '0;
+    end else if (enter_drain) begin
+      drain_issue_row  <= '0;
+      drain_accept_row <= '0;
+    end else begin
+      if (drain_squash) begin
+        drain_issue_row <= drain_m_row;
+      end else if (drain_issue) begin
+        drain_issue_row <= drain_issue_row + 12'd1;
+      end
+      if (drain_accept) begin
+        drain_accept_row <= drain_m_row + 12'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_p_row <= drain_issue_row;
+    drain_m_row <= drain_p_row;
+    if (drain_accept) begin
+      drain_data <= bank_rdata[drain_m_row[2:0]];
+      drain_last <= (drain_m_row == drain_rows - 12'd1);
+    end
+  end
+
+  // ===========================================================================
+  // Chunk status and activity
+  // ===========================================================================
+
+  logic [COUNT_BITS-1:0]   pending_chunks;
+  logic [COUNT_BITS-1:0]   pending_next;
+
+  assign pending_next = pending_chunks + COUNT_BITS'(cmd_valid && (cmd.kind == KIND_START)) -
+                        COUNT_BITS'(res_valid && res_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_chunks  <= '0;
+      ready_for_chunk <= 1'b0;
+    end else begin
+      pending_chunks  <= pending_next;
+      ready_for_chunk <= (pending_next == '0);
+    end
+  end
+
+  assign active = (fifo_count != '0) || a_valid || p_valid || m_valid || e_valid ||
+                  (finish_state != FINISH_IDLE) || (pending_chunks != '0) || credit_return ||
+                  drain_p_valid || drain_m_valid || drain_valid || (bank_ce != '0) || crc_active;
+
+  // ===========================================================================
+  // Assertions
+  // ===========================================================================
+
+  // Rows of the current chunk that the macros have taken, and the newest source
+  // byte of every window segment, tracked only for the checks below
+  logic [11:0]             check_written;
+  logic [11:0]             check_kept_written;
+  logic [10:0]             check_write_row;
+  logic [15:0]             b_newest1;
+  logic [15:0]             b_newest2;
+  logic                    b_used1;
+  logic                    b_used2;
+  logic [15:0]             p_newest1;
+  logic [15:0]             p_newest2;
+  logic                    p_used1;
+  logic                    p_used2;
+  logic [11:0]             p_limit;
+
+  assign b_newest1 = a_base1 + 16'(a_cmd.split_lane - 5'd1);
+  assign b_newest2 = a_base2 + 16'(a_cmd.end_lane - 5'd1);
+  assign b_used1   = b_fire && !b_phase && a_window1;
+  assign b_used2   = b_fire && !split && a_window2;
+
+  always_ff @(posedge clk) begin
+    check_write_row <= e_write_row;
+    p_newest1       <= b_newest1;
+    p_newest2       <= b_newest2;
+    p_used1         <= b_used1;
+    p_used2         <= b_used2;
+    if (rst || (b_fire && a_is_start)) begin
+      check_written <= '0;
+    end else if ((bank_ce & bank_we) != '0) begin
+      check_written <= {1'b0, check_write_row} + 12'd1;
+    end
+    if (p_fresh) begin
+      check_kept_written <= check_written;
+    end
+  end
+
+  assign p_limit = p_fresh ? check_written : check_kept_written;
+
+  assert property (@(posedge clk) disable iff (rst) !cmd_valid || (fifo_count < COUNT_BITS'(CMD_DEPTH)))
+    else $error("command FIFO overflow");
+
+  assert property (@(posedge clk) disable iff (rst) !p_used1 || ({1'b0, p_newest1[15:5]} < p_limit))
+    else $error("window source of segment 1 not written before its read");
+
+  assert property (@(posedge clk) disable iff (rst) !p_used2 || ({1'b0, p_newest2[15:5]} < p_limit))
+    else $error("window source of segment 2 not written before its read");
+
+  assert property (@(posedge clk) disable iff (rst) !drain_m_valid || (drain_m_row == drain_accept_row))
+    else $error("drain rows out of order");
+
+  assert property (@(posedge clk) disable iff (rst)
+                   !(e_end && (e_op.cause == CAUSE_NONE)) || (produced == chunk_out_length))
+    else $error("chunk length differs from its start command");
+
+endmodule
