@@ -26,7 +26,7 @@ mutants:
 
 # Protocol model
 model:
-	bash model/murphi/run.sh build/murphi
+	MODEL_BUILD=$(CURDIR)/build/murphi bash model/murphi/run.sh
 
 # Implementation stages
 -include Makefile.flow.mk
