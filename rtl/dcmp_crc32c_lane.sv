@@ -49,11 +49,31 @@ module dcmp_crc32c_lane (
     return next;
   endfunction
 
+  // The block update is linear, so each CRC bit is one XOR tree over the state
+  // and the data. The matrix is built at elaboration from the byte step.
+  function automatic logic [31:0][159:0] block_matrix();
+    logic [31:0][159:0] matrix;
+    logic [31:0]        value;
+    logic [127:0]       block;
+    for (int input_index = 0; input_index < 160; input_index++) begin
+      value = (input_index < 32) ? (32'd1 << input_index) : 32'd0;
+      block = (input_index < 32) ? 128'd0 : (128'd1 << (input_index - 32));
+      for (int byte_index = 0; byte_index < 16; byte_index++) begin
+        value = crc_byte(value, block[byte_index*8 +: 8]);
+      end
+      for (int output_index = 0; output_index < 32; output_index++) begin
+        matrix[output_index][input_index] = value[output_index];
+      end
+    end
+    return matrix;
+  endfunction
+
+  localparam logic [31:0][159:0] BLOCK_MATRIX = block_matrix();
+
   function automatic logic [31:0] crc_block(input logic [31:0] value, input logic [127:0] block);
     logic [31:0] next;
-    next = value;
-    for (int byte_index = 0; byte_index < 16; byte_index++) begin
-      next = crc_byte(next, block[byte_index*8 +: 8]);
+    for (int output_index = 0; output_index < 32; output_index++) begin
+      next[output_index] = ^(BLOCK_MATRIX[output_index] & {block, value});
     end
     return next;
   endfunction
