@@ -17,24 +17,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.9, "target_ns": 0.9},
-    {"port": "fab_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.9,
+      "target_ns": 0.9
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "chameleon_dcmp_tb",
-    "files": ["tb/chameleon_dcmp_tb.sv"],
+    "files": [
+      "tb/bench_pkg.sv",
+      "tb/chameleon_dcmp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=framing",
+      "+test=decode_errors",
+      "+test=crc",
+      "+test=config",
+      "+test=backpressure",
+      "+test=contexts",
+      "+test=history",
+      "+test=burst",
+      "+test=reset",
+      "+test=workload",
+      "+test=random +seed=7",
+      "+test=fabric"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/snappy_model.py",
-  "macros": ["fakeram7_64x256", "fakeram7_256x256", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_256x256",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_output_bytes_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_output_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -143,7 +143,8 @@ module dcmp_reorder_buffer
   logic                                  issue_last;
   logic [PAGE_BITS-1:0]                  issue_page;
   logic [5:0]                            issue_count;
-  logic                                  page_free;
+  logic                                  link_free;
+  logic                                  last_free;
   logic [SEQ_BITS-1:0]                   head_seq_next;
   logic [BEAT_BITS-1:0]                  release_beat_next;
   logic [PAGE_BITS-1:0]                  release_page_next;
@@ -172,7 +173,10 @@ module dcmp_reorder_buffer
       issue_count = 6'd32;
     end
 
-    page_free = issue_data && (issue_last || (release_beat[PAIR_BITS-1:0] == '1));
+    // A page is freed only once the release has followed its link, since a
+    // page given out again gets its link rewritten when its new owner fills it
+    link_free = issue_data && (release_beat != '0) && (release_beat[PAIR_BITS-1:0] == '0);
+    last_free = issue_data && issue_last;
 
     head_seq_next     = head_seq;
     release_beat_next = release_beat;
@@ -361,19 +365,27 @@ module dcmp_reorder_buffer
     free_map_next    = free_map;
     spare_valid_next = spare_valid && !granted;
     spare_page_next  = spare_page;
-    if (page_free) begin
+    if (link_free) begin
+      free_map_next[release_page] = 1'b1;
+    end
+    if (last_free) begin
       free_map_next[issue_page] = 1'b1;
     end
     if (!spare_valid_next && (free_map != '0)) begin
       spare_valid_next          = 1'b1;
       spare_page_next           = first_free;
       free_map_next[first_free] = 1'b0;
-    end else if (!spare_valid_next && page_free) begin
+    end else if (!spare_valid_next && last_free) begin
       spare_valid_next          = 1'b1;
       spare_page_next           = issue_page;
       free_map_next[issue_page] = 1'b0;
+    end else if (!spare_valid_next && link_free) begin
+      spare_valid_next            = 1'b1;
+      spare_page_next             = release_page;
+      free_map_next[release_page] = 1'b0;
     end
-    free_count_next = free_count + (PAGE_BITS+1)'(page_free) - (PAGE_BITS+1)'(granted);
+    free_count_next = free_count + (PAGE_BITS+1)'(link_free) + (PAGE_BITS+1)'(last_free)
+                    - (PAGE_BITS+1)'(granted);
   end
 
   // --------------------------------------------------------------------------

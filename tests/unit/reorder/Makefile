@@ -24,7 +24,7 @@ $(BINARY): $(SOURCES) $(FILES)
 
 # Each run must end with BENCH PASS
 directed: $(BINARY)
-	@for test in throughput pages streaming; do \
+	@for test in throughput pages streaming page_end_hold; do \
 	  $(BINARY) +test=$$test > $(BUILD)/decoders$(DECODERS)/$$test.log 2>&1; \
 	  grep -q '^BENCH PASS' $(BUILD)/decoders$(DECODERS)/$$test.log || { tail -5 $(BUILD)/decoders$(DECODERS)/$$test.log; exit 1; }; \
 	  echo "$$test: `grep -h '^FIGURE' $(BUILD)/decoders$(DECODERS)/$$test.log | tr '\n' ' '`"; \

@@ -478,12 +478,31 @@ module tb #(
   // --------------------------------------------------------------------------
 
   logic hold_output;
+  int   hold_cycles;
+  int   hold_left;
+  int   hold_beat;
 
+  // Mode 2 holds the output once the beats taken are four short of a page end,
+  // so that the release stops with a page fully read and its link not yet used
   always @(posedge clk) begin
+    automatic int taken = beats_out + int'(m_axis_tvalid && m_axis_tready);
     if (ready_mode == 0) begin
       m_axis_tready <= ($urandom_range(99) < ready_percent);
-    end else begin
+    end else if (ready_mode == 1) begin
       m_axis_tready <= !hold_output;
+    end else if (rst) begin
+      m_axis_tready <= 1'b1;
+      hold_left     <= 0;
+      hold_beat     <= -1;
+    end else if (hold_left > 0) begin
+      m_axis_tready <= (hold_left == 1);
+      hold_left     <= hold_left - 1;
+    end else if ((taken % 16 == 12) && (taken != hold_beat)) begin
+      m_axis_tready <= 1'b0;
+      hold_left     <= hold_cycles;
+      hold_beat     <= taken;
+    end else begin
+      m_axis_tready <= 1'b1;
     end
   end
 
@@ -538,7 +557,14 @@ module tb #(
       end
 
       // Events of this cycle, applied after the check
-      if (dut.page_free) begin
+      if (dut.link_free) begin
+        if (page_owner[dut.release_page] != head) begin
+          $error("page %0d freed by the release is not held by the head chunk", dut.release_page);
+          errors++;
+        end
+        page_owner[dut.release_page] = -1;
+      end
+      if (dut.last_free) begin
         if (page_owner[dut.issue_page] != head) begin
           $error("page %0d freed by the release is not held by the head chunk", dut.issue_page);
           errors++;
@@ -618,6 +644,7 @@ module tb #(
     if (!$value$plusargs("gap=%d", gap_percent)) gap_percent = 20;
     if (!$value$plusargs("errors=%d", error_percent)) error_percent = 10;
     if (!$value$plusargs("delay=%d", delay_max)) delay_max = 400;
+    if (!$value$plusargs("hold=%d", hold_cycles)) hold_cycles = 64;
     ready_mode = 0;
     void'($urandom(seed));
     for (int n = 0; n < MAX_CHUNKS; n++) begin
@@ -662,6 +689,15 @@ module tb #(
         chunk_total = 6;
         for (int n = 0; n < chunk_total; n++) begin
           set_chunk(n, 65536, n % 2, 0);
+        end
+      end
+      // Output held at every page end while the head chunk still drains
+      "page_end_hold": begin
+        ready_mode  = 2;
+        gap_percent = 0;
+        chunk_total = 6;
+        for (int n = 0; n < chunk_total; n++) begin
+          set_chunk(n, 65536, n, 0);
         end
       end
       default: begin
