@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------------
+# flow.mk  Tool commands for synthesis and layout
+# ----------------------------------------------------------------------------
+
+# Tools
+GATESYN      ?= gatesyn
+LAYPNR       ?= /usr/local/bin/laypnr
+FLOW_HOME    ?= /opt/orfs/flow
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Synthesis, one run of tools/synthesis.tcl
+#   $(1) netlist  $(2) NUM_DECODERS  $(3) 1 to keep the hierarchy  $(4) log
+define run_synthesis
+	mkdir -p $(dir $(1))
+	SYNTH_THREADS=$(THREADS) SYNTH_LIB_DIR=$(ASAP7_LIB_DIR) \
+	SYNTH_DONT_USE="$(FLOW_DONT_USE_CELLS)" SYNTH_TOP=chameleon_dcmp \
+	SYNTH_NUM_DECODERS=$(2) SYNTH_KEEP_HIERARCHY=$(3) \
+	SYNTH_RTL="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath constraints/func.sdc) \
+	SYNTH_NETLIST=$(abspath $(1)) \
+	$(GATESYN) tools/synthesis.tcl > $(4) 2>&1
+endef
+
+# Layout flow, run by the stock flow on laypnr
+ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)) \
+	RESULTS_DIR=$(abspath $(FLOW_RESULTS)) LOG_DIR=$(abspath $(FLOW_BUILD)/logs) \
+	REPORTS_DIR=$(abspath $(FLOW_BUILD)/stage_reports) OBJECTS_DIR=$(abspath $(FLOW_BUILD)/objects) \
+	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) OR_SEED=1 \
+	DONT_USE_CELLS="$(FLOW_DONT_USE_CELLS)" SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
+
+# One layout script in its own session
+#   $(1) script  $(2) log  $(3) environment settings
+define run_layout_script
+	env $(3) $(LAYPNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1
+endef
