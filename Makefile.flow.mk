@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------------
+# Makefile.flow.mk  Synthesis, floorplan and placement stages
+# ----------------------------------------------------------------------------
+
+FLOW_BUILD   ?= build/flow
+THREADS      ?= 8
+NUM_DECODERS ?= 4
+
+RTL_FILES           = rtl/dcmp_pkg.sv $(filter-out rtl/dcmp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_DONT_USE_CELLS := $(shell sed -n 's/^FLOW_DONT_USE_CELLS *= *//p' flow/config.mk)
+SYNTH_NETLIST       = $(FLOW_BUILD)/synth/chameleon_dcmp.v
+FLOW_RESULTS        = $(FLOW_BUILD)/results
+FLOW_REPORTS        = $(FLOW_BUILD)/reports
+PLACED_DEF          = $(FLOW_RESULTS)/3_place.def
+STAMPS              = $(FLOW_BUILD)/stamps
+
+include tools/flow.mk
+
+# Stage keys
+#
+# A stage is redone when the content of its inputs changes, whatever their
+# dates. Each key is a hash over the previous stage's key, the stage's files and
+# its settings, and the stamp file of a finished stage carries it in its name.
+content_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
+
+SYNTH_INPUTS     = $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synthesis.tcl tools/flow.mk
+FLOORPLAN_INPUTS = flow/config.mk flow/pre_floorplan.tcl flow/outline.tcl flow/post_floorplan.tcl flow/reserved_tracks.tcl \
+                   flow/scan_swap.tcl flow/regions.tcl flow/macro_placement.tcl flow/pin_placement.tcl \
+                   flow/power_grid.tcl flow/routing_layers.tcl
+PLACE_INPUTS     = flow/pre_legalize.tcl flow/report_placement.tcl
+
+SYNTH_KEY     := $(call content_hash,$(SYNTH_INPUTS),$(NUM_DECODERS) $(FLOW_DONT_USE_CELLS))
+FLOORPLAN_KEY := $(call content_hash,$(FLOORPLAN_INPUTS),$(SYNTH_KEY))
+PLACE_KEY     := $(call content_hash,$(PLACE_INPUTS),$(FLOORPLAN_KEY))
+
+.PHONY: synth floorplan place check-floorplan synth-counts
+
+# Synthesis
+synth: $(STAMPS)/synth.$(SYNTH_KEY)
+
+$(STAMPS)/synth.$(SYNTH_KEY):
+	mkdir -p $(STAMPS) $(FLOW_RESULTS)
+	rm -f $(STAMPS)/synth.*
+	$(call run_synthesis,$(SYNTH_NETLIST),$(NUM_DECODERS),0,$(FLOW_BUILD)/synth/synthesis.log)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_synth.v
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	echo "source $(abspath constraints/flow.sdc)" > $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	touch $@
+
+# Cell counts by unit for each decoder count, hierarchy kept
+synth-counts:
+	for count in 2 3 4; do \
+	  $(MAKE) -f Makefile.flow.mk --no-print-directory synth-count-$$count || exit 1; \
+	done
+
+synth-count-%:
+	$(call run_synthesis,$(FLOW_BUILD)/counts/decoders_$*.v,$*,1,$(FLOW_BUILD)/counts/decoders_$*.log)
+
+# Floorplan, macros, taps and power grid
+floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
+
+$(STAMPS)/floorplan.$(FLOORPLAN_KEY): $(STAMPS)/synth.$(SYNTH_KEY)
+	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.*
+	$(ORFS) do-floorplan
+	touch $@
+
+# Placement, its timing by mode and the placed DEF
+place: $(STAMPS)/place.$(PLACE_KEY)
+
+$(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
+	mkdir -p $(FLOW_REPORTS)
+	rm -f $(STAMPS)/place.*
+	$(ORFS) do-place
+	$(foreach mode,func shift,\
+	  $(call run_layout_script,flow/report_placement.tcl,$(FLOW_REPORTS)/placement_$(mode).log,\
+	    FLOW_MODE=$(mode) FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) \
+	    FLOW_HOME=$(FLOW_HOME) DESIGN_ROOT=$(CURDIR)) &&) true
+	cat $(FLOW_REPORTS)/placement_func.summary $(FLOW_REPORTS)/placement_shift.summary
+	touch $@
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(STAMPS)/place.$(PLACE_KEY)
+	$(call run_layout_script,scripts/check_floorplan.tcl,$(FLOW_REPORTS)/check_floorplan.log,\
+	  CHECK_DB=$(abspath $(FLOW_RESULTS))/3_place.odb CHECK_NETLIST=$(abspath $(FLOW_RESULTS))/1_2_yosys.v \
+	  DESIGN_ROOT=$(CURDIR)) \
+	  || { cat $(FLOW_REPORTS)/check_floorplan.log; exit 1; }
+	cat $(FLOW_REPORTS)/check_floorplan.log

@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# config.mk  Layout settings of chameleon_dcmp by flow stage
+# ----------------------------------------------------------------------------
+
+# The hooks find the team's scripts through DESIGN_FLOW_DIR
+export DESIGN_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+DESIGN_ROOT            := $(abspath $(DESIGN_FLOW_DIR)/..)
+
+# Design
+export DESIGN_NAME      = chameleon_dcmp
+export DESIGN_NICKNAME  = chameleon_dcmp
+export PLATFORM         = asap7
+export SDC_FILE         = $(DESIGN_ROOT)/constraints/flow.sdc
+
+# Libraries, low threshold first so that flops and clock buffers are LVT
+export ASAP7_USE_VT     = LVT SLVT
+export CORNER           = WC
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                          $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# The platform sets DONT_USE_CELLS itself, so the flow passes this list on
+# make's command line. DFFHQx4 has no scan twin, and sequential cells stay LVT.
+FLOW_DONT_USE_CELLS     = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
+
+# Floorplan
+export FLOORPLAN_UTILIZATION = 0.61
+export FLOORPLAN_ASPECT      = 1.6
+export FLOORPLAN_MARGIN      = 2.16
+export PRE_FLOORPLAN_TCL     = $(DESIGN_FLOW_DIR)/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL    = $(DESIGN_FLOW_DIR)/post_floorplan.tcl
+export IO_CONSTRAINTS        = $(DESIGN_FLOW_DIR)/pin_placement.tcl
+export MACRO_PLACEMENT_TCL   = $(DESIGN_FLOW_DIR)/macro_placement.tcl
+export MACRO_ROWS_HALO_X     = 2.0
+export MACRO_ROWS_HALO_Y     = 2.0
+export PDN_TCL               = $(DESIGN_FLOW_DIR)/power_grid.tcl
+export POST_PDN_TCL          = $(DESIGN_FLOW_DIR)/reserved_tracks.tcl
+export FASTROUTE_TCL         = $(DESIGN_FLOW_DIR)/routing_layers.tcl
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+
+# Placement
+export PLACE_DENSITY         = 0.50
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PRE_DETAIL_PLACE_TCL  = $(DESIGN_FLOW_DIR)/pre_legalize.tcl
+export PRE_CTS_TCL           = $(DESIGN_FLOW_DIR)/pre_legalize.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/pre_legalize.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/pre_legalize.tcl
+export SKIP_REPORT_METRICS   = 1
+
+# Scan, synchronizer stages stay plain flops
+export SCAN_PLAIN_INSTANCES  = u_core_reset.sync_q* u_fabric_reset.sync_q*

@@ -1,0 +1,79 @@
+=====================================
+First synthesis of chameleon_dcmp
+=====================================
+
+.. sectnum::
+
+Run
+===
+
+The RTL was synthesized at the slow corner (SS, 0.63 V, 100 C) with LVT and
+SLVT cells and the three SRAM macros, against the functional-mode constraints
+at 900 ps. Registers were kept as written, each holding its own value. For the
+count by unit the hierarchy was kept, and the decoder count was set to 2, 3
+and 4. The flow's netlist for NUM_DECODERS = 4 was then synthesized flat. The
+commands are ``make -f Makefile.flow.mk synth-counts`` and ``synth``, on 8
+threads, each build taking 10 to 17 s and at most 1.3 GB.
+
+Totals
+======
+
+The table below gives the standard cells (macros left out), the flip-flops,
+the cell area by Liberty and the SLVT share for each decoder count.
+
+============= ======== ======== ============== =========== ==========================
+NUM_DECODERS  Cells    Flops    Area (um2)     SLVT share  Clock estimate at 900 ps
+============= ======== ======== ============== =========== ==========================
+2             118,113  25,424   16,882         11.6 %      missed by 118 ps
+3             167,482  33,397   23,416         14.9 %      missed by 73 ps
+4             204,137  41,370   28,794         13.4 %      missed by 10 ps
+4, flat       209,093  41,370   29,582 (LEF)   13.7 %      missed by 180 ps
+============= ======== ======== ============== =========== ==========================
+
+The plan's estimate was about 97,000 cells at four decoders. The synthesized
+block is 2.1 times that, and exceeds the 170,000-cell ceiling of the
+specification's limits at four decoders. Even two decoders give more than the
+110,000 cells at which the sign-off run is known to fit this machine.
+
+By unit
+=======
+
+The count for NUM_DECODERS = 4 is given by unit below. Each row sums every
+instance of the unit, without the units below it.
+
+======================== ========= ======== ======== ======= ==========
+Unit                     Instances Cells    Flops    SLVT    Area (um2)
+======================== ========= ======== ======== ======= ==========
+``chameleon_dcmp``       1         4,690    1,536    450     702.5
+``dcmp_chunk_parser``    1         23,021   6,377    1,987   3,438.3
+``dcmp_tag_frontend``    4         48,588   7,060    19,248  6,340.6
+``dcmp_copy_engine``     4         101,748  21,064   5,180   14,558.8
+``dcmp_crc32c_lane``     4         8,136    896      212     1,176.7
+``dcmp_reorder_buffer``  1         15,752   3,343    350     2,207.9
+``dcmp_fabric_pipe``     1         2,182    1,090    0       365.7
+``dcmp_sync2``           2         12       4        1       1.7
+``dcmp_clock_gate``      8         8        0        0       2.1
+======================== ========= ======== ======== ======= ==========
+
+Against the plan's estimates the copy engine is 2.1 times larger (25,400
+cells each against 12,000), the chunk parser 3.8 times (23,000 against 6,000)
+and the reorder buffer 2.3 times. A decoder (front end, copy engine and CRC
+lane) costs about 39,600 cells and 7,250 flops.
+
+Scan
+====
+
+With every flop but the four synchronizer stages swapped, the core clock has
+40,276 scan flops and the fabric clock 1,090. Sixteen core chains of at most
+2,000 flops hold 32,000, so the core needs at least 21 chains at four
+decoders, 13 at two.
+
+Findings
+========
+
+An earlier RTL missed the clock by about 1,050 ps at every decoder count, on
+the CRC lane's update (``u_crc.crc``). With the present RTL the worst
+estimated path is the tag loop of the front end (``tag_position`` to ``cmd``
+and ``remaining``) at two and three decoders, and the CRC lane's masked
+compare at four, 1 to 13 % over the period. The outline is derived
+from the flat netlist's area, as the record of the first placement gives.

@@ -1,0 +1,552 @@
+# ----------------------------------------------------------------------------
+# check_floorplan.tcl  Placed design against the floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set root  $::env(DESIGN_ROOT)
+
+# Open items: a miss listed in signoff/pending as check_floorplan.NAME is
+# reported but does not fail, and a listed check that passes does.
+set pending {}
+if {[file exists $root/signoff/pending]} {
+  set file [open $root/signoff/pending]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^check_floorplan\.(\w+)} $line -> name]} {
+      lappend pending $name
+    }
+  }
+  close $file
+}
+
+set passed 0
+set failed 0
+set open_items 0
+proc verdict {name ok detail} {
+  global passed failed open_items pending
+  set listed [expr {$name in $pending}]
+  if {$ok && !$listed} {
+    incr passed
+    puts "PASS $name: $detail"
+  } elseif {$ok} {
+    incr failed
+    puts "FAIL $name: passes but is listed in signoff/pending: $detail"
+  } elseif {$listed} {
+    incr open_items
+    puts "OPEN $name: $detail"
+  } else {
+    incr failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+proc um {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+
+# Flow settings
+set settings {}
+set config [open $root/flow/config.mk]
+foreach line [split [read $config] "\n"] {
+  if {[regexp {^\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config
+proc setting {name} {
+  global settings
+  if {[dict exists $settings $name]} {
+    return [dict get $settings $name]
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Outline and starting utilization
+# ----------------------------------------------------------------------------
+
+set core        [$block getCoreArea]
+set die         [$block getDieArea]
+set core_x      [um [$core xMin]]
+set core_y      [um [$core yMin]]
+set core_width  [um [$core dx]]
+set core_height [um [$core dy]]
+set aspect      [expr {$core_width / $core_height}]
+verdict outline_aspect [expr {abs($aspect - 1.6) <= 0.01 && $core_width > $core_height}] \
+  [format "core %.3f x %.3f um, %.3f:1, long side west to east" $core_width $core_height $aspect]
+
+# Starting utilization counts the synthesized netlist's cells and macros by
+# their LEF sizes, as the flow does when it sizes the core.
+set netlist [open $::env(CHECK_NETLIST)]
+set start_area 0.0
+set masters {}
+while {[gets $netlist line] >= 0} {
+  if {[regexp {^\s*([A-Za-z]\w*_ASAP7_75t_\w+|fakeram\w*)\s} $line -> master_name]} {
+    dict incr masters $master_name
+  }
+}
+close $netlist
+dict for {master_name count} $masters {
+  set master [[ord::get_db] findMaster $master_name]
+  set start_area [expr {$start_area + $count * [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $start_area / ($core_width * $core_height)}]
+verdict start_utilization [expr {abs($utilization - 61.0) <= 0.5 && [setting FLOORPLAN_UTILIZATION] == 0.61}] \
+  [format "%.2f%% of the core, setting %s" $utilization [setting FLOORPLAN_UTILIZATION]]
+
+# ----------------------------------------------------------------------------
+# Macros by column
+# ----------------------------------------------------------------------------
+
+# Plan offsets from the core's lower left corner: {master x orientation}
+proc indexes {name} {
+  lmap {match index} [regexp -all -inline {\[(\d+)\\?\]} $name] { set index }
+}
+proc planned {master_name name} {
+  set numbers [indexes $name]
+  switch $master_name {
+    fakeram7_64x256 {
+      return [list 61.75 R0 [expr {[lindex $numbers 0] * 46.8}]]
+    }
+    fakeram7_256x256 {
+      lassign $numbers decoder bank
+      set x [expr {95.0 + 90.5 * $decoder + ($bank % 2) * 57.25}]
+      return [list $x [expr {$bank % 2 ? "R0" : "MY"}] [expr {($bank / 2) * 84.0}]]
+    }
+    fakeram_256x128 {
+      set bank [lindex $numbers 0]
+      return [list [expr {457.0 + ($bank % 2) * 46.72}] [expr {$bank % 2 ? "R0" : "MY"}] [expr {($bank / 2) * 84.0}]]
+    }
+  }
+  return {}
+}
+
+set macros {}
+set macro_count {}
+set misplaced {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  lappend macros $inst
+  dict incr macro_count [$master getName]
+  set box [$inst getBBox]
+  lassign [planned [$master getName] [$inst getName]] x orientation y
+  set dx [expr {[um [$box xMin]] - $core_x - $x}]
+  set dy [expr {[um [$box yMin]] - $core_y - $y}]
+  if {$x eq "" || abs($dx) > 0.005 || abs($dy) > 0.005 || [$inst getOrient] ne $orientation
+      || [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend misplaced "[$inst getName] at ([um [$box xMin]], [um [$box yMin]]) [$inst getOrient]"
+  }
+}
+verdict macro_count [expr {[dict get $macro_count fakeram7_64x256] == 4
+  && [dict get $macro_count fakeram7_256x256] == 32 && [dict get $macro_count fakeram_256x128] == 8}] \
+  "$macro_count"
+verdict macro_columns [expr {[llength $misplaced] == 0}] \
+  "[expr {[llength $macros] - [llength $misplaced]}] of [llength $macros] on their column, row and orientation, fixed [lrange $misplaced 0 3]"
+
+set overlaps 0
+foreach first $macros {
+  set a [$first getBBox]
+  foreach second $macros {
+    if {$first eq $second} {
+      continue
+    }
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      incr overlaps
+    }
+  }
+}
+verdict macro_overlap [expr {$overlaps == 0}] "$overlaps overlapping pairs"
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+# Halo: no standard cell within 2 um of a macro
+set halo [expr {round(2.0 * $dbu) - 1}]
+set halo_boxes {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend halo_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x_low [$box xMin]; set y_low [$box yMin]; set x_high [$box xMax]; set y_high [$box yMax]
+  foreach halo_box $halo_boxes {
+    lassign $halo_box left bottom right top
+    if {$x_low < $right && $left < $x_high && $y_low < $top && $bottom < $y_high} {
+      lappend intruders [$inst getName]
+      break
+    }
+  }
+}
+verdict macro_halo [expr {[llength $intruders] == 0}] \
+  "[llength $intruders] cells within 2 um of a macro [lrange $intruders 0 3]"
+
+# Soft blockages in the mouths of the five channels
+set column_top [expr {$core_y + 4 * 84.0}]
+set mouths {}
+for {set decoder 0} {$decoder < 4} {incr decoder} {
+  lappend mouths [expr {$core_x + 95.0 + 90.5 * $decoder + 33.25}] 24.0
+}
+lappend mouths [expr {$core_x + 457.0 + 16.72}] 30.0
+set open_mouths 0
+foreach {x width} $mouths {
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] && abs([um [$box xMin]] - $x) < 0.01 && abs([um [$box xMax]] - $x - $width) < 0.01
+        && abs([um [$box yMax]] - $column_top) < 0.01} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    incr open_mouths
+  }
+}
+verdict channel_mouths [expr {$open_mouths == 0}] "[expr {5 - $open_mouths}] of 5 channel mouths under a soft blockage"
+
+# Pass-through stage 1 in the west band and stage 2 in the east band
+set west_band [expr {$core_x + 61.75}]
+set east_band [expr {$core_x + 457.0 + 2 * 16.72 + 30.0}]
+set strays 0
+set stage_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set box  [$inst getBBox]
+  if {[string match {u_fabric_pipe.stage1_*} $name]} {
+    incr stage_cells
+    if {[um [$box xMax]] > $west_band} { incr strays }
+  } elseif {[string match {u_fabric_pipe.out_*} $name]} {
+    incr stage_cells
+    if {[um [$box xMin]] < $east_band} { incr strays }
+  }
+}
+verdict fabric_stages [expr {$stage_cells > 0 && $strays == 0}] \
+  "$strays of $stage_cells pass-through stage flops outside their edge band"
+
+# ----------------------------------------------------------------------------
+# Pins by edge
+# ----------------------------------------------------------------------------
+
+set west_ports  {s_axis_* fab_in_* scan_in*}
+set east_ports  {m_axis_* fab_out_* scan_out*}
+set north_ports {core_clk fab_clk core_rst_n fab_rst_n scan_en scan_mode}
+set die_center  [expr {([um [$die xMin]] + [um [$die xMax]]) / 2}]
+set wrong_pins  {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set edge none
+  foreach pattern $west_ports { if {[string match $pattern $name]} { set edge west } }
+  foreach pattern $east_ports { if {[string match $pattern $name]} { set edge east } }
+  if {$name in $north_ports} { set edge north }
+  set pins [$bterm getBPins]
+  if {[llength $pins] != 1} {
+    lappend wrong_pins "$name unplaced"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  switch $edge {
+    west  { set ok [expr {[$box xMin] == [$die xMin] && $layer eq "M4"}] }
+    east  { set ok [expr {[$box xMax] == [$die xMax] && $layer eq "M4"}] }
+    north { set ok [expr {[$box yMax] == [$die yMax] && $layer eq "M5"
+                          && abs([um [expr {([$box xMin] + [$box xMax]) / 2}]] - $die_center) <= 20.0}] }
+    default { set ok 0 }
+  }
+  if {!$ok} {
+    lappend wrong_pins "$name ($edge, $layer)"
+  }
+}
+verdict pin_sides [expr {[llength $wrong_pins] == 0}] \
+  "[llength $wrong_pins] signal pins off their edge or layer [lrange $wrong_pins 0 3]"
+
+# ----------------------------------------------------------------------------
+# Routing layers, supply and reserved tracks
+# ----------------------------------------------------------------------------
+
+# Layer ranges as the database holds them for the router
+proc layer_name {level} {
+  global tech
+  foreach layer [$tech getLayers] {
+    if {[$layer getRoutingLevel] == $level} {
+      return [$layer getName]
+    }
+  }
+  return none
+}
+set signal_range "[layer_name [$block getMinRoutingLayer]]-[layer_name [$block getMaxRoutingLayer]]"
+set clock_range  "[layer_name [$block getMinLayerForClock]]-[layer_name [$block getMaxLayerForClock]]"
+verdict routing_layers [expr {$signal_range eq "M2-M7" && $clock_range eq "M6-M7" && [setting MAX_ROUTING_LAYER] eq "M7"}] \
+  "signals $signal_range, clock nets above the leaves $clock_range, setting [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]"
+
+set supply_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict incr supply_pins [[$box getTechLayer] getName]
+    }
+  }
+}
+verdict supply_pins [expr {[dict size $supply_pins] == 1 && [dict exists $supply_pins M9]}] "pin shapes by layer: $supply_pins"
+
+# Reserved tracks, index 3 modulo 4 of the kit's grid on M6 and M7
+proc reserved_centers {layer} {
+  global block
+  set grid [$block findTrackGrid $layer]
+  set tracks [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+  set centers {}
+  for {set index 3} {$index < [llength $tracks]} {incr index 4} {
+    lappend centers [lindex $tracks $index]
+  }
+  return $centers
+}
+
+# A shape's extent across the tracks, against every reserved centre within it
+proc on_reserved {low high centers pitch first half} {
+  set index [expr {int(ceil(double($low - $half - $first) / $pitch))}]
+  if {$index < 0} { set index 0 }
+  if {$index >= [llength $centers]} { return 0 }
+  set center [lindex $centers $index]
+  expr {$center - $half < $high && $center + $half > $low}
+}
+
+set power_layers {}
+foreach layer_name {M6 M7} {
+  set layer       [$tech findLayer $layer_name]
+  set horizontal  [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set half        [expr {[$layer getWidth] / 2}]
+  set centers     [reserved_centers $layer]
+  set first       [lindex $centers 0]
+  set pitch       [expr {[lindex $centers 1] - $first}]
+
+  set obstructed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $layer} {
+      continue
+    }
+    if {$horizontal} {
+      set center [expr {([$box yMin] + [$box yMax]) / 2}]
+      set full [expr {[$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]}]
+    } else {
+      set center [expr {([$box xMin] + [$box xMax]) / 2}]
+      set full [expr {[$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]}]
+    }
+    if {$full && [lsearch -exact -integer $centers $center] >= 0} {
+      incr obstructed
+    }
+  }
+  verdict reserved_tracks_$layer_name [expr {$obstructed == [llength $centers]}] \
+    "$obstructed of [llength $centers] reserved tracks obstructed across the die"
+
+  # Supply wires and the via shapes that land on this layer
+  set touching 0
+  set shapes 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        set boxes {}
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          lassign [$sbox getViaXY] via_x via_y
+          foreach via_box [$via getBoxes] {
+            if {[$via_box getTechLayer] eq $layer} {
+              lappend boxes [list [expr {$via_x + [$via_box xMin]}] [expr {$via_y + [$via_box yMin]}] \
+                [expr {$via_x + [$via_box xMax]}] [expr {$via_y + [$via_box yMax]}]]
+            }
+          }
+        } elseif {[$sbox getTechLayer] eq $layer} {
+          lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+        foreach box $boxes {
+          incr shapes
+          lassign $box x_low y_low x_high y_high
+          if {$horizontal} {
+            set hit [on_reserved $y_low $y_high $centers $pitch $first $half]
+          } else {
+            set hit [on_reserved $x_low $x_high $centers $pitch $first $half]
+          }
+          if {$hit} {
+            incr touching
+          }
+        }
+      }
+    }
+  }
+  verdict reserved_power_$layer_name [expr {$touching == 0}] "$touching of $shapes supply shapes on reserved tracks"
+}
+
+# ----------------------------------------------------------------------------
+# Scan flops and chain room
+# ----------------------------------------------------------------------------
+
+set plain_patterns [setting SCAN_PLAIN_INSTANCES]
+set scan_enable    [[$block findBTerm scan_en] getNet]
+
+# The net's source through buffers, inverters and clock gates, with the count
+# of inversions on the way
+proc source_net {net} {
+  set inversions 0
+  if {$net eq "NULL"} {
+    return [list NULL 0]
+  }
+  for {set depth 0} {$depth < 1000} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^(CK)?INV} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+      incr inversions
+    } elseif {[regexp {^ICG} $master_name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  list $net [expr {$inversions % 2}]
+}
+
+set scan_flops   0
+set plain_flops  {}
+set stray_plain  {}
+set loose_enable 0
+set domains      {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(DFF|SDF)} $master_name]} {
+    continue
+  }
+  set name [$inst getName]
+  set plain 0
+  foreach pattern $plain_patterns {
+    if {[string match $pattern $name]} {
+      set plain 1
+    }
+  }
+  if {[string match SDFH* $master_name]} {
+    incr scan_flops
+    if {[source_net [[$inst findITerm SE] getNet]] ne [list $scan_enable 0]} {
+      incr loose_enable
+    }
+    set clock_net [lindex [source_net [[$inst findITerm CLK] getNet]] 0]
+    set clock [expr {$clock_net eq "NULL" ? "none" : [$clock_net getName]}]
+    dict incr domains $clock
+  } elseif {$plain} {
+    lappend plain_flops $name
+  } else {
+    lappend stray_plain "$name ($master_name)"
+  }
+}
+verdict scan_swapped [expr {[llength $stray_plain] == 0 && [llength $plain_flops] == 4}] \
+  "$scan_flops scan flops, [llength $plain_flops] synchronizer stages plain, [llength $stray_plain] others plain [lrange $stray_plain 0 3]"
+verdict scan_enable [expr {$loose_enable == 0}] "$loose_enable scan flops whose SE is not fed by scan_en"
+
+# Chains of the scan ports: 16 core and 2 fabric, at most 2,000 flops each
+set core_chains   16
+set fabric_chains 2
+set chain_limit   2000
+set core_room     [expr {$core_chains * $chain_limit}]
+set fabric_room   [expr {$fabric_chains * $chain_limit}]
+set core_flops    [expr {[dict exists $domains core_clk] ? [dict get $domains core_clk] : 0}]
+set fabric_flops  [expr {[dict exists $domains fab_clk] ? [dict get $domains fab_clk] : 0}]
+verdict scan_domains [expr {$core_flops + $fabric_flops == $scan_flops}] "flops by clock source: $domains"
+verdict scan_room_core [expr {$core_flops <= $core_room}] \
+  "$core_flops core flops for $core_chains chains of at most $chain_limit"
+verdict scan_room_fabric [expr {$fabric_flops <= $fabric_room}] \
+  "$fabric_flops fabric flops for $fabric_chains chains of at most $chain_limit"
+
+# ----------------------------------------------------------------------------
+# Threshold mix
+# ----------------------------------------------------------------------------
+
+set logic_cells 0
+set slvt_cells  0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master_name]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL $master_name]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {100.0 * $slvt_cells / $logic_cells}]
+verdict slvt_share [expr {$slvt_share <= 25.0}] [format "%.1f%% of %d cells SLVT" $slvt_share $logic_cells]
+
+# ----------------------------------------------------------------------------
+# Placement padding beside cells of five or more signal pins
+# ----------------------------------------------------------------------------
+
+set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
+set rows {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pins 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr pins
+    }
+  }
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [expr {$pins >= 5}]]
+}
+set unpadded 0
+set padded   0
+dict for {row cells} $rows {
+  set cells [lsort -integer -index 0 $cells]
+  for {set index 1} {$index < [llength $cells]} {incr index} {
+    lassign [lindex $cells [expr {$index - 1}]] -> left_end left_wide
+    lassign [lindex $cells $index] right_start -> right_wide
+    if {($left_wide || $right_wide) && $right_start - $left_end < $site_width} {
+      incr unpadded
+    }
+  }
+  foreach cell $cells {
+    incr padded [lindex $cell 2]
+  }
+}
+verdict padding [expr {$unpadded == 0}] "$unpadded abutments without a free site beside $padded cells of five or more signal pins"
+
+puts "open: $open_items listed in signoff/pending"
+puts "$passed passed, $failed failed"
+if {$failed > 0} {
+  exit 1
+}
