@@ -66,98 +66,198 @@ module dcmp_reorder_buffer
   // State
   // --------------------------------------------------------------------------
 
+  // Input registers for the copy engines
+  logic [NUM_DECODERS-1:0]                 result_held;
+  logic [NUM_DECODERS-1:0][SLOT_BITS-1:0]  result_slot;
+  logic [NUM_DECODERS-1:0][1:0]            result_tid;
+  logic [NUM_DECODERS-1:0][2:0]            result_cause;
+  logic [NUM_DECODERS-1:0]                 result_empty;
+  logic [NUM_DECODERS-1:0][BEAT_BITS-1:0]  result_last_beat;
+  logic [NUM_DECODERS-1:0][4:0]            result_tail;
+  logic [NUM_DECODERS-1:0]                 rows_expected;
+  logic [NUM_DECODERS-1:0]                 row_held;
+  logic [NUM_DECODERS-1:0][255:0]          row_data;
+  logic [NUM_DECODERS-1:0]                 row_last;
+
   // Chunk slots, indexed by the low bits of the sequence number
-  logic [SLOTS-1:0]                      slot_valid;
-  logic [SLOTS-1:0]                      slot_empty;
-  logic [SLOTS-1:0]                      slot_drained;
-  logic [SLOTS-1:0][PORT_BITS-1:0]       slot_port;
-  logic [SLOTS-1:0][1:0]                 slot_tid;
-  logic [SLOTS-1:0][2:0]                 slot_cause;
-  logic [SLOTS-1:0][BEAT_BITS-1:0]       slot_last_beat;
-  logic [SLOTS-1:0][4:0]                 slot_tail;
-  logic [SLOTS-1:0][PAGE_BITS-1:0]       slot_first_page;
+  logic [SLOTS-1:0]                        slot_valid;
+  logic [SLOTS-1:0]                        slot_empty;
+  logic [SLOTS-1:0]                        slot_drained;
+  logic [SLOTS-1:0][NUM_DECODERS-1:0]      slot_port;
+  logic [SLOTS-1:0][1:0]                   slot_tid;
+  logic [SLOTS-1:0][2:0]                   slot_cause;
+  logic [SLOTS-1:0][BEAT_BITS-1:0]         slot_last_beat;
+  logic [SLOTS-1:0][4:0]                   slot_tail;
+  logic [SLOTS-1:0][PAGE_BITS-1:0]         slot_first_page;
 
   // Drain ports
   logic [NUM_DECODERS-1:0]                 port_active;
   logic [NUM_DECODERS-1:0]                 port_has_page;
+  logic [NUM_DECODERS-1:0]                 port_has_next;
   logic [NUM_DECODERS-1:0]                 port_first;
+  logic [NUM_DECODERS-1:0]                 port_head;
   logic [NUM_DECODERS-1:0][SLOT_BITS-1:0]  port_slot;
   logic [NUM_DECODERS-1:0][PAGE_BITS-1:0]  port_page;
+  logic [NUM_DECODERS-1:0][PAGE_BITS-1:0]  port_next_page;
+  logic [NUM_DECODERS-1:0][PAGE_BITS+1:0]  port_pages_left;
   logic [NUM_DECODERS-1:0][PAIR_BITS-1:0]  port_pair;
   logic [NUM_DECODERS-1:0][COUNT_BITS-1:0] port_written;
+  logic [NUM_DECODERS-1:0]                 port_take;
   logic [NUM_DECODERS-1:0][BANK_PAIRS-1:0] port_bank_select;
   logic [PORT_BITS-1:0]                    rotate;
 
   // Pages
-  logic [PAGES-1:0]                      free_map;
-  logic [PAGES-1:0][PAGE_BITS-1:0]       page_link;
-  logic                                  spare_valid;
-  logic [PAGE_BITS-1:0]                  spare_page;
-  logic [PAGE_BITS:0]                    free_count;
+  logic [PAGES-1:0]                        free_map;
+  logic [PAGES-1:0][PAGE_BITS-1:0]         page_link;
+  logic                                    spare_valid;
+  logic [PAGE_BITS-1:0]                    spare_page;
+  logic [PAGE_BITS:0]                      free_count;
 
   // Release
-  logic [SEQ_BITS-1:0]                   head_seq;
-  logic [BEAT_BITS-1:0]                  release_beat;
-  logic [PAGE_BITS-1:0]                  release_page;
-  logic                                  release_go;
-  logic [2:0]                            credits_used;
+  logic [SEQ_BITS-1:0]                     head_seq;
+  logic [SLOTS-1:0]                        head_select;
+  logic [BEAT_BITS-1:0]                    release_beat;
+  logic [PAGE_BITS-1:0]                    release_page;
+  logic                                    release_go;
+  logic [2:0]                              credits_used;
 
   // Release pipeline, macro access and read data
-  logic                                  access_valid;
-  logic [1:0]                            access_pair;
-  logic                                  access_last;
-  logic [5:0]                            access_count;
-  logic [1:0]                            access_tid;
-  logic [2:0]                            access_cause;
-  logic                                  read_valid;
-  logic [1:0]                            read_pair;
-  logic                                  read_last;
-  logic [5:0]                            read_count;
-  logic [1:0]                            read_tid;
-  logic [2:0]                            read_cause;
+  logic                                    access_valid;
+  logic [1:0]                              access_pair;
+  logic                                    access_last;
+  logic [5:0]                              access_count;
+  logic [1:0]                              access_tid;
+  logic [2:0]                              access_cause;
+  logic                                    read_valid;
+  logic [BANK_PAIRS-1:0]                   read_select;
+  logic                                    read_last;
+  logic [31:0]                             read_keep;
+  logic [1:0]                              read_tid;
+  logic [2:0]                              read_cause;
 
   // Bank pair inputs, straight to the macro pins
-  logic [BANK_PAIRS-1:0]                 bank_ce;
-  logic [BANK_PAIRS-1:0]                 bank_we;
-  logic [BANK_PAIRS-1:0][WORD_BITS-1:0]  bank_addr;
-  logic [BANK_PAIRS-1:0][255:0]          bank_wdata;
-  logic [BANK_PAIRS-1:0][255:0]          bank_rdata;
+  logic [BANK_PAIRS-1:0]                   bank_ce;
+  logic [BANK_PAIRS-1:0]                   bank_we;
+  logic [BANK_PAIRS-1:0][WORD_BITS-1:0]    bank_addr;
+  logic [BANK_PAIRS-1:0][255:0]            bank_wdata;
+  logic [BANK_PAIRS-1:0][255:0]            bank_rdata;
 
   // Output queue behind the output register
-  logic [QUEUE_DEPTH-1:0][255:0]         queue_data;
-  logic [QUEUE_DEPTH-1:0][5:0]           queue_count;
-  logic [QUEUE_DEPTH-1:0]                queue_last;
-  logic [QUEUE_DEPTH-1:0][1:0]           queue_tid;
-  logic [QUEUE_DEPTH-1:0][2:0]           queue_cause;
-  logic [1:0]                            queue_read;
-  logic [1:0]                            queue_write;
-  logic [1:0]                            queue_fill;
+  logic [QUEUE_DEPTH-1:0][255:0]           queue_data;
+  logic [QUEUE_DEPTH-1:0][31:0]            queue_keep;
+  logic [QUEUE_DEPTH-1:0]                  queue_last;
+  logic [QUEUE_DEPTH-1:0][1:0]             queue_tid;
+  logic [QUEUE_DEPTH-1:0][2:0]             queue_cause;
+  logic [1:0]                              queue_read;
+  logic [1:0]                              queue_write;
+  logic [1:0]                              queue_fill;
+
+  // --------------------------------------------------------------------------
+  // Input registers
+  // --------------------------------------------------------------------------
+
+  // Results and rows are registered on arrival. A result waits in its
+  // register until the port is idle, and a row until the port takes it.
+  logic [NUM_DECODERS-1:0]                 result_arrive;
+  logic [NUM_DECODERS-1:0]                 result_arrive_empty;
+  logic [NUM_DECODERS-1:0][LENGTH_BITS-1:0] arrive_less_one;
+  logic [NUM_DECODERS-1:0]                 row_arrive;
+  logic [NUM_DECODERS-1:0]                 result_fire;
+  logic [NUM_DECODERS-1:0]                 drain_fire;
+  logic [NUM_DECODERS-1:0]                 result_held_next;
+  logic [NUM_DECODERS-1:0]                 rows_expected_next;
+  logic [NUM_DECODERS-1:0]                 row_held_next;
+  logic                                    error_fire;
+
+  always_comb begin
+    error_fire = ferr_valid && ferr_ready;
+    for (int d = 0; d < NUM_DECODERS; d++) begin
+      result_arrive[d]       = res_valid[d] && res_ready[d];
+      result_arrive_empty[d] = !res_has_data[d] || (res_length[d] == '0);
+      arrive_less_one[d]     = res_length[d] - 1'b1;
+      row_arrive[d]          = drain_valid[d] && drain_ready[d];
+      result_fire[d]         = result_held[d] && !port_active[d];
+      drain_fire[d]          = row_held[d] && port_take[d];
+
+      result_held_next[d] = (result_held[d] && !result_fire[d]) || result_arrive[d];
+      row_held_next[d]    = (row_held[d] && !port_take[d]) || row_arrive[d];
+
+      rows_expected_next[d] = rows_expected[d];
+      if (row_arrive[d] && drain_last[d]) begin
+        rows_expected_next[d] = 1'b0;
+      end
+      if (result_arrive[d] && !result_arrive_empty[d]) begin
+        rows_expected_next[d] = 1'b1;
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Release issue
   // --------------------------------------------------------------------------
 
-  logic [SLOT_BITS-1:0]                  head_slot;
-  logic                                  issue;
-  logic                                  issue_data;
-  logic                                  issue_last;
-  logic [PAGE_BITS-1:0]                  issue_page;
-  logic [5:0]                            issue_count;
-  logic                                  link_free;
-  logic                                  last_free;
-  logic [SEQ_BITS-1:0]                   head_seq_next;
-  logic [BEAT_BITS-1:0]                  release_beat_next;
-  logic [PAGE_BITS-1:0]                  release_page_next;
+  logic [SLOT_BITS-1:0]                    head_slot;
+  logic                                    head_valid;
+  logic                                    head_empty;
+  logic                                    head_drained;
+  logic [BEAT_BITS-1:0]                    head_last_beat;
+  logic [4:0]                              head_tail;
+  logic [PAGE_BITS-1:0]                    head_first_page;
+  logic [1:0]                              head_tid;
+  logic [2:0]                              head_cause;
+  logic [NUM_DECODERS-1:0]                 head_port;
+  logic [SLOTS-1:0]                        after_select;
+  logic                                    after_valid;
+  logic                                    after_empty;
+  logic                                    after_drained;
+  logic [NUM_DECODERS-1:0]                 after_port;
+  logic                                    issue;
+  logic                                    issue_data;
+  logic                                    issue_last;
+  logic [PAGE_BITS-1:0]                    issue_page;
+  logic [5:0]                              issue_count;
+  logic                                    link_free;
+  logic                                    last_free;
+  logic [SEQ_BITS-1:0]                     head_seq_next;
+  logic [SLOTS-1:0]                        head_select_next;
+  logic [BEAT_BITS-1:0]                    release_beat_next;
+  logic [PAGE_BITS-1:0]                    release_page_next;
 
   always_comb begin
-    head_slot   = head_seq[SLOT_BITS-1:0];
+    head_slot    = head_seq[SLOT_BITS-1:0];
+    after_select = {head_select[SLOTS-2:0], head_select[SLOTS-1]};
+
+    // Head and next slot fields, selected by one-hot masks
+    head_valid      = |(slot_valid & head_select);
+    head_empty      = |(slot_empty & head_select);
+    head_drained    = |(slot_drained & head_select);
+    after_valid     = |(slot_valid & after_select);
+    after_empty     = |(slot_empty & after_select);
+    after_drained   = |(slot_drained & after_select);
+    head_last_beat  = '0;
+    head_tail       = '0;
+    head_first_page = '0;
+    head_tid        = '0;
+    head_cause      = '0;
+    head_port       = '0;
+    after_port      = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      head_last_beat  = head_last_beat  | (slot_last_beat[s]  & {BEAT_BITS{head_select[s]}});
+      head_tail       = head_tail       | (slot_tail[s]       & {5{head_select[s]}});
+      head_first_page = head_first_page | (slot_first_page[s] & {PAGE_BITS{head_select[s]}});
+      head_tid        = head_tid        | (slot_tid[s]        & {2{head_select[s]}});
+      head_cause      = head_cause      | (slot_cause[s]      & {3{head_select[s]}});
+      head_port       = head_port       | (slot_port[s]       & {NUM_DECODERS{head_select[s]}});
+      after_port      = after_port      | (slot_port[s]       & {NUM_DECODERS{after_select[s]}});
+    end
+
     issue       = release_go && (credits_used != 3'(OUT_ENTRIES));
-    issue_data  = issue && !slot_empty[head_slot];
-    issue_last  = slot_empty[head_slot] || (release_beat == slot_last_beat[head_slot]);
+    issue_data  = issue && !head_empty;
+    issue_last  = head_empty || (release_beat == head_last_beat);
 
     // Page of the beat, following the chunk's links
     if (release_beat == '0) begin
-      issue_page = slot_first_page[head_slot];
+      issue_page = head_first_page;
     end else if (release_beat[PAIR_BITS-1:0] == '0) begin
       issue_page = page_link[release_page];
     end else begin
@@ -165,10 +265,10 @@ module dcmp_reorder_buffer
     end
 
     // Bytes in the beat
-    if (slot_empty[head_slot]) begin
+    if (head_empty) begin
       issue_count = 6'd0;
-    end else if (issue_last && (slot_tail[head_slot] != '0)) begin
-      issue_count = {1'b0, slot_tail[head_slot]};
+    end else if (issue_last && (head_tail != '0)) begin
+      issue_count = {1'b0, head_tail};
     end else begin
       issue_count = 6'd32;
     end
@@ -179,12 +279,14 @@ module dcmp_reorder_buffer
     last_free = issue_data && issue_last;
 
     head_seq_next     = head_seq;
+    head_select_next  = head_select;
     release_beat_next = release_beat;
     release_page_next = release_page;
     if (issue) begin
       release_page_next = issue_page;
       if (issue_last) begin
         head_seq_next     = head_seq + 1'b1;
+        head_select_next  = after_select;
         release_beat_next = '0;
       end else begin
         release_beat_next = release_beat + 1'b1;
@@ -193,20 +295,22 @@ module dcmp_reorder_buffer
   end
 
   // --------------------------------------------------------------------------
-  // Results and drain ports
+  // Drain ports and pages
   // --------------------------------------------------------------------------
 
-  logic [NUM_DECODERS-1:0]                 result_fire;
-  logic [NUM_DECODERS-1:0]                 result_empty;
-  logic [NUM_DECODERS-1:0]                 drain_fire;
-  logic                                    error_fire;
+  logic [NUM_DECODERS-1:0]                 page_end;
   logic [NUM_DECODERS-1:0]                 port_active_next;
   logic [NUM_DECODERS-1:0]                 port_has_page_next;
+  logic [NUM_DECODERS-1:0]                 port_has_next_next;
   logic [NUM_DECODERS-1:0]                 port_first_next;
+  logic [NUM_DECODERS-1:0]                 port_head_next;
   logic [NUM_DECODERS-1:0][SLOT_BITS-1:0]  port_slot_next;
   logic [NUM_DECODERS-1:0][PAGE_BITS-1:0]  port_page_next;
+  logic [NUM_DECODERS-1:0][PAGE_BITS-1:0]  port_next_page_next;
+  logic [NUM_DECODERS-1:0][PAGE_BITS+1:0]  port_pages_left_next;
   logic [NUM_DECODERS-1:0][PAIR_BITS-1:0]  port_pair_next;
   logic [NUM_DECODERS-1:0][COUNT_BITS-1:0] port_written_next;
+  logic [NUM_DECODERS-1:0]                 port_writable;
 
   // Page allocation
   logic [NUM_DECODERS-1:0]                 need_page;
@@ -223,52 +327,22 @@ module dcmp_reorder_buffer
   logic [SLOTS-1:0]                        slot_valid_next;
   logic [SLOTS-1:0]                        slot_empty_next;
   logic [SLOTS-1:0]                        slot_drained_next;
-  logic [SLOTS-1:0][PORT_BITS-1:0]         slot_port_next;
+  logic [SLOTS-1:0][NUM_DECODERS-1:0]      slot_port_next;
   logic [SLOTS-1:0][1:0]                   slot_tid_next;
   logic [SLOTS-1:0][2:0]                   slot_cause_next;
   logic [SLOTS-1:0][BEAT_BITS-1:0]         slot_last_beat_next;
   logic [SLOTS-1:0][4:0]                   slot_tail_next;
   logic [SLOTS-1:0][PAGE_BITS-1:0]         slot_first_page_next;
   logic [PAGES-1:0][PAGE_BITS-1:0]         page_link_next;
-  logic [LENGTH_BITS-1:0]                  length_less_one;
 
   always_comb begin
-    error_fire = ferr_valid && ferr_ready;
-
-    // Transfers on each port
+    // Page requests from registered state only. A port asks for the page
+    // after its current one while it fills the current one, so the page
+    // decision is off the path of this cycle's handshakes.
     for (int d = 0; d < NUM_DECODERS; d++) begin
-      result_fire[d]  = res_valid[d] && res_ready[d];
-      result_empty[d] = !res_has_data[d] || (res_length[d] == '0);
-      drain_fire[d]   = drain_valid[d] && drain_ready[d];
-
-      port_active_next[d]   = port_active[d];
-      port_has_page_next[d] = port_has_page[d];
-      port_first_next[d]    = port_first[d];
-      port_slot_next[d]     = port_slot[d];
-      port_page_next[d]     = port_page[d];
-      port_pair_next[d]     = port_pair[d];
-      port_written_next[d]  = port_written[d];
-
-      if (drain_fire[d]) begin
-        port_pair_next[d]    = port_pair[d] + 1'b1;
-        port_written_next[d] = port_written[d] + 1'b1;
-        if (port_pair[d] == '1) begin
-          port_has_page_next[d] = 1'b0;
-        end
-        if (drain_last[d]) begin
-          port_active_next[d]   = 1'b0;
-          port_has_page_next[d] = 1'b0;
-        end
-      end
-
-      if (result_fire[d] && !result_empty[d]) begin
-        port_active_next[d]   = 1'b1;
-        port_has_page_next[d] = 1'b0;
-        port_first_next[d]    = 1'b1;
-        port_slot_next[d]     = res_seq[d][SLOT_BITS-1:0];
-        port_pair_next[d]     = '0;
-        port_written_next[d]  = '0;
-      end
+      need_page[d] = port_active[d] && (port_pages_left[d] != '0)
+                  && !(port_has_page[d] && port_has_next[d]);
+      head_need[d] = need_page[d] && port_head[d];
     end
 
     // Lowest free page, taken into the spare register
@@ -279,14 +353,7 @@ module dcmp_reorder_buffer
       end
     end
 
-    // The head chunk takes the spare page first; later chunks leave four.
-    // A chunk that becomes the head in this cycle is served as the head from
-    // the next cycle on, which keeps the head update off this path.
-    for (int d = 0; d < NUM_DECODERS; d++) begin
-      need_page[d] = port_active_next[d] && !port_has_page_next[d];
-      head_need[d] = need_page[d] && (port_slot_next[d] == head_slot);
-    end
-
+    // The head chunk takes the spare page first; later chunks leave four
     grant   = '0;
     granted = 1'b0;
     if (spare_valid) begin
@@ -305,6 +372,82 @@ module dcmp_reorder_buffer
       end
     end
 
+    // Port updates
+    slot_first_page_next = slot_first_page;
+    page_link_next       = page_link;
+    for (int d = 0; d < NUM_DECODERS; d++) begin
+      page_end[d]             = drain_fire[d] && (port_pair[d] == '1) && !row_last[d];
+      port_active_next[d]     = port_active[d];
+      port_has_page_next[d]   = port_has_page[d];
+      port_has_next_next[d]   = port_has_next[d];
+      port_first_next[d]      = port_first[d];
+      port_slot_next[d]       = port_slot[d];
+      port_page_next[d]       = port_page[d];
+      port_next_page_next[d]  = port_next_page[d];
+      port_pages_left_next[d] = port_pages_left[d];
+      port_pair_next[d]       = port_pair[d];
+      port_written_next[d]    = port_written[d];
+
+      if (drain_fire[d]) begin
+        port_pair_next[d]    = port_pair[d] + 1'b1;
+        port_written_next[d] = port_written[d] + 1'b1;
+        if (row_last[d]) begin
+          port_active_next[d]   = 1'b0;
+          port_has_page_next[d] = 1'b0;
+        end
+      end
+
+      // Next page becomes the current one at the page end
+      // Without it the port keeps its full page, to link the next one to
+      if (page_end[d]) begin
+        port_has_page_next[d] = port_has_next[d];
+        port_has_next_next[d] = 1'b0;
+        if (port_has_next[d]) begin
+          port_page_next[d] = port_next_page[d];
+        end
+      end
+
+      // Rows written from the next cycle on, before this cycle's grant
+      port_writable[d] = port_active_next[d] && port_has_page_next[d];
+
+      // Granted page, linked behind the port's current page
+      if (grant[d]) begin
+        port_pages_left_next[d] = port_pages_left[d] - 1'b1;
+        port_first_next[d]      = 1'b0;
+        if (port_first[d]) begin
+          slot_first_page_next[port_slot[d]] = spare_page;
+        end else begin
+          page_link_next[port_page[d]] = spare_page;
+        end
+        if (!port_has_page[d] || page_end[d]) begin
+          port_has_page_next[d] = 1'b1;
+          port_page_next[d]     = spare_page;
+        end else begin
+          port_has_next_next[d]  = 1'b1;
+          port_next_page_next[d] = spare_page;
+        end
+      end
+
+      if (result_fire[d]) begin
+        port_active_next[d]     = !result_empty[d];
+        port_has_page_next[d]   = 1'b0;
+        port_has_next_next[d]   = 1'b0;
+        port_first_next[d]      = 1'b1;
+        port_slot_next[d]       = result_slot[d];
+        port_pages_left_next[d] = result_empty[d] ? '0
+                                : (PAGE_BITS+2)'(result_last_beat[d][BEAT_BITS-1:4]) + 1'b1;
+        port_pair_next[d]       = '0;
+        port_written_next[d]    = '0;
+      end
+
+      // Head match for both outcomes of the release, selected last
+      if (issue && issue_last) begin
+        port_head_next[d] = (port_slot_next[d] == SLOT_BITS'(head_slot + 1'b1));
+      end else begin
+        port_head_next[d] = (port_slot_next[d] == head_slot);
+      end
+    end
+
     // Slot table updates
     slot_valid_next      = slot_valid;
     slot_empty_next      = slot_empty;
@@ -314,9 +457,6 @@ module dcmp_reorder_buffer
     slot_cause_next      = slot_cause;
     slot_last_beat_next  = slot_last_beat;
     slot_tail_next       = slot_tail;
-    slot_first_page_next = slot_first_page;
-    page_link_next       = page_link;
-    length_less_one      = '0;
 
     if (issue && issue_last) begin
       slot_valid_next[head_slot] = 1'b0;
@@ -324,17 +464,16 @@ module dcmp_reorder_buffer
 
     for (int d = 0; d < NUM_DECODERS; d++) begin
       if (result_fire[d]) begin
-        length_less_one = res_length[d] - 1'b1;
-        slot_valid_next[res_seq[d][SLOT_BITS-1:0]]     = 1'b1;
-        slot_empty_next[res_seq[d][SLOT_BITS-1:0]]     = result_empty[d];
-        slot_drained_next[res_seq[d][SLOT_BITS-1:0]]   = 1'b0;
-        slot_port_next[res_seq[d][SLOT_BITS-1:0]]      = PORT_BITS'(d);
-        slot_tid_next[res_seq[d][SLOT_BITS-1:0]]       = res_tid[d];
-        slot_cause_next[res_seq[d][SLOT_BITS-1:0]]     = res_cause[d];
-        slot_last_beat_next[res_seq[d][SLOT_BITS-1:0]] = length_less_one[5 +: BEAT_BITS];
-        slot_tail_next[res_seq[d][SLOT_BITS-1:0]]      = res_length[d][4:0];
+        slot_valid_next[result_slot[d]]     = 1'b1;
+        slot_empty_next[result_slot[d]]     = result_empty[d];
+        slot_drained_next[result_slot[d]]   = 1'b0;
+        slot_port_next[result_slot[d]]      = NUM_DECODERS'(1) << d;
+        slot_tid_next[result_slot[d]]       = result_tid[d];
+        slot_cause_next[result_slot[d]]     = result_cause[d];
+        slot_last_beat_next[result_slot[d]] = result_last_beat[d];
+        slot_tail_next[result_slot[d]]      = result_tail[d];
       end
-      if (drain_fire[d] && drain_last[d]) begin
+      if (drain_fire[d] && row_last[d]) begin
         slot_drained_next[port_slot[d]] = 1'b1;
       end
     end
@@ -343,22 +482,9 @@ module dcmp_reorder_buffer
       slot_valid_next[ferr_seq[SLOT_BITS-1:0]]   = 1'b1;
       slot_empty_next[ferr_seq[SLOT_BITS-1:0]]   = 1'b1;
       slot_drained_next[ferr_seq[SLOT_BITS-1:0]] = 1'b0;
+      slot_port_next[ferr_seq[SLOT_BITS-1:0]]    = '0;
       slot_tid_next[ferr_seq[SLOT_BITS-1:0]]     = ferr_tid;
       slot_cause_next[ferr_seq[SLOT_BITS-1:0]]   = ferr_cause;
-    end
-
-    // Granted page, linked behind the port's current page
-    for (int d = 0; d < NUM_DECODERS; d++) begin
-      if (grant[d]) begin
-        if (port_first_next[d]) begin
-          slot_first_page_next[port_slot_next[d]] = spare_page;
-        end else begin
-          page_link_next[port_page[d]] = spare_page;
-        end
-        port_has_page_next[d] = 1'b1;
-        port_page_next[d]     = spare_page;
-        port_first_next[d]    = 1'b0;
-      end
     end
 
     // Free list
@@ -395,65 +521,68 @@ module dcmp_reorder_buffer
   // A head row counts as readable one cycle after its write was taken, so
   // the reservation never depends on the drain handshakes of this cycle.
   // The release reserves its bank pair only when it will hold a credit, so
-  // a stalled output does not block the drains. The grants are formed for
-  // both outcomes and m_axis_tready only selects between them.
-  logic [SLOT_BITS-1:0]                    after_slot;
-  logic [COUNT_BITS-1:0]                   head_written;
-  logic [COUNT_BITS-1:0]                   after_written;
+  // a stalled output does not block the drains. Every register that
+  // m_axis_tready reaches is computed for both of its values, and the port
+  // only selects between them in front of the flop.
+  logic [NUM_DECODERS-1:0]                 stay_below;
+  logic [NUM_DECODERS-1:0]                 step_below;
+  logic [NUM_DECODERS-1:0]                 written_any;
   logic                                    stay_readable;
   logic                                    step_readable;
   logic                                    after_readable;
   logic                                    go_readable;
   logic                                    go_empty;
   logic                                    room_held;
-  logic                                    room_next;
-  logic                                    release_go_next;
-  logic                                    go_bank;
+  logic                                    room_depart;
+  logic                                    release_go_held;
+  logic                                    release_go_depart;
+  logic                                    go_bank_held;
+  logic                                    go_bank_depart;
   logic [1:0]                              go_pair;
   logic [1:0][NUM_DECODERS-1:0]            eligible;
   logic [1:0][NUM_DECODERS-1:0]            grant_case;
   logic [NUM_DECODERS-1:0][1:0]            port_bank_pair;
-  logic [NUM_DECODERS-1:0]                 drain_ready_next;
-  logic [NUM_DECODERS-1:0][BANK_PAIRS-1:0] port_bank_select_next;
+  logic [NUM_DECODERS-1:0]                 take_held;
+  logic [NUM_DECODERS-1:0]                 take_depart;
+  logic [NUM_DECODERS-1:0]                 ready_held;
+  logic [NUM_DECODERS-1:0]                 ready_depart;
+  logic [NUM_DECODERS-1:0][BANK_PAIRS-1:0] bank_select_held;
+  logic [NUM_DECODERS-1:0][BANK_PAIRS-1:0] bank_select_depart;
   logic [NUM_DECODERS-1:0]                 res_ready_next;
   logic [PORT_BITS-1:0]                    rotate_next;
 
   always_comb begin
     // Readable next beat for each outcome of this cycle's issue
-    after_slot    = head_slot + 1'b1;
-    head_written  = '0;
-    after_written = '0;
     for (int d = 0; d < NUM_DECODERS; d++) begin
-      if (slot_port[head_slot] == PORT_BITS'(d)) begin
-        head_written = port_written[d];
-      end
-      if (slot_port[after_slot] == PORT_BITS'(d)) begin
-        after_written = port_written[d];
-      end
+      stay_below[d]  = {1'b0, release_beat} < port_written[d];
+      step_below[d]  = ({1'b0, release_beat} + 1'b1) < port_written[d];
+      written_any[d] = port_written[d] != '0;
     end
-    stay_readable  = slot_valid[head_slot]
-                  && (slot_empty[head_slot] || slot_drained[head_slot] || ({1'b0, release_beat} < head_written));
-    step_readable  = slot_valid[head_slot]
-                  && (slot_drained[head_slot] || ({1'b0, release_beat} + 1'b1 < head_written));
-    after_readable = slot_valid[after_slot]
-                  && (slot_empty[after_slot] || slot_drained[after_slot] || (after_written != '0));
+    stay_readable  = head_valid
+                  && (head_empty || head_drained || ((head_port & stay_below) != '0));
+    step_readable  = head_valid
+                  && (head_drained || ((head_port & step_below) != '0));
+    after_readable = after_valid
+                  && (after_empty || after_drained || ((after_port & written_any) != '0));
 
     if (!issue) begin
       go_readable = stay_readable;
-      go_empty    = slot_empty[head_slot];
+      go_empty    = head_empty;
     end else if (!issue_last) begin
       go_readable = step_readable;
       go_empty    = 1'b0;
     end else begin
       go_readable = after_readable;
-      go_empty    = slot_empty[after_slot];
+      go_empty    = after_empty;
     end
 
-    room_held       = (credits_used + 3'(issue)) != 3'(OUT_ENTRIES);
-    room_next       = room_held || (m_axis_tvalid && m_axis_tready);
-    release_go_next = go_readable && (go_empty || room_next);
-    go_bank         = go_readable && !go_empty && room_next;
-    go_pair         = release_beat_next[1:0];
+    room_held         = (credits_used + 3'(issue)) != 3'(OUT_ENTRIES);
+    room_depart       = room_held || m_axis_tvalid;
+    release_go_held   = go_readable && (go_empty || room_held);
+    release_go_depart = go_readable && (go_empty || room_depart);
+    go_bank_held      = go_readable && !go_empty && room_held;
+    go_bank_depart    = go_readable && !go_empty && room_depart;
+    go_pair           = release_beat_next[1:0];
 
     // Bank pairs: release first, then the ports in rotating order
     for (int d = 0; d < NUM_DECODERS; d++) begin
@@ -462,8 +591,7 @@ module dcmp_reorder_buffer
 
     for (int c = 0; c < 2; c++) begin
       for (int d = 0; d < NUM_DECODERS; d++) begin
-        eligible[c][d] = port_active_next[d]
-                      && port_has_page_next[d]
+        eligible[c][d] = port_writable[d]
                       && !((c == 1) && (port_bank_pair[d] == go_pair));
       end
       for (int d = 0; d < NUM_DECODERS; d++) begin
@@ -477,12 +605,17 @@ module dcmp_reorder_buffer
       end
     end
 
+    // The row register takes a row when it will be empty or taken
     for (int d = 0; d < NUM_DECODERS; d++) begin
-      drain_ready_next[d] = go_bank ? grant_case[1][d] : grant_case[0][d];
+      take_held[d]    = go_bank_held ? grant_case[1][d] : grant_case[0][d];
+      take_depart[d]  = go_bank_depart ? grant_case[1][d] : grant_case[0][d];
+      ready_held[d]   = take_held[d] || !row_held_next[d];
+      ready_depart[d] = take_depart[d] || !row_held_next[d];
       for (int k = 0; k < BANK_PAIRS; k++) begin
-        port_bank_select_next[d][k] = drain_ready_next[d] && (port_bank_pair[d] == 2'(k));
+        bank_select_held[d][k]   = take_held[d] && (port_bank_pair[d] == 2'(k));
+        bank_select_depart[d][k] = take_depart[d] && (port_bank_pair[d] == 2'(k));
       end
-      res_ready_next[d] = !port_active_next[d];
+      res_ready_next[d] = !result_held_next[d] && !rows_expected_next[d];
     end
 
     if (int'(rotate) == NUM_DECODERS - 1) begin
@@ -496,10 +629,10 @@ module dcmp_reorder_buffer
   // Bank pair inputs
   // --------------------------------------------------------------------------
 
-  logic [BANK_PAIRS-1:0]                 bank_ce_next;
-  logic [BANK_PAIRS-1:0]                 bank_we_next;
-  logic [BANK_PAIRS-1:0][WORD_BITS-1:0]  bank_addr_next;
-  logic [BANK_PAIRS-1:0][255:0]          bank_wdata_next;
+  logic [BANK_PAIRS-1:0]                   bank_ce_next;
+  logic [BANK_PAIRS-1:0]                   bank_we_next;
+  logic [BANK_PAIRS-1:0][WORD_BITS-1:0]    bank_addr_next;
+  logic [BANK_PAIRS-1:0][255:0]            bank_wdata_next;
 
   always_comb begin
     for (int k = 0; k < BANK_PAIRS; k++) begin
@@ -508,9 +641,9 @@ module dcmp_reorder_buffer
       bank_addr_next[k]  = bank_addr[k];
       bank_wdata_next[k] = '0;
       for (int d = 0; d < NUM_DECODERS; d++) begin
-        bank_wdata_next[k] = bank_wdata_next[k] | (drain_data[d] & {256{port_bank_select[d][k]}});
+        bank_wdata_next[k] = bank_wdata_next[k] | (row_data[d] & {256{port_bank_select[d][k]}});
         if (port_bank_select[d][k]) begin
-          bank_ce_next[k]   = drain_valid[d];
+          bank_ce_next[k]   = row_held[d];
           bank_we_next[k]   = 1'b1;
           bank_addr_next[k] = {port_page[d], port_pair[d][PAIR_BITS-1:2]};
         end
@@ -542,70 +675,111 @@ module dcmp_reorder_buffer
   // Output register and queue
   // --------------------------------------------------------------------------
 
-  logic [255:0]                          land_data;
-  logic                                  out_free;
-  logic                                  depart;
-  logic                                  queue_push;
-  logic                                  queue_pop;
-  logic [255:0]                          out_data_next;
-  logic [5:0]                            out_count_next;
-  logic                                  out_last_next;
-  logic [1:0]                            out_tid_next;
-  logic [2:0]                            out_cause_next;
-  logic                                  out_load;
-  logic [31:0]                           out_keep_next;
+  // The next beat is formed without m_axis_tready, which then only selects
+  // between it and the beat held in the output register
+  logic [255:0]                            land_data;
+  logic                                    queue_any;
+  logic                                    push_free;
+  logic                                    push_held;
+  logic                                    pop_held;
+  logic [1:0]                              queue_write_step;
+  logic [1:0]                              queue_read_step;
+  logic [255:0]                            out_data_next;
+  logic [31:0]                             out_keep_next;
+  logic                                    out_last_next;
+  logic [1:0]                              out_tid_next;
+  logic [2:0]                              out_cause_next;
+  logic                                    out_valid_next;
+  logic [3:0]                              out_user_next;
+  logic [255:0]                            hold_data;
+  logic [31:0]                             hold_keep;
+  logic                                    hold_last;
+  logic [1:0]                              hold_tid;
+  logic [3:0]                              hold_user;
 
   always_comb begin
-    land_data = bank_rdata[read_pair];
-    out_free  = !m_axis_tvalid || m_axis_tready;
-    depart    = m_axis_tvalid && m_axis_tready;
-    queue_pop = out_free && (queue_fill != '0);
-    out_load  = out_free && ((queue_fill != '0) || read_valid);
+    land_data = '0;
+    for (int k = 0; k < BANK_PAIRS; k++) begin
+      land_data = land_data | (bank_rdata[k] & {256{read_select[k]}});
+    end
+    queue_any = queue_fill != '0;
 
-    if (queue_fill != '0) begin
+    // Queue moves when the output register is free, or when it is not
+    push_free = read_valid && queue_any;
+    push_held = read_valid && m_axis_tvalid;
+    pop_held  = !m_axis_tvalid && queue_any;
+    if (!m_axis_tvalid) begin
+      push_held = read_valid && queue_any;
+    end
+
+    queue_write_step = (queue_write == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_write + 1'b1;
+    queue_read_step  = (queue_read == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_read + 1'b1;
+
+    if (queue_any) begin
       out_data_next  = queue_data[queue_read];
-      out_count_next = queue_count[queue_read];
+      out_keep_next  = queue_keep[queue_read];
       out_last_next  = queue_last[queue_read];
       out_tid_next   = queue_tid[queue_read];
       out_cause_next = queue_cause[queue_read];
     end else begin
       out_data_next  = land_data;
-      out_count_next = read_count;
+      out_keep_next  = read_keep;
       out_last_next  = read_last;
       out_tid_next   = read_tid;
       out_cause_next = read_cause;
     end
-
-    for (int i = 0; i < 32; i++) begin
-      out_keep_next[i] = (6'(i) < out_count_next);
+    out_valid_next = queue_any || read_valid;
+    if (!out_valid_next) begin
+      out_keep_next  = '0;
+      out_last_next  = 1'b0;
+      out_tid_next   = '0;
+      out_cause_next = CAUSE_NONE;
     end
+    out_user_next  = {out_cause_next, out_cause_next != CAUSE_NONE};
 
-    queue_push = read_valid && !(out_free && (queue_fill == '0));
+    // Held beat, or the next one into an empty register
+    hold_data = m_axis_tvalid ? m_axis_tdata : out_data_next;
+    hold_keep = m_axis_tvalid ? m_axis_tkeep : out_keep_next;
+    hold_last = m_axis_tvalid ? m_axis_tlast : out_last_next;
+    hold_tid  = m_axis_tvalid ? m_axis_tid   : out_tid_next;
+    hold_user = m_axis_tvalid ? m_axis_tuser : out_user_next;
   end
 
   // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
 
+  logic                                    out_free;
+
+  assign out_free = !m_axis_tvalid || m_axis_tready;
+
   // Control state
   always_ff @(posedge clk) begin
     if (rst) begin
+      result_held      <= '0;
+      rows_expected    <= '0;
+      row_held         <= '0;
       slot_valid       <= '0;
       slot_empty       <= '0;
       slot_drained     <= '0;
       slot_port        <= '0;
       port_active      <= '0;
       port_has_page    <= '0;
+      port_has_next    <= '0;
       port_first       <= '0;
+      port_head        <= '1;
       port_slot        <= '0;
+      port_pages_left  <= '0;
       port_pair        <= '0;
       port_written     <= '0;
+      port_take        <= '0;
       port_bank_select <= '0;
       rotate           <= '0;
       free_map         <= '1;
       spare_valid      <= 1'b0;
       free_count       <= (PAGE_BITS+1)'(PAGES);
       head_seq         <= '0;
+      head_select      <= SLOTS'(1);
       release_beat     <= '0;
       release_go       <= 1'b0;
       credits_used     <= '0;
@@ -626,58 +800,101 @@ module dcmp_reorder_buffer
       m_axis_tid       <= '0;
       m_axis_tuser     <= '0;
     end else begin
+      result_held      <= result_held_next;
+      rows_expected    <= rows_expected_next;
+      row_held         <= row_held_next;
       slot_valid       <= slot_valid_next;
       slot_empty       <= slot_empty_next;
       slot_drained     <= slot_drained_next;
       slot_port        <= slot_port_next;
       port_active      <= port_active_next;
       port_has_page    <= port_has_page_next;
+      port_has_next    <= port_has_next_next;
       port_first       <= port_first_next;
+      port_head        <= port_head_next;
       port_slot        <= port_slot_next;
+      port_pages_left  <= port_pages_left_next;
       port_pair        <= port_pair_next;
       port_written     <= port_written_next;
-      port_bank_select <= port_bank_select_next;
       rotate           <= rotate_next;
       free_map         <= free_map_next;
       spare_valid      <= spare_valid_next;
       free_count       <= free_count_next;
       head_seq         <= head_seq_next;
+      head_select      <= head_select_next;
       release_beat     <= release_beat_next;
-      release_go       <= release_go_next;
-      credits_used     <= credits_used + 3'(issue) - 3'(depart);
       access_valid     <= issue;
       read_valid       <= access_valid;
       bank_ce          <= bank_ce_next;
       bank_we          <= bank_we_next;
       res_ready        <= res_ready_next;
-      drain_ready      <= drain_ready_next;
       ferr_ready       <= 1'b1;
-      seq_release      <= depart && m_axis_tlast;
 
-      // Queue pointers
-      if (queue_push) begin
-        queue_write <= (queue_write == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_write + 1'b1;
+      // Final selects on m_axis_tready
+      if (m_axis_tready) begin
+        release_go       <= release_go_depart;
+        port_take        <= take_depart;
+        drain_ready      <= ready_depart;
+        port_bank_select <= bank_select_depart;
+        credits_used     <= credits_used + 3'(issue) - 3'(m_axis_tvalid);
+        seq_release      <= m_axis_tvalid && m_axis_tlast;
+        if (push_free) begin
+          queue_write <= queue_write_step;
+        end
+        if (queue_any) begin
+          queue_read <= queue_read_step;
+        end
+        queue_fill <= queue_fill + 2'(push_free) - 2'(queue_any);
+      end else begin
+        release_go       <= release_go_held;
+        port_take        <= take_held;
+        drain_ready      <= ready_held;
+        port_bank_select <= bank_select_held;
+        credits_used     <= credits_used + 3'(issue);
+        seq_release      <= 1'b0;
+        if (push_held) begin
+          queue_write <= queue_write_step;
+        end
+        if (pop_held) begin
+          queue_read <= queue_read_step;
+        end
+        queue_fill <= queue_fill + 2'(push_held) - 2'(pop_held);
       end
-      if (queue_pop) begin
-        queue_read <= (queue_read == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_read + 1'b1;
-      end
-      queue_fill <= queue_fill + 2'(queue_push) - 2'(queue_pop);
 
       // Output register
-      if (out_free) begin
-        m_axis_tvalid <= out_load;
-      end
-      if (out_load) begin
-        m_axis_tkeep <= out_keep_next;
-        m_axis_tlast <= out_last_next;
-        m_axis_tid   <= out_tid_next;
-        m_axis_tuser <= {out_cause_next, out_cause_next != CAUSE_NONE};
+      if (m_axis_tready) begin
+        m_axis_tvalid <= out_valid_next;
+        m_axis_tkeep  <= out_keep_next;
+        m_axis_tlast  <= out_last_next;
+        m_axis_tid    <= out_tid_next;
+        m_axis_tuser  <= out_user_next;
+      end else begin
+        m_axis_tvalid <= m_axis_tvalid || out_valid_next;
+        m_axis_tkeep  <= hold_keep;
+        m_axis_tlast  <= hold_last;
+        m_axis_tid    <= hold_tid;
+        m_axis_tuser  <= hold_user;
       end
     end
   end
 
   // Data state, no reset
   always_ff @(posedge clk) begin
+    for (int d = 0; d < NUM_DECODERS; d++) begin
+      if (res_ready[d]) begin
+        result_slot[d]      <= res_seq[d][SLOT_BITS-1:0];
+        result_tid[d]       <= res_tid[d];
+        result_cause[d]     <= res_cause[d];
+        result_empty[d]     <= result_arrive_empty[d];
+        result_last_beat[d] <= arrive_less_one[d][5 +: BEAT_BITS];
+        result_tail[d]      <= res_length[d][4:0];
+      end
+      if (drain_ready[d]) begin
+        row_data[d] <= drain_data[d];
+        row_last[d] <= drain_last[d];
+      end
+    end
+
     slot_tid        <= slot_tid_next;
     slot_cause      <= slot_cause_next;
     slot_last_beat  <= slot_last_beat_next;
@@ -685,6 +902,7 @@ module dcmp_reorder_buffer
     slot_first_page <= slot_first_page_next;
     page_link       <= page_link_next;
     port_page       <= port_page_next;
+    port_next_page  <= port_next_page_next;
     spare_page      <= spare_page_next;
     release_page    <= release_page_next;
     bank_addr       <= bank_addr_next;
@@ -694,25 +912,27 @@ module dcmp_reorder_buffer
     access_pair  <= release_beat[1:0];
     access_last  <= issue_last;
     access_count <= issue_count;
-    access_tid   <= slot_tid[head_slot];
-    access_cause <= slot_cause[head_slot];
-    read_pair    <= access_pair;
+    access_tid   <= head_tid;
+    access_cause <= head_cause;
+    read_select  <= BANK_PAIRS'(1) << access_pair;
     read_last    <= access_last;
-    read_count   <= access_count;
+    for (int i = 0; i < 32; i++) begin
+      read_keep[i] <= (6'(i) < access_count);
+    end
     read_tid     <= access_tid;
     read_cause   <= access_cause;
 
-    if (queue_push) begin
+    // The entry at the write pointer is free or leaves in this cycle
+    // whenever read data lands, so it is written without the push decision
+    if (read_valid) begin
       queue_data[queue_write]  <= land_data;
-      queue_count[queue_write] <= read_count;
+      queue_keep[queue_write]  <= read_keep;
       queue_last[queue_write]  <= read_last;
       queue_tid[queue_write]   <= read_tid;
       queue_cause[queue_write] <= read_cause;
     end
 
-    if (out_load) begin
-      m_axis_tdata <= out_data_next;
-    end
+    m_axis_tdata <= m_axis_tready ? out_data_next : hold_data;
   end
 
   // --------------------------------------------------------------------------
@@ -722,13 +942,27 @@ module dcmp_reorder_buffer
   always_ff @(posedge clk) begin
     if (!rst) begin
       for (int d = 0; d < NUM_DECODERS; d++) begin
+        if (result_arrive[d]) begin
+          assert (!rows_expected[d])
+            else $error("reorder buffer: result before the last row of the previous chunk");
+        end
+        if (row_arrive[d]) begin
+          assert (rows_expected[d])
+            else $error("reorder buffer: row without a result");
+        end
         if (result_fire[d]) begin
-          assert (!slot_valid[res_seq[d][SLOT_BITS-1:0]])
+          assert (!slot_valid[result_slot[d]])
             else $error("reorder buffer: result for a slot in use");
         end
         if (drain_fire[d]) begin
-          assert (drain_last[d] == (port_written[d] == {1'b0, slot_last_beat[port_slot[d]]}))
+          assert (row_last[d] == (port_written[d] == {1'b0, slot_last_beat[port_slot[d]]}))
             else $error("reorder buffer: drain_last does not match the result length");
+          assert (port_has_page[d])
+            else $error("reorder buffer: row taken without a page");
+        end
+        if (drain_fire[d] && row_last[d]) begin
+          assert (!port_has_next[d] && (port_pages_left[d] == '0))
+            else $error("reorder buffer: chunk ended with pages still allocated");
         end
       end
       if (error_fire) begin
@@ -743,11 +977,20 @@ module dcmp_reorder_buffer
           end
         end
       end
-      assert (!(release_go && !slot_empty[head_slot] && !issue))
+      assert (head_select == (SLOTS'(1) << head_slot))
+        else $error("reorder buffer: head select out of step");
+      for (int d = 0; d < NUM_DECODERS; d++) begin
+        assert (port_head[d] == (port_slot[d] == head_slot))
+          else $error("reorder buffer: port head flag out of step");
+      end
+      assert (!(release_go && !head_empty && !issue))
         else $error("reorder buffer: bank pair reserved without a credit");
       assert ((head_need & (head_need - 1'b1)) == '0)
         else $error("reorder buffer: two ports hold the head chunk");
-      assert (!(queue_push && !queue_pop && (queue_fill == 2'(QUEUE_DEPTH))))
+      assert (!(read_valid && !queue_any && !out_free && (queue_fill == 2'(QUEUE_DEPTH))))
+        else $error("reorder buffer: output queue overflow");
+      assert (!((m_axis_tready ? push_free : push_held) && (queue_fill == 2'(QUEUE_DEPTH))
+                && !(m_axis_tready ? queue_any : pop_held)))
         else $error("reorder buffer: output queue overflow");
     end
   end
