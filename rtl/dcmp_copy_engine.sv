@@ -32,10 +32,11 @@ module dcmp_copy_engine
   output logic                   drain_last
 );
 
-  localparam int PTR_BITS      = (CMD_DEPTH > 1) ? $clog2(CMD_DEPTH) : 1;
-  localparam int COUNT_BITS    = $clog2(CMD_DEPTH + 1);
-  localparam int HISTORY_REACH = 112;
-  localparam int BANKS         = 8;
+  localparam int PTR_BITS         = (CMD_DEPTH > 1) ? $clog2(CMD_DEPTH) : 1;
+  localparam int COUNT_BITS       = $clog2(CMD_DEPTH + 1);
+  localparam int HISTORY_REACH    = 112;
+  localparam int BANKS            = 8;
+  localparam int UNREADABLE_BYTES = 48;
 
   // One pipeline slot: a whole command, or one segment of a split command
   typedef struct packed {
@@ -51,7 +52,8 @@ module dcmp_copy_engine
     logic [6:0]               base2;
     logic [2:0]               upper1;
     logic [2:0]               upper2;
-    logic                     pair_odd;
+    logic                     lane1;
+    logic                     lane2;
     logic                     last_op;
     logic [4:0]               end_lane;
     logic [2:0]               cause;
@@ -141,12 +143,23 @@ module dcmp_copy_engine
   logic [15:0]             a_mask2;
   logic [BANKS-1:0]        a_banks1;
   logic [BANKS-1:0]        a_banks2;
-  logic                    a_same_rows;
+  logic [10:0]             a_low_row1;
+  logic [10:0]             a_low_row2;
+  logic [10:0]             a_low_prev1;
+  logic [10:0]             a_low_prev2;
+  logic                    a_one_row1;
+  logic                    a_one_row2;
+  logic                    a_shared;
   logic                    a_take;
   logic                    a_load;
 
   logic [15:0]             head_mask1;
   logic [15:0]             head_mask2;
+  logic [15:0]             head_low1;
+  logic [15:0]             head_low2;
+  logic [15:0]             head_high1;
+  logic [15:0]             head_high2;
+  logic [10:0]             head_low_prev2;
 
   function automatic logic [BANKS-1:0] pair_banks(input logic [2:0] bank);
     logic [BANKS-1:0] banks;
@@ -162,6 +175,13 @@ module dcmp_copy_engine
       head_mask2[lane] = (5'(lane) >= fifo_head.split_lane) && (5'(lane) < fifo_head.end_lane);
     end
   end
+
+  // First and last source byte of each segment
+  assign head_low1      = fifo_head.offset1 + 16'(fifo_head.first_lane);
+  assign head_low2      = fifo_head.offset2 + 16'(fifo_head.split_lane);
+  assign head_high1     = fifo_head.offset1 + 16'(fifo_head.split_lane - 5'd1);
+  assign head_high2     = fifo_head.offset2 + 16'(fifo_head.end_lane - 5'd1);
+  assign head_low_prev2 = head_low2[15:5] - 11'd1;
 
   assign a_load   = (fifo_count != '0) && (!a_valid || a_take);
   assign fifo_pop = a_load;
@@ -187,7 +207,14 @@ module dcmp_copy_engine
       a_mask2     <= head_mask2;
       a_banks1    <= pair_banks(fifo_head.offset1[7:5]);
       a_banks2    <= pair_banks(fifo_head.offset2[7:5]);
-      a_same_rows <= (fifo_head.offset1[15:5] == fifo_head.offset2[15:5]);
+      a_low_row1  <= head_low1[15:5];
+      a_low_row2  <= head_low2[15:5];
+      a_low_prev1 <= head_low1[15:5] - 11'd1;
+      a_low_prev2 <= head_low_prev2;
+      a_one_row1  <= (head_low1[5] == head_high1[5]);
+      a_one_row2  <= (head_low2[5] == head_high2[5]);
+      a_shared    <= (head_low2[15:5] == fifo_head.offset1[15:5]) ||
+                     ((head_low2[5] == head_high2[5]) && (head_low_prev2 == fifo_head.offset1[15:5]));
     end
   end
 
@@ -202,13 +229,19 @@ module dcmp_copy_engine
   logic                    a_is_end;
 
   logic                    b_phase;
-  logic                    kept_valid;
-  logic [10:0]             kept_row;
+  logic [1:0]              kept_valid;
+  logic [10:0]             kept_row [2];
+  logic                    kept_newest;
 
   logic [10:0]             row1;
   logic [10:0]             row2;
-  logic                    kept_hit1;
-  logic                    kept_hit2;
+  logic [1:0]              kept_hit1;
+  logic [1:0]              kept_hit2;
+  logic                    hit1;
+  logic                    hit2;
+  logic                    need1;
+  logic                    need2;
+  logic                    fresh_lane;
   logic                    op_first;
   logic [10:0]             op_row;
   logic [10:0]             op_row_next;
@@ -228,11 +261,13 @@ module dcmp_copy_engine
   logic                    p_valid;
   slot_t                   p_op;
   logic                    p_fresh;
+  logic                    p_lane;
   logic [1:0]              p_even_bank;
   logic [1:0]              p_odd_bank;
   logic                    m_valid;
   slot_t                   m_op;
   logic                    m_fresh;
+  logic                    m_lane;
   logic [1:0]              m_even_bank;
   logic [1:0]              m_odd_bank;
   logic                    e_valid;
@@ -257,18 +292,41 @@ module dcmp_copy_engine
   assign a_is_start = (a_cmd.kind == KIND_START);
   assign a_is_end   = (a_cmd.kind == KIND_END);
 
+  // Kept row pairs that hold every source byte of a segment
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      kept_hit1[lane] = kept_valid[lane] &&
+                        ((a_low_row1 == kept_row[lane]) || (a_one_row1 && (a_low_prev1 == kept_row[lane])));
+      kept_hit2[lane] = kept_valid[lane] &&
+                        ((a_low_row2 == kept_row[lane]) || (a_one_row2 && (a_low_prev2 == kept_row[lane])));
+    end
+  end
+
   // Row pair of this slot
   assign row1        = a_base1[15:5];
   assign row2        = a_base2[15:5];
-  assign kept_hit1   = kept_valid && (kept_row == row1);
-  assign kept_hit2   = kept_valid && (kept_row == row2);
-  assign op_first    = !b_phase && a_window1;
+  assign hit1        = kept_hit1 != 2'b00;
+  assign hit2        = kept_hit2 != 2'b00;
+  assign need1       = !b_phase && a_window1 && !hit1;
+  assign need2       = a_window2 && !hit2;
+  assign op_first    = need1;
   assign op_row      = op_first ? row1 : row2;
   assign op_row_next = op_row + 11'd1;
   assign op_banks    = op_first ? a_banks1 : a_banks2;
-  assign split       = op_first && a_window2 && !a_same_rows;
-  assign fresh       = op_first ? !kept_hit1 : (a_window2 && !kept_hit2);
+  assign split       = need1 && need2 && !a_shared;
+  assign fresh       = need1 || need2;
   assign bank_low    = op_row[2:0];
+
+  // A fresh pair goes to the lane pair that the other segment does not use
+  always_comb begin
+    if (!b_phase && a_window1 && hit1) begin
+      fresh_lane = !kept_hit1[1];
+    end else if (a_window2 && hit2) begin
+      fresh_lane = !kept_hit2[1];
+    end else begin
+      fresh_lane = !kept_newest;
+    end
+  end
 
   // Stalls
   assign end_in_flight  = (p_valid && (p_op.kind == KIND_END)) ||
@@ -298,7 +356,8 @@ module dcmp_copy_engine
     b_op.base2    = a_base2[6:0];
     b_op.upper1   = a_base1[6:4] + 3'd1;
     b_op.upper2   = a_base2[6:4] + 3'd1;
-    b_op.pair_odd = op_row[0];
+    b_op.lane1    = hit1 ? kept_hit1[1] : fresh_lane;
+    b_op.lane2    = hit2 ? kept_hit2[1] : fresh_lane;
     b_op.last_op  = !split;
     b_op.end_lane = a_cmd.end_lane;
     b_op.cause    = a_end.cause;
@@ -307,21 +366,23 @@ module dcmp_copy_engine
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      b_phase    <= 1'b0;
-      kept_valid <= 1'b0;
+      b_phase     <= 1'b0;
+      kept_valid  <= 2'b00;
+      kept_newest <= 1'b0;
     end else if (b_fire) begin
       b_phase <= split;
       if (a_is_start) begin
-        kept_valid <= 1'b0;
+        kept_valid <= 2'b00;
       end else if (fresh) begin
-        kept_valid <= 1'b1;
+        kept_valid[fresh_lane] <= 1'b1;
+        kept_newest            <= fresh_lane;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (b_fire && fresh) begin
-      kept_row <= op_row;
+      kept_row[fresh_lane] <= op_row;
     end
   end
 
@@ -355,6 +416,11 @@ module dcmp_copy_engine
       p_fresh <= b_fire && fresh;
       m_fresh <= p_fresh;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    p_lane <= fresh_lane;
+    m_lane <= p_lane;
   end
 
   always_ff @(posedge clk) begin
@@ -431,14 +497,15 @@ module dcmp_copy_engine
     );
   end
 
-  // Read lanes after the bank select
-  logic [255:0]            even_lane;
-  logic [255:0]            odd_lane;
+  // Two read lane pairs after the bank select, so that a segment can use a kept
+  // pair while the other segment's pair is read
+  logic [255:0]            even_lane [2];
+  logic [255:0]            odd_lane [2];
 
   always_ff @(posedge clk) begin
     if (m_fresh) begin
-      even_lane <= bank_rdata[{m_even_bank, 1'b0}];
-      odd_lane  <= bank_rdata[{m_odd_bank, 1'b1}];
+      even_lane[m_lane] <= bank_rdata[{m_even_bank, 1'b0}];
+      odd_lane[m_lane]  <= bank_rdata[{m_odd_bank, 1'b1}];
     end
   end
 
@@ -453,7 +520,8 @@ module dcmp_copy_engine
   logic [2:0]              slot2;
   logic [255:0]            history_pair1;
   logic [255:0]            history_pair2;
-  logic [511:0]            window_rows;
+  logic [511:0]            window_rows1;
+  logic [511:0]            window_rows2;
   logic [255:0]            window_pair1;
   logic [255:0]            window_pair2;
   logic [255:0]            source1;
@@ -477,14 +545,26 @@ module dcmp_copy_engine
   assign e_start = e_valid && (e_op.kind == KIND_START);
   assign e_end   = e_valid && (e_op.kind == KIND_END);
 
+  // A lane pair holds byte a of its rows at position a[5:0], so the 32 bytes
+  // from a source position are a rotation of the pair by its half-row a[5:4]
+  function automatic logic [255:0] rotate_pair(input logic [511:0] rows, input logic [1:0] half);
+    case (half)
+      2'd0:    return rows[255:0];
+      2'd1:    return rows[383:128];
+      2'd2:    return rows[511:256];
+      default: return {rows[127:0], rows[511:384]};
+    endcase
+  endfunction
+
   // Source half-rows
   assign slot1         = e_op.base1[6:4];
   assign slot2         = e_op.base2[6:4];
   assign history_pair1 = {history[e_op.upper1], history[slot1]};
   assign history_pair2 = {history[e_op.upper2], history[slot2]};
-  assign window_rows   = e_op.pair_odd ? {even_lane, odd_lane} : {odd_lane, even_lane};
-  assign window_pair1  = e_op.base1[4] ? window_rows[383:128] : window_rows[255:0];
-  assign window_pair2  = e_op.base2[4] ? window_rows[383:128] : window_rows[255:0];
+  assign window_rows1  = {odd_lane[e_op.lane1], even_lane[e_op.lane1]};
+  assign window_rows2  = {odd_lane[e_op.lane2], even_lane[e_op.lane2]};
+  assign window_pair1  = rotate_pair(window_rows1, e_op.base1[5:4]);
+  assign window_pair2  = rotate_pair(window_rows2, e_op.base2[5:4]);
   assign source1       = e_op.window1 ? window_pair1 : history_pair1;
   assign source2       = e_op.window2 ? window_pair2 : history_pair2;
   assign shifted1      = source1 >> {e_op.base1[3:0], 3'b000};
@@ -738,22 +818,40 @@ module dcmp_copy_engine
   // Rows of the current chunk that the macros have taken, and the newest source
   // byte of every window segment, tracked only for the checks below
   logic [11:0]             check_written;
-  logic [11:0]             check_kept_written;
+  logic [11:0]             check_kept_written [2];
   logic [10:0]             check_write_row;
   logic [15:0]             b_newest1;
   logic [15:0]             b_newest2;
   logic                    b_used1;
   logic                    b_used2;
+  logic [16:0]             b_pair_end;
+  logic [16:0]             b_half_row_end;
   logic [15:0]             p_newest1;
   logic [15:0]             p_newest2;
   logic                    p_used1;
   logic                    p_used2;
-  logic [11:0]             p_limit;
+  logic [11:0]             p_limit1;
+  logic [11:0]             p_limit2;
 
-  assign b_newest1 = a_base1 + 16'(a_cmd.split_lane - 5'd1);
-  assign b_newest2 = a_base2 + 16'(a_cmd.end_lane - 5'd1);
-  assign b_used1   = b_fire && !b_phase && a_window1;
-  assign b_used2   = b_fire && !split && a_window2;
+  // Checks start once the reset has been seen. The flag has no reset of its
+  // own and counts as clear while unknown.
+  logic                    checks_armed = 1'b0;
+  logic                    checks_off;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assign checks_off = rst || (checks_armed !== 1'b1);
+
+  assign b_newest1      = a_base1 + 16'(a_cmd.split_lane - 5'd1);
+  assign b_newest2      = a_base2 + 16'(a_cmd.end_lane - 5'd1);
+  assign b_used1        = b_fire && !b_phase && a_window1;
+  assign b_used2        = b_fire && !split && a_window2;
+  assign b_pair_end     = {1'b0, op_row_next, 5'd31};
+  assign b_half_row_end = {1'b0, a_cmd.half_row, 4'hf};
 
   always_ff @(posedge clk) begin
     check_write_row <= e_write_row;
@@ -767,25 +865,35 @@ module dcmp_copy_engine
       check_written <= {1'b0, check_write_row} + 12'd1;
     end
     if (p_fresh) begin
-      check_kept_written <= check_written;
+      check_kept_written[p_lane] <= check_written;
     end
   end
 
-  assign p_limit = p_fresh ? check_written : check_kept_written;
+  assign p_limit1 = (p_fresh && (p_lane == p_op.lane1)) ? check_written : check_kept_written[p_op.lane1];
+  assign p_limit2 = (p_fresh && (p_lane == p_op.lane2)) ? check_written : check_kept_written[p_op.lane2];
 
-  assert property (@(posedge clk) disable iff (rst) !cmd_valid || (fifo_count < COUNT_BITS'(CMD_DEPTH)))
+  assert property (@(posedge clk) disable iff (checks_off) !cmd_valid || (fifo_count < COUNT_BITS'(CMD_DEPTH)))
     else $error("command FIFO overflow");
 
-  assert property (@(posedge clk) disable iff (rst) !p_used1 || ({1'b0, p_newest1[15:5]} < p_limit))
+  assert property (@(posedge clk) disable iff (checks_off) !p_used1 || ({1'b0, p_newest1[15:5]} < p_limit1))
     else $error("window source of segment 1 not written before its read");
 
-  assert property (@(posedge clk) disable iff (rst) !p_used2 || ({1'b0, p_newest2[15:5]} < p_limit))
+  assert property (@(posedge clk) disable iff (checks_off) !p_used2 || ({1'b0, p_newest2[15:5]} < p_limit2))
     else $error("window source of segment 2 not written before its read");
 
-  assert property (@(posedge clk) disable iff (rst) !drain_m_valid || (drain_m_row == drain_accept_row))
+  // N = 48: the half-rows in stages P and M, and the one in stage E while its
+  // row is incomplete, are not readable when a read issues. Later segments may
+  // use any byte of a kept pair, so the whole pair must lie N + 16 bytes behind
+  // the end of the issuing command's half-row. A source that starts before
+  // byte 0 reads rows 2047 and 0, and only row 0 is used.
+  assert property (@(posedge clk) disable iff (checks_off)
+                   !(b_fire && fresh) || (b_pair_end + 17'(UNREADABLE_BYTES + 16) <= b_half_row_end))
+    else $error("window read less than N + 16 bytes behind the output");
+
+  assert property (@(posedge clk) disable iff (checks_off) !drain_m_valid || (drain_m_row == drain_accept_row))
     else $error("drain rows out of order");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (checks_off)
                    !(e_end && (e_op.cause == CAUSE_NONE)) || (produced == chunk_out_length))
     else $error("chunk length differs from its start command");
 

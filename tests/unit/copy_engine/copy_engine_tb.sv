@@ -267,6 +267,28 @@ module copy_engine_tb;
     end
   endfunction
 
+  // Each command ends one far copy and starts the next, so its first segment
+  // continues inside the row pair read for the previous command. A new source
+  // stays 128 bytes from the last two, so that it never lands in a kept pair.
+  function automatic void fill_kept();
+    int last_source [2] = '{-1000, -1000};
+    tag_literal(1000);
+    tag_literal(1000);
+    for (int i = 0; i < 600; i++) begin
+      int lane   = chunk_bytes.size() % 16;
+      int offset = $urandom_range(200, 1900);
+      int source = chunk_bytes.size() - offset;
+      while ((source - last_source[0] < 128 && last_source[0] - source < 128) ||
+             (source - last_source[1] < 128 && last_source[1] - source < 128)) begin
+        offset = $urandom_range(200, 1900);
+        source = chunk_bytes.size() - offset;
+      end
+      last_source[1] = last_source[0];
+      last_source[0] = source;
+      tag_copy(offset, 16 - lane + $urandom_range(1, 12));
+    end
+  endfunction
+
   function automatic void fill_random(int length);
     while (chunk_bytes.size() < length) begin
       random_tag(length);
@@ -282,22 +304,26 @@ module copy_engine_tb;
     int      produced;
     int      keep;
     int      saved_pair = pair_pct;
+    int      saved_close = close_pct;
 
     chunk_bytes.delete();
     chunk_cmds.delete();
     cmd_open      = 1'b0;
     doubling_once = $urandom_range(0, 1);
-    if (content == "pairs") pair_pct = 100;
+    if (content == "pairs" || content == "kept") pair_pct = 100;
+    if (content == "kept") close_pct = 0;
 
     case (content)
       "offsets":  fill_offsets();
       "boundary": fill_boundary();
       "pairs":    fill_pairs();
+      "kept":     fill_kept();
       "literal":  tag_literal(length);
       default:    fill_random(length);
     endcase
     close_command();
-    pair_pct = saved_pair;
+    pair_pct  = saved_pair;
+    close_pct = saved_close;
 
     // A front-end error cuts the command list
     keep = chunk_cmds.size();
@@ -357,6 +383,9 @@ module copy_engine_tb;
     end
     if (all || test_name == "pairs") begin
       make_chunk("pairs", 0, 1'b1, 1'b0, 1'b0, 0, 0);
+    end
+    if (all || test_name == "kept") begin
+      make_chunk("kept", 0, 1'b1, 1'b0, 1'b0, 0, 0);
     end
     if (all || test_name == "errors") begin
       make_chunk("random", 700, 1'b1, 1'b0, 1'b1, 0, 0);
@@ -440,6 +469,7 @@ module copy_engine_tb;
   result_t                current;
   longint                 cycle;
   longint                 rows_seen;
+  longint                 split_commands;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -450,8 +480,10 @@ module copy_engine_tb;
       row_index    <= 0;
       cycle        <= 0;
       rows_seen    <= 0;
+      split_commands <= 0;
     end else begin
       cycle       <= cycle + 1;
+      if (dut.b_fire && dut.split) split_commands <= split_commands + 1;
       res_ready   <= ($urandom_range(0, 99) < res_ready_pct);
       drain_ready <= ($urandom_range(0, 99) < drain_ready_pct);
 
@@ -561,7 +593,14 @@ module copy_engine_tb;
       $error("no rows drained");
       errors++;
     end
+    // With the first segment inside a kept pair, no command of this test needs two reads
+    if (test_name == "kept" && split_commands * 100 > window_pairs) begin
+      $error("%0d of %0d commands with two window segments split", split_commands, window_pairs);
+      errors++;
+    end
+
     $display("drained rows %0d, results %0d of %0d", rows_seen, result_index, results.size());
+    $display("FIGURE split_commands %0d", split_commands);
     $display("FIGURE cycles %0d", cycle);
     $display("FIGURE output_bytes_per_cycle %0.2f", real'(expected.size()) / real'(cycle));
     if (errors == 0) $display("TEST PASS");
