@@ -136,7 +136,8 @@ specification.
   design's 4 (one page per decoder) also keeps a page ready for every decoder's drain after
   the head moves on. With 0 the model deadlocks (section 7.4).
 - The head chunk's output may leave while it is still draining, and its released pages go
-  straight back to the free list. This is what lets a chunk longer than the whole reorder
+  back to the free list. (The RTL frees a page one beat later than the model, when the release
+  reads the page's link to the next page, since a page and its link are one object here.) This is what lets a chunk longer than the whole reorder
   buffer (4 rows in 3 pages) pass.
 - A framing error takes a sequence number and counts against the in-flight limit, and it
   waits at the head of its ingress buffer when the limit is reached, like a data header.

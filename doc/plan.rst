@@ -142,13 +142,16 @@ The history holds the most recent output in eight aligned half-rows (128 bytes) 
 flip-flops, including the half-row being filled. A copy segment for half-row h with offset o
 needs source half-rows A = floor((16h - o) / 16) and A + 1. It is served from the history
 when A is at least h - 7, and from one even and one odd window row otherwise. The engine
-keeps the last row pair that it read, so that the next segment of the same copy can use it
-without another read. N, the largest count of output bytes not yet readable from the window
-when a copy read is issued, is counted from the RTL, and the rule above must leave every
-window read at least N + 16 bytes behind the newest output. An assertion in the RTL checks
-the bound on every read.
+keeps the last two row pairs that it read in two lane register pairs, so that a later
+segment whose source lies inside either pair needs no read. N, the largest count of output
+bytes not yet readable from the window when a copy read is issued, is counted from the RTL
+(48 bytes in the present pipeline), and every window read, and every byte of a kept pair,
+must stay at least N + 16 bytes behind the newest output. With the history's reach of 112
+bytes the kept pairs end at least 65 bytes behind, and an assertion in the RTL checks the
+bound on every read.
 
-A command whose two segments both need a fresh window read takes two cycles.
+A command whose two segments both need a fresh window read, the second outside the first's
+pair, takes two cycles.
 
 Drain
 -----

@@ -939,8 +939,18 @@ module dcmp_reorder_buffer
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Checks start once a reset has been seen, so that no check judges the
+  // random or unknown state before the reset has acted.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && (checks_armed === 1'b1)) begin
       for (int d = 0; d < NUM_DECODERS; d++) begin
         if (result_arrive[d]) begin
           assert (!rows_expected[d])
