@@ -57,6 +57,19 @@ module dcmp_tag_frontend
   localparam logic [1:0] TAG_LITERAL = 2'd1;
   localparam logic [1:0] TAG_COPY    = 2'd2;
 
+  // Decoded tag, as the tag loop hands it to the command builder
+  typedef struct packed {
+    logic                     stop;
+    logic                     missing;
+    logic                     literal;
+    logic                     bad;
+    logic [2:0]               header;
+    logic [POSITION_BITS-1:0] length;
+    logic [15:0]              offset;
+    logic [POSITION_BITS-1:0] data_position;
+    logic [POSITION_BITS-1:0] out_before;
+  } tag_entry_t;
+
   // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
@@ -87,13 +100,18 @@ module dcmp_tag_frontend
   logic [POSITION_BITS-1:0]  out_length;
   logic [POSITION_BITS-1:0]  out_position;
   logic [POSITION_BITS-1:0]  in_position;
-  logic [POSITION_BITS-1:0]  tag_position;
   logic [POSITION_BITS-1:0]  remaining;
   logic [1:0]                tag_kind;
   logic [15:0]               copy_offset;
   logic [15:0]               copy_effective;
   logic [6:0]                copy_done;
   logic [2:0]                end_cause;
+
+  logic                      tag_running;
+  logic [POSITION_BITS-1:0]  tag_position;
+  logic [POSITION_BITS-1:0]  out_total;
+  logic [1:0]                queue_count;
+  tag_entry_t                queue [2];
 
   logic [1023:0]             window;
   logic [3:0]                slot_valid;
@@ -107,6 +125,8 @@ module dcmp_tag_frontend
   logic                      read_returning;
   logic [1:0]                issued_slot;
   logic [1:0]                returning_slot;
+  logic                      skid_valid;
+  logic [255:0]              skid_data;
 
   logic                      ram_ce;
   logic                      ram_we;
@@ -135,39 +155,52 @@ module dcmp_tag_frontend
 
   logic                   reading;
   logic                   discarding;
+  logic                   dropping;
   logic                   ring_full;
   logic                   ring_empty;
   logic                   read_want;
   logic                   desc_fire;
   logic                   write_fire;
   logic                   write_to_next;
+  logic                   write_keep;
+  logic                   write_request;
   logic                   write_store;
   logic                   read_grant;
   logic                   chunk_final;
+  logic                   chunk_switch;
   logic [ROW_BITS-1:0]    fetch_ahead;
 
-  assign reading     = (state == STATE_HEAD) || (state == STATE_TAGS);
-  assign discarding  = (state == STATE_FINISH) || (state == STATE_FLUSH);
-  assign ring_full   = (write_pointer[6] != read_pointer[6]) && (write_pointer[5:0] == read_pointer[5:0]);
-  assign ring_empty  = (write_pointer == read_pointer);
-  assign fetch_ahead = fetch_row - window_row;
-  assign read_want   = reading && !next_valid && !ring_empty && (fetch_ahead < ROW_BITS'(4));
-  assign chunk_final = chunk_truncated || (chunk_received == chunk_length);
+  assign reading      = (state == STATE_HEAD) || (state == STATE_TAGS);
+  assign discarding   = (state == STATE_FINISH) || (state == STATE_FLUSH);
+  assign dropping     = discarding && !next_valid;
+  assign chunk_switch = (state == STATE_IDLE) && next_valid;
+  assign ring_full    = (write_pointer[6] != read_pointer[6]) && (write_pointer[5:0] == read_pointer[5:0]);
+  assign ring_empty   = (write_pointer == read_pointer);
+  assign fetch_ahead  = fetch_row - window_row;
+  assign read_want    = reading && !next_valid && !ring_empty && (fetch_ahead < ROW_BITS'(4));
+  assign chunk_final  = chunk_truncated || (chunk_received == chunk_length);
 
-  assign desc_ready  = !next_valid
-                    && ((state == STATE_IDLE)
-                     || (chunk_final && ring_empty && engine_ready_for_chunk));
-  assign desc_fire   = desc_valid && desc_ready;
+  assign desc_fire    = desc_valid && desc_ready;
 
-  // A waiting read and a waiting write take the port in turn
-  assign ib_wr_ready   = !ring_full && !(read_want && !last_was_read);
+  // Both ready signals are registers. A row taken while the port is busy waits
+  // in the skid register, and ib_wr_ready stays low while it is full.
   assign write_fire    = ib_wr_valid && ib_wr_ready;
   assign write_to_next = desc_fire || next_valid;
-  assign write_store   = write_fire && (ib_wr_bytes != 6'd0) && (write_to_next || reading);
+  assign write_keep    = write_fire && (ib_wr_bytes != 6'd0) && (write_to_next || reading);
+  assign write_request = skid_valid ? !dropping : write_keep;
+
+  // A waiting read and a waiting write take the port in turn
+  assign write_store   = write_request && !ring_full && !(read_want && !last_was_read);
   assign read_grant    = read_want && !write_store;
 
   logic                   next_truncated_d;
   logic [LENGTH_BITS-1:0] next_received_d;
+  logic                   next_valid_d;
+  logic                   skid_valid_d;
+  logic [6:0]             write_pointer_d;
+  logic [6:0]             read_pointer_d;
+  logic                   idle_d;
+  logic                   tail_d;
 
   always_comb begin
     next_received_d  = desc_fire ? '0 : next_received;
@@ -176,6 +209,26 @@ module dcmp_tag_frontend
       next_received_d  = next_received_d + LENGTH_BITS'(ib_wr_bytes);
       next_truncated_d = next_truncated_d || ib_wr_truncated;
     end
+
+    next_valid_d = next_valid;
+    if (desc_fire) begin
+      next_valid_d = 1'b1;
+    end else if (chunk_switch) begin
+      next_valid_d = 1'b0;
+    end
+
+    // a row left in the skid register while dropping belongs to the old chunk
+    skid_valid_d = skid_valid && !write_store && !dropping;
+    if (!skid_valid && write_keep && !write_store) begin
+      skid_valid_d = 1'b1;
+    end
+
+    write_pointer_d = write_pointer + 7'(write_store);
+    read_pointer_d  = dropping ? write_pointer : read_pointer + 7'(read_grant);
+
+    idle_d = ((state == STATE_IDLE) && !next_valid) || ((state == STATE_FLUSH) && chunk_final);
+    tail_d = (state != STATE_IDLE) && chunk_final && (write_pointer_d == read_pointer_d) && !skid_valid_d
+          && engine_ready_for_chunk;
   end
 
   // --------------------------------------------------------------------------
@@ -187,6 +240,7 @@ module dcmp_tag_frontend
   logic [POSITION_BITS:0]   received_end;
   logic [POSITION_BITS:0]   available_end;
   logic                     window_ready;
+  logic                     tag_ready;
   logic [2:0]               run_cause;
   logic                     can_issue;
 
@@ -211,6 +265,8 @@ module dcmp_tag_frontend
   assign available_end = (window_end < received_end) ? window_end : received_end;
   assign window_ready  = (available_end >= {1'b0, in_position} + (POSITION_BITS + 1)'(LOOKAHEAD))
                       || (chunk_final && ((window_end >= received_end) || (received_end <= {1'b0, in_position})));
+  assign tag_ready     = (available_end >= {1'b0, tag_position} + (POSITION_BITS + 1)'(5))
+                      || (chunk_final && ((window_end >= received_end) || (received_end <= {1'b0, tag_position})));
   assign run_cause     = chunk_truncated ? CAUSE_TRUNCATED : CAUSE_DECODE;
   assign can_issue     = (credits != '0);
 
@@ -220,10 +276,11 @@ module dcmp_tag_frontend
 
   logic [2047:0]  window_twice;
   logic [39:0]    tag_span;
-  logic [167:0]   data_span;
+  logic [295:0]   data_span;
   logic [6:0]     data_rotate;
   logic [7:0]     tag_byte [5];
   logic [7:0]     data_byte [21];
+  logic [7:0]     span_byte [37];
 
   assign window_twice = {window, window};
 
@@ -234,8 +291,11 @@ module dcmp_tag_frontend
     for (int k = 0; k < 5; k++) begin
       tag_byte[k] = tag_span[8 * k +: 8];
     end
+    for (int k = 0; k < 37; k++) begin
+      span_byte[k] = data_span[8 * k +: 8];
+    end
     for (int k = 0; k < 21; k++) begin
-      data_byte[k] = data_span[8 * k +: 8];
+      data_byte[k] = span_byte[k + 16];
     end
   end
 
@@ -292,40 +352,45 @@ module dcmp_tag_frontend
   end
 
   // --------------------------------------------------------------------------
-  // Tag decode
+  // Tag loop
   // --------------------------------------------------------------------------
 
-  logic                     new_literal;
-  logic [2:0]               new_header;
+  logic                     tag_literal;
+  logic [2:0]               tag_header;
   logic [31:0]              literal_minus_one;
   logic                     literal_big;
   logic [POSITION_BITS-1:0] literal_length;
   logic [6:0]               copy_length;
-  logic [15:0]              new_offset;
-  logic                     new_offset_high;
+  logic [15:0]              tag_offset;
+  logic                     tag_offset_high;
   logic [5:0]               literal_code;
+  logic [POSITION_BITS:0]   tag_room;
+  logic                     tag_stop;
+  logic                     tag_missing;
+  logic                     push;
+  tag_entry_t               entry;
 
   always_comb begin
     literal_code      = tag_byte[0][7:2];
-    new_literal       = (tag_byte[0][1:0] == 2'd0);
-    new_offset_high   = 1'b0;
+    tag_literal       = (tag_byte[0][1:0] == 2'd0);
+    tag_offset_high   = 1'b0;
     literal_minus_one = {26'd0, literal_code};
-    new_header        = 3'd1;
+    tag_header        = 3'd1;
     if (literal_code == 6'd60) begin
       literal_minus_one = {24'd0, tag_byte[1]};
-      new_header        = 3'd2;
+      tag_header        = 3'd2;
     end
     if (literal_code == 6'd61) begin
       literal_minus_one = {16'd0, tag_byte[2], tag_byte[1]};
-      new_header        = 3'd3;
+      tag_header        = 3'd3;
     end
     if (literal_code == 6'd62) begin
       literal_minus_one = {8'd0, tag_byte[3], tag_byte[2], tag_byte[1]};
-      new_header        = 3'd4;
+      tag_header        = 3'd4;
     end
     if (literal_code == 6'd63) begin
       literal_minus_one = {tag_byte[4], tag_byte[3], tag_byte[2], tag_byte[1]};
-      new_header        = 3'd5;
+      tag_header        = 3'd5;
     end
     literal_big    = (literal_minus_one[31:16] != 16'd0);
     literal_length = POSITION_BITS'(literal_minus_one[15:0]) + POSITION_BITS'(1);
@@ -333,27 +398,80 @@ module dcmp_tag_frontend
     case (tag_byte[0][1:0])
       2'd1: begin
         copy_length = 7'(tag_byte[0][4:2]) + 7'd4;
-        new_offset  = {5'd0, tag_byte[0][7:5], tag_byte[1]};
+        tag_offset  = {5'd0, tag_byte[0][7:5], tag_byte[1]};
       end
       2'd2: begin
         copy_length = 7'(tag_byte[0][7:2]) + 7'd1;
-        new_offset  = {tag_byte[2], tag_byte[1]};
+        tag_offset  = {tag_byte[2], tag_byte[1]};
       end
       default: begin
         copy_length     = 7'(tag_byte[0][7:2]) + 7'd1;
-        new_offset      = {tag_byte[2], tag_byte[1]};
-        new_offset_high = (tag_byte[0][1:0] == 2'd3) && ({tag_byte[4], tag_byte[3]} != 16'd0);
+        tag_offset      = {tag_byte[2], tag_byte[1]};
+        tag_offset_high = (tag_byte[0][1:0] == 2'd3) && ({tag_byte[4], tag_byte[3]} != 16'd0);
       end
     endcase
 
-    if (!new_literal) begin
-      new_header = (tag_byte[0][1:0] == 2'd1) ? 3'd2 : ((tag_byte[0][1:0] == 2'd2) ? 3'd3 : 3'd5);
+    if (!tag_literal) begin
+      tag_header = (tag_byte[0][1:0] == 2'd1) ? 3'd2 : ((tag_byte[0][1:0] == 2'd2) ? 3'd3 : 3'd5);
     end
+  end
+
+  // Header and literal bytes of the tag, formed without a carry chain
+  logic [POSITION_BITS-1:0] tag_advance;
+
+  always_comb begin
+    case (tag_byte[0][1:0])
+      2'd0: begin
+        case (literal_code)
+          6'd60:   tag_advance = POSITION_BITS'(tag_byte[1]) + POSITION_BITS'(3);
+          6'd61:   tag_advance = POSITION_BITS'({tag_byte[2], tag_byte[1]}) + POSITION_BITS'(4);
+          6'd62:   tag_advance = POSITION_BITS'({tag_byte[2], tag_byte[1]}) + POSITION_BITS'(5);
+          6'd63:   tag_advance = POSITION_BITS'({tag_byte[2], tag_byte[1]}) + POSITION_BITS'(6);
+          default: tag_advance = POSITION_BITS'(literal_code) + POSITION_BITS'(2);
+        endcase
+      end
+      2'd1:    tag_advance = POSITION_BITS'(2);
+      2'd2:    tag_advance = POSITION_BITS'(3);
+      default: tag_advance = POSITION_BITS'(5);
+    endcase
+  end
+
+  // A tag byte at or past the end of the chunk ends the loop
+  assign tag_room    = received_end - {1'b0, tag_position};
+  assign tag_stop    = chunk_final && ($signed(tag_room) <= 0);
+  assign tag_missing = chunk_final && ($signed(tag_room) < $signed({15'd0, tag_header}));
+  assign push        = tag_running && (queue_count != 2'd2) && tag_ready;
+
+  always_comb begin
+    entry               = '0;
+    entry.stop          = tag_stop;
+    entry.missing       = tag_missing;
+    entry.literal       = tag_literal;
+    entry.bad           = tag_literal ? literal_big : (tag_offset_high || (tag_offset == 16'd0));
+    entry.header        = tag_header;
+    entry.length        = tag_literal ? literal_length : POSITION_BITS'(copy_length);
+    entry.offset        = tag_offset;
+    entry.data_position = tag_position + POSITION_BITS'(tag_header);
+    entry.out_before    = out_total;
   end
 
   // --------------------------------------------------------------------------
   // Segments of the next command
   // --------------------------------------------------------------------------
+
+  tag_entry_t               head;
+  logic                     head_valid;
+  logic                     new_literal;
+  logic [2:0]               new_header;
+  logic [POSITION_BITS-1:0] new_length;
+  logic [15:0]              new_offset;
+
+  assign head        = queue[0];
+  assign head_valid  = (queue_count != 2'd0);
+  assign new_literal = head.literal;
+  assign new_header  = head.header;
+  assign new_length  = head.length;
+  assign new_offset  = head.offset;
 
   logic [3:0]               lane;
   logic [4:0]               room;
@@ -362,28 +480,30 @@ module dcmp_tag_frontend
   logic                     first_ends;
   logic [4:0]               split;
   logic                     start_new;
-  logic [4:0]               first_new;
   logic [4:0]               room_new;
   logic                     first_fault;
-  logic [POSITION_BITS:0]   tag_room;
   logic                     at_end;
   logic                     header_fault;
   logic [4:0]               new_count;
   logic                     literal_fault;
-  logic [POSITION_BITS-1:0] out_room;
+  logic [POSITION_BITS:0]   in_room;
+  logic [POSITION_BITS:0]   data_room;
+  logic [POSITION_BITS:0]   out_room;
   logic                     overflow;
   logic                     bad_offset;
   logic                     defer;
   logic                     new_fault;
   logic [2:0]               new_cause;
-  logic [POSITION_BITS-1:0] new_length;
   logic [6:0]               defer_limit;
-  logic [POSITION_BITS-1:0] out_base;
 
   assign lane       = out_position[3:0];
   assign room       = 5'd16 - 5'(lane);
   assign continuing = (tag_kind != TAG_NONE);
-  assign tag_room   = received_end - {1'b0, tag_position};
+
+  // Input and output room, from registers only
+  assign in_room    = received_end - {1'b0, in_position};
+  assign data_room  = received_end - {1'b0, head.data_position};
+  assign out_room   = {1'b0, out_length} - {1'b0, head.out_before};
 
   always_comb begin
     first_count = room;
@@ -396,23 +516,29 @@ module dcmp_tag_frontend
     first_ends  = continuing && (POSITION_BITS'(first_count) == remaining);
     split       = continuing ? 5'(lane) + first_count : 5'(lane);
     start_new   = !continuing || (first_ends && (split != 5'd16));
-    first_new   = split;
-    room_new    = 5'd16 - first_new;
+    room_new    = 5'd16 - split;
     first_fault = continuing && (tag_kind == TAG_LITERAL) && chunk_final
-               && ({1'b0, in_position} + (POSITION_BITS + 1)'(first_count) > received_end);
+               && ($signed(in_room) < $signed({13'd0, first_count}));
   end
 
-  // Output produced before the new tag
-  assign out_base = out_position + POSITION_BITS'(split) - POSITION_BITS'(lane);
-  assign out_room = out_length - out_base;
+  // The span starts 16 bytes before the current input byte, so that the rotate
+  // does not wait for the first segment's count
+  assign data_rotate = in_position[6:0] - 7'(lane) - 7'd16;
+  assign data_span   = 296'(window_twice >> {data_rotate, 3'd0});
 
-  assign data_rotate = (tag_kind == TAG_COPY) ? (in_position[6:0] - 7'(split))
-                                              : (in_position[6:0] - 7'(lane));
-  assign data_span   = 168'(window_twice >> {data_rotate, 3'd0});
+  // New literal bytes at lane j, the input stepping back over a copy segment
+  logic [5:0] literal_shift;
+  logic [7:0] literal_byte [16];
+
+  assign literal_shift = 6'(new_header) + 6'd16 - ((tag_kind == TAG_COPY) ? 6'(first_count) : 6'd0);
 
   always_comb begin
-    new_length = new_literal ? literal_length : POSITION_BITS'(copy_length);
+    for (int j = 0; j < 16; j++) begin
+      literal_byte[j] = span_byte[j + int'(literal_shift)];
+    end
+  end
 
+  always_comb begin
     new_count = room_new;
     if (new_length < POSITION_BITS'(room_new)) begin
       new_count = new_length[4:0];
@@ -421,20 +547,15 @@ module dcmp_tag_frontend
       new_count = new_offset[4:0];
     end
 
-    at_end        = chunk_final && $signed(tag_room) <= 0;
-    header_fault  = chunk_final && $signed(tag_room) < $signed({15'd0, new_header});
-    literal_fault = chunk_final && $signed(tag_room) < $signed(18'(new_header) + 18'(new_count));
-
-    if (new_literal) begin
-      overflow = literal_big || (literal_length > out_room);
-    end else begin
-      overflow = (POSITION_BITS'(copy_length) > out_room);
-    end
-    bad_offset = !new_literal
-              && (new_offset_high || (new_offset == 16'd0) || (POSITION_BITS'(new_offset) > out_base));
+    at_end        = head.stop;
+    header_fault  = head.missing;
+    literal_fault = chunk_final && ($signed(data_room) < $signed({13'd0, new_count}));
+    overflow      = head.literal ? head.bad || ({1'b0, new_length} > out_room)
+                                 : ({1'b0, new_length} > out_room);
+    bad_offset    = !new_literal && (head.bad || (POSITION_BITS'(new_offset) > head.out_before));
 
     // A second copy segment must read only bytes before the command
-    defer_limit = 7'(first_count) + copy_length;
+    defer_limit = 7'(first_count) + 7'(new_length);
     if (defer_limit > 7'(room)) begin
       defer_limit = 7'(room);
     end
@@ -442,7 +563,7 @@ module dcmp_tag_frontend
 
     new_fault = header_fault || overflow || bad_offset || (new_literal && literal_fault);
 
-    if (at_end && (out_base == out_length) && !chunk_truncated) begin
+    if (at_end && (head.out_before == out_length) && !chunk_truncated) begin
       new_cause = CAUSE_NONE;
     end else if (header_fault) begin
       new_cause = run_cause;
@@ -460,6 +581,7 @@ module dcmp_tag_frontend
   logic     step;
   logic     emit;
   logic     apply_new;
+  logic     pop;
   command_t command_d;
   start_t   start_word;
   end_t     end_word;
@@ -497,7 +619,7 @@ module dcmp_tag_frontend
       if (continuing && (tag_kind == TAG_LITERAL) && (5'(j) < split)) begin
         command_d.data[8 * j +: 8] = data_byte[j];
       end else begin
-        command_d.data[8 * j +: 8] = data_byte[j + int'(new_header)];
+        command_d.data[8 * j +: 8] = literal_byte[j];
       end
     end
 
@@ -516,14 +638,15 @@ module dcmp_tag_frontend
         end
       end
 
+      // Without a decoded tag the command holds only the current tag's segment
       STATE_TAGS: begin
-        if (window_ready && can_issue) begin
+        if (window_ready && can_issue && (continuing || head_valid)) begin
           emit = 1'b1;
           if (first_fault) begin
             end_word.cause = run_cause;
             command_d      = command_t'(end_word);
             state_d        = STATE_FLUSH;
-          end else if (start_new && (new_fault || at_end)) begin
+          end else if (head_valid && start_new && (new_fault || at_end)) begin
             if (continuing) begin
               step    = 1'b1;
               state_d = STATE_FINISH;
@@ -534,7 +657,7 @@ module dcmp_tag_frontend
             end
           end else begin
             step      = 1'b1;
-            apply_new = start_new && !defer;
+            apply_new = head_valid && start_new && !defer;
           end
 
           if (apply_new) begin
@@ -573,6 +696,8 @@ module dcmp_tag_frontend
     endcase
   end
 
+  assign pop = apply_new;
+
   // --------------------------------------------------------------------------
   // Control registers
   // --------------------------------------------------------------------------
@@ -587,7 +712,12 @@ module dcmp_tag_frontend
     if (rst) begin
       state          <= STATE_IDLE;
       next_valid     <= 1'b0;
+      desc_ready     <= 1'b1;
+      ib_wr_ready    <= 1'b1;
+      skid_valid     <= 1'b0;
       tag_kind       <= TAG_NONE;
+      tag_running    <= 1'b0;
+      queue_count    <= '0;
       credits        <= CREDIT_BITS'(CREDITS);
       cmd_valid      <= 1'b0;
       write_pointer  <= '0;
@@ -606,16 +736,15 @@ module dcmp_tag_frontend
       cmd_valid <= emit;
       credits   <= credits - CREDIT_BITS'(emit) + CREDIT_BITS'(credit_return);
 
-      // descriptors
-      if (desc_fire) begin
-        next_valid <= 1'b1;
-      end else if ((state == STATE_IDLE) && next_valid) begin
-        next_valid <= 1'b0;
-      end
+      // descriptors and ready registers
+      next_valid     <= next_valid_d;
       next_received  <= next_received_d;
       next_truncated <= next_truncated_d;
+      desc_ready     <= !next_valid_d && (idle_d || tail_d);
+      ib_wr_ready    <= !skid_valid_d;
+      skid_valid     <= skid_valid_d;
 
-      if ((state == STATE_IDLE) && next_valid) begin
+      if (chunk_switch) begin
         chunk_length    <= next_length;
         chunk_received  <= next_received_d;
         chunk_truncated <= next_truncated_d;
@@ -625,16 +754,10 @@ module dcmp_tag_frontend
       end
 
       // ring pointers and port
-      ram_ce <= write_store || read_grant;
-      ram_we <= write_store;
-      if (write_store) begin
-        write_pointer <= write_pointer + 7'd1;
-      end
-      if (discarding && !next_valid) begin
-        read_pointer <= write_pointer;
-      end else if (read_grant) begin
-        read_pointer <= read_pointer + 7'd1;
-      end
+      ram_ce        <= write_store || read_grant;
+      ram_we        <= write_store;
+      write_pointer <= write_pointer_d;
+      read_pointer  <= read_pointer_d;
       if (read_grant) begin
         last_was_read <= 1'b1;
       end else if (write_store) begin
@@ -644,7 +767,7 @@ module dcmp_tag_frontend
       read_returning <= read_issued && reading;
 
       // window slots
-      if ((state == STATE_IDLE) && next_valid) begin
+      if (chunk_switch) begin
         slot_valid <= '0;
       end else begin
         if ((state == STATE_TAGS) && (in_position[POSITION_BITS-1:5] != window_row)) begin
@@ -655,8 +778,21 @@ module dcmp_tag_frontend
         end
       end
 
+      // tag loop and queue
+      if (chunk_switch) begin
+        tag_running <= 1'b0;
+        queue_count <= '0;
+      end else begin
+        if ((state == STATE_HEAD) && emit) begin
+          tag_running <= !head_fault;
+        end else if (push && (tag_stop || tag_missing)) begin
+          tag_running <= 1'b0;
+        end
+        queue_count <= queue_count + 2'(push) - 2'(pop);
+      end
+
       // tag state
-      if ((state == STATE_IDLE) && next_valid) begin
+      if (chunk_switch) begin
         tag_kind <= TAG_NONE;
       end else if ((state == STATE_HEAD) && emit) begin
         tag_kind <= (chunk_uncompressed && !head_fault) ? TAG_LITERAL : TAG_NONE;
@@ -690,7 +826,7 @@ module dcmp_tag_frontend
       next_drop_errors  <= desc_drop_errors;
     end
 
-    if ((state == STATE_IDLE) && next_valid) begin
+    if (chunk_switch) begin
       chunk_seq          <= next_seq;
       chunk_tid          <= next_tid;
       chunk_uncompressed <= next_uncompressed;
@@ -710,10 +846,13 @@ module dcmp_tag_frontend
       end
     end
 
-    // macro inputs
+    // skid register and macro inputs
+    if (!skid_valid && write_keep && !write_store) begin
+      skid_data <= ib_wr_data;
+    end
     if (write_store) begin
       ram_addr  <= write_pointer[5:0];
-      ram_wdata <= ib_wr_data;
+      ram_wdata <= skid_valid ? skid_data : ib_wr_data;
     end else if (read_grant) begin
       ram_addr  <= read_pointer[5:0];
     end
@@ -729,6 +868,7 @@ module dcmp_tag_frontend
     if ((state == STATE_HEAD) && emit) begin
       out_length   <= head_out_length;
       out_position <= '0;
+      out_total    <= chunk_uncompressed ? head_out_length : '0;
       end_cause    <= head_cause;
       if (chunk_uncompressed) begin
         in_position  <= in_position + POSITION_BITS'(4);
@@ -740,6 +880,27 @@ module dcmp_tag_frontend
       end
     end
 
+    // tag loop, its position past the end of the chunk is not used
+    if (push) begin
+      out_total    <= out_total + entry.length;
+      tag_position <= tag_position + tag_advance;
+    end
+
+    // queue, head in entry 0
+    if (pop) begin
+      if (queue_count == 2'd2) begin
+        queue[0] <= queue[1];
+      end else if (push) begin
+        queue[0] <= entry;
+      end
+    end else if (push) begin
+      if (queue_count == 2'd0) begin
+        queue[0] <= entry;
+      end else begin
+        queue[1] <= entry;
+      end
+    end
+
     // tags
     if (step) begin
       end_cause <= new_cause;
@@ -748,11 +909,9 @@ module dcmp_tag_frontend
                       + POSITION_BITS'(new_count);
         remaining    <= new_length - POSITION_BITS'(new_count);
         if (new_literal) begin
-          in_position  <= tag_position + POSITION_BITS'(new_header) + POSITION_BITS'(new_count);
-          tag_position <= tag_position + POSITION_BITS'(new_header) + literal_length;
+          in_position  <= head.data_position + POSITION_BITS'(new_count);
         end else begin
-          in_position    <= tag_position + POSITION_BITS'(new_header);
-          tag_position   <= tag_position + POSITION_BITS'(new_header);
+          in_position    <= head.data_position;
           copy_offset    <= new_offset;
           copy_done      <= 7'(new_count);
           copy_effective <= (16'(new_count) == new_offset) ? {new_offset[14:0], 1'b0} : new_offset;
@@ -783,6 +942,7 @@ module dcmp_tag_frontend
                || ram_ce
                || read_issued
                || read_returning
+               || skid_valid
                || (credits != CREDIT_BITS'(CREDITS));
 
 endmodule
