@@ -5,7 +5,7 @@
 module chameleon_dcmp
   import dcmp_pkg::*;
 #(
-  parameter int NUM_DECODERS = 4
+  parameter int NUM_DECODERS = 2
 ) (
   // Clocks and resets
   input  logic         core_clk,

@@ -21,6 +21,10 @@ module chameleon_dcmp_tb;
   localparam int  MAX_PRINTED      = 40;
   localparam int  IDLE_ROOM_CYCLES = 200;
 
+  // Decoder count of the delivered block, which the bench cannot override or read
+  localparam int         DECODERS     = 2;
+  localparam logic [3:0] PRESENT_MASK = 4'((1 << DECODERS) - 1);
+
   bench_random rng          = new;
   bench_random rng_sender   = new;
   bench_random rng_ready    = new;
@@ -703,7 +707,7 @@ module chameleon_dcmp_tb;
       page_buffer[c].push_back((index < 4) ? word[8 * index +: 8] : 8'h5a);
     if (page_dropped[c])
       return;
-    mask = word[11:8];
+    mask = word[11:8] & PRESENT_MASK;
     if (length != 4 || (word & CONFIG_RESERVED) != 0 || mask == 0)
       expect_empty(c, CAUSE_CONFIG);
     else begin
@@ -729,6 +733,24 @@ module chameleon_dcmp_tb;
   logic [279:0] vector_out[VECTOR_LINES];
 
   logic [31:0]  vector_meta[10];
+
+  // Cases whose outputs depend on the decoder count; the others give the same
+  // outputs for every count from 2 to 4
+  localparam string COUNT_CASES[2] = '{"config", "config_two_decoders"};
+
+  function automatic bit count_specific(string name);
+    foreach (COUNT_CASES[index])
+      if (COUNT_CASES[index] == name)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic int case_decoders(string name);
+    foreach (vector_meta[line])
+      vector_meta[line] = '1;
+    $readmemh({"tests/cases/", name, ".meta"}, vector_meta);
+    return vector_meta[5];
+  endfunction
 
   task automatic run_vectors(string name);
     string  in_file;
@@ -756,7 +778,8 @@ module chameleon_dcmp_tb;
     while (out_lines < VECTOR_LINES && vector_out[out_lines][279:276] <= 3)
       out_lines++;
     if (in_lines == 0 || out_lines == 0 || in_lines != vector_meta[0]
-        || vector_meta[5] != 4) begin
+        || (count_specific(name) ? vector_meta[5] != DECODERS
+                                 : (vector_meta[5] < 2 || vector_meta[5] > 4))) begin
       fail($sformatf("case %s: %0d input and %0d output beats read, counts file gives %0d inputs for %0d decoders",
                      name, in_lines, out_lines, vector_meta[0], vector_meta[5]));
       return;
@@ -809,6 +832,17 @@ module chameleon_dcmp_tb;
       run_vectors(names[index]);
       fresh_core();
     end
+  endtask
+
+  // Configuration cases written for the delivered decoder count
+  task automatic run_config_cases();
+    string names[$];
+    foreach (COUNT_CASES[index])
+      if (case_decoders(COUNT_CASES[index]) == DECODERS)
+        names.push_back(COUNT_CASES[index]);
+    if (names.size() == 0)
+      fail($sformatf("no configuration case for %0d decoders", DECODERS));
+    run_cases(names);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1049,7 +1083,9 @@ module chameleon_dcmp_tb;
 
   // Zero mask and bad words leave the configuration unchanged
   task automatic config_phase();
-    bytes_t data;
+    bytes_t     data;
+    logic [3:0] top_decoder;
+    top_decoder = 4'(1 << (DECODERS - 1));
     page_begin(1);
     add_config(1, 32'h0000_0100);
     rng.make_text(2000, data);
@@ -1061,22 +1097,44 @@ module chameleon_dcmp_tb;
     add_config(1, 32'h0000_0f05);
     add_config(1, 32'h0000_1f01);
     add_config(1, 32'h8000_0f01);
+    add_config(1, 32'h0000_0f81);
+    add_config(1, 32'h0001_0f01);
     add_config(1, 32'h0000_0f01, 0);
     add_config(1, 32'h0000_0f01, 3);
     add_config(1, 32'h0000_0f01, 8);
     rng.make_random(100, data);
     add_uncompressed(1, data, 1);
-    add_config(1, 32'h0000_0803);
+    add_config(1, {20'h0, top_decoder, 8'h03});
     rng.make_text(4000, data);
     add_compressed(1, data, 1);
     rng.make_text(4000, data);
     add_compressed(1, data, 0);
+
+    // Masks of absent decoders only, each of which would turn the compare off
+    for (int mask = 1; mask < 16; mask++)
+      if ((mask & PRESENT_MASK) == 0) begin
+        add_config(1, {20'h0, 4'(mask), 8'h00});
+        rng.make_text(rng.range(100, 1500), data);
+        add_compressed(1, data, 1);
+      end
     add_config(1, 32'h0000_0201);
     for (int k = 0; k < 4; k++) begin
       rng.make_text(rng.range(100, 3000), data);
       add_compressed(1, data, k == 2);
     end
     add_config(1, 32'h0000_0f01);
+    page_end(1);
+
+    // Configuration cut by the page's end
+    page_begin(1);
+    put_header(page_buffer[1], TYPE_CONFIG, 4);
+    page_buffer[1].push_back(8'h00);
+    page_buffer[1].push_back(8'h0f);
+    expect_empty(1, CAUSE_TRUNCATED);
+    page_end(1);
+    page_begin(1);
+    rng.make_text(1000, data);
+    add_compressed(1, data, 1);
     page_end(1);
     wait_done("config");
   endtask
@@ -1194,7 +1252,7 @@ module chameleon_dcmp_tb;
           word[1:0]   = 2'(rng.range(0, 3));
           if (rng.chance(30))
             word[rng.range(2, 31)] = 1'b1;
-          if (c == 0 || (word & CONFIG_RESERVED) != 0 || word[11:8] == 0)
+          if (c == 0 || (word & CONFIG_RESERVED) != 0 || (word[11:8] & PRESENT_MASK) == 0)
             add_config(c, word, rng.chance(90) ? 4 : rng.range(0, 9));
           else
             add_config(c, word | 32'h0000_1000);
@@ -1300,10 +1358,12 @@ module chameleon_dcmp_tb;
     page_end(2);
     wait_done("sixteen in flight");
 
-    // One decoder for two contexts
-    for (int mask = 1; mask <= 8; mask = mask * 2) begin
+    // One decoder for two contexts, each present decoder in turn
+    for (int decoder = 0; decoder < DECODERS; decoder++) begin
+      logic [3:0] mask;
+      mask = 4'(1 << decoder);
       page_begin(0);
-      add_config(0, {20'h0, 4'(mask), 8'h01});
+      add_config(0, {20'h0, mask, 8'h01});
       rng.make_random(10, data);
       add_uncompressed(0, data, 0);
       page_end(0);
@@ -1736,7 +1796,7 @@ module chameleon_dcmp_tb;
         crc_phase();
       end
       "config": begin
-        run_cases('{"config"});
+        run_config_cases();
         config_phase();
       end
       "backpressure": run_backpressure();
