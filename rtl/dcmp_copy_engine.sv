@@ -71,40 +71,24 @@ module dcmp_copy_engine
   // Command FIFO
   // ===========================================================================
 
+  // Commands are stored as they arrive, so that the crossing register feeds
+  // the entries through no more than the write enable
   command_t                fifo_entry [CMD_DEPTH];
-  logic [1:0]              fifo_window [CMD_DEPTH];
+  logic [CMD_DEPTH-1:0]    fifo_full;
   logic [PTR_BITS-1:0]     fifo_write_ptr;
   logic [PTR_BITS-1:0]     fifo_read_ptr;
-  logic [COUNT_BITS-1:0]   fifo_count;
   logic                    fifo_pop;
-  command_t                fifo_in;
-  logic [1:0]              fifo_in_window;
   command_t                fifo_head;
-  logic [1:0]              fifo_head_window;
 
   function automatic logic [PTR_BITS-1:0] next_ptr(input logic [PTR_BITS-1:0] ptr);
     return (ptr == PTR_BITS'(CMD_DEPTH - 1)) ? '0 : ptr + PTR_BITS'(1);
   endfunction
 
-  // Data commands are stored with the position of each segment's lane 0 source
-  // byte in place of its offset, which keeps the subtract off the FIFO read path
-  always_comb begin
-    fifo_in        = cmd;
-    fifo_in_window = 2'b00;
-    if (cmd.kind == KIND_DATA) begin
-      fifo_in.offset1   = {cmd.half_row, 4'b0000} - cmd.offset1;
-      fifo_in.offset2   = {cmd.half_row, 4'b0000} - cmd.offset2;
-      fifo_in_window[0] = cmd.copy1 && (cmd.split_lane > {1'b0, cmd.first_lane}) &&
-                          (cmd.offset1 > OFFSET_BITS'(HISTORY_REACH));
-      fifo_in_window[1] = cmd.copy2 && (cmd.end_lane > cmd.split_lane) &&
-                          (cmd.offset2 > OFFSET_BITS'(HISTORY_REACH));
-    end
-  end
-
   always_ff @(posedge clk) begin
-    if (cmd_valid) begin
-      fifo_entry[fifo_write_ptr]  <= fifo_in;
-      fifo_window[fifo_write_ptr] <= fifo_in_window;
+    for (int entry = 0; entry < CMD_DEPTH; entry++) begin
+      if (cmd_valid && (fifo_write_ptr == PTR_BITS'(entry))) begin
+        fifo_entry[entry] <= cmd;
+      end
     end
   end
 
@@ -112,7 +96,7 @@ module dcmp_copy_engine
     if (rst) begin
       fifo_write_ptr <= '0;
       fifo_read_ptr  <= '0;
-      fifo_count     <= '0;
+      fifo_full      <= '0;
       credit_return  <= 1'b0;
     end else begin
       if (cmd_valid) begin
@@ -121,17 +105,124 @@ module dcmp_copy_engine
       if (fifo_pop) begin
         fifo_read_ptr <= next_ptr(fifo_read_ptr);
       end
-      fifo_count    <= fifo_count + COUNT_BITS'(cmd_valid) - COUNT_BITS'(fifo_pop);
+      for (int entry = 0; entry < CMD_DEPTH; entry++) begin
+        if (cmd_valid && (fifo_write_ptr == PTR_BITS'(entry))) begin
+          fifo_full[entry] <= 1'b1;
+        end else if (fifo_pop && (fifo_read_ptr == PTR_BITS'(entry))) begin
+          fifo_full[entry] <= 1'b0;
+        end
+      end
       credit_return <= fifo_pop;
     end
   end
 
-  assign fifo_head        = fifo_entry[fifo_read_ptr];
-  assign fifo_head_window = fifo_window[fifo_read_ptr];
+  always_comb begin
+    fifo_head = fifo_entry[0];
+    for (int entry = 1; entry < CMD_DEPTH; entry++) begin
+      if (fifo_read_ptr == PTR_BITS'(entry)) begin
+        fifo_head = fifo_entry[entry];
+      end
+    end
+  end
 
   // ===========================================================================
-  // Stage A: source positions and lane masks
+  // Stage F: source positions
   // ===========================================================================
+
+  logic                    f_valid;
+  logic                    f_load;
+  logic                    q_push;
+  command_t                f_cmd;
+  logic [15:0]             f_base1;
+  logic [15:0]             f_base2;
+  logic [10:0]             f_low_row1;
+  logic [10:0]             f_low_row2;
+  logic                    f_high_odd1;
+  logic                    f_high_odd2;
+  logic                    f_window1;
+  logic                    f_window2;
+
+  logic [15:0]             head_base1;
+  logic [15:0]             head_base2;
+  logic [15:0]             head_low1;
+  logic [15:0]             head_low2;
+  logic [15:0]             head_high1;
+  logic [15:0]             head_high2;
+  logic [4:0]              head_last_lane1;
+  logic [4:0]              head_last_lane2;
+
+  // First and last source byte of each segment, each one subtract from the
+  // output position. Lane 16 only occurs for an empty second segment.
+  assign head_last_lane1 = fifo_head.split_lane - 5'd1;
+  assign head_last_lane2 = fifo_head.end_lane - 5'd1;
+  assign head_base1      = {fifo_head.half_row, 4'b0000} - fifo_head.offset1;
+  assign head_base2      = {fifo_head.half_row, 4'b0000} - fifo_head.offset2;
+  assign head_low1       = {fifo_head.half_row, fifo_head.first_lane} - fifo_head.offset1;
+  assign head_low2       = {fifo_head.half_row, fifo_head.split_lane[3:0]} - fifo_head.offset2;
+  assign head_high1      = {fifo_head.half_row, head_last_lane1[3:0]} - fifo_head.offset1;
+  assign head_high2      = {fifo_head.half_row, head_last_lane2[3:0]} - fifo_head.offset2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      f_valid <= 1'b0;
+    end else if (f_load) begin
+      f_valid <= 1'b1;
+    end else if (q_push) begin
+      f_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (f_load) begin
+      f_cmd       <= fifo_head;
+      f_base1     <= head_base1;
+      f_base2     <= head_base2;
+      f_low_row1  <= head_low1[15:5];
+      f_low_row2  <= head_low2[15:5];
+      f_high_odd1 <= head_high1[5];
+      f_high_odd2 <= head_high2[5];
+      f_window1   <= (fifo_head.kind == KIND_DATA) && fifo_head.copy1 &&
+                     (fifo_head.split_lane > {1'b0, fifo_head.first_lane}) &&
+                     (fifo_head.offset1 > OFFSET_BITS'(HISTORY_REACH));
+      f_window2   <= (fifo_head.kind == KIND_DATA) && fifo_head.copy2 &&
+                     (fifo_head.end_lane > fifo_head.split_lane) &&
+                     (fifo_head.offset2 > OFFSET_BITS'(HISTORY_REACH));
+    end
+  end
+
+  // ===========================================================================
+  // Stage A: two-entry queue in front of the issue
+  // ===========================================================================
+
+  // The queue accepts by its registered count alone, so the issue decision
+  // only moves the queue pointers and never loads the stages before it
+  typedef struct packed {
+    command_t                 cmd;
+    logic [15:0]              base1;
+    logic [15:0]              base2;
+    logic                     window1;
+    logic                     window2;
+    logic [15:0]              mask1;
+    logic [15:0]              mask2;
+    logic [BANKS-1:0]         banks1;
+    logic [BANKS-1:0]         banks2;
+    logic [10:0]              row_next1;
+    logic [10:0]              row_next2;
+    logic [10:0]              low_row1;
+    logic [10:0]              low_row2;
+    logic [10:0]              low_prev1;
+    logic [10:0]              low_prev2;
+    logic                     one_row1;
+    logic                     one_row2;
+    logic                     shared;
+  } queue_t;
+
+  queue_t                  q_entry [2];
+  queue_t                  q_in;
+  queue_t                  a_entry;
+  logic [1:0]              q_count;
+  logic                    q_write_ptr;
+  logic                    q_read_ptr;
 
   logic                    a_valid;
   command_t                a_cmd;
@@ -143,6 +234,8 @@ module dcmp_copy_engine
   logic [15:0]             a_mask2;
   logic [BANKS-1:0]        a_banks1;
   logic [BANKS-1:0]        a_banks2;
+  logic [10:0]             a_row_next1;
+  logic [10:0]             a_row_next2;
   logic [10:0]             a_low_row1;
   logic [10:0]             a_low_row2;
   logic [10:0]             a_low_prev1;
@@ -151,15 +244,6 @@ module dcmp_copy_engine
   logic                    a_one_row2;
   logic                    a_shared;
   logic                    a_take;
-  logic                    a_load;
-
-  logic [15:0]             head_mask1;
-  logic [15:0]             head_mask2;
-  logic [15:0]             head_low1;
-  logic [15:0]             head_low2;
-  logic [15:0]             head_high1;
-  logic [15:0]             head_high2;
-  logic [10:0]             head_low_prev2;
 
   function automatic logic [BANKS-1:0] pair_banks(input logic [2:0] bank);
     logic [BANKS-1:0] banks;
@@ -169,54 +253,78 @@ module dcmp_copy_engine
     return banks;
   endfunction
 
+  assign q_push   = f_valid && (q_count != 2'd2);
+  assign f_load   = (fifo_full != '0) && (!f_valid || q_push);
+  assign fifo_pop = f_load;
+
+  // Row facts of the entry
   always_comb begin
+    q_in           = '0;
+    q_in.cmd       = f_cmd;
+    q_in.base1     = f_base1;
+    q_in.base2     = f_base2;
+    q_in.window1   = f_window1;
+    q_in.window2   = f_window2;
     for (int lane = 0; lane < 16; lane++) begin
-      head_mask1[lane] = (5'(lane) >= {1'b0, fifo_head.first_lane}) && (5'(lane) < fifo_head.split_lane);
-      head_mask2[lane] = (5'(lane) >= fifo_head.split_lane) && (5'(lane) < fifo_head.end_lane);
+      q_in.mask1[lane] = (5'(lane) >= {1'b0, f_cmd.first_lane}) && (5'(lane) < f_cmd.split_lane);
+      q_in.mask2[lane] = (5'(lane) >= f_cmd.split_lane) && (5'(lane) < f_cmd.end_lane);
     end
+    q_in.banks1    = pair_banks(f_base1[7:5]);
+    q_in.banks2    = pair_banks(f_base2[7:5]);
+    q_in.row_next1 = f_base1[15:5] + 11'd1;
+    q_in.row_next2 = f_base2[15:5] + 11'd1;
+    q_in.low_row1  = f_low_row1;
+    q_in.low_row2  = f_low_row2;
+    q_in.low_prev1 = f_low_row1 - 11'd1;
+    q_in.low_prev2 = f_low_row2 - 11'd1;
+    q_in.one_row1  = (f_low_row1[0] == f_high_odd1);
+    q_in.one_row2  = (f_low_row2[0] == f_high_odd2);
+    q_in.shared    = (f_low_row2 == f_base1[15:5]) ||
+                     ((f_low_row2[0] == f_high_odd2) && ((f_low_row2 - 11'd1) == f_base1[15:5]));
   end
 
-  // First and last source byte of each segment
-  assign head_low1      = fifo_head.offset1 + 16'(fifo_head.first_lane);
-  assign head_low2      = fifo_head.offset2 + 16'(fifo_head.split_lane);
-  assign head_high1     = fifo_head.offset1 + 16'(fifo_head.split_lane - 5'd1);
-  assign head_high2     = fifo_head.offset2 + 16'(fifo_head.end_lane - 5'd1);
-  assign head_low_prev2 = head_low2[15:5] - 11'd1;
-
-  assign a_load   = (fifo_count != '0) && (!a_valid || a_take);
-  assign fifo_pop = a_load;
+  always_ff @(posedge clk) begin
+    if (q_push) begin
+      q_entry[q_write_ptr] <= q_in;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      a_valid <= 1'b0;
-    end else if (a_load) begin
-      a_valid <= 1'b1;
-    end else if (a_take) begin
-      a_valid <= 1'b0;
+      q_count     <= 2'd0;
+      q_write_ptr <= 1'b0;
+      q_read_ptr  <= 1'b0;
+    end else begin
+      if (q_push) begin
+        q_write_ptr <= !q_write_ptr;
+      end
+      if (a_take) begin
+        q_read_ptr <= !q_read_ptr;
+      end
+      q_count <= q_count + 2'(q_push) - 2'(a_take);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (a_load) begin
-      a_cmd       <= fifo_head;
-      a_base1     <= fifo_head.offset1;
-      a_base2     <= fifo_head.offset2;
-      a_window1   <= fifo_head_window[0];
-      a_window2   <= fifo_head_window[1];
-      a_mask1     <= head_mask1;
-      a_mask2     <= head_mask2;
-      a_banks1    <= pair_banks(fifo_head.offset1[7:5]);
-      a_banks2    <= pair_banks(fifo_head.offset2[7:5]);
-      a_low_row1  <= head_low1[15:5];
-      a_low_row2  <= head_low2[15:5];
-      a_low_prev1 <= head_low1[15:5] - 11'd1;
-      a_low_prev2 <= head_low_prev2;
-      a_one_row1  <= (head_low1[5] == head_high1[5]);
-      a_one_row2  <= (head_low2[5] == head_high2[5]);
-      a_shared    <= (head_low2[15:5] == fifo_head.offset1[15:5]) ||
-                     ((head_low2[5] == head_high2[5]) && (head_low_prev2 == fifo_head.offset1[15:5]));
-    end
-  end
+  assign a_entry     = q_read_ptr ? q_entry[1] : q_entry[0];
+  assign a_valid     = (q_count != 2'd0);
+  assign a_cmd       = a_entry.cmd;
+  assign a_base1     = a_entry.base1;
+  assign a_base2     = a_entry.base2;
+  assign a_window1   = a_entry.window1;
+  assign a_window2   = a_entry.window2;
+  assign a_mask1     = a_entry.mask1;
+  assign a_mask2     = a_entry.mask2;
+  assign a_banks1    = a_entry.banks1;
+  assign a_banks2    = a_entry.banks2;
+  assign a_row_next1 = a_entry.row_next1;
+  assign a_row_next2 = a_entry.row_next2;
+  assign a_low_row1  = a_entry.low_row1;
+  assign a_low_row2  = a_entry.low_row2;
+  assign a_low_prev1 = a_entry.low_prev1;
+  assign a_low_prev2 = a_entry.low_prev2;
+  assign a_one_row1  = a_entry.one_row1;
+  assign a_one_row2  = a_entry.one_row2;
+  assign a_shared    = a_entry.shared;
 
   // ===========================================================================
   // Stage B: issue, window read and stalls
@@ -311,7 +419,7 @@ module dcmp_copy_engine
   assign need2       = a_window2 && !hit2;
   assign op_first    = need1;
   assign op_row      = op_first ? row1 : row2;
-  assign op_row_next = op_row + 11'd1;
+  assign op_row_next = op_first ? a_row_next1 : a_row_next2;
   assign op_banks    = op_first ? a_banks1 : a_banks2;
   assign split       = need1 && need2 && !a_shared;
   assign fresh       = need1 || need2;
@@ -447,7 +555,6 @@ module dcmp_copy_engine
   logic [BANKS-1:0]        copy_hit;
   logic [BANKS-1:0]        drain_hit;
   logic [10:0]             e_write_row;
-  logic [2:0]              e_write_bank;
   logic [255:0]            e_write_data;
 
   logic                    drain_issue;
@@ -455,7 +562,6 @@ module dcmp_copy_engine
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      write_hit[bank] = e_write && (e_write_bank == 3'(bank));
       copy_hit[bank]  = b_fire && fresh && op_banks[bank];
       drain_hit[bank] = drain_issue && (drain_issue_row[2:0] == 3'(bank));
     end
@@ -535,11 +641,17 @@ module dcmp_copy_engine
   logic                    e_start;
   logic                    e_end;
   logic                    e_complete_half;
-  logic                    e_row_write;
   logic                    e_flush;
   logic [1:0]              e_pair_slot;
   logic [2:0]              tail_slot;
   logic [LENGTH_BITS-1:0]  e_produced;
+  logic [LENGTH_BITS-1:0]  produced_next;
+
+  logic                    m_data;
+  logic                    m_end;
+  logic                    m_row_write;
+  logic                    m_flush;
+  logic [10:0]             m_write_row;
 
   assign e_data  = e_valid && (e_op.kind == KIND_DATA);
   assign e_start = e_valid && (e_op.kind == KIND_START);
@@ -592,21 +704,46 @@ module dcmp_copy_engine
 
   assign e_produced = {1'b0, e_op.half_row, 4'b0000} + {{(LENGTH_BITS-5){1'b0}}, e_op.end_lane};
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    produced_next = produced;
     if (e_start) begin
-      produced <= '0;
+      produced_next = '0;
     end else if (e_data && e_op.last_op) begin
-      produced <= e_produced;
+      produced_next = e_produced;
     end
   end
 
-  // Row writes, and the partial last row at the chunk end
+  always_ff @(posedge clk) begin
+    produced <= produced_next;
+  end
+
+  // Row writes, and the partial last row at the chunk end. They are decided a
+  // stage early, so that the issue sees the write banks straight from flops.
+  assign m_data      = m_valid && (m_op.kind == KIND_DATA);
+  assign m_end       = m_valid && (m_op.kind == KIND_END);
+  assign m_row_write = m_data && m_op.last_op && m_op.end_lane[4] && m_op.half_row[0];
+  assign m_flush     = m_end && (produced_next[4:0] != 5'd0);
+  assign m_write_row = m_flush ? produced_next[15:5] : m_op.half_row[11:1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      e_write   <= 1'b0;
+      e_flush   <= 1'b0;
+      write_hit <= '0;
+    end else begin
+      e_write <= m_row_write || m_flush;
+      e_flush <= m_flush;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        write_hit[bank] <= (m_row_write || m_flush) && (m_write_row[2:0] == 3'(bank));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e_write_row <= m_write_row;
+  end
+
   assign e_complete_half = e_data && e_op.last_op && e_op.end_lane[4];
-  assign e_row_write     = e_complete_half && e_op.half_row[0];
-  assign e_flush         = e_end && (produced[4:0] != 5'd0);
-  assign e_write         = e_row_write || e_flush;
-  assign e_write_row     = e_flush ? produced[15:5] : e_op.half_row[11:1];
-  assign e_write_bank    = e_write_row[2:0];
   assign write_banks     = write_hit;
   assign e_pair_slot     = e_flush ? produced[6:5] : e_op.half_row[2:1];
   assign e_write_data    = {e_flush ? history[{e_pair_slot, 1'b1}] : merged, history[{e_pair_slot, 1'b0}]};
@@ -672,36 +809,44 @@ module dcmp_copy_engine
   logic                    finish_drop_errors;
   logic [11:0]             drain_rows;
   logic                    enter_drain;
+  finish_state_t           finish_next;
 
-  assign res_valid   = (finish_state == FINISH_RESULT);
   assign enter_drain = res_valid && res_ready && res_has_data;
 
+  always_comb begin
+    finish_next = finish_state;
+    case (finish_state)
+      FINISH_IDLE: begin
+        if (e_end) begin
+          finish_next = finish_check_crc ? FINISH_CRC : FINISH_RESULT;
+        end
+      end
+      FINISH_CRC: begin
+        if (crc_done && !crc_last_valid) begin
+          finish_next = FINISH_RESULT;
+        end
+      end
+      FINISH_RESULT: begin
+        if (res_ready) begin
+          finish_next = res_has_data ? FINISH_DRAIN : FINISH_IDLE;
+        end
+      end
+      default: begin
+        if (drain_valid && drain_ready && drain_last) begin
+          finish_next = FINISH_IDLE;
+        end
+      end
+    endcase
+  end
+
+  // res_valid is its own flop, equal to finish_state == FINISH_RESULT
   always_ff @(posedge clk) begin
     if (rst) begin
       finish_state <= FINISH_IDLE;
+      res_valid    <= 1'b0;
     end else begin
-      case (finish_state)
-        FINISH_IDLE: begin
-          if (e_end) begin
-            finish_state <= finish_check_crc ? FINISH_CRC : FINISH_RESULT;
-          end
-        end
-        FINISH_CRC: begin
-          if (crc_done && !crc_last_valid) begin
-            finish_state <= FINISH_RESULT;
-          end
-        end
-        FINISH_RESULT: begin
-          if (res_ready) begin
-            finish_state <= res_has_data ? FINISH_DRAIN : FINISH_IDLE;
-          end
-        end
-        default: begin
-          if (drain_valid && drain_ready && drain_last) begin
-            finish_state <= FINISH_IDLE;
-          end
-        end
-      endcase
+      finish_state <= finish_next;
+      res_valid    <= (finish_next == FINISH_RESULT);
     end
   end
 
@@ -728,7 +873,13 @@ module dcmp_copy_engine
   logic [11:0]             drain_p_row;
   logic                    drain_m_valid;
   logic [11:0]             drain_m_row;
-  logic                    drain_want;
+  logic [BANKS-1:0]        drain_m_select;
+  logic [255:0]            drain_word;
+  logic                    drain_room;
+  logic                    drain_issue_ready;
+  logic                    drain_issue_held;
+  logic [11:0]             drain_row_ready;
+  logic [11:0]             drain_row_held;
   logic                    drain_accept;
   logic                    drain_squash;
   logic [BANKS-1:0]        bank_busy;
@@ -737,11 +888,19 @@ module dcmp_copy_engine
   // does not wait on the whole issue decision
   assign fresh_candidate = a_valid && fresh && !protect_stall;
   assign bank_busy       = write_hit | (fresh_candidate ? op_banks : '0);
-  assign drain_want   = (finish_state == FINISH_DRAIN) && (drain_issue_row < drain_rows) &&
-                        !(drain_valid && !drain_ready) && !drain_squash;
-  assign drain_issue  = drain_want && !bank_busy[drain_issue_row[2:0]];
-  assign drain_accept = drain_m_valid && (!drain_valid || drain_ready);
-  assign drain_squash = drain_m_valid && !drain_accept;
+
+  // Both outcomes of drain_ready come from flops, and the input only selects
+  // between them. Without it a held row squashes the one behind it.
+  assign drain_room        = (finish_state == FINISH_DRAIN) && (drain_issue_row < drain_rows) &&
+                             !bank_busy[drain_issue_row[2:0]];
+  assign drain_issue_ready = drain_room;
+  assign drain_issue_held  = drain_room && !drain_valid;
+  assign drain_row_ready   = drain_issue_ready ? drain_issue_row + 12'd1 : drain_issue_row;
+  assign drain_row_held    = (drain_m_valid && drain_valid) ? drain_m_row :
+                             drain_issue_held ? drain_issue_row + 12'd1 : drain_issue_row;
+  assign drain_issue       = drain_ready ? drain_issue_ready : drain_issue_held;
+  assign drain_accept      = drain_m_valid && (!drain_valid || drain_ready);
+  assign drain_squash      = drain_m_valid && drain_valid && !drain_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -767,13 +926,19 @@ module dcmp_copy_engine
       drain_issue_row  <= '0;
       drain_accept_row <= '0;
     end else begin
-      if (drain_squash) begin
-        drain_issue_row <= drain_m_row;
-      end else if (drain_issue) begin
-        drain_issue_row <= drain_issue_row + 12'd1;
-      end
+      drain_issue_row <= drain_ready ? drain_row_ready : drain_row_held;
       if (drain_accept) begin
         drain_accept_row <= drain_m_row + 12'd1;
+      end
+    end
+  end
+
+  // Bank select of the row read, one-hot from a flop
+  always_comb begin
+    drain_word = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (drain_m_select[bank]) begin
+        drain_word = drain_word | bank_rdata[bank];
       end
     end
   end
@@ -781,8 +946,11 @@ module dcmp_copy_engine
   always_ff @(posedge clk) begin
     drain_p_row <= drain_issue_row;
     drain_m_row <= drain_p_row;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      drain_m_select[bank] <= (drain_p_row[2:0] == 3'(bank));
+    end
     if (drain_accept) begin
-      drain_data <= bank_rdata[drain_m_row[2:0]];
+      drain_data <= drain_word;
       drain_last <= (drain_m_row == drain_rows - 12'd1);
     end
   end
@@ -791,24 +959,30 @@ module dcmp_copy_engine
   // Chunk status and activity
   // ===========================================================================
 
+  logic                    start_in;
+  logic                    start_seen;
   logic [COUNT_BITS-1:0]   pending_chunks;
   logic [COUNT_BITS-1:0]   pending_next;
 
-  assign pending_next = pending_chunks + COUNT_BITS'(cmd_valid && (cmd.kind == KIND_START)) -
-                        COUNT_BITS'(res_valid && res_ready);
+  // A start on the input is counted a cycle later, and only gates the ready
+  // flag directly
+  assign start_in     = cmd_valid && (cmd.kind == KIND_START);
+  assign pending_next = pending_chunks + COUNT_BITS'(start_seen) - COUNT_BITS'(res_valid && res_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      start_seen      <= 1'b0;
       pending_chunks  <= '0;
       ready_for_chunk <= 1'b0;
     end else begin
+      start_seen      <= start_in;
       pending_chunks  <= pending_next;
-      ready_for_chunk <= (pending_next == '0);
+      ready_for_chunk <= !start_in && (pending_next == '0);
     end
   end
 
-  assign active = (fifo_count != '0) || a_valid || p_valid || m_valid || e_valid ||
-                  (finish_state != FINISH_IDLE) || (pending_chunks != '0) || credit_return ||
+  assign active = (fifo_full != '0) || f_valid || a_valid || p_valid || m_valid || e_valid ||
+                  (finish_state != FINISH_IDLE) || start_seen || (pending_chunks != '0) || credit_return ||
                   drain_p_valid || drain_m_valid || drain_valid || (bank_ce != '0) || crc_active;
 
   // ===========================================================================
@@ -872,7 +1046,7 @@ module dcmp_copy_engine
   assign p_limit1 = (p_fresh && (p_lane == p_op.lane1)) ? check_written : check_kept_written[p_op.lane1];
   assign p_limit2 = (p_fresh && (p_lane == p_op.lane2)) ? check_written : check_kept_written[p_op.lane2];
 
-  assert property (@(posedge clk) disable iff (checks_off) !cmd_valid || (fifo_count < COUNT_BITS'(CMD_DEPTH)))
+  assert property (@(posedge clk) disable iff (checks_off) !cmd_valid || !(&fifo_full))
     else $error("command FIFO overflow");
 
   assert property (@(posedge clk) disable iff (checks_off) !p_used1 || ({1'b0, p_newest1[15:5]} < p_limit1))

@@ -35,6 +35,8 @@ module dcmp_crc32c_lane (
   logic [31:0]   expected_crc;
   logic [31:0]   masked_crc;
   logic [31:0]   final_crc;
+  logic          block_pending;
+  logic [31:0]   block_term;
 
   // ---------------------------------------------------------------------------
   // CRC steps
@@ -70,12 +72,22 @@ module dcmp_crc32c_lane (
 
   localparam logic [31:0][159:0] BLOCK_MATRIX = block_matrix();
 
-  function automatic logic [31:0] crc_block(input logic [31:0] value, input logic [127:0] block);
-    logic [31:0] next;
+  // The data and state terms are summed a cycle apart, so that neither XOR
+  // tree sits behind the other
+  function automatic logic [31:0] crc_data_term(input logic [127:0] block);
+    logic [31:0] term;
     for (int output_index = 0; output_index < 32; output_index++) begin
-      next[output_index] = ^(BLOCK_MATRIX[output_index] & {block, value});
+      term[output_index] = ^(BLOCK_MATRIX[output_index][159:32] & block);
     end
-    return next;
+    return term;
+  endfunction
+
+  function automatic logic [31:0] crc_state_term(input logic [31:0] value);
+    logic [31:0] term;
+    for (int output_index = 0; output_index < 32; output_index++) begin
+      term[output_index] = ^(BLOCK_MATRIX[output_index][31:0] & value);
+    end
+    return term;
   endfunction
 
   assign final_crc = ~crc;
@@ -86,10 +98,12 @@ module dcmp_crc32c_lane (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= LANE_IDLE;
-      done  <= 1'b0;
-      match <= 1'b0;
+      state         <= LANE_IDLE;
+      done          <= 1'b0;
+      match         <= 1'b0;
+      block_pending <= 1'b0;
     end else begin
+      block_pending <= block_valid;
       case (state)
         LANE_IDLE: begin
           if (start) begin
@@ -121,10 +135,14 @@ module dcmp_crc32c_lane (
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
+    if (block_valid) begin
+      block_term <= crc_data_term(data);
+    end
+
     if (start) begin
       crc <= 32'hffff_ffff;
-    end else if (block_valid) begin
-      crc <= crc_block(crc, data);
+    end else if (block_pending) begin
+      crc <= crc_state_term(crc) ^ block_term;
     end else if (state == LANE_TAIL) begin
       crc <= crc_byte(crc, tail[7:0]);
     end
@@ -143,6 +161,6 @@ module dcmp_crc32c_lane (
     end
   end
 
-  assign active = (state != LANE_IDLE);
+  assign active = (state != LANE_IDLE) || block_pending;
 
 endmodule
