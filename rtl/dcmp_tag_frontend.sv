@@ -860,8 +860,12 @@ module dcmp_tag_frontend
       issued_slot <= fetch_row[1:0];
     end
     returning_slot <= issued_slot;
-    if (read_returning && reading) begin
-      window[256 * returning_slot +: 256] <= ram_rdata;
+    // One constant part-select per slot. A variable part-select here becomes a
+    // wide shift that Verilator misreads once the netlist is written back out.
+    for (int slot = 0; slot < 4; slot++) begin
+      if (read_returning && reading && (returning_slot == 2'(slot))) begin
+        window[256 * slot +: 256] <= ram_rdata;
+      end
     end
 
     // chunk header
