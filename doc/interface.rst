@@ -9,7 +9,7 @@ Overview
 
 Chameleon-DCMP decompresses column pages in the Snappy framing format. Pages arrive on a
 256-bit AXI4-Stream input in up to four interleaved contexts. Each data chunk is decoded by
-one of ``NUM_DECODERS`` tag decoders (2 to 4, default 4), and the decoded chunks leave on a
+one of ``NUM_DECODERS`` tag decoders (2 to 4, and 2 in the delivered block), and the decoded chunks leave on a
 256-bit AXI4-Stream output in the order in which the block accepted their headers, each with
 an error flag and cause. A 544-bit bus of the neighboring slice passes through the block in
 two register stages on its own clock.
