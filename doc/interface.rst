@@ -1,6 +1,6 @@
-=====================================
+======================================
 Chameleon-DCMP interface specification
-=====================================
+======================================
 
 .. sectnum::
 
