@@ -4,7 +4,9 @@
 
 FLOW_BUILD   ?= build/flow
 THREADS      ?= 8
-NUM_DECODERS ?= 4
+
+# Decoder count, the top level's default unless given
+NUM_DECODERS ?= $(shell sed -n 's/^ *parameter int NUM_DECODERS *= *\([0-9]*\).*/\1/p' rtl/chameleon_dcmp.sv)
 
 RTL_FILES           = rtl/dcmp_pkg.sv $(filter-out rtl/dcmp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_DONT_USE_CELLS := $(shell sed -n 's/^FLOW_DONT_USE_CELLS *= *//p' flow/config.mk)
@@ -25,15 +27,17 @@ content_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
 
 SYNTH_INPUTS     = $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synthesis.tcl tools/flow.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/pre_floorplan.tcl flow/outline.tcl flow/post_floorplan.tcl flow/reserved_tracks.tcl \
-                   flow/scan_swap.tcl flow/regions.tcl flow/macro_placement.tcl flow/pin_placement.tcl \
-                   flow/power_grid.tcl flow/routing_layers.tcl
-PLACE_INPUTS     = flow/pre_legalize.tcl flow/report_placement.tcl
+                   flow/scan_swap.tcl flow/floorplan_geometry.tcl flow/regions.tcl flow/macro_placement.tcl \
+                   flow/pin_placement.tcl flow/power_grid.tcl flow/routing_layers.tcl
+PLACE_INPUTS     = flow/buffer_trees.tcl flow/pre_legalize.tcl flow/report_timing.tcl
+CTS_INPUTS       = flow/pre_cts.tcl flow/post_cts.tcl
 
 SYNTH_KEY     := $(call content_hash,$(SYNTH_INPUTS),$(NUM_DECODERS) $(FLOW_DONT_USE_CELLS))
 FLOORPLAN_KEY := $(call content_hash,$(FLOORPLAN_INPUTS),$(SYNTH_KEY))
 PLACE_KEY     := $(call content_hash,$(PLACE_INPUTS),$(FLOORPLAN_KEY))
+CTS_KEY       := $(call content_hash,$(CTS_INPUTS),$(PLACE_KEY))
 
-.PHONY: synth floorplan place check-floorplan synth-counts
+.PHONY: synth floorplan place cts check-floorplan synth-counts
 
 # Synthesis
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
@@ -70,19 +74,34 @@ place: $(STAMPS)/place.$(PLACE_KEY)
 
 $(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 	mkdir -p $(FLOW_REPORTS)
-	rm -f $(STAMPS)/place.*
+	rm -f $(STAMPS)/place.* $(STAMPS)/cts.*
 	$(ORFS) do-place
-	$(foreach mode,func shift,\
-	  $(call run_layout_script,flow/report_placement.tcl,$(FLOW_REPORTS)/placement_$(mode).log,\
-	    FLOW_MODE=$(mode) FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) \
-	    FLOW_HOME=$(FLOW_HOME) DESIGN_ROOT=$(CURDIR)) &&) true
-	cat $(FLOW_REPORTS)/placement_func.summary $(FLOW_REPORTS)/placement_shift.summary
+	$(call stage_timing,3_place,placement,func shift flow)
 	touch $@
+
+# Clock tree, repair at both corners and its timing by mode
+cts: $(STAMPS)/cts.$(CTS_KEY)
+
+$(STAMPS)/cts.$(CTS_KEY): $(STAMPS)/place.$(PLACE_KEY)
+	rm -f $(STAMPS)/cts.*
+	$(ORFS) do-cts
+	$(call stage_timing,4_cts,cts,func shift)
+	touch $@
+
+# Timing of a stage's database by mode, with a summary each
+#   $(1) database  $(2) report name  $(3) modes
+define stage_timing
+	$(foreach mode,$(3),\
+	  $(call run_layout_script,flow/report_timing.tcl,$(FLOW_REPORTS)/$(2)_$(mode).log,\
+	    FLOW_MODE=$(mode) FLOW_STAGE=$(1) FLOW_REPORT=$(2) FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) \
+	    FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) FLOW_HOME=$(FLOW_HOME) DESIGN_ROOT=$(CURDIR)) &&) true
+	cat $(foreach mode,$(3),$(FLOW_REPORTS)/$(2)_$(mode).summary)
+endef
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(STAMPS)/place.$(PLACE_KEY)
 	$(call run_layout_script,scripts/check_floorplan.tcl,$(FLOW_REPORTS)/check_floorplan.log,\
 	  CHECK_DB=$(abspath $(FLOW_RESULTS))/3_place.odb CHECK_NETLIST=$(abspath $(FLOW_RESULTS))/1_2_yosys.v \
-	  DESIGN_ROOT=$(CURDIR)) \
+	  CHECK_DECODERS=$(NUM_DECODERS) DESIGN_ROOT=$(CURDIR)) \
 	  || { cat $(FLOW_REPORTS)/check_floorplan.log; exit 1; }
 	cat $(FLOW_REPORTS)/check_floorplan.log

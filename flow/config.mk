@@ -12,9 +12,14 @@ export DESIGN_NICKNAME  = chameleon_dcmp
 export PLATFORM         = asap7
 export SDC_FILE         = $(DESIGN_ROOT)/constraints/flow.sdc
 
-# Libraries, low threshold first so that flops and clock buffers are LVT
+# Libraries, low threshold first so that flops and clock buffers are LVT.
+# Every stage times the slow and the fast corner, the macros' typical views in
+# both.
 export ASAP7_USE_VT     = LVT SLVT
 export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                           $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
                           $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -48,11 +53,24 @@ export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PRE_RESIZE_TCL        = $(DESIGN_FLOW_DIR)/buffer_trees.tcl
 export PRE_DETAIL_PLACE_TCL  = $(DESIGN_FLOW_DIR)/pre_legalize.tcl
-export PRE_CTS_TCL           = $(DESIGN_FLOW_DIR)/pre_legalize.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/pre_legalize.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/pre_legalize.tcl
 export SKIP_REPORT_METRICS   = 1
+
+# Clock tree
+#
+# The SRAM clock pins are taken off before the tree and get buffers of their
+# own beside the register leaves after it. Timing repair waits until the constraints are read again
+# with the tree built, since the port budgets count from the mean arrival.
+export PRE_CTS_TCL            = $(DESIGN_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(DESIGN_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE          = $(SDC_FILE)
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 50
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 10
 
 # Scan, synchronizer stages stay plain flops
 export SCAN_PLAIN_INSTANCES  = u_core_reset.sync_q* u_fabric_reset.sync_q*

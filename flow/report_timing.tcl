@@ -1,29 +1,42 @@
 # ----------------------------------------------------------------------------
-# report_placement.tcl  Placed timing by mode at the slow corner
+# report_timing.tcl  Stage timing by mode at the slow and fast corners
 # ----------------------------------------------------------------------------
 
 set mode     $::env(FLOW_MODE)
+set stage    $::env(FLOW_STAGE)
+set name     $::env(FLOW_REPORT)
 set results  $::env(FLOW_RESULTS)
 set reports  $::env(FLOW_REPORTS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# Slow corner views, LVT and SLVT, then the SRAM macros
-foreach threshold {LVT SLVT} {
-  foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${threshold}_SS_nldm_*.lib*]] 0]
+# Views by corner, LVT and SLVT, then the SRAM macros' typical views in both
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach threshold {LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      read_liberty -corner $corner \
+        [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${threshold}_${tag}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach macro {fakeram7_64x256 fakeram7_256x256 fakeram_256x128} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
   }
 }
-foreach macro {fakeram7_64x256 fakeram7_256x256 fakeram_256x128} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
 
-read_db $results/3_place.odb
+# Behind the tree the clocks are propagated and the port budgets count from
+# their mean arrival
+read_db $results/$stage.odb
+set tree_built [expr {$stage ne "3_place"}]
+set ::clock_tree_built $tree_built
 read_sdc $::env(DESIGN_ROOT)/constraints/$mode.sdc
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-# Summary and worst paths, ideal clocks
-set summary [open $reports/placement_$mode.summary w]
+# Summary and worst paths
+set summary [open $reports/${name}_$mode.summary w]
 foreach clock {core_clk fab_clk} {
   set paths [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1]
   if {[llength $paths] > 0} {
@@ -32,7 +45,20 @@ foreach clock {core_clk fab_clk} {
 }
 puts $summary [format "%-8s wns_ps %.1f" $mode [worst_slack -max]]
 puts $summary [format "%-8s tns_ps %.1f" $mode [total_negative_slack -max]]
-puts $summary [format "%-8s hold_wns_ps %.1f" $mode [worst_slack -min]]
+set failing [find_timing_paths -path_delay max -slack_max 0 -sort_by_slack \
+  -group_path_count 1000000 -endpoint_path_count 1]
+puts $summary [format "%-8s failing_endpoints %d" $mode [llength $failing]]
+foreach corner {slow fast} {
+  puts $summary [format "%-8s hold_wns_ps_%s %.1f" $mode $corner [worst_slack -min -corner $corner]]
+}
+
+# High-fanout inputs: scan enable and the resets through their bypass
+foreach {label ports} {scan_en {scan_en} resets {core_rst_n fab_rst_n}} {
+  set paths [find_timing_paths -from [get_ports $ports] -sort_by_slack -group_path_count 1]
+  if {[llength $paths] > 0} {
+    puts $summary [format "%-8s %s_slack_ps %.1f" $mode $label [get_property [lindex $paths 0] slack]]
+  }
+}
 
 # Threshold mix of the logic cells, taps and fill left out
 set cells 0
@@ -50,13 +76,48 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts $summary [format "%-8s cells %d slvt_pct %.1f" $mode $cells [expr {100.0 * $slvt / $cells}]]
 close $summary
 
+# Failing endpoints grouped by the units of start and end
+proc unit_of {pin} {
+  set name [get_full_name $pin]
+  foreach pattern {
+    {^(g_decoder\[\d+\]\.u_engine\.u_crc)}
+    {^(g_decoder\[\d+\]\.u_\w+)}
+    {^(g_decoder\[\d+\]\.\w+)}
+    {^(u_\w+)}
+  } {
+    if {[regexp $pattern $name -> unit]} {
+      return [regsub {\[\d+\]} $unit {[k]}]
+    }
+  }
+  if {[string first / $name] < 0} {
+    return "port [regsub -all {\[\d+\]} $name {}]"
+  }
+  return top
+}
+set groups [dict create]
+foreach path $failing {
+  set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
+  set slack [get_property $path slack]
+  if {![dict exists $groups $key]} {
+    dict set groups $key [list $slack 0]
+  }
+  lassign [dict get $groups $key] worst count
+  dict set groups $key [list [expr {min($worst, $slack)}] [incr count]]
+}
+set table [open $reports/${name}_$mode.groups w]
+foreach {key value} [lsort -stride 2 -index {1 0} -real [dict get $groups]] {
+  puts $table [format "%9.1f %7d  %s" {*}$value $key]
+}
+close $table
+
 report_wns
 report_tns
 report_worst_slack -min
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/placement_$mode.paths
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placement_$mode.electrical
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/${name}_$mode.paths
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/${name}_$mode.hold_paths
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_$mode.electrical
 
-# Placed DEF for the early sign-off check
+# DEF of the stage for the early sign-off check
 if {$mode eq "func"} {
-  write_def $results/3_place.def
+  write_def $results/$stage.def
 }

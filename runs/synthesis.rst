@@ -1,5 +1,5 @@
 =====================================
-First synthesis of chameleon_dcmp
+Synthesis of chameleon_dcmp
 =====================================
 
 .. sectnum::
@@ -68,6 +68,46 @@ With every flop but the four synchronizer stages swapped, the core clock has
 2,000 flops hold 32,000, so the core needs at least 21 chains at four
 decoders, 13 at two.
 
+Two decoders
+============
+
+The decoder count was set to 2, the count nearest to the planned 85,000
+cells and the only one whose sign-off run fits this machine. The flow now
+takes the count from the top level's default. With the RTL after the timing
+work on the front end, the reorder buffer and the copy engine, the flat
+netlist has the figures below, and the count by unit (hierarchy kept) follows
+it.
+
+========================== =================================================
+Item                       Value
+========================== =================================================
+Standard cells             132,351 (26 macros besides)
+Registers                  29,434
+Cell area                  18,312 um2 by Liberty, 19,276 um2 by LEF
+Clock estimate at 900 ps   met with 12 ps to spare
+Worst path                 front end tag loop, ``tag_position`` to itself
+Run                        21 s on 8 threads, 0.9 GB
+========================== =================================================
+
+======================== ========= ======== ======== ======= ==========
+Unit                     Instances Cells    Flops    SLVT    Area (um2)
+======================== ========= ======== ======== ======= ==========
+``chameleon_dcmp``       1         2,377    768      393     359.8
+``dcmp_chunk_parser``    1         21,350   5,779    1,790   3,168.0
+``dcmp_tag_frontend``    2         29,110   4,382    6,414   3,846.5
+``dcmp_copy_engine``     2         60,807   12,896   4,920   8,824.0
+``dcmp_crc32c_lane``     2         3,927    514      45      599.1
+``dcmp_reorder_buffer``  1         15,561   4,001    231     2,229.1
+``dcmp_fabric_pipe``     1         2,182    1,090    0       365.7
+``dcmp_sync2``           2         12       4        1       1.8
+``dcmp_clock_gate``      4         4        0        0       1.0
+Total                              135,330  29,434   13,794  19,395.0
+======================== ========= ======== ======== ======= ==========
+
+With every flop but the four synchronizer stages swapped, the core clock has
+28,340 scan flops and the fabric clock 1,090, so the 16 core chains of at
+most 2,000 flops (32,000) hold them.
+
 Findings
 ========
 
@@ -76,4 +116,4 @@ the CRC lane's update (``u_crc.crc``). With the present RTL the worst
 estimated path is the tag loop of the front end (``tag_position`` to ``cmd``
 and ``remaining``) at two and three decoders, and the CRC lane's masked
 compare at four, 1 to 13 % over the period. The outline is derived
-from the flat netlist's area, as the record of the first placement gives.
+from the flat netlist's area, as the record of the placement gives.

@@ -101,53 +101,107 @@ verdict start_utilization [expr {abs($utilization - 61.0) <= 0.5 && [setting FLO
 # Macros by column
 # ----------------------------------------------------------------------------
 
-# Plan offsets from the core's lower left corner: {master x orientation}
-proc indexes {name} {
-  lmap {match index} [regexp -all -inline {\[(\d+)\\?\]} $name] { set index }
-}
-proc planned {master_name name} {
-  set numbers [indexes $name]
-  switch $master_name {
-    fakeram7_64x256 {
-      return [list 61.75 R0 [expr {[lindex $numbers 0] * 46.8}]]
-    }
-    fakeram7_256x256 {
-      lassign $numbers decoder bank
-      set x [expr {95.0 + 90.5 * $decoder + ($bank % 2) * 57.25}]
-      return [list $x [expr {$bank % 2 ? "R0" : "MY"}] [expr {($bank / 2) * 84.0}]]
-    }
-    fakeram_256x128 {
-      set bank [lindex $numbers 0]
-      return [list [expr {457.0 + ($bank % 2) * 46.72}] [expr {$bank % 2 ? "R0" : "MY"}] [expr {($bank / 2) * 84.0}]]
-    }
-  }
-  return {}
-}
+# Positions as the floorplan computes them from the core and the macros
+source [file join $root flow floorplan_geometry.tcl]
+set geometry [floorplan_geometry $block]
+set decoders $::env(CHECK_DECODERS)
 
-set macros {}
-set macro_count {}
-set misplaced {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
+# Each decoder has one input buffer and a window of eight macros, and the
+# reorder buffer has eight banks.
+set expected [dict create input $decoders window [expr {8 * $decoders}] reorder 8]
+set roles    [floorplan_macros $block]
+set by_role  [dict map {role entries} $roles { llength $entries }]
+set netlist_macros 0
+dict for {master_name count} $masters {
+  if {[string match fakeram* $master_name]} {
+    incr netlist_macros $count
   }
-  lappend macros $inst
-  dict incr macro_count [$master getName]
+}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set count_ok [expr {[llength $macros] == $netlist_macros}]
+foreach role {input window reorder} {
+  if {[dict get $by_role $role] != [dict get $expected $role]} {
+    set count_ok 0
+  }
+}
+verdict macro_count $count_ok \
+  "[llength $macros] placed, $netlist_macros in the netlist, by role $by_role for $decoders decoders"
+
+set misplaced {}
+foreach place [dict get $geometry places] {
+  lassign $place inst x y orientation
   set box [$inst getBBox]
-  lassign [planned [$master getName] [$inst getName]] x orientation y
-  set dx [expr {[um [$box xMin]] - $core_x - $x}]
-  set dy [expr {[um [$box yMin]] - $core_y - $y}]
-  if {$x eq "" || abs($dx) > 0.005 || abs($dy) > 0.005 || [$inst getOrient] ne $orientation
-      || [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+  if {abs([um [$box xMin]] - $x) > 0.005 || abs([um [$box yMin]] - $y) > 0.005
+      || [$inst getOrient] ne $orientation || [$inst getPlacementStatus] ni {FIRM LOCKED}} {
     lappend misplaced "[$inst getName] at ([um [$box xMin]], [um [$box yMin]]) [$inst getOrient]"
   }
 }
-verdict macro_count [expr {[dict get $macro_count fakeram7_64x256] == 4
-  && [dict get $macro_count fakeram7_256x256] == 32 && [dict get $macro_count fakeram_256x128] == 8}] \
-  "$macro_count"
-verdict macro_columns [expr {[llength $misplaced] == 0}] \
-  "[expr {[llength $macros] - [llength $misplaced]}] of [llength $macros] on their column, row and orientation, fixed [lrange $misplaced 0 3]"
+verdict macro_columns [expr {[llength $misplaced] == 0 && [llength [dict get $geometry places]] == [llength $macros]}] \
+  "[expr {[llength $macros] - [llength $misplaced]}] of [llength $macros] on their column, row and orientation\
+  in columns of [dict get $geometry per_column], fixed [lrange $misplaced 0 3]"
+
+# Every macro stands on the south core edge or on another macro, and the
+# clock spine strip above the columns stays clear
+set floating {}
+set column_top 0.0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set column_top [expr {max($column_top, [um [$box yMax]])}]
+  if {[$box yMin] == [$core yMin]} {
+    continue
+  }
+  set supported 0
+  foreach other $macros {
+    set below [$other getBBox]
+    if {[$below yMax] == [$box yMin] && [$below xMin] < [$box xMax] && [$box xMin] < [$below xMax]} {
+      set supported 1
+    }
+  }
+  if {!$supported} {
+    lappend floating [$inst getName]
+  }
+}
+set strip [expr {$core_y + $core_height - $column_top}]
+verdict macro_south [expr {[llength $floating] == 0 && $strip >= $::floorplan_north_strip}] \
+  [format "%d macros off the south edge and off a macro below %s, north strip %.2f um" \
+  [llength $floating] [lrange $floating 0 3] $strip]
+
+# The pin edge of every macro opens onto a channel or band: no macro within
+# two halos and four um of it, and the core edge not reached
+set blocked {}
+set reach [expr {round((2 * $::floorplan_halo + 4.0) * $dbu)}]
+foreach inst $macros {
+  set box  [$inst getBBox]
+  set west [floorplan_pins_west [$inst getMaster]]
+  if {[$inst getOrient] in {MY R180}} {
+    set west [expr {!$west}]
+  }
+  if {$west} {
+    set x_low  [expr {[$box xMin] - $reach}]
+    set x_high [$box xMin]
+  } else {
+    set x_low  [$box xMax]
+    set x_high [expr {[$box xMax] + $reach}]
+  }
+  set clear [expr {$x_low >= [$core xMin] && $x_high <= [$core xMax]}]
+  foreach other $macros {
+    set facing [$other getBBox]
+    if {$other ne $inst && [$facing xMin] < $x_high && $x_low < [$facing xMax]
+        && [$facing yMin] < [$box yMax] && [$box yMin] < [$facing yMax]} {
+      set clear 0
+    }
+  }
+  if {!$clear} {
+    lappend blocked [$inst getName]
+  }
+}
+verdict macro_pins_open [expr {[llength $blocked] == 0}] \
+  "[llength $blocked] macros whose pin edge faces another macro or the core edge [lrange $blocked 0 3]"
 
 set overlaps 0
 foreach first $macros {
@@ -194,20 +248,16 @@ foreach inst [$block getInsts] {
 verdict macro_halo [expr {[llength $intruders] == 0}] \
   "[llength $intruders] cells within 2 um of a macro [lrange $intruders 0 3]"
 
-# Soft blockages in the mouths of the five channels
-set column_top [expr {$core_y + 4 * 84.0}]
-set mouths {}
-for {set decoder 0} {$decoder < 4} {incr decoder} {
-  lappend mouths [expr {$core_x + 95.0 + 90.5 * $decoder + 33.25}] 24.0
-}
-lappend mouths [expr {$core_x + 457.0 + 16.72}] 30.0
+# Soft blockages in the channel mouths
+set mouths [dict get $geometry mouths]
 set open_mouths 0
-foreach {x width} $mouths {
+foreach mouth $mouths {
+  lassign $mouth group x_low x_high y_low y_high
   set covered 0
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {[$blockage isSoft] && abs([um [$box xMin]] - $x) < 0.01 && abs([um [$box xMax]] - $x - $width) < 0.01
-        && abs([um [$box yMax]] - $column_top) < 0.01} {
+    if {[$blockage isSoft] && abs([um [$box xMin]] - $x_low) < 0.01 && abs([um [$box xMax]] - $x_high) < 0.01
+        && abs([um [$box yMax]] - $y_high) < 0.01 && abs([um [$box yMin]] - $y_low) < 0.01} {
       set covered 1
     }
   }
@@ -215,11 +265,12 @@ foreach {x width} $mouths {
     incr open_mouths
   }
 }
-verdict channel_mouths [expr {$open_mouths == 0}] "[expr {5 - $open_mouths}] of 5 channel mouths under a soft blockage"
+verdict channel_mouths [expr {$open_mouths == 0}] \
+  "[expr {[llength $mouths] - $open_mouths}] of [llength $mouths] channel mouths under a soft blockage"
 
 # Pass-through stage 1 in the west band and stage 2 in the east band
-set west_band [expr {$core_x + 61.75}]
-set east_band [expr {$core_x + 457.0 + 2 * 16.72 + 30.0}]
+set west_band [dict get $geometry west_band_edge]
+set east_band [dict get $geometry east_band_edge]
 set strays 0
 set stage_cells 0
 foreach inst [$block getInsts] {

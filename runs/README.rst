@@ -1,0 +1,38 @@
+=====================================
+Runs of chameleon_dcmp
+=====================================
+
+.. sectnum::
+
+Table of runs
+=============
+
+The table below lists every run of the implementation flow that decided
+something, in order. WNS and TNS are the functional mode's setup slack at the
+slow corner, hold is the worst hold slack at the corners that the run timed,
+and the area is that of the core. Detailed routing has not been run yet, so
+there is no DRC count. The overflow is in tracks over the global router's
+adjusted capacity. Figures that involve an SRAM rest on its typical
+view and are estimates.
+
+========================== ============== ========= ========== ============== ========== ========== ============
+Run                        Stage reached  WNS       TNS        Hold           Overflow   DRC        Area (um2)
+========================== ============== ========= ========== ============== ========== ========== ============
+Synthesis, 4 decoders      synthesis      -180 ps   n/a        n/a            not routed not routed 29,582 cells
+Placement, 4 decoders      placement      -941 ps   -3,404 ns  +24 ps (slow)  not routed not routed 223,701
+Synthesis, 2 decoders      synthesis      +12 ps    n/a        n/a            not routed not routed 19,276 cells
+Placement, 2 decoders      placement      -410 ps   -313 ns    +24 ps (slow)  not routed not routed 126,052
+Placement, trees           placement      -266 ps   -139 ns    -15 ps (fast)  not routed not routed 128,488
+Clock tree, band regions   clock tree     -138 ps   -50.0 ns   +6 ps (fast)   not routed not routed 128,488
+Placement, edge strips     placement      -217 ps   -13.9 ns   -13 ps (fast)  not routed not routed 128,488
+Clock tree, edge strips    clock tree     +4.8 ps   0          +7 ps (fast)   not routed not routed 128,488
+Global routing try         global route   +3.4 ps   0          +12 ps         7,354      not routed 128,488
+Clock tree, SRAM BUFx16f   clock tree     -0.9 ps   -0.9 ps    +10 ps (fast)  not routed not routed 128,488
+========================== ============== ========= ========== ============== ========== ========== ============
+
+The synthesis slack is the synthesis tool's estimate of the layout. The runs
+are described in the records "Synthesis of chameleon_dcmp" (both syntheses),
+"Placement of chameleon_dcmp" (the floorplan and the four placements) and
+"First clock tree of chameleon_dcmp" (its six runs, three of them listed
+here). The global routing try ran on the database of the row above it. The
+last row is the present state of the flow.
