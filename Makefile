@@ -7,7 +7,7 @@ CONFIG       := signoff/chameleon_dcmp.toml
 SIGNOFF_JOBS ?= 4
 PYTHON       ?= python3
 
-.PHONY: all ci test-model cases bench mutants early model signoff clean
+.PHONY: all ci test-model cases bench mutants early check-slack model signoff clean
 
 all: ci
 
@@ -29,13 +29,16 @@ model:
 	MODEL_BUILD=$(CURDIR)/build/murphi bash model/murphi/run.sh
 
 # Implementation stages
--include Makefile.flow.mk
+include Makefile.flow.mk
 
-early:
+early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
 
+check-slack: cts
+	$(PYTHON) scripts/check_slack.py --reports $(FLOW_REPORTS)
+
 # Continuous integration
-ci: test-model mutants place check-floorplan early
+ci: test-model mutants cts check-floorplan check-slack early
 
 # Sign-off
 signoff:

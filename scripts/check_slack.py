@@ -1,0 +1,110 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_slack.py  Stage slack against the open items
+# ----------------------------------------------------------------------------
+
+import argparse
+import pathlib
+import sys
+
+# Stages and their report names
+STAGES = {"place": "placement", "cts": "cts"}
+MODES = ("func", "shift")
+CORNERS = ("slow", "fast")
+
+
+def read_pending(path):
+    keys = set()
+    if not path.exists():
+        return keys
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
+def read_summary(path):
+    figures = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) == 3:
+            key = words[1]
+        elif len(words) == 4:
+            key = f"{words[1]}.{words[2]}"
+        elif len(words) == 5 and words[1] == "cells":
+            key = "cells"
+        else:
+            raise ValueError(f"{path}:{number}: unread line: {line}")
+        try:
+            figures[key] = float(words[-1])
+        except ValueError:
+            raise ValueError(f"{path}:{number}: no number: {line}") from None
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--reports", default="build/flow/reports")
+    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--stages", default="place,cts")
+    arguments = parser.parse_args()
+
+    reports = pathlib.Path(arguments.reports)
+    pending = read_pending(pathlib.Path(arguments.pending))
+    passed = 0
+    failed = 0
+
+    def judge(key, value, ok):
+        nonlocal passed, failed
+        listed = key in pending
+        if ok and listed:
+            print(f"FAIL {key}: {value:.1f} ps passes but is listed in signoff/pending")
+            failed += 1
+        elif ok:
+            print(f"PASS {key}: {value:.1f} ps")
+            passed += 1
+        elif listed:
+            print(f"OPEN {key}: {value:.1f} ps, listed in signoff/pending")
+            passed += 1
+        else:
+            print(f"FAIL {key}: {value:.1f} ps, negative and not listed in signoff/pending")
+            failed += 1
+
+    # Setup by mode and hold by corner
+    for stage in arguments.stages.split(","):
+        hold = {corner: [] for corner in CORNERS}
+        for mode in MODES:
+            path = reports / f"{STAGES[stage]}_{mode}.summary"
+            if not path.exists():
+                print(f"FAIL flow.{stage}.setup.{mode}: no report {path}")
+                failed += 1
+                continue
+            try:
+                figures = read_summary(path)
+            except ValueError as error:
+                print(f"FAIL flow.{stage}.setup.{mode}: {error}")
+                failed += 1
+                continue
+            needed = ["wns_ps"] + [f"hold_wns_ps_{corner}" for corner in CORNERS]
+            missing = [name for name in needed if name not in figures]
+            if missing:
+                print(f"FAIL flow.{stage}.setup.{mode}: {path} lacks {', '.join(missing)}")
+                failed += 1
+                continue
+            judge(f"flow.{stage}.setup.{mode}", figures["wns_ps"], figures["wns_ps"] >= 0.0)
+            for corner in CORNERS:
+                hold[corner].append(figures[f"hold_wns_ps_{corner}"])
+        for corner in CORNERS:
+            if len(hold[corner]) == len(MODES):
+                worst = min(hold[corner])
+                judge(f"flow.{stage}.hold.{corner}", worst, worst >= 0.0)
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
