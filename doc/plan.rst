@@ -274,39 +274,77 @@ Each decoder and each CRC lane has a ``dcmp_clock_gate``. Its enable is the unit
 ORed with the synchronized reset, so that every gated flip-flop sees its reset, and its test
 enable is ``scan_en``.
 
+Size and decoder count
+======================
+
+The first synthesis gave the cell counts below at the slow corner, with registers kept as
+written (Chameleon-DCMP synthesis record). The plan had estimated about 97,000 cells at four
+decoders.
+
+============= ======== ======== =====================
+NUM_DECODERS  Cells    Flops    Cell area (um2)
+============= ======== ======== =====================
+2             118,113  25,424   16,882
+3             167,482  33,397   23,416
+4             204,137  41,370   28,794
+============= ======== ======== =====================
+
+Two decoders come nearest the planned 85,000 cells, and only two fit the sign-off run on
+the implementation machine (about 110,000 cells for one level on ASAP7), so the delivered
+block has two decoders and 26 SRAM macros. A decoder (front end, copy engine and CRC lane)
+costs about 39,600 cells, against 20,000 planned. Two decoders cannot reach the required
+28 bytes a cycle, and one decoder that takes one tag a cycle cannot average 7 bytes a cycle
+on the fixed workload (Chameleon-DCMP workload, section on decoder counts). Both stay open.
+
 Floorplan
 =========
 
 The floorplan follows the data flow from west to east. Input and pass-through pins, the
 ingress buffers, the parser and the front ends sit in the west band. The input buffers form
-one column beside the first decoder tile. Each decoder tile holds an even and an odd column
-of four window macros facing a channel that holds the copy engine and its CRC lane. The
-reorder buffer's two columns face a channel with its crossbar, and the release logic and the
-output registers sit in the east band.
+one column beside the first decoder tile, with their pins facing west. Each decoder tile
+holds the eight window banks around a channel that holds the copy engine and its CRC lane,
+the reorder buffer's eight banks stand around a channel with its crossbar, and the release
+logic and the output registers sit in the east band.
 
-The macro area is fixed by the memories, as the table below shows.
+The macro area of the delivered block is given below.
 
 ======================= ===== ================ ===============
 Macro                   Count Size (um)        Area (um2)
 ======================= ===== ================ ===============
-fakeram7_256x256        32    33.25 x 84.00    89,376
-fakeram7_64x256         4     33.25 x 46.80    6,224
+fakeram7_256x256        16    33.25 x 84.00    44,688
+fakeram7_64x256         2     33.25 x 46.80    3,112
 fakeram_256x128         8     16.72 x 84.00    11,236
-Total                   44                     106,836
+Total                   26                     59,036
 ======================= ===== ================ ===============
 
 The core is a rectangle at 1.6:1 with the long side west to east, sized for 61% starting
 utilization counted as the flow counts it (cell and macro area over core area). With A the
-synthesized cell area, the core area is (106,836 + A) / 0.61, its height is the square root
-of that area over 1.6, and its width is 1.6 times the height. A column of four window macros
-is 336 um high, so the core must be at least 336 um high plus the north strip for the clock
-spine, which holds for any A above about 8,000 um2. The outline is fixed at RTL freeze from
-the first measured cell area, and the implementation scripts compute every column position
-from the core's width.
+synthesized cell area, the core area is (59,036 + A) / 0.61, its height is the square root
+of that area over 1.6, and its width is 1.6 times the height. For A = 19,276 um2 this is
+128,380 um2, or 453.2 x 283.5 um.
+
+A column of four 84 um macros does not fit that height, so each column holds as many as
+fit below a 17 um north strip for the clock spine: (283.5 - 17) / 84 gives three. Each group
+of eight banks has a west column (banks 0, 2 and 4, pins east), an east column (banks 1, 3
+and 5, pins west), and a centre column of two in the middle of its channel (bank 6 facing
+west, bank 7 above it facing east), so every pin edge opens onto the channel of its own
+logic. The widths from west to east are given below.
+
+========================= ============================= ==========
+Region                    Width (um)                    x (um)
+========================= ============================= ==========
+West band                 what is left                  0 to 60.26
+Input buffer column       33.25                         60.26 to 93.51
+Decoder tile 0            3 x 33.25 + 2 x 14 = 127.75   93.53 to 221.28
+Decoder tile 1            3 x 33.25 + 2 x 14 = 127.75   221.29 to 349.04
+Reorder buffer            3 x 16.72 + 2 x 12 = 74.16    349.06 to 423.22
+East band                 30                            423.23 to 453.22
+========================= ============================= ==========
 
 Macro columns are flush with the south core edge, so that no row beside a macro is shorter
 than 14 um. Each macro has a halo, and soft blockages keep the placer out of the column
-mouths. Over the macros only M5 to M7 carry signals.
+mouths. Over the macros only M5 to M7 carry signals. The scripts find every macro by its
+hierarchy name and compute each position from the core's size.
 
 Clock tree
 ==========
