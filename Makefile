@@ -19,10 +19,10 @@ cases:
 	$(PYTHON) -m model.make_cases --out tests/cases
 
 bench:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,goals --out build/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,goals --out build/signoff/mutants
 
 # Protocol model
 model:
