@@ -15,6 +15,7 @@ FLOW_RESULTS        = $(FLOW_BUILD)/results
 FLOW_REPORTS        = $(FLOW_BUILD)/reports
 PLACED_DEF          = $(FLOW_RESULTS)/3_place.def
 STAMPS              = $(FLOW_BUILD)/stamps
+OPENROAD           ?= openroad
 
 include tools/flow.mk
 
@@ -29,7 +30,8 @@ SYNTH_INPUTS     = $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synthesis.tc
 FLOORPLAN_INPUTS = flow/config.mk flow/pre_floorplan.tcl flow/outline.tcl flow/post_floorplan.tcl flow/reserved_tracks.tcl \
                    flow/scan_swap.tcl flow/floorplan_geometry.tcl flow/regions.tcl flow/macro_placement.tcl \
                    flow/pin_placement.tcl flow/power_grid.tcl flow/routing_layers.tcl
-PLACE_INPUTS     = flow/buffer_trees.tcl flow/pre_legalize.tcl flow/report_timing.tcl
+PLACE_INPUTS     = flow/pre_resize.tcl flow/buffer_trees.tcl flow/capture_flops.tcl flow/pre_legalize.tcl \
+                   flow/post_detail_place.tcl flow/report_timing.tcl
 CTS_INPUTS       = flow/pre_cts.tcl flow/post_cts.tcl
 
 SYNTH_KEY     := $(call content_hash,$(SYNTH_INPUTS),$(NUM_DECODERS) $(FLOW_DONT_USE_CELLS))
@@ -37,7 +39,7 @@ FLOORPLAN_KEY := $(call content_hash,$(FLOORPLAN_INPUTS),$(SYNTH_KEY))
 PLACE_KEY     := $(call content_hash,$(PLACE_INPUTS),$(FLOORPLAN_KEY))
 CTS_KEY       := $(call content_hash,$(CTS_INPUTS),$(PLACE_KEY))
 
-.PHONY: synth floorplan place cts check-floorplan synth-counts
+.PHONY: synth floorplan place cts check-floorplan synth-counts picture
 
 # Synthesis
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
@@ -105,3 +107,12 @@ check-floorplan: $(STAMPS)/place.$(PLACE_KEY)
 	  CHECK_DECODERS=$(NUM_DECODERS) DESIGN_ROOT=$(CURDIR)) \
 	  || { cat $(FLOW_REPORTS)/check_floorplan.log; exit 1; }
 	cat $(FLOW_REPORTS)/check_floorplan.log
+
+# Picture of the clock tree stage for the README, from its DEF and the LEFs
+picture: doc/layout.png
+
+doc/layout.png: $(STAMPS)/cts.$(CTS_KEY) scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef PICTURE_WIDTH=900 \
+	  PICTURE_DEF=$(abspath $(FLOW_RESULTS))/4_cts.def PICTURE_FILE=$(abspath $@) \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl \
+	  > $(FLOW_REPORTS)/layout_picture.log 2>&1 || { cat $(FLOW_REPORTS)/layout_picture.log; exit 1; }

@@ -28,11 +28,15 @@ Placement, edge strips     placement      -217 ps   -13.9 ns   -13 ps (fast)  no
 Clock tree, edge strips    clock tree     +4.8 ps   0          +7 ps (fast)   not routed not routed 128,488
 Global routing try         global route   +3.4 ps   0          +12 ps         7,354      not routed 128,488
 Clock tree, SRAM BUFx16f   clock tree     -0.9 ps   -0.9 ps    +10 ps (fast)  not routed not routed 128,488
+Placement, setup repair    placement      +40.1 ps  0          -8 ps (fast)   not routed not routed 128,488
+Clock tree, setup repair   clock tree     +2.6 ps   0          +10 ps (fast)  not routed not routed 128,488
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The synthesis slack is the synthesis tool's estimate of the layout. The runs
 are described in the records "Synthesis of chameleon_dcmp" (both syntheses),
-"Placement of chameleon_dcmp" (the floorplan and the four placements) and
-"First clock tree of chameleon_dcmp" (its six runs, three of them listed
+"Placement of chameleon_dcmp" (the floorplan and the five placements) and
+"First clock tree of chameleon_dcmp" (its seven runs, four of them listed
 here). The global routing try ran on the database of the row above it. The
-last row is the present state of the flow.
+last two rows are the present state of the flow, with setup repair in the
+placement stage and the capture flops of ``m_axis_tready`` beside their
+select logic.

@@ -101,6 +101,37 @@ of their own cured. A copy of the leaf's cell still gave 120 ps at the pin;
 a BUFx16f gives 25 ps and brings the latest SRAM 16 ps earlier, for one
 port path that misses by 0.9 ps.
 
+Run on the repaired placement
+=============================
+
+The stage was run again on the placement with its setup repair and the moved
+capture flops of ``m_axis_tready`` (record "Placement of chameleon_dcmp",
+sections 6 and 7), with the method above unchanged. The flow from the
+floorplan to the tree took 2 min 20 s, the stage itself 45 s. The core clock's tree
+reached 379 to 389 ps at 10 ps of skew, the fabric clock's 330 to 338 ps at
+8 ps. The table below compares the slack after the repair with the run
+above.
+
+======================== ============ ==============
+Figure                   Run above    Repaired place
+======================== ============ ==============
+func setup WNS           -0.9 ps      +2.6 ps
+func setup TNS           -0.9 ps      0
+func failing endpoints   1            0
+m_axis_tready worst      -0.9 ps      +54.2 ps
+fab_clk setup WNS        +233 ps      +213 ps
+shift setup WNS          +166 ps      +156 ps
+Hold WNS, slow           +16 ps       +17 ps
+Hold WNS, fast           +10 ps       +10 ps
+Cells                    165,344      164,961
+SLVT share               9.2 %        9.5 %
+======================== ============ ==============
+
+The setup repair after the tree works without margin, so the worst slack
+stops a little above zero. The worst path of ``m_axis_tready`` now ends at
+``u_reorder.queue_fill[1]``, beside the pin, through two full adders of the
+queue count. Hold repair added 8,848 hold buffers in three rounds.
+
 Open items
 ==========
 

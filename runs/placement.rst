@@ -93,25 +93,27 @@ Stage times
 ===========
 
 The stages took the times below on 8 threads, counted over their own steps
-without the make calls around them.
+without the make calls around them. The placement includes the setup repair
+of section 6 (18 s).
 
 =============== ========== ============
 Stage           Wall time  Peak memory
 =============== ========== ============
 Synthesis       21 s       1.3 GB
-Floorplan       13 s       1.3 GB
-Placement       52 s       2.0 GB
+Floorplan       10 s       1.3 GB
+Placement       62 s       2.0 GB
 Timing reports  4 s a mode 0.9 GB
-Floorplan check 11 s       0.4 GB
+Floorplan check 12 s       0.4 GB
 =============== ========== ============
 
-Global placement took 40 s of the placement, against 101 s for the whole
+Global placement took 34 s of the placement, against 101 s for the whole
 placement of the four-decoder netlist.
 
 Timing
 ======
 
-The placed design's slack by mode is given below, before any timing repair.
+The placed design's slack by mode is given below, before the setup repair
+of section 6 was added to the stage.
 Placement added about 24,000 cells, for 156,697 cells without taps, of which
 11.3 % are SLVT. The table compares it with the four-decoder run and with
 two earlier two-decoder runs.
@@ -138,8 +140,9 @@ The second column is the first two-decoder placement, of an RTL one revision
 older (26,576 registers), with the placer's own buffering of ``scan_en``,
 regions over the whole edge bands and timing at the slow corner only. The
 third has the buffer trees below, times both corners in every stage and has
-the test inputs constrained as in section 7. The last has the edge strips of
-section 3 in place of the band regions, and is the present state.
+the test inputs constrained as in section 9. The last has the edge strips of
+section 3 in place of the band regions, and was the state before the
+repair of section 6.
 
 The failing endpoints of the functional mode group by the units of their
 start and end points as follows.
@@ -160,8 +163,75 @@ the worst path while the band regions kept the front ends out of the west
 band, is now at -69 ps. The front end to parser paths of the four-decoder
 run are gone, and so are the ``m_axis_tready`` and command stage misses. In
 shift mode every path meets its bound, the reset through the synchronizer
-bypass with 121 ps to spare. Timing repair follows the clock tree, after
-which one port path misses by 0.9 ps and hold is met.
+bypass with 121 ps to spare. Section 6 gives the slack with the setup repair
+in the stage.
+
+Timing repair
+=============
+
+The placement stage now repairs setup after detailed placement
+(``post_detail_place.tcl``), with both corners loaded as in the other stages,
+the ideal clocks, the layout constraints (scan inputs free), the 5 % derates
+and the clock uncertainties. It runs the flow's setup repair with no setup
+margin, then legalizes the new and resized cells. Before it, the flop capture
+step of section 7 runs after global placement. The run took 16.6 s for the
+repair and 18 s for the whole step. The repair removed 7,486 buffers,
+inserted 5,479, resized 115,181 cells and added 69 hold buffers, which the
+tool adds where its setup moves break hold. The table below compares the
+placed design with the stage before the repair.
+
+====================== ============= =============
+Figure                 Before repair After repair
+====================== ============= =============
+Cells after placement  156,697       154,595
+SLVT share             11.3 %        13.8 %
+func setup WNS         -216.5 ps     +40.1 ps
+func setup TNS         -13.9 ns      0
+func failing endpoints 330           0
+fab_clk setup WNS      -47.8 ps      +272.4 ps
+shift setup WNS        +121.0 ps     +201.2 ps
+Hold WNS, slow         +13.9 ps      +13.8 ps
+Hold WNS, fast         -12.5 ps      -7.8 ps
+====================== ============= =============
+
+Setup is now met at the slow corner with 40 ps to spare, against the limit of
+5 % of the period (-45 ps for the core clock, -50 ps for the fabric clock).
+The worst setup slack of the groups that failed before the repair is given
+below, in the functional mode at the slow corner.
+
+======================================== ===================== ============
+Paths                                    Before repair         After repair
+======================================== ===================== ============
+copy engine to copy engine               -216.5 ps (191 ends)  +54.8 ps
+reorder buffer internal                  -89.6 ps (12 ends)    +46.0 ps
+parser to parser                         -83.9 ps (5 ends)     +72.1 ps
+front end to front end                   -69.1 ps (120 ends)   +40.1 ps
+pass-through stage 1 to stage 2          -47.8 ps (2 ends)     over +272 ps
+======================================== ===================== ============
+
+The worst path of the copy engine still runs from ``fifo_read_ptr`` to
+``f_low_row1``, and that of the front end from ``remaining`` to
+``out_position``. No group needs a change of the RTL for placement. Hold at
+the fast corner stays negative at placement, with ideal clocks, and is
+repaired after the clock tree.
+
+Capture flops of the output ready
+=================================
+
+``m_axis_tready`` only selects between two precomputed values in front of
+each of the 319 flops that it reaches. Global placement pulled some of these
+flops towards their loads. ``u_reorder.drain_ready[0]`` stood 213 um west and
+142 um north of the pin, beside the copy engine of decoder 0 that it feeds,
+and the port's path carried the wire to it on six inverters (133 ps). After
+the clock tree this path missed its 405 ps budget by 0.9 ps.
+``capture_flops.tcl`` now runs after global placement, behind the buffer
+trees. Each flop that the port reaches and that stands more than 20 um from
+the cell that drives its D pin is moved to that cell, so that the flop's
+output carries the wire, with the whole cycle ahead of the late select in
+the copy engine. In this run it moved three flops: ``drain_ready[0]`` by
+142 um, ``port_bank_select[3]`` by 51 um and ``release_go`` by 61 um. The
+path to ``drain_ready[0]`` now ends one buffer (56 ps) after its last gate,
+and has 56 ps of slack after the clock tree.
 
 Buffer trees
 ============
@@ -200,7 +270,7 @@ sign-off figure.
 Floorplan check
 ===============
 
-``check-floorplan`` passed all 24 checks on the present placement. The macro checks are derived from
+``check-floorplan`` passed all 30 checks on the present placement. The macro checks are derived from
 the design: the count is 2 x (1 + 8) + 8 = 26 for NUM_DECODERS = 2 and must
 equal the netlist's, the columns are compared with the floorplan's own
 computation, every macro stands on the south edge or on another macro, the
@@ -210,6 +280,20 @@ bank lifted by 10 um, it failed the column, south edge, pin edge, overlap and
 halo checks. Run with CHECK_DECODERS = 4 on the two-decoder database it
 failed the count. The 28,340 core flops fit the 16 core chains of at most
 2,000 flops.
+
+Six items cover the supply and the macros' legality. ``supply_connected``
+requires every supply pin of every instance on VDD or VSS (343,032 pins),
+and ``supply_grid_VDD`` and ``supply_grid_VSS`` require each net's shapes and
+pins in one piece, by ``check_power_grid``. ``macro_inside_core``,
+``macro_grid`` and ``macro_fixed`` require every macro inside the core, its
+origin on the manufacturing grid and its west edge on the site grid, and a
+fixed placement status, beside the existing ``macro_overlap``. The
+manufacturing grid of the kit is one database unit (1 nm), so only the site
+grid can be missed. A damaged copy of the placed database, with one reorder
+bank moved beyond the core's east edge, one window macro shifted by 1 nm,
+another left unfixed, one cell's VDD pin taken off the net and a stray M7
+shape on each supply net, failed all six, besides the column, south edge,
+pin edge, halo and reserved track checks that the moves also break.
 
 Global routing try
 ==================

@@ -218,6 +218,35 @@ foreach first $macros {
 }
 verdict macro_overlap [expr {$overlaps == 0}] "$overlaps overlapping pairs"
 
+# Legality: inside the core, origin on the manufacturing grid and x on the
+# site grid of the rows beside it, and fixed
+set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+set site_step [[[lindex [$block getRows] 0] getSite] getWidth]
+set outside {}
+set off_grid {}
+set loose {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lassign [$inst getLocation] x y
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend outside [$inst getName]
+  }
+  if {$x % $grid != 0 || $y % $grid != 0 || ([$box xMin] - [$core xMin]) % $site_step != 0} {
+    lappend off_grid [format "%s at (%.3f, %.3f)" [$inst getName] [um $x] [um $y]]
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend loose "[$inst getName] [$inst getPlacementStatus]"
+  }
+}
+verdict macro_inside_core [expr {[llength $outside] == 0}] \
+  "[llength $outside] of [llength $macros] macros beyond the core [lrange $outside 0 3]"
+verdict macro_grid [expr {[llength $off_grid] == 0}] \
+  [format "%d macros off the %.3f um manufacturing grid or the %.3f um site grid %s" \
+  [llength $off_grid] [um $grid] [um $site_step] [lrange $off_grid 0 3]]
+verdict macro_fixed [expr {[llength $loose] == 0}] \
+  "[llength $loose] of [llength $macros] macros not fixed [lrange $loose 0 3]"
+
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
@@ -357,6 +386,41 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict supply_pins [expr {[dict size $supply_pins] == 1 && [dict exists $supply_pins M9]}] "pin shapes by layer: $supply_pins"
+
+# Every supply pin of every instance on its net, and each supply net's
+# shapes and pins in one piece
+set supply_nets [dict create POWER VDD GROUND VSS]
+set unconnected {}
+set supply_count 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    incr supply_count
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne [dict get $supply_nets $type]} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict supply_connected [expr {[llength $unconnected] == 0}] \
+  "[llength $unconnected] of $supply_count instance supply pins off VDD or VSS [lrange $unconnected 0 3]"
+
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    verdict supply_grid_$net_name 0 "no net $net_name"
+    continue
+  }
+  set error_file [file join [file dirname $::env(CHECK_DB)] check_power_grid_$net_name.rpt]
+  file delete $error_file
+  set status [catch {check_power_grid -net $net_name -error_file $error_file} result]
+  set whole [expr {$status == 0 && $result == 1}]
+  verdict supply_grid_$net_name $whole \
+    [expr {$whole ? "shapes and pins of $net_name in one piece" : "$net_name in pieces: [lindex [split $result \n] 0], see $error_file"}]
+}
 
 # Reserved tracks, index 3 modulo 4 of the kit's grid on M6 and M7
 proc reserved_centers {layer} {
