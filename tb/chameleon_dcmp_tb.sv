@@ -20,6 +20,8 @@ module chameleon_dcmp_tb;
   localparam int  VECTOR_LINES     = 1 << 17;
   localparam int  MAX_PRINTED      = 40;
   localparam int  IDLE_ROOM_CYCLES = 200;
+  localparam int  SERVICE_CYCLES   = 300;
+  localparam int  OVERLAP_MARGIN   = 300;
 
   // Decoder count of the delivered block, which the bench cannot override or read
   localparam int         DECODERS     = 2;
@@ -268,6 +270,12 @@ module chameleon_dcmp_tb;
   int            ready_percent  = 100;
   int            stall_percent  = 0;
   int            stall_left;
+  bit            output_hold    = 0;
+  longint        chunk_first_cycle[CONTEXTS][$];
+  bit            burst_watch    = 0;
+  longint        burst_first;
+  longint        burst_last;
+  int            burst_beats;
 
   // ----------------------------------------------------------------------------
   // Input rule checker
@@ -279,6 +287,8 @@ module chameleon_dcmp_tb;
   bit         ready_seen;
   bit         ready_late_reported;
   bit         room_reported[CONTEXTS];
+  bit         service_watch[CONTEXTS];
+  int         room_low_cycles[CONTEXTS];
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -338,6 +348,15 @@ module chameleon_dcmp_tb;
                        c, cycle - last_beat_cycle[c]));
         room_reported[c] = 1;
       end
+    end
+
+    // A context that needs no decoder or sequence number is served in turn
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (!service_watch[c] || s_axis_room[c] || core_low_edges != 0)
+        room_low_cycles[c] = 0;
+      else if (++room_low_cycles[c] == SERVICE_CYCLES)
+        fail($sformatf("s_axis_room[%0d] low for %0d cycles while the context needs no decoder",
+                       c, SERVICE_CYCLES));
     end
   end
 
@@ -425,6 +444,7 @@ module chameleon_dcmp_tb;
       received_beats[c] = 0;
       expect_queue[c].delete();
       send_queue[c].delete();
+      chunk_first_cycle[c].delete();
     end
     config_reset();
   endfunction
@@ -473,14 +493,22 @@ module chameleon_dcmp_tb;
       if (m_axis_tuser[0] != (m_axis_tuser[3:1] != 0))
         fail($sformatf("context %0d: m_axis_tuser %h flag does not match its cause",
                        c, m_axis_tuser));
-      if (received_beats[c] == 0)
+      if (received_beats[c] == 0) begin
         received_user[c] = m_axis_tuser;
+        chunk_first_cycle[c].push_back(cycle);
+      end
       else if (m_axis_tuser != received_user[c])
         fail($sformatf("context %0d: m_axis_tuser changed from %h to %h inside a chunk",
                        c, received_user[c], m_axis_tuser));
       for (int index = 0; index < count; index++)
         received[c].push_back(m_axis_tdata[8 * index +: 8]);
       received_beats[c]++;
+      if (burst_watch) begin
+        if (burst_beats == 0)
+          burst_first = cycle;
+        burst_last = cycle;
+        burst_beats++;
+      end
       if (m_axis_tlast) begin
         chunks_released++;
         release_cycle.push_back(cycle);
@@ -500,7 +528,9 @@ module chameleon_dcmp_tb;
       flush_core();
 
     // Output ready
-    if (stall_left > 0) begin
+    if (output_hold)
+      m_axis_tready <= 0;
+    else if (stall_left > 0) begin
       stall_left--;
       m_axis_tready <= 0;
     end
@@ -1377,6 +1407,190 @@ module chameleon_dcmp_tb;
         page_end(c);
       end
       wait_done($sformatf("mask %h", mask));
+      kept_rows_phase(mask);
+      drain_overlap_phase(mask);
+    end
+
+    page_begin(0);
+    add_config(0, 32'h0000_0f01);
+    page_end(0);
+    wait_done("all decoders enabled");
+    release_rate_phase();
+    service_phase();
+  endtask
+
+  // Chunks of one layout in pairs on one decoder, the second reading the window
+  // rows that the first read last, with row writes in the banks of the reads
+  task automatic kept_rows_phase(logic [3:0] mask);
+    bytes_t tags;
+    bytes_t block;
+    bytes_t out;
+    bytes_t literal;
+    page_begin(0);
+    for (int offset = 296; offset <= 352; offset = offset + 8)
+      for (int lead = 512; lead <= 528; lead = lead + 16)
+        for (int copy = 0; copy < 2; copy++) begin
+          tags.delete();
+          out.delete();
+          rng.make_random(lead, literal);
+          put_literal(tags, literal, 0, lead);
+          foreach (literal[index])
+            out.push_back(literal[index]);
+          put_copy(tags, offset, 8);
+          for (int index = 0; index < 8; index++)
+            out.push_back(out[out.size() - offset]);
+          rng.make_random(5, literal);
+          put_literal(tags, literal, 0, 5);
+          foreach (literal[index])
+            out.push_back(literal[index]);
+          put_copy(tags, 500, 8);
+          for (int index = 0; index < 8; index++)
+            out.push_back(out[out.size() - 500]);
+          rng.make_random(40, literal);
+          put_literal(tags, literal, 0, 40);
+          foreach (literal[index])
+            out.push_back(literal[index]);
+          block.delete();
+          put_varint(block, out.size());
+          foreach (tags[index])
+            block.push_back(tags[index]);
+          add_block(0, block, out, CAUSE_NONE, masked_crc32c(out));
+        end
+    page_end(0);
+    wait_done($sformatf("kept rows, mask %h", mask));
+  endtask
+
+  // A chunk decodes behind the drain of the chunk before it on the same decoder,
+  // so it takes no longer from that chunk's first beat to its own than the
+  // first took from its first input beat
+  task automatic drain_overlap_phase(logic [3:0] mask);
+    bytes_t block;
+    bytes_t out;
+    bytes_t data;
+    longint page_cycle;
+    longint first_cycle;
+    longint second_cycle;
+    int     sent;
+    page_begin(0);
+    for (int k = 0; k < 2; k++) begin
+      block.delete();
+      out.delete();
+      put_varint(block, 32768);
+      rng.make_random(1, data);
+      put_literal(block, data, 0, 1);
+      for (int index = 0; index < 511; index++)
+        put_copy2(block, 1, 64);
+      put_copy2(block, 1, 63);
+      for (int index = 0; index < 32768; index++)
+        out.push_back(data[0]);
+      add_block(0, block, out, CAUSE_NONE, masked_crc32c(out));
+    end
+    chunk_first_cycle[0].delete();
+    sent = beats_sent;
+    page_end(0);
+    while (beats_sent == sent)
+      @(posedge core_clk);
+    page_cycle = cycle;
+    wait_done($sformatf("drain overlap, mask %h", mask));
+    if (chunk_first_cycle[0].size() != 2)
+      fail($sformatf("drain overlap: %0d chunks seen", chunk_first_cycle[0].size()));
+    else begin
+      first_cycle  = chunk_first_cycle[0][0];
+      second_cycle = chunk_first_cycle[0][1];
+      $display("OVERLAP mask %h: first chunk %0d cycles from its page, second %0d cycles behind it",
+               mask, first_cycle - page_cycle, second_cycle - first_cycle);
+      if (second_cycle - first_cycle > first_cycle - page_cycle + OVERLAP_MARGIN)
+        fail($sformatf("mask %h: second chunk %0d cycles behind the first, which took %0d from its page",
+                       mask, second_cycle - first_cycle, first_cycle - page_cycle));
+    end
+  endtask
+
+  // Sixteen finished chunks held at the output leave one beat a cycle once the
+  // output is ready
+  task automatic release_rate_phase();
+    bytes_t data;
+    bytes_t block;
+    int     beats;
+    output_hold = 1;
+    beats       = 0;
+    page_begin(1);
+    for (int k = 0; k < 16; k++) begin
+      case (k % 4)
+        0: begin
+          rng.make_random(rng.range(1, 32), data);
+          add_uncompressed(1, data, 0);
+          beats++;
+        end
+        1: begin
+          rng.make_text(rng.range(33, 64), data);
+          add_compressed(1, data, 0);
+          beats = beats + 2;
+        end
+        2: begin
+          add_filler(1, byte'(rng.range(2, 127)), rng.range(0, 20), CAUSE_RESERVED_TYPE);
+          beats++;
+        end
+        default: begin
+          block = {8'h00};
+          data.delete();
+          add_block(1, block, data, CAUSE_NONE, mask_crc(32'h0));
+          beats++;
+        end
+      endcase
+    end
+    page_end(1);
+    wait_sender_empty();
+    repeat (3000) @(posedge core_clk);
+    burst_beats = 0;
+    burst_watch = 1;
+    output_hold = 0;
+    wait_done("release rate");
+    burst_watch = 0;
+    if (burst_beats != beats || burst_last - burst_first + 1 != beats)
+      fail($sformatf("%0d held beats left in %0d cycles, %0d expected in as many",
+                     burst_beats, burst_last - burst_first + 1, beats));
+  endtask
+
+  // Two contexts whose payload waits for full input buffers beside two that
+  // carry only dropped chunks, which must be served in turn
+  task automatic service_phase();
+    bytes_t block;
+    bytes_t out;
+    bytes_t data;
+    set_latency(3);
+    for (int turn = 0; turn < 2; turn++) begin
+      for (int k = 0; k < 2; k++) begin
+        int c;
+        c = 2 * turn + k;
+        block.delete();
+        out.delete();
+        put_varint(block, 65536);
+        rng.make_random(1, data);
+        put_literal(block, data, 0, 1);
+        for (int index = 0; index < 1023; index++)
+          put_copy2(block, 1, 64);
+        put_copy2(block, 1, 63);
+        for (int index = 0; index < 65536; index++)
+          out.push_back(data[0]);
+        page_begin(c);
+        add_block(c, block, out, CAUSE_NONE, masked_crc32c(out));
+        page_end(c);
+      end
+      repeat (300) @(posedge core_clk);
+      for (int k = 0; k < 2; k++) begin
+        int c;
+        c = (2 * turn + 2 + k) % CONTEXTS;
+        for (int page = 0; page < 8; page++) begin
+          page_begin(c);
+          for (int index = 0; index < 30; index++)
+            put_header(page_buffer[c], TYPE_PADDING, 0);
+          page_end(c);
+        end
+        service_watch[c] = 1;
+      end
+      wait_done($sformatf("service in turn %0d", turn));
+      for (int c = 0; c < CONTEXTS; c++)
+        service_watch[c] = 0;
     end
   endtask
 
@@ -1728,6 +1942,9 @@ module chameleon_dcmp_tb;
     chunks_released     = 0;
     progress_cycle      = 0;
     stall_left          = 0;
+    burst_beats         = 0;
+    burst_first         = 0;
+    burst_last          = 0;
     hold_valid          = 0;
     hold_data           = '0;
     hold_keep           = '0;
@@ -1752,6 +1969,8 @@ module chameleon_dcmp_tb;
       page_dropped[c]   = 0;
       room_reported[c]  = 0;
       last_beat_cycle[c] = 0;
+      service_watch[c]  = 0;
+      room_low_cycles[c] = 0;
     end
     config_reset();
   endfunction
