@@ -7,7 +7,7 @@ CONFIG       := signoff/chameleon_dcmp.toml
 SIGNOFF_JOBS ?= 4
 PYTHON       ?= python3
 
-.PHONY: all ci test-model cases bench mutants early check-slack model signoff clean
+.PHONY: all ci test-model cases bench bench-four-state mutants early check-slack model signoff clean
 
 all: ci
 
@@ -20,6 +20,9 @@ cases:
 
 bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,goals --out build/signoff/bench
+
+bench-four-state:
+	bash tools/second_simulator.sh build/four_state
 
 mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,goals --out build/signoff/mutants
