@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile.flow.mk  Synthesis, floorplan and placement stages
+# Makefile.flow.mk  Synthesis, floorplan, placement and routing stages
 # ----------------------------------------------------------------------------
 
 FLOW_BUILD   ?= build/flow
@@ -30,16 +30,20 @@ SYNTH_INPUTS     = $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synthesis.tc
 FLOORPLAN_INPUTS = flow/config.mk flow/pre_floorplan.tcl flow/outline.tcl flow/post_floorplan.tcl flow/reserved_tracks.tcl \
                    flow/scan_swap.tcl flow/floorplan_geometry.tcl flow/regions.tcl flow/macro_placement.tcl \
                    flow/pin_placement.tcl flow/power_grid.tcl flow/routing_layers.tcl
-PLACE_INPUTS     = flow/pre_resize.tcl flow/buffer_trees.tcl flow/capture_flops.tcl flow/pre_legalize.tcl \
+PLACE_INPUTS     = flow/scan_stitch.tcl flow/pre_resize.tcl flow/buffer_trees.tcl flow/capture_flops.tcl flow/pre_legalize.tcl \
                    flow/post_detail_place.tcl flow/report_timing.tcl
 CTS_INPUTS       = flow/pre_cts.tcl flow/post_cts.tcl
+GRT_INPUTS       = flow/pre_global_route.tcl
+ROUTE_INPUTS     = flow/pre_legalize.tcl
 
 SYNTH_KEY     := $(call content_hash,$(SYNTH_INPUTS),$(NUM_DECODERS) $(FLOW_DONT_USE_CELLS))
 FLOORPLAN_KEY := $(call content_hash,$(FLOORPLAN_INPUTS),$(SYNTH_KEY))
 PLACE_KEY     := $(call content_hash,$(PLACE_INPUTS),$(FLOORPLAN_KEY))
 CTS_KEY       := $(call content_hash,$(CTS_INPUTS),$(PLACE_KEY))
+GRT_KEY       := $(call content_hash,$(GRT_INPUTS),$(CTS_KEY))
+ROUTE_KEY     := $(call content_hash,$(ROUTE_INPUTS),$(GRT_KEY))
 
-.PHONY: synth floorplan place cts check-floorplan synth-counts picture
+.PHONY: synth floorplan place stitch cts grt route check-floorplan synth-counts picture
 
 # Synthesis
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
@@ -76,7 +80,7 @@ place: $(STAMPS)/place.$(PLACE_KEY)
 
 $(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 	mkdir -p $(FLOW_REPORTS)
-	rm -f $(STAMPS)/place.* $(STAMPS)/cts.*
+	rm -f $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.*
 	$(ORFS) do-place
 	$(call stage_timing,3_place,placement,func shift flow)
 	touch $@
@@ -85,9 +89,37 @@ $(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 cts: $(STAMPS)/cts.$(CTS_KEY)
 
 $(STAMPS)/cts.$(CTS_KEY): $(STAMPS)/place.$(PLACE_KEY)
-	rm -f $(STAMPS)/cts.*
+	rm -f $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.*
 	$(ORFS) do-cts
 	$(call stage_timing,4_cts,cts,func shift)
+	touch $@
+
+# Scan chains of the placed design, in order for the shift simulation
+stitch: $(STAMPS)/place.$(PLACE_KEY)
+	$(call run_layout_script,scripts/scan_chains.tcl,$(FLOW_REPORTS)/scan_chains.log,\
+	  SCAN_CHAIN_DB=$(abspath $(FLOW_RESULTS))/3_place.odb SCAN_CHAIN_REPORT=$(abspath $(FLOW_REPORTS))/scan_chains.txt) \
+	  || { cat $(FLOW_REPORTS)/scan_chains.log; exit 1; }
+	grep '^Chain' $(FLOW_REPORTS)/scan_chains.log
+
+# Global routing, its repair and its timing by mode
+grt: $(STAMPS)/grt.$(GRT_KEY)
+
+$(STAMPS)/grt.$(GRT_KEY): $(STAMPS)/cts.$(CTS_KEY)
+	rm -f $(STAMPS)/grt.* $(STAMPS)/route.*
+	$(ORFS) do-5_1_grt
+	grep -h 'GRT-9010\|GRT-9011' $(FLOW_BUILD)/logs/5_1_grt.log || true
+	tail -n 30 $(FLOW_BUILD)/logs/5_1_grt.log | grep -q 'exceed the adjusted capacity' \
+	  && { echo "Global routing ends with overflow"; exit 1; } || true
+	$(call stage_timing,5_1_grt,grt,func shift)
+	touch $@
+
+# Detailed routing with antenna repair, fill and the routed timing by mode
+route: $(STAMPS)/route.$(ROUTE_KEY)
+
+$(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/grt.$(GRT_KEY)
+	rm -f $(STAMPS)/route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_timing,5_route,route,func shift)
 	touch $@
 
 # Timing of a stage's database by mode, with a summary each

@@ -47,16 +47,17 @@ export FASTROUTE_TCL         = $(DESIGN_FLOW_DIR)/routing_layers.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 
-# Placement
+# Placement, scan chains stitched after the first global placement
 export PLACE_DENSITY         = 0.50
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(DESIGN_FLOW_DIR)/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL  = $(DESIGN_FLOW_DIR)/pre_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/post_detail_place.tcl
-export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/pre_legalize.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/pre_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/pre_legalize.tcl
 export SKIP_REPORT_METRICS   = 1
 

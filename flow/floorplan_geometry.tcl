@@ -3,11 +3,16 @@
 # ----------------------------------------------------------------------------
 
 # Design values in um. Everything else follows from the core and the macros.
+#
+# The reorder channels hold the crossbar, the bank write registers and the
+# page links. At 12 um the placer spilled them into the east band, and their
+# bank nets then crossed the east column on M6, the only horizontal layer
+# over a macro. The east band gives up the width that the channels take.
 set ::floorplan_halo            2.0
 set ::floorplan_north_strip     17.0
 set ::floorplan_tile_channel    14.0
-set ::floorplan_reorder_channel 12.0
-set ::floorplan_east_band       30.0
+set ::floorplan_reorder_channel 18.0
+set ::floorplan_east_band       18.0
 set ::floorplan_least_west_band 30.0
 set ::floorplan_mouth_depth     12.0
 

@@ -33,7 +33,15 @@ if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# Wires as placed, as globally routed, or extracted from the routed layout
+if {$stage eq "5_1_grt"} {
+  estimate_parasitics -global_routing
+} elseif {$stage eq "5_route"} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # Summary and worst paths
 set summary [open $reports/${name}_$mode.summary w]

@@ -30,6 +30,8 @@ Global routing try         global route   +3.4 ps   0          +12 ps         7,
 Clock tree, SRAM BUFx16f   clock tree     -0.9 ps   -0.9 ps    +10 ps (fast)  not routed not routed 128,488
 Placement, setup repair    placement      +40.1 ps  0          -8 ps (fast)   not routed not routed 128,488
 Clock tree, setup repair   clock tree     +2.6 ps   0          +10 ps (fast)  not routed not routed 128,488
+Global routing, scan       global route   +15.3 ps  0          +4.1 ps (fast) 191        not routed 128,488
+Global routing, channels   global route   +12.8 ps  0          +8.3 ps (fast) 101        not routed 128,488
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The synthesis slack is the synthesis tool's estimate of the layout. The runs
@@ -37,6 +39,10 @@ are described in the records "Synthesis of chameleon_dcmp" (both syntheses),
 "Placement of chameleon_dcmp" (the floorplan and the five placements) and
 "First clock tree of chameleon_dcmp" (its seven runs, four of them listed
 here). The global routing try ran on the database of the row above it. The
-last two rows are the present state of the flow, with setup repair in the
-placement stage and the capture flops of ``m_axis_tready`` beside their
-select logic.
+two rows before them are the flow with setup repair in the placement stage
+and the capture flops of ``m_axis_tready`` beside their select logic. The
+last two rows add the scan chains and the global routing stage's capacity
+hook, and the last one the wider reorder channels, which is the present
+state of the flow. Their WNS, TNS and hold are those of the clock tree
+stage, and the overflow that at the end of global routing. They are
+described in the record "Global routing of chameleon_dcmp".

@@ -604,6 +604,61 @@ verdict scan_room_core [expr {$core_flops <= $core_room}] \
 verdict scan_room_fabric [expr {$fabric_flops <= $fabric_room}] \
   "$fabric_flops fabric flops for $fabric_chains chains of at most $chain_limit"
 
+# Stitched chains, traced back from each scan output
+source [file join $root scripts scan_chains.tcl]
+set chain_clocks {}
+for {set index 0} {$index < $core_chains + $fabric_chains} {incr index} {
+  lappend chain_clocks $index [expr {$index < $core_chains ? "core_clk" : "fab_clk"}]
+}
+set chains     [scan_trace $block [dict keys $chain_clocks]]
+set broken     {}
+set long       {}
+set mixed      {}
+set bad_ends   {}
+set on_chain   [dict create]
+set twice      0
+set lengths    {}
+dict for {index chain} $chains {
+  lassign $chain flops start end clocks
+  lappend lengths [llength $flops]
+  if {$start ne "scan_in\[$index\]" || [llength $flops] == 0} {
+    lappend broken "$index from $start"
+  }
+  if {[llength $flops] > $chain_limit} {
+    lappend long "$index ([llength $flops])"
+  }
+  if {[dict keys $clocks] ne [list [dict get $chain_clocks $index]]} {
+    lappend mixed "$index ($clocks)"
+  }
+  set last_plain 0
+  foreach pattern $plain_patterns {
+    if {[string match $pattern $end]} {
+      set last_plain 1
+    }
+  }
+  if {$last_plain || $end ne [lindex $flops end]} {
+    lappend bad_ends "$index ends on $end"
+  }
+  foreach flop $flops {
+    if {[dict exists $on_chain $flop]} {
+      incr twice
+    }
+    dict set on_chain $flop $index
+  }
+}
+set off_chain [expr {$scan_flops - [dict size $on_chain]}]
+verdict scan_chains [expr {[llength $broken] == 0}] \
+  "[expr {[dict size $chains] - [llength $broken]}] of [dict size $chains] chains whole from scan_in to scan_out\
+  of the same index [lrange $broken 0 3]"
+verdict scan_chain_length [expr {[llength $long] == 0}] \
+  "lengths [lsort -integer -unique $lengths], [llength $long] over $chain_limit [lrange $long 0 3]"
+verdict scan_chain_clocks [expr {[llength $mixed] == 0}] \
+  "[llength $mixed] chains off their clock or mixing clocks [lrange $mixed 0 3]"
+verdict scan_chain_cover [expr {$off_chain == 0 && $twice == 0}] \
+  "[dict size $on_chain] of $scan_flops scan flops on a chain, $twice twice"
+verdict scan_chain_ends [expr {[llength $bad_ends] == 0}] \
+  "[llength $bad_ends] chains ending on a synchronizer or on no scan flop [lrange $bad_ends 0 3]"
+
 # ----------------------------------------------------------------------------
 # Threshold mix
 # ----------------------------------------------------------------------------
