@@ -337,14 +337,16 @@ West band                 what is left                  0 to 60.26
 Input buffer column       33.25                         60.26 to 93.51
 Decoder tile 0            3 x 33.25 + 2 x 14 = 127.75   93.53 to 221.28
 Decoder tile 1            3 x 33.25 + 2 x 14 = 127.75   221.29 to 349.04
-Reorder buffer            3 x 16.72 + 2 x 12 = 74.16    349.06 to 423.22
-East band                 30                            423.23 to 453.22
+Reorder buffer            3 x 16.72 + 2 x 18 = 86.16    349.06 to 435.22
+East band                 18                            435.23 to 453.22
 ========================= ============================= ==========
 
 Macro columns are flush with the south core edge, so that no row beside a macro is shorter
 than 14 um. Each macro has a halo, and soft blockages keep the placer out of the column
 mouths. Over the macros only M5 to M7 carry signals. The scripts find every macro by its
-hierarchy name and compute each position from the core's size.
+hierarchy name and compute each position from the core's size. The reorder buffer's
+channels are 18 um wide, because 12 um pushed about 2,000 of its flops into the east band
+and overflowed M6 across its east column (Chameleon-DCMP routing record).
 
 Clock tree
 ==========
