@@ -22,11 +22,11 @@ and are estimates. The block is not signed off.
 
 | Target (requirements) | Goal | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | +40.1 ps placed; +2.6 ps after the clock tree (placement wires) | placement and clock tree, `runs/placement.rst`, `runs/clock_tree.rst` |
-| Hold at FF (and SS), 8 ps uncertainty | slack >= 0 | +10.0 ps FF, +17.4 ps SS after the clock tree | `runs/clock_tree.rst` |
-| Fabric clock setup, 30 ps uncertainty | 1,000 ps, slack >= 0 | +212.8 ps after the clock tree | `runs/clock_tree.rst` |
-| Scan shift mode at 100 MHz | slack >= 0 | +155.6 ps setup, +10.0 ps hold after the clock tree (chains not stitched) | `runs/clock_tree.rst` |
-| Skew | 60 ps | 10 ps core, 8 ps fabric over the registers (tree builder); SRAM pins up to 20 ps after the latest register; own script over every sink not written | `runs/clock_tree.rst` |
+| Core clock setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | +23.8 ps placed; +12.8 ps after the clock tree (placement wires) | placement and clock tree, `runs/placement.rst`, `runs/clock_tree.rst` |
+| Hold at FF (and SS), 8 ps uncertainty | slack >= 0 | +8.3 ps FF, +19.1 ps SS after the clock tree | `runs/clock_tree.rst` |
+| Fabric clock setup, 30 ps uncertainty | 1,000 ps, slack >= 0 | +242.7 ps after the clock tree | `runs/clock_tree.rst` |
+| Scan shift mode at 100 MHz | slack >= 0 | +187.1 ps setup, +8.3 ps hold after the clock tree (16 + 2 chains stitched) | `runs/clock_tree.rst` |
+| Skew | 60 ps | 18 ps core and 2 ps fabric over the registers by the tree builder, but 67.8 ps core by the timer with the 5% derates over all edges; SRAM pins handled apart; own script over every sink not written | `runs/clock_tree.rst` |
 | Port budgets | 405 in / 315 out, 500 pass-through | in the constraints; met after the clock tree | `constraints/func.sdc` |
 | SLVT share | at most 25% of cells | 9.5% | clock tree stage |
 | Outline | 1.6:1, 61% starting utilization | 453.2 x 283.5 um (1.599:1), 60.95% | `runs/placement.rst` |
@@ -40,7 +40,7 @@ and are estimates. The block is not signed off.
 | Size | about 85,000 cells, 44 SRAMs | 132,351 synthesized cells, 26 SRAMs (two decoders) | `runs/synthesis.rst` |
 | Sign-off | SIGNOFF PASS | lock, design, bench, mutants pass; goals open (throughput); early check PARTIAL with no failure; no whole run yet | `make ci` |
 
-All figures are from commit 9f7e11e.
+All figures are from commit 19f1ca3, the bench's from the runs of commit dfff606 with the same RTL.
 
 ## Status
 
@@ -59,9 +59,11 @@ Open, each with its figure in `signoff/pending` or in the table above:
   fit the cell budget and the sign-off run's size.
 - Size: 132,351 cells and 26 SRAMs against about 85,000 cells and 44 SRAMs. A decoder costs
   about 40,000 cells against the 20,000 planned.
-- Not done yet: scan stitching and the scan shift simulation, routing, the rule report on the
-  routed database, IR drop, the skew script over every sink, the four-state reset script, the
-  whole sign-off run, coverage and RTL freeze.
+- Global routing overflows 101 tracks (from 7,354 before the per-layer adjustments and the
+  wider reorder channels), so detailed routing has not run.
+- Not done yet: the scan shift simulation (chains are stitched), the rule report on the routed
+  database, IR drop, the skew script over every sink, the four-state reset script, equivalence
+  of the layout netlist, the whole sign-off run, coverage and RTL freeze.
 - Hold repair after the clock tree adds about 8,800 buffers; their cause is not analysed.
 - Weaknesses found by the mutation check and by reasoning are listed in `tb/README.rst`.
 
@@ -76,10 +78,12 @@ command's early check of the constraints on the placed DEF.
 | --- | --- |
 | `make ci` | Everything that continuous integration runs |
 | `make test-model` | Tests of the Python reference model and of the committed vectors |
-| `make bench` | Sign-off lock, design and bench checks (twelve bench runs) |
+| `make bench` | Sign-off lock, design, bench and goal checks (twelve bench runs) |
+| `make bench-four-state` | The twelve bench runs in the four-state simulator |
 | `make mutants` | The same with the mutation check |
 | `make model` | The Murphi model of dispatch and pages (needs Debian's `rumur`; outside CI) |
-| `make place`, `make cts` | Synthesis, floorplan, placement and clock tree, each a saved stage |
+| `make place`, `make cts` | Synthesis, floorplan, placement (scan chains stitched) and clock tree, each a saved stage |
+| `make grt`, `make route` | Global and detailed routing (not yet in CI: global routing still overflows) |
 | `make check-floorplan` | Floorplan, rule and scan targets on the placed design |
 | `make signoff` | The whole sign-off run |
 
