@@ -6,8 +6,9 @@ SHELL        := /bin/bash
 CONFIG       := signoff/chameleon_dcmp.toml
 SIGNOFF_JOBS ?= 4
 PYTHON       ?= python3
+CHECK_BUILD  ?= build
 
-.PHONY: all ci test-model cases bench bench-four-state mutants early check-slack model signoff clean
+.PHONY: all ci test-model cases bench bench-four-state mutants early check-slack check-reset check-scan model signoff clean
 
 all: ci
 
@@ -39,6 +40,14 @@ early: place
 
 check-slack: cts
 	$(PYTHON) scripts/check_slack.py --reports $(FLOW_REPORTS)
+
+# Four-state reset check of the RTL
+check-reset:
+	bash tools/reset_check.sh $(CHECK_BUILD)/check_reset
+
+# Scan shift through every chain of the clock tree netlist
+check-scan: cts
+	SCAN_DB=$(FLOW_RESULTS)/4_cts.odb bash tools/scan_check.sh $(CHECK_BUILD)/check_scan
 
 # Continuous integration
 ci: test-model mutants cts check-floorplan check-slack early
