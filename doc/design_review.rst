@@ -26,11 +26,11 @@ R3    A copy of offset N + 1 to N + 15 reads a     high     The history serves e
       window row that is not yet written.                   half-row is within seven half-rows of the    engine's read-bound assertion
                                                             destination; the window serves only reads
                                                             at least N + 16 bytes behind the output.
-R4    A gated decoder misses the synchronous       medium   The synchronized reset is ORed into every    Four-state reset simulation;     partly
+R4    A gated decoder misses the synchronous       medium   The synchronized reset is ORed into every    Four-state reset simulation;     passes
       reset while idle.                                     clock gate's enable.                         bench run ``reset``
 R5    A mask that names only absent decoders       medium   Such a mask is a framing error (cause 7),    Bench run ``config``             passes
       stops the block without an error.                     and only present bits are stored.
-R6    Sixteen chains of 1,500 flops are too few.   medium   At most 2,000 flops a chain, the count set   Floorplan and scan target check; partly
+R6    Sixteen chains of 1,500 flops are too few.   medium   At most 2,000 flops a chain, the count set   Floorplan and scan target check; passes
                                                             by the first synthesis.                      scan shift simulation
 R7    Registering every macro output costs         medium   Read data is registered after the bank       First synthesis by unit          done
       10,240 flops and overruns the engine.                 select.
@@ -48,11 +48,12 @@ S1    A decoder counted free is taken by another   high     Ingress buffer per c
 S2    Sixteen chunks in flight while the head      high     A seventeenth header waits in its context's  Bench run ``contexts`` (long     passes
       chunk still needs input on another context            ingress buffer and lowers only that          head, one-byte chunks); dispatch
       stops the link.                                       context's room flag.                         model
-S3    Credits count only commands, so the data     high     Every command transfer, literal data         Copy engine and front-end unit   passes
-      beats of a long literal overrun the FIFO.             included, takes one credit.                  tests; ``backpressure`` run     
-S4    Two window copies in a row lose a cycle      medium   The engine keeps its last row pair and       The model's command count on the passes
-      each, which the throughput budget omits.              reuses it for the next segment of the same   workload; bench run ``workload``
-                                                            copy. The model counts engine cycles.
+S3    Credits count only commands, so the data     high     Every command transfer, literal data         Bench run ``backpressure`` (4    passes
+      beats of a long literal overrun the FIFO.             included, takes one credit.                  KiB literals behind a held
+                                                                                                         drain)
+S4    Two window copies in a row lose a cycle      medium   The engine keeps its last row pair and       Bench run ``workload`` (timed    passes
+      each, which the throughput budget omits.              reuses it for the next segment of the same   back-to-back window copies); the
+                                                            copy. The model counts engine cycles.        model's command count
 ===== ============================================ ======== ============================================ ================================ ==========
 
 Status
@@ -64,11 +65,12 @@ named test ran on the RTL and passed; "partly" and "open" are explained below.
 - R2: the model counts 6.72 output bytes a tag on the fixed workload, so a decoder that takes
   one tag a cycle cannot average 7 bytes a cycle. The workload run gives 12.9 bytes a cycle at
   the delivered two decoders against the specification's 28 (signoff/pending).
-- R4: the bench's reset run passes in both simulators, every run passes in the four-state
-  simulator, and the reorder buffer's unit test checks its control outputs for unknowns after
-  reset. The project's own four-state reset script is not written yet.
-- R6: sixteen core chains hold the 29,000 core flops of the two-decoder block, and the
-  floorplan check passes. The chains are not stitched and the shift simulation is not written.
+- R4: the bench's reset run passes in both simulators, and the project's four-state reset
+  check (``make check-reset``) passes 17 of 17 items. It is an RTL check, and a gate-level
+  version would be stricter, because an unknown reset takes the else branch in RTL.
+- R6: sixteen core chains of 1,771 or 1,772 flops and two fabric chains of 545 are stitched,
+  the floorplan check traces them, and the scan shift check (``make check-scan``) passes every
+  chain. The shift check runs outside CI.
 - R7: the first synthesis by unit is in runs/synthesis.rst. The copy engine is 25,000 cells
   against the 12,000 planned, and the block 2.1 times the planned count at four decoders,
   which set the decoder count to two.
@@ -80,4 +82,7 @@ named test ran on the RTL and passed; "partly" and "open" are explained below.
   transfer, checked by the front end's credit assertion and the copy engine's FIFO overflow
   assertion in every run, including the burst run's long literals under backpressure. S4 is
   fixed by the two kept row pairs; the model counts 12 commands with two fresh window reads
-  in the 16 workload chunks.
+  in the 16 workload chunks, and the workload run times a chunk of back-to-back 8- and
+  9-byte window copies against one tag a cycle (9,814 cycles against a bound of 10,632).
+  The backpressure run holds a chunk with 4 KiB literals behind a held drain and compares
+  every byte.

@@ -22,6 +22,11 @@ module chameleon_dcmp_tb;
   localparam int  IDLE_ROOM_CYCLES = 200;
   localparam int  SERVICE_CYCLES   = 300;
   localparam int  OVERLAP_MARGIN   = 300;
+  localparam int  HOLD_QUIET       = 2000;
+  localparam int  HOLD_LIMIT       = 30000;
+  localparam int  HOLD_RELEASE     = 320;
+  localparam int  TENTHS_PER_TAG   = 11;
+  localparam int  COPY_RUN_FIXED   = 150;
 
   // Decoder count of the delivered block, which the bench cannot override or read
   localparam int         DECODERS     = 2;
@@ -169,6 +174,8 @@ module chameleon_dcmp_tb;
   int         idle_percent     = 0;
   bit         break_room_rule  = 0;
   longint     last_beat_cycle[CONTEXTS];
+  int         beat_mark;
+  longint     beat_mark_cycle;
 
   function automatic logic [31:0] keep_of(int count);
     return (count >= 32) ? 32'hffff_ffff : ((32'd1 << count) - 1);
@@ -197,6 +204,8 @@ module chameleon_dcmp_tb;
         void'(send_queue[s_axis_tid].pop_front());
       round_robin <= s_axis_tid + 2'd1;
       last_beat_cycle[s_axis_tid] = cycle;
+      if (beats_sent == beat_mark)
+        beat_mark_cycle = cycle;
       beats_sent++;
     end
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -1351,6 +1360,114 @@ module chameleon_dcmp_tb;
     end
     stall_percent = 0;
     idle_percent  = 0;
+    credit_stall_phase();
+  endtask
+
+  // One decoder, a 64 KiB chunk that the held output keeps from draining, and
+  // behind it a chunk with two 4 KiB literals whose rows reach the first
+  // chunk's undrained rows, once in each of two holds
+  task automatic credit_stall_phase();
+    bytes_t data;
+    bytes_t tags;
+    bytes_t block;
+    bytes_t out;
+    bytes_t literal;
+    int     literal_first[2] = '{30720, 40960};
+    int     block_page;
+    int     literal_page[2];
+    int     page_beats;
+    int     sent;
+
+    page_begin(0);
+    add_config(0, 32'h0000_0101);
+    rng.make_random(10, data);
+    add_uncompressed(0, data, 0);
+    page_end(0);
+    wait_done("one decoder");
+
+    // Second chunk of 64 KiB, short tags around the two long literals
+    while (out.size() < OUTPUT_MAX) begin
+      int stop;
+      int length;
+      stop = OUTPUT_MAX;
+      foreach (literal_first[k])
+        if (out.size() < literal_first[k] && literal_first[k] < stop)
+          stop = literal_first[k];
+      if (out.size() == literal_first[0] || out.size() == literal_first[1]) begin
+        literal_page[out.size() == literal_first[1]] = tags.size();
+        rng.make_random(4096, literal);
+        put_literal(tags, literal, 0, 4096);
+        foreach (literal[index])
+          out.push_back(literal[index]);
+      end
+      else if (out.size() < 64 || rng.chance(40)) begin
+        length = rng.range(1, 60);
+        if (out.size() + length > stop)
+          length = stop - out.size();
+        rng.make_random(length, literal);
+        put_literal(tags, literal, 0, length);
+        foreach (literal[index])
+          out.push_back(literal[index]);
+      end
+      else begin
+        int offset;
+        int start;
+        length = rng.range(4, 64);
+        offset = rng.range(1, out.size());
+        if (out.size() + length > stop)
+          length = stop - out.size();
+        put_copy2(tags, offset, length);
+        start = out.size() - offset;
+        for (int index = 0; index < length; index++)
+          out.push_back(out[start + index]);
+      end
+    end
+    put_varint(block, out.size());
+    block_page = block.size();
+    foreach (tags[index])
+      block.push_back(tags[index]);
+
+    // Page of both chunks, sent while the output is held
+    output_hold = 1;
+    page_begin(0);
+    rng.make_text(OUTPUT_MAX, data);
+    add_compressed(0, data, 0);
+    block_page = block_page + page_buffer[0].size() + 8;
+    add_block(0, block, out, CAUSE_NONE, masked_crc32c(out));
+    foreach (literal_page[k])
+      literal_page[k] = literal_page[k] + block_page;
+    page_beats = (page_buffer[0].size() + BEAT_BYTES - 1) / BEAT_BYTES;
+    sent = beats_sent;
+    page_end(0);
+
+    // Each hold lasts until the context's input has stood still, which needs
+    // the decoder stalled with its credits spent
+    for (int hold = 0; hold < 2; hold++) begin
+      longint start;
+      int     taken;
+      start = cycle;
+      while (cycle - ((last_beat_cycle[0] > start) ? last_beat_cycle[0] : start) < HOLD_QUIET
+             && cycle - start < HOLD_LIMIT)
+        @(posedge core_clk);
+      taken = beats_sent - sent;
+      $display("HOLD %0d: %0d cycles, page input taken to byte %0d of %0d, literal %0d at page bytes %0d to %0d",
+               hold, cycle - start, BEAT_BYTES * taken, BEAT_BYTES * page_beats, hold,
+               literal_page[hold], literal_page[hold] + 4096);
+      if (cycle - start >= HOLD_LIMIT || taken >= page_beats || s_axis_room[0])
+        fail($sformatf("hold %0d: the second chunk's input was not held (%0d of %0d beats taken)",
+                       hold, taken, page_beats));
+      output_hold = 0;
+      if (hold == 0) begin
+        repeat (HOLD_RELEASE) @(posedge core_clk);
+        output_hold = 1;
+      end
+    end
+    wait_done("credit stall");
+
+    page_begin(0);
+    add_config(0, 32'h0000_0f01);
+    page_end(0);
+    wait_done("all decoders enabled");
   endtask
 
   task automatic run_contexts();
@@ -1920,6 +2037,115 @@ module chameleon_dcmp_tb;
                real'(CHUNK_COUNT * CHUNK_BYTES) / real'(block_total));
       $display("FIGURE cycles %0d", last_cycle - first_cycle);
     end
+    copy_run_phase();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Back-to-back window copies
+  // ----------------------------------------------------------------------------
+
+  // Chunk of 64 aligned 16-byte literals, then 8- and 9-byte tags up to 64 KiB,
+  // none ending on a 16-byte boundary. Kind 0 makes the tags copies at offset
+  // 1,000, kind 1 literals of the same bytes, kind 2 copies at offsets of 1,000
+  // to 1,200.
+  function automatic int copy_run_block(int kind, ref bytes_t block, ref bytes_t out,
+                                        ref int crossing);
+    bytes_t tags;
+    bytes_t literal;
+    int     count;
+    out.delete();
+    block.delete();
+    count    = 0;
+    crossing = 0;
+    for (int k = 0; k < 64; k++) begin
+      rng.make_random(16, literal);
+      put_literal(tags, literal, 0, 16);
+      foreach (literal[index])
+        out.push_back(literal[index]);
+      count++;
+    end
+    while (out.size() < OUTPUT_MAX) begin
+      int length;
+      int offset;
+      int start;
+      length = rng.range(8, 9);
+      if ((out.size() + length) % 16 == 0)
+        length = 17 - length;
+      if (out.size() + length > OUTPUT_MAX)
+        length = OUTPUT_MAX - out.size();
+      if (out.size() / 16 != (out.size() + length - 1) / 16)
+        crossing++;
+      offset = (kind == 2) ? rng.range(1000, (out.size() < 1200) ? out.size() : 1200) : 1000;
+      start  = out.size() - offset;
+      for (int index = 0; index < length; index++)
+        literal.push_back(0);
+      for (int index = 0; index < length; index++) begin
+        literal[index] = out[start + index];
+        out.push_back(out[start + index]);
+      end
+      if (kind == 1)
+        put_literal(tags, literal, 0, length);
+      else if (length >= 4)
+        put_copy1(tags, offset, length);
+      else
+        put_copy2(tags, offset, length);
+      literal.delete();
+      count++;
+    end
+    put_varint(block, out.size());
+    foreach (tags[index])
+      block.push_back(tags[index]);
+    return count;
+  endfunction
+
+  // One decoder and the output always ready; each chunk alone in its page, timed
+  // from the page's first beat to the chunk's last beat
+  task automatic copy_run_phase();
+    bytes_t     block;
+    bytes_t     out;
+    bytes_t     data;
+    string      names[3] = '{"copies", "literals", "copies at mixed offsets"};
+    longint     taken;
+    longint     bound;
+    int         tags;
+    int         crossing;
+    int         rows;
+
+    page_begin(0);
+    add_config(0, 32'h0000_0101);
+    rng.make_random(10, data);
+    add_uncompressed(0, data, 0);
+    page_end(0);
+    wait_done("one decoder");
+
+    for (int kind = 0; kind < 3; kind++) begin
+      tags = copy_run_block(kind, block, out, crossing);
+      rows = (out.size() + BEAT_BYTES - 1) / BEAT_BYTES;
+      page_begin(0);
+      add_block(0, block, out, CAUSE_NONE, masked_crc32c(out));
+      release_cycle.delete();
+      chunk_first_cycle[0].delete();
+      beat_mark = beats_sent;
+      page_end(0);
+      wait_done($sformatf("copy run, %s", names[kind]));
+      if (release_cycle.size() != 1) begin
+        fail($sformatf("copy run, %s: %0d chunks released", names[kind], release_cycle.size()));
+        continue;
+      end
+      taken = release_cycle[0] - beat_mark_cycle;
+      bound = (tags * TENTHS_PER_TAG) / 10 + rows + COPY_RUN_FIXED;
+      $display("COPY RUN %s: %0d tags, %0d of them crossing a 16-byte boundary, %0d rows, %0d cycles (first output beat after %0d), %0d beyond tags and rows, bound %0d",
+               names[kind], tags, crossing, rows, taken, chunk_first_cycle[0][0] - beat_mark_cycle,
+               taken - tags - rows, bound);
+      if (kind == 0 && taken >= bound)
+        fail($sformatf("copy run: %0d cycles for %0d tags and %0d rows, bound %0d",
+                       taken, tags, rows, bound));
+    end
+
+    page_begin(0);
+    add_config(0, 32'h0000_0f01);
+    page_end(0);
+    wait_done("all decoders enabled");
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1951,6 +2177,8 @@ module chameleon_dcmp_tb;
     hold_tid            = '0;
     hold_user           = '0;
     hold_last           = 0;
+    beat_mark           = -1;
+    beat_mark_cycle     = 0;
     fab_low_edges       = 0;
     fab_high_edges      = 0;
     fab_words           = 0;
