@@ -32,6 +32,11 @@ Placement, setup repair    placement      +40.1 ps  0          -8 ps (fast)   no
 Clock tree, setup repair   clock tree     +2.6 ps   0          +10 ps (fast)  not routed not routed 128,488
 Global routing, scan       global route   +15.3 ps  0          +4.1 ps (fast) 191        not routed 128,488
 Global routing, channels   global route   +12.8 ps  0          +8.3 ps (fast) 101        not routed 128,488
+North strip blocked        global route   -251 ps   n/a        +10 ps (fast)  565        not routed 128,488
+Global routing, M4         global route   +6.5 ps   0          +10 ps (fast)  33         not routed 128,488
+Global routing, M6 and M7  global route   +18.3 ps  0          +9.7 ps (fast) 4          not routed 128,488
+Column tops blocked        global route   +9.7 ps   0          +9.9 ps (fast) 23         not routed 128,488
+Placer at router capacity  clock tree     +35.7 ps  0          +6.9 ps (fast) failed     not routed 128,488
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The synthesis slack is the synthesis tool's estimate of the layout. The runs
@@ -45,4 +50,10 @@ last two rows add the scan chains and the global routing stage's capacity
 hook, and the last one the wider reorder channels, which is the present
 state of the flow. Their WNS, TNS and hold are those of the clock tree
 stage, and the overflow that at the end of global routing. They are
-described in the record "Global routing of chameleon_dcmp".
+described in the record "Global routing of chameleon_dcmp". The five rows
+after them are the second series of that record. Their WNS and hold are
+those at the end of the global routing stage, except the last row, whose
+global route failed with 1,925 tracks of overflow and which gives the
+clock tree stage. The row "Global routing, M6 and M7", with no capacity
+margin on M6 and M7 and 10% on M4, is the present state of the flow. The
+other three rows tried placement changes and were taken back.

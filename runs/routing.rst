@@ -12,9 +12,11 @@ placement without scan chains, with the floorplan's 25% capacity adjustment
 on every layer. It ended with 7,354 tracks of overflow. The chains were then
 stitched by location in the placement stage, a capacity hook was added to
 the global routing stage, and the reorder channels were widened. Each change
-was judged at global route. Every SRAM figure rests on a typical-only view
-and is an estimate. Detailed routing was not started, since no run reached
-zero overflow.
+was judged at global route. A second series then read the congestion map
+by layer and place and changed the capacity by layer once more, after two
+placement fixes had been tried and taken back. Every SRAM figure rests on a
+typical-only view and is an estimate. Detailed routing was not started,
+since no run reached zero overflow.
 
 Overflow of the first try
 =========================
@@ -97,13 +99,160 @@ tops of decoder 0's west column and decoder 1's centre column. The router
 reports 5.2% of the die above what detailed routing can fill, against 1.6%
 in the first try, so the lower M6 adjustment moves some of the load there.
 
+Second series
+=============
+
+The second series started from the same clock tree database as the run
+with the wider channels. Each global routing stage run took 36 to 80 s on
+8 threads and 2.8 to 2.9 GB. A probe is a global route of that database
+alone, without timing, in 11 s.
+
+Overflow by place
+-----------------
+
+The congestion report of the run with the wider channels put its 101 edges
+in three places, with 11 more spread over the north strip and the logic
+above the reorder buffer's centre column.
+
+- The north strip above decoder 0's west column and the top 35 um of the
+  column itself, in two gcell columns at x = 115.7 and 118.6 um, where M5
+  straps stand: 56 edges. The route guides show 1,710 nets crossing
+  x = 118.8 um between y = 200 um and the die's top edge, against 1,079
+  below y = 200 um. At the top M6 held 100 guides in every 10 um, its
+  capacity, and M6 held 30 to 78 lower down. Of the nets that cross the
+  column at the top, 635 join decoder 0's logic above the input buffer
+  column to that above and beside its centre column, and 862 have an end
+  in the north strip above the column. Decoder 0's engine has 3,288 of its
+  flops above the input buffer column, 1,262 in the west band and 1,880
+  east of its west column.
+- The logic just above decoder 1's centre column, 12 to 35 um above its
+  top, horizontal and vertical: 26 edges. The read data of the
+  tile's eight banks leave both channels and the centre column there.
+- M6 over the lower banks of the two centre columns, at the height of
+  their write data pins: 8 edges. The write data nets reach banks
+  on both sides of a centre column, and the repair's buffer pairs in the
+  two channels join across it.
+
+Capacity in whole tracks
+------------------------
+
+Probes showed that the router counts capacity in whole tracks of each
+gcell. M6 and M7 have seven unreserved tracks in a gcell, so the margin of
+10% took one of them, 15% of the layer, and 5% took the same. With no
+margin M6 kept all of its capacity. M4 has about twelve tracks in a gcell,
+and 25% took three of them. The table below gives the probes, each with
+one change against the committed settings.
+
+=============================== ================
+Probe                           Overflow
+=============================== ================
+Committed settings              62
+M6 and M7 at 5%                 78
+M6 and M7 at 25%                3,211
+100 rounds in place of 30       62
+M4 at 20%                       38
+M2 and M4 at 20%                23
+M4 at 10%                       9
+=============================== ================
+
+The router stops after 26 rounds whatever their limit, and its results
+vary by a few edges with small changes of the input.
+
+Runs
+----
+
+The table below lists the decided runs in order. The overflow is that of
+the first route and of the end of the stage, WNS and hold are those at the
+end of the global routing stage, with the wires' parasitics estimated from
+the global route. Runs A, G and H changed the placement and were run from
+the floorplan on. The committed run's timing at this stage was not
+recorded.
+
+=============================== ============ ============ ========= ========= =========
+Run                             First route  End          Func WNS  Hold fast Hold slow
+=============================== ============ ============ ========= ========= =========
+Wider channels (committed)      127          101          n/a       n/a       n/a
+A. North strip above column     883          565          -250.7 ps +10.0 ps  +18.1 ps
+B. M4 at 10%                    13           33           +6.5 ps   +10.0 ps  +23.6 ps
+C. B and M5 at 10%              20           37           +9.1 ps   +9.9 ps   +24.8 ps
+D. B, full route after repairs  13           22           +6.1 ps   -16.1 ps  +23.6 ps
+E. B and M6 at 0%               4            2            +22.6 ps  +9.9 ps   +25.4 ps
+F. B, M6 and M7 at 0% (kept)    5            4            +18.3 ps  +9.7 ps   +25.2 ps
+G. F, centre column tops        8            23           +9.7 ps   +9.9 ps   +23.2 ps
+H. F, placer at router capacity failed       failed       n/a       n/a       n/a
+=============================== ============ ============ ========= ========= =========
+
+A. A soft blockage over the north strip above decoder 0's west column was
+meant to leave the strip to the wires that cross it. Its cells went west,
+above the input buffer column, and the traffic across the column grew:
+565 edges, mostly on M6 over the column below 230 um, and setup after the stage's repair missed by
+250.7 ps. Taken back.
+
+B. M4 carries no cell pin, since the pins are on M1 and reached from M2
+and M3, and in the north strip the horizontal capacity of a gcell at an M5
+strap is about a fifth lower than between the straps (17 or 18 tracks
+against 21 or 22). M4 went from 25% to 10%, the margin of M6 and
+M7. The north strip and the column top kept one edge of overflow.
+
+C. M5 at 10% gave the same ten tracks in a gcell as 15% and changed
+nothing but the noise. Taken back.
+
+D. The repairs of the stage add about 5,000 hold buffers and reroute only
+the touched nets, in a few passes. A full route of the repaired netlist in
+a hook after the stage cut the end overflow from 33 to 22, but the new
+wires left fast-corner hold at -16.1 ps after the repair. Taken back.
+
+E and F. The reserved tracks are routing obstructions, and no cell pin
+lies on M6 or M7, so the margin of 10% only took a seventh of the tracks
+that the reservation leaves. M6 and then M7 lost their margin. E ended
+with 2 edges and F with 4, both in the noise of the router. F is kept,
+since the reasons are the same for both layers.
+
+G. Soft blockages 18 um deep over the centre columns' tops, between the
+outer columns, moved the logic above them up, and the overflow went to
+the north strip: 23 edges. Taken back.
+
+H. The placer read the floorplan's 25% on every layer. With the router's
+capacities it spread the cells less, and the global route failed with
+1,925 tracks of overflow after 30 rounds and 19.3% of the die above what
+detailed routing can fill. The clock tree stage had reached +35.7 ps of
+setup and +6.9 ps of fast-corner hold. Taken back.
+
+Present state
+-------------
+
+Run F is the present state of the flow. Its first route gave the overflow
+below by layer.
+
+::
+
+    M2             1789596        474426           26.51%             1 /  0 /  2
+    M3             2386205       1158306           48.54%             0 /  1 /  1
+    M4             2099010        878868           41.87%             1 /  0 /  2
+    M5             3146491        881279           28.01%             0 /  0 /  0
+    M6             2636508        804339           30.51%             0 /  0 /  0
+    M7             2653294        501981           18.92%             0 /  0 /  0
+    Total         14711104       4699199           31.94%             2 /  1 /  5
+
+At the end of the stage four gcell edges are over by one track each, and
+each has free tracks. Three lie 13 to 18 um above decoder 1's centre
+column, between x = 295.8 and 302.1 um, and one in the north strip above
+decoder 0's west column, at x = 118.6 um and y = 273.6 um. Setup is met
+in both modes (func +18.3 ps, shift +165.3 ps) and hold at both corners
+(fast +9.7 ps, slow +25.2 ps), with 4,967 hold buffers added by the stage.
+
 Left open
 =========
 
-The global route still ends with 101 tracks of overflow, and the ``grt``
-target fails on it. A route of the same database without timing, with 20%
-on M2 and M4 and 5% on M6, left 26 tracks, which was not adopted because it
-takes margin from the pin access layers. The next step is the traffic from
-the west band across decoder 0's west column and the north strip. Timing
-after global routing, detailed routing, the router's DRC count and the scan
-shift simulation are not run yet.
+The global route ends with 4 tracks of overflow, and the ``grt`` target
+still fails on it. Detailed routing, antenna repair and fill, the router's
+DRC count and unrouted nets, the routed timing with extracted parasitics,
+the final DEF and GDS, and the scan shift simulation are not run yet.
+
+Both places that remain come from the floorplan. Decoder 0's engine lies
+on both sides of the tile's west column, and the read data of decoder 1's
+eight banks enter its logic through the bottom of the space above the
+centre column. Blockages that move cells out of either place move the
+overflow elsewhere (runs A and G). The next step is a floorplan change,
+such as a wider north strip or a place for the read multiplexers in the
+tile channels, judged at global route as before.
