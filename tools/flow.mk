@@ -10,9 +10,10 @@ ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Synthesis, one run of tools/synthesis.tcl
 #   $(1) netlist  $(2) NUM_DECODERS  $(3) 1 to keep the hierarchy  $(4) log
+#   $(5) folder of the inner stages, or empty
 define run_synthesis
 	mkdir -p $(dir $(1))
-	SYNTH_THREADS=$(THREADS) SYNTH_LIB_DIR=$(ASAP7_LIB_DIR) \
+	SYNTH_THREADS=$(THREADS) SYNTH_LIB_DIR=$(ASAP7_LIB_DIR) SYNTH_STAGES=$(if $(5),$(abspath $(5))) \
 	SYNTH_DONT_USE="$(FLOW_DONT_USE_CELLS)" SYNTH_TOP=chameleon_dcmp \
 	SYNTH_NUM_DECODERS=$(2) SYNTH_KEEP_HIERARCHY=$(3) \
 	SYNTH_RTL="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath constraints/func.sdc) \
@@ -32,4 +33,12 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 #   $(1) script  $(2) log  $(3) environment settings
 define run_layout_script
 	env $(3) $(LAYPNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1
+endef
+
+# Equivalence of one netlist or database to the RTL, by tools/equivalence.sh
+#   $(1) netlist or .odb  $(2) run folder
+define run_equivalence
+	EQUIV_THREADS=$(THREADS) EQUIV_DECODERS=$(NUM_DECODERS) EQUIV_LIB_DIR=$(ASAP7_LIB_DIR) \
+	EQUIV_LAYPNR=$(LAYPNR) EQUIV_RTL="$(abspath $(RTL_FILES))" \
+	tools/equivalence.sh $(1) $(SYNTH_STAGES) $(2)
 endef

@@ -30,7 +30,12 @@ if {$::env(SYNTH_KEEP_HIERARCHY)} {
 read_rtl -top $::env(SYNTH_TOP) -parameter NUM_DECODERS=$::env(SYNTH_NUM_DECODERS) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize
+# Inner stages guide the equivalence check and leave the netlist as it is
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+  synthesize -stages $::env(SYNTH_STAGES)
+} else {
+  synthesize
+}
 report_results
 report_cell_usage
 report_design_area
