@@ -50,7 +50,7 @@ check-scan: cts
 	SCAN_DB=$(FLOW_RESULTS)/4_cts.odb bash tools/scan_check.sh $(CHECK_BUILD)/check_scan
 
 # Continuous integration
-ci: test-model mutants cts check-floorplan check-slack early
+ci: test-model mutants cts check-floorplan check-slack equivalence early
 
 # Sign-off
 signoff:

@@ -11,10 +11,12 @@ NUM_DECODERS ?= $(shell sed -n 's/^ *parameter int NUM_DECODERS *= *\([0-9]*\).*
 RTL_FILES           = rtl/dcmp_pkg.sv $(filter-out rtl/dcmp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_DONT_USE_CELLS := $(shell sed -n 's/^FLOW_DONT_USE_CELLS *= *//p' flow/config.mk)
 SYNTH_NETLIST       = $(FLOW_BUILD)/synth/chameleon_dcmp.v
+SYNTH_STAGES        = $(FLOW_BUILD)/synth/stages
 FLOW_RESULTS        = $(FLOW_BUILD)/results
 FLOW_REPORTS        = $(FLOW_BUILD)/reports
 PLACED_DEF          = $(FLOW_RESULTS)/3_place.def
 STAMPS              = $(FLOW_BUILD)/stamps
+EQUIV_BUILD        ?= $(FLOW_BUILD)/equivalence
 OPENROAD           ?= openroad
 
 include tools/flow.mk
@@ -43,7 +45,7 @@ CTS_KEY       := $(call content_hash,$(CTS_INPUTS),$(PLACE_KEY))
 GRT_KEY       := $(call content_hash,$(GRT_INPUTS),$(CTS_KEY))
 ROUTE_KEY     := $(call content_hash,$(ROUTE_INPUTS),$(GRT_KEY))
 
-.PHONY: synth floorplan place stitch cts grt route check-floorplan synth-counts picture
+.PHONY: synth floorplan place stitch cts grt route check-floorplan synth-counts picture equivalence
 
 # Synthesis
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
@@ -51,7 +53,8 @@ synth: $(STAMPS)/synth.$(SYNTH_KEY)
 $(STAMPS)/synth.$(SYNTH_KEY):
 	mkdir -p $(STAMPS) $(FLOW_RESULTS)
 	rm -f $(STAMPS)/synth.*
-	$(call run_synthesis,$(SYNTH_NETLIST),$(NUM_DECODERS),0,$(FLOW_BUILD)/synth/synthesis.log)
+	rm -rf $(SYNTH_STAGES)
+	$(call run_synthesis,$(SYNTH_NETLIST),$(NUM_DECODERS),0,$(FLOW_BUILD)/synth/synthesis.log,$(SYNTH_STAGES))
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_synth.v
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	echo "source $(abspath constraints/flow.sdc)" > $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -131,6 +134,12 @@ define stage_timing
 	    FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) FLOW_HOME=$(FLOW_HOME) DESIGN_ROOT=$(CURDIR)) &&) true
 	cat $(foreach mode,$(3),$(FLOW_REPORTS)/$(2)_$(mode).summary)
 endef
+
+# Equivalence to the RTL, of the synthesized netlist first and then of the
+# clock tree stage, the last one that the flow runs in CI
+equivalence: $(STAMPS)/cts.$(CTS_KEY)
+	$(call run_equivalence,$(FLOW_RESULTS)/1_synth.v,$(EQUIV_BUILD)/synth)
+	$(call run_equivalence,$(FLOW_RESULTS)/4_cts.odb,$(EQUIV_BUILD)/cts)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(STAMPS)/place.$(PLACE_KEY)
