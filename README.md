@@ -25,12 +25,12 @@ and are estimates. The block is not signed off.
 | Core clock setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | +23.8 ps placed; +12.8 ps after the clock tree (placement wires) | placement and clock tree, `runs/placement.rst`, `runs/clock_tree.rst` |
 | Hold at FF (and SS), 8 ps uncertainty | slack >= 0 | +8.3 ps FF, +19.1 ps SS after the clock tree | `runs/clock_tree.rst` |
 | Fabric clock setup, 30 ps uncertainty | 1,000 ps, slack >= 0 | +242.7 ps after the clock tree | `runs/clock_tree.rst` |
-| Scan shift mode at 100 MHz | slack >= 0 | +187.1 ps setup, +8.3 ps hold after the clock tree (16 + 2 chains stitched) | `runs/clock_tree.rst` |
+| Scan shift mode at 100 MHz | slack >= 0 | +187.1 ps setup, +8.3 ps hold after the clock tree; 16 + 2 chains stitched and shifted | `runs/clock_tree.rst`, `make check-scan` |
 | Skew | 60 ps | 18 ps core and 2 ps fabric over the registers by the tree builder, but 67.8 ps core by the timer with the 5% derates over all edges; SRAM pins handled apart; own script over every sink not written | `runs/clock_tree.rst` |
 | Port budgets | 405 in / 315 out, 500 pass-through | in the constraints; met after the clock tree | `constraints/func.sdc` |
 | SLVT share | at most 25% of cells | 9.5% | clock tree stage |
 | Outline | 1.6:1, 61% starting utilization | 453.2 x 283.5 um (1.599:1), 60.95% | `runs/placement.rst` |
-| Layers | signals M1 to M7, M8 and M9 power | set in the flow; supply pins on M9; not routed yet | `flow/routing_layers.tcl` |
+| Layers | signals M1 to M7, M8 and M9 power | set in the flow; supply pins on M9; global routing on M2 to M7 with 4 tracks of overflow | `flow/routing_layers.tcl` |
 | Reserved M6 and M7 tracks | 0 violations | all reserved tracks obstructed, 0 supply shapes on them (placed database) | floorplan check |
 | Cell padding | 0 violations | 0 at placement | floorplan check |
 | Clock trunk on M6 and M7 | at least 95% of length | not routed yet | open |
@@ -38,9 +38,9 @@ and are estimates. The block is not signed off.
 | Throughput on the workload | at least 28 bytes a cycle | 12.9 bytes a cycle (two decoders) | bench run `workload` |
 | Workload chunk size and ratio | 65,536 bytes, 2:1 within 2.5% | 65,536 bytes, 1.9989 | bench run `workload` |
 | Size | about 85,000 cells, 44 SRAMs | 132,351 synthesized cells, 26 SRAMs (two decoders) | `runs/synthesis.rst` |
-| Sign-off | SIGNOFF PASS | lock, design, bench, mutants pass; goals open (throughput); early check PARTIAL with no failure; no whole run yet | `make ci` |
+| Sign-off | SIGNOFF PASS | lock, design, bench, mutants pass; goals open (throughput); early check PARTIAL with no failure; clock tree netlist proved equal to the RTL; no whole run yet | `make ci` |
 
-All figures are from commit 19f1ca3, the bench's from the runs of commit dfff606 with the same RTL.
+Figures are from commit 19f1ca3 (global routing from 214a694); the bench's are from commit a1166b2, whose RTL is the same.
 
 ## Status
 
@@ -50,7 +50,10 @@ RTL with `NUM_DECODERS` set to 2 by the first synthesis, the self-checking testb
 runs, passing in Verilator and in the second simulator), the mutation check, constraints for
 the `func` and `shift` modes, the floorplan, power grid and manufacturability rules as scripts,
 placement and the clock tree with setup and hold met at both corners, the floorplan and scan
-target check (30 items), and the early sign-off check on the placed design.
+target check (35 items, scan chains traced), the early sign-off check on the placed design,
+the proof that the clock tree netlist equals the RTL, the four-state reset check of the RTL
+(`make check-reset`, 17 items) and the scan shift through all 18 chains of the clock tree
+netlist (`make check-scan`).
 
 Open, each with its figure in `signoff/pending` or in the table above:
 
@@ -59,11 +62,13 @@ Open, each with its figure in `signoff/pending` or in the table above:
   fit the cell budget and the sign-off run's size.
 - Size: 132,351 cells and 26 SRAMs against about 85,000 cells and 44 SRAMs. A decoder costs
   about 40,000 cells against the 20,000 planned.
-- Global routing overflows 101 tracks (from 7,354 before the per-layer adjustments and the
-  wider reorder channels), so detailed routing has not run.
-- Not done yet: the scan shift simulation (chains are stitched), the rule report on the routed
-  database, IR drop, the skew script over every sink, the four-state reset script, equivalence
-  of the layout netlist, the whole sign-off run, coverage and RTL freeze.
+- Global routing overflows 4 tracks (from 7,354 before the per-layer margins and the wider
+  reorder channels), each over by one, above decoder 1's centre column and in the north strip
+  above decoder 0's west column. Detailed routing waits for zero, so nothing after it has run:
+  the rule report on the routed database, IR drop, the whole sign-off run, the GDS and the
+  hand-off views.
+- Not done yet: the skew script over every sink (the timer gives 67.8 ps over the core
+  clock's registers with the 5% derates, against 60 ps), coverage and RTL freeze.
 - Hold repair after the clock tree adds about 8,800 buffers; their cause is not analysed.
 - Weaknesses found by the mutation check and by reasoning are listed in `tb/README.rst`.
 
@@ -71,8 +76,9 @@ Open, each with its figure in `signoff/pending` or in the table above:
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference model's tests,
 the sign-off command's lock, design, bench and mutation checks, the flow from the RTL through
-placement, the floorplan and scan target check on the placed design, and the sign-off
-command's early check of the constraints on the placed DEF.
+placement and the clock tree, the floorplan and scan target check, the slack gate, the
+equivalence proof of the clock tree netlist, and the sign-off command's early check of the
+constraints on the placed DEF. It takes about 25 minutes.
 
 | Target | What it does |
 | --- | --- |
@@ -85,6 +91,10 @@ command's early check of the constraints on the placed DEF.
 | `make place`, `make cts` | Synthesis, floorplan, placement (scan chains stitched) and clock tree, each a saved stage |
 | `make grt`, `make route` | Global and detailed routing (not yet in CI: global routing still overflows) |
 | `make check-floorplan` | Floorplan, rule and scan targets on the placed design |
+| `make check-slack` | Setup and hold of each stage by mode and corner against `signoff/pending` |
+| `make equivalence` | Proof that the synthesized and the clock tree netlists equal the RTL |
+| `make check-reset` | Four-state reset check of the RTL (outside CI) |
+| `make check-scan` | Scan shift through every chain of the clock tree netlist (outside CI) |
 | `make signoff` | The whole sign-off run |
 
 A stage is redone only when the content of its inputs changes. Build results go to `build/`,
