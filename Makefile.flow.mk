@@ -37,6 +37,7 @@ PLACE_INPUTS     = flow/scan_stitch.tcl flow/pre_resize.tcl flow/buffer_trees.tc
 CTS_INPUTS       = flow/pre_cts.tcl flow/post_cts.tcl
 GRT_INPUTS       = flow/pre_global_route.tcl
 ROUTE_INPUTS     = flow/pre_legalize.tcl
+FINAL_INPUTS     = flow/pre_final_report.tcl
 
 SYNTH_KEY     := $(call content_hash,$(SYNTH_INPUTS),$(NUM_DECODERS) $(FLOW_DONT_USE_CELLS))
 FLOORPLAN_KEY := $(call content_hash,$(FLOORPLAN_INPUTS),$(SYNTH_KEY))
@@ -44,8 +45,9 @@ PLACE_KEY     := $(call content_hash,$(PLACE_INPUTS),$(FLOORPLAN_KEY))
 CTS_KEY       := $(call content_hash,$(CTS_INPUTS),$(PLACE_KEY))
 GRT_KEY       := $(call content_hash,$(GRT_INPUTS),$(CTS_KEY))
 ROUTE_KEY     := $(call content_hash,$(ROUTE_INPUTS),$(GRT_KEY))
+FINAL_KEY     := $(call content_hash,$(FINAL_INPUTS),$(ROUTE_KEY))
 
-.PHONY: synth floorplan place stitch cts grt route check-floorplan synth-counts picture equivalence
+.PHONY: synth floorplan place stitch cts grt route final check-floorplan synth-counts picture equivalence
 
 # Synthesis
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
@@ -110,9 +112,11 @@ grt: $(STAMPS)/grt.$(GRT_KEY)
 $(STAMPS)/grt.$(GRT_KEY): $(STAMPS)/cts.$(CTS_KEY)
 	rm -f $(STAMPS)/grt.* $(STAMPS)/route.*
 	$(ORFS) do-5_1_grt
+	grep -q 'GRT-0096' $(FLOW_BUILD)/logs/5_1_grt.log || { echo "Global routing log has no congestion report"; exit 1; }
 	grep -h 'GRT-9010\|GRT-9011' $(FLOW_BUILD)/logs/5_1_grt.log || true
-	tail -n 30 $(FLOW_BUILD)/logs/5_1_grt.log | grep -q 'exceed the adjusted capacity' \
-	  && { echo "Global routing ends with overflow"; exit 1; } || true
+	grep 'GRT-9010' $(FLOW_BUILD)/logs/5_1_grt.log | tail -n 1 | grep -q 'all have free tracks' \
+	  || ! grep -q 'GRT-9010' $(FLOW_BUILD)/logs/5_1_grt.log \
+	  || { echo "Global routing ends with edges over their full track count"; exit 1; }
 	$(call stage_timing,5_1_grt,grt,func shift)
 	touch $@
 
@@ -120,9 +124,18 @@ $(STAMPS)/grt.$(GRT_KEY): $(STAMPS)/cts.$(CTS_KEY)
 route: $(STAMPS)/route.$(ROUTE_KEY)
 
 $(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/grt.$(GRT_KEY)
-	rm -f $(STAMPS)/route.*
+	rm -f $(STAMPS)/route.* $(STAMPS)/final.*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call stage_timing,5_route,route,func shift)
+	touch $@
+
+# Final database, DEF, netlist, parasitics and the merged GDS
+final: $(STAMPS)/final.$(FINAL_KEY)
+
+$(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(STAMPS)/final.*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
 	touch $@
 
 # Timing of a stage's database by mode, with a summary each

@@ -59,6 +59,7 @@ export PRE_DETAIL_PLACE_TCL  = $(DESIGN_FLOW_DIR)/pre_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/post_detail_place.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/pre_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/pre_legalize.tcl
+export PRE_FINAL_REPORT_TCL  = $(DESIGN_FLOW_DIR)/pre_final_report.tcl
 export SKIP_REPORT_METRICS   = 1
 
 # Clock tree
