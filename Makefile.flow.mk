@@ -20,6 +20,7 @@ EQUIV_BUILD        ?= $(FLOW_BUILD)/equivalence
 OPENROAD           ?= openroad
 
 include tools/flow.mk
+include tools/log_gates.mk
 
 # Stage keys
 #
@@ -112,11 +113,7 @@ grt: $(STAMPS)/grt.$(GRT_KEY)
 $(STAMPS)/grt.$(GRT_KEY): $(STAMPS)/cts.$(CTS_KEY)
 	rm -f $(STAMPS)/grt.* $(STAMPS)/route.*
 	$(ORFS) do-5_1_grt
-	grep -q 'GRT-0096' $(FLOW_BUILD)/logs/5_1_grt.log || { echo "Global routing log has no congestion report"; exit 1; }
-	grep -h 'GRT-9010\|GRT-9011' $(FLOW_BUILD)/logs/5_1_grt.log || true
-	grep 'GRT-9010' $(FLOW_BUILD)/logs/5_1_grt.log | tail -n 1 | grep -q 'all have free tracks' \
-	  || ! grep -q 'GRT-9010' $(FLOW_BUILD)/logs/5_1_grt.log \
-	  || { echo "Global routing ends with edges over their full track count"; exit 1; }
+	$(call check_global_route,$(FLOW_BUILD)/logs/5_1_grt.log)
 	$(call stage_timing,5_1_grt,grt,func shift)
 	touch $@
 
