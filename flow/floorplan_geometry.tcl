@@ -16,6 +16,12 @@ set ::floorplan_east_band       18.0
 set ::floorplan_least_west_band 30.0
 set ::floorplan_mouth_depth     12.0
 
+# Macros stacked in a column or standing back to back keep twelve M4 tracks
+# apart. Their obstructions cover M1 to M4 whole, so abutting macros break
+# the spacing rules between them, and pins next to a corner lose their
+# access. A whole number of tracks keeps the M4 pins of a stack on track.
+set ::floorplan_macro_gap       0.576
+
 proc floorplan_um {block value} {
   expr {double($value) / [$block getDbUnitsPerMicron]}
 }
@@ -133,7 +139,8 @@ proc floorplan_geometry {block} {
   # Column height from the core height less the clock spine strip
   set column_room [expr {$core_height - $::floorplan_north_strip}]
   set window      [[lindex [lindex $groups 0] 2 0] getMaster]
-  set per_column  [expr {int(floor($column_room / [floorplan_um $block [$window getHeight]]))}]
+  set per_column  [expr {int(floor(($column_room + $::floorplan_macro_gap) \
+    / ([floorplan_um $block [$window getHeight]] + $::floorplan_macro_gap)))}]
 
   # Widths from west to east, the west band taking what is left
   set inputs       [lmap entry [dict get $roles input] { lindex $entry 1 }]
@@ -146,7 +153,7 @@ proc floorplan_geometry {block} {
     set layout     [floorplan_group $banks $per_column]
     set columns    [expr {[llength [lindex $layout 1]] > 0 ? 3 : 2}]
     set width      [expr {$columns * $bank_width + ($columns - 1) * $channel}]
-    set used_width [expr {$used_width + $width}]
+    set used_width [expr {$used_width + $::floorplan_macro_gap + $width}]
     lappend layouts [list $name $channel $bank_width $width $layout]
   }
   set west_band [expr {$core_width - $used_width - $::floorplan_east_band}]
@@ -161,18 +168,18 @@ proc floorplan_geometry {block} {
   set y $core_y
   foreach inst $inputs {
     lappend places [list $inst $x $y [floorplan_facing [$inst getMaster] west]]
-    set y [expr {$y + [floorplan_um $block [[$inst getMaster] getHeight]]}]
+    set y [expr {$y + [floorplan_um $block [[$inst getMaster] getHeight]] + $::floorplan_macro_gap}]
   }
   set west_band_edge $x
-  set x [floorplan_snap [expr {$x + [floorplan_um $block [$input_master getWidth]]}] $core_x $site_width]
+  set x [expr {$x + [floorplan_um $block [$input_master getWidth]]}]
 
-  # Tiles and the reorder buffer, each back to back with its western neighbour
+  # Tiles and the reorder buffer, each two rows from its western neighbour
   set mouths  {}
   set columns {}
   foreach layout $layouts {
     lassign $layout name channel bank_width width columns_of_group
     lassign $columns_of_group west middle east
-    set x          [floorplan_snap $x $core_x $site_width]
+    set x          [floorplan_snap [expr {$x + $::floorplan_macro_gap}] $core_x $site_width]
     set group_x    $x
     set column_top $core_y
     set sequence   [list $west east]
@@ -194,9 +201,10 @@ proc floorplan_geometry {block} {
           set facing $side
         }
         lappend places [list $inst $x $y [floorplan_facing [$inst getMaster] $facing]]
-        set y [expr {$y + [floorplan_um $block [[$inst getMaster] getHeight]]}]
+        set y [expr {$y + [floorplan_um $block [[$inst getMaster] getHeight]] + $::floorplan_macro_gap}]
         incr index
       }
+      set y          [expr {$y - $::floorplan_macro_gap}]
       set column_top [expr {max($column_top, $y)}]
       lappend columns [list $name $side $x $y [llength $column]]
       set x [expr {$x + $bank_width}]

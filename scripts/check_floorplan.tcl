@@ -145,10 +145,11 @@ verdict macro_columns [expr {[llength $misplaced] == 0 && [llength [dict get $ge
   "[expr {[llength $macros] - [llength $misplaced]}] of [llength $macros] on their column, row and orientation\
   in columns of [dict get $geometry per_column], fixed [lrange $misplaced 0 3]"
 
-# Every macro stands on the south core edge or on another macro, and the
-# clock spine strip above the columns stays clear
+# Every macro stands on the south core edge or on another macro, one stack
+# gap above it, and the clock spine strip above the columns stays clear
 set floating {}
 set column_top 0.0
+set stack_gap  [expr {round($::floorplan_macro_gap * $dbu)}]
 foreach inst $macros {
   set box [$inst getBBox]
   set column_top [expr {max($column_top, [um [$box yMax]])}]
@@ -158,7 +159,7 @@ foreach inst $macros {
   set supported 0
   foreach other $macros {
     set below [$other getBBox]
-    if {[$below yMax] == [$box yMin] && [$below xMin] < [$box xMax] && [$box xMin] < [$below xMax]} {
+    if {[$below yMax] + $stack_gap == [$box yMin] && [$below xMin] < [$box xMax] && [$box xMin] < [$below xMax]} {
       set supported 1
     }
   }
@@ -217,6 +218,26 @@ foreach first $macros {
   }
 }
 verdict macro_overlap [expr {$overlaps == 0}] "$overlaps overlapping pairs"
+
+# No two macros closer than the stack gap, so that their obstructions keep
+# the spacing rules
+set close {}
+foreach first $macros {
+  set a [$first getBBox]
+  foreach second $macros {
+    if {$first eq $second || [$first getName] > [$second getName]} {
+      continue
+    }
+    set b [$second getBBox]
+    set dx [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+    set dy [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+    if {max($dx, $dy) < $stack_gap} {
+      lappend close [format "%s and %s %.3f um apart" [$first getName] [$second getName] [um [expr {max($dx, $dy)}]]]
+    }
+  }
+}
+verdict macro_spacing [expr {[llength $close] == 0}] \
+  "[llength $close] macro pairs closer than [format %.3f $::floorplan_macro_gap] um [lrange $close 0 1]"
 
 # Legality: inside the core, origin on the manufacturing grid and x on the
 # site grid of the rows beside it, and fixed
