@@ -38,15 +38,17 @@ set m5_pitch   [expr {11 * $period}]
 set m5_spacing [expr {2 * $period - $m5_width}]
 set m5_offset  [strap_offset $m7_free $period $core_x $m5_width]
 
-set m8_width   1.600
+# M8 and M9 straps of 1 um and more that run side by side want 1 um between
+# them, so the straps are 1.5 um wide and the pairs keep their centres
+set m8_width   1.500
 set m8_pitch   [expr {20 * $period}]
 set m8_spacing [expr {10 * $period - $m8_width}]
 set m8_offset  [strap_offset $m6_free $period $core_y $m8_width]
 
-set m9_width   1.600
+set m9_width   1.500
 set m9_pitch   5.120
-set m9_spacing 0.960
-set m9_offset  2.000
+set m9_spacing 1.060
+set m9_offset  2.050
 
 # Core grid
 define_pdn_grid -name core -voltage_domains {CORE} -pins {M9}
