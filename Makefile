@@ -38,7 +38,7 @@ include Makefile.flow.mk
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
 
-check-slack: cts
+check-slack: eco
 	$(PYTHON) scripts/check_slack.py --reports $(FLOW_REPORTS)
 
 # Four-state reset check of the RTL

@@ -38,6 +38,7 @@ PLACE_INPUTS     = flow/scan_stitch.tcl flow/pre_resize.tcl flow/buffer_trees.tc
 CTS_INPUTS       = flow/pre_cts.tcl flow/post_cts.tcl
 GRT_INPUTS       = flow/pre_global_route.tcl
 ROUTE_INPUTS     = flow/pre_legalize.tcl
+ECO_INPUTS       = flow/eco.tcl
 FINAL_INPUTS     = flow/pre_final_report.tcl
 
 SYNTH_KEY     := $(call content_hash,$(SYNTH_INPUTS),$(NUM_DECODERS) $(FLOW_DONT_USE_CELLS))
@@ -46,9 +47,10 @@ PLACE_KEY     := $(call content_hash,$(PLACE_INPUTS),$(FLOORPLAN_KEY))
 CTS_KEY       := $(call content_hash,$(CTS_INPUTS),$(PLACE_KEY))
 GRT_KEY       := $(call content_hash,$(GRT_INPUTS),$(CTS_KEY))
 ROUTE_KEY     := $(call content_hash,$(ROUTE_INPUTS),$(GRT_KEY))
-FINAL_KEY     := $(call content_hash,$(FINAL_INPUTS),$(ROUTE_KEY))
+ECO_KEY       := $(call content_hash,$(ECO_INPUTS),$(ROUTE_KEY))
+FINAL_KEY     := $(call content_hash,$(FINAL_INPUTS),$(ECO_KEY))
 
-.PHONY: synth floorplan place stitch cts grt route final check-floorplan synth-counts picture equivalence
+.PHONY: synth floorplan place stitch cts grt route eco final check-route check-floorplan synth-counts picture equivalence
 
 # Synthesis
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
@@ -117,19 +119,35 @@ $(STAMPS)/grt.$(GRT_KEY): $(STAMPS)/cts.$(CTS_KEY)
 	$(call stage_timing,5_1_grt,grt,func shift)
 	touch $@
 
-# Detailed routing with antenna repair, fill and the routed timing by mode
+# Detailed routing with antenna repair and fill, and the routed timing by mode
 route: $(STAMPS)/route.$(ROUTE_KEY)
 
 $(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/grt.$(GRT_KEY)
-	rm -f $(STAMPS)/route.* $(STAMPS)/final.*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(call stage_timing,5_route,route,func shift)
+	rm -f $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/final.*
+	$(ORFS) do-5_2_route do-5_3_fillcell
+	$(call stage_timing,5_3_fillcell,route,func shift)
 	touch $@
+
+# Timing repair on the routed database, which becomes the route stage's result
+eco: $(STAMPS)/eco.$(ECO_KEY)
+
+$(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(STAMPS)/eco.* $(STAMPS)/final.*
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
+	$(call stage_timing,5_route,eco,func shift)
+	touch $@
+
+# Router violations and unrouted nets of the detailed route and of the repair
+check-route: $(STAMPS)/eco.$(ECO_KEY)
+	$(call check_detailed_route,$(FLOW_BUILD)/logs/5_2_route.log,signoff/pending)
+	$(call check_detailed_route,$(FLOW_BUILD)/logs/5_4_eco.log,signoff/pending,optional)
 
 # Final database, DEF, netlist, parasitics and the merged GDS
 final: $(STAMPS)/final.$(FINAL_KEY)
 
-$(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/route.$(ROUTE_KEY)
+$(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/eco.$(ECO_KEY)
 	rm -f $(STAMPS)/final.*
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
@@ -146,10 +164,10 @@ define stage_timing
 endef
 
 # Equivalence to the RTL, of the synthesized netlist first and then of the
-# clock tree stage, the last one that the flow runs in CI
-equivalence: $(STAMPS)/cts.$(CTS_KEY)
+# routed database after its repair, the last stage that the flow runs in CI
+equivalence: $(STAMPS)/eco.$(ECO_KEY)
 	$(call run_equivalence,$(FLOW_RESULTS)/1_synth.v,$(EQUIV_BUILD)/synth)
-	$(call run_equivalence,$(FLOW_RESULTS)/4_cts.odb,$(EQUIV_BUILD)/cts)
+	$(call run_equivalence,$(FLOW_RESULTS)/5_route.odb,$(EQUIV_BUILD)/route)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(STAMPS)/place.$(PLACE_KEY)

@@ -37,8 +37,17 @@ source $platform/setRC.tcl
 # Wires as placed, as globally routed, or extracted from the routed layout
 if {$stage eq "5_1_grt"} {
   estimate_parasitics -global_routing
-} elseif {$stage eq "5_route"} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} elseif {[string match {5_[2-9]*} $stage]} {
+  # One extraction, read back into each corner, since the extracted values
+  # otherwise reach only one of them. The parasitics stay beside the
+  # database for the repair on the routed layout.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $results/$stage.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 } else {
   estimate_parasitics -placement
 }
@@ -73,7 +82,7 @@ set cells 0
 set slvt  0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
     continue
   }
   incr cells

@@ -8,7 +8,7 @@ import pathlib
 import sys
 
 # Stages and their report names
-STAGES = {"place": "placement", "cts": "cts"}
+STAGES = {"place": "placement", "cts": "cts", "grt": "grt", "route": "route", "eco": "eco"}
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 
@@ -49,7 +49,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", default="build/flow/reports")
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--stages", default="place,cts")
+    parser.add_argument("--stages", default="place,cts,grt,route,eco")
     arguments = parser.parse_args()
 
     reports = pathlib.Path(arguments.reports)
