@@ -50,7 +50,7 @@ ROUTE_KEY     := $(call content_hash,$(ROUTE_INPUTS),$(GRT_KEY))
 ECO_KEY       := $(call content_hash,$(ECO_INPUTS),$(ROUTE_KEY))
 FINAL_KEY     := $(call content_hash,$(FINAL_INPUTS),$(ECO_KEY))
 
-.PHONY: synth floorplan place stitch cts grt route eco final check-route check-floorplan synth-counts picture equivalence
+.PHONY: synth floorplan place stitch cts grt route eco final check-route check-rules check-skew check-skew-final check-floorplan synth-counts picture equivalence
 
 # Synthesis
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
@@ -143,6 +143,36 @@ $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/route.$(ROUTE_KEY)
 check-route: $(STAMPS)/eco.$(ECO_KEY)
 	$(call check_detailed_route,$(FLOW_BUILD)/logs/5_2_route.log,signoff/pending)
 	$(call check_detailed_route,$(FLOW_BUILD)/logs/5_4_eco.log,signoff/pending,optional)
+
+# Manufacturability rules on the routed database: reserved tracks, padding and
+# the clock trunk's layers
+check-rules: $(STAMPS)/eco.$(ECO_KEY)
+	$(call run_layout_script,scripts/rule_report.tcl,$(FLOW_REPORTS)/rule_report.log,\
+	  CHECK_DB=$(abspath $(FLOW_RESULTS))/5_route.odb CHECK_REPORT=$(abspath $(FLOW_REPORTS))/rule_report.rpt \
+	  DESIGN_ROOT=$(CURDIR)) \
+	  || { cat $(FLOW_REPORTS)/rule_report.log; exit 1; }
+	cat $(FLOW_REPORTS)/rule_report.rpt
+
+# Clock skew over every sink, in a session of its own for each corner
+#   $(1) database  $(2) parasitics or empty  $(3) report name
+define clock_skew
+	status=0; \
+	for corner in slow fast; do \
+	  rm -f $(FLOW_REPORTS)/$(3)_$$corner.rpt; \
+	  $(call run_layout_script,scripts/clock_skew.tcl,$(FLOW_REPORTS)/$(3)_$$corner.log,\
+	    CHECK_DB=$(abspath $(1)) CHECK_SPEF=$(if $(2),$(abspath $(2))) CHECK_CORNER=$$corner \
+	    CHECK_REPORT=$(abspath $(FLOW_REPORTS))/$(3)_$$corner.rpt FLOW_HOME=$(FLOW_HOME) DESIGN_ROOT=$(CURDIR)) \
+	    || status=1; \
+	  cat $(FLOW_REPORTS)/$(3)_$$corner.rpt 2>/dev/null || cat $(FLOW_REPORTS)/$(3)_$$corner.log; \
+	done; \
+	exit $$status
+endef
+
+check-skew: $(STAMPS)/eco.$(ECO_KEY)
+	$(call clock_skew,$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/5_route.spef,clock_skew)
+
+check-skew-final: $(STAMPS)/final.$(FINAL_KEY)
+	$(call clock_skew,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.spef,clock_skew_final)
 
 # Final database, DEF, netlist, parasitics and the merged GDS
 final: $(STAMPS)/final.$(FINAL_KEY)
