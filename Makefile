@@ -8,7 +8,7 @@ SIGNOFF_JOBS ?= 4
 PYTHON       ?= python3
 CHECK_BUILD  ?= build
 
-.PHONY: all ci test-model cases bench bench-four-state mutants early check-slack check-reset check-scan model signoff clean
+.PHONY: all ci test-model cases bench bench-four-state mutants early check-slack check-reset check-scan check-scan-final model signoff clean
 
 all: ci
 
@@ -45,16 +45,27 @@ check-slack: eco
 check-reset:
 	bash tools/reset_check.sh $(CHECK_BUILD)/check_reset
 
-# Scan shift through every chain of the clock tree netlist
+# Scan shift through every chain of the clock tree and of the final netlist
 check-scan: cts
 	SCAN_DB=$(FLOW_RESULTS)/4_cts.odb bash tools/scan_check.sh $(CHECK_BUILD)/check_scan
 
-# Continuous integration
-ci: test-model mutants cts check-floorplan check-slack equivalence early
+check-scan-final: final
+	SCAN_DB=$(FLOW_RESULTS)/6_final.odb bash tools/scan_check.sh $(CHECK_BUILD)/check_scan_final
 
-# Sign-off
-signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+# Continuous integration
+ci: test-model mutants eco check-floorplan check-route check-rules check-slack equivalence early
+
+# Sign-off: every stage to the GDS, the sign-off command, then the project's
+# own checks, each run whatever the others gave
+OWN_CHECKS = check-floorplan check-route check-rules check-skew-final check-slack check-scan-final check-reset
+
+signoff: final
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "Own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/*
