@@ -207,11 +207,17 @@ check-floorplan: $(STAMPS)/place.$(PLACE_KEY)
 	  || { cat $(FLOW_REPORTS)/check_floorplan.log; exit 1; }
 	cat $(FLOW_REPORTS)/check_floorplan.log
 
-# Picture of the clock tree stage for the README, from its DEF and the LEFs
-picture: doc/layout.png
+# Pictures of the final layout for the README, routed and by cell density
+picture: doc/layout.png doc/placement.png
 
-doc/layout.png: $(STAMPS)/cts.$(CTS_KEY) scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef PICTURE_WIDTH=900 \
-	  PICTURE_DEF=$(abspath $(FLOW_RESULTS))/4_cts.def PICTURE_FILE=$(abspath $@) \
+doc/layout.png: $(STAMPS)/final.$(FINAL_KEY) scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef PICTURE_WIDTH=1200 \
+	  PICTURE_DEF=$(abspath $(FLOW_RESULTS))/6_final.def PICTURE_ROUTED=1 PICTURE_FILE=$(abspath $@) \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl \
 	  > $(FLOW_REPORTS)/layout_picture.log 2>&1 || { cat $(FLOW_REPORTS)/layout_picture.log; exit 1; }
+
+doc/placement.png: $(STAMPS)/final.$(FINAL_KEY) scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef PICTURE_WIDTH=1200 \
+	  PICTURE_DEF=$(abspath $(FLOW_RESULTS))/6_final.def PICTURE_FILE=$(abspath $@) \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl \
+	  > $(FLOW_REPORTS)/placement_picture.log 2>&1 || { cat $(FLOW_REPORTS)/placement_picture.log; exit 1; }
