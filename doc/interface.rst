@@ -213,8 +213,10 @@ A Snappy block is malformed (cause 5) when any of the following holds.
 When a chunk has several faults, the first one in the order of the chunk's bytes gives the
 cause. A decode fault is placed at the byte that shows it (a preamble byte, a tag byte or a
 literal's last length byte), so a tag that declares bytes past the chunk's end is cause 5
-even when the page then ends before the chunk does. A CRC compare is made only for a chunk
-without any other fault.
+even when the page then ends before the chunk does. A framing fault is placed at the first
+byte that shows it in the same way. A header cut by the page's end is thus cause 1 when it
+begins the page with a type byte other than 0xff, and cause 2 when its type byte is 0x02 to
+0x7f. A CRC compare is made only for a chunk without any other fault.
 
 Error policy
 ------------

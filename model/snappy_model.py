@@ -242,8 +242,16 @@ class ContextParser:
         self.skip = length
         self.skip_reported = reported
 
-    def header(self, chunk_type, length):
+    def type_fault(self, chunk_type):
+        """Cause that the type byte shows before the rest of the header, or 0."""
         if self.first_chunk and chunk_type != TYPE_STREAM_ID:
+            return CAUSE_STREAM_ID
+        if TYPE_UNCOMPRESSED < chunk_type < TYPE_CONFIG:
+            return CAUSE_RESERVED_TYPE
+        return CAUSE_NONE
+
+    def header(self, chunk_type, length):
+        if self.type_fault(chunk_type) == CAUSE_STREAM_ID:
             self.emit(None, CAUSE_STREAM_ID)
             self.drop_page = True
             return
@@ -309,7 +317,7 @@ class ContextParser:
             else:
                 self.emit(None, CAUSE_TRUNCATED)
         elif self.buffer:
-            self.emit(None, CAUSE_TRUNCATED)
+            self.emit(None, self.type_fault(self.buffer[0]) or CAUSE_TRUNCATED)
         self.new_page()
 
 

@@ -87,6 +87,40 @@ def test_length_limits():
 
 
 # ----------------------------------------------------------------------------
+# Headers cut by the page's end
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("cut", [1, 2, 3])
+@pytest.mark.parametrize("chunk_type, expected", [
+    (0x02, 2), (0x45, 2), (0x7F, 2),
+    (0x00, 4), (0x01, 4), (0x80, 4), (0x81, 4), (0xFE, 4), (0xFF, 4),
+])
+def test_cut_header(chunk_type, cut, expected):
+    page = STREAM_ID + compressed() + chunk(chunk_type, bytes(9))[:cut]
+    assert causes([page]) == [0, expected]
+
+
+@pytest.mark.parametrize("page, expected", [
+    (b"\x00",         1),
+    (b"\x01\x10",     1),
+    (b"\x05\x09\x00", 1),
+    (b"\x80\x04",     1),
+    (b"\xfe\x00\x00", 1),
+    (b"\xff",         4),
+    (b"\xff\x06\x00", 4),
+])
+def test_cut_first_header(page, expected):
+    assert causes([page]) == [expected]
+
+
+def test_cut_header_across_beats():
+    page = STREAM_ID + chunk(0xFE, bytes(16)) + chunk(0x40, bytes(9))[:3]
+    assert len(page) == model.BEAT_BYTES + 1
+    pages = [page, b"\x00\x00", STREAM_ID + compressed()]
+    assert run_pages(pages) == [(None, 2), (None, 1), (GOOD_DATA, 0)]
+
+
+# ----------------------------------------------------------------------------
 # CRC, policy and configuration
 # ----------------------------------------------------------------------------
 
