@@ -293,6 +293,7 @@ module chameleon_dcmp_tb;
   logic [3:0] room_history[4];
   int         core_low_edges;
   int         core_high_edges;
+  bit         core_reset_acted;
   bit         ready_seen;
   bit         ready_late_reported;
   bit         room_reported[CONTEXTS];
@@ -308,6 +309,12 @@ module chameleon_dcmp_tb;
       core_high_edges++;
       core_low_edges = 0;
     end
+
+    // Outputs are judged from the fourth edge of the first reset on, once the
+    // reset has passed its synchronizer; before it the registers hold their
+    // start values
+    if (core_low_edges >= 4)
+      core_reset_acted = 1;
 
     // Outputs in reset
     if (core_low_edges >= 4 || (core_high_edges >= 1 && core_high_edges <= 2)) begin
@@ -483,7 +490,7 @@ module chameleon_dcmp_tb;
     hold_last  = m_axis_tlast;
 
     // Beat taken
-    if (m_axis_tvalid && m_axis_tready) begin
+    if (m_axis_tvalid && m_axis_tready && core_reset_acted) begin
       int c;
       int count;
       c = m_axis_tid;
@@ -895,8 +902,12 @@ module chameleon_dcmp_tb;
     repeat (6) @(posedge core_clk);
   endtask
 
+  // Type bytes of pages shorter than a header
+  localparam byte unsigned FIRST_TYPES[6] = '{8'h00, 8'h01, 8'h05, 8'h80, 8'hfe, 8'hfd};
+
   task automatic framing_phase();
-    bytes_t data;
+    bytes_t       data;
+    byte unsigned chunk_type;
 
     // Dropped chunks, repeated identifier, reserved and length errors
     page_begin(0);
@@ -992,6 +1003,56 @@ module chameleon_dcmp_tb;
     put_header(page_buffer[2], TYPE_COMPRESSED, 24'hff_ffff);
     expect_empty(2, CAUSE_LENGTH);
     page_end(2);
+
+    // Pages that end with the last byte of a header
+    page_buffer[2].delete();
+    page_dropped[2] = 0;
+    put_header(page_buffer[2], TYPE_STREAM_ID, 6);
+    expect_empty(2, CAUSE_TRUNCATED);
+    page_end(2);
+    for (int kind = 0; kind < 6; kind++) begin
+      page_begin(2);
+      rng.make_random(rng.range(1, 40), data);
+      add_uncompressed(2, data, 0);
+      case (kind)
+        0:       put_header(page_buffer[2], TYPE_STREAM_ID, 6);
+        1:       put_header(page_buffer[2], TYPE_COMPRESSED, 100);
+        2:       put_header(page_buffer[2], TYPE_UNCOMPRESSED, 100);
+        3:       put_header(page_buffer[2], TYPE_CONFIG, 4);
+        4:       put_header(page_buffer[2], 8'hfd, 20);
+        default: put_header(page_buffer[2], TYPE_PADDING, 0);
+      endcase
+      if (kind != 5)
+        expect_empty(2, CAUSE_TRUNCATED);
+      page_end(2);
+    end
+
+    // Reserved-type headers cut by the page's end, some across two beats. The
+    // identifier and the data chunk's header and CRC take 18 bytes, so the cut
+    // header begins at byte start of the page.
+    for (int cut = 1; cut < 4; cut++)
+      for (int start = 29; start < 33; start++) begin
+        page_begin(2);
+        rng.make_random(start - 18, data);
+        add_uncompressed(2, data, 0);
+        chunk_type = (start == 29) ? 8'h02 : (start == 30) ? 8'h7f : 8'(rng.range(2, 127));
+        put_header(page_buffer[2], chunk_type, rng.range(0, 300));
+        repeat (4 - cut)
+          void'(page_buffer[2].pop_back());
+        expect_empty(2, CAUSE_RESERVED_TYPE);
+        page_end(2);
+      end
+
+    // Pages shorter than a header that start with another type
+    foreach (FIRST_TYPES[index]) begin
+      page_buffer[2].delete();
+      page_dropped[2] = 0;
+      put_header(page_buffer[2], FIRST_TYPES[index], 6);
+      repeat (3 - index % 3)
+        void'(page_buffer[2].pop_back());
+      expect_empty(2, CAUSE_STREAM_ID);
+      page_end(2);
+    end
     page_begin(2);
     rng.make_text(1000, data);
     add_compressed(2, data, 0);
@@ -1089,6 +1150,16 @@ module chameleon_dcmp_tb;
     // Fault after good tags, then decoding continues
     rng.make_block(5000, block, out);
     put_copy2(block, 1, 1);
+    add_block(3, block, out, CAUSE_DECODE, 32'h0);
+
+    // Fault near the start of a long block, found while most of its payload
+    // is still to come, so the decoder discards the rest as it arrives
+    rng.make_random(30000, data);
+    block.delete();
+    put_varint(block, 40000);
+    put_literal(block, data, 0, 64);
+    put_copy2(block, 65, 4);
+    put_literal(block, data, 64, 29936);
     add_block(3, block, out, CAUSE_DECODE, 32'h0);
     rng.make_text(2000, data);
     add_compressed(3, data, 0);
@@ -1361,6 +1432,44 @@ module chameleon_dcmp_tb;
     stall_percent = 0;
     idle_percent  = 0;
     credit_stall_phase();
+    result_wait_phase();
+  endtask
+
+  // One decoder and the output held. The first chunk is one row longer than
+  // the reorder buffer's 64 pages, so its last row waits for a page after the
+  // drain has sent it, and the results of the chunks behind it wait too.
+  task automatic result_wait_phase();
+    bytes_t data;
+    bytes_t block;
+    bytes_t out;
+
+    page_begin(0);
+    add_config(0, 32'h0000_0101);
+    rng.make_random(10, data);
+    add_uncompressed(0, data, 0);
+    page_end(0);
+    wait_done("one decoder");
+
+    output_hold = 1;
+    page_begin(0);
+    rng.make_random(32800, data);
+    add_uncompressed(0, data, 0);
+    for (int k = 0; k < 2; k++) begin
+      block = {8'h82};
+      add_block(0, block, out, CAUSE_DECODE, 32'h0);
+    end
+    rng.make_text(300, data);
+    add_compressed(0, data, 0);
+    page_end(0);
+    wait_sender_empty();
+    repeat (HOLD_QUIET) @(posedge core_clk);
+    output_hold = 0;
+    wait_done("result wait");
+
+    page_begin(0);
+    add_config(0, 32'h0000_0f01);
+    page_end(0);
+    wait_done("all decoders enabled");
   endtask
 
   // One decoder, a 64 KiB chunk that the held output keeps from draining, and
