@@ -26,7 +26,7 @@ bench-four-state:
 	bash tools/second_simulator.sh build/four_state
 
 mutants:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,goals --out build/signoff/mutants
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage,goals --out build/signoff/mutants
 
 # Protocol model
 model:
