@@ -64,9 +64,10 @@ export SKIP_REPORT_METRICS   = 1
 
 # Clock tree
 #
-# The SRAM clock pins are taken off before the tree and get buffers of their
-# own beside the register leaves after it. Timing repair waits until the constraints are read again
-# with the tree built, since the port budgets count from the mean arrival.
+# Each SRAM clock pin gets a buffer of its own before the tree, so that the
+# tree builder balances it with the registers. Timing repair waits until the
+# constraints are read again with the tree built, since the port budgets
+# count from the mean arrival.
 export PRE_CTS_TCL            = $(DESIGN_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(DESIGN_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

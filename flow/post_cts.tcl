@@ -1,101 +1,23 @@
 # ----------------------------------------------------------------------------
-# post_cts.tcl  SRAM clock pins on the tree, then setup and hold repair
+# post_cts.tcl  SRAM clock delays out, then setup and hold repair
 # ----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
-
-# Nets of a clock tree below a root that drive register clock pins
-proc clock_leaf_nets {root} {
-  set leaves  {}
-  set pending [list $root]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
-        set next [[$inst findITerm Y] getNet]
-        if {$next ne "NULL"} {
-          lappend pending $next
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        set leaf 1
-      }
-    }
-    if {$leaf} {
-      lappend leaves $net
-    }
+# Delay buffers out, each SRAM clock buffer on the net that drove its delay
+foreach pair $::sram_clock_buffers {
+  lassign $pair buffer delay
+  set input  [[$delay findITerm A] getNet]
+  set middle [[$delay findITerm Y] getNet]
+  if {[[$buffer findITerm A] getNet] ne $middle || [llength [$middle getITerms]] != 2} {
+    error "Clock tree: the tree builder changed the SRAM clock branch at [$buffer getName]"
   }
-  return $leaves
-}
-
-proc driver_place {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [lrange [$iterm getAvgXY] 1 2]
-    }
-  }
-  return {}
-}
-
-# Each SRAM clock pin (25 fF) gets a strong buffer of its own beside it,
-# driven by the net that drives the leaf buffer nearest to the pin, so that
-# the macro's clock arrives with that of the registers beside it or earlier.
-set db              [ord::get_db]
-set sram_clock_cell BUFx16f_ASAP7_75t_L
-set joined          0
-foreach entry $::sram_clock_pins {
-  lassign $entry iterm root_name
-  set root   [$block findNet $root_name]
-  set leaves [clock_leaf_nets $root]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    set place [driver_place $leaf]
-    if {[llength $place] == 0} {
-      continue
-    }
-    lassign $place x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-
-  # The leaf's driver and the net above it; a leaf driven by the clock gate
-  # itself has none, and the pin joins the leaf
-  set upper ""
-  if {$best ne ""} {
-    foreach driver [$best getITerms] {
-      if {[$driver isOutputSignal] && [[$driver getInst] findITerm A] ne "NULL"} {
-        set leaf_buffer [$driver getInst]
-        set upper [[$leaf_buffer findITerm A] getNet]
-      }
-    }
-  }
-  if {$upper eq "" || $upper eq "NULL"} {
-    $iterm connect [expr {$best eq "" ? $root : $best}]
-    incr joined
-    continue
-  }
-  set name   "sram_clock_buffer_$joined"
-  set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_cell] $name]
-  set net    [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $upper
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  incr joined
+  [$buffer findITerm A] disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $middle
+  [$buffer findITerm A] connect $input
 }
 global_connect
-puts "Clock tree: $joined SRAM clock pins on buffers beside them"
+set_dont_touch [get_cells sram_clock_buffer_*]
+puts "Clock tree: [llength $::sram_clock_buffers] SRAM clock delay buffers taken out"
 
 # Port budgets count from the mean clock arrival, which the constraints read
 # once the tree is built, so they are read again here.

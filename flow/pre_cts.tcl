@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# pre_cts.tcl  Regions off, padding, SRAM clock pins held back
+# pre_cts.tcl  Regions off, padding, SRAM clock buffers
 # ----------------------------------------------------------------------------
 
 source [file join $::env(DESIGN_FLOW_DIR) pre_legalize.tcl]
@@ -16,12 +16,20 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# The tree builder gives the macros a tree of their own, which clocks the
-# SRAMs well ahead of the flops that they talk to. Their clock pins leave the
-# clock nets here and join the register tree's nearest leaf once it is built
-# (post_cts.tcl).
-set ::sram_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
+# SRAM clock buffers
+#
+# The tree builder gives bare macro clock pins a tree of their own, which
+# clocks the SRAMs well ahead of the flops that they talk to. Each SRAM clock
+# pin (25 fF) therefore gets a buffer of its own beside it before the tree is
+# built, and the tree builder balances the pin behind it with the registers.
+# A small delay buffer in front of it is counted in that balance and taken
+# out after the tree (post_cts.tcl), so that the SRAM pins arrive early by
+# its delay, at the early end of the window.
+set db                   [ord::get_db]
+set sram_clock_cell      BUFx16f_ASAP7_75t_L
+set sram_delay_cell      BUFx2_ASAP7_75t_L
+set ::sram_clock_buffers {}
+foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
@@ -33,8 +41,25 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$net eq "NULL"} {
       continue
     }
-    lappend ::sram_clock_pins [list $iterm [$net getName]]
+    set index  [llength $::sram_clock_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_cell] "sram_clock_buffer_$index"]
+    set delay  [odb::dbInst_create $block [$db findMaster $sram_delay_cell] "sram_clock_delay_$index"]
+    set output [odb::dbNet_create $block "sram_clock_buffer_${index}_net"]
+    set middle [odb::dbNet_create $block "sram_clock_delay_${index}_net"]
+    $output setSigType CLOCK
+    $middle setSigType CLOCK
+    lassign [$iterm getAvgXY] found pin_x pin_y
     $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm Y] connect $output
+    [$buffer findITerm A] connect $middle
+    [$delay findITerm Y] connect $middle
+    [$delay findITerm A] connect $net
+    foreach cell [list $buffer $delay] {
+      $cell setLocation $pin_x $pin_y
+      $cell setPlacementStatus PLACED
+    }
+    lappend ::sram_clock_buffers [list $buffer $delay]
   }
 }
-puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins held back"
+puts "Clock tree: [llength $::sram_clock_buffers] SRAM clock pins on buffers beside them"

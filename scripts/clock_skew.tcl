@@ -31,29 +31,40 @@ proc end_report {status} {
   exit $status
 }
 
-# Rows of signoff/pending, printed beside a verdict of the same key
+# Open items: a miss whose key (skew.NAME.CORNER) is listed in signoff/pending
+# is reported but does not fail, and a listed item that passes does.
 set pending {}
 if {[file exists $root/signoff/pending]} {
   set file [open $root/signoff/pending]
   foreach line [split [read $file] "\n"] {
-    if {[regexp {^(skew\.\w+)} $line -> key]} {
+    if {[regexp {^(skew\.[\w.]+)} $line -> key]} {
       lappend pending $key
     }
   }
   close $file
 }
 
-set passed 0
-set failed 0
+set passed     0
+set failed     0
+set open_items 0
+set judged     {}
 proc verdict {name ok detail} {
-  global passed failed pending
-  set note [expr {$name in $pending ? " (listed in signoff/pending)" : ""}]
-  if {$ok} {
+  global passed failed open_items pending corner judged
+  set key    $name.$corner
+  set listed [expr {$key in $pending}]
+  lappend judged $key
+  if {$ok && !$listed} {
     incr passed
-    say "PASS $name: $detail$note"
+    say "PASS $key: $detail"
+  } elseif {$ok} {
+    incr failed
+    say "FAIL $key: passes but is listed in signoff/pending: $detail"
+  } elseif {$listed} {
+    incr open_items
+    say "OPEN $key: $detail"
   } else {
     incr failed
-    say "FAIL $name: $detail$note"
+    say "FAIL $key: $detail"
   }
 }
 
@@ -154,8 +165,9 @@ say "Clock skew at the $corner corner, [file tail $database], parasitics $parasi
 # ----------------------------------------------------------------------------
 
 # Register and SRAM clock pins as the timer knows them, the clock pins of the
-# clock gates, and every pin that the LEF marks as a clock input, so that a
-# sink that the timer no longer sees as a register is still counted
+# clock gates (reported apart), and every pin that the LEF marks as a clock
+# input, so that a sink that the timer no longer sees as a register is still
+# counted
 proc master_class {master} {
   if {[$master isBlock]} {
     return SRAM
@@ -254,6 +266,10 @@ proc window {entries index} {
   list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
+proc mean {entries} {
+  expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]] / double([llength $entries])}
+}
+
 proc sink_line {entry} {
   lassign $entry arrival early late name class place
   format "    %8.2f ps  (%7.2f to %7.2f)  %-8s %s at %s" $arrival $early $late $class $name $place
@@ -266,41 +282,43 @@ foreach clock $clocks {
     verdict skew.$clock 0 "no propagated clock $clock in the constraints"
     continue
   }
-  if {[llength $entries] == 0} {
-    verdict skew.$clock 0 "no sink of $clock has an arrival"
-    continue
-  }
 
   set by_class [dict create register {} gate {} SRAM {}]
   foreach entry $entries {
     dict lappend by_class [lindex $entry 4] $entry
   }
-  set sorted [lsort -real -index 0 $entries]
-  lassign [window $entries 0] earliest latest
-  lassign [window $entries 1] earliest_early -
-  lassign [window $entries 2] earliest_late latest_late
+  set registers [dict get $by_class register]
+  set srams     [dict get $by_class SRAM]
+  set gates     [dict get $by_class gate]
+
+  # A clock gate's clock pin is a node inside the tree, whose sinks are the registers behind it
+  set counted   [concat $registers $srams]
+  if {[llength $counted] == 0} {
+    verdict skew.$clock 0 "no register or SRAM clock pin of $clock has an arrival"
+    continue
+  }
+
+  set sorted [lsort -real -index 0 $counted]
+  lassign [window $counted 0] earliest latest
+  lassign [window $counted 1] earliest_early -
+  lassign [window $counted 2] earliest_late latest_late
   set skew [expr {$latest - $earliest}]
 
   say ""
   say "$clock"
-  say [format "  sinks            %6d  registers %d, clock gates %d, SRAM clock pins %d" [llength $entries] \
-    [llength [dict get $by_class register]] [llength [dict get $by_class gate]] [llength [dict get $by_class SRAM]]]
+  say [format "  sinks            %6d  registers %d, SRAM clock pins %d" [llength $counted] \
+    [llength $registers] [llength $srams]]
   say [format "  arrival          %8.2f to %8.2f ps, midway between early and late" $earliest $latest]
   say [format "  skew             %8.2f ps" $skew]
   say [format "  skew, late only  %8.2f ps" [expr {$latest_late - $earliest_late}]]
-  set ungated      [concat [dict get $by_class register] [dict get $by_class SRAM]]
-  set ungated_skew $skew
-  if {[llength $ungated] > 0 && [llength $ungated] < [llength $entries]} {
-    lassign [window $ungated 0] low high
-    set ungated_skew [expr {$high - $low}]
-    say [format "  skew, gates apart %7.2f ps over the registers and SRAM clock pins" $ungated_skew]
-  }
   say [format "  derated window   %8.2f ps, latest late %.2f less earliest early %.2f" \
     [expr {$latest_late - $earliest_early}] $latest_late $earliest_early]
-  dict for {class members} $by_class {
+  foreach class {register SRAM} {
+    set members [dict get $by_class $class]
     if {[llength $members] > 0} {
       lassign [window $members 0] low high
-      say [format "  %-16s %8.2f to %8.2f ps, %.2f ps apart" $class $low $high [expr {$high - $low}]]
+      say [format "  %-16s %8.2f to %8.2f ps, %.2f ps apart, mean %.2f ps" $class $low $high \
+        [expr {$high - $low}] [mean $members]]
     }
   }
   say "  earliest sinks   arrival     (early to late)"
@@ -311,38 +329,10 @@ foreach clock $clocks {
   foreach entry [lreverse [lrange $sorted end-4 end]] {
     say [sink_line $entry]
   }
-
-  # SRAM clock pins against the register window, 0 at its early end and 1 at
-  # its late end
-  set registers [dict get $by_class register]
-  set srams     [dict get $by_class SRAM]
-  if {[llength $srams] > 0 && [llength $registers] > 0} {
-    lassign [window $registers 0] register_low register_high
-    set span [expr {max($register_high - $register_low, 1e-3)}]
-    set register_mean [expr {[tcl::mathop::+ {*}[lmap entry $registers { lindex $entry 0 }]] / [llength $registers]}]
-    set counts [dict create before 0 early_half 0 late_half 0 after 0]
-    foreach entry $srams {
-      set position [expr {([lindex $entry 0] - $register_low) / $span}]
-      if {$position < 0} {
-        dict incr counts before
-      } elseif {$position <= 0.5} {
-        dict incr counts early_half
-      } elseif {$position <= 1} {
-        dict incr counts late_half
-      } else {
-        dict incr counts after
-      }
-    }
-    set sram_sorted [lsort -real -index 0 $srams]
-    set sram_mean [expr {[tcl::mathop::+ {*}[lmap entry $srams { lindex $entry 0 }]] / [llength $srams]}]
-    say [format "  SRAM pins        %d before the register window, %d in its early half, %d in its late half, %d after it" \
-      [dict get $counts before] [dict get $counts early_half] [dict get $counts late_half] [dict get $counts after]]
-    say [format "  SRAM mean        %8.2f ps against the registers' %.2f ps (%+.2f ps)" \
-      $sram_mean $register_mean [expr {$sram_mean - $register_mean}]]
-    foreach {label entry} [list earliest [lindex $sram_sorted 0] latest [lindex $sram_sorted end]] {
-      set arrival [lindex $entry 0]
-      say [format "  SRAM %-8s    %8.2f ps, %+.2f ps from the earliest register, at %.2f of the window, %s" \
-        $label $arrival [expr {$arrival - $register_low}] [expr {($arrival - $register_low) / $span}] [lindex $entry 3]]
+  if {[llength $gates] > 0} {
+    say "  clock gates, not counted"
+    foreach entry [lsort -real -index 0 $gates] {
+      say [sink_line $entry]
     }
   }
 
@@ -361,16 +351,70 @@ foreach clock $clocks {
     say "  timer's latency window $figure ps (report_clock_latency, derated, no CRPR)"
   }
 
+  # SRAM clock pins against the register window, 0 at its early end and 1 at
+  # its late end
+  set late {}
+  if {[llength $srams] > 0 && [llength $registers] > 0} {
+    lassign [window $registers 0] register_low register_high
+    set span   [expr {max($register_high - $register_low, 1e-3)}]
+    set counts [dict create before 0 early_half 0 late_half 0 after 0]
+    say "  SRAM clock pins in the register window"
+    foreach entry [lsort -real -index 0 $srams] {
+      lassign $entry arrival - - name
+      set position [expr {($arrival - $register_low) / $span}]
+      if {$position < 0} {
+        set place before
+      } elseif {$position <= 0.5} {
+        set place early_half
+      } elseif {$arrival <= $register_high} {
+        set place late_half
+      } else {
+        set place after
+        lappend late [format "%s (%+.2f ps)" $name [expr {$arrival - $register_high}]]
+      }
+      dict incr counts $place
+      say [format "    %8.2f ps  %+7.2f ps from the earliest register, %+7.2f from the latest, at %5.2f  %-10s %s" \
+        $arrival [expr {$arrival - $register_low}] [expr {$arrival - $register_high}] $position $place $name]
+    }
+    say [format "  SRAM pins        %d before the register window, %d in its early half, %d in its late half, %d after it" \
+      [dict get $counts before] [dict get $counts early_half] [dict get $counts late_half] [dict get $counts after]]
+    say [format "  SRAM mean        %8.2f ps against the registers' %.2f ps (%+.2f ps)" \
+      [mean $srams] [mean $registers] [expr {[mean $srams] - [mean $registers]}]]
+  }
+
   set first [lindex $sorted 0]
   set last  [lindex $sorted end]
-  set gates [llength [dict get $by_class gate]]
-  set with_gates [expr {$gates > 0 ? [format " with %d clock gates (%.2f ps without them)" $gates $ungated_skew] : ""}]
   verdict skew.$clock [expr {$skew <= $limit}] \
-    [format "%.2f ps over %d sinks%s against %.0f ps, from %.2f ps at %s (%s) to %.2f ps at %s (%s)" \
-    $skew [llength $entries] $with_gates $limit [lindex $first 0] [lindex $first 3] \
+    [format "%.2f ps over %d registers and %d SRAM clock pins against %.0f ps, from %.2f ps at %s (%s) to %.2f ps at %s (%s)" \
+    $skew [llength $registers] [llength $srams] $limit [lindex $first 0] [lindex $first 3] \
     [lindex $first 4] [lindex $last 0] [lindex $last 3] [lindex $last 4]]
+
+  # No SRAM clock pin may come after the latest register of its clock
+  if {[llength $srams] > 0 && [llength $registers] == 0} {
+    verdict skew.$clock.sram 0 "[llength $srams] SRAM clock pins and no register of $clock to place them against"
+  } elseif {[llength $srams] > 0} {
+    verdict skew.$clock.sram [expr {[llength $late] == 0}] \
+      [format "%d of %d SRAM clock pins after the latest register at %.2f ps%s" \
+      [llength $late] [llength $srams] $register_high [examples $late]]
+  }
+}
+
+# Listed keys of this corner that name no item of this check
+set unmatched {}
+foreach key $pending {
+  if {[regexp {\.(slow|fast)$} $key -> key_corner] && $key_corner ne $corner} {
+    continue
+  }
+  if {$key ni $judged} {
+    lappend unmatched $key
+  }
+}
+if {[llength $unmatched] > 0} {
+  say ""
+  say "signoff/pending lists [join $unmatched {, }], which names no item at the $corner corner"
 }
 
 say ""
+say "open: $open_items listed in signoff/pending"
 say "$passed passed, $failed failed"
 end_report [expr {$failed > 0}]
