@@ -16,12 +16,16 @@ foreach corner {slow fast} {
 
 set block [ord::get_db_block]
 
+# Met when setup is not negative and hold keeps the flow's margin at both
+# corners, the margin that the earlier stages repaired to
 proc slack_summary {label} {
-  set setup [worst_slack -max]
-  set slow  [worst_slack -min -corner slow]
-  set fast  [worst_slack -min -corner fast]
-  puts [format "ECO %-6s setup %.1f ps, hold slow %.1f ps, hold fast %.1f ps" $label $setup $slow $fast]
-  expr {$setup >= 0 && $slow >= 0 && $fast >= 0}
+  set setup  [worst_slack -max]
+  set slow   [worst_slack -min -corner slow]
+  set fast   [worst_slack -min -corner fast]
+  set margin $::env(HOLD_SLACK_MARGIN)
+  puts [format "ECO %-6s setup %.1f ps, hold slow %.1f ps, hold fast %.1f ps, hold margin %s ps" \
+    $label $setup $slow $fast $margin]
+  expr {$setup >= 0 && $slow >= $margin && $fast >= $margin}
 }
 
 # Placement and master of every instance, to find what the repair changes
@@ -34,7 +38,7 @@ proc instance_state {block} {
 }
 
 if {[slack_summary before]} {
-  puts "ECO: timing met on the routed database, nothing to repair"
+  puts "ECO: timing met on the routed database with the hold margin, nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit
 }

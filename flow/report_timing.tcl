@@ -37,7 +37,7 @@ source $platform/setRC.tcl
 # Wires as placed, as globally routed, or extracted from the routed layout
 if {$stage eq "5_1_grt"} {
   estimate_parasitics -global_routing
-} elseif {[string match {5_[2-9]*} $stage]} {
+} elseif {[string match {5_*} $stage]} {
   # One extraction, read back into each corner, since the extracted values
   # otherwise reach only one of them. The parasitics stay beside the
   # database for the repair on the routed layout.
