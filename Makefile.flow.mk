@@ -136,7 +136,7 @@ $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/route.$(ROUTE_KEY)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
-	$(call stage_timing,5_route,eco,func shift)
+	$(call stage_timing,5_route,eco,func shift scan_enable)
 	touch $@
 
 # Router violations and unrouted nets of the detailed route and of the repair

@@ -21,7 +21,8 @@ set_false_path -from [get_clocks fab_clk]  -through $test_inputs -to [get_clocks
 
 # The test inputs change only between shift and capture, with the tester's
 # 100 MHz cycles around the change, so they settle within ten core cycles
-# (nine fabric cycles) and keep the hold check of the edge before.
+# (nine fabric cycles) and keep the hold check of the edge before. The
+# scan_enable mode of the stage reports times them at one tester cycle.
 set_multicycle_path -setup 10 -from $test_inputs -to [get_clocks core_clk]
 set_multicycle_path -hold  9  -from $test_inputs -to [get_clocks core_clk]
 set_multicycle_path -setup 9  -from $test_inputs -to [get_clocks fab_clk]

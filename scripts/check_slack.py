@@ -10,6 +10,7 @@ import sys
 # Stages and their report names
 STAGES = {"place": "placement", "cts": "cts", "grt": "grt", "route": "route", "eco": "eco"}
 MODES = ("func", "shift")
+SCAN_ENABLE_STAGES = ("eco",)
 CORNERS = ("slow", "fast")
 
 
@@ -101,6 +102,29 @@ def main():
             if len(hold[corner]) == len(MODES):
                 worst = min(hold[corner])
                 judge(f"flow.{stage}.hold.{corner}", worst, worst >= 0.0)
+
+    # Test inputs at one tester cycle, the reason for the layout's multicycle
+    # on them, on the last stage that the run reached
+    for stage in arguments.stages.split(","):
+        if stage not in SCAN_ENABLE_STAGES:
+            continue
+        key = f"flow.{stage}.scan_enable"
+        path = reports / f"{STAGES[stage]}_scan_enable.summary"
+        if not path.exists():
+            print(f"FAIL {key}: no report {path}")
+            failed += 1
+            continue
+        try:
+            figures = read_summary(path)
+        except ValueError as error:
+            print(f"FAIL {key}: {error}")
+            failed += 1
+            continue
+        if "scan_en_slack_ps" not in figures:
+            print(f"FAIL {key}: {path} has no path from scan_en")
+            failed += 1
+            continue
+        judge(key, figures["scan_en_slack_ps"], figures["scan_en_slack_ps"] >= 0.0)
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
