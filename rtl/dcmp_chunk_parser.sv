@@ -129,8 +129,8 @@ module dcmp_chunk_parser
   // Ingress buffers
   // ==========================================================================
 
-  beat_t       entry_q    [CONTEXTS][DEPTH];
-  logic [2:0]  fill_q     [CONTEXTS];
+  beat_t [DEPTH-1:0]   entry_q [CONTEXTS];
+  logic [2:0]          fill_q  [CONTEXTS];
   logic [CONTEXTS-1:0] push;
   logic [CONTEXTS-1:0] pop;
   logic [CONTEXTS-1:0] room_next;
@@ -251,7 +251,7 @@ module dcmp_chunk_parser
   beat_t                   head;
   logic [7:0]              head_bytes [32];
   logic [4:0]              pick_offset;
-  logic [7:0]              window [6];
+  logic [5:0][7:0]         window;
 
   // A choice made before the last pop or block of its context is dropped here
   assign stage1_valid = pick_valid_q & (fill_q[pick_q] != 3'd0) & ~blocked_q[pick_q];
@@ -277,7 +277,7 @@ module dcmp_chunk_parser
   logic                    s2_last_q;
   logic [4:0]              s2_offset_q;
   logic [5:0]              s2_avail_q;
-  logic [7:0]              s2_window_q [6];
+  logic [5:0][7:0]         s2_window_q;
   logic [2:0]              s2_mode_q;
   logic                    s2_first_q;
   logic [2:0]              s2_collected_q;
