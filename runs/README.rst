@@ -10,9 +10,9 @@ Table of runs
 The table below lists every run of the implementation flow that decided
 something, in order. WNS and TNS are the functional mode's setup slack at the
 slow corner, hold is the worst hold slack at the corners that the run timed,
-and the area is that of the core. Detailed routing has not been run yet, so
-there is no DRC count. The overflow is in tracks over the global router's
-adjusted capacity. Figures that involve an SRAM rest on its typical
+and the area is that of the core. The DRC column gives the router's
+violations after its last round. The overflow is in tracks over the global
+router's adjusted capacity. Figures that involve an SRAM rest on its typical
 view and are estimates.
 
 ========================== ============== ========= ========== ============== ========== ========== ============
@@ -37,6 +37,9 @@ Global routing, M4         global route   +6.5 ps   0          +10 ps (fast)  33
 Global routing, M6 and M7  global route   +18.3 ps  0          +9.7 ps (fast) 4          not routed 128,488
 Column tops blocked        global route   +9.7 ps   0          +9.9 ps (fast) 23         not routed 128,488
 Placer at router capacity  clock tree     +35.7 ps  0          +6.9 ps (fast) failed     not routed 128,488
+First detailed route       detailed route +23.4 ps  0          -17 ps (fast)  4          412        128,488
+Macro gaps, mesh straps    GDS            +17.8 ps  0          +12 ps (fast)  2          0          128,488
+SRAM buffers in the tree   GDS            +19.7 ps  0          +9.6 ps (fast) 2          0          128,488
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The synthesis slack is the synthesis tool's estimate of the layout. The runs
@@ -55,5 +58,14 @@ after them are the second series of that record. Their WNS and hold are
 those at the end of the global routing stage, except the last row, whose
 global route failed with 1,925 tracks of overflow and which gives the
 clock tree stage. The row "Global routing, M6 and M7", with no capacity
-margin on M6 and M7 and 10% on M4, is the present state of the flow. The
-other three rows tried placement changes and were taken back.
+margin on M6 and M7 and 10% on M4, was then the present state of the flow.
+The other three rows tried placement changes and were taken back.
+
+The last three rows are described in the record "Detailed routing and first
+sign-off of chameleon_dcmp". The first of them timed both corners from one
+extraction, which reached only one of them; its hold figure is that report's.
+The second row's hold is the repair stage's own figure, with the routed
+parasitics and estimates for the rerouted nets. The last row, with the SRAM
+clock buffers placed before the tree, is extracted at both corners after the
+repair on the routed database, and is the present state of the flow.
+

@@ -244,15 +244,10 @@ in both modes (func +18.3 ps, shift +165.3 ps) and hold at both corners
 Left open
 =========
 
-The global route ends with 4 tracks of overflow, and the ``grt`` target
-still fails on it. Detailed routing, antenna repair and fill, the router's
-DRC count and unrouted nets, the routed timing with extracted parasitics,
-the final DEF and GDS, and the scan shift simulation are not run yet.
-
-Both places that remain come from the floorplan. Decoder 0's engine lies
-on both sides of the tile's west column, and the read data of decoder 1's
-eight banks enter its logic through the bottom of the space above the
-centre column. Blockages that move cells out of either place move the
-overflow elsewhere (runs A and G). The next step is a floorplan change,
-such as a wider north strip or a place for the read multiplexers in the
-tile channels, judged at global route as before.
+The global route ended with 4 tracks of overflow over the adjusted
+capacity, each edge with free tracks. Detailed routing was then started on
+it, and the global routing stage now fails only on an edge over its full
+track count; the record "Detailed routing and first sign-off of
+chameleon_dcmp" gives the reasons and what followed. A wider north strip or
+a place for the read multiplexers in the tile channels, which this record
+named as the next step, was not tried.
