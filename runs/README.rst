@@ -40,6 +40,7 @@ Placer at router capacity  clock tree     +35.7 ps  0          +6.9 ps (fast) fa
 First detailed route       detailed route +23.4 ps  0          -17 ps (fast)  4          412        128,488
 Macro gaps, mesh straps    GDS            +17.8 ps  0          +12 ps (fast)  2          0          128,488
 SRAM buffers in the tree   GDS            +19.7 ps  0          +9.6 ps (fast) 2          0          128,488
+Packed parser arrays       GDS            +6.5 ps   0          +7.7 ps (fast) 1          0          128,488
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The synthesis slack is the synthesis tool's estimate of the layout. The runs
@@ -61,11 +62,12 @@ clock tree stage. The row "Global routing, M6 and M7", with no capacity
 margin on M6 and M7 and 10% on M4, was then the present state of the flow.
 The other three rows tried placement changes and were taken back.
 
-The last three rows are described in the record "Detailed routing and first
+The last four rows are described in the record "Detailed routing and first
 sign-off of chameleon_dcmp". The first of them timed both corners from one
 extraction, which reached only one of them; its hold figure is that report's.
 The second row's hold is the repair stage's own figure, with the routed
-parasitics and estimates for the rerouted nets. The last row, with the SRAM
-clock buffers placed before the tree, is extracted at both corners after the
-repair on the routed database, and is the present state of the flow.
+parasitics and estimates for the rerouted nets. The last two rows, with the
+SRAM clock buffers placed before the tree, are extracted at both corners
+after the repair on the routed database. The last one also has the parser's
+two arrays packed, and is the present state of the flow.
 
