@@ -27,6 +27,8 @@ include tools/log_gates.mk
 # A stage is redone when the content of its inputs changes, whatever their
 # dates. Each key is a hash over the previous stage's key, the stage's files and
 # its settings, and the stamp file of a finished stage carries it in its name.
+# The thread count is a setting too, since the placer and the router give
+# other results at another count.
 content_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
 
 SYNTH_INPUTS     = $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synthesis.tcl tools/flow.mk
@@ -41,7 +43,7 @@ ROUTE_INPUTS     = flow/pre_legalize.tcl
 ECO_INPUTS       = flow/eco.tcl
 FINAL_INPUTS     = flow/pre_final_report.tcl
 
-SYNTH_KEY     := $(call content_hash,$(SYNTH_INPUTS),$(NUM_DECODERS) $(FLOW_DONT_USE_CELLS))
+SYNTH_KEY     := $(call content_hash,$(SYNTH_INPUTS),$(NUM_DECODERS) $(FLOW_DONT_USE_CELLS) $(THREADS))
 FLOORPLAN_KEY := $(call content_hash,$(FLOORPLAN_INPUTS),$(SYNTH_KEY))
 PLACE_KEY     := $(call content_hash,$(PLACE_INPUTS),$(FLOORPLAN_KEY))
 CTS_KEY       := $(call content_hash,$(CTS_INPUTS),$(PLACE_KEY))
