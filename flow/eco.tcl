@@ -16,16 +16,19 @@ foreach corner {slow fast} {
 
 set block [ord::get_db_block]
 
-# Met when setup is not negative and hold keeps the flow's margin at both
-# corners, the margin that the earlier stages repaired to
+# Met when setup is not negative, hold keeps the flow's margin at both
+# corners, the margin that the earlier stages repaired to, and no pin breaks
+# Liberty's slew or capacitance limit
 proc slack_summary {label} {
   set setup  [worst_slack -max]
   set slow   [worst_slack -min -corner slow]
   set fast   [worst_slack -min -corner fast]
+  set slew   [sta::max_slew_violation_count]
+  set load   [sta::max_capacitance_violation_count]
   set margin $::env(HOLD_SLACK_MARGIN)
-  puts [format "ECO %-6s setup %.1f ps, hold slow %.1f ps, hold fast %.1f ps, hold margin %s ps" \
-    $label $setup $slow $fast $margin]
-  expr {$setup >= 0 && $slow >= $margin && $fast >= $margin}
+  puts [format "ECO %-6s setup %.1f ps, hold slow %.1f ps, hold fast %.1f ps, hold margin %s ps, %d slew and %d load violations" \
+    $label $setup $slow $fast $margin $slew $load]
+  expr {$setup >= 0 && $slow >= $margin && $fast >= $margin && $slew == 0 && $load == 0}
 }
 
 # Placement and master of every instance, to find what the repair changes
@@ -47,6 +50,7 @@ if {[slack_summary before]} {
 remove_fillers
 set before [instance_state $block]
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0
 detailed_placement
