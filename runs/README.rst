@@ -71,3 +71,6 @@ SRAM clock buffers placed before the tree, are extracted at both corners
 after the repair on the routed database. The last one also has the parser's
 two arrays packed, and is the present state of the flow.
 
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run. It
+is written by the sign-off command's ``--record`` option, not by hand, and its
+``record`` check compares later runs with it.
