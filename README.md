@@ -9,51 +9,55 @@ through it in two register stages on its own clock. It is one flat block, `chame
 on ASAP7 at 900 ps (1.11 GHz), built with OpenROAD-flow-scripts and signed off by the
 machine's `signoff` command.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture shows the clock tree stage of the figures below, coloured by cell density, with the
-26 SRAM macros as solid blocks (`make picture` draws it).
+The picture shows the final layout of the figures below with its signal and clock wires by
+layer, the supply mesh left out. `doc/placement.png` shows the same layout by cell density,
+with the 26 SRAM macros as solid blocks. `make picture` draws both.
 
 ## Targets and results
 
-The figures come from the commit named in the last column, or from the run records in
-`runs/` that it names. Figures that involve an SRAM rest on the macros' typical-only views
-and are estimates. The block is not signed off.
+The figures come from the flow at commit 918294a, built on 8 threads, and from the whole
+sign-off run of its layout; `runs/detailed_routing.rst` records both, and the other records in
+`runs/` the earlier runs. Figures that involve an SRAM rest on the
+macros' typical-only views and are estimates. The block is not signed off.
 
 | Target (requirements) | Goal | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | +23.8 ps placed; +12.8 ps after the clock tree (placement wires) | placement and clock tree, `runs/placement.rst`, `runs/clock_tree.rst` |
-| Hold at FF (and SS), 8 ps uncertainty | slack >= 0 | +8.3 ps FF, +19.1 ps SS after the clock tree | `runs/clock_tree.rst` |
-| Fabric clock setup, 30 ps uncertainty | 1,000 ps, slack >= 0 | +242.7 ps after the clock tree | `runs/clock_tree.rst` |
-| Scan shift mode at 100 MHz | slack >= 0 | +187.1 ps setup, +8.3 ps hold after the clock tree; 16 + 2 chains stitched and shifted | `runs/clock_tree.rst`, `make check-scan` |
-| Skew | 60 ps | 18 ps core and 2 ps fabric over the registers by the tree builder, but 67.8 ps core by the timer with the 5% derates over all edges; SRAM pins handled apart; own script over every sink not written | `runs/clock_tree.rst` |
-| Port budgets | 405 in / 315 out, 500 pass-through | in the constraints; met after the clock tree | `constraints/func.sdc` |
-| SLVT share | at most 25% of cells | 9.5% | clock tree stage |
-| Outline | 1.6:1, 61% starting utilization | 453.2 x 283.5 um (1.599:1), 60.95% | `runs/placement.rst` |
-| Layers | signals M1 to M7, M8 and M9 power | set in the flow; supply pins on M9; global routing on M2 to M7 with 4 tracks of overflow | `flow/routing_layers.tcl` |
-| Reserved M6 and M7 tracks | 0 violations | all reserved tracks obstructed, 0 supply shapes on them (placed database) | floorplan check |
-| Cell padding | 0 violations | 0 at placement | floorplan check |
-| Clock trunk on M6 and M7 | at least 95% of length | not routed yet | open |
-| Static IR drop | 2% per rail | not measured on this design | open |
+| Core clock setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | +14.6 ps by the sign-off command (TNS 0); the flow gives +6.5 ps after routing and repair, and -44.0 ps after the clock tree and -29.6 ps at global route with estimated wires | `runs/detailed_routing.rst` |
+| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +11.2 ps FF, +17.5 ps TT, +30.0 ps SS by the sign-off command in both modes | `runs/detailed_routing.rst` |
+| Fabric clock setup, 30 ps uncertainty | 1,000 ps, slack >= 0 | met; +215.6 ps in the flow's routed report | `runs/detailed_routing.rst` |
+| Scan shift mode at 100 MHz | slack >= 0 | +228.5 ps setup, +11.2 ps hold by the sign-off command; 16 + 2 chains shifted through the final netlist, 19 of 19 | `make check-scan-final` |
+| Skew over every sink, SRAM pins included | 60 ps | 53.4 ps SS and 33.1 ps FF on core_clk, 0 SRAM pins after the latest register; 21.2 ps and 7.2 ps on fab_clk | `make check-skew` |
+| Port budgets | 405 in / 315 out, 500 pass-through | in the constraints | `constraints/func.sdc` |
+| SLVT share | at most 25% of cells | 10.8% of 173,142 cells | repair stage report |
+| Outline | 1.6:1, 61% starting utilization | 453.3 x 283.5 um (1.599:1); 19,300 um2 of cells and 59,036 um2 of macros at the floorplan, 60.95% | floorplan log, `make check-floorplan` |
+| Layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply pins on M9; 1 gcell edge over the adjusted capacity with free tracks; 0 router violations; routing, DRC and LVS checks pass | `runs/detailed_routing.rst` |
+| Reserved M6 and M7 tracks | 0 violations | 0 shapes on 1,124 + 1,787 reserved tracks | `make check-rules` |
+| Cell padding | 0 violations | 0 beside 89,282 padded cells | `make check-rules` |
+| Clock trunk on M6 and M7 | at least 95% of length | 98.55% of 13,879 um | `make check-rules` |
+| Static IR drop | 2% per rail | 0.50% VDD, 0.48% VSS by the sign-off command, fed at the M9 pin shapes | `runs/detailed_routing.rst` |
 | Throughput on the workload | at least 28 bytes a cycle | 12.9 bytes a cycle (two decoders) | bench run `workload` |
 | Workload chunk size and ratio | 65,536 bytes, 2:1 within 2.5% | 65,536 bytes, 1.9989 | bench run `workload` |
-| Size | about 85,000 cells, 44 SRAMs | 132,351 synthesized cells, 26 SRAMs (two decoders) | `runs/synthesis.rst` |
-| Sign-off | SIGNOFF PASS | lock, design, bench, mutants pass; goals open (throughput); early check PARTIAL with no failure; clock tree netlist proved equal to the RTL; no whole run yet | `make ci` |
-
-Figures are from commit 19f1ca3 (global routing from 214a694); the bench's are from commit a1166b2, whose RTL is the same.
+| Size | about 85,000 cells, 44 SRAMs | about 132,100 synthesized cells by the sign-off size check, 26 SRAMs (two decoders); 173,142 cells after the repair | `runs/synthesis.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, goals open on throughput (listed), 6 not applicable | `runs/detailed_routing.rst` |
 
 ## Status
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the Python reference model
 with its fixed workload and directed vectors, the Murphi model of dispatch and pages, the whole
 RTL with `NUM_DECODERS` set to 2 by the first synthesis, the self-checking testbench (twelve
-runs, passing in Verilator and in the second simulator), the mutation check, constraints for
-the `func` and `shift` modes, the floorplan, power grid and manufacturability rules as scripts,
-placement and the clock tree with setup and hold met at both corners, the floorplan and scan
-target check (35 items, scan chains traced), the early sign-off check on the placed design,
-the proof that the clock tree netlist equals the RTL, the four-state reset check of the RTL
-(`make check-reset`, 17 items) and the scan shift through all 18 chains of the clock tree
-netlist (`make check-scan`).
+runs, passing in Verilator, in the second simulator and on the netlists from random and
+all-ones starts), coverage and the mutation check, constraints for the `func` and `shift`
+modes, the floorplan, power grid and manufacturability rules as scripts, placement, the clock
+trees, global and detailed routing with 0 router violations, the repair on the routed
+database, fill, the final DEF, netlist and GDS, the rule report, the skew check over every
+sink, the scan shift through all 18 chains of the final netlist, the four-state reset check,
+the equivalence proof of the repaired netlist in CI, and a whole sign-off run in which every
+check but the throughput goal passes.
+
+RTL freeze: declared at commit a642ee4, whose RTL the whole sign-off run read. After it an RTL
+change needs a reason from a report, a review or a failing test, named in its commit message.
 
 Open, each with its figure in `signoff/pending` or in the table above:
 
@@ -62,23 +66,27 @@ Open, each with its figure in `signoff/pending` or in the table above:
   fit the cell budget and the sign-off run's size.
 - Size: 132,351 cells and 26 SRAMs against about 85,000 cells and 44 SRAMs. A decoder costs
   about 40,000 cells against the 20,000 planned.
-- Global routing overflows 4 tracks (from 7,354 before the per-layer margins and the wider
-  reorder channels), each over by one, above decoder 1's centre column and in the north strip
-  above decoder 0's west column. Detailed routing waits for zero, so nothing after it has run:
-  the rule report on the routed database, IR drop, the whole sign-off run, the GDS and the
-  hand-off views.
-- Not done yet: the skew script over every sink (the timer gives 67.8 ps over the core
-  clock's registers with the 5% derates, against 60 ps), coverage and RTL freeze.
-- Hold repair after the clock tree adds about 8,800 buffers; their cause is not analysed.
+- Setup closes only after routing: the clock tree and global routing stages miss by 44.0 and
+  29.6 ps with estimated wires, on the core reset synchronizer's paths to the decoders' clock
+  gate enables and in the front ends, and the routed design meets by 6.5 ps in the flow and
+  14.6 ps by the sign-off command.
+- Hold repair adds about 18,000 buffers over the clock tree, global routing and repair stages
+  (11,115, 3,096 and 3,838 in the fourth run); the cause is not analysed.
+- The static drop is fed at every M9 pin shape, since the requirements give no bump or pad
+  plan; with a real feed it would be higher.
+- The reference model and the RTL differ on two framing cases that the bench does not send
+  (listed in `tb/README.rst`).
 - Weaknesses found by the mutation check and by reasoning are listed in `tb/README.rst`.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference model's tests,
-the sign-off command's lock, design, bench and mutation checks, the flow from the RTL through
-placement and the clock tree, the floorplan and scan target check, the slack gate, the
-equivalence proof of the clock tree netlist, and the sign-off command's early check of the
-constraints on the placed DEF. It takes about 25 minutes.
+the sign-off command's lock, design, bench, mutation, coverage and goal checks, the whole
+flow from the RTL through detailed routing and the repair on the routed database, the
+floorplan and scan target check, the router's violation and unrouted-net gate, the rule
+report, the slack of every stage against `signoff/pending`, the equivalence proofs of the
+synthesized and the repaired netlists, and the sign-off command's early check of the
+constraints on the placed DEF. It took 32 minutes in a clean clone with an empty `HOME`.
 
 | Target | What it does |
 | --- | --- |
@@ -86,19 +94,24 @@ constraints on the placed DEF. It takes about 25 minutes.
 | `make test-model` | Tests of the Python reference model and of the committed vectors |
 | `make bench` | Sign-off lock, design, bench and goal checks (twelve bench runs) |
 | `make bench-four-state` | The twelve bench runs in the four-state simulator |
-| `make mutants` | The same with the mutation check |
+| `make mutants` | The same with the mutation and coverage checks |
 | `make model` | The Murphi model of dispatch and pages (needs Debian's `rumur`; outside CI) |
-| `make place`, `make cts` | Synthesis, floorplan, placement (scan chains stitched) and clock tree, each a saved stage |
-| `make grt`, `make route` | Global and detailed routing (not yet in CI: global routing still overflows) |
+| `make place`, `make cts`, `make grt` | Synthesis, floorplan, placement (scan chains stitched), clock tree, global routing, each a saved stage |
+| `make route`, `make eco`, `make final` | Detailed routing and fill, the repair on the routed database, the final database, DEF, netlist, parasitics and GDS |
 | `make check-floorplan` | Floorplan, rule and scan targets on the placed design |
-| `make check-slack` | Setup and hold of each stage by mode and corner against `signoff/pending` |
-| `make equivalence` | Proof that the synthesized and the clock tree netlists equal the RTL |
-| `make check-reset` | Four-state reset check of the RTL (outside CI) |
-| `make check-scan` | Scan shift through every chain of the clock tree netlist (outside CI) |
-| `make signoff` | The whole sign-off run |
+| `make check-route` | Router violations and unrouted nets of the detailed route and of the repair |
+| `make check-rules` | Rule report on the routed database: reserved tracks, padding, clock trunk layers |
+| `make check-skew`, `make check-skew-final` | Skew over every sink at each corner, on the repaired or the final database |
+| `make check-slack` | Setup and hold of each stage by mode and corner, and the scan enable at the tester's cycle, against `signoff/pending` |
+| `make equivalence` | Proof that the synthesized and the repaired netlists equal the RTL |
+| `make check-reset` | Four-state reset check of the RTL |
+| `make check-scan`, `make check-scan-final` | Scan shift through every chain of the clock tree or the final netlist |
+| `make picture` | The two layout pictures of the final database |
+| `make signoff` | Every stage to the GDS, the whole sign-off run, then the own checks above |
 
 A stage is redone only when the content of its inputs changes. Build results go to `build/`,
-which is best made a link to a folder outside the checkout.
+which is best made a link to a folder outside the checkout. From the RTL to the GDS the flow
+takes 8 to 11 minutes on 8 threads, and a whole sign-off run 85 minutes with `-j 8`.
 
 ## Tools
 
@@ -118,3 +131,4 @@ versions and which tool runs each step.
 | `doc/design_review.rst` | The review findings, their fixes and the tests that cover them |
 | `tb/README.rst` | The testbench's runs and checks |
 | `runs/README.rst` | The table of implementation runs and their records |
+| `runs/detailed_routing.rst` | Detailed routing, the repair, the clock tree change and the sign-off runs |
