@@ -40,7 +40,7 @@ Placer at router capacity  clock tree     +35.7 ps  0          +6.9 ps (fast) fa
 First detailed route       detailed route +23.4 ps  0          -17 ps (fast)  4          412        128,488
 Macro gaps, mesh straps    GDS            +17.8 ps  0          +12 ps (fast)  2          0          128,488
 SRAM buffers in the tree   GDS            +19.7 ps  0          +9.6 ps (fast) 2          0          128,488
-Packed parser arrays       GDS            +6.5 ps   0          +7.7 ps (fast) 1          0          128,488
+Packed parser arrays       GDS            +6.5 ps   0          +7.7 ps (fast) 1          0          128,519
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The synthesis slack is the synthesis tool's estimate of the layout. The runs
