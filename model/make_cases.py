@@ -293,6 +293,15 @@ def case_truncation():
     case.page(0, STREAM_ID[:2], [4])
     case.page(0, STREAM_ID[:7], [4])
 
+    # page ends inside an identifier payload, after a wrong byte or not
+    case.page(0, header(0xFF, 6) + b"X", [1])
+    case.page(0, header(0xFF, 6) + b"sNx", [1])
+    case.page(0, STREAM_ID + data + header(0xFF, 6) + b"sNaPq", [0, 1])
+    across = STREAM_ID + uncompressed(b"column") + header(0xFF, 6)
+    assert len(across) == 28
+    case.page(0, across + b"sNxPp", [0, 1])
+    case.page(0, across + b"sNaPp", [0, 4])
+
     # page ends inside a payload
     case.page(1, STREAM_ID + data[:6], [4])
     case.page(1, STREAM_ID + data[:9], [4])
@@ -300,8 +309,14 @@ def case_truncation():
     case.page(1, STREAM_ID + plain[:100], [4])
     case.page(1, STREAM_ID + plain[:len(plain) - 1], [4])
     case.page(1, STREAM_ID + config(0x0101)[:6], [4])
+    case.page(1, STREAM_ID + config(0x0F04)[:5], [4])
+    case.page(1, STREAM_ID + config(0x0F80)[:5], [4])
+    case.page(1, STREAM_ID + config(0x1F00)[:6], [4])
+    case.page(1, STREAM_ID + config(0x00010F00)[:7], [4])
     case.page(1, STREAM_ID + chunk(0xFE, bytes(40))[:30], [4])
     case.page(1, STREAM_ID + chunk(0xC0, bytes(90))[:70], [4])
+    bad = compressed(good, crc=masked_crc32c(good) ^ 1)
+    case.page(1, STREAM_ID + bad, [6])
 
     # a reported skip that the page cuts gives no second error
     case.page(2, STREAM_ID + chunk(0x03, bytes(100))[:50], [2])

@@ -314,6 +314,9 @@ class ContextParser:
                 _, length, chunk_type, crc_enable, drop_errors, slot = self.pending
                 self.output[slot] = data_chunk_result(chunk_type, bytes(self.buffer),
                                                       length, crc_enable, drop_errors)
+            elif self.pending[0] == "stream_id" and not STREAM_ID_BYTES.startswith(self.buffer):
+                # wrong identifier byte before the page's end
+                self.emit(None, CAUSE_STREAM_ID)
             else:
                 self.emit(None, CAUSE_TRUNCATED)
         elif self.buffer:

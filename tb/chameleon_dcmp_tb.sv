@@ -107,6 +107,60 @@ module chameleon_dcmp_tb;
     .scan_out      (scan_out)
   );
 
+`ifdef DCMP_CENSUS
+  // ----------------------------------------------------------------------------
+  // Decoder census
+  // ----------------------------------------------------------------------------
+
+  // Only the RTL run that defines DCMP_CENSUS reads inside the block, since a
+  // netlist has none of these names
+  typedef longint census_table_t[DECODERS][decoder_census_pkg::CLASSES];
+
+  census_table_t census_count;
+  census_table_t census_snapshot[$];
+  logic          census_input_done = 0;
+
+  // Every input beat has been taken, so no descriptor is still to come
+  always @(posedge core_clk)
+    census_input_done <= sender_empty() && !s_axis_tvalid;
+
+  for (genvar d = 0; d < DECODERS; d++) begin : g_census
+    decoder_census u_census (
+      .clk            (core_clk),
+      .input_done     (census_input_done),
+      .state          (dut.g_decoder[d].u_frontend.state),
+      .next_valid     (dut.g_decoder[d].u_frontend.next_valid),
+      .desc_valid     (dut.g_decoder[d].u_frontend.desc_valid),
+      .pop            (dut.g_decoder[d].u_frontend.pop),
+      .emit           (dut.g_decoder[d].u_frontend.emit),
+      .head_valid     (dut.g_decoder[d].u_frontend.head_valid),
+      .start_new      (dut.g_decoder[d].u_frontend.start_new),
+      .defer          (dut.g_decoder[d].u_frontend.defer),
+      .new_fault      (dut.g_decoder[d].u_frontend.new_fault),
+      .at_end         (dut.g_decoder[d].u_frontend.at_end),
+      .first_fault    (dut.g_decoder[d].u_frontend.first_fault),
+      .continuing     (dut.g_decoder[d].u_frontend.continuing),
+      .window_ready   (dut.g_decoder[d].u_frontend.window_ready),
+      .tag_ready      (dut.g_decoder[d].u_frontend.tag_ready),
+      .can_issue      (dut.g_decoder[d].u_frontend.can_issue),
+      .chunk_final    (dut.g_decoder[d].u_frontend.chunk_final),
+      .received_end   (dut.g_decoder[d].u_frontend.received_end),
+      .in_position    (dut.g_decoder[d].u_frontend.in_position),
+      .tag_position   (dut.g_decoder[d].u_frontend.tag_position),
+      .engine_empty   ((dut.g_decoder[d].u_engine.fifo_full == '0) && !dut.g_decoder[d].u_engine.f_valid
+                       && !dut.g_decoder[d].u_engine.a_valid),
+      .engine_waiting (dut.g_decoder[d].u_engine.a_valid && !dut.g_decoder[d].u_engine.a_take),
+      .write_conflict (dut.g_decoder[d].u_engine.write_conflict),
+      .protect_stall  (dut.g_decoder[d].u_engine.protect_stall),
+      .start_stall    (dut.g_decoder[d].u_engine.start_stall),
+      .end_stall      (dut.g_decoder[d].u_engine.end_stall),
+      .finish_state   (dut.g_decoder[d].u_engine.finish_state),
+      .seq_available  (dut.u_parser.seq_available),
+      .count          (census_count[d])
+    );
+  end
+`endif
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 0.9;
@@ -528,6 +582,9 @@ module chameleon_dcmp_tb;
       if (m_axis_tlast) begin
         chunks_released++;
         release_cycle.push_back(cycle);
+`ifdef DCMP_CENSUS
+        census_snapshot.push_back(census_count);
+`endif
         release_bytes.push_back(received[c].size());
         compare_chunk(c, 0);
         received[c].delete();
@@ -902,6 +959,8 @@ module chameleon_dcmp_tb;
     repeat (6) @(posedge core_clk);
   endtask
 
+  localparam byte unsigned IDENTIFIER[6] = '{8'h73, 8'h4e, 8'h61, 8'h50, 8'h70, 8'h59};
+
   // Type bytes of pages shorter than a header
   localparam byte unsigned FIRST_TYPES[6] = '{8'h00, 8'h01, 8'h05, 8'h80, 8'hfe, 8'hfd};
 
@@ -972,6 +1031,33 @@ module chameleon_dcmp_tb;
     rng.make_random(40, data);
     add_uncompressed(1, data, 0);
     page_end(1);
+
+    // Identifier payloads cut by the page's end, right after a wrong byte or
+    // later (cause 1), and without a wrong byte (cause 4, wrong = 5). Behind a
+    // 6-byte data chunk the payload starts at byte 28, so a late cut falls in
+    // the second beat.
+    for (int behind = 0; behind < 2; behind++)
+      for (int wrong = 0; wrong < 6; wrong++)
+        for (int late = 0; late < 2; late++) begin
+          int cut;
+          cut = (late != 0) ? 5 : (wrong < 5) ? wrong + 1 : 3;
+          if (late == 0 && cut == 5)
+            continue;
+          if (behind != 0) begin
+            page_begin(1);
+            rng.make_random(6, data);
+            add_uncompressed(1, data, 0);
+          end
+          else begin
+            page_buffer[1].delete();
+            page_dropped[1] = 0;
+          end
+          put_header(page_buffer[1], TYPE_STREAM_ID, 6);
+          for (int index = 0; index < cut; index++)
+            page_buffer[1].push_back((index == wrong) ? 8'h58 : IDENTIFIER[index]);
+          expect_empty(1, (wrong < cut) ? CAUSE_STREAM_ID : CAUSE_TRUNCATED);
+          page_end(1);
+        end
 
     // Truncated pages
     page_begin(2);
@@ -1191,6 +1277,11 @@ module chameleon_dcmp_tb;
     wait_done("crc");
   endtask
 
+  // Words cut after one, two and three bytes in turn, the last byte holding a
+  // reserved bit and the others a word that would turn the compare off
+  localparam logic [31:0] CUT_WORDS[6] = '{32'h0000_0f04, 32'h0000_1f00, 32'h0001_0f00,
+                                           32'h0000_0f80, 32'h0000_8f00, 32'h0080_0f00};
+
   // Zero mask and bad words leave the configuration unchanged
   task automatic config_phase();
     bytes_t     data;
@@ -1235,13 +1326,22 @@ module chameleon_dcmp_tb;
     add_config(1, 32'h0000_0f01);
     page_end(1);
 
-    // Configuration cut by the page's end
+    // Configuration cut by the page's end, also after bytes with reserved bits
+    // set, which must not be judged before the word is whole
     page_begin(1);
     put_header(page_buffer[1], TYPE_CONFIG, 4);
     page_buffer[1].push_back(8'h00);
     page_buffer[1].push_back(8'h0f);
     expect_empty(1, CAUSE_TRUNCATED);
     page_end(1);
+    foreach (CUT_WORDS[index]) begin
+      page_begin(1);
+      put_header(page_buffer[1], TYPE_CONFIG, 4);
+      for (int part = 0; part <= index % 3; part++)
+        page_buffer[1].push_back(CUT_WORDS[index][8 * part +: 8]);
+      expect_empty(1, CAUSE_TRUNCATED);
+      page_end(1);
+    end
     page_begin(1);
     rng.make_text(1000, data);
     add_compressed(1, data, 1);
@@ -2127,6 +2227,9 @@ module chameleon_dcmp_tb;
     chunks_released = 0;
     release_cycle.delete();
     release_bytes.delete();
+`ifdef DCMP_CENSUS
+    census_snapshot.delete();
+`endif
     for (int c = 0; c < CONTEXTS; c++)
       page_end(c);
     wait_done("workload");
@@ -2145,9 +2248,43 @@ module chameleon_dcmp_tb;
       $display("FIGURE workload_compression_ratio %0.4f",
                real'(CHUNK_COUNT * CHUNK_BYTES) / real'(block_total));
       $display("FIGURE cycles %0d", last_cycle - first_cycle);
+`ifdef DCMP_CENSUS
+      census_report(census_snapshot[3], census_snapshot[CHUNK_COUNT - 1], last_cycle - first_cycle);
+`endif
     end
     copy_run_phase();
   endtask
+
+`ifdef DCMP_CENSUS
+  function automatic string census_figure(int k);
+    return (k == decoder_census_pkg::BUSY) ? "busy_cycles"
+                                           : {"lost_cycles_", decoder_census_pkg::CLASS_NAME[k]};
+  endfunction
+
+  // Every decoder cycle of the window must fall in exactly one class
+  function automatic void census_report(census_table_t first, census_table_t last, longint window);
+    longint total[decoder_census_pkg::CLASSES];
+    $display("FIGURE census_window_cycles %0d", window);
+    foreach (total[k])
+      total[k] = 0;
+    for (int d = 0; d < DECODERS; d++) begin
+      longint sum;
+      sum = 0;
+      foreach (total[k]) begin
+        longint cycles;
+        cycles   = last[d][k] - first[d][k];
+        sum      = sum + cycles;
+        total[k] = total[k] + cycles;
+        $display("FIGURE %s_d%0d %0d", census_figure(k), d, cycles);
+      end
+      if (sum != window)
+        fail($sformatf("census of decoder %0d: its classes add up to %0d cycles, the window has %0d",
+                       d, sum, window));
+    end
+    foreach (total[k])
+      $display("FIGURE %s_pct %0.2f", census_figure(k), 100.0 * real'(total[k]) / real'(DECODERS * window));
+  endfunction
+`endif
 
   // ----------------------------------------------------------------------------
   // Back-to-back window copies

@@ -113,6 +113,31 @@ def test_cut_first_header(page, expected):
     assert causes([page]) == [expected]
 
 
+@pytest.mark.parametrize("payload, expected", [
+    (b"s",     4),
+    (b"sNaPp", 4),
+    (b"X",     1),
+    (b"sNx",   1),
+    (b"sNaPq", 1),
+])
+def test_cut_stream_id_payload(payload, expected):
+    identifier = STREAM_ID[:4] + payload
+    assert causes([identifier]) == [expected]
+    assert causes([STREAM_ID + compressed() + identifier]) == [0, expected]
+
+
+@pytest.mark.parametrize("word, cut", [
+    (0x00000F04, 1),
+    (0x00000F80, 1),
+    (0x00001F00, 2),
+    (0x00010F00, 3),
+    (0x00000F00, 3),
+])
+def test_cut_config_word(word, cut):
+    pages = [STREAM_ID + config(word)[:4 + cut], STREAM_ID + compressed(crc=0)]
+    assert causes(pages) == [4, 6]
+
+
 def test_cut_header_across_beats():
     page = STREAM_ID + chunk(0xFE, bytes(16)) + chunk(0x40, bytes(9))[:3]
     assert len(page) == model.BEAT_BYTES + 1

@@ -1,0 +1,28 @@
+# ----------------------------------------------------------------------------
+# Makefile  Census build of the top testbench, RTL only
+# ----------------------------------------------------------------------------
+
+ROOT    := $(abspath ..)
+BUILD   ?= $(ROOT)/build/census
+THREADS ?= 4
+PERIOD  ?= 0.9
+
+RTL     := $(addprefix $(ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))"))
+MODELS  := $(wildcard $(ROOT)/tb/models/*.sv) $(ROOT)/tests/sim/ICGx1_ASAP7_75t_L.sv
+BENCH   := $(ROOT)/tb/bench_pkg.sv $(ROOT)/tb/decoder_census.sv $(ROOT)/tb/chameleon_dcmp_tb.sv
+
+.PHONY: census build
+
+# The run must end with BENCH PASS and print the census
+census: build
+	cd $(ROOT) && $(BUILD)/Vchameleon_dcmp_tb +test=workload +period_ns=$(PERIOD) | tee $(BUILD)/workload.log
+	grep -v '^- ' $(BUILD)/workload.log | tail -n 1 | grep -qx 'BENCH PASS'
+	grep -q '^FIGURE census_window_cycles ' $(BUILD)/workload.log
+
+build: $(BUILD)/Vchameleon_dcmp_tb
+
+$(BUILD)/Vchameleon_dcmp_tb: $(RTL) $(MODELS) $(BENCH)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --timescale 1ns/1ps --build-jobs $(THREADS) --top-module chameleon_dcmp_tb \
+	  --x-initial unique --x-assign unique -DDCMP_CENSUS \
+	  -Mdir $(BUILD) $(MODELS) $(RTL) $(BENCH)
