@@ -622,20 +622,20 @@ module dcmp_copy_engine
   logic [127:0]            history [8];
   logic [LENGTH_BITS-1:0]  produced;
 
-  logic [2:0]              slot1;
-  logic [2:0]              slot2;
-  logic [255:0]            history_pair1;
-  logic [255:0]            history_pair2;
-  logic [511:0]            window_rows1;
-  logic [511:0]            window_rows2;
-  logic [255:0]            window_pair1;
-  logic [255:0]            window_pair2;
+  logic [255:0]            window_pair [8];
   logic [255:0]            source1;
   logic [255:0]            source2;
   logic [255:0]            shifted1;
   logic [255:0]            shifted2;
   logic [127:0]            current;
   logic [127:0]            merged;
+  logic [7:0]              e_window_pick1;
+  logic [7:0]              e_window_pick2;
+  logic [7:0]              e_low_pick1;
+  logic [7:0]              e_low_pick2;
+  logic [7:0]              e_high_pick1;
+  logic [7:0]              e_high_pick2;
+  logic [7:0]              e_current_pick;
 
   logic                    e_data;
   logic                    e_start;
@@ -668,20 +668,45 @@ module dcmp_copy_engine
     endcase
   endfunction
 
-  // Source half-rows
-  assign slot1         = e_op.base1[6:4];
-  assign slot2         = e_op.base2[6:4];
-  assign history_pair1 = {history[e_op.upper1], history[slot1]};
-  assign history_pair2 = {history[e_op.upper2], history[slot2]};
-  assign window_rows1  = {odd_lane[e_op.lane1], even_lane[e_op.lane1]};
-  assign window_rows2  = {odd_lane[e_op.lane2], even_lane[e_op.lane2]};
-  assign window_pair1  = rotate_pair(window_rows1, e_op.base1[5:4]);
-  assign window_pair2  = rotate_pair(window_rows2, e_op.base2[5:4]);
-  assign source1       = e_op.window1 ? window_pair1 : history_pair1;
-  assign source2       = e_op.window2 ? window_pair2 : history_pair2;
-  assign shifted1      = source1 >> {e_op.base1[3:0], 3'b000};
-  assign shifted2      = source2 >> {e_op.base2[3:0], 3'b000};
-  assign current       = history[e_op.half_row[2:0]];
+  // Source picks, decoded one stage early. Each pick drives some 250 select
+  // gates, and the decode in front of that fan-out was on the longest path
+  // into the history and the CRC data.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      e_window_pick1[k] <= m_op.window1 && ({m_op.lane1, m_op.base1[5:4]} == 3'(k));
+      e_window_pick2[k] <= m_op.window2 && ({m_op.lane2, m_op.base2[5:4]} == 3'(k));
+      e_low_pick1[k]    <= !m_op.window1 && (m_op.base1[6:4] == 3'(k));
+      e_low_pick2[k]    <= !m_op.window2 && (m_op.base2[6:4] == 3'(k));
+      e_high_pick1[k]   <= !m_op.window1 && (m_op.upper1 == 3'(k));
+      e_high_pick2[k]   <= !m_op.window2 && (m_op.upper2 == 3'(k));
+      e_current_pick[k] <= (m_op.half_row[2:0] == 3'(k));
+    end
+  end
+
+  // Source half-rows, one-hot selects
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      window_pair[k] = rotate_pair({odd_lane[k / 4], even_lane[k / 4]}, 2'(k % 4));
+    end
+  end
+
+  always_comb begin
+    source1 = '0;
+    source2 = '0;
+    current = '0;
+    for (int k = 0; k < 8; k++) begin
+      source1 = source1 | ({256{e_window_pick1[k]}} & window_pair[k])
+                        | ({256{e_high_pick1[k]}} & {history[k], 128'd0})
+                        | ({256{e_low_pick1[k]}} & {128'd0, history[k]});
+      source2 = source2 | ({256{e_window_pick2[k]}} & window_pair[k])
+                        | ({256{e_high_pick2[k]}} & {history[k], 128'd0})
+                        | ({256{e_low_pick2[k]}} & {128'd0, history[k]});
+      current = current | ({128{e_current_pick[k]}} & history[k]);
+    end
+  end
+
+  assign shifted1 = source1 >> {e_op.base1[3:0], 3'b000};
+  assign shifted2 = source2 >> {e_op.base2[3:0], 3'b000};
 
   // Lane merge
   always_comb begin

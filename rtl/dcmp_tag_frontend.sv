@@ -100,6 +100,7 @@ module dcmp_tag_frontend
   logic [POSITION_BITS-1:0]  out_length;
   logic [POSITION_BITS-1:0]  out_position;
   logic [POSITION_BITS-1:0]  in_position;
+  logic [6:0]                span_start;
   logic [POSITION_BITS-1:0]  remaining;
   logic [1:0]                tag_kind;
   logic [15:0]               copy_offset;
@@ -199,6 +200,7 @@ module dcmp_tag_frontend
   logic                   skid_valid_d;
   logic [6:0]             write_pointer_d;
   logic [6:0]             read_pointer_d;
+  logic                   ring_empty_d;
   logic                   idle_d;
   logic                   tail_d;
 
@@ -226,9 +228,20 @@ module dcmp_tag_frontend
     write_pointer_d = write_pointer + 7'(write_store);
     read_pointer_d  = dropping ? write_pointer : read_pointer + 7'(read_grant);
 
+    // Ring empty after this cycle, from pointer compares that do not wait for
+    // the port grant. A write and a read never share a cycle.
+    if (dropping) begin
+      ring_empty_d = !write_store;
+    end else if (write_store) begin
+      ring_empty_d = (write_pointer + 7'd1 == read_pointer);
+    end else if (read_grant) begin
+      ring_empty_d = (write_pointer == read_pointer + 7'd1);
+    end else begin
+      ring_empty_d = ring_empty;
+    end
+
     idle_d = ((state == STATE_IDLE) && !next_valid) || ((state == STATE_FLUSH) && chunk_final);
-    tail_d = (state != STATE_IDLE) && chunk_final && (write_pointer_d == read_pointer_d) && !skid_valid_d
-          && engine_ready_for_chunk;
+    tail_d = (state != STATE_IDLE) && chunk_final && ring_empty_d && !skid_valid_d && engine_ready_for_chunk;
   end
 
   // --------------------------------------------------------------------------
@@ -495,6 +508,7 @@ module dcmp_tag_frontend
   logic                     new_fault;
   logic [2:0]               new_cause;
   logic [6:0]               defer_limit;
+  logic [4:0]               new_end;
 
   assign lane       = out_position[3:0];
   assign room       = 5'd16 - 5'(lane);
@@ -522,8 +536,10 @@ module dcmp_tag_frontend
   end
 
   // The span starts 16 bytes before the current input byte, so that the rotate
-  // does not wait for the first segment's count
-  assign data_rotate = in_position[6:0] - 7'(lane) - 7'd16;
+  // does not wait for the first segment's count. Its start is kept in a
+  // register beside in_position and out_position, because the subtraction
+  // ahead of the 1024-bit rotate was on the longest path into the command.
+  assign data_rotate = span_start;
   assign data_span   = 296'(window_twice >> {data_rotate, 3'd0});
 
   // New literal bytes at lane j, the input stepping back over a copy segment
@@ -537,6 +553,8 @@ module dcmp_tag_frontend
       literal_byte[j] = span_byte[j + int'(literal_shift)];
     end
   end
+
+  assign new_end = split + new_count;
 
   always_comb begin
     new_count = room_new;
@@ -662,12 +680,12 @@ module dcmp_tag_frontend
 
           if (apply_new) begin
             if (continuing) begin
-              command_d.end_lane = split + new_count;
+              command_d.end_lane = new_end;
               command_d.copy2    = !new_literal;
               command_d.offset2  = new_offset;
             end else begin
-              command_d.split_lane = split + new_count;
-              command_d.end_lane   = split + new_count;
+              command_d.split_lane = new_end;
+              command_d.end_lane   = new_end;
               command_d.copy1      = !new_literal;
               command_d.offset1    = new_offset;
             end
@@ -934,7 +952,48 @@ module dcmp_tag_frontend
         end
       end
     end
+
+    // Span start, in_position - lane - 16 as the two are updated above. The
+    // late segment counts enter only as a lane that wraps to 0 at the end of
+    // a half-row, or through the 4-bit end lane of a copy.
+    if (chunk_switch) begin
+      span_start <= 7'(next_offset) - 7'd16;
+    end else if ((state == STATE_HEAD) && emit) begin
+      span_start <= in_position[6:0] - 7'd12 + (chunk_uncompressed ? 7'd0 : 7'(preamble_bytes));
+    end else if (step) begin
+      if (apply_new) begin
+        if (new_literal) begin
+          span_start <= head.data_position[6:0] - 7'(split) - (new_end[4] ? 7'd0 : 7'd16);
+        end else begin
+          span_start <= head.data_position[6:0] - 7'(new_end[3:0]) - 7'd16;
+        end
+      end else if (tag_kind == TAG_LITERAL) begin
+        span_start <= span_start + (split[4] ? 7'd16 : 7'd0);
+      end else begin
+        span_start <= in_position[6:0] - 7'(split[3:0]) - 7'd16;
+      end
+    end
   end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // Checks start once the reset has been seen. The flag has no reset of its
+  // own and counts as clear while unknown.
+  logic checks_armed = 1'b0;
+  logic checks_off;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assign checks_off = rst || (checks_armed !== 1'b1) || (state == STATE_IDLE);
+
+  assert property (@(posedge clk) disable iff (checks_off) span_start == in_position[6:0] - 7'(lane) - 7'd16)
+    else $error("span start differs from the input and output positions");
 
   // --------------------------------------------------------------------------
   // Activity
