@@ -3,6 +3,7 @@
   "files": [
     "rtl/dcmp_pkg.sv",
     "rtl/dcmp_sync2.sv",
+    "rtl/dcmp_reset_stage.sv",
     "rtl/dcmp_clock_gate.sv",
     "rtl/dcmp_sram_64x256.sv",
     "rtl/dcmp_sram_256x256.sv",

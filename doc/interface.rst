@@ -285,8 +285,9 @@ Clocks and resets
 =================
 
 The two clocks have no path between them. Each reset input is asynchronous and is brought
-into its clock by two flip-flops, so that it acts on the logic from the second or third
-rising edge after it changes.
+into its clock by two flip-flops. The core reset then passes one more register beside each
+unit, so it acts on the logic from the third or fourth rising edge after it changes, and the
+fabric reset from the second or third.
 
 The minimum length of each reset is given below, in cycles of its own clock with the clock
 running.
@@ -302,8 +303,8 @@ Core reset
 ----------
 
 While the core is in reset, ``s_axis_tready``, ``s_axis_room`` and ``m_axis_tvalid`` are
-low. These outputs fall within three core_clk cycles after ``core_rst_n`` falls and rise no
-earlier than two cycles after it rises. Every chunk in flight is lost, and an output chunk
+low. These outputs fall within four core_clk cycles after ``core_rst_n`` falls and rise no
+earlier than three cycles after it rises. Every chunk in flight is lost, and an output chunk
 in progress ends without ``m_axis_tlast``. The SRAM contents are not cleared and are not
 read before they are written again. After the reset every context starts a new page, and
 the configuration is the reset value. The fabric pipe keeps running.

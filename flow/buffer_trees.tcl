@@ -4,7 +4,8 @@
 
 # Timing-driven global placement buffers a net of some ten thousand loads by
 # slew alone, as chains of twenty inverters and more, and the repair after it
-# adds to them. The reset behind its synchronizer and scan_en reach every flop.
+# adds to them. The core reset behind each unit's stage, the fabric reset and
+# scan_en each reach hundreds to thousands of flops.
 # After global placement, each of these nets is taken back to its driver: the
 # buffers and inverters behind it are removed, its loads of each polarity are
 # collected, and one inverter serves the inverted ones. Each polarity then
@@ -23,7 +24,7 @@ set branch_fanout  8
 set tree_cells     {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set tree_inverter  INVx8_ASAP7_75t_L
 set tree_ports     {scan_en}
-set tree_registers {u_core_reset.sync_q* u_fabric_reset.sync_q*}
+set tree_registers {u_core_reset.sync_q* u_fabric_reset.sync_q* *_reset.stage_q*}
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -173,7 +174,8 @@ proc driver_place {net} {
 }
 
 # Roots: the test enable's port, and the outputs of the gates behind the last
-# synchronizer stages, which select between the pin and the synchronized reset
+# synchronizer stages and the core reset stages, which select between the pin
+# and the registered reset
 set roots {}
 foreach port $tree_ports {
   lappend roots [[$block findBTerm $port] getNet]

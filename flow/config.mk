@@ -84,5 +84,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
 
-# Scan, synchronizer stages stay plain flops
+# Scan, synchronizer stages stay plain flops. The core reset's stages beside
+# each unit take the synchronized reset and are bypassed in scan mode, so
+# they are scanned like any other flop.
 export SCAN_PLAIN_INSTANCES  = u_core_reset.sync_q* u_fabric_reset.sync_q*

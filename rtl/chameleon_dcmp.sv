@@ -53,6 +53,8 @@ module chameleon_dcmp
 
   logic core_rst;
   logic fab_rst;
+  logic parser_rst;
+  logic reorder_rst;
 
   dcmp_sync2 u_core_reset (
     .clk       (core_clk),
@@ -66,6 +68,26 @@ module chameleon_dcmp
     .rst_n_in  (fab_rst_n),
     .scan_mode (scan_mode),
     .rst       (fab_rst)
+  );
+
+  // Each unit takes the synchronized core reset from a register stage of its
+  // own, so that the long wires from the synchronizer end at flops and not at
+  // the clock gates' enables. Each stage keeps the scan bypass. The decoders'
+  // stages are in their own block below.
+  dcmp_reset_stage u_parser_reset (
+    .clk       (core_clk),
+    .rst_in    (core_rst),
+    .rst_n_pin (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst       (parser_rst)
+  );
+
+  dcmp_reset_stage u_reorder_reset (
+    .clk       (core_clk),
+    .rst_in    (core_rst),
+    .rst_n_pin (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst       (reorder_rst)
   );
 
   // Scan chains are stitched during implementation
@@ -100,7 +122,7 @@ module chameleon_dcmp
     .NUM_DECODERS (NUM_DECODERS)
   ) u_parser (
     .clk               (core_clk),
-    .rst               (core_rst),
+    .rst               (parser_rst),
     .s_axis_tdata      (s_axis_tdata),
     .s_axis_tkeep      (s_axis_tkeep),
     .s_axis_tlast      (s_axis_tlast),
@@ -166,6 +188,64 @@ module chameleon_dcmp
     logic     credit_stage1_q;
     logic     credit_stage2_q;
 
+    logic     frontend_rst;
+    logic     crossing_rst;
+    logic     engine_rst;
+    logic     crc_rst;
+    logic     decoder_gate_rst;
+    logic     crc_gate_rst;
+
+    // Reset stages, on the ungated clock. Each clock gate's enable takes the
+    // reset from a stage of its own, which is asserted in exactly the cycles
+    // in which the stages of the units behind the gate are.
+    dcmp_reset_stage u_frontend_reset (
+      .clk       (core_clk),
+      .rst_in    (core_rst),
+      .rst_n_pin (core_rst_n),
+      .scan_mode (scan_mode),
+      .rst       (frontend_rst)
+    );
+
+    dcmp_reset_stage u_crossing_reset (
+      .clk       (core_clk),
+      .rst_in    (core_rst),
+      .rst_n_pin (core_rst_n),
+      .scan_mode (scan_mode),
+      .rst       (crossing_rst)
+    );
+
+    dcmp_reset_stage u_engine_reset (
+      .clk       (core_clk),
+      .rst_in    (core_rst),
+      .rst_n_pin (core_rst_n),
+      .scan_mode (scan_mode),
+      .rst       (engine_rst)
+    );
+
+    dcmp_reset_stage u_crc_reset (
+      .clk       (core_clk),
+      .rst_in    (core_rst),
+      .rst_n_pin (core_rst_n),
+      .scan_mode (scan_mode),
+      .rst       (crc_rst)
+    );
+
+    dcmp_reset_stage u_decoder_gate_reset (
+      .clk       (core_clk),
+      .rst_in    (core_rst),
+      .rst_n_pin (core_rst_n),
+      .scan_mode (scan_mode),
+      .rst       (decoder_gate_rst)
+    );
+
+    dcmp_reset_stage u_crc_gate_reset (
+      .clk       (core_clk),
+      .rst_in    (core_rst),
+      .rst_n_pin (core_rst_n),
+      .scan_mode (scan_mode),
+      .rst       (crc_gate_rst)
+    );
+
     // Clock gates
     // Commands and credits still in the crossing keep the clock running
     assign decoder_enable = frontend_active
@@ -176,7 +256,7 @@ module chameleon_dcmp
                           | cmd_stage2_valid_q
                           | credit_stage1_q
                           | credit_stage2_q
-                          | core_rst;
+                          | decoder_gate_rst;
 
     dcmp_clock_gate u_decoder_gate (
       .clk         (core_clk),
@@ -187,7 +267,7 @@ module chameleon_dcmp
 
     dcmp_clock_gate u_crc_gate (
       .clk         (core_clk),
-      .enable      (crc_active | core_rst),
+      .enable      (crc_active | crc_gate_rst),
       .test_enable (scan_en),
       .gated_clk   (crc_clk)
     );
@@ -197,7 +277,7 @@ module chameleon_dcmp
       .CREDITS (COMMAND_DEPTH)
     ) u_frontend (
       .clk                    (decoder_clk),
-      .rst                    (core_rst),
+      .rst                    (frontend_rst),
       .active                 (frontend_active),
       .desc_valid             (desc_valid[decoder]),
       .desc_ready             (desc_ready[decoder]),
@@ -221,7 +301,7 @@ module chameleon_dcmp
 
     // Command crossing, two stages each way
     always_ff @(posedge decoder_clk) begin
-      if (core_rst) begin
+      if (crossing_rst) begin
         cmd_stage1_valid_q <= 1'b0;
         cmd_stage2_valid_q <= 1'b0;
         credit_stage1_q    <= 1'b0;
@@ -251,7 +331,8 @@ module chameleon_dcmp
     ) u_engine (
       .clk             (decoder_clk),
       .crc_clk         (crc_clk),
-      .rst             (core_rst),
+      .rst             (engine_rst),
+      .crc_rst         (crc_rst),
       .active          (engine_active),
       .crc_active      (crc_active),
       .cmd_valid       (cmd_stage2_valid_q),
@@ -280,7 +361,7 @@ module chameleon_dcmp
     .NUM_DECODERS (NUM_DECODERS)
   ) u_reorder (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (reorder_rst),
     .res_valid     (res_valid),
     .res_ready     (res_ready),
     .res_seq       (res_seq),

@@ -10,6 +10,7 @@ module dcmp_copy_engine
   input  logic                   clk,
   input  logic                   crc_clk,
   input  logic                   rst,
+  input  logic                   crc_rst,
   output logic                   active,
   output logic                   crc_active,
 
@@ -813,7 +814,7 @@ module dcmp_copy_engine
 
   dcmp_crc32c_lane u_crc (
     .clk         (crc_clk),
-    .rst         (rst),
+    .rst         (crc_rst),
     .active      (crc_busy),
     .start       (crc_start),
     .block_valid (crc_block_valid),

@@ -497,14 +497,14 @@ module dcmp_reorder_buffer
     if (last_free) begin
       free_map_next[issue_page] = 1'b1;
     end
+
+    // A chunk's last beat always finds a page in the free map. Later chunks
+    // leave LATER_RESERVE pages free and the head chunk holds two at its end,
+    // so only a link step can refill the spare straight from the release.
     if (!spare_valid_next && (free_map != '0)) begin
       spare_valid_next          = 1'b1;
       spare_page_next           = first_free;
       free_map_next[first_free] = 1'b0;
-    end else if (!spare_valid_next && last_free) begin
-      spare_valid_next          = 1'b1;
-      spare_page_next           = issue_page;
-      free_map_next[issue_page] = 1'b0;
     end else if (!spare_valid_next && link_free) begin
       spare_valid_next            = 1'b1;
       spare_page_next             = release_page;
@@ -681,7 +681,6 @@ module dcmp_reorder_buffer
   logic                                    queue_any;
   logic                                    push_free;
   logic                                    push_held;
-  logic                                    pop_held;
   logic [1:0]                              queue_write_step;
   logic [1:0]                              queue_read_step;
   logic [255:0]                            out_data_next;
@@ -704,13 +703,11 @@ module dcmp_reorder_buffer
     end
     queue_any = queue_fill != '0;
 
-    // Queue moves when the output register is free, or when it is not
+    // Queue moves when the output register is free, or when it is not. The
+    // queue holds beats only behind a full output register, so it never
+    // drains into an empty one.
     push_free = read_valid && queue_any;
     push_held = read_valid && m_axis_tvalid;
-    pop_held  = !m_axis_tvalid && queue_any;
-    if (!m_axis_tvalid) begin
-      push_held = read_valid && queue_any;
-    end
 
     queue_write_step = (queue_write == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_write + 1'b1;
     queue_read_step  = (queue_read == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_read + 1'b1;
@@ -855,10 +852,7 @@ module dcmp_reorder_buffer
         if (push_held) begin
           queue_write <= queue_write_step;
         end
-        if (pop_held) begin
-          queue_read <= queue_read_step;
-        end
-        queue_fill <= queue_fill + 2'(push_held) - 2'(pop_held);
+        queue_fill <= queue_fill + 2'(push_held);
       end
 
       // Output register
@@ -1000,8 +994,12 @@ module dcmp_reorder_buffer
       assert (!(read_valid && !queue_any && !out_free && (queue_fill == 2'(QUEUE_DEPTH))))
         else $error("reorder buffer: output queue overflow");
       assert (!((m_axis_tready ? push_free : push_held) && (queue_fill == 2'(QUEUE_DEPTH))
-                && !(m_axis_tready ? queue_any : pop_held)))
+                && !(m_axis_tready && queue_any)))
         else $error("reorder buffer: output queue overflow");
+      assert (!queue_any || m_axis_tvalid)
+        else $error("reorder buffer: queued beat behind an empty output register");
+      assert (!last_free || (free_map != '0))
+        else $error("reorder buffer: free map empty at the end of a chunk");
     end
   end
 

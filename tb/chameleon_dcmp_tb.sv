@@ -364,14 +364,14 @@ module chameleon_dcmp_tb;
       core_low_edges = 0;
     end
 
-    // Outputs are judged from the fourth edge of the first reset on, once the
-    // reset has passed its synchronizer; before it the registers hold their
+    // Outputs are judged from the fifth edge of the first reset on, once the
+    // reset has passed its synchronizer and stage; before it the registers hold their
     // start values
-    if (core_low_edges >= 4)
+    if (core_low_edges >= 5)
       core_reset_acted = 1;
 
     // Outputs in reset
-    if (core_low_edges >= 4 || (core_high_edges >= 1 && core_high_edges <= 2)) begin
+    if (core_low_edges >= 5 || (core_high_edges >= 1 && core_high_edges <= 2)) begin
       if (s_axis_tready)
         fail($sformatf("s_axis_tready high in core reset (edge %0d low, %0d high)",
                        core_low_edges, core_high_edges));
@@ -596,8 +596,8 @@ module chameleon_dcmp_tb;
       progress_cycle  = cycle;
     end
 
-    // Core reset takes hold on the fourth edge
-    if (core_low_edges == 4)
+    // Core reset takes hold on the fifth edge
+    if (core_low_edges == 5)
       flush_core();
 
     // Output ready

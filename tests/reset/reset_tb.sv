@@ -6,11 +6,12 @@
 
 module reset_tb;
 
-  localparam realtime CORE_PERIOD  = 0.9;
-  localparam realtime FAB_PERIOD   = 1.0;
-  localparam int      RESET_CYCLES = 8;
-  localparam int      FALL_BOUND   = 3;
-  localparam int      KNOWN_CYCLES = 200;
+  localparam realtime CORE_PERIOD       = 0.9;
+  localparam realtime FAB_PERIOD        = 1.0;
+  localparam int      RESET_CYCLES      = 8;
+  localparam int      CORE_FALL_BOUND   = 4;
+  localparam int      FABRIC_FALL_BOUND = 3;
+  localparam int      KNOWN_CYCLES      = 200;
 
   // ==========================================================================
   // Clocks, ports and the block
@@ -121,7 +122,7 @@ module reset_tb;
 
   // Core reset, low for RESET_CYCLES rising edges from a falling edge or
   // from time 0; the outputs must hold their reset values from the
-  // FALL_BOUND-th edge on
+  // CORE_FALL_BOUND-th edge on
   task automatic core_reset(string item, bit power_on);
     int    errors;
     string detail;
@@ -131,14 +132,15 @@ module reset_tb;
     core_rst_n = 0;
     for (int cycle = 1; cycle <= RESET_CYCLES; cycle++) begin
       @(negedge core_clk);
-      if (cycle >= FALL_BOUND && !core_in_reset_state()) begin
+      if (cycle >= CORE_FALL_BOUND && !core_in_reset_state()) begin
         if (errors == 0)
           detail = $sformatf("edge %0d of reset %s", cycle, core_state());
         errors++;
       end
     end
     core_rst_n = 1;
-    report({item, ": tready, room and tvalid low from edge 3 of core reset"}, errors, detail);
+    report($sformatf("%s: tready, room and tvalid low from edge %0d of core reset", item, CORE_FALL_BOUND),
+           errors, detail);
   endtask
 
   task automatic fabric_reset(string item, bit power_on);
@@ -150,14 +152,15 @@ module reset_tb;
     fab_rst_n = 0;
     for (int cycle = 1; cycle <= RESET_CYCLES; cycle++) begin
       @(negedge fab_clk);
-      if (cycle >= FALL_BOUND && fab_out_valid !== 1'b0) begin
+      if (cycle >= FABRIC_FALL_BOUND && fab_out_valid !== 1'b0) begin
         if (errors == 0)
           detail = $sformatf("edge %0d of reset %s", cycle, fabric_state());
         errors++;
       end
     end
     fab_rst_n = 1;
-    report({item, ": fab_out_valid low from edge 3 of fabric reset"}, errors, detail);
+    report($sformatf("%s: fab_out_valid low from edge %0d of fabric reset", item, FABRIC_FALL_BOUND),
+           errors, detail);
   endtask
 
   task automatic core_known(string item, int cycles);

@@ -42,6 +42,7 @@ module copy_engine_tb;
     .clk             (clk),
     .crc_clk         (clk),
     .rst             (rst),
+    .crc_rst         (rst),
     .active          (active),
     .crc_active      (crc_active),
     .cmd_valid       (cmd_valid),
