@@ -5,6 +5,7 @@
 SHELL        := /bin/bash
 CONFIG       := signoff/chameleon_dcmp.toml
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 PYTHON       ?= python3
 CHECK_BUILD  ?= build
 
@@ -66,7 +67,7 @@ OWN_CHECKS = check-floorplan check-drop check-route check-rules check-skew-final
 
 signoff: final
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "Own check $$check failed"; status=1; }; \
 	done; \

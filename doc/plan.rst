@@ -377,9 +377,15 @@ macro taken as active. The macro load of the delivered block is 16 x 3 mW plus 1
 typical-only SRAM model are estimates.
 
 The M9 straps run north to south, 1.5 um wide, each rail's straps 5.12 um apart over the
-whole core height. The M5 straps stand six reserved-track periods (6.14 um) apart, because
-the cell rails between straps eleven periods apart gave 2.9% of drop in the flow's own
-analysis at global routing.
+whole core height. A reserved-track period is four M6 or M7 tracks (0.256 um). The M5
+straps stand six periods (1.54 um) apart, because the cell rails between straps eleven
+periods apart gave 2.9% of drop in the flow's own analysis at global routing. Each M5
+strap reaches M8 through a stack of single cuts, which must keep off the reserved tracks,
+and with M8 straps 1.5 um wide at 20 periods these stacks carried most of the drop (2.09%
+at the clock tree). The M8 straps are therefore 0.48 um wide, under the width from which
+the wide-metal spacing applies, and stand six periods apart, which gave 1.34% on the same
+database. The extra via stacks take M6 and M7 tracks, and global routing then ends with
+39 gcell edges over the adjusted capacity by 40 tracks in all, each with free tracks.
 
 The chip connects to the block through its supply bumps, which stand over the block in rows
 50 um apart (the first at y = 19 um). Along each row VDD and VSS bumps alternate 25 um

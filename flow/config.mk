@@ -81,7 +81,10 @@ export POST_CTS_TCL           = $(DESIGN_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE          = $(SDC_FILE)
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 50
-export SETUP_SLACK_MARGIN     = 0
+# The setup repair after the tree stops at the first slack that it can't buy
+# back in area, and with no margin it stopped at -3.0 ps. Aiming 10 ps above
+# zero leaves each stage met where the repair falls short of its aim.
+export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 10
 
 # Scan, synchronizer stages stay plain flops. The core reset's stages beside

@@ -40,13 +40,17 @@ set m5_pitch   [expr {6 * $period}]
 set m5_spacing [expr {2 * $period - $m5_width}]
 set m5_offset  [strap_offset $m7_free $period $core_x $m5_width]
 
-# M8 and M9 straps of 1 um and more that run side by side want 1 um between
-# them, so the straps are 1.5 um wide and the pairs keep their centres
-set m8_width   1.500
-set m8_pitch   [expr {20 * $period}]
-set m8_spacing [expr {10 * $period - $m8_width}]
+# Each M5 strap reaches M8 through one cut a via layer, and at 20 periods
+# these stacks gave most of the drop (2.09% at the clock tree, 1.34% at 6
+# periods). M8 straps under 0.5 um need only the least spacing, so they are
+# 0.48 um wide and stand 6 periods apart.
+set m8_width   0.480
+set m8_pitch   [expr {6 * $period}]
+set m8_spacing [expr {3 * $period - $m8_width}]
 set m8_offset  [strap_offset $m6_free $period $core_y $m8_width]
 
+# M9 straps of 1 um and more that run side by side want 1 um between them, so
+# the straps are 1.5 um wide and the pairs keep their centres
 set m9_width   1.500
 set m9_pitch   5.120
 set m9_spacing 1.060
