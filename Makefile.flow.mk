@@ -52,7 +52,7 @@ ROUTE_KEY     := $(call content_hash,$(ROUTE_INPUTS),$(GRT_KEY))
 ECO_KEY       := $(call content_hash,$(ECO_INPUTS),$(ROUTE_KEY))
 FINAL_KEY     := $(call content_hash,$(FINAL_INPUTS),$(ECO_KEY))
 
-.PHONY: synth floorplan place stitch cts grt route eco final check-drop check-route check-rules check-skew check-skew-final check-floorplan synth-counts picture equivalence
+.PHONY: synth floorplan place stitch cts grt route eco final check-drop check-route check-rules check-skew check-skew-final check-floorplan synth-counts picture overview equivalence
 
 # Synthesis
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
@@ -228,3 +228,13 @@ doc/placement.png: $(STAMPS)/final.$(FINAL_KEY) scripts/layout_picture.tcl
 	  PICTURE_DEF=$(abspath $(FLOW_RESULTS))/6_final.def PICTURE_FILE=$(abspath $@) \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl \
 	  > $(FLOW_REPORTS)/placement_picture.log 2>&1 || { cat $(FLOW_REPORTS)/placement_picture.log; exit 1; }
+
+# Picture of the units, SRAM macros and clock trunk of the final layout
+overview: doc/overview.png
+
+doc/overview.png: $(STAMPS)/final.$(FINAL_KEY) scripts/overview_picture.py
+	$${PYTHON_EXE:-python3} scripts/overview_picture.py --def $(FLOW_RESULTS)/6_final.def --width 800 --out $@ \
+	  --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	        fakeram7_64x256.lef fakeram7_256x256.lef fakeram_256x128.lef) \
+	  > $(FLOW_REPORTS)/overview_picture.log 2>&1 || { cat $(FLOW_REPORTS)/overview_picture.log; exit 1; }
+	cat $(FLOW_REPORTS)/overview_picture.log

@@ -27,8 +27,9 @@ R3    A copy of offset N + 1 to N + 15 reads a     high     The history serves e
       window row that is not yet written.                   half-row is within seven half-rows of the    engine's read-bound assertion
                                                             destination; the window serves only reads
                                                             at least N + 16 bytes behind the output.
-R4    A gated decoder misses the synchronous       medium   The synchronized reset is ORed into every    Four-state reset simulation;     passes
-      reset while idle.                                     clock gate's enable.                         bench run ``reset``
+R4    A gated decoder misses the synchronous       medium   The core reset, from a registered stage of   Four-state reset simulation;     passes
+      reset while idle.                                     the gate's own, is ORed into every clock     bench run ``reset``
+                                                            gate's enable.
 R5    A mask that names only absent decoders       medium   Such a mask is a framing error (cause 7),    Bench run ``config``             passes
       stops the block without an error.                     and only present bits are stored.
 R6    Sixteen chains of 1,500 flops are too few.   medium   At most 2,000 flops a chain, the count set   Floorplan and scan target check; passes
@@ -61,9 +62,10 @@ Status
 ======
 
 The status is that of the RTL frozen at commit a642ee4 and of the layout built from it at
-commit 918294a. Most of the evidence comes from the whole sign-off run of that layout
-(``signoff run signoff/chameleon_dcmp.toml -j 8 --record``, verdict SIGNOFF OPEN), which is
-called the sign-off run below. Its figures are in ``runs/signoff.csv`` and in the record
+commit 918294a, except row R4, whose fix changed at commit 4839894 and which gives both.
+Most of the evidence comes from the whole sign-off run of that layout (``signoff run
+signoff/chameleon_dcmp.toml -j 8 --record``, verdict SIGNOFF OPEN), which is called the
+sign-off run below. Its figures are in ``runs/signoff.csv`` and in the record
 "Detailed routing and first sign-off of chameleon_dcmp", section Fourth run. In that run
 the bench passed 16 of 16 items, all twelve runs on the RTL, and the netlist simulations
 passed 24 of 24, each run on the synthesized and the final netlist from three random
@@ -88,11 +90,17 @@ R3    passes   Bench run ``history`` (every offset from 1 to 200 with every leng
                64, CRC compare off) passes in the sign-off run. The read-bound assertions stand
                in ``rtl/dcmp_copy_engine.sv`` with N at 48 bytes (Chameleon-DCMP plan, section
                History and copy reads).
-R4    passes   ``make check-reset`` passes 17 of 17 items on the RTL of a642ee4. Bench run
-               ``reset`` passes in the sign-off run, on the netlists also from random and
-               all-ones starts. The four-state check runs on the RTL only, where an unknown
-               reset takes the else branch, so a four-state run of the netlist would be
-               stricter. It has not been made.
+R4    passes   Since commit 4839894 each clock gate's enable takes the core reset from a
+               registered stage of its own, one of the 14 stages of the core reset
+               (Chameleon-DCMP plan, section Clocks, resets and test). On that RTL
+               ``make check-reset`` passes 17 of 17 items, with the core outputs low from
+               the fourth edge of the reset, and bench run ``reset`` passes in a run of lock,
+               design and bench. The sign-off run read the RTL of a642ee4, before the
+               stages, on which the check also passed 17 of 17 and bench run ``reset``
+               passed on the RTL and on the netlists from random and all-ones starts. No
+               netlist with the stages has been simulated by a sign-off run. The four-state
+               check runs on the RTL only, where an unknown reset takes the else branch, so
+               a four-state run of the netlist would be stricter. It has not been made.
 R5    passes   Bench run ``config`` passes in the sign-off run. It sends the masks 0x4, 0x8 and
                0xc, which name only absent decoders at two decoders, and the zero mask.
 R6    passes   Sixteen core chains of 1,771 or 1,772 flops and two fabric chains of 545 hold

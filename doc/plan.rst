@@ -35,6 +35,7 @@ Module                    Instances Function
 ``dcmp_sram_256x128``     8         Reorder buffer macro wrapper
 ``dcmp_clock_gate``       2N        Clock gate around the kit's integrated clock gate
 ``dcmp_sync2``            2         Two-flop reset synchronizer
+``dcmp_reset_stage``      6N + 2    Registered core reset of one unit or clock gate
 ========================= ========= ============================================================
 
 N is ``NUM_DECODERS``. Behavioral models of the three macros, with exactly the pins of their
@@ -267,12 +268,23 @@ Clocks, resets and test
 
 ``core_clk`` (900 ps) clocks the parser, decoders and reorder buffer, and ``fab_clk``
 (1,000 ps) clocks the fabric pipe. Each reset passes a ``dcmp_sync2`` and then acts as a
-synchronous reset, since the scan flip-flops have no asynchronous reset. In ``scan_mode``
-the synchronizer is bypassed.
+synchronous reset, since the scan flip-flops have no asynchronous reset. The fabric pipe
+takes the fabric reset from its synchronizer directly.
+
+The synchronized core reset then passes one more flip-flop, a ``dcmp_reset_stage`` for each
+unit, so that the long wires from the synchronizer end at flip-flops and not at unit logic
+or clock gate enables, and each stage has a whole cycle to reach its unit. The parser and
+the reorder buffer have one stage each. Each decoder has six, for its front end, its
+command crossing, its copy engine, its CRC lane and each of its two clock gates. Every
+stage takes the same input on the ungated ``core_clk``, so all of them are asserted in the
+same cycles, and the core reset acts on the logic one cycle later than the fabric reset
+(Chameleon-DCMP interface specification, section Clocks and resets). The stages are scan
+flip-flops. In ``scan_mode`` the synchronizers and the stages are bypassed, and the pin
+drives every reset directly.
 
 Each decoder and each CRC lane has a ``dcmp_clock_gate``. Its enable is the unit's activity
-ORed with the synchronized reset, so that every gated flip-flop sees its reset, and its test
-enable is ``scan_en``.
+ORed with the output of the gate's own reset stage, so that every gated flip-flop sees its
+reset, and its test enable is ``scan_en``.
 
 Size and decoder count
 ======================

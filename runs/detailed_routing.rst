@@ -221,9 +221,11 @@ rtl         FAIL    5 of 6: 629 parser registers not compared, section
                     `Parser arrays`_
 =========== ======= =============================================================
 
-The bench now judges beats from the fourth edge of the first core reset on.
+The bench then judged beats from the fourth edge of the first core reset on.
 On that bench the netlist simulations passed 24 of 24 in a run of lock,
-design, bench and gatesim alone (18 min, ``-j 3``).
+design, bench and gatesim alone (18 min, ``-j 3``). Since commit 4839894 the
+core reset passes a registered stage for each unit after its synchronizer,
+and the bench judges beats from the fifth edge.
 
 Second and third runs
 ---------------------

@@ -1,0 +1,579 @@
+=======================================
+Chameleon-DCMP integration datasheet
+=======================================
+
+.. sectnum::
+
+Design
+======
+
+Chameleon-DCMP is one decompression slice of the columnar database scan accelerator. It
+takes Snappy framed streams in up to four contexts on a 256-bit AXI4-Stream at its west
+edge, decodes each data chunk in one of its two tag decoders, and releases the chunks in
+order, each with an error flag and cause, on a 256-bit AXI4-Stream at its east edge. A
+544-bit bus of the neighboring slice passes through the block in two register stages on
+the fabric clock. The block is one flat level, ``chameleon_dcmp``, on ASAP7 with 26 SRAM
+macros, and its port behavior is given in the Chameleon-DCMP interface specification.
+
+The block is not signed off. Its last whole sign-off run ended SIGNOFF OPEN with every check
+passed but the throughput goal, and no whole sign-off run has read the present layout
+(section `Open items`_).
+
+Each figure in this datasheet is marked with one of the sources below. The layout figures
+are those of the flow at commit 4839894. The figures that only the sign-off command
+measures come from its last whole run, on the layout of commit 918294a.
+
+================== ========================================================================
+Source             Run
+================== ========================================================================
+Flow 4839894       The flow at commit 4839894 on 8 threads, from the RTL to the final DEF
+                   and GDS, with the timing reports of its stages and its own static drop
+                   analysis
+Checks 4839894     The rule report on the repaired database, the skew script on the final
+                   database with its parasitics, and the scan shift check through every
+                   chain of the final netlist, run on the databases of Flow 4839894 as
+                   ``make check-rules``, ``make check-skew-final`` and
+                   ``make check-scan-final`` run them
+Bench 4839894      The sign-off command's lock, design and bench checks on the RTL of
+                   commit 4839894, and ``make check-reset`` on the same RTL
+Sign-off 918294a   The whole sign-off run on the layout of commit 918294a
+                   (``signoff run -j 8 --record``), record "Detailed routing and first
+                   sign-off of chameleon_dcmp", section Fourth run, and ``runs/signoff.csv``.
+                   It read the RTL of commit a642ee4, before the reset stages of commit
+                   4839894 and the front-end and engine changes ahead of them
+Hand-off 918294a   ``make handoff`` on the final layout of commit 918294a
+Specification      Chameleon-DCMP interface specification at commit 4839894
+Constraints        ``constraints/``, ``flow/`` and ``signoff/`` at commit 4839894
+================== ========================================================================
+
+Outline
+=======
+
+The block is a rectangle with its long side west to east. The core sits inside a margin of
+2.16 um (eight rows) that holds the pins and the edge of the power grid. The table below
+gives the outline. All coordinates in this datasheet are in um from the die's south-west
+corner.
+
+=========================== ================================ ================
+Item                        Value                            Source
+=========================== ================================ ================
+Die                         457.65 x 287.82 um, 131,721 um2  Flow 4839894
+Core                        453.33 x 283.50 um, 128,519 um2  Flow 4839894
+Core origin                 (2.16, 2.16)                     Flow 4839894
+Rows                        1,050 rows of 0.27 um            Flow 4839894
+Sites                       0.054 um                         Flow 4839894
+Starting utilization        61.0% (19,357 um2 of cells and   Flow 4839894
+                            59,036 um2 of macros)
+Signal layers               M2 to M7                         Constraints
+Supply layers               M1, M2, M5, M8 and M9            Constraints
+SRAM macros                 26 (16 window, 2 input buffer,   Flow 4839894
+                            8 reorder buffer)
+Cells after the repair      158,798 (9.6% SLVT)              Flow 4839894
+=========================== ================================ ================
+
+The outline is fixed in the flow's settings, so a new netlist keeps it. The chip may route
+over the block only on the reserved tracks of section `Reserved tracks`_.
+
+Signal pins
+===========
+
+The flow's pin script sets only the edge of each interface. The pin placer then places
+every pin on its edge after global placement, beside the logic that it reaches, so the bits
+of a wide bus are not in index order and their positions move with every new layout. The
+released LEF and DEF give the position of each pin. Pins on the west and east edges are M4
+shapes of 0.084 x 0.024 um against the die edge, and pins on the north edge are M5 shapes
+of 0.024 x 0.084 um. Neighboring pins are at least 0.096 um apart. The south edge carries
+no pin.
+
+The buses are given below, with positions measured along their edge (y for the west and
+east edges). The order column lists the bits from south to north where the placer kept a
+short bus in a readable order.
+
+================ ===== ===== ===== ===== ================ ========= ========= ==================
+Bus              Dir   Edge  Layer Pins  Span (um)        Bit 0     Top bit   Order, south first
+================ ===== ===== ===== ===== ================ ========= ========= ==================
+s_axis_tdata     in    west  M4    256   3.564-207.852    15.276    110.220   by placement
+s_axis_tkeep     in    west  M4    32    143.916-154.284  154.284   149.004   by placement
+s_axis_tid       in    west  M4    2     155.724-155.916  155.916   155.724   1, 0
+s_axis_room      out   west  M4    4     154.188-157.836  154.188   157.740   0, 1, 3, 2
+fab_in_data      in    west  M4    544   1.548-284.556    9.420     29.964    by placement
+scan_in          in    west  M4    18    2.988-281.484    3.084     48.684    16, 0, 1, 17, 2 to 15
+m_axis_tdata     out   east  M4    256   8.652-252.684    76.620    215.532   by placement
+m_axis_tkeep     out   east  M4    32    258.156-284.748  269.100   266.028   by placement
+m_axis_tuser     out   east  M4    4     255.756-257.196  257.196   256.428   1, 2, 3, 0
+m_axis_tid       out   east  M4    2     265.644-283.692  283.692   265.644   1, 0
+fab_out_data     out   east  M4    544   1.932-285.036    40.908    32.844    by placement
+scan_out         out   east  M4    18    1.836-281.292    2.604     48.492    16, 0, 17, 1 to 15
+================ ===== ===== ===== ===== ================ ========= ========= ==================
+
+Source: Flow 4839894, PINS section of the final DEF.
+
+The pass-through pins stand in two groups on each edge. On the west edge 339 bits of
+``fab_in_data`` lie between 1.548 and 59.628 um, among the lower ``s_axis_tdata`` bits, and
+the other 205 between 243.372 and 284.556 um. The same 339 bits of ``fab_out_data`` form
+the southern group on the east edge, between 1.932 and 59.724 um, but a bit of the output
+is generally not level with the same bit of the input. Six bits are level, 164 lie within
+5 um, and the largest offset is 58.1 um. The stream pins of the west edge lie between 3.6
+and 207.9 um, and those of the east edge between 8.7 and 284.7 um.
+
+The single pins are given below. North pins are given by x and stand at the die's north
+edge (y = 287.778 um, centre of the shape).
+
+================ ===== ===== ===== ==================
+Pin              Dir   Edge  Layer Position (um)
+================ ===== ===== ===== ==================
+s_axis_tvalid    in    west  M4    y = 156.972
+s_axis_tready    out   west  M4    y = 157.164
+s_axis_tlast     in    west  M4    y = 187.116
+fab_in_valid     in    west  M4    y = 284.844
+m_axis_tlast     out   east  M4    y = 238.380
+m_axis_tvalid    out   east  M4    y = 241.452
+m_axis_tready    in    east  M4    y = 242.028
+fab_out_valid    out   east  M4    y = 285.324
+fab_rst_n        in    north M5    x = 208.908
+core_rst_n       in    north M5    x = 209.004
+scan_en          in    north M5    x = 209.100
+scan_mode        in    north M5    x = 209.196
+core_clk         in    north M5    x = 209.292
+fab_clk          in    north M5    x = 228.204
+================ ===== ===== ===== ==================
+
+Source: Flow 4839894, PINS section of the final DEF. The north pins are held within 20 um
+of the centre of the north edge (x = 228.825 um) by the pin script (Constraints).
+
+Supply
+======
+
+Supply pins
+-----------
+
+The supplies are VDD and VSS. The block's grid has M1 and M2 followpins, M5 straps in the
+channels and over the macros joined to the macros' M4 rails, and a mesh of M8 and M9 straps.
+The M9 straps are the block's supply pins. They run south to north over the whole core and
+alternate between the nets, as the table below gives.
+
+================= ======================== ========================
+Item              VDD                      VSS
+================= ======================== ========================
+Pin shapes        88 M9 straps             89 M9 straps
+Width             1.5 um                   1.5 um
+Pitch             5.12 um                  5.12 um
+Strap centres     x = 6.77 to 452.21 um    x = 4.21 to 454.77 um
+Extent            y = 2.151 to 285.669 um  y = 1.908 to 285.669 um
+================= ======================== ========================
+
+Source: Flow 4839894, PINS section of the final DEF, and ``flow/power_grid.tcl``
+(Constraints). Each VDD strap stands 2.56 um from its VSS neighbors, centre to centre, with
+1.06 um of space between them. The M8 straps below are 1.5 um wide and run west to east,
+centred on M6 tracks midway between reserved ones. The abstract LEF gives the 111 M8
+straps as pin shapes of their nets too (Hand-off 918294a).
+
+Supply connection
+-----------------
+
+The chip must feed the block through supply bumps over it, in the pattern below, and the
+block's drop figures rest on that feed (Chameleon-DCMP plan, section Power grid and drop). The bumps stand in rows 50 um apart. Along each row VDD and VSS bumps alternate
+25 um apart, and each row starts with the other rail, so each rail has a bump every 50 um
+along its rows. Each bump has a 16 um square pad that must land on every M9 strap of its
+own rail beneath it, about three straps a pad. The bump centres are given below.
+
+====== ======================== ========================
+Row y  VDD bump centres, x      VSS bump centres, x
+====== ======================== ========================
+19     22, 72, ... 422          47, 97, ... 447
+69     47, 97, ... 447          22, 72, ... 422
+119    22, 72, ... 422          47, 97, ... 447
+169    47, 97, ... 447          22, 72, ... 422
+219    22, 72, ... 422          47, 97, ... 447
+269    47, 97, ... 447          22, 72, ... 422
+====== ======================== ========================
+
+Each row holds nine bumps of each rail, so each rail has 54 bumps (Constraints). Both feed
+files are written by ``scripts/supply_feed.py`` from the final DEF. The sign-off
+configuration (``signoff/supply_feed.toml``) feeds each strap that a pad covers at three
+points under the pad, 504 points on VDD and 513 on VSS. The flow's own analysis reads the
+pad centres and sizes (``flow/supply_feed_VDD.vsrc`` and ``flow/supply_feed_VSS.vsrc``),
+with VDD at the slow corner's 0.63 V. A chip that feeds the block at fewer points, or only
+at its edge, gets more drop than the figures below.
+
+Static drop
+-----------
+
+The drop limit is 2% of the supply on each rail, 14 mV at 0.70 V, counted from the bumps
+with every macro active (16 x 3 mW plus 10 x 1.5 mW). It is the block's share, and the drop
+in the chip's grid above the bumps adds to it. The figures are given below.
+
+=================================== ================ ================ ==================
+Analysis                            VDD              VSS              Source
+=================================== ================ ================ ==================
+Flow's own analysis, bump feed,     2.17% (13.7 mV)  2.24% (14.1 mV)  Flow 4839894
+slow corner, 319 mW, final layout
+Sign-off command, earlier uneven    0.70%            1.44%            Record "Hold repair
+bump plan, workload power at TT,                                      and supply feed of
+layout of 918294a                                                     chameleon_dcmp"
+Sign-off command, fed at every M9   0.50% (3.53 mV)  0.48% (3.39 mV)  Sign-off 918294a
+pin shape, workload power at TT
+=================================== ================ ================ ==================
+
+The flow's analysis takes its own vectorless power at the slow corner and the platform's
+layer resistances, and the sign-off command takes the workload's power at the typical
+corner and the kit's resistances, so the flow's figure is the higher. The flow's figure is
+over the limit, and ``make check-drop`` fails on it. The sign-off command has not read the
+even bump plan. The macro power in both is the specification's, and the logic power is an
+estimate (section `SRAM views`_).
+
+Reserved tracks
+===============
+
+One track in four on M6 and M7, across the whole die, is reserved for the chip's test and
+control routes. These are the tracks of index 3 modulo 4 of the kit's grid. Each carries a
+routing obstruction of the layer's width from edge to edge of the die, and the block has no
+signal, clock or supply shape on them, over the macros included. The chip may route on
+every one of them. The table below gives their positions.
+
+====== =========== =========================== ========= ===================
+Layer  Direction   Reserved track centres      Count     Source
+====== =========== =========================== ========= ===================
+M6     horizontal  y = 0.208 + 0.256 k um      1,124     Flow 4839894
+                   (k = 0 to 1,123)
+M7     vertical    x = 0.208 + 0.256 k um      1,787     Flow 4839894
+                   (k = 0 to 1,786)
+====== =========== =========================== ========= ===================
+
+The positions follow from the DEF's track grid (M6 and M7 tracks every 0.064 um from
+0.016 um). The abstract LEF leaves exactly these tracks open over the whole block and
+obstructs all other M6 and M7 tracks, which its own check found on the views of the
+918294a layout (Hand-off 918294a). The rule report of section `Rule report`_ finds 0
+shapes on them.
+
+Clocks
+======
+
+The block has two clocks with no path between them. Both enter at the north edge on M5
+(section `Signal pins`_), and their trunks run on M6 and M7. The table below gives the
+clocks by mode.
+
+========== ===== ========== ==================== ========================== ===========
+Clock      Mode  Period     Uncertainty          Domain                     Source
+========== ===== ========== ==================== ========================== ===========
+core_clk   func  900 ps     27 ps setup, 8 hold  parser, decoders, reorder  Constraints
+                                                 buffer
+fab_clk    func  1,000 ps   30 ps setup, 8 hold  pass-through bus           Constraints
+both       shift 10,000 ps  27 ps setup, 8 hold  scan chains                Constraints
+========== ===== ========== ==================== ========================== ===========
+
+The insertion delay and skew at each corner are given below. The ranges are the arrivals
+at the registers and at the SRAM clock pins, midway between the derated early and late
+arrival, from the skew script over every sink. The mean is that of the registers. The port
+budgets count from the sign-off command's own mean arrival at the registers, which was
+within 3 ps of the skew script's on the layout of 918294a (356.9 against 358.0 ps on
+core_clk at SS). The skew script times only the slow and the fast corner, so the typical
+corner's mean is the sign-off run's.
+
+======== ====== ================== ================== ======= =========== ================
+Clock    Corner Registers (ps)     SRAM pins (ps)     Skew    Mean (ps)   Source
+======== ====== ================== ================== ======= =========== ================
+core_clk SS     336.54 to 375.94   319.96 to 356.17   55.98   345.9       Checks 4839894
+core_clk TT     not measured       not measured       n/a     269.4       Sign-off 918294a
+core_clk FF     202.22 to 235.34   198.11 to 209.90   37.24   211.8       Checks 4839894
+fab_clk  SS     299.08 to 311.26   none               12.19   305.7       Checks 4839894
+fab_clk  TT     not measured       none               n/a     223.2       Sign-off 918294a
+fab_clk  FF     191.87 to 205.30   none               13.44   199.1       Checks 4839894
+======== ====== ================== ================== ======= =========== ================
+
+The skew covers 28,450 registers and 26 SRAM clock pins on core_clk and 1,092 registers on
+fab_clk, against 60 ps. No SRAM pin is clocked after the latest register. At SS, 9 SRAM
+pins arrive before the earliest register and 17 in the early half of the register window,
+which eases hold at their inputs. The latest fab_clk sinks at SS are the two flops of the
+fabric reset synchronizer. The four clock gates are not counted, since each sits in the
+tree ahead of the flops that it clocks. Their clock pins see 77.2 and 110.8 ps (decoder
+gates) and 252.0 and 263.4 ps (CRC lane gates) at SS (Checks 4839894). The largest clock
+slew at a register is 31.2 ps at TT (Sign-off 918294a).
+
+Port budgets and timing model
+=============================
+
+Port budgets
+------------
+
+The budgets below are the delays allowed outside the block. They count from the mean clock
+arrival at the registers of the port's clock (section `Clocks`_), with every input driven by
+a ``BUFx2_ASAP7_75t_L`` and every output loaded with 5 fF. Minimum delays are 0 on every
+port.
+
+========================== ========================================== ========== ======== ========
+Interface                  Ports                                      Clock      Input    Output
+========================== ========================================== ========== ======== ========
+Input stream               ``s_axis_tdata``, ``s_axis_tkeep``,        core_clk   405 ps   315 ps
+                           ``s_axis_tlast``, ``s_axis_tid`` and
+                           ``s_axis_tvalid`` in, ``s_axis_tready``
+                           and ``s_axis_room`` out
+Output stream              ``m_axis_*`` out, ``m_axis_tready`` in     core_clk   405 ps   315 ps
+Pass-through               ``fab_in_*`` in, ``fab_out_*`` out         fab_clk    500 ps   500 ps
+Core scan, func mode       ``scan_in[15:0]``, ``scan_out[15:0]``      core_clk   405 ps   315 ps
+Fabric scan, func mode     ``scan_in[17:16]``, ``scan_out[17:16]``    fab_clk    405 ps   315 ps
+Every port, shift mode     every timed port                           its clock  2,500 ps 2,500 ps
+========================== ========================================== ========== ======== ========
+
+Source: Constraints (``constraints/func.sdc``, ``constraints/shift.sdc``). The resets and the
+test inputs are constrained apart (sections `Resets`_ and `Scan`_).
+
+The sign-off run measured the port side of these budgets as given below. A port register's
+offset is its clock arrival less the mean arrival, against a limit of 45 ps on the 638 port
+registers of core_clk and 50 ps on the 1,090 of fab_clk.
+
+================================= ========================================== ==================
+Figure                            Value                                      Source
+================================= ========================================== ==================
+Port register offset, core_clk    9.3 ps SS, 13.5 ps TT, 17.1 ps FF          Sign-off 918294a
+Port register offset, fab_clk     9.4 ps SS, 7.8 ps TT, 6.4 ps FF            Sign-off 918294a
+Worst output setup slack, func    +262.2 ps SS (``fab_out_data[49]``)        Sign-off 918294a
+Worst output hold slack, func     +87.5 ps SS, +47.2 ps FF, both at          Sign-off 918294a
+                                  ``fab_out_data[534]``
+Worst setup slack, func, TT, FF   +181.3 ps and +231.5 ps, both from         Sign-off 918294a
+                                  ``m_axis_tready``
+================================= ========================================== ==================
+
+Liberty timing model
+--------------------
+
+``make handoff`` writes one Liberty model for each corner (slow, typical and fast), from the
+final database and the final extraction, and checks each one. Each model is written by
+``scripts/write_timing_model.tcl`` in a session of its own that loads only its corner's
+cell views and the SRAMs' typical views, since one session with several corners gave every
+model the slow corner's clock-to-output times. The models read ``constraints/views.sdc``,
+which has the two clocks with the built tree and ``scan_mode`` held at 0, and neither port
+delays, loads nor a driving cell. A driver on the clock ports would add its delay (about
+25 ps on this kit) to every setup, hold and clock-to-output arc, while the chip times its
+own drivers. ``scan_en`` stays free, so the models hold the scan inputs' checks and the
+scan enable's arcs for the chip's shift mode.
+
+``scripts/check_timing_model.tcl`` then times the flat final database at the same corner,
+undriven and again with 30 ps of slew at every input and 5 fF at every output, and compares
+every setup, hold and output arc of the model with it. Every arc must agree within 2 ps or
+2%, whichever is larger, and an arc beyond that, an arc without a counterpart, or one not
+compared fails the check. The table below gives the model files and the checks, which have
+not been run on the present layout.
+
+==================================== ================================================ ================
+Corner and model                     Check                                            Source
+==================================== ================================================ ================
+``chameleon_dcmp_slow.lib`` (SS)     13,792 compared arcs within 2 ps or 2%, at most  Hand-off 918294a
+                                     1.83 ps apart (``s_axis_tdata[249]`` setup)
+``chameleon_dcmp_typical.lib`` (TT)  13,792 compared arcs within 2 ps or 2%, at most  Hand-off 918294a
+                                     1.74 ps apart (``s_axis_tdata[249]`` setup)
+``chameleon_dcmp_fast.lib`` (FF)     13,792 compared arcs within 2 ps or 2%, at most  Hand-off 918294a
+                                     1.64 ps apart (``s_axis_tdata[249]`` setup)
+==================================== ================================================ ================
+
+Each model has 860 input and 864 output pins and 6,896 arcs. The check compares each arc
+twice, undriven and driven, so its 13,792 compared arcs are 3,440 of setup, 3,440 of hold
+and 3,456 each of late and early clock-to-output. The kit has one set of extraction rules
+for every corner, so each corner's SPEF is the final stage's extraction.
+
+Resets
+======
+
+Each reset pin is active low and asynchronous, and passes a two-flop synchronizer into its
+own clock. The core reset then passes one more registered stage for each unit, 14 in all,
+on the free-running core clock. Every other flop has a synchronous reset or none. The two
+resets are independent. Either may be asserted alone while the other domain runs, or both
+together, and no order between them is required. While the core is in reset,
+``s_axis_tready``, ``s_axis_room`` and ``m_axis_tvalid`` are low, so no transfer is
+accepted. While the fabric domain is in reset, ``fab_out_valid`` is low. The table below
+gives the minimum lengths, counted in cycles of the reset's own clock with that clock
+running.
+
+=========== ================= ===================================================== ==============
+Reset       Minimum length    Clears                                                Source
+=========== ================= ===================================================== ==============
+core_rst_n  8 core_clk cycles Ingress buffers, parser, decoders, reorder buffer,    Specification
+                              configuration
+fab_rst_n   8 fab_clk cycles  Pass-through valid stages                             Specification
+=========== ================= ===================================================== ==============
+
+The reset latency is given below, in rising edges and cycles of the reset's own clock
+after the pin changes.
+
+=========== ================================ ======================================= ==============
+Reset       Acts on the logic from           Outputs                                 Source
+=========== ================================ ======================================= ==============
+core_rst_n  the third or fourth edge         ``s_axis_tready``, ``s_axis_room`` and  Specification
+                                             ``m_axis_tvalid`` fall within four
+                                             cycles after the pin falls and rise no
+                                             earlier than three cycles after it
+                                             rises
+fab_rst_n   the second or third edge         ``fab_out_valid`` falls within three    Specification
+                                             cycles after the pin falls
+=========== ================================ ======================================= ==============
+
+The four-state reset check of the RTL sees the core outputs low from the fourth edge of the
+core reset and ``fab_out_valid`` low from the third edge of the fabric reset, and passes 17
+of 17 items. The bench judges the core outputs from the fifth edge of the first core reset
+on, and its ``reset`` run passes (Bench 4839894).
+
+The path from each reset pin to its synchronizer must settle within 900 ps, without the
+clock's latency, and has no hold relation to either clock (Constraints). The worst such
+path has +855.4 ps of slack in functional mode at SS (Flow 4839894). In ``scan_mode`` the
+synchronizers and the 14 stages are bypassed, so that the tester drives the resets
+directly. The bypassed path from ``core_rst_n`` then has +212.4 ps of slack at SS against
+the same 900 ps, at a front-end state flop of decoder 1 (Flow 4839894).
+
+Scan
+====
+
+Every flop but the four synchronizer stages is a mux-D scan flop, the 14 core reset stages
+included. The chains never mix clocks, are stitched by location after global placement,
+and are reordered by clock leaf after the clock tree. The table below gives them.
+
+=========== ========== ========================= ===================== ============= ==============
+Chains      Clock      Ports                     Flops per chain       Polarity      Source
+=========== ========== ========================= ===================== ============= ==============
+0 to 15     core_clk   ``scan_in[i]`` to         1,778                 not inverting Checks 4839894
+                       ``scan_out[i]``
+16, 17      fab_clk    ``scan_in[i]`` to         545                   inverting     Checks 4839894
+                       ``scan_out[i]``
+=========== ========== ========================= ===================== ============= ==============
+
+The 18 chains hold all 29,538 scan flops. The scan shift check shifted 2,100 bits through
+every chain of the final netlist and got them back in order, 19 of 19 items passed
+(Checks 4839894). A full load of the longest chain takes 1,778 shift cycles, 17.78 us at
+100 MHz.
+
+In functional operation ``scan_en`` and ``scan_mode`` must be 0. In shift both are 1 and
+both clocks run at the tester's 10 ns, with every other port 2,500 ps outside (section
+`Port budgets`_). Shift mode has +212.4 ps of setup slack at SS, on the reset bypass of
+section `Resets`_, and +12.2 ps of hold slack at FF (Flow 4839894). Sign-off holds both
+test inputs constant in each mode, so the change of ``scan_en`` and ``scan_mode`` between
+shift and capture is timed by a mode of the flow's own, in which both inputs are free and
+arrive 2,500 ps after the mean clock arrival. Each path from them to a register or clock
+gate must then settle within one tester cycle. The table below gives the result.
+
+=========== =================================================== ============ ==============
+Input       Worst endpoint                                      Slack, SS    Source
+=========== =================================================== ============ ==============
+scan_en     A core_clk endpoint through the input's buffer tree +6,814.9 ps  Flow 4839894
+            (the stage report gives the slack only)
+scan_mode   Enable of decoder 1's clock gate, through the       +6,557.9 ps  Flow 4839894
+            bypass of its reset stage, 573.5 ps after the pin
+=========== =================================================== ============ ==============
+
+No mode times capture with ``scan_mode`` at 1 and ``scan_en`` at 0. The functional mode
+times the same data paths at 900 ps.
+
+Pass-through bus
+================
+
+``fab_out_data`` and ``fab_out_valid`` repeat ``fab_in_data`` and ``fab_in_valid`` exactly
+two fab_clk cycles later, as the chip's timing assumes. The data stages are not reset, and
+``fab_out_data`` is not defined while ``fab_out_valid`` is low. The two stages and their
+timing are given below.
+
+============================== ========================================== ==================
+Item                           Value                                      Source
+============================== ========================================== ==================
+Stage 1 (545 flops)            cell origins x = 2.32 to 5.24 um, along    Flow 4839894
+                               the west edge
+Stage 2 (545 flops)            cell origins x = 450.25 to 453.76 um,      Flow 4839894
+                               along the east edge
+Input and output budget        500 ps each                                Constraints
+fab_clk setup slack, func, SS  +196.8 ps after the repair                 Flow 4839894
+Output setup slack, SS         +262.2 ps                                  Sign-off 918294a
+Output hold slack, FF          +47.2 ps                                   Sign-off 918294a
+Skew over the 1,092 fab_clk    12.19 ps SS, 13.44 ps FF                   Checks 4839894
+registers
+============================== ========================================== ==================
+
+The path from stage 1 to stage 2 crosses the whole core in one fabric cycle.
+
+Power
+=====
+
+The power below is the sign-off run's figure for the workload run of the testbench
+(``+test=workload``, 104.9 us at 900 ps) in functional mode at TT. It is an estimate,
+since the SRAMs have typical-only views and their power is only what those views and the
+specification's limits state, and the activity comes from a simulation without cell
+delays, which leaves out glitches.
+
+==================== ============ ==================
+Group                Power (mW)   Source
+==================== ============ ==================
+SRAM macros          138.5        Sign-off 918294a
+Sequential cells     41.9         Sign-off 918294a
+Combinational cells  33.4         Sign-off 918294a
+Clock tree           17.1         Sign-off 918294a
+Total                230.9        Sign-off 918294a
+Of it, leakage       3.7          Sign-off 918294a
+==================== ============ ==================
+
+The workload takes 24.2 uJ in all (Sign-off 918294a). The flow's own vectorless estimate
+at the slow corner, which its drop analysis uses, is 319 mW (Flow 4839894).
+
+Rule report
+===========
+
+The rule report on the routed database gives the figures below against the chip's
+manufacturability rules.
+
+============================= ================== ===================================== ==============
+Rule                          Goal               Measured                              Source
+============================= ================== ===================================== ==============
+Reserved M6 and M7 tracks     0 violations       0 shapes on 1,124 M6 and 1,787 M7     Checks 4839894
+                                                 reserved tracks
+Cell padding                  0 violations       0 beside 89,069 padded cells          Checks 4839894
+Clock trunk on M6 and M7      at least 95%       98.32% of 14,145 um                   Checks 4839894
+============================= ================== ===================================== ==============
+
+The report read 443,849 M6 and 256,036 M7 shapes of 165,492 routed nets. The padded cells
+are those of the 182 masters with five or more signal pins. The trunk is the clock network
+above the nets that reach a clock pin directly, 259 nets, and the rest of its length is
+pin access on M2 to M5.
+
+SRAM views
+==========
+
+The three SRAM macros have typical-only timing views and abstract layout views. The flow
+and the sign-off run use the typical view at every corner, with the macros' own delays
+derated by 10% where cells take 5%. The figures below rest on these views and are
+estimates.
+
+- Every setup and hold slack of a path that starts or ends at an SRAM pin, and so the
+  block's worst slacks wherever such a path sets them. The worst hold slack of the sign-off
+  run at FF, +11.2 ps, ends at a data input of a window macro (Sign-off 918294a).
+- The arrival and skew figures of the 26 SRAM clock pins (section `Clocks`_).
+- The SRAM power and the total power (section `Power`_), and the static drop that rests on
+  them (section `Static drop`_).
+- DRC and LVS, which take the SRAMs as black boxes with their LEF pins.
+
+Open items
+==========
+
+The items below are open in ``signoff/pending``, in the README or in the reports of the
+present layout. Each holds back sign-off or qualifies a figure of this datasheet.
+
+============================== ==================================================== ================
+Item                           Figure                                               Source
+============================== ==================================================== ================
+Throughput on the workload     12.888 output bytes a cycle against 28. Two          Bench 4839894
+                               decoders of 6.7 bytes a tag at one tag a cycle
+Size                           131,421 synthesized cells and 26 SRAMs against       Flow 4839894
+                               about 85,000 cells and 44 SRAMs
+Setup after the clock tree     -3.0 ps with placement parasitics (1 endpoint, a     Flow 4839894
+                               front-end credit register of decoder 1),
+                               +13.4 ps extracted after the repair. The row is
+                               not in ``signoff/pending``
+Global routing overflow        12 gcell edges over the adjusted capacity by one     Flow 4839894
+                               track each, all with free tracks. Detailed routing
+                               and the repair end with 0 violations
+Hold buffers                   6,519 in the final database (3,618 from the clock    Flow 4839894
+                               tree stage, 1,995 from global routing, 906 from the
+                               repair)
+Static drop                    2.17% VDD and 2.24% VSS by the flow's own analysis   Flow 4839894
+                               against 2%. The sign-off command has not read the
+                               bump feed of section `Supply connection`_
+Liberty model                  Checked on the views of the 918294a layout only      Hand-off 918294a
+                               (largest gap 1.83 ps)
+Sign-off of the present layout No whole sign-off run has read the layout of         Sign-off 918294a
+                               4839894. The sign-off figures of this datasheet are
+                               those of 918294a
+============================== ==================================================== ================
