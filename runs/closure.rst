@@ -1,0 +1,140 @@
+=====================================================
+Closure runs of chameleon_dcmp
+=====================================================
+
+Runs of the flow on 8 threads at commits 4839894 (the RTL changes below) and c2f0bda (the
+supply grid and the setup aim), each from synthesis to the GDS and the flow's own checks.
+The whole sign-off run of c2f0bda's layout is recorded in "Release 1.0 of chameleon_dcmp".
+Figures that involve an SRAM rest on its typical view and are estimates.
+
+RTL changes
+===========
+
+The clock tree stage of 918294a missed setup by 44.0 ps and global routing by 29.6 ps on
+two groups of paths. The core reset synchronizer's output reached the decoders' clock gate
+enables in one cycle across the die, and 124 front-end endpoints were fed by a subtraction
+ahead of the 1024-bit rotate and by the ring-pointer compare after the port grant. The
+copy engine's source decode also sat ahead of a 250-gate fan-out.
+
+The core reset now passes one more register, ``rtl/dcmp_reset_stage.sv``, for each unit (14
+in all), clocked by the free-running core clock and bypassed from the pin in scan mode. It
+acts from the third or fourth edge after the pin changes, and ``doc/interface.rst``, the
+bench and the reset check follow. The front end keeps the span start in a register beside
+the positions, with an assertion that it equals the expression it replaces, and forms the
+ring-empty flag from pointer compares that do not wait for the grant. The copy engine
+decodes its source selects one stage earlier into one-hot registers.
+
+The two reorder-buffer lines that coverage never reached are removed: the queue pop into an
+empty output register (``pop_held``), since the queue holds beats only behind a full output
+register, and the spare-page branch after a chunk's last free page, since a chunk's last
+beat always finds a page in the free map. An assertion stands for each of the two facts.
+
+With the same RTL, the bench passes 16 of 16 (12.888 bytes a cycle), the reset check 17 of
+17, and the reorder and copy-engine unit benches pass.
+
+Slack by stage
+==============
+
+The flow's reports give the slack below (ps, slow corner for setup, 5% OCV).
+
+============= ============ ============ ============ ============ ============ ============
+Stage         Func 4839894 Func c2f0bda Shift        Hold slow    Hold fast    Cells
+============= ============ ============ ============ ============ ============ ============
+Placement     +22.8        +30.6        +165.5       not judged   not judged   152,777
+Clock tree    -3.0         +3.5         +130.6       +22.5        +7.5         155,929
+Global route  +15.2        +10.5        +148.4       +25.5        +10.0        157,619
+Route         +13.5        +18.4        +169.9       +24.3        +3.1         157,619
+Repair        +13.4        +18.4        +169.9       +26.0        +12.2        158,542
+============= ============ ============ ============ ============ ============ ============
+
+The shift, hold and cell columns are those of c2f0bda. At 4839894 the clock tree stage's
+setup repair stopped at -3.0 ps on one front-end endpoint (``credits[3]``, launched 55 ps
+after its capture clock), with the repair reporting that further steps gained less than
+they cost. The repair now aims 10 ps above zero (``SETUP_SLACK_MARGIN``), and every stage
+meets. No reset path is among the worst: the reset groups have 854 ps of slack.
+
+Hold repair
+===========
+
+The census before the clock tree stage's repair at c2f0bda (fast corner, 10 ps margin)
+counts 838 input ports, 803 SRAM inputs, 617 scan links, 349 other register endpoints and 1
+reset endpoint under the margin. The table below gives the hold buffers in the database
+after each stage, by the class of the pins that their chains end on.
+
+=============== ============ ============ ============ ==================
+Run             Clock tree   Global route Repair       By class at the end
+=============== ============ ============ ============ ==================
+918294a         11,115       14,211       18,099       not counted
+f94c7d1         3,647        6,397        7,556        3,813 register, 2,623 scan, 738 SRAM, 382 output
+c2f0bda         3,995        5,557        6,480        3,403 register, 1,583 scan, 1,494 SRAM
+=============== ============ ============ ============ ==================
+
+The register class includes the input ports, whose minimum input delay of 0 is counted
+from the mean clock arrival while the registers behind them are clocked later. The SRAM
+inputs carry the macros' 50 ps hold time. Both stay as the constraints and the macros set
+them. The census's reset class does not yet recognise the new stage flops by name, so the
+stages count as registers.
+
+Supply grid
+===========
+
+On the final layout of 4839894 the flow's own analysis gave 2.17% on VDD and 2.24% on VSS at
+319 mW, fed at the chip's bumps, and ``make check-drop`` failed. On the final layout of
+f94c7d1 the worst points lay in round hollows about 10 um across over dense XOR and
+full-adder cells, with 4 to 10 mV elsewhere in the north strip and the west band. The
+grid was rebuilt on the clock tree database of that run, with everything else kept, to
+find which layer carried the drop.
+
+=================================== ============ ============
+Grid                                VDD          VSS
+=================================== ============ ============
+As built (M8 1.5 um at 20 periods)  2.09%        2.22%
+M8 0.48 um at 10 periods            1.82%        1.98%
+M5 at 4 periods                     1.66%        1.77%
+M8 0.48 um at 6 periods             1.34%        1.54%
+=================================== ============ ============
+
+Each M5 strap reaches M8 through one cut a via layer, so the number of crossings sets the
+drop. The grid now has M8 straps 0.48 um wide at 6 periods, under the width from which the
+wide-metal spacing applies. The final layout of c2f0bda drops 1.38% on VDD and 1.57% on
+VSS at 324 mW, and ``make check-drop`` passes. The extra via stacks take M6 and M7 tracks:
+global routing ends with 39 gcell edges over the adjusted capacity by 40 tracks in all,
+each with free tracks, against 12 at 4839894, and detailed routing with 0 violations.
+
+Lost decoder cycles
+===================
+
+``make -C tb census`` runs the workload with a census of each decoder's cycles. Over the
+61,022-cycle window of 4839894's RTL the two decoders lose the cycles below, as a share of
+decoder cycles.
+
+======================= =========== =====================================================
+Cause                   Share       Note
+======================= =========== =====================================================
+Busy                    88.69%
+Window bank             3.39%       a copy read that needs a fresh row pair loses to a
+                                    row write on one of its banks
+Long tag                0.80%
+Input buffer read       0.26%
+Input underrun          0.15%
+Dispatch gap            0.03%
+Chunk start, chunk end  0.02% each
+Copy defer              0.02%
+Row pair, tag loop      0.01% each
+Drain wait, credits     0
+Workload end            6.59%       both decoders done, the last chunks draining
+======================= =========== =====================================================
+
+The stalls add up to 4.7% against the plan's 2.5% budget, and the window-bank waits alone
+exceed it. They are not fixed in this RTL. The workload run gives 12.888 bytes a cycle
+against a bound of 13.4 for two decoders at one tag a cycle and 6.72 bytes a tag.
+
+Own checks
+==========
+
+On the final layout of c2f0bda: slack of every stage 19 of 19, rule report 3 of 3 (0
+shapes on reserved tracks, 0 padding faults beside 89,040 cells, 98.62% of 13,820 um of
+clock trunk on M6 and M7), floorplan 37 of 37, router 0 violations after routing and
+after the repair, skew 45.38 ps slow and 35.47 ps fast on core_clk with 0 SRAM clock pins
+after the latest register, 12.17 and 11.02 ps on fab_clk, scan shift 19 of 19 through 16
+chains of 1,778 flops and 2 of 545, and the drop above.
