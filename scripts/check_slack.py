@@ -11,6 +11,7 @@ import sys
 STAGES = {"place": "placement", "cts": "cts", "grt": "grt", "route": "route", "eco": "eco"}
 MODES = ("func", "shift")
 SCAN_ENABLE_STAGES = ("eco",)
+ELECTRICAL_STAGES = ("eco",)
 CORNERS = ("slow", "fast")
 
 
@@ -129,6 +130,28 @@ def main():
             failed += 1
             continue
         judge(key, figures["scan_en_slack_ps"], figures["scan_en_slack_ps"] >= 0.0)
+
+    # Slew, load and fanout limits of the last stage, from its violator list
+    for stage in arguments.stages.split(","):
+        if stage not in ELECTRICAL_STAGES:
+            continue
+        for mode in MODES:
+            key = f"flow.{stage}.electrical.{mode}"
+            path = reports / f"{STAGES[stage]}_{mode}.electrical"
+            if not path.exists():
+                print(f"FAIL {key}: no report {path}")
+                failed += 1
+                continue
+            violations = [line.split()[0] for line in path.read_text().splitlines() if "VIOLATED" in line]
+            if not violations:
+                print(f"PASS {key}: no pin over its slew, load or fanout limit")
+                passed += 1
+            elif key in pending:
+                print(f"OPEN {key}: {len(violations)} pins over their limits, listed in signoff/pending")
+                passed += 1
+            else:
+                print(f"FAIL {key}: {len(violations)} pins over their limits ({', '.join(violations[:4])})")
+                failed += 1
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
