@@ -45,12 +45,14 @@ Scan reorder, HB cells     global route   +22.3 ps  0          +9.8 ps (fast) no
 Bump feed, M5 6 periods    routed repair  +10.7 ps  0          +12 ps (fast)  41         0          128,519
 Reset stages, path fixes   GDS            +13.4 ps  0          +12 ps (fast)  12         0          128,519
 M8 6 periods, setup aim    GDS            +18.4 ps  0          +12 ps (fast)  39         0          128,519
+Far-load repeaters         GDS            +18.4 ps  0          +12 ps (fast)  39         0          128,519
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The rows "Scan reorder, HB cells" and "Bump feed, M5 6 periods" (commits 59c6fef and
 f94c7d1) are described in the record "Hold repair and supply feed of chameleon_dcmp"; their
-WNS and hold are those of the last stage reached. The last two rows (commits 4839894 and c2f0bda) are described in the record "Closure
-runs of chameleon_dcmp"; the clock tree stage of the first missed setup by 3.0 ps.
+WNS and hold are those of the last stage reached. The last three rows (commits 4839894, c2f0bda and f3ecd0e) are described in the record
+"Closure runs of chameleon_dcmp"; the clock tree stage of the first missed setup by
+3.0 ps. The last row is the layout of release 1.0.
 
 The synthesis slack is the synthesis tool's estimate of the layout. The runs
 are described in the records "Synthesis of chameleon_dcmp" (both syntheses),

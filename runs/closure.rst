@@ -2,8 +2,9 @@
 Closure runs of chameleon_dcmp
 =====================================================
 
-Runs of the flow on 8 threads at commits 4839894 (the RTL changes below) and c2f0bda (the
-supply grid and the setup aim), each from synthesis to the GDS and the flow's own checks.
+Runs of the flow on 8 threads at commits 4839894 (the RTL changes below), c2f0bda (the
+supply grid and the setup aim) and f3ecd0e (repeaters for far loads in the repair on the
+routed database), each from synthesis to the GDS and the flow's own checks.
 The whole sign-off run of c2f0bda's layout is recorded in "Release 1.0 of chameleon_dcmp".
 Figures that involve an SRAM rest on its typical view and are estimates.
 
@@ -129,12 +130,33 @@ The stalls add up to 4.7% against the plan's 2.5% budget, and the window-bank wa
 exceed it. They are not fixed in this RTL. The workload run gives 12.888 bytes a cycle
 against a bound of 13.4 for two decoders at one tag a cycle and 6.72 bytes a tag.
 
+Far loads
+=========
+
+The whole sign-off run of commit 12bdd98 (the layout of c2f0bda) failed its electrical
+check on two pins, which the flow's routed report also listed:
+
+::
+
+    fail slew/func/SS: 2 pins over; worst _232242_/B 0.3774 ns (at most 0.32), _232249_/C 0.3774 ns (at most 0.32)
+
+Both pins are gates that the clock tree stage's setup repair rebuilt on the credit path of
+decoder 1's front end. The repair connected them to a branch net of a reset tree, whose
+buffer stands 315 um away beside the other loads of that branch. On routed nets the repair
+only resizes, so the repair stage on the routed database now takes the timer's slew
+violators with the routed parasitics, and gives each load more than 60 um from its driver
+a chain of buffers, one every 80 um. Here the one net got three buffers, and the routed
+report lists no pin over its slew, load or fanout limit. ``make check-slack`` now fails on
+any such pin of the repair stage, and was seen to fail on the reports of 12bdd98. Setup,
+hold, drop, skew, rules and scan are unchanged.
+
 Own checks
 ==========
 
-On the final layout of c2f0bda: slack of every stage 19 of 19, rule report 3 of 3 (0
-shapes on reserved tracks, 0 padding faults beside 89,040 cells, 98.62% of 13,820 um of
-clock trunk on M6 and M7), floorplan 37 of 37, router 0 violations after routing and
-after the repair, skew 45.38 ps slow and 35.47 ps fast on core_clk with 0 SRAM clock pins
-after the latest register, 12.17 and 11.02 ps on fab_clk, scan shift 19 of 19 through 16
-chains of 1,778 flops and 2 of 545, and the drop above.
+On the final layout of f3ecd0e: slack of every stage and the repair's limits 21 of 21,
+rule report 3 of 3 (0 shapes on reserved tracks in 165,238 routed nets, 0 padding faults
+beside 89,040 cells, 98.62% of 13,820 um of clock trunk on M6 and M7), floorplan 37 of 37,
+router 0 violations after routing and after the repair, skew 45.37 ps slow and 35.46 ps
+fast on core_clk with 0 SRAM clock pins after the latest register, 12.17 and 11.02 ps on
+fab_clk, scan shift 19 of 19 through 16 chains of 1,778 flops and 2 of 545, and the drop
+above.
