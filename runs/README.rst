@@ -49,10 +49,11 @@ Far-load repeaters         GDS            +18.4 ps  0          +12 ps (fast)  39
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The rows "Scan reorder, HB cells" and "Bump feed, M5 6 periods" (commits 59c6fef and
-f94c7d1) are described in the record "Hold repair and supply feed of chameleon_dcmp"; their
-WNS and hold are those of the last stage reached. The last three rows (commits 4839894, c2f0bda and f3ecd0e) are described in the record
-"Closure runs of chameleon_dcmp"; the clock tree stage of the first missed setup by
-3.0 ps. The last row is the layout of release 1.0.
+f94c7d1) are described in the record "Hold repair and supply feed of chameleon_dcmp";
+their WNS and hold are those of the last stage reached. The last three rows (commits
+4839894, c2f0bda and f3ecd0e) are described in the record "Closure runs of
+chameleon_dcmp"; the clock tree stage of the first missed setup by 3.0 ps. The last row is
+the layout of release 1.0.
 
 The synthesis slack is the synthesis tool's estimate of the layout. The runs
 are described in the records "Synthesis of chameleon_dcmp" (both syntheses),
