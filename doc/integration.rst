@@ -15,35 +15,39 @@ order, each with an error flag and cause, on a 256-bit AXI4-Stream at its east e
 the fabric clock. The block is one flat level, ``chameleon_dcmp``, on ASAP7 with 26 SRAM
 macros, and its port behavior is given in the Chameleon-DCMP interface specification.
 
-The block is not signed off. Its last whole sign-off run ended SIGNOFF OPEN with every check
-passed but the throughput goal, and no whole sign-off run has read the present layout
-(section `Open items`_).
+The block is not signed off. Its list of misses in ``signoff/pending`` holds the throughput
+goal and the global routing overflow, and no finished whole sign-off run has read the
+layout of release 1.0. The last one, on the layout of commit 918294a, ended with the verdict
+OPEN, with every check passed but the throughput goal (section `Open items`_).
 
 Each figure in this datasheet is marked with one of the sources below. The layout figures
-are those of the flow at commit 4839894. The figures that only the sign-off command
-measures come from its last whole run, on the layout of commit 918294a.
+are those of the flow of release 1.0. The figures that only the sign-off command measures
+come from its last finished whole run, on the layout of commit 918294a, and the hand-off
+checks from the views of that layout.
 
 ================== ========================================================================
 Source             Run
 ================== ========================================================================
-Flow 4839894       The flow at commit 4839894 on 8 threads, from the RTL to the final DEF
-                   and GDS, with the timing reports of its stages and its own static drop
-                   analysis
-Checks 4839894     The rule report on the repaired database, the skew script on the final
+Release 1.0 flow   The flow of release 1.0 (commit 4cce05a) on 8 threads in a clean clone,
+                   from the RTL to the final DEF and GDS, with the timing reports of its
+                   stages and its own static drop analysis. Its final DEF is that of the
+                   flow run of commit f3ecd0e
+Release 1.0 checks The rule report on the repaired database, the skew script on the final
                    database with its parasitics, and the scan shift check through every
-                   chain of the final netlist, run on the databases of Flow 4839894 as
-                   ``make check-rules``, ``make check-skew-final`` and
-                   ``make check-scan-final`` run them
+                   chain of the final netlist, run as ``make check-rules``,
+                   ``make check-skew-final`` and ``make check-scan-final`` run them on the
+                   layout of the Release 1.0 flow
 Bench 4839894      The sign-off command's lock, design and bench checks on the RTL of
-                   commit 4839894, and ``make check-reset`` on the same RTL
+                   commit 4839894, and ``make check-reset`` and the decoder cycle census
+                   (``make -C tb census``) on the same RTL, which release 1.0 keeps
 Sign-off 918294a   The whole sign-off run on the layout of commit 918294a
                    (``signoff run -j 8 --record``), record "Detailed routing and first
-                   sign-off of chameleon_dcmp", section Fourth run, and ``runs/signoff.csv``.
-                   It read the RTL of commit a642ee4, before the reset stages of commit
-                   4839894 and the front-end and engine changes ahead of them
+                   sign-off of chameleon_dcmp", section Fourth run, and ``runs/signoff.csv``. It read
+                   the RTL of commit a642ee4, before the reset stages of commit 4839894 and
+                   the front-end and engine changes ahead of them
 Hand-off 918294a   ``make handoff`` on the final layout of commit 918294a
-Specification      Chameleon-DCMP interface specification at commit 4839894
-Constraints        ``constraints/``, ``flow/`` and ``signoff/`` at commit 4839894
+Specification      Chameleon-DCMP interface specification at commit 4cce05a
+Constraints        ``constraints/``, ``flow/`` and ``signoff/`` at commit 4cce05a
 ================== ========================================================================
 
 Outline
@@ -57,18 +61,18 @@ corner.
 =========================== ================================ ================
 Item                        Value                            Source
 =========================== ================================ ================
-Die                         457.65 x 287.82 um, 131,721 um2  Flow 4839894
-Core                        453.33 x 283.50 um, 128,519 um2  Flow 4839894
-Core origin                 (2.16, 2.16)                     Flow 4839894
-Rows                        1,050 rows of 0.27 um            Flow 4839894
-Sites                       0.054 um                         Flow 4839894
-Starting utilization        61.0% (19,357 um2 of cells and   Flow 4839894
+Die                         457.65 x 287.82 um, 131,721 um2  Release 1.0 flow
+Core                        453.33 x 283.50 um, 128,519 um2  Release 1.0 flow
+Core origin                 (2.16, 2.16)                     Release 1.0 flow
+Rows                        1,050 rows of 0.27 um            Release 1.0 flow
+Sites                       0.054 um                         Release 1.0 flow
+Starting utilization        61.0% (19,357 um2 of cells and   Release 1.0 flow
                             59,036 um2 of macros)
 Signal layers               M2 to M7                         Constraints
 Supply layers               M1, M2, M5, M8 and M9            Constraints
-SRAM macros                 26 (16 window, 2 input buffer,   Flow 4839894
+SRAM macros                 26 (16 window, 2 input buffer,   Release 1.0 flow
                             8 reorder buffer)
-Cells after the repair      158,798 (9.6% SLVT)              Flow 4839894
+Cells after the repair      158,545 (10.9% SLVT)             Release 1.0 flow
 =========================== ================================ ================
 
 The outline is fixed in the flow's settings, so a new netlist keeps it. The chip may route
@@ -89,9 +93,9 @@ The buses are given below, with positions measured along their edge (y for the w
 east edges). The order column lists the bits from south to north where the placer kept a
 short bus in a readable order.
 
-================ ===== ===== ===== ===== ================ ========= ========= ==================
+================ ===== ===== ===== ===== ================ ========= ========= =====================
 Bus              Dir   Edge  Layer Pins  Span (um)        Bit 0     Top bit   Order, south first
-================ ===== ===== ===== ===== ================ ========= ========= ==================
+================ ===== ===== ===== ===== ================ ========= ========= =====================
 s_axis_tdata     in    west  M4    256   3.564-207.852    15.276    110.220   by placement
 s_axis_tkeep     in    west  M4    32    143.916-154.284  154.284   149.004   by placement
 s_axis_tid       in    west  M4    2     155.724-155.916  155.916   155.724   1, 0
@@ -104,9 +108,9 @@ m_axis_tuser     out   east  M4    4     255.756-257.196  257.196   256.428   1,
 m_axis_tid       out   east  M4    2     265.644-283.692  283.692   265.644   1, 0
 fab_out_data     out   east  M4    544   1.932-285.036    40.908    32.844    by placement
 scan_out         out   east  M4    18    1.836-281.292    2.604     48.492    16, 0, 17, 1 to 15
-================ ===== ===== ===== ===== ================ ========= ========= ==================
+================ ===== ===== ===== ===== ================ ========= ========= =====================
 
-Source: Flow 4839894, PINS section of the final DEF.
+Source: Release 1.0 flow, PINS section of the final DEF.
 
 The pass-through pins stand in two groups on each edge. On the west edge 339 bits of
 ``fab_in_data`` lie between 1.548 and 59.628 um, among the lower ``s_axis_tdata`` bits, and
@@ -138,8 +142,8 @@ core_clk         in    north M5    x = 209.292
 fab_clk          in    north M5    x = 228.204
 ================ ===== ===== ===== ==================
 
-Source: Flow 4839894, PINS section of the final DEF. The north pins are held within 20 um
-of the centre of the north edge (x = 228.825 um) by the pin script (Constraints).
+Source: Release 1.0 flow, PINS section of the final DEF. The north pins are held within
+20 um of the centre of the north edge (x = 228.825 um) by the pin script (Constraints).
 
 Supply
 ======
@@ -159,22 +163,25 @@ Pin shapes        88 M9 straps             89 M9 straps
 Width             1.5 um                   1.5 um
 Pitch             5.12 um                  5.12 um
 Strap centres     x = 6.77 to 452.21 um    x = 4.21 to 454.77 um
-Extent            y = 2.151 to 285.669 um  y = 1.908 to 285.669 um
+Extent            y = 2.151 to 285.669 um  y = 2.151 to 285.669 um
 ================= ======================== ========================
 
-Source: Flow 4839894, PINS section of the final DEF, and ``flow/power_grid.tcl``
+Source: Release 1.0 flow, PINS section of the final DEF, and ``flow/power_grid.tcl``
 (Constraints). Each VDD strap stands 2.56 um from its VSS neighbors, centre to centre, with
-1.06 um of space between them. The M8 straps below are 1.5 um wide and run west to east,
-centred on M6 tracks midway between reserved ones. The abstract LEF gives the 111 M8
-straps as pin shapes of their nets too (Hand-off 918294a).
+1.06 um of space between them. The M8 straps below them are 0.48 um wide and run west to
+east, 184 on each net. Each net's M8 straps are six reserved-track periods (1.536 um) apart,
+and each VDD strap stands 0.768 um from its VSS neighbors, centre to centre (Release 1.0
+flow, SPECIALNETS section of the final DEF). The abstract LEF of the 918294a layout gave its
+M8 straps as pin shapes of their nets too (Hand-off 918294a).
 
 Supply connection
 -----------------
 
 The chip must feed the block through supply bumps over it, in the pattern below, and the
-block's drop figures rest on that feed (Chameleon-DCMP plan, section Power grid and drop). The bumps stand in rows 50 um apart. Along each row VDD and VSS bumps alternate
-25 um apart, and each row starts with the other rail, so each rail has a bump every 50 um
-along its rows. Each bump has a 16 um square pad that must land on every M9 strap of its
+block's drop figures rest on that feed (Chameleon-DCMP plan, section Power grid and drop).
+The bumps stand in rows 50 um apart. Along each row VDD and VSS bumps alternate 25 um
+apart, and each row starts with the other rail, so each rail has a bump every 50 um along
+its rows. Each bump has a 16 um square pad that must land on every M9 strap of its
 own rail beneath it, about three straps a pad. The bump centres are given below.
 
 ====== ======================== ========================
@@ -203,23 +210,23 @@ The drop limit is 2% of the supply on each rail, 14 mV at 0.70 V, counted from t
 with every macro active (16 x 3 mW plus 10 x 1.5 mW). It is the block's share, and the drop
 in the chip's grid above the bumps adds to it. The figures are given below.
 
-=================================== ================ ================ ==================
+=================================== ================ ================ ===================
 Analysis                            VDD              VSS              Source
-=================================== ================ ================ ==================
-Flow's own analysis, bump feed,     2.17% (13.7 mV)  2.24% (14.1 mV)  Flow 4839894
-slow corner, 319 mW, final layout
+=================================== ================ ================ ===================
+Flow's own analysis, bump feed,     1.38% (8.7 mV)   1.57% (9.9 mV)   Release 1.0 flow
+slow corner, 324 mW, final layout
 Sign-off command, earlier uneven    0.70%            1.44%            Record "Hold repair
 bump plan, workload power at TT,                                      and supply feed of
 layout of 918294a                                                     chameleon_dcmp"
 Sign-off command, fed at every M9   0.50% (3.53 mV)  0.48% (3.39 mV)  Sign-off 918294a
 pin shape, workload power at TT
-=================================== ================ ================ ==================
+=================================== ================ ================ ===================
 
 The flow's analysis takes its own vectorless power at the slow corner and the platform's
 layer resistances, and the sign-off command takes the workload's power at the typical
 corner and the kit's resistances, so the flow's figure is the higher. The flow's figure is
-over the limit, and ``make check-drop`` fails on it. The sign-off command has not read the
-even bump plan. The macro power in both is the specification's, and the logic power is an
+within the limit, and ``make check-drop`` passes on it. No finished sign-off run has read
+the even bump plan. The macro power in both is the specification's, and the logic power is an
 estimate (section `SRAM views`_).
 
 Reserved tracks
@@ -234,9 +241,9 @@ every one of them. The table below gives their positions.
 ====== =========== =========================== ========= ===================
 Layer  Direction   Reserved track centres      Count     Source
 ====== =========== =========================== ========= ===================
-M6     horizontal  y = 0.208 + 0.256 k um      1,124     Flow 4839894
+M6     horizontal  y = 0.208 + 0.256 k um      1,124     Release 1.0 flow
                    (k = 0 to 1,123)
-M7     vertical    x = 0.208 + 0.256 k um      1,787     Flow 4839894
+M7     vertical    x = 0.208 + 0.256 k um      1,787     Release 1.0 flow
                    (k = 0 to 1,786)
 ====== =========== =========================== ========= ===================
 
@@ -270,24 +277,24 @@ within 3 ps of the skew script's on the layout of 918294a (356.9 against 358.0 p
 core_clk at SS). The skew script times only the slow and the fast corner, so the typical
 corner's mean is the sign-off run's.
 
-======== ====== ================== ================== ======= =========== ================
+======== ====== ================== ================== ======= =========== ==================
 Clock    Corner Registers (ps)     SRAM pins (ps)     Skew    Mean (ps)   Source
-======== ====== ================== ================== ======= =========== ================
-core_clk SS     336.54 to 375.94   319.96 to 356.17   55.98   345.9       Checks 4839894
+======== ====== ================== ================== ======= =========== ==================
+core_clk SS     313.80 to 346.91   301.53 to 329.46   45.37   323.6       Release 1.0 checks
 core_clk TT     not measured       not measured       n/a     269.4       Sign-off 918294a
-core_clk FF     202.22 to 235.34   198.11 to 209.90   37.24   211.8       Checks 4839894
-fab_clk  SS     299.08 to 311.26   none               12.19   305.7       Checks 4839894
+core_clk FF     187.42 to 218.86   183.40 to 216.22   35.46   199.1       Release 1.0 checks
+fab_clk  SS     308.47 to 320.64   none               12.17   313.9       Release 1.0 checks
 fab_clk  TT     not measured       none               n/a     223.2       Sign-off 918294a
-fab_clk  FF     191.87 to 205.30   none               13.44   199.1       Checks 4839894
-======== ====== ================== ================== ======= =========== ================
+fab_clk  FF     195.25 to 206.28   none               11.02   201.2       Release 1.0 checks
+======== ====== ================== ================== ======= =========== ==================
 
 The skew covers 28,450 registers and 26 SRAM clock pins on core_clk and 1,092 registers on
-fab_clk, against 60 ps. No SRAM pin is clocked after the latest register. At SS, 9 SRAM
-pins arrive before the earliest register and 17 in the early half of the register window,
-which eases hold at their inputs. The latest fab_clk sinks at SS are the two flops of the
-fabric reset synchronizer. The four clock gates are not counted, since each sits in the
-tree ahead of the flops that it clocks. Their clock pins see 77.2 and 110.8 ps (decoder
-gates) and 252.0 and 263.4 ps (CRC lane gates) at SS (Checks 4839894). The largest clock
+fab_clk, against 60 ps. No SRAM pin is clocked after the latest register. At SS, 7 SRAM
+pins arrive before the earliest register and 19 in the early half of the register window,
+which eases hold at their inputs. The latest fab_clk sinks at SS are stage 2 flops of the
+pass-through bus at the east edge. The four clock gates are not counted, since each sits in
+the tree ahead of the flops that it clocks. Their clock pins see 71.7 and 72.6 ps (decoder
+gates) and 231.5 and 235.7 ps (CRC lane gates) at SS (Release 1.0 checks). The largest clock
 slew at a register is 31.2 ps at TT (Sign-off 918294a).
 
 Port budgets and timing model
@@ -414,10 +421,10 @@ on, and its ``reset`` run passes (Bench 4839894).
 
 The path from each reset pin to its synchronizer must settle within 900 ps, without the
 clock's latency, and has no hold relation to either clock (Constraints). The worst such
-path has +855.4 ps of slack in functional mode at SS (Flow 4839894). In ``scan_mode`` the
-synchronizers and the 14 stages are bypassed, so that the tester drives the resets
-directly. The bypassed path from ``core_rst_n`` then has +212.4 ps of slack at SS against
-the same 900 ps, at a front-end state flop of decoder 1 (Flow 4839894).
+path has +853.6 ps of slack in functional mode at SS (Release 1.0 flow). In ``scan_mode``
+the synchronizers and the 14 stages are bypassed, so that the tester drives the resets
+directly. The bypassed path from ``core_rst_n`` then has +169.9 ps of slack at SS against
+the same 900 ps, at a register of the parser (Release 1.0 flow).
 
 Scan
 ====
@@ -426,37 +433,37 @@ Every flop but the four synchronizer stages is a mux-D scan flop, the 14 core re
 included. The chains never mix clocks, are stitched by location after global placement,
 and are reordered by clock leaf after the clock tree. The table below gives them.
 
-=========== ========== ========================= ===================== ============= ==============
+=========== ========== ========================= ===================== ============= ==================
 Chains      Clock      Ports                     Flops per chain       Polarity      Source
-=========== ========== ========================= ===================== ============= ==============
-0 to 15     core_clk   ``scan_in[i]`` to         1,778                 not inverting Checks 4839894
+=========== ========== ========================= ===================== ============= ==================
+0 to 15     core_clk   ``scan_in[i]`` to         1,778                 not inverting Release 1.0 checks
                        ``scan_out[i]``
-16, 17      fab_clk    ``scan_in[i]`` to         545                   inverting     Checks 4839894
+16, 17      fab_clk    ``scan_in[i]`` to         545                   inverting     Release 1.0 checks
                        ``scan_out[i]``
-=========== ========== ========================= ===================== ============= ==============
+=========== ========== ========================= ===================== ============= ==================
 
 The 18 chains hold all 29,538 scan flops. The scan shift check shifted 2,100 bits through
 every chain of the final netlist and got them back in order, 19 of 19 items passed
-(Checks 4839894). A full load of the longest chain takes 1,778 shift cycles, 17.78 us at
+(Release 1.0 checks). A full load of the longest chain takes 1,778 shift cycles, 17.78 us at
 100 MHz.
 
 In functional operation ``scan_en`` and ``scan_mode`` must be 0. In shift both are 1 and
 both clocks run at the tester's 10 ns, with every other port 2,500 ps outside (section
-`Port budgets`_). Shift mode has +212.4 ps of setup slack at SS, on the reset bypass of
-section `Resets`_, and +12.2 ps of hold slack at FF (Flow 4839894). Sign-off holds both
+`Port budgets`_). Shift mode has +169.9 ps of setup slack at SS, on the reset bypass of
+section `Resets`_, and +12.2 ps of hold slack at FF (Release 1.0 flow). Sign-off holds both
 test inputs constant in each mode, so the change of ``scan_en`` and ``scan_mode`` between
 shift and capture is timed by a mode of the flow's own, in which both inputs are free and
 arrive 2,500 ps after the mean clock arrival. Each path from them to a register or clock
 gate must then settle within one tester cycle. The table below gives the result.
 
-=========== =================================================== ============ ==============
+=========== =================================================== ============ ================
 Input       Worst endpoint                                      Slack, SS    Source
-=========== =================================================== ============ ==============
-scan_en     A core_clk endpoint through the input's buffer tree +6,814.9 ps  Flow 4839894
+=========== =================================================== ============ ================
+scan_en     A core_clk endpoint through the input's buffer tree +6,697.7 ps  Release 1.0 flow
             (the stage report gives the slack only)
-scan_mode   Enable of decoder 1's clock gate, through the       +6,557.9 ps  Flow 4839894
-            bypass of its reset stage, 573.5 ps after the pin
-=========== =================================================== ============ ==============
+scan_mode   Enable of decoder 1's clock gate, through the       +6,575.9 ps  Release 1.0 flow
+            bypass of its reset stage, 563.7 ps after the pin
+=========== =================================================== ============ ================
 
 No mode times capture with ``scan_mode`` at 1 and ``scan_en`` at 0. The functional mode
 times the same data paths at 900 ps.
@@ -472,15 +479,15 @@ timing are given below.
 ============================== ========================================== ==================
 Item                           Value                                      Source
 ============================== ========================================== ==================
-Stage 1 (545 flops)            cell origins x = 2.32 to 5.24 um, along    Flow 4839894
+Stage 1 (545 flops)            cell origins x = 2.43 to 5.51 um, along    Release 1.0 flow
                                the west edge
-Stage 2 (545 flops)            cell origins x = 450.25 to 453.76 um,      Flow 4839894
+Stage 2 (545 flops)            cell origins x = 450.58 to 453.82 um,      Release 1.0 flow
                                along the east edge
 Input and output budget        500 ps each                                Constraints
-fab_clk setup slack, func, SS  +196.8 ps after the repair                 Flow 4839894
+fab_clk setup slack, func, SS  +144.1 ps after the repair                 Release 1.0 flow
 Output setup slack, SS         +262.2 ps                                  Sign-off 918294a
 Output hold slack, FF          +47.2 ps                                   Sign-off 918294a
-Skew over the 1,092 fab_clk    12.19 ps SS, 13.44 ps FF                   Checks 4839894
+Skew over the 1,092 fab_clk    12.17 ps SS, 11.02 ps FF                   Release 1.0 checks
 registers
 ============================== ========================================== ==================
 
@@ -507,7 +514,7 @@ Of it, leakage       3.7          Sign-off 918294a
 ==================== ============ ==================
 
 The workload takes 24.2 uJ in all (Sign-off 918294a). The flow's own vectorless estimate
-at the slow corner, which its drop analysis uses, is 319 mW (Flow 4839894).
+at the slow corner, which its drop analysis uses, is 324 mW (Release 1.0 flow).
 
 Rule report
 ===========
@@ -515,18 +522,18 @@ Rule report
 The rule report on the routed database gives the figures below against the chip's
 manufacturability rules.
 
-============================= ================== ===================================== ==============
+============================= ================== ===================================== ==================
 Rule                          Goal               Measured                              Source
-============================= ================== ===================================== ==============
-Reserved M6 and M7 tracks     0 violations       0 shapes on 1,124 M6 and 1,787 M7     Checks 4839894
+============================= ================== ===================================== ==================
+Reserved M6 and M7 tracks     0 violations       0 shapes on 1,124 M6 and 1,787 M7     Release 1.0 checks
                                                  reserved tracks
-Cell padding                  0 violations       0 beside 89,069 padded cells          Checks 4839894
-Clock trunk on M6 and M7      at least 95%       98.32% of 14,145 um                   Checks 4839894
-============================= ================== ===================================== ==============
+Cell padding                  0 violations       0 beside 89,040 padded cells          Release 1.0 checks
+Clock trunk on M6 and M7      at least 95%       98.62% of 13,820 um                   Release 1.0 checks
+============================= ================== ===================================== ==================
 
-The report read 443,849 M6 and 256,036 M7 shapes of 165,492 routed nets. The padded cells
+The report read 640,864 M6 and 464,377 M7 shapes of 165,238 routed nets. The padded cells
 are those of the 182 masters with five or more signal pins. The trunk is the clock network
-above the nets that reach a clock pin directly, 259 nets, and the rest of its length is
+above the nets that reach a clock pin directly, 208 nets, and the rest of its length is
 pin access on M2 to M5.
 
 SRAM views
@@ -548,32 +555,34 @@ estimates.
 Open items
 ==========
 
-The items below are open in ``signoff/pending``, in the README or in the reports of the
-present layout. Each holds back sign-off or qualifies a figure of this datasheet.
+The first two items below are the rows of ``signoff/pending``, the misses that hold back
+sign-off, and the third is the sign-off of the release layout. The others qualify figures of
+this datasheet.
 
-============================== ==================================================== ================
+============================== ==================================================== ==================
 Item                           Figure                                               Source
-============================== ==================================================== ================
-Throughput on the workload     12.888 output bytes a cycle against 28. Two          Bench 4839894
-                               decoders of 6.7 bytes a tag at one tag a cycle
-Size                           131,421 synthesized cells and 26 SRAMs against       Flow 4839894
-                               about 85,000 cells and 44 SRAMs
-Setup after the clock tree     -3.0 ps with placement parasitics (1 endpoint, a     Flow 4839894
-                               front-end credit register of decoder 1),
-                               +13.4 ps extracted after the repair. The row is
-                               not in ``signoff/pending``
-Global routing overflow        12 gcell edges over the adjusted capacity by one     Flow 4839894
-                               track each, all with free tracks. Detailed routing
-                               and the repair end with 0 violations
-Hold buffers                   6,519 in the final database (3,618 from the clock    Flow 4839894
-                               tree stage, 1,995 from global routing, 906 from the
+============================== ==================================================== ==================
+Throughput on the workload     12.888 output bytes a cycle against 28. At one tag a Bench 4839894
+                               cycle and 6.72 bytes a tag two decoders are bound to
+                               13.4, and the census counts 4.7% of decoder cycles
+                               lost against the plan's 2.5% budget, 3.39% of them
+                               in waits for a window bank that a row write holds
+Global routing overflow        39 gcell edges over the adjusted capacity by 40      Release 1.0 flow
+                               tracks in all, each with free tracks, where the via
+                               stacks of the M8 straps take M6 and M7 tracks.
+                               Detailed routing and the repair end with 0
+                               violations
+Sign-off of the release        No finished whole sign-off run has read the layout   Sign-off 918294a
+                               of release 1.0. The last one, on the layout of
+                               918294a, gave the verdict OPEN (SIGNOFF OPEN
+                               chameleon_dcmp, not signed off, 27 checks passed,
+                               goals open), and the sign-off figures of this
+                               datasheet are its own
+Size                           131,421 synthesized cells and 26 SRAMs against about Release 1.0 flow
+                               85,000 cells and 44 SRAMs
+Hold buffers                   6,480 in the final database (3,995 from the clock    Release 1.0 flow
+                               tree stage, 1,562 from global routing, 923 from the
                                repair)
-Static drop                    2.17% VDD and 2.24% VSS by the flow's own analysis   Flow 4839894
-                               against 2%. The sign-off command has not read the
-                               bump feed of section `Supply connection`_
 Liberty model                  Checked on the views of the 918294a layout only      Hand-off 918294a
                                (largest gap 1.83 ps)
-Sign-off of the present layout No whole sign-off run has read the layout of         Sign-off 918294a
-                               4839894. The sign-off figures of this datasheet are
-                               those of 918294a
-============================== ==================================================== ================
+============================== ==================================================== ==================
