@@ -15,40 +15,39 @@ order, each with an error flag and cause, on a 256-bit AXI4-Stream at its east e
 the fabric clock. The block is one flat level, ``chameleon_dcmp``, on ASAP7 with 26 SRAM
 macros, and its port behavior is given in the Chameleon-DCMP interface specification.
 
-The block is not signed off. Its list of misses in ``signoff/pending`` holds the throughput
-goal and the global routing overflow, and no finished whole sign-off run has read the
-layout of release 1.0. The last one, on the layout of commit 918294a, ended with the verdict
-OPEN, with every check passed but the throughput goal (section `Open items`_).
+The block is not signed off. The whole sign-off run on the layout of release 1.0 ended
+with the verdict SIGNOFF OPEN, in which 27 checks passed and only the throughput goal is
+open (12.888 bytes a cycle against 28). That goal is listed in ``signoff/pending``, together
+with the global routing overflow of the flow (section `Open items`_).
 
 Each figure in this datasheet is marked with one of the sources below. The layout figures
 are those of the flow of release 1.0. The figures that only the sign-off command measures
-come from its last finished whole run, on the layout of commit 918294a, and the hand-off
-checks from the views of that layout.
+come from its whole run on the same layout, and the hand-off checks from the views of that
+layout.
 
-================== ========================================================================
-Source             Run
-================== ========================================================================
-Release 1.0 flow   The flow of release 1.0 (commit 4cce05a) on 8 threads in a clean clone,
-                   from the RTL to the final DEF and GDS, with the timing reports of its
-                   stages and its own static drop analysis. Its final DEF is that of the
-                   flow run of commit f3ecd0e
-Release 1.0 checks The rule report on the repaired database, the skew script on the final
-                   database with its parasitics, and the scan shift check through every
-                   chain of the final netlist, run as ``make check-rules``,
-                   ``make check-skew-final`` and ``make check-scan-final`` run them on the
-                   layout of the Release 1.0 flow
-Bench 4839894      The sign-off command's lock, design and bench checks on the RTL of
-                   commit 4839894, and ``make check-reset`` and the decoder cycle census
-                   (``make -C tb census``) on the same RTL, which release 1.0 keeps
-Sign-off 918294a   The whole sign-off run on the layout of commit 918294a
-                   (``signoff run -j 8 --record``), record "Detailed routing and first
-                   sign-off of chameleon_dcmp", section Fourth run, and ``runs/signoff.csv``. It read
-                   the RTL of commit a642ee4, before the reset stages of commit 4839894 and
-                   the front-end and engine changes ahead of them
-Hand-off 918294a   ``make handoff`` on the final layout of commit 918294a
-Specification      Chameleon-DCMP interface specification at commit 4cce05a
-Constraints        ``constraints/``, ``flow/`` and ``signoff/`` at commit 4cce05a
-================== ========================================================================
+==================== ========================================================================
+Source               Run
+==================== ========================================================================
+Release 1.0 flow     The flow of release 1.0 (commit 4cce05a) on 8 threads in a clean clone,
+                     from the RTL to the final DEF and GDS, with the timing reports of its
+                     stages and its own static drop analysis. Its final DEF is that of the
+                     flow run of commit f3ecd0e
+Release 1.0 checks   The rule report on the repaired database, the skew script on the final
+                     database with its parasitics, and the scan shift check through every
+                     chain of the final netlist, run as ``make check-rules``,
+                     ``make check-skew-final`` and ``make check-scan-final`` run them on the
+                     layout of the Release 1.0 flow
+Bench 4839894        The sign-off command's lock, design and bench checks on the RTL of
+                     commit 4839894, and ``make check-reset`` and the decoder cycle census
+                     (``make -C tb census``) on the same RTL, which release 1.0 keeps
+Release 1.0 sign-off The whole sign-off run on the layout of release 1.0 (commit 4cce05a),
+                     ``signoff run -j 8 --record`` as ``make signoff`` runs it, record
+                     "Release 1.0 of chameleon_dcmp", and ``runs/signoff.csv``. It read the
+                     RTL of commit 4839894
+Release 1.0 hand-off ``make handoff`` on the final layout of release 1.0 (commit 4cce05a)
+Specification        Chameleon-DCMP interface specification at commit 4cce05a
+Constraints          ``constraints/``, ``flow/`` and ``signoff/`` at commit 4cce05a
+==================== ========================================================================
 
 Outline
 =======
@@ -171,8 +170,9 @@ Source: Release 1.0 flow, PINS section of the final DEF, and ``flow/power_grid.t
 1.06 um of space between them. The M8 straps below them are 0.48 um wide and run west to
 east, 184 on each net. Each net's M8 straps are six reserved-track periods (1.536 um) apart,
 and each VDD strap stands 0.768 um from its VSS neighbors, centre to centre (Release 1.0
-flow, SPECIALNETS section of the final DEF). The abstract LEF of the 918294a layout gave its
-M8 straps as pin shapes of their nets too (Hand-off 918294a).
+flow, SPECIALNETS section of the final DEF). The abstract LEF gives the M8 straps as pin
+shapes of their nets too, so it holds 368 M8 and 177 M9 supply pin shapes (Release 1.0
+hand-off).
 
 Supply connection
 -----------------
@@ -210,24 +210,22 @@ The drop limit is 2% of the supply on each rail, 14 mV at 0.70 V, counted from t
 with every macro active (16 x 3 mW plus 10 x 1.5 mW). It is the block's share, and the drop
 in the chip's grid above the bumps adds to it. The figures are given below.
 
-=================================== ================ ================ ===================
+=================================== ================ ================ ====================
 Analysis                            VDD              VSS              Source
-=================================== ================ ================ ===================
+=================================== ================ ================ ====================
 Flow's own analysis, bump feed,     1.38% (8.7 mV)   1.57% (9.9 mV)   Release 1.0 flow
-slow corner, 324 mW, final layout
-Sign-off command, earlier uneven    0.70%            1.44%            Record "Hold repair
-bump plan, workload power at TT,                                      and supply feed of
-layout of 918294a                                                     chameleon_dcmp"
-Sign-off command, fed at every M9   0.50% (3.53 mV)  0.48% (3.39 mV)  Sign-off 918294a
-pin shape, workload power at TT
-=================================== ================ ================ ===================
+slow corner, 324 mW
+Sign-off command, bump feed at 504  0.566% (3.96 mV) 0.599% (4.20 mV) Release 1.0 sign-off
+and 513 points, workload power
+at TT
+=================================== ================ ================ ====================
 
 The flow's analysis takes its own vectorless power at the slow corner and the platform's
 layer resistances, and the sign-off command takes the workload's power at the typical
 corner and the kit's resistances, so the flow's figure is the higher. The flow's figure is
-within the limit, and ``make check-drop`` passes on it. No finished sign-off run has read
-the even bump plan. The macro power in both is the specification's, and the logic power is an
-estimate (section `SRAM views`_).
+within the limit, and ``make check-drop`` passes on it. The macro power in both is the
+specification's, and the logic power is an estimate, so both figures are estimates (section
+`SRAM views`_).
 
 Reserved tracks
 ===============
@@ -249,9 +247,9 @@ M7     vertical    x = 0.208 + 0.256 k um      1,787     Release 1.0 flow
 
 The positions follow from the DEF's track grid (M6 and M7 tracks every 0.064 um from
 0.016 um). The abstract LEF leaves exactly these tracks open over the whole block and
-obstructs all other M6 and M7 tracks, which its own check found on the views of the
-918294a layout (Hand-off 918294a). The rule report of section `Rule report`_ finds 0
-shapes on them.
+obstructs all other M6 and M7 tracks, as the hand-off rule report finds
+(``rules.abstract_tracks``, Release 1.0 hand-off). The rule report of section
+`Rule report`_ finds 0 shapes on them.
 
 Clocks
 ======
@@ -272,21 +270,21 @@ both       shift 10,000 ps  27 ps setup, 8 hold  scan chains                Cons
 The insertion delay and skew at each corner are given below. The ranges are the arrivals
 at the registers and at the SRAM clock pins, midway between the derated early and late
 arrival, from the skew script over every sink. The mean is that of the registers. The port
-budgets count from the sign-off command's own mean arrival at the registers, which was
-within 3 ps of the skew script's on the layout of 918294a (356.9 against 358.0 ps on
-core_clk at SS). The skew script times only the slow and the fast corner, so the typical
-corner's mean is the sign-off run's.
+budgets count from the sign-off command's own mean arrival at the registers, which is
+within 3 ps of the skew script's at SS and FF (325.0 against 323.6 ps on core_clk at SS).
+The skew script times only the slow and the fast corner, so the typical corner's mean is
+the sign-off run's.
 
-======== ====== ================== ================== ======= =========== ==================
+======== ====== ================== ================== ======= =========== ====================
 Clock    Corner Registers (ps)     SRAM pins (ps)     Skew    Mean (ps)   Source
-======== ====== ================== ================== ======= =========== ==================
+======== ====== ================== ================== ======= =========== ====================
 core_clk SS     313.80 to 346.91   301.53 to 329.46   45.37   323.6       Release 1.0 checks
-core_clk TT     not measured       not measured       n/a     269.4       Sign-off 918294a
+core_clk TT     not measured       not measured       n/a     245.2       Release 1.0 sign-off
 core_clk FF     187.42 to 218.86   183.40 to 216.22   35.46   199.1       Release 1.0 checks
 fab_clk  SS     308.47 to 320.64   none               12.17   313.9       Release 1.0 checks
-fab_clk  TT     not measured       none               n/a     223.2       Sign-off 918294a
+fab_clk  TT     not measured       none               n/a     245.1       Release 1.0 sign-off
 fab_clk  FF     195.25 to 206.28   none               11.02   201.2       Release 1.0 checks
-======== ====== ================== ================== ======= =========== ==================
+======== ====== ================== ================== ======= =========== ====================
 
 The skew covers 28,450 registers and 26 SRAM clock pins on core_clk and 1,092 registers on
 fab_clk, against 60 ps. No SRAM pin is clocked after the latest register. At SS, 7 SRAM
@@ -295,7 +293,23 @@ which eases hold at their inputs. The latest fab_clk sinks at SS are stage 2 flo
 pass-through bus at the east edge. The four clock gates are not counted, since each sits in
 the tree ahead of the flops that it clocks. Their clock pins see 71.7 and 72.6 ps (decoder
 gates) and 231.5 and 235.7 ps (CRC lane gates) at SS (Release 1.0 checks). The largest clock
-slew at a register is 31.2 ps at TT (Sign-off 918294a).
+slew at a register is 34.5 ps at TT, against 60 ps (Release 1.0 sign-off).
+
+The sign-off run timed both modes at the three corners with the final extraction and 5%
+OCV. Its worst slacks are given below. The hold slack at FF ends at a data input of a
+window macro, and the setup slacks of functional mode at TT and FF start at a read output
+of one, so these rest on the SRAMs' typical views and are estimates (section `SRAM views`_).
+
+====== ====== ============ ============ ====================
+Mode   Corner Setup (ps)   Hold (ps)    Source
+====== ====== ============ ============ ====================
+func   SS     +26.7        +27.1        Release 1.0 sign-off
+func   TT     +192.2       +18.1        Release 1.0 sign-off
+func   FF     +224.5       +6.3         Release 1.0 sign-off
+shift  SS     +181.6       +27.1        Release 1.0 sign-off
+shift  TT     +371.2       +18.1        Release 1.0 sign-off
+shift  FF     +476.6       +6.3         Release 1.0 sign-off
+====== ====== ============ ============ ====================
 
 Port budgets and timing model
 =============================
@@ -326,20 +340,20 @@ Source: Constraints (``constraints/func.sdc``, ``constraints/shift.sdc``). The r
 test inputs are constrained apart (sections `Resets`_ and `Scan`_).
 
 The sign-off run measured the port side of these budgets as given below. A port register's
-offset is its clock arrival less the mean arrival, against a limit of 45 ps on the 638 port
+offset is its clock arrival less the mean arrival, against a limit of 45 ps on the 637 port
 registers of core_clk and 50 ps on the 1,090 of fab_clk.
 
-================================= ========================================== ==================
+================================= ========================================== ====================
 Figure                            Value                                      Source
-================================= ========================================== ==================
-Port register offset, core_clk    9.3 ps SS, 13.5 ps TT, 17.1 ps FF          Sign-off 918294a
-Port register offset, fab_clk     9.4 ps SS, 7.8 ps TT, 6.4 ps FF            Sign-off 918294a
-Worst output setup slack, func    +262.2 ps SS (``fab_out_data[49]``)        Sign-off 918294a
-Worst output hold slack, func     +87.5 ps SS, +47.2 ps FF, both at          Sign-off 918294a
-                                  ``fab_out_data[534]``
-Worst setup slack, func, TT, FF   +181.3 ps and +231.5 ps, both from         Sign-off 918294a
-                                  ``m_axis_tready``
-================================= ========================================== ==================
+================================= ========================================== ====================
+Port register offset, core_clk    28.7 ps SS, 24.6 ps TT, 20.9 ps FF         Release 1.0 sign-off
+Port register offset, fab_clk     8.3 ps SS, 8.2 ps TT, 9.1 ps FF            Release 1.0 sign-off
+Worst output setup slack, func    +185.2 ps SS, +298.3 ps TT, both at        Release 1.0 sign-off
+                                  ``scan_out[1]``, and +336.9 ps FF at
+                                  ``fab_out_data[247]``
+Worst output hold slack, func     +93.5 ps SS, +64.1 ps TT, +44.7 ps FF, all Release 1.0 sign-off
+                                  at ``scan_out[4]``
+================================= ========================================== ====================
 
 Liberty timing model
 --------------------
@@ -359,19 +373,19 @@ scan enable's arcs for the chip's shift mode.
 undriven and again with 30 ps of slew at every input and 5 fF at every output, and compares
 every setup, hold and output arc of the model with it. Every arc must agree within 2 ps or
 2%, whichever is larger, and an arc beyond that, an arc without a counterpart, or one not
-compared fails the check. The table below gives the model files and the checks, which have
-not been run on the present layout.
+compared fails the check. The table below gives the model files and their checks. Each
+largest gap is on the driven fall setup arc of ``fab_in_data[533]`` to fab_clk.
 
-==================================== ================================================ ================
+==================================== ================================================ ====================
 Corner and model                     Check                                            Source
-==================================== ================================================ ================
-``chameleon_dcmp_slow.lib`` (SS)     13,792 compared arcs within 2 ps or 2%, at most  Hand-off 918294a
-                                     1.83 ps apart (``s_axis_tdata[249]`` setup)
-``chameleon_dcmp_typical.lib`` (TT)  13,792 compared arcs within 2 ps or 2%, at most  Hand-off 918294a
-                                     1.74 ps apart (``s_axis_tdata[249]`` setup)
-``chameleon_dcmp_fast.lib`` (FF)     13,792 compared arcs within 2 ps or 2%, at most  Hand-off 918294a
-                                     1.64 ps apart (``s_axis_tdata[249]`` setup)
-==================================== ================================================ ================
+==================================== ================================================ ====================
+``chameleon_dcmp_slow.lib`` (SS)     13,792 compared arcs within 2 ps or 2%, at most  Release 1.0 hand-off
+                                     1.46 ps apart
+``chameleon_dcmp_typical.lib`` (TT)  13,792 compared arcs within 2 ps or 2%, at most  Release 1.0 hand-off
+                                     1.43 ps apart
+``chameleon_dcmp_fast.lib`` (FF)     13,792 compared arcs within 2 ps or 2%, at most  Release 1.0 hand-off
+                                     1.38 ps apart
+==================================== ================================================ ====================
 
 Each model has 860 input and 864 output pins and 6,896 arcs. The check compares each arc
 twice, undriven and driven, so its 13,792 compared arcs are 3,440 of setup, 3,440 of hold
@@ -476,20 +490,22 @@ two fab_clk cycles later, as the chip's timing assumes. The data stages are not 
 ``fab_out_data`` is not defined while ``fab_out_valid`` is low. The two stages and their
 timing are given below.
 
-============================== ========================================== ==================
+============================== ========================================== ====================
 Item                           Value                                      Source
-============================== ========================================== ==================
+============================== ========================================== ====================
 Stage 1 (545 flops)            cell origins x = 2.43 to 5.51 um, along    Release 1.0 flow
                                the west edge
 Stage 2 (545 flops)            cell origins x = 450.58 to 453.82 um,      Release 1.0 flow
                                along the east edge
 Input and output budget        500 ps each                                Constraints
 fab_clk setup slack, func, SS  +144.1 ps after the repair                 Release 1.0 flow
-Output setup slack, SS         +262.2 ps                                  Sign-off 918294a
-Output hold slack, FF          +47.2 ps                                   Sign-off 918294a
+Output setup slack, SS         at least +185.2 ps, the block's worst      Release 1.0 sign-off
+                               output
+Output hold slack, FF          at least +44.7 ps, the block's worst       Release 1.0 sign-off
+                               output
 Skew over the 1,092 fab_clk    12.17 ps SS, 11.02 ps FF                   Release 1.0 checks
 registers
-============================== ========================================== ==================
+============================== ========================================== ====================
 
 The path from stage 1 to stage 2 crosses the whole core in one fabric cycle.
 
@@ -502,18 +518,18 @@ since the SRAMs have typical-only views and their power is only what those views
 specification's limits state, and the activity comes from a simulation without cell
 delays, which leaves out glitches.
 
-==================== ============ ==================
+==================== ============ ====================
 Group                Power (mW)   Source
-==================== ============ ==================
-SRAM macros          138.5        Sign-off 918294a
-Sequential cells     41.9         Sign-off 918294a
-Combinational cells  33.4         Sign-off 918294a
-Clock tree           17.1         Sign-off 918294a
-Total                230.9        Sign-off 918294a
-Of it, leakage       3.7          Sign-off 918294a
-==================== ============ ==================
+==================== ============ ====================
+SRAM macros          138.7        Release 1.0 sign-off
+Sequential cells     42.5         Release 1.0 sign-off
+Combinational cells  32.2         Release 1.0 sign-off
+Clock tree           17.6         Release 1.0 sign-off
+Total                231.0        Release 1.0 sign-off
+Of it, leakage       3.7          Release 1.0 sign-off
+==================== ============ ====================
 
-The workload takes 24.2 uJ in all (Sign-off 918294a). The flow's own vectorless estimate
+The workload takes 24.2 uJ in all (Release 1.0 sign-off). The flow's own vectorless estimate
 at the slow corner, which its drop analysis uses, is 324 mW (Release 1.0 flow).
 
 Rule report
@@ -546,7 +562,9 @@ estimates.
 
 - Every setup and hold slack of a path that starts or ends at an SRAM pin, and so the
   block's worst slacks wherever such a path sets them. The worst hold slack of the sign-off
-  run at FF, +11.2 ps, ends at a data input of a window macro (Sign-off 918294a).
+  run, +6.3 ps at FF, ends at a data input of a window macro (``wd_in[98]``), and the worst
+  setup slacks of functional mode at TT and FF start at a read output of one (Release 1.0
+  sign-off).
 - The arrival and skew figures of the 26 SRAM clock pins (section `Clocks`_).
 - The SRAM power and the total power (section `Power`_), and the static drop that rests on
   them (section `Static drop`_).
@@ -559,9 +577,9 @@ The first two items below are the rows of ``signoff/pending``, the misses that h
 sign-off, and the third is the sign-off of the release layout. The others qualify figures of
 this datasheet.
 
-============================== ==================================================== ==================
+============================== ==================================================== ====================
 Item                           Figure                                               Source
-============================== ==================================================== ==================
+============================== ==================================================== ====================
 Throughput on the workload     12.888 output bytes a cycle against 28. At one tag a Bench 4839894
                                cycle and 6.72 bytes a tag two decoders are bound to
                                13.4, and the census counts 4.7% of decoder cycles
@@ -572,17 +590,19 @@ Global routing overflow        39 gcell edges over the adjusted capacity by 40  
                                stacks of the M8 straps take M6 and M7 tracks.
                                Detailed routing and the repair end with 0
                                violations
-Sign-off of the release        No finished whole sign-off run has read the layout   Sign-off 918294a
-                               of release 1.0. The last one, on the layout of
-                               918294a, gave the verdict OPEN (SIGNOFF OPEN
-                               chameleon_dcmp, not signed off, 27 checks passed,
-                               goals open), and the sign-off figures of this
-                               datasheet are its own
-Size                           131,421 synthesized cells and 26 SRAMs against about Release 1.0 flow
-                               85,000 cells and 44 SRAMs
+Sign-off of the release        Not signed off. The whole run on the layout of       Release 1.0 sign-off
+                               release 1.0 gave SIGNOFF OPEN, with 27 checks passed
+                               and only the throughput goal open (12.888 bytes a
+                               cycle against 28, listed). The run with
+                               ``--release`` was started after it and had not ended
+                               when this datasheet was written
+Size                           131,395 synthesized cells (130,735 logic cells,      Release 1.0 sign-off
+                               buffers and ties aside, and 29,542 registers) and 26
+                               SRAMs against about 85,000 cells and 44 SRAMs
+DRC coverage                   0 violations on 267 of the die's 1,334 windows.      Release 1.0 sign-off
+                               301,621 markers in 13 rules that stock blocks break
+                               too are not judged
 Hold buffers                   6,480 in the final database (3,995 from the clock    Release 1.0 flow
                                tree stage, 1,562 from global routing, 923 from the
                                repair)
-Liberty model                  Checked on the views of the 918294a layout only      Hand-off 918294a
-                               (largest gap 1.83 ps)
-============================== ==================================================== ==================
+============================== ==================================================== ====================
