@@ -61,13 +61,12 @@ S4    Two window copies in a row lose a cycle      medium   The engine keeps its
 Status
 ======
 
-The status is that of the RTL frozen at commit a642ee4 and of the layout built from it at
-commit 918294a, except row R4, whose fix changed at commit 4839894 and which gives both.
-Most of the evidence comes from the whole sign-off run of that layout (``signoff run
-signoff/chameleon_dcmp.toml -j 8 --record``, verdict SIGNOFF OPEN), which is called the
-sign-off run below. Its figures are in ``runs/signoff.csv`` and in the record
-"Detailed routing and first sign-off of chameleon_dcmp", section Fourth run. In that run
-the bench passed 16 of 16 items, all twelve runs on the RTL, and the netlist simulations
+The status is that of release 1.0, commit 4cce05a, whose RTL is frozen at commit 4839894.
+Most of the evidence comes from its whole sign-off run (``make signoff``, which runs
+``signoff run signoff/chameleon_dcmp.toml -j 8 --record``, verdict SIGNOFF OPEN), which is
+called the sign-off run below. Its figures are in ``runs/signoff.csv`` and in the record
+"Release 1.0 of chameleon_dcmp". In that run the bench passed 16 of 16 items, all its runs
+on the RTL, and the netlist simulations
 passed 24 of 24, each run on the synthesized and the final netlist from three random
 starts and from all ones. "passes" means that the named test ran and passed, "done" that
 the named run was made, "partly" that one part of the test is met and another is open,
@@ -81,11 +80,12 @@ No.   Status   Evidence
 R1    passes   Bench run ``contexts`` passes in the sign-off run, on the RTL and on both
                netlists. The dispatch model passes in its runs ``plan`` (10,355,543 states) and
                ``plan_two_in_flight`` (Chameleon-DCMP model check, section Results).
-R2    open     The workload gives 12.882 output bytes a cycle against 28 in the sign-off run's
+R2    open     The workload gives 12.888 output bytes a cycle against 28 in the sign-off run's
                goals check, the one check that stays open (``signoff/pending``). The model
                counts 6.72 output bytes a tag on the fixed workload (Chameleon-DCMP workload,
-               section Decoder counts), so one tag a cycle cannot give 7 bytes a cycle per
-               decoder, and the delivered block has two decoders.
+               section Decoder counts), so two decoders at one tag a cycle are bound to 13.4.
+               The decoder cycle census counts 4.7% of cycles lost against a 2.5% budget,
+               3.39% of them window-bank waits (record "Closure runs of chameleon_dcmp").
 R3    passes   Bench run ``history`` (every offset from 1 to 200 with every length from 4 to
                64, CRC compare off) passes in the sign-off run. The read-bound assertions stand
                in ``rtl/dcmp_copy_engine.sv`` with N at 48 bytes (Chameleon-DCMP plan, section
@@ -94,28 +94,24 @@ R4    passes   Since commit 4839894 each clock gate's enable takes the core rese
                registered stage of its own, one of the 14 stages of the core reset
                (Chameleon-DCMP plan, section Clocks, resets and test). On that RTL
                ``make check-reset`` passes 17 of 17 items, with the core outputs low from
-               the fourth edge of the reset, and bench run ``reset`` passes in a run of lock,
-               design and bench. The sign-off run read the RTL of a642ee4, before the
-               stages, on which the check also passed 17 of 17 and bench run ``reset``
-               passed on the RTL and on the netlists from random and all-ones starts. No
-               netlist with the stages has been simulated by a sign-off run. The four-state
-               check runs on the RTL only, where an unknown reset takes the else branch, so
-               a four-state run of the netlist would be stricter. It has not been made.
+               the fourth edge of the reset, and bench run ``reset`` passes in the sign-off
+               run on the RTL and on the netlists from random and all-ones starts. The
+               four-state check runs on the RTL only, where an unknown reset takes the else
+               branch, so a four-state run of the netlist would be stricter. It has not been
+               made. No bench run drives ``scan_mode``, so the stages' scan bypass is not
+               simulated (``tb/README.rst``, Weaknesses).
 R5    passes   Bench run ``config`` passes in the sign-off run. It sends the masks 0x4, 0x8 and
                0xc, which name only absent decoders at two decoders, and the zero mask.
-R6    passes   Sixteen core chains of 1,771 or 1,772 flops and two fabric chains of 545 hold
-               the 29,430 scan flops. ``make check-scan-final`` passed 19 of 19 items on the
-               final netlist of the fourth flow run at a642ee4. It has not been run on the
-               database of 918294a. The scan items of ``make check-floorplan`` passed, with
-               36 of 36 items, on an earlier placement, and no report of the 918294a placement
-               was kept. The sign-off run gives shift mode +228.5 ps of setup slack at SS and
-               +11.2 ps of hold at FF.
+R6    passes   Sixteen core chains of 1,778 flops and two fabric chains of 545 hold the 29,538
+               scan flops. ``make check-scan-final`` passed 19 of 19 items on the final
+               netlist of release 1.0, and ``make check-floorplan`` 37 of 37 on its
+               placement. The sign-off run gives shift mode +181.6 ps of setup slack at SS
+               and +6.3 ps of hold at FF.
 R7    done     The first synthesis by unit is in the record "Synthesis of chameleon_dcmp". The
                copy engine is about 25,400 cells against the 12,000 planned, and the block 2.1
                times the planned count at four decoders, which set the decoder count to two.
 R8    passes   The sign-off run's macro check finds 0 overlaps. ``make check-floorplan``
-               passed its column, spacing and overlap items on the earlier placement named
-               under R6. Note that the two-decoder
+               passed its column, spacing and overlap items on the placement of release 1.0. Note that the two-decoder
                floorplan starts the input buffer column at 60.26 um, not at the 61.75 um of the
                fix, because the outline and column widths were derived again from the
                synthesized block (Chameleon-DCMP plan, section Floorplan).
@@ -123,10 +119,10 @@ R9    passes   Bench run ``burst`` passes in the sign-off run. Every run checks 
                ``s_axis_tready`` stays high from the end of a core reset to the next one.
 R10   partly   ``scripts/clock_skew.tcl`` measures skew over every register and SRAM clock pin
                in ``make check-skew`` and ``make check-skew-final``, and the latter is one of
-               the own checks of ``make signoff``. On the repaired database of 918294a it
-               gives 53.33 ps at SS and 33.07 ps at FF on core_clk, with 0 of 26 SRAM clock
-               pins after the latest register, and 21.22 ps and 7.22 ps on fab_clk, each
-               against 60 ps. The synthesized netlist has 132,130 cells by the sign-off run's
+               the own checks of ``make signoff``. On the final database of release 1.0 it
+               gives 45.37 ps at SS and 35.46 ps at FF on core_clk, with 0 of 26 SRAM clock
+               pins after the latest register, and 12.17 ps and 11.02 ps on fab_clk, each
+               against 60 ps. The synthesized netlist has 131,395 cells by the sign-off run's
                count, against the planned 85,000, at two decoders and 26 SRAMs. That size stays
                open in the README. The sign-off size check allows 255,000.
 S1    passes   Bench run ``contexts`` (one-decoder masks with two contexts) passes in the
