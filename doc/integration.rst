@@ -594,8 +594,8 @@ Sign-off of the release        Not signed off. The whole run on the layout of   
                                release 1.0 gave SIGNOFF OPEN, with 27 checks passed
                                and only the throughput goal open (12.888 bytes a
                                cycle against 28, listed). The run with
-                               ``--release`` was started after it and had not ended
-                               when this datasheet was written
+                               ``--release`` was started after it and stopped
+                               before its end, so it has no verdict
 Size                           131,395 synthesized cells (130,735 logic cells,      Release 1.0 sign-off
                                buffers and ties aside, and 29,542 registers) and 26
                                SRAMs against about 85,000 cells and 44 SRAMs

@@ -16,8 +16,7 @@ Step                                                         Start      End
 ============================================================ ========== ====================
 ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``       18:17:52   20:23:44, exit 0
 ``make handoff``                                             20:23:49   20:24:23, exit 0
-``signoff run signoff/chameleon_dcmp.toml -j 8 --release``   20:23:49   not ended when this
-                                                                        record was written
+``signoff run signoff/chameleon_dcmp.toml -j 8 --release``   20:23:49   stopped at 20:50:57
 ============================================================ ========== ====================
 
 ``make signoff`` ran every stage from the RTL to the GDS in 10 minutes, the whole sign-off
@@ -25,9 +24,11 @@ run with ``-j 8 --record`` in 115 minutes (which wrote ``runs/signoff.csv``), an
 own checks. ``make handoff`` and ``signoff run signoff/chameleon_dcmp.toml -j 8 --release
 --out build/signoff/release`` started together once ``make signoff`` had ended. The
 hand-off views read only the final database, which neither step changes. The release run
-takes as long as the whole run, and it had not ended when this record was written, so its
-verdict is not given here. Its bars fail every open item, so it cannot pass while the
-throughput goal stays open.
+takes as long as the whole run (115 minutes here), which would have ended after the
+session's working time, so it was stopped after 27 minutes and has no verdict. It had
+passed lock, size, structure, design, bench, placement, coverage, grid, equiv, crossings
+and gatesim by then. Its bars fail every open item, so it cannot pass while the throughput
+goal stays open. It is to be run again on this commit.
 
 An earlier attempt, at commit 12bdd98 (the layout of c2f0bda), was stopped after its
 sign-off run had passed every check it reached but ``electrical``, which failed on two

@@ -29,8 +29,8 @@ the throughput goal. The verdict of the whole run is:
 
 The block is therefore **not signed off**: every check passes except the throughput goal
 (12.888 bytes a cycle against 28), which `signoff/pending` lists with its bound. The
-`--release` run, whose bars fail every open item, was started after the whole run and had
-not ended when this README was written, so its verdict is not recorded.
+`--release` run, whose bars fail every open item, was started after the whole run and
+stopped after 27 minutes, before its end, so it has no verdict; it is to be run again.
 `runs/release_1_0.rst` gives the steps, times, verdicts, own checks and views.
 
 ## Targets and results
@@ -106,8 +106,8 @@ Open, each with its figure in `signoff/pending` or above:
   enables or addresses about 200 times; the check passes on the chains' data.
 - The pass-through bus pins are placed, not fixed, and `fab_in` and `fab_out` bits are not
   aligned across the block.
-- The `--release` run of release 1.0 had not ended when this README was written; its bars
-  fail every open item, so it fails on the throughput goal at least.
+- The `--release` run of release 1.0 was stopped before its end and has no verdict; its
+  bars fail every open item, so it will fail on the throughput goal at least.
 - No bench run drives `scan_mode`, so two mutants of the reset stages' scan-mode bypass
   survive, and the mutation check's control score is exactly at its floor of 70%.
 - Weaknesses found by the mutation check and by reasoning are listed in `tb/README.rst`.
