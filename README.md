@@ -93,7 +93,7 @@ Open, each with its figure in `signoff/pending` or above:
   1.97% and the workload to 13.289 bytes a cycle, but the mutation check's control score
   fell to 65% against its floor of 70% and the read-distance bound rose to 64 bytes at
   zero margin, so it is not in the RTL.
-- Size: 131,421 synthesized cells and 26 SRAMs against about 85,000 cells and 44 SRAMs. A
+- Size: 131,395 synthesized cells and 26 SRAMs against about 85,000 cells and 44 SRAMs. A
   decoder costs about 40,000 cells against the 20,000 planned, so only two fit.
 - Global routing ends with 39 gcell edges over the adjusted capacity by 40 tracks, each
   with free tracks; detailed routing is clean (listed).
