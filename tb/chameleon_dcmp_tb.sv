@@ -354,6 +354,12 @@ module chameleon_dcmp_tb;
   bit         service_watch[CONTEXTS];
   int         room_low_cycles[CONTEXTS];
 
+  // In scan mode the pin drives the reset without synchronizer or stage, so the
+  // reset acts on the first edge instead of the fourth
+  function automatic int reset_held_edge();
+    return scan_mode ? 2 : 5;
+  endfunction
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_low_edges++;
@@ -371,7 +377,8 @@ module chameleon_dcmp_tb;
       core_reset_acted = 1;
 
     // Outputs in reset
-    if (core_low_edges >= 5 || (core_high_edges >= 1 && core_high_edges <= 2)) begin
+    if (core_low_edges >= reset_held_edge()
+        || (!scan_mode && core_high_edges >= 1 && core_high_edges <= 2)) begin
       if (s_axis_tready)
         fail($sformatf("s_axis_tready high in core reset (edge %0d low, %0d high)",
                        core_low_edges, core_high_edges));
@@ -596,8 +603,8 @@ module chameleon_dcmp_tb;
       progress_cycle  = cycle;
     end
 
-    // Core reset takes hold on the fifth edge
-    if (core_low_edges == 5)
+    // Core reset takes hold
+    if (core_low_edges == reset_held_edge())
       flush_core();
 
     // Output ready
@@ -673,9 +680,9 @@ module chameleon_dcmp_tb;
       fab_low_edges = 0;
     end
 
-    // Two stages, valid low in reset
+    // Two stages, valid low in reset, from the first edge in scan mode
     expected_valid = fab_valid_history[1];
-    if (fab_low_edges >= 4 || (fab_high_edges >= 1 && fab_high_edges <= 2)) begin
+    if (fab_low_edges >= (scan_mode ? 2 : 4) || (fab_high_edges >= 1 && fab_high_edges <= 2)) begin
       if (fab_out_valid)
         fail("fab_out_valid high in fabric reset");
     end
@@ -2120,6 +2127,54 @@ module chameleon_dcmp_tb;
       end
     join
     wait_done("overlapped resets");
+
+    scan_reset_phase(core_length, fabric_length);
+  endtask
+
+  // Capture mode with scan_mode high and scan_en low, in which the pins drive the
+  // resets directly
+  task automatic scan_reset_phase(real core_length, real fabric_length);
+    bytes_t data;
+    scan_mode = 1;
+    repeat (4) @(posedge core_clk);
+
+    // Compare off, drop on, decoder 1 alone, beside traffic on both decoders
+    page_begin(0);
+    add_config(0, 32'h0000_0202);
+    rng.make_random(10, data);
+    add_uncompressed(0, data, 1);
+    page_end(0);
+    for (int c = 2; c < CONTEXTS; c++)
+      valid_page(c, 3, 3000);
+    wait_done("scan mode configuration");
+
+    // Core reset in mid-traffic
+    for (int c = 0; c < CONTEXTS; c++)
+      valid_page(c, 6, 20000);
+    repeat (rng.range(1500, 2500)) @(posedge core_clk);
+    #(0.137);
+    core_reset(core_length);
+    first_access_after_reset();
+    wait_done("core reset in scan mode");
+
+    // Fabric reset alone while the core runs
+    for (int c = 0; c < CONTEXTS; c++)
+      valid_page(c, 4, 8000);
+    repeat (700) @(posedge core_clk);
+    #(0.29);
+    fab_force = 1;
+    fabric_reset(fabric_length);
+    repeat (12) @(posedge fab_clk);
+    fab_force = 0;
+    wait_done("fabric reset in scan mode");
+
+    // Functional mode again, after a functional reset
+    scan_mode = 0;
+    repeat (4) @(posedge core_clk);
+    fresh_core();
+    for (int c = 0; c < CONTEXTS; c++)
+      valid_page(c, 3, 6000);
+    wait_done("functional after scan mode");
   endtask
 
   // A beat in the first cycle that the block takes one, then a page that checks
