@@ -98,8 +98,10 @@ R4    passes   Since commit 4839894 each clock gate's enable takes the core rese
                run on the RTL and on the netlists from random and all-ones starts. The
                four-state check runs on the RTL only, where an unknown reset takes the else
                branch, so a four-state run of the netlist would be stricter. It has not been
-               made. No bench run drives ``scan_mode``, so the stages' scan bypass is not
-               simulated (``tb/README.rst``, Weaknesses).
+               made. Since 2264523 bench run ``reset`` ends with a phase in ``scan_mode``,
+               in which the pins drive the resets directly. It passes on the RTL and on
+               both netlists, and the mutation check catches both mutants of the stages'
+               bypass (``tb/README.rst``, Scan-mode reset).
 R5    passes   Bench run ``config`` passes in the sign-off run. It sends the masks 0x4, 0x8 and
                0xc, which name only absent decoders at two decoders, and the zero mask.
 R6    passes   Sixteen core chains of 1,778 flops and two fabric chains of 545 hold the 29,538

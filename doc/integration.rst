@@ -40,6 +40,9 @@ Release 1.0 checks   The rule report on the repaired database, the skew script o
 Bench 4839894        The sign-off command's lock, design and bench checks on the RTL of
                      commit 4839894, and ``make check-reset`` and the decoder cycle census
                      (``make -C tb census``) on the same RTL, which release 1.0 keeps
+Bench 2264523        The sign-off command's bench, mutation, coverage and gate-level checks
+                     (``--only``) with the bench of commit 2264523, which adds the scan-mode
+                     reset phase, on the RTL of commit 4839894 and the netlists of release 1.0
 Release 1.0 sign-off The whole sign-off run on the layout of release 1.0 (commit 4cce05a),
                      ``signoff run -j 8 --record`` as ``make signoff`` runs it, record
                      "Release 1.0 of chameleon_dcmp", and ``runs/signoff.csv``. It read the
@@ -431,7 +434,9 @@ fab_rst_n   the second or third edge         ``fab_out_valid`` falls within thre
 The four-state reset check of the RTL sees the core outputs low from the fourth edge of the
 core reset and ``fab_out_valid`` low from the third edge of the fabric reset, and passes 17
 of 17 items. The bench judges the core outputs from the fifth edge of the first core reset
-on, and its ``reset`` run passes (Bench 4839894).
+on, and its ``reset`` run passes (Bench 4839894). With ``scan_mode`` high the pins act
+on the first edge, and the bench holds the core outputs and ``fab_out_valid`` low from the
+second edge of each reset (Bench 2264523).
 
 The path from each reset pin to its synchronizer must settle within 900 ps, without the
 clock's latency, and has no hold relation to either clock (Constraints). The worst such

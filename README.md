@@ -108,8 +108,10 @@ Open, each with its figure in `signoff/pending` or above:
   aligned across the block.
 - The `--release` run of release 1.0 was stopped before its end and has no verdict; its
   bars fail every open item, so it will fail on the throughput goal at least.
-- No bench run drives `scan_mode`, so two mutants of the reset stages' scan-mode bypass
-  survive, and the mutation check's control score is exactly at its floor of 70%.
+- The bench's scan-mode reset phase (added after the release, 2264523) checks the core
+  outputs only while the reset pins are low, since the documents give no rise time or
+  minimum length for scan mode. It catches the two mutants of the reset stages' bypass
+  that survived in the release run (control score 70% there, 80% with the phase).
 - Weaknesses found by the mutation check and by reasoning are listed in `tb/README.rst`.
 
 ## Building and testing
