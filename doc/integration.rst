@@ -17,8 +17,10 @@ macros, and its port behavior is given in the Chameleon-DCMP interface specifica
 
 The block is not signed off. The whole sign-off run on the layout of release 1.0 ended
 with the verdict SIGNOFF OPEN, in which 27 checks passed and only the throughput goal is
-open (12.888 bytes a cycle against 28). That goal is listed in ``signoff/pending``, together
-with the global routing overflow of the flow (section `Open items`_).
+open (12.888 bytes a cycle against 28). The release run (``--release``) on the same layout
+ended with SIGNOFF FAIL, in which 28 checks passed and only that goal failed. The goal is
+listed in ``signoff/pending``, together with the global routing overflow of the flow
+(section `Open items`_).
 
 Each figure in this datasheet is marked with one of the sources below. The layout figures
 are those of the flow of release 1.0. The figures that only the sign-off command measures
@@ -46,7 +48,8 @@ Bench 2264523        The sign-off command's bench, mutation, coverage and gate-l
 Release 1.0 sign-off The whole sign-off run on the layout of release 1.0 (commit 4cce05a),
                      ``signoff run -j 8 --record`` as ``make signoff`` runs it, record
                      "Release 1.0 of chameleon_dcmp", and ``runs/signoff.csv``. It read the
-                     RTL of commit 4839894
+                     RTL of commit 4839894, and the release run (``--release``) on the same
+                     checkout and layout
 Release 1.0 hand-off ``make handoff`` on the final layout of release 1.0 (commit 4cce05a)
 Specification        Chameleon-DCMP interface specification at commit 4cce05a
 Constraints          ``constraints/``, ``flow/`` and ``signoff/`` at commit 4cce05a
@@ -599,8 +602,8 @@ Sign-off of the release        Not signed off. The whole run on the layout of   
                                release 1.0 gave SIGNOFF OPEN, with 27 checks passed
                                and only the throughput goal open (12.888 bytes a
                                cycle against 28, listed). The run with
-                               ``--release`` was started after it and stopped
-                               before its end, so it has no verdict
+                               ``--release`` gave SIGNOFF FAIL, with 28 checks
+                               passed and only the throughput goal failed
 Size                           131,395 synthesized cells (130,735 logic cells,      Release 1.0 sign-off
                                buffers and ties aside, and 29,542 registers) and 26
                                SRAMs against about 85,000 cells and 44 SRAMs

@@ -17,18 +17,19 @@ Step                                                         Start      End
 ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``       18:17:52   20:23:44, exit 0
 ``make handoff``                                             20:23:49   20:24:23, exit 0
 ``signoff run signoff/chameleon_dcmp.toml -j 8 --release``   20:23:49   stopped at 20:50:57
+``signoff run signoff/chameleon_dcmp.toml -j 8 --release``   22:02:08   23:56:34, exit 1
 ============================================================ ========== ====================
 
 ``make signoff`` ran every stage from the RTL to the GDS in 10 minutes, the whole sign-off
 run with ``-j 8 --record`` in 115 minutes (which wrote ``runs/signoff.csv``), and then the
-own checks. ``make handoff`` and ``signoff run signoff/chameleon_dcmp.toml -j 8 --release
---out build/signoff/release`` started together once ``make signoff`` had ended. The
-hand-off views read only the final database, which neither step changes. The release run
-takes as long as the whole run (115 minutes here), which would have ended after the
-session's working time, so it was stopped after 27 minutes and has no verdict. It had
-passed lock, size, structure, design, bench, placement, coverage, grid, equiv, crossings
-and gatesim by then. Its bars fail every open item, so it cannot pass while the throughput
-goal stays open. It is to be run again on this commit.
+own checks. ``make handoff`` then built the views in 34 seconds. A first run of
+``signoff run signoff/chameleon_dcmp.toml -j 8 --release --out build/signoff/release`` was
+started beside ``make handoff`` and stopped after 27 minutes, because it could not end
+within the working time. It had passed lock, size, structure, design, bench, placement,
+coverage, grid, equiv, crossings and gatesim. The release run was then started again on
+the same checkout and build, after ``make handoff`` had ended, and ran to its verdict in
+114 minutes. The hand-off views read only the final database, which neither sign-off run
+changes.
 
 An earlier attempt, at commit 12bdd98 (the layout of c2f0bda), was stopped after its
 sign-off run had passed every check it reached but ``electrical``, which failed on two
@@ -45,6 +46,29 @@ catches such pins in ``make check-slack`` (commit 4cce05a) are described in the 
 equiv, bench, crossings, coverage, grid, placement, rtl, macros, gatesim, parasitics,
 slack, corners, power, lvs, ir, mutants and drc before it was stopped. An attempt
 before that stopped when the disk filled.
+
+Verdict of the release run
+==========================
+
+The release run gives the verdict below.
+
+::
+
+    SIGNOFF FAIL chameleon_dcmp (not signed off): 28 passed; failed: goals;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its only failure is the throughput goal, the row that ``signoff/pending`` lists with its
+bound and cause, which the release's bars do not let stand as open:
+
+::
+
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail bench_output_bytes_per_cycle: 12.888 (at least 28) [open: ...]
+
+Every other check gave the same verdict and figures as in the whole run below, and the
+record check, which the whole run does not make, passed 19 of 19 items. The mutation
+check named the same eight survivors (all modules 93.3%, control 70%). No failure other
+than the throughput goal was left to fix.
 
 Verdict of the whole run
 ========================

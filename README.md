@@ -22,16 +22,19 @@ detailed pictures of the same layout, drawn by `make picture` (`scripts/layout_p
 Release 1.0 is commit 4cce05a. From a clean checkout with an empty `build/`, `make signoff`
 built every stage to the GDS, ran the whole sign-off run (`-j 8 --record`) and the own
 checks, and `make handoff` built the hand-off views with their two checks; all passed but
-the throughput goal. The verdict of the whole run is:
+the throughput goal. Then `signoff run signoff/chameleon_dcmp.toml -j 8 --release` ran once
+to its end on the same checkout (a first attempt had been stopped after 27 minutes). The
+verdicts are:
 
-    SIGNOFF OPEN chameleon_dcmp (not signed off): 27 passed; open: goals;
-    not applicable: frozen, antenna, rebuilt, levels, faults, record
+    whole run:    SIGNOFF OPEN chameleon_dcmp (not signed off): 27 passed; open: goals;
+                  not applicable: frozen, antenna, rebuilt, levels, faults, record
+    release run:  SIGNOFF FAIL chameleon_dcmp (not signed off): 28 passed; failed: goals;
+                  not applicable: frozen, antenna, rebuilt, levels, faults
 
-The block is therefore **not signed off**: every check passes except the throughput goal
-(12.888 bytes a cycle against 28), which `signoff/pending` lists with its bound. The
-`--release` run, whose bars fail every open item, was started after the whole run and
-stopped after 27 minutes, before its end, so it has no verdict; it is to be run again.
-`runs/release_1_0.rst` gives the steps, times, verdicts, own checks and views.
+The block is therefore **not signed off**. Every check passes except the throughput goal
+(12.888 bytes a cycle against 28), which `signoff/pending` lists with its bound and which
+the release run fails, as its bars fail every open item. `runs/release_1_0.rst` gives the
+steps, times, verdicts, own checks and views.
 
 ## Targets and results
 
@@ -59,7 +62,7 @@ rest on the macros' typical-only views and are estimates.
 | Throughput on the workload | at least 28 bytes a cycle | 12.888 bytes a cycle (two decoders; bound 13.4), listed | bench run `workload` |
 | Workload chunk size and ratio | 65,536 bytes, 2:1 within 2.5% | 65,536 bytes, 1.9989 | bench run `workload` |
 | Size | about 85,000 cells and 44 SRAMs (four decoders) | planned by the first synthesis: two decoders, 26 SRAMs, 118,113 cells; measured: 131,395 synthesized cells by the sign-off size check, 26 SRAMs, 158,545 cells after the repair | `runs/synthesis.rst`, release |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, only the throughput goal open (listed), 6 not applicable; not signed off | release |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN in the whole run: 27 checks pass, only the throughput goal open (listed), 6 not applicable; SIGNOFF FAIL in the `--release` run: 28 pass, only the throughput goal fails; not signed off | release |
 
 ## Status
 
@@ -106,8 +109,6 @@ Open, each with its figure in `signoff/pending` or above:
   enables or addresses about 200 times; the check passes on the chains' data.
 - The pass-through bus pins are placed, not fixed, and `fab_in` and `fab_out` bits are not
   aligned across the block.
-- The `--release` run of release 1.0 was stopped before its end and has no verdict; its
-  bars fail every open item, so it will fail on the throughput goal at least.
 - The bench's scan-mode reset phase (added after the release, 2264523) checks the core
   outputs only while the reset pins are low, since the documents give no rise time or
   minimum length for scan mode. It catches the two mutants of the reset stages' bypass
