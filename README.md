@@ -124,7 +124,7 @@ floorplan and scan target check, the router's violation and unrouted-net gate, t
 report, the slack of every stage and the repair stage's slew and load limits against
 `signoff/pending`, the equivalence proofs of the
 synthesized and the repaired netlists, and the sign-off command's early check of the
-constraints on the placed DEF. It took 35 minutes in a clean clone of 4cce05a with an empty
+constraints on the placed DEF. It took 34 minutes in a clean clone of 96b7a0e with an empty
 `HOME`.
 
 | Target | What it does |
