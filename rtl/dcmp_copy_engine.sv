@@ -632,10 +632,24 @@ module dcmp_copy_engine
   logic [255:0]            even_lane [2];
   logic [255:0]            odd_lane [2];
 
+  // Half selects. Banks 0 to 3 stand in the west engine channel and banks 4
+  // to 7 in the east one. The kept nets stop synthesis from merging the
+  // selects into gates over all eight banks, so that only one half's word
+  // of each lane crosses between the channels.
+  (* keep *) logic [255:0] even_west;
+  (* keep *) logic [255:0] even_east;
+  (* keep *) logic [255:0] odd_west;
+  (* keep *) logic [255:0] odd_east;
+
+  assign even_west = m_even_bank[0] ? bank_rdata[2] : bank_rdata[0];
+  assign even_east = m_even_bank[0] ? bank_rdata[6] : bank_rdata[4];
+  assign odd_west  = m_odd_bank[0] ? bank_rdata[3] : bank_rdata[1];
+  assign odd_east  = m_odd_bank[0] ? bank_rdata[7] : bank_rdata[5];
+
   always_ff @(posedge clk) begin
     if (m_fresh) begin
-      even_lane[m_lane] <= bank_rdata[{m_even_bank, 1'b0}];
-      odd_lane[m_lane]  <= bank_rdata[{m_odd_bank, 1'b1}];
+      even_lane[m_lane] <= m_even_bank[1] ? even_east : even_west;
+      odd_lane[m_lane]  <= m_odd_bank[1] ? odd_east : odd_west;
     end
   end
 
@@ -998,15 +1012,25 @@ module dcmp_copy_engine
     end
   end
 
-  // Bank select of the row read, one-hot from a flop
+  // Bank select of the row read, one-hot from a flop, in the two halves of
+  // the window as for the copy reads
+  (* keep *) logic [255:0] drain_west;
+  (* keep *) logic [255:0] drain_east;
+
   always_comb begin
-    drain_word = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
+    drain_west = '0;
+    drain_east = '0;
+    for (int bank = 0; bank < BANKS / 2; bank++) begin
       if (drain_m_select[bank]) begin
-        drain_word = drain_word | bank_rdata[bank];
+        drain_west = drain_west | bank_rdata[bank];
+      end
+      if (drain_m_select[bank + BANKS / 2]) begin
+        drain_east = drain_east | bank_rdata[bank + BANKS / 2];
       end
     end
   end
+
+  assign drain_word = drain_west | drain_east;
 
   always_ff @(posedge clk) begin
     drain_p_row <= drain_issue_row;
