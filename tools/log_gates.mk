@@ -4,14 +4,23 @@
 
 # Overflow gate of a global routing log: the router's last count of edges over
 # the adjusted capacity is printed, and the stage fails on an edge over its full
-# track count or on a log without the final congestion report
+# track count or on a log without the final congestion report. The router
+# reports edges short of free tracks either in its GRT-9010 line or, where the
+# die is crowded, only in a GRT-9012 warning, so both are read.
 #   $(1) log
 define check_global_route
 	grep -q 'GRT-0096' $(1) || { echo "Global routing log has no congestion report"; exit 1; }
-	grep -h 'GRT-9010\|GRT-9011' $(1) || true
+	grep -h 'GRT-9010\|GRT-9011\|GRT-9012' $(1) || true
 	grep 'GRT-9010' $(1) | tail -n 1 | grep -q 'all have free tracks' \
 	  || ! grep -q 'GRT-9010' $(1) \
 	  || { echo "Global routing ends with edges over their full track count"; exit 1; }
+	short=$$(grep 'GRT-9012' $(1) | tail -n 1 | sed -n 's/.* \([0-9][0-9]*\) gcell edges short of free tracks.*/\1/p'); \
+	if grep -q 'GRT-9012' $(1) && ! grep 'GRT-9012' $(1) | tail -n 1 | grep -q 'gcell edges short of free tracks'; then \
+	  echo "Global routing log has a GRT-9012 line without a count of edges short of free tracks"; exit 1; \
+	fi; \
+	if [ -n "$$short" ] && [ "$$short" -gt 0 ]; then \
+	  echo "Global routing ends with $$short gcell edges short of free tracks"; exit 1; \
+	fi
 endef
 
 # Detailed routing gate: the router's count of violations after its last
