@@ -103,6 +103,11 @@ FINAL_INPUTS     ?= flow/pre_final_report.tcl
 FLOORPLAN_CHECK  ?= scripts/check_$(LEVEL)_floorplan.tcl
 endif
 
+# Scripts that a level may replace with its own in its stages.mk
+SKEW_SCRIPT ?= scripts/clock_skew.tcl
+RULE_SCRIPT ?= scripts/rule_report.tcl
+ECO_SCRIPT  ?= flow/eco.tcl
+
 SYNTH_KEY     := $(call content_hash,$(SYNTH_INPUTS),$(LEVEL_TOP) $(RTL_FILES) $(NUM_DECODERS) $(FLOW_DONT_USE_CELLS) $(THREADS))
 FLOORPLAN_KEY := $(call content_hash,$(FLOORPLAN_INPUTS),$(SYNTH_KEY))
 PLACE_KEY     := $(call content_hash,$(PLACE_INPUTS),$(FLOORPLAN_KEY))
@@ -211,7 +216,7 @@ eco: $(STAMPS)/eco.$(ECO_KEY)
 
 $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/route.$(ROUTE_KEY)
 	rm -f $(STAMPS)/eco.* $(STAMPS)/final.*
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_4_eco
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 	$(call stage_timing,5_route,eco,func shift scan_enable)
@@ -225,7 +230,7 @@ check-route: $(STAMPS)/eco.$(ECO_KEY)
 # Manufacturability rules on the routed database: reserved tracks, padding and
 # the clock trunk's layers
 check-rules: $(STAMPS)/eco.$(ECO_KEY)
-	$(call run_layout_script,scripts/rule_report.tcl,$(FLOW_REPORTS)/rule_report.log,\
+	$(call run_layout_script,$(RULE_SCRIPT),$(FLOW_REPORTS)/rule_report.log,\
 	  CHECK_DB=$(abspath $(FLOW_RESULTS))/5_route.odb CHECK_REPORT=$(abspath $(FLOW_REPORTS))/rule_report.rpt \
 	  DESIGN_ROOT=$(CURDIR)) \
 	  || { cat $(FLOW_REPORTS)/rule_report.log; exit 1; }
@@ -237,7 +242,7 @@ define clock_skew
 	status=0; \
 	for corner in slow fast; do \
 	  rm -f $(FLOW_REPORTS)/$(3)_$$corner.rpt; \
-	  $(call run_layout_script,scripts/clock_skew.tcl,$(FLOW_REPORTS)/$(3)_$$corner.log,\
+	  $(call run_layout_script,$(SKEW_SCRIPT),$(FLOW_REPORTS)/$(3)_$$corner.log,\
 	    CHECK_DB=$(abspath $(1)) CHECK_SPEF=$(if $(2),$(abspath $(2))) CHECK_CORNER=$$corner \
 	    CHECK_REPORT=$(abspath $(FLOW_REPORTS))/$(3)_$$corner.rpt FLOW_HOME=$(FLOW_HOME) DESIGN_ROOT=$(CURDIR)) \
 	    || status=1; \
@@ -293,8 +298,11 @@ check-floorplan: $(STAMPS)/place.$(PLACE_KEY)
 	  || { cat $(FLOW_REPORTS)/check_floorplan.log; exit 1; }
 	cat $(FLOW_REPORTS)/check_floorplan.log
 
-# Pictures of the final layout for the README, routed and by cell density
+# Pictures of the final layout for the README, routed and by cell density.
+# Another level gives its own picture target in its own makefile.
+ifeq ($(LEVEL),chameleon_dcmp)
 picture: doc/layout.png doc/placement.png
+endif
 
 doc/layout.png: $(STAMPS)/final.$(FINAL_KEY) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef PICTURE_WIDTH=1200 \
