@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# scan_check.sh  Scan shift simulation of the clock tree netlist
+# scan_check.sh  Scan shift simulation of a level's netlists
 # ----------------------------------------------------------------------------
 set -euo pipefail
 
@@ -12,15 +12,34 @@ out=${out:-$PWD/build/check_scan}
 mkdir -p "$out"
 database=${SCAN_DB:-build/flow/results/4_cts.odb}
 lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
-threads=4
+threads=${SCAN_THREADS:-4}
 
-# Netlist of the clock tree stage
+# Level: the released flat block by default. A level with a hardened block
+# (SCAN_BLOCK_DB) simulates the block's netlist in each of its instances.
+level=${SCAN_LEVEL:-chameleon_dcmp}
+design=design.json
+[ "$level" = chameleon_dcmp ] || design=designs/$level.json
+[ -f "$design" ] || { echo "FAIL no design description $design"; echo "0 passed, 1 failed"; exit 1; }
+defines=$(python3 -c "import json, sys; print(' '.join(f'-D{name}={value}' for name, value in (json.load(open(sys.argv[1])).get('defines') or {}).items()))" "$design")
+block_database=${SCAN_BLOCK_DB:-}
+
+# Netlist of a database
+write_netlist() {
+  [ -f "$1" ] || { echo "FAIL no database $1"; echo "0 passed, 1 failed"; exit 1; }
+  SCAN_DB=$(realpath "$1") SCAN_NETLIST=$2 \
+    ${LAYPNR:-/usr/local/bin/laypnr} -threads "$threads" -exit tests/scan/write_netlist.tcl > "$3" 2>&1 \
+    || { cat "$3"; echo "0 passed, 1 failed"; exit 1; }
+}
+
+# Netlist of the clock tree stage, or of the database given
 if [ -z "$netlist" ]; then
-  [ -f "$database" ] || { echo "FAIL no database $database"; echo "0 passed, 1 failed"; exit 1; }
-  netlist=$out/4_cts.v
-  SCAN_DB=$(realpath "$database") SCAN_NETLIST=$netlist \
-    ${LAYPNR:-/usr/local/bin/laypnr} -threads $threads -exit tests/scan/write_netlist.tcl > "$out/write_netlist.log" 2>&1 \
-    || { cat "$out/write_netlist.log"; echo "0 passed, 1 failed"; exit 1; }
+  netlist=$out/$(basename "${database%.odb}").v
+  write_netlist "$database" "$netlist" "$out/write_netlist.log"
+fi
+block_netlist=
+if [ -n "$block_database" ]; then
+  block_netlist=$out/block_$(basename "${block_database%.odb}").v
+  write_netlist "$block_database" "$block_netlist" "$out/write_block_netlist.log"
 fi
 
 # Cell models from the slow-corner Liberty, without delays
@@ -32,18 +51,41 @@ gatesyn models "${libs[@]}" -o "$out/cells.v" > "$out/models.log" 2>&1 \
   || { cat "$out/models.log"; echo "0 passed, 1 failed"; exit 1; }
 
 # Cells without a model: the clock gate has its own, physical cells get an
-# empty one, anything else stops the check
-python3 - "$netlist" "$out/cells.v" "$out/physical.v" "$out/scan_flops.txt" <<'PYTHON'
+# empty one, anything else stops the check. The scan flops count once for
+# the level and once for each instance of its hardened block.
+python3 - "$out/cells.v" "$out/physical.v" "$out/scan_flops.txt" "$netlist" $block_netlist <<'PYTHON'
 import re
 import sys
 
-netlist, models, physical, count = sys.argv[1:]
+models, physical, count, netlist = sys.argv[1:5]
+block_netlists = sys.argv[5:]
 modelled = set(re.findall(r'^module\s+(\w+)', open(models).read(), re.M))
 modelled |= {"ICGx1_ASAP7_75t_L", "fakeram7_64x256", "fakeram7_256x256", "fakeram_256x128"}
-used = {}
-for cell, ports in re.findall(r'^\s*(\w+)\s+\S+\s*\((\s*\)|\s*\.)', open(netlist).read(), re.M):
-    used.setdefault(cell, []).append(ports.strip() == ")")
-missing = sorted(cell for cell in used if cell not in modelled and cell != "module")
+
+def cells_of(path):
+    used = {}
+    text = open(path).read()
+    for cell, ports in re.findall(r'^\s*(\w+)\s+\S+\s*\((\s*\)|\s*\.)', text, re.M):
+        used.setdefault(cell, []).append(ports.strip() == ")")
+    used.pop("module", None)
+    return used, set(re.findall(r'^module\s+(\w+)', text, re.M))
+
+used, defined = cells_of(netlist)
+flops = sum(len(instances) for cell, instances in used.items() if cell.startswith("SDFH"))
+for path in block_netlists:
+    block_used, block_defined = cells_of(path)
+    if len(block_defined) != 1:
+        sys.exit(f"{path} defines {len(block_defined)} modules, not one")
+    name = block_defined.pop()
+    if name not in used:
+        sys.exit(f"{name} of {path} is not instantiated in {netlist}")
+    block_flops = sum(len(instances) for cell, instances in block_used.items() if cell.startswith("SDFH"))
+    flops += len(used[name]) * block_flops
+    print(f"Block {name}: {len(used[name])} instances of {block_flops} scan flops")
+    defined.add(name)
+    for cell, instances in block_used.items():
+        used.setdefault(cell, []).extend(instances)
+missing = sorted(cell for cell in used if cell not in modelled and cell not in defined)
 empty = [cell for cell in missing if all(used[cell])]
 other = [cell for cell in missing if cell not in empty]
 if other:
@@ -51,7 +93,6 @@ if other:
 with open(physical, "w") as out:
     for cell in empty:
         out.write(f"module {cell}();\nendmodule\n")
-flops = sum(len(instances) for cell, instances in used.items() if cell.startswith("SDFH"))
 open(count, "w").write(f"{flops}\n")
 PYTHON
 
@@ -66,6 +107,7 @@ list=$out/files.f
   echo "$out/physical.v"
   echo tests/sim/ICGx1_ASAP7_75t_L.sv
   ls tb/models/*.sv
+  [ -z "$block_netlist" ] || echo "$block_netlist"
   echo "$netlist"
   echo tests/scan/scan_shift_tb.sv
 } > "$list"
@@ -74,7 +116,8 @@ list=$out/files.f
 # flops that drive them; those reports do not end the run, any other does
 log=$out/scan.log
 status=0
-poppy sim -f "$list" --top scan_shift_tb --cache "$out/cache" --seed 1 --error-exit 0 \
+# shellcheck disable=SC2086
+poppy sim -f "$list" $defines --top scan_shift_tb --cache "$out/cache" --seed 1 --error-exit 0 \
   +scan_flops=$(cat "$out/scan_flops.txt") > "$log" 2>&1 || status=$?
 macro_reports=$(grep -c '^ERROR: tb/models/' "$log" || true)
 other_reports=$(grep '^ERROR' "$log" | grep -vc '^ERROR: tb/models/' || true)
