@@ -84,7 +84,7 @@ LEVELS_TILE_COPY     = $(abspath $(LEVELS_INPUTS))/tile
 check-floorplan-levels:
 	$(call copy_inputs,$(LEVELS_INPUTS)/top,$(LEVELS_TOP_DB) $(LEVELS_TOP_NETLIST))
 	$(call copy_inputs,$(LEVELS_INPUTS)/tile,$(LEVELS_TILE_DB) $(LEVELS_TILE_NETLIST))
-	status=0; \
+	@status=0; \
 	$(call run_layout_script,scripts/check_tile_floorplan.tcl,$(LEVELS_OUT)/tile.log,\
 	  CHECK_DB=$(LEVELS_TILE_COPY)/$(notdir $(LEVELS_TILE_DB)) CHECK_NETLIST=$(LEVELS_TILE_COPY)/$(notdir $(LEVELS_TILE_NETLIST)) \
 	  CHECK_CONFIG=$(abspath flow/dcmp_decoder/config.mk) DESIGN_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME)) || status=1; \
