@@ -138,22 +138,17 @@ module dcmp_decoder
   // Clock gates
   // ==========================================================================
 
-  // A descriptor or row pulse opens the gate in its own cycle, since its
-  // receive registers are behind it. Commands and credits still in the
-  // crossing keep the clock running, and so do credits not yet returned.
-  // The kept net leaves the two inputs one gate before the enable, because
-  // the gate is clocked early in the tile's tree.
-  (* keep *) logic decoder_busy;
-
-  assign decoder_busy = frontend_active
-                      | engine_active
-                      | cmd_stage1_valid_q
-                      | cmd_stage2_valid_q
-                      | credit_stage1_q
-                      | credit_stage2_q
-                      | decoder_gate_rst;
-
-  assign decoder_enable = desc_valid | ib_wr_valid | decoder_busy;
+  // The descriptor and row inputs end at the front end's receive registers
+  // on the free-running clock, whose valid flags keep the gate open. Commands
+  // and credits still in the crossing keep the clock running, and so do
+  // credits not yet returned.
+  assign decoder_enable = frontend_active
+                        | engine_active
+                        | cmd_stage1_valid_q
+                        | cmd_stage2_valid_q
+                        | credit_stage1_q
+                        | credit_stage2_q
+                        | decoder_gate_rst;
 
   dcmp_clock_gate u_decoder_gate (
     .clk         (core_clk),
@@ -177,6 +172,7 @@ module dcmp_decoder
     .CREDITS (COMMAND_DEPTH)
   ) u_frontend (
     .clk                    (decoder_clk),
+    .receive_clk            (core_clk),
     .rst                    (frontend_rst),
     .active                 (frontend_active),
     .desc_valid             (desc_valid),

@@ -8,6 +8,7 @@ module dcmp_tag_frontend
   parameter int CREDITS = 10
 ) (
   input  logic                   clk,
+  input  logic                   receive_clk,
   input  logic                   rst,
   output logic                   active,
 
@@ -745,9 +746,6 @@ module dcmp_tag_frontend
   always_ff @(posedge clk) begin
     if (rst) begin
       state          <= STATE_IDLE;
-      next_valid     <= 1'b0;
-      desc_ready     <= 1'b1;
-      row_fresh      <= 1'b0;
       row_held       <= 1'b0;
       spare_valid    <= 1'b0;
       credits_owed   <= '0;
@@ -773,12 +771,9 @@ module dcmp_tag_frontend
       cmd_valid <= emit;
       credits   <= credits - CREDIT_BITS'(emit) + CREDIT_BITS'(credit_return);
 
-      // descriptor, ready and receive register
-      next_valid     <= next_valid_d;
+      // descriptor and receive register
       next_received  <= next_received_d;
       next_truncated <= next_truncated_d;
-      desc_ready     <= !next_valid_d && idle_d;
-      row_fresh      <= ib_wr_valid;
       row_held       <= row_held_d;
       spare_valid    <= spare_valid_d;
       ib_wr_credit   <= credits_due != '0;
@@ -848,16 +843,29 @@ module dcmp_tag_frontend
   end
 
   // --------------------------------------------------------------------------
-  // Datapath registers
+  // Receive registers
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      cmd <= command_d;
+  // The descriptor and row inputs end at these registers on the free-running
+  // clock, and the decoder's clock gate opens from them a cycle later. An
+  // input therefore never reaches the gate's enable, which is clocked early in
+  // the tile's tree. While the gate is closed the rest of the front end is
+  // idle, so the values that these registers read from it are settled.
+  always_ff @(posedge receive_clk) begin
+    if (rst) begin
+      next_valid <= 1'b0;
+      desc_ready <= 1'b1;
+      row_fresh  <= 1'b0;
+    end else begin
+      next_valid <= next_valid_d;
+      desc_ready <= !next_valid_d && idle_d;
+      row_fresh  <= ib_wr_valid;
     end
+  end
 
-    // The descriptor registers follow the bus until a descriptor comes, so
-    // that desc_valid reaches only next_valid and the ready
+  // The descriptor registers follow the bus until a descriptor comes, so
+  // that desc_valid reaches only next_valid and the ready
+  always_ff @(posedge receive_clk) begin
     if (!next_valid) begin
       next_seq          <= desc_seq;
       next_tid          <= desc_tid;
@@ -866,6 +874,26 @@ module dcmp_tag_frontend
       next_offset       <= desc_offset;
       next_crc_enable   <= desc_crc_enable;
       next_drop_errors  <= desc_drop_errors;
+    end
+  end
+
+  // The receive register follows the bus unless a row waits in it, so
+  // that ib_wr_valid only marks the row fresh
+  always_ff @(posedge receive_clk) begin
+    if (!row_held_d) begin
+      row_data      <= ib_wr_data;
+      row_bytes     <= ib_wr_bytes;
+      row_truncated <= ib_wr_truncated;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Datapath registers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      cmd <= command_d;
     end
 
     if (chunk_switch) begin
@@ -888,13 +916,6 @@ module dcmp_tag_frontend
       end
     end
 
-    // The receive register follows the bus unless a row waits in it, so
-    // that ib_wr_valid only marks the row fresh
-    if (!row_held_d) begin
-      row_data      <= ib_wr_data;
-      row_bytes     <= ib_wr_bytes;
-      row_truncated <= ib_wr_truncated;
-    end
     if (spare_load) begin
       spare_data <= row_data;
     end
@@ -1028,11 +1049,11 @@ module dcmp_tag_frontend
     else $error("span start differs from the input and output positions");
 
   // Descriptor only while ready, so never over a descriptor still held
-  assert property (@(posedge clk) disable iff (boundary_off) !desc_valid || desc_ready)
+  assert property (@(posedge receive_clk) disable iff (boundary_off) !desc_valid || desc_ready)
     else $error("descriptor while the previous one is still held");
 
   // Row only against a credit, so never beyond the two slots
-  assert property (@(posedge clk) disable iff (boundary_off)
+  assert property (@(posedge receive_clk) disable iff (boundary_off)
                    !ib_wr_valid || (2'(row_fresh) + 2'(row_held) + 2'(spare_valid) < 2'(ROW_CREDITS)))
     else $error("input buffer row while both receive slots are full");
 
