@@ -598,10 +598,12 @@ synchronized core reset ``core_rst`` from the top's synchronizer, the reset pin
 ``core_rst_n`` for the scan bypass of the tile's six reset stages, ``scan_en``,
 ``scan_mode`` and five scan chains. The reset stages are the flip-flops at which the top's
 reset wire ends, so the reset reaches the tile's logic in the same cycle as in release 1.0.
-``desc_valid`` and ``ib_wr_valid`` also reach the enable of the decoder's clock gate through
-one OR gate, as in release 1.0, because the receive registers are behind the gate. That
-enable is the one tile input that ends at a clock gate rather than a flip-flop, and it has
-the same 310 ps inside the tile.
+The descriptor's and the rows' receive registers, with their flags ``next_valid``,
+``desc_ready`` and ``row_fresh``, are clocked ahead of the decoder's clock gate, and the gate
+opens from those flags one cycle later, as the rest of the front end sees them. No tile input
+therefore reaches a clock gate's enable. Release 1.0 took ``desc_valid`` and ``ib_wr_valid``
+into the enable, which in the tile left an input about 70 ps after the gate's early clock
+(section `Boundary timing`_).
 
 Boundary timing
 ---------------
