@@ -13,9 +13,10 @@ export DESIGN_NICKNAME  = chameleon_dcmp4
 export PLATFORM         = asap7
 export SDC_FILE         = $(DESIGN_ROOT)/constraints/chameleon_dcmp4/flow.sdc
 
-# Views of the decoder tile, from its own build
+# Views and layout of the decoder tile, from its own build
 export TILE_VIEWS      ?= $(DESIGN_ROOT)/build/dcmp_decoder/views
 export TILE_NETLIST    ?= $(DESIGN_ROOT)/build/dcmp_decoder/results/1_synth.v
+export TILE_GDS        ?= $(DESIGN_ROOT)/build/dcmp_decoder/results/6_final.gds
 
 # Libraries, low threshold first so that flops and clock buffers are LVT.
 # Every stage times the slow and the fast corner, the reorder buffer's banks
@@ -67,6 +68,7 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/post_detail_place.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(LEVEL_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/pre_legalize.tcl
+export PRE_FINAL_REPORT_TCL  = $(DESIGN_FLOW_DIR)/pre_final_report.tcl
 
 export PWR_NETS_VOLTAGES     =
 export GND_NETS_VOLTAGES     =
@@ -74,11 +76,12 @@ export SKIP_REPORT_METRICS   = 1
 
 # Clock tree
 #
-# As in the flat block, each SRAM clock pin gets a buffer of its own before the
-# tree and the constraints are read again once it is built. The tiles' clock
-# pins are sinks of the tree with the insertion delay of their models.
-export PRE_CTS_TCL            = $(DESIGN_FLOW_DIR)/pre_cts.tcl
-export POST_CTS_TCL           = $(LEVEL_FLOW_DIR)/post_cts.tcl
+# As in the flat block, each reorder bank's clock pin gets a buffer of its own
+# before the tree and the constraints are read again once it is built. The
+# tiles' clock pins are sinks of the tree with the insertion delay of their
+# models. The shared repair after the tree reorders the top's own chains.
+export PRE_CTS_TCL            = $(LEVEL_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(DESIGN_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE          = $(SDC_FILE)
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 50
@@ -91,3 +94,7 @@ export SCAN_PLAIN_INSTANCES  = u_core_reset.sync_q* u_fabric_reset.sync_q*
 # Chains of the top: six core and two fabric. Each tile's five chains run
 # from scan_in[6 + 5k + j] through the tile to scan_out[6 + 5k + j].
 export SCAN_CHAIN_PORTS      = core_clk {0 5} fab_clk {26 27}
+
+# Final GDS: each tile's cell comes from the tile's own GDS, placed four
+# times by the DEF in R0 and MX
+export ADDITIONAL_GDS        = $(TILE_GDS)

@@ -153,29 +153,55 @@ proc top_clear_of_straps {block master x site} {
   utl::error FLW 956 "No column position near [top_um $block $x] um clear of the M5 straps"
 }
 
-# The band over a tile whose M6 the tile leaves to the top: the widest
-# stretch of the tile's height without an M6 obstruction in its abstract,
-# as {low high} from the tile's origin
+# The top's M6 over a tile: the tracks of the tile's own M6 grid that its
+# abstract leaves open along the whole width, less the reserved ones (index
+# 3 modulo 4). The share is either a band of the tile's height or one track
+# of each four-track period, and the tile decides it, so it is read from the
+# abstract. Returns {low high count}, the lowest and highest such track from
+# the tile's origin and their number.
 proc top_tile_band {master} {
+  set tech   [ord::get_db_tech]
+  set layer  [$tech findLayer M6]
+  set half   [expr {[$layer getWidth] / 2}]
+  lassign [top_track_rule [ord::get_db_block] M6] offset pitch
+  set offset [expr {$offset % $pitch}]
   set spans {}
   foreach box [$master getObstructions] {
-    if {[[$box getTechLayer] getName] eq "M6"} {
-      lappend spans [list [$box yMin] [$box yMax]]
+    if {[$box getTechLayer] eq $layer} {
+      lappend spans [list [expr {[$box yMin] - $half}] [expr {[$box yMax] + $half}]]
     }
   }
-  set band {0 0}
-  set reached 0
-  foreach span [lsort -integer -index 0 $spans] {
-    lassign $span low high
-    if {$low - $reached > [lindex $band 1] - [lindex $band 0]} {
-      set band [list $reached $low]
+  set spans [lsort -integer -index 0 $spans]
+  set low  ""
+  set high ""
+  set count 0
+  set span_index 0
+  set last [expr {([$master getHeight] - $offset) / $pitch}]
+  for {set track 0} {$track <= $last} {incr track} {
+    set y [expr {$offset + $track * $pitch}]
+    while {$span_index < [llength $spans] && [lindex $spans $span_index 1] <= $y} {
+      incr span_index
     }
-    set reached [expr {max($reached, $high)}]
+    set covered 0
+    for {set index $span_index} {$index < [llength $spans] && [lindex $spans $index 0] < $y} {incr index} {
+      if {[lindex $spans $index 1] > $y} {
+        set covered 1
+        break
+      }
+    }
+    if {$covered || $track % 4 == 3} {
+      continue
+    }
+    if {$low eq ""} {
+      set low $y
+    }
+    set high $y
+    incr count
   }
-  if {[$master getHeight] - $reached > [lindex $band 1] - [lindex $band 0]} {
-    set band [list $reached [$master getHeight]]
+  if {$count == 0} {
+    utl::error FLW 957 "The tile's abstract leaves the top no M6 track"
   }
-  return $band
+  list $low $high $count
 }
 
 # Tiles by generate index and the reorder buffer's banks
