@@ -10,7 +10,7 @@ PYTHON       ?= python3
 CHECK_BUILD  ?= build
 
 .PHONY: all ci test-model cases bench bench-four-state mutants early check-slack check-reset check-scan check-scan-final model signoff handoff clean \
-        bench-four mutants-four bench-tile check-slack-level check-reset-four equivalence-synth equivalence-grt ci-released ci-four ci-tile ci-top
+        bench-four mutants-four bench-tile signoff-four check-slack-level check-reset-four equivalence-synth equivalence-grt ci-released ci-four ci-tile ci-top
 
 all: ci
 
@@ -51,6 +51,10 @@ include Makefile.flow.mk
 
 # Hand-off views for chip integration
 include Makefile.handoff.mk
+
+# Checks across the derivative's levels: flat timing and skew, the flat grid
+# and the rule report of the whole block, scan shift and floorplan targets
+-include Makefile.levels.mk Makefile.grid.mk Makefile.scan.mk
 
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
@@ -119,6 +123,33 @@ signoff: final
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "Own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Sign-off of the four-decoder derivative: the tile whole first, then the
+# top, whose levels check reads the tile's run, then the own checks of each
+# level and those across the levels, each run whatever the others gave
+TILE_CONFIG       = signoff/dcmp_decoder.toml
+TOP_CONFIG        = signoff/chameleon_dcmp4.toml
+TILE_OWN_CHECKS   = check-route check-rules check-skew-final check-model
+TOP_OWN_CHECKS    = check-route check-rules check-skew-final
+LEVELS_OWN_CHECKS = check-flat-timing check-flat-skew check-flat-drop check-block-rules check-scan-top \
+                    check-floorplan-levels check-tile-abstract check-reset-four
+
+signoff-four:
+	status=0; \
+	$(MAKE) --no-print-directory LEVEL=dcmp_decoder final views || exit 1; \
+	signoff run $(TILE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory LEVEL=chameleon_dcmp4 final || exit 1; \
+	signoff run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(TILE_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory LEVEL=dcmp_decoder $$check || { echo "Own check $$check of the tile failed"; status=1; }; \
+	done; \
+	for check in $(TOP_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory LEVEL=chameleon_dcmp4 $$check || { echo "Own check $$check of the top failed"; status=1; }; \
+	done; \
+	for check in $(LEVELS_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "Own check $$check across the levels failed"; status=1; }; \
 	done; \
 	exit $$status
 
