@@ -2,10 +2,10 @@
 # Makefile.scan.mk  Scan shift and floorplan checks across the levels
 # ----------------------------------------------------------------------------
 
-# These checks read the levels' databases as they stand and run no stage, so
-# that one level can be judged while another is rebuilt. Each copies its
-# inputs into its own folder first, and a missing input fails it. Every input
-# can be pointed elsewhere on make's command line.
+# These checks read the levels' databases where they stand and run no stage,
+# so that one level can be judged while another is rebuilt. A missing input
+# fails its check. Every input can be pointed elsewhere on make's command
+# line.
 LEVELS_CHECK_BUILD ?= $(or $(CHECK_BUILD),build)
 LEVELS_THREADS     ?= 4
 TOP_RESULTS        ?= build/chameleon_dcmp4/results
@@ -15,17 +15,14 @@ TILE_RESULTS       ?= build/dcmp_decoder/results
 
 check-scan-top check-floorplan-levels check-tile-abstract: THREADS = $(LEVELS_THREADS)
 
-# Copies of the inputs in a folder, after a check that each exists
-#   $(1) folder  $(2) files
-define copy_inputs
-	rm -rf $(1)
-	mkdir -p $(1)
+# Each input present
+#   $(1) files
+define need_inputs
 	@status=0; \
-	for input in $(2); do \
+	for input in $(1); do \
 	  test -f $$input || { echo "FAIL no input $$input"; status=1; }; \
 	done; \
 	[ $$status -eq 0 ] || { echo "0 passed, 1 failed"; exit 1; }
-	$(foreach input,$(2),cp $(input) $(1)/$(notdir $(input)) &&) true
 endef
 
 # ----------------------------------------------------------------------------
@@ -43,23 +40,21 @@ SCAN_TOP_OUT      ?= $(LEVELS_CHECK_BUILD)/check_scan_top
 SCAN_TOP_DESIGN    = designs/chameleon_dcmp4.json
 SCAN_TOP_DECODERS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["defines"]["DCMP_NUM_DECODERS"])' $(SCAN_TOP_DESIGN))
 SCAN_TOP_CHAINS    = $(shell echo $$((8 + 5 * $(SCAN_TOP_DECODERS))))
-SCAN_INPUTS        = $(SCAN_TOP_OUT)/inputs
 
 check-scan-top:
-	$(call copy_inputs,$(SCAN_INPUTS)/top,$(SCAN_TOP_DB))
-	$(call copy_inputs,$(SCAN_INPUTS)/tile,$(SCAN_TILE_DB))
+	$(call need_inputs,$(SCAN_TOP_DB) $(SCAN_TILE_DB))
+	mkdir -p $(SCAN_TOP_OUT)
 	rm -f $(SCAN_TOP_OUT)/chains_* $(SCAN_TOP_OUT)/scan.log
 	$(call run_layout_script,scripts/scan_levels.tcl,$(SCAN_TOP_OUT)/chains_tile.log,\
-	  DESIGN_ROOT=$(CURDIR) SCAN_LEVEL_DB=$(abspath $(SCAN_INPUTS)/tile/$(notdir $(SCAN_TILE_DB))) \
-	  SCAN_LEVEL_REPORT=$(abspath $(SCAN_TOP_OUT))/chains_tile.rpt SCAN_LEVEL_LENGTHS=$(abspath $(SCAN_TOP_OUT))/chains_tile.txt) \
+	  DESIGN_ROOT=$(CURDIR) SCAN_LEVEL_DB=$(abspath $(SCAN_TILE_DB)) SCAN_LEVEL_REPORT=$(abspath $(SCAN_TOP_OUT))/chains_tile.rpt \
+	  SCAN_LEVEL_LENGTHS=$(abspath $(SCAN_TOP_OUT))/chains_tile.txt) \
 	  || { cat $(SCAN_TOP_OUT)/chains_tile.log; echo "0 passed, 1 failed"; exit 1; }
 	$(call run_layout_script,scripts/scan_levels.tcl,$(SCAN_TOP_OUT)/chains_top.log,\
-	  DESIGN_ROOT=$(CURDIR) SCAN_LEVEL_DB=$(abspath $(SCAN_INPUTS)/top/$(notdir $(SCAN_TOP_DB))) \
-	  SCAN_LEVEL_REPORT=$(abspath $(SCAN_TOP_OUT))/chains_top.rpt SCAN_BLOCK_CHAINS=$(abspath $(SCAN_TOP_OUT))/chains_tile.txt) \
+	  DESIGN_ROOT=$(CURDIR) SCAN_LEVEL_DB=$(abspath $(SCAN_TOP_DB)) SCAN_LEVEL_REPORT=$(abspath $(SCAN_TOP_OUT))/chains_top.rpt \
+	  SCAN_BLOCK_CHAINS=$(abspath $(SCAN_TOP_OUT))/chains_tile.txt) \
 	  || { cat $(SCAN_TOP_OUT)/chains_top.log; echo "0 passed, 1 failed"; exit 1; }
 	grep -h '^Chains' $(SCAN_TOP_OUT)/chains_tile.log $(SCAN_TOP_OUT)/chains_top.log
-	SCAN_LEVEL=chameleon_dcmp4 SCAN_THREADS=$(LEVELS_THREADS) \
-	  SCAN_DB=$(SCAN_INPUTS)/top/$(notdir $(SCAN_TOP_DB)) SCAN_BLOCK_DB=$(SCAN_INPUTS)/tile/$(notdir $(SCAN_TILE_DB)) \
+	SCAN_LEVEL=chameleon_dcmp4 SCAN_THREADS=$(LEVELS_THREADS) SCAN_DB=$(SCAN_TOP_DB) SCAN_BLOCK_DB=$(SCAN_TILE_DB) \
 	  bash tools/scan_check.sh $(SCAN_TOP_OUT)
 	tclsh scripts/scan_lengths.tcl $(SCAN_TOP_OUT)/chains_top.rpt $(SCAN_TOP_OUT)/scan.log $(SCAN_TOP_CHAINS)
 
@@ -77,31 +72,28 @@ LEVELS_TILE_DB      ?= $(TILE_RESULTS)/3_place.odb
 LEVELS_TOP_NETLIST  ?= $(TOP_RESULTS)/1_2_yosys.v
 LEVELS_TILE_NETLIST ?= $(TILE_RESULTS)/1_2_yosys.v
 LEVELS_OUT          ?= $(LEVELS_CHECK_BUILD)/check_floorplan_levels
-LEVELS_INPUTS        = $(LEVELS_OUT)/inputs
-LEVELS_TOP_COPY      = $(abspath $(LEVELS_INPUTS))/top
-LEVELS_TILE_COPY     = $(abspath $(LEVELS_INPUTS))/tile
 
 check-floorplan-levels:
-	$(call copy_inputs,$(LEVELS_INPUTS)/top,$(LEVELS_TOP_DB) $(LEVELS_TOP_NETLIST))
-	$(call copy_inputs,$(LEVELS_INPUTS)/tile,$(LEVELS_TILE_DB) $(LEVELS_TILE_NETLIST))
+	$(call need_inputs,$(LEVELS_TOP_DB) $(LEVELS_TOP_NETLIST) $(LEVELS_TILE_DB) $(LEVELS_TILE_NETLIST))
+	mkdir -p $(LEVELS_OUT)
 	@status=0; \
 	$(call run_layout_script,scripts/check_tile_floorplan.tcl,$(LEVELS_OUT)/tile.log,\
-	  CHECK_DB=$(LEVELS_TILE_COPY)/$(notdir $(LEVELS_TILE_DB)) CHECK_NETLIST=$(LEVELS_TILE_COPY)/$(notdir $(LEVELS_TILE_NETLIST)) \
+	  CHECK_DB=$(abspath $(LEVELS_TILE_DB)) CHECK_NETLIST=$(abspath $(LEVELS_TILE_NETLIST)) \
 	  CHECK_CONFIG=$(abspath flow/dcmp_decoder/config.mk) DESIGN_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME)) || status=1; \
 	echo "Tile dcmp_decoder:"; grep -h '^PASS\|^FAIL\|^OPEN\|^open\|passed\|Error' $(LEVELS_OUT)/tile.log; \
 	$(call run_layout_script,scripts/check_chameleon_dcmp4_floorplan.tcl,$(LEVELS_OUT)/top.log,\
-	  CHECK_DB=$(LEVELS_TOP_COPY)/$(notdir $(LEVELS_TOP_DB)) CHECK_NETLIST=$(LEVELS_TOP_COPY)/$(notdir $(LEVELS_TOP_NETLIST)) \
-	  CHECK_TILE_NETLIST=$(LEVELS_TILE_COPY)/$(notdir $(LEVELS_TILE_NETLIST)) \
+	  CHECK_DB=$(abspath $(LEVELS_TOP_DB)) CHECK_NETLIST=$(abspath $(LEVELS_TOP_NETLIST)) \
+	  CHECK_TILE_NETLIST=$(abspath $(LEVELS_TILE_NETLIST)) \
 	  CHECK_CONFIG=$(abspath flow/chameleon_dcmp4/config.mk) DESIGN_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME)) || status=1; \
 	echo "Top chameleon_dcmp4:"; grep -h '^PASS\|^FAIL\|^OPEN\|^open\|passed\|Error' $(LEVELS_OUT)/top.log; \
 	rm -f $(LEVELS_OUT)/tile_facts.tcl; \
 	$(call run_layout_script,scripts/check_levels_floorplan.tcl,$(LEVELS_OUT)/tile_facts.log,\
-	  LEVELS_DB=$(LEVELS_TILE_COPY)/$(notdir $(LEVELS_TILE_DB)) LEVELS_FACTS_OUT=$(abspath $(LEVELS_OUT))/tile_facts.tcl \
+	  LEVELS_DB=$(abspath $(LEVELS_TILE_DB)) LEVELS_FACTS_OUT=$(abspath $(LEVELS_OUT))/tile_facts.tcl \
 	  DESIGN_ROOT=$(CURDIR)) || { cat $(LEVELS_OUT)/tile_facts.log; status=1; }; \
 	$(call run_layout_script,scripts/check_levels_floorplan.tcl,$(LEVELS_OUT)/levels.log,\
-	  LEVELS_DB=$(LEVELS_TOP_COPY)/$(notdir $(LEVELS_TOP_DB)) LEVELS_FACTS=$(abspath $(LEVELS_OUT))/tile_facts.tcl \
-	  LEVELS_TOP_NETLIST=$(LEVELS_TOP_COPY)/$(notdir $(LEVELS_TOP_NETLIST)) \
-	  LEVELS_TILE_NETLIST=$(LEVELS_TILE_COPY)/$(notdir $(LEVELS_TILE_NETLIST)) \
+	  LEVELS_DB=$(abspath $(LEVELS_TOP_DB)) LEVELS_FACTS=$(abspath $(LEVELS_OUT))/tile_facts.tcl \
+	  LEVELS_TOP_NETLIST=$(abspath $(LEVELS_TOP_NETLIST)) \
+	  LEVELS_TILE_NETLIST=$(abspath $(LEVELS_TILE_NETLIST)) \
 	  DESIGN_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME)) || status=1; \
 	echo "Both levels:"; grep -h '^PASS\|^FAIL\|passed\|Error' $(LEVELS_OUT)/levels.log; \
 	[ $$status -eq 0 ] || echo "Floorplan targets over the levels failed (logs in $(LEVELS_OUT))"; \
@@ -118,9 +110,10 @@ TILE_ABSTRACT_CONFIG ?= flow/dcmp_decoder/config.mk
 TILE_ABSTRACT_OUT    ?= $(LEVELS_CHECK_BUILD)/check_tile_abstract
 
 check-tile-abstract:
-	$(call copy_inputs,$(TILE_ABSTRACT_OUT)/inputs,$(TILE_ABSTRACT))
+	$(call need_inputs,$(TILE_ABSTRACT) $(TILE_ABSTRACT_CONFIG))
+	mkdir -p $(TILE_ABSTRACT_OUT)
 	$(call run_layout_script,scripts/abstract_tracks.tcl,$(TILE_ABSTRACT_OUT)/abstract_tracks.log,\
-	  ABSTRACT_LEF=$(abspath $(TILE_ABSTRACT_OUT))/inputs/$(notdir $(TILE_ABSTRACT)) \
+	  ABSTRACT_LEF=$(abspath $(TILE_ABSTRACT)) \
 	  ABSTRACT_TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  ABSTRACT_TRACKS=$(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl \
 	  ABSTRACT_CONFIG=$(abspath $(TILE_ABSTRACT_CONFIG)) ABSTRACT_REPORT=$(abspath $(TILE_ABSTRACT_OUT))/abstract_tracks.rpt) \
