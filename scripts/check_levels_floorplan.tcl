@@ -287,6 +287,47 @@ foreach inst $tile_insts {
 verdict levels.tile_pin_sides [expr {[llength $wrong_sides] == 0 && [llength $tile_insts] == 4}] \
   "tile pins as placed by side $side_counts, [llength $wrong_sides] off their side[examples $wrong_sides]"
 
+# Test control and clock of every tile from the top's ports of the same
+# name, through buffers and pairs of inverters only
+proc port_behind {net} {
+  set inversions 0
+  for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] [expr {$inversions % 2}]]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|CKBUF)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^(CK)?INV} $master]} {
+      set net [[$inst findITerm A] getNet]
+      incr inversions
+    } else {
+      return [list "[plain [$inst getName]] ($master)" 0]
+    }
+  }
+  list none 0
+}
+set loose {}
+foreach inst $tile_insts {
+  foreach pin {scan_en scan_mode core_clk core_rst_n} {
+    set iterm [$inst findITerm $pin]
+    lassign [port_behind [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]] source inverted
+    if {$source ne $pin || $inverted} {
+      lappend loose "[plain [$inst getName]]/$pin from $source[expr {$inverted ? " inverted" : ""}]"
+    }
+  }
+}
+verdict levels.tile_test_pins [expr {[llength $loose] == 0 && [llength $tile_insts] == 4}] \
+  "scan_en, scan_mode, core_clk and core_rst_n of [llength $tile_insts] tiles from the top's ports of the same\
+  name, [llength $loose] from elsewhere[examples $loose]"
+
 # ----------------------------------------------------------------------------
 # Chains through both levels
 # ----------------------------------------------------------------------------
