@@ -84,6 +84,49 @@ proc plain {name} {
   string map {\\ ""} $name
 }
 
+# Levels of a block built from hardened tiles, by their outlines in the
+# block (CHECK_LEVELS, a line each: name and corners in database units).
+# Each shape, cell and piece of clock wire then counts with the level that
+# it stands in, and the report gives each level's figures beside the block's.
+set levels {}
+if {[info exists ::env(CHECK_LEVELS)] && $::env(CHECK_LEVELS) ne ""} {
+  if {![file readable $::env(CHECK_LEVELS)]} {
+    stop "no list of levels $::env(CHECK_LEVELS)"
+  }
+  set file [open $::env(CHECK_LEVELS)]
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 5 || ![string is integer -strict [lindex $line 1]]} {
+      close $file
+      stop "unreadable level '$line' in $::env(CHECK_LEVELS)"
+    }
+    lappend levels $line
+  }
+  close $file
+  if {[llength $levels] == 0} {
+    stop "no level in $::env(CHECK_LEVELS)"
+  }
+}
+set level_names [concat top [lmap level $levels { lindex $level 0 }]]
+
+proc level_of {x y} {
+  global levels
+  foreach level $levels {
+    lassign $level name x_low y_low x_high y_high
+    if {$x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high} {
+      return $name
+    }
+  }
+  return top
+}
+
+proc by_level {counts} {
+  global level_names
+  join [lmap name $level_names { format "%s %s" $name [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}] }] ", "
+}
+
 proc box_text {x_low y_low x_high y_high} {
   format "(%.3f, %.3f)-(%.3f, %.3f)" [um $x_low] [um $y_low] [um $x_high] [um $y_high]
 }
@@ -147,7 +190,7 @@ proc check_shape {layer x_low y_low x_high y_high source owner} {
   }
   if {$index >= 0} {
     lappend hits [list $layer_name [expr {3 + 4 * $index}] [lindex $centers $index] $source $owner \
-      [box_text $x_low $y_low $x_high $y_high]]
+      [box_text $x_low $y_low $x_high $y_high] [level_of [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]]]
   }
 }
 
@@ -282,17 +325,22 @@ say "Reserved tracks"
 set by_layer  [dict create M6 0 M7 0]
 set by_source [dict create]
 set by_owner  [dict create]
+set hit_level [dict create]
 foreach hit $hits {
-  lassign $hit layer_name track center source owner
+  lassign $hit layer_name track center source owner box level
   dict incr by_layer $layer_name
   dict incr by_source $source
   dict incr by_owner $owner
+  dict incr hit_level $level
 }
 dict for {layer details} $reserved {
   lassign $details layer_name horizontal half centers
   say [format "  %-3s %5d reserved tracks, %5d with their obstruction, %8d shapes read, %d on a reserved track" \
     $layer_name [llength $centers] [dict get $obstructed $layer_name] [dict get $examined $layer_name] \
     [dict get $by_layer $layer_name]]
+}
+if {[llength $levels] > 0} {
+  say "  by level         [by_level $hit_level]"
 }
 if {[llength $hits] > 0} {
   say "  by kind          $by_source"
@@ -357,6 +405,7 @@ set fillers   [dict create]
 set unplaced  {}
 set off_row   {}
 set padded_count 0
+set padded_level [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_SPACER"} {
@@ -371,6 +420,9 @@ foreach inst [$block getInsts] {
   set pad  [dict exists $padded [$master getName]]
   set kind [expr {[$master isBlock] ? "macro" : ([$master getType] eq "CORE_WELLTAP" ? "tap" : ($pad ? "padded" : "cell"))}]
   incr padded_count $pad
+  if {$pad && [llength $levels] > 0} {
+    dict incr padded_level [level_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
   set entry [list [$box xMin] [$box xMax] $kind [plain [$inst getName]] [$master getName]]
   if {[dict exists $row_sites [$box yMin]] && [$box dy] <= $row_height} {
     dict lappend rows [$box yMin] $entry
@@ -411,7 +463,7 @@ dict for {level cells} $rows {
     }
     if {$gap < $required} {
       lappend violations [list [expr {$gap - $required}] $gap $required $left_name $left_master $right_name \
-        $right_master [format "(%.3f, %.3f)" [um $left_end] [um $level]]]
+        $right_master [format "(%.3f, %.3f)" [um $left_end] [um $level]] [level_of $left_end $level]]
     }
   }
 
@@ -442,6 +494,14 @@ foreach pair [lsort [dict keys $pairs]] {
 say [format "  row ends         %6d padded cells whose padding passes the end of their row segment" [llength $row_ends]]
 say [format "  fill left out    %6d filler and decap cells of %d masters" [tcl::mathop::+ 0 {*}[dict values $fillers]] \
   [dict size $fillers]]
+if {[llength $levels] > 0} {
+  set violation_level [dict create]
+  foreach violation $violations {
+    dict incr violation_level [lindex $violation end]
+  }
+  say "  padded by level  [by_level $padded_level]"
+  say "  violations       [by_level $violation_level]"
+}
 if {[llength $violations] > 0} {
   say "  padding violations, gap and sites needed"
   foreach violation [lrange [lsort -real -index 0 $violations] 0 19] {
@@ -514,7 +574,7 @@ foreach net [$block getNets] {
 
 # Wire length by layer of a net, and its longest piece off the trunk layers
 proc net_lengths {net} {
-  global trunk_layers
+  global trunk_layers levels
   set lengths  [dict create]
   set longest  {0 "" ""}
   set pieces   {}
@@ -526,7 +586,8 @@ proc net_lengths {net} {
     while {[$iterator next $shape]} {
       if {![$shape isVia]} {
         lappend pieces [list [[$shape getTechLayer] getName] [$shape getLength] \
-          [box_text [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+          [box_text [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] \
+          [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
       }
     }
   }
@@ -534,26 +595,39 @@ proc net_lengths {net} {
     foreach sbox [$swire getWires] {
       if {![$sbox isVia]} {
         lappend pieces [list [[$sbox getTechLayer] getName] [$sbox getLength] \
-          [box_text [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
+          [box_text [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] \
+          [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
       }
     }
   }
+  set by_level [dict create]
   foreach piece $pieces {
-    lassign $piece layer length box
+    lassign $piece layer length box x y
     dict incr lengths $layer $length
     if {$layer ni $trunk_layers && $length > [lindex $longest 0]} {
       set longest [list $length $layer $box]
     }
+    if {[llength $levels] > 0} {
+      set level [level_of $x $y]
+      dict incr by_level "$level all" $length
+      if {$layer in $trunk_layers} {
+        dict incr by_level "$level trunk" $length
+      }
+    }
   }
-  list $lengths $longest [expr {$wire ne "NULL" || [llength [$net getSWires]] > 0}]
+  list $lengths $longest [expr {$wire ne "NULL" || [llength [$net getSWires]] > 0}] $by_level
 }
 
 set unrouted {}
 set totals   [dict create]
 set offenders {}
+set trunk_level [dict create]
 foreach name $trunk_nets {
   set net [dict get $clock_nets $name]
-  lassign [net_lengths $net] lengths longest routed
+  lassign [net_lengths $net] lengths longest routed by_level
+  dict for {key length} $by_level {
+    dict incr trunk_level $key $length
+  }
   if {!$routed} {
     lappend unrouted [plain $name]
     continue
@@ -602,6 +676,16 @@ say [format "  clock nets       %6d traced from %d clock pins, %d leaves, %d tru
   [dict size $clock_nets] $clock_pins [dict size $leaf_nets] [llength $trunk_nets] $marked]
 say [format "  trunk length     %10.2f um, %.2f um on M6 and M7" [um $total] [um $on_trunk]]
 say "  trunk by layer   [layer_lengths $totals] (um)"
+if {[llength $levels] > 0} {
+  set shares {}
+  foreach name $level_names {
+    set all   [expr {[dict exists $trunk_level "$name all"] ? [dict get $trunk_level "$name all"] : 0}]
+    set upper [expr {[dict exists $trunk_level "$name trunk"] ? [dict get $trunk_level "$name trunk"] : 0}]
+    lappend shares [format "%s %.2f um (%s on M6 and M7)" $name [um $all] \
+      [expr {$all > 0 ? [format "%.2f%%" [expr {100.0 * $upper / $all}]] : "none"}]]
+  }
+  say "  trunk by level   [join $shares {, }]"
+}
 say "  leaves by layer  [layer_lengths $leaf_totals] (um)"
 if {[llength $offenders] > 0} {
   say "  trunk nets off M6 and M7, length off, by layer, longest piece off"
