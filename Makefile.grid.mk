@@ -69,7 +69,7 @@ flat-view: grid-inputs
 	  VIEW_TOP_COUNTS=$(abspath $(GRID_FLAT))/top.counts VIEW_TILE_COUNTS=$(abspath $(GRID_FLAT))/tile.counts \
 	  VIEW_DB=$(abspath $(GRID_FLAT))/flat.odb VIEW_LEVELS=$(abspath $(GRID_FLAT))/levels.txt) \
 	  || { grep -v '^\[INFO\|^read ' $(GRID_FLAT)/flat_view.log; exit 1; }
-	grep -v '^\[INFO\|^read \|special via\|generated-by' $(GRID_FLAT)/flat_view.log
+	grep -v '^\[INFO\|^read \|generated-by' $(GRID_FLAT)/flat_view.log
 	rm -f $(GRID_FLAT)/flat.def
 
 # Static drop of the flat block against 2% of 0.70 V, fed at the chip's
@@ -109,6 +109,9 @@ check-flat-drop: flat-view
 	  DROP_REPORT=$(abspath $(GRID_DROP))/top/top_drop.rpt FLOW_HOME=$(FLOW_HOME) DESIGN_ROOT=$(CURDIR)) \
 	  || status=1; \
 	cat $(GRID_DROP)/top/top_drop.rpt 2>/dev/null || tail -n 20 $(GRID_DROP)/top/top_drop.log; \
+	echo "Summary"; \
+	grep -h '^PASS drop\|^FAIL\|share of' $(GRID_DROP)/flat/flat_drop.rpt $(GRID_DROP)/tile/tile_drop.rpt \
+	  $(GRID_DROP)/top/top_drop.rpt 2>/dev/null; \
 	exit $$status
 
 # Rule report over the whole block: reserved tracks on the block's grid,

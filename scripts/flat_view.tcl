@@ -23,6 +23,12 @@ read_def $::env(VIEW_DEF)
 set block [ord::get_db_block]
 set tile_master $::env(VIEW_TILE_MASTER)
 
+# Vias by the layers that they join, since the flat view may hold a turned
+# copy of a tile's via under another name
+proc via_layers {via} {
+  return "[[$via getBottomLayer] getName]-[[$via getTopLayer] getName]"
+}
+
 # Pieces and vias of a net's wire by layer; shapes in skip are left out
 proc wire_counts {net skip} {
   set counts [dict create]
@@ -39,7 +45,7 @@ proc wire_counts {net skip} {
       if {$via eq "NULL"} {
         set via [$shape getVia]
       }
-      dict incr counts "via [$via getName]"
+      dict incr counts "via [via_layers $via]"
       continue
     }
     set layer [[$shape getTechLayer] getName]
@@ -85,7 +91,7 @@ proc block_counts {block skip} {
             if {$via eq "NULL"} {
               set via [$sbox getBlockVia]
             }
-            dict incr counts "special via [$via getName]"
+            dict incr counts "special via [via_layers $via]"
           } else {
             dict incr counts "special [[$sbox getTechLayer] getName]" [$sbox getLength]
           }
