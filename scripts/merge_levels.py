@@ -472,14 +472,15 @@ def main():
     tile_design = header_value(tile_header, "DESIGN").split()[1]
     if tile_design != args.master:
         fail(f"{args.tile} holds {tile_design}, not {args.master}")
-    for section in tile_order:
-        if section not in ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS",
-                           "FILLS", "REGIONS", "GROUPS"):
-            fail(f"section {section} of the tile, which this merge does not read")
-    for section in top_order:
-        if section not in ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS",
-                           "FILLS", "REGIONS", "GROUPS"):
-            fail(f"section {section} of the top, which this merge does not read")
+    # Scan chains and pin properties have no shapes, and the top's chains
+    # name the tile instances that the flat view replaces
+    for section in tile_order + top_order:
+        if section not in ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "PINPROPERTIES", "BLOCKAGES",
+                           "SPECIALNETS", "NETS", "FILLS", "REGIONS", "GROUPS", "SCANCHAINS"):
+            fail(f"section {section}, which this merge does not read")
+    left_out = [f"{section} of the tile" for section in ("PINPROPERTIES", "SCANCHAINS", "BLOCKAGES", "REGIONS",
+                                                          "GROUPS") if section in tile_order]
+    left_out += ["SCANCHAINS of the top"] if "SCANCHAINS" in top_order else []
 
     # Tile instances of the top
     placements = []
@@ -784,6 +785,7 @@ def main():
         "REGIONS": top.get("REGIONS", []),
         "COMPONENTS": components,
         "PINS": top.get("PINS", []),
+        "PINPROPERTIES": top.get("PINPROPERTIES", []),
         "BLOCKAGES": top.get("BLOCKAGES", []),
         "FILLS": fills,
         "SPECIALNETS": special_lines,
@@ -799,8 +801,8 @@ def main():
                 file.write(line + "\n")
         if rows:
             fail("the top has no TRACKS to write the rows before")
-        for section in ("VIAS", "NONDEFAULTRULES", "REGIONS", "COMPONENTS", "PINS", "BLOCKAGES", "FILLS",
-                        "SPECIALNETS", "NETS", "GROUPS"):
+        for section in ("VIAS", "NONDEFAULTRULES", "REGIONS", "COMPONENTS", "PINS", "PINPROPERTIES", "BLOCKAGES",
+                        "FILLS", "SPECIALNETS", "NETS", "GROUPS"):
             statements = sections[section]
             if not statements:
                 continue
@@ -821,6 +823,7 @@ def main():
     print(f"Rows: {len(tile_rows)} a tile; vias: {len(vias.order)} defined, {len(vias.turned)} placed turned, "
           f"{turned} of them redefined; tile supply pieces placed: {special_shapes}; "
           f"tile cells whose region was left out: {regions_dropped[0]}")
+    print(f"Sections left out: {', '.join(left_out) if left_out else 'none'}")
 
 
 if __name__ == "__main__":
