@@ -26,6 +26,11 @@ FLAT_TIMING_INPUTS        = $(FLAT_TIMING_BUILD)/inputs
 FLAT_TIMING_THREADS      ?= 4
 FLAT_TIMING_TIME_LIMIT   ?= 1800
 
+# The scripts run in the layout tool's timer, or in OpenSTA when
+# FLAT_TIMING_TIMER names its binary (about forty times slower, for a second
+# reading of the same inputs)
+FLAT_TIMING_TIMER        ?=
+
 # The top's name and tile count from the derivative's design description
 FLAT_TIMING_DESIGN       = designs/chameleon_dcmp4.json
 FLAT_TIMING_TOP         := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(FLAT_TIMING_DESIGN))
@@ -72,8 +77,11 @@ FLAT_TIMING_SETTINGS = DESIGN_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) FLAT_CONSTRA
 #   $(1) script  $(2) report name  $(3) further settings
 define flat_timing_session
 	rm -f $(FLAT_TIMING_BUILD)/$(2).rpt; \
-	timeout $(FLAT_TIMING_TIME_LIMIT) $(call run_layout_script,$(1),$(FLAT_TIMING_BUILD)/$(2).log,$(FLAT_TIMING_SETTINGS) \
-	  FLAT_REPORT=$(abspath $(FLAT_TIMING_BUILD))/$(2).rpt $(3)) || status=1; \
+	$(if $(FLAT_TIMING_TIMER),\
+	  timeout $(FLAT_TIMING_TIME_LIMIT) env $(FLAT_TIMING_SETTINGS) FLAT_REPORT=$(abspath $(FLAT_TIMING_BUILD))/$(2).rpt $(3) \
+	    $(FLAT_TIMING_TIMER) -no_splash -threads $(FLAT_TIMING_THREADS) -exit $(1) > $(FLAT_TIMING_BUILD)/$(2).log 2>&1,\
+	  timeout $(FLAT_TIMING_TIME_LIMIT) $(call run_layout_script,$(1),$(FLAT_TIMING_BUILD)/$(2).log,$(FLAT_TIMING_SETTINGS) \
+	    FLAT_REPORT=$(abspath $(FLAT_TIMING_BUILD))/$(2).rpt $(3))) || status=1; \
 	cat $(FLAT_TIMING_BUILD)/$(2).rpt 2>/dev/null || { echo "FAIL $(2): no report"; tail -20 $(FLAT_TIMING_BUILD)/$(2).log; }
 endef
 

@@ -156,7 +156,9 @@ if {![regexp {time\s+1ps} $units]} {
   stop "the timer's time unit is not 1 ps: $units"
 }
 
-# Every loaded net on a clock path must carry its wires
+# Every loaded net carries its wires, but for constants, whose wire the
+# timer does not time
+worst_slack -max
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial_count]} {
   stop "unreadable parasitic annotation report: [string range $text 0 200]"
@@ -167,13 +169,18 @@ foreach line [split $text "\n"] {
     continue
   }
   set pin [get_pins -quiet $name]
-  set net [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : {}}]
-  if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+  if {[llength $pin] != 1} {
+    lappend missing $name
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
+      && [llength [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == input"]] > 0} {
     lappend missing $name
   }
 }
 verdict parasitics [expr {[llength $missing] == 0 && $partial_count == 0}] \
-  "[llength $missing] loaded drivers without parasitics, $partial_count in part[examples $missing]"
+  "[llength $missing] loaded drivers without parasitics but for constants, $partial_count in part[examples $missing]"
 
 # ----------------------------------------------------------------------------
 # Sinks
@@ -208,8 +215,7 @@ set unclocked {}
 set count 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set name  [get_full_name $pin]
-  set cell  [get_property $pin instance]
-  set class [expr {[get_property [get_property $cell liberty_cell] name] in $sram_views ? "SRAM" : "register"}]
+  set class [expr {[get_property [get_cells -of_objects $pin] ref_name] in $sram_views ? "SRAM" : "register"}]
   set pin_clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
   set time [arrival $pin]
   if {[llength $pin_clocks] != 1 || $time eq ""} {
@@ -271,6 +277,18 @@ foreach clock $clocks {
     }
     set pin [get_pins -quiet $tile/$tile_clock]
     set pin_time [expr {[llength $pin] == 1 ? [arrival $pin] : ""}]
+
+    # A timer that keeps no arrival at a hierarchical pin gives the earliest
+    # of the tile's cells on that pin's net instead
+    if {$pin_time eq "" && [llength $pin] == 1} {
+      set times {}
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet $tile/$tile_clock] -filter "direction == input"] {
+        if {[level_of [get_full_name $load]] eq $tile && [arrival $load] ne ""} {
+          lappend times [arrival $load]
+        }
+      }
+      set pin_time [expr {[llength $times] > 0 ? [tcl::mathfunc::min {*}$times] : ""}]
+    }
     if {$pin_time eq ""} {
       stop "no arrival of $clock at the clock pin $tile/$tile_clock"
     }

@@ -197,7 +197,7 @@ foreach line [split $text "\n"] {
   if {$loads == 0} {
     incr unloaded
   } elseif {[get_property $pin is_port] == 0
-            && [llength [get_pins -quiet -of_objects [get_property $pin instance] -filter "direction == input"]] == 0} {
+            && [llength [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == input"]] == 0} {
     incr constant
   } else {
     lappend missing $name
