@@ -268,6 +268,24 @@ proc level_of {name} {
   return top
 }
 
+# Clock arrival at the register of a path's end, midway between early and
+# late, or nothing at a port
+proc clock_arrival {pin} {
+  if {[get_property $pin is_port]} {
+    return ""
+  }
+  set clock_pins [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+  if {[llength $clock_pins] != 1} {
+    return ""
+  }
+  set early [get_property $clock_pins arrival_min_rise]
+  set late  [get_property $clock_pins arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e9} {
+    return ""
+  }
+  expr {($early + $late) / 2.0}
+}
+
 proc unit_of {name} {
   set level [level_of $name]
   if {$level eq "port"} {
@@ -338,8 +356,16 @@ foreach {side delay} {setup max hold min} {
   } else {
     say [format "  across an edge   %9.1f ps worst" $crossing_worst]
   }
+  # Each with the clocks' share: the capture register's clock arrival less
+  # the launch register's, which a setup check gains and a hold check loses
   foreach end [lrange $crossing 0 [expr {$path_count - 1}]] {
-    say [format "    %9.1f ps  %s -> %s" [get_property $end slack] \
+    set launch  [clock_arrival [get_property $end startpoint]]
+    set capture [clock_arrival [get_property $end endpoint]]
+    set clocks "port"
+    if {$launch ne "" && $capture ne ""} {
+      set clocks [format "clocks %+.1f ps" [expr {$capture - $launch}]]
+    }
+    say [format "    %9.1f ps  %-18s %s -> %s" [get_property $end slack] $clocks \
       [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
   }
   if {[dict size $groups] > 0} {
