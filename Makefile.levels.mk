@@ -45,7 +45,7 @@ define flat_timing_level_inputs
 	$(if $(2),\
 	  test -r $(3)/$(2).odb || { echo "No database $(3)/$(2).odb of the $(1) level"; exit 1; }; \
 	  cp $(3)/$(2).odb $(FLAT_TIMING_INPUTS)/$(1).odb; \
-	  ls -l --time-style=+%H:%M $(3)/$(2).odb >> $(FLAT_TIMING_INPUTS)/sources.txt; \
+	  echo "$(3)/$(2).odb of $$(date -u -r $(3)/$(2).odb '+%Y-%m-%d %H:%M')" >> $(FLAT_TIMING_INPUTS)/sources.txt; \
 	  $(call run_layout_script,scripts/flat_estimates.tcl,$(FLAT_TIMING_INPUTS)/$(1)_estimates.log,\
 	    FLAT_DB=$(abspath $(FLAT_TIMING_INPUTS))/$(1).odb FLAT_NETLIST=$(abspath $(FLAT_TIMING_INPUTS))/$(1).v \
 	    FLAT_SPEF=$(abspath $(FLAT_TIMING_INPUTS))/$(1).spef FLOW_HOME=$(FLOW_HOME)) \
@@ -56,7 +56,9 @@ define flat_timing_level_inputs
 	  done; \
 	  cp $(4) $(FLAT_TIMING_INPUTS)/$(1).v; \
 	  cp $(5) $(FLAT_TIMING_INPUTS)/$(1).spef; \
-	  ls -l --time-style=+%H:%M $(4) $(5) >> $(FLAT_TIMING_INPUTS)/sources.txt)
+	  for file in $(4) $(5); do \
+	    echo "$$file of $$(date -u -r $$file '+%Y-%m-%d %H:%M')" >> $(FLAT_TIMING_INPUTS)/sources.txt; \
+	  done)
 endef
 
 flat-timing-inputs: THREADS = $(FLAT_TIMING_THREADS)
@@ -70,7 +72,8 @@ flat-timing-inputs:
 FLAT_TIMING_SETTINGS = DESIGN_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) FLAT_CONSTRAINTS=$(abspath $(FLAT_TIMING_CONSTRAINTS)) \
   FLAT_TOP=$(FLAT_TIMING_TOP) FLAT_TILE_MODULE=$(FLAT_TIMING_TILE_MODULE) FLAT_TILE_COUNT=$(FLAT_TIMING_TILE_COUNT) \
   FLAT_TOP_NETLIST=$(abspath $(FLAT_TIMING_INPUTS))/top.v FLAT_TOP_SPEF=$(abspath $(FLAT_TIMING_INPUTS))/top.spef \
-  FLAT_TILE_NETLIST=$(abspath $(FLAT_TIMING_INPUTS))/tile.v FLAT_TILE_SPEF=$(abspath $(FLAT_TIMING_INPUTS))/tile.spef
+  FLAT_TILE_NETLIST=$(abspath $(FLAT_TIMING_INPUTS))/tile.v FLAT_TILE_SPEF=$(abspath $(FLAT_TIMING_INPUTS))/tile.spef \
+  FLAT_SOURCES=$(abspath $(FLAT_TIMING_INPUTS))/sources.txt
 
 # One session of a flat check, its report printed, or the end of its log
 # where it wrote none

@@ -99,6 +99,15 @@ dict for {name path} $inputs {
   say [format "  %-13s %s (%s)" $name $path [clock format [file mtime $path] -format {%Y-%m-%d %H:%M} -gmt 1]]
 }
 
+# Where the copies came from, as the make target recorded it
+if {[info exists ::env(FLAT_SOURCES)] && [file readable $::env(FLAT_SOURCES)]} {
+  set file [open $::env(FLAT_SOURCES)]
+  foreach line [split [string trim [read $file]] "\n"] {
+    say "  source        $line"
+  }
+  close $file
+}
+
 # Views of the corner, LVT and SLVT, then the SRAMs' typical views. Each
 # corner is timed in a session of its own, since the timer mixes the arrivals
 # of several corners in one.
