@@ -171,6 +171,7 @@ if {![regexp {time\s+1ps} $units]} {
   stop "the timer's time unit is not 1 ps: $units"
 }
 say [format "  %-13s %s, %d instances of %s" design $top_name [llength $tiles] $tile_module]
+say "  SRAM views    typical only, cell delays derated by 10%, so a path through an SRAM is an estimate"
 
 # ----------------------------------------------------------------------------
 # Annotation and constraints
