@@ -103,12 +103,19 @@ if {![regexp {time\s+1ps} $units]} {
   stop "the timer's time unit is not 1 ps: $units"
 }
 
+# Parasitics from the SPEF named, else estimated from the placement, for a
+# stage before routing
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
-if {$spef eq "" || ![file readable $spef]} {
-  stop "no parasitics '$spef'"
+if {$spef eq ""} {
+  estimate_parasitics -placement
+  set parasitics "estimated from the placement"
+} elseif {![file readable $spef]} {
+  stop "no parasitics $spef"
+} else {
+  read_spef $spef
+  set parasitics "from [file tail $spef]"
 }
-read_spef $spef
-say "Clock skew of the top at the $corner corner, [file tail $database], parasitics from [file tail $spef]"
+say "Clock skew of the top at the $corner corner, [file tail $database], parasitics $parasitics"
 
 # Insertion delay of the tile's model, midway between its least and largest
 # clock tree path, in the model's time unit of 1 ps

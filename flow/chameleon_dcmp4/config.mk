@@ -67,7 +67,7 @@ export PRE_DETAIL_PLACE_TCL  = $(DESIGN_FLOW_DIR)/pre_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/post_detail_place.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(LEVEL_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/post_global_route.tcl
-export PRE_DETAIL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/pre_legalize.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(LEVEL_FLOW_DIR)/pre_detail_route.tcl
 export PRE_FINAL_REPORT_TCL  = $(DESIGN_FLOW_DIR)/pre_final_report.tcl
 
 export PWR_NETS_VOLTAGES     =
@@ -84,7 +84,13 @@ export PRE_CTS_TCL            = $(LEVEL_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(DESIGN_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE          = $(SDC_FILE)
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 50
+# The plan gives the top 30 ps between its registers and the tiles'
+# insertion points, which the tree builder counts among its sinks. With the
+# flat block's limit of 50 ps and a model of 240 to 260 ps of insertion, it
+# left the east tiles 26 ps after the west ones and 37 ps from the earliest
+# register after routing; at 30 ps it delays the register tree by about 55
+# ps and brings every tile within 7 ps of the registers.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 10
 
