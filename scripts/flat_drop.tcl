@@ -118,9 +118,10 @@ with_output_to_variable units { report_units }
 if {![regexp {time\s+1ps} $units]} {
   stop "the timer's time unit is not 1 ps: $units"
 }
+set own_power [expr {$mode eq "flat" || ![info exists ::env(DROP_POWER)] || $::env(DROP_POWER) eq ""}]
 set gates 0
 foreach inst [$block getInsts] {
-  if {$mode ne "flat" || [[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+  if {!$own_power || [[$inst getMaster] findMTerm GCLK] eq "NULL"} {
     continue
   }
   set plain [string map {\\ ""} [$inst getName]]
@@ -137,17 +138,20 @@ foreach inst [$block getInsts] {
 # Every macro at the specification's power, in watts. A tile alone and the
 # top alone take each cell's power as the flat analysis computed it, and the
 # top takes each tile at its whole power there, so that the levels' figures
-# rest on the same load as the flat one.
+# rest on the same load as the flat one. Without the flat analysis's powers
+# (DROP_POWER empty) a tile takes its own, for a trial of its grid.
 set macro_power {fakeram7_256x256 3.0e-3 fakeram7_64x256 1.5e-3 fakeram_256x128 1.5e-3}
 set macro_count [dict create]
 set flat_power  [dict create]
-if {$mode ne "flat"} {
+if {!$own_power} {
   set flat_power [read_data $::env(DROP_POWER)]
+} elseif {$mode eq "top"} {
+  stop "the top alone needs the flat analysis's powers of its tiles (DROP_POWER)"
 }
 set tile_master $::env(DROP_TILE_MASTER)
 set taken 0
 set taken_power 0.0
-if {$mode eq "tile"} {
+if {$mode eq "tile" && !$own_power} {
   set cell_power [dict get $flat_power cells [dict get $flat_power worst_tile]]
 } elseif {$mode eq "top"} {
   set cell_power [dict get $flat_power cells top]
@@ -170,7 +174,7 @@ foreach inst [$block getInsts] {
     set taken_power [expr {$taken_power + [dict get $flat_power totals $plain]}]
   } elseif {[[$inst getMaster] isBlock]} {
     stop "macro $name of $master has no power of the specification"
-  } elseif {$mode ne "flat"} {
+  } elseif {!$own_power} {
     if {![dict exists $cell_power $plain]} {
       stop "the flat analysis gives no power of $plain"
     }
@@ -179,7 +183,7 @@ foreach inst [$block getInsts] {
     set taken_power [expr {$taken_power + [dict get $cell_power $plain]}]
   }
 }
-if {$mode ne "flat" && $taken == 0} {
+if {!$own_power && $taken == 0} {
   stop "no power taken from the flat analysis"
 }
 set macro_total 0.0
@@ -410,11 +414,15 @@ say [format "Static drop of %s, %s, at the slow corner (%.2f V), against %.2f%% 
   [$block getName] [dict get $titles $mode] $supply $::env(DROP_LIMIT_PCT) $nominal $limit]
 say [format "  macros           %d at the specification's power, %.1f mW" \
   [tcl::mathop::+ 0 {*}[dict values $macro_count]] [expr {$macro_total * 1000.0}]]
-if {$mode eq "flat"} {
+if {$own_power} {
   say [format "  clock gates      %d taken as open" $gates]
+}
+if {$mode eq "flat"} {
   dict for {level total} $totals {
     say [format "  power            %-24s %.1f mW, cells and macros" $level [expr {$total * 1000.0}]]
   }
+} elseif {$own_power} {
+  say "  power            the tile's own, every clock gate open"
 } else {
   say [format "  power            %d instances at their flat power, %.1f mW%s" $taken [expr {$taken_power * 1000.0}] \
     [expr {$mode eq "tile" ? ", those of [dict get $flat_power worst_tile]" : ", tiles whole"}]]
