@@ -106,7 +106,7 @@ FLAT_TIMING_SLACK_RUNS = $(foreach mode,func shift,$(foreach corner,slow fast,ti
 
 check-flat-timing: THREADS = $(FLAT_TIMING_THREADS)
 check-flat-timing: flat-timing-inputs
-	status=0; \
+	@status=0; \
 	$(foreach mode,func shift,$(foreach corner,slow fast,\
 	  $(call flat_timing_session,scripts/flat_timing.tcl,timing_$(mode)_$(corner),FLAT_MODE=$(mode) FLAT_CORNER=$(corner) \
 	    FLAT_PATHS=$(abspath $(FLAT_TIMING_BUILD))/timing_$(mode)_$(corner).paths);)) \
@@ -118,7 +118,7 @@ FLAT_TIMING_SKEW_RUNS = skew_slow skew_fast
 
 check-flat-skew: THREADS = $(FLAT_TIMING_THREADS)
 check-flat-skew: flat-timing-inputs
-	status=0; \
+	@status=0; \
 	$(foreach corner,slow fast,\
 	  $(call flat_timing_session,scripts/flat_skew.tcl,skew_$(corner),FLAT_CORNER=$(corner) FLAT_TILE_CLOCK_PIN=core_clk);) \
 	$(call flat_timing_summary,$(FLAT_TIMING_SKEW_RUNS))
