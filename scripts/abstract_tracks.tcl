@@ -184,8 +184,8 @@ set examples      {}
 foreach layer_name {M6 M7} {
   set layer [$tech findLayer $layer_name]
   lassign [track_centers $layer_name] horizontal centers
-  set half       [expr {[$layer getWidth] / 2}]
-  set along_size [expr {$horizontal ? $width : $height}]
+  set half        [expr {[$layer getWidth] / 2}]
+  set along_size  [expr {$horizontal ? $width : $height}]
   set across_size [expr {$horizontal ? $height : $width}]
 
   # The band across the tracks of M6 holds the wires of its tracks. Along M7
