@@ -632,24 +632,19 @@ module dcmp_copy_engine
   logic [255:0]            even_lane [2];
   logic [255:0]            odd_lane [2];
 
-  // Half selects. Banks 0 to 3 stand in the west engine channel and banks 4
-  // to 7 in the east one. The kept nets stop synthesis from merging the
-  // selects into gates over all eight banks, so that only one half's word
-  // of each lane crosses between the channels.
-  (* keep *) logic [255:0] even_west;
-  (* keep *) logic [255:0] even_east;
-  (* keep *) logic [255:0] odd_west;
-  (* keep *) logic [255:0] odd_east;
+  // Lane selects. Even banks stand in the west engine channel and odd banks
+  // in the east one, and the kept nets stop synthesis from merging a lane's
+  // select with the other lane's banks.
+  (* keep *) logic [255:0] even_word;
+  (* keep *) logic [255:0] odd_word;
 
-  assign even_west = m_even_bank[0] ? bank_rdata[2] : bank_rdata[0];
-  assign even_east = m_even_bank[0] ? bank_rdata[6] : bank_rdata[4];
-  assign odd_west  = m_odd_bank[0] ? bank_rdata[3] : bank_rdata[1];
-  assign odd_east  = m_odd_bank[0] ? bank_rdata[7] : bank_rdata[5];
+  assign even_word = bank_rdata[{m_even_bank, 1'b0}];
+  assign odd_word  = bank_rdata[{m_odd_bank, 1'b1}];
 
   always_ff @(posedge clk) begin
     if (m_fresh) begin
-      even_lane[m_lane] <= m_even_bank[1] ? even_east : even_west;
-      odd_lane[m_lane]  <= m_odd_bank[1] ? odd_east : odd_west;
+      even_lane[m_lane] <= even_word;
+      odd_lane[m_lane]  <= odd_word;
     end
   end
 
@@ -1012,25 +1007,25 @@ module dcmp_copy_engine
     end
   end
 
-  // Bank select of the row read, one-hot from a flop, in the two halves of
-  // the window as for the copy reads
-  (* keep *) logic [255:0] drain_west;
-  (* keep *) logic [255:0] drain_east;
+  // Bank select of the row read, one-hot from a flop, in the even and odd
+  // halves of the window as for the copy reads
+  (* keep *) logic [255:0] drain_even;
+  (* keep *) logic [255:0] drain_odd;
 
   always_comb begin
-    drain_west = '0;
-    drain_east = '0;
-    for (int bank = 0; bank < BANKS / 2; bank++) begin
-      if (drain_m_select[bank]) begin
-        drain_west = drain_west | bank_rdata[bank];
+    drain_even = '0;
+    drain_odd  = '0;
+    for (int pair = 0; pair < BANKS / 2; pair++) begin
+      if (drain_m_select[2 * pair]) begin
+        drain_even = drain_even | bank_rdata[2 * pair];
       end
-      if (drain_m_select[bank + BANKS / 2]) begin
-        drain_east = drain_east | bank_rdata[bank + BANKS / 2];
+      if (drain_m_select[2 * pair + 1]) begin
+        drain_odd = drain_odd | bank_rdata[2 * pair + 1];
       end
     end
   end
 
-  assign drain_word = drain_west | drain_east;
+  assign drain_word = drain_even | drain_odd;
 
   always_ff @(posedge clk) begin
     drain_p_row <= drain_issue_row;
