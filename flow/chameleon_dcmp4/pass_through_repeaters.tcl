@@ -55,6 +55,18 @@ foreach inst [$block getInsts] {
   }
   lassign [$stage getLocation] stage_x stage_y
 
+  # The inverter that turns stage 2's QN into the port's value, and any
+  # buffer on the way, go beside stage 2. Global placement put them where the
+  # flop stood before it moved to its pin's height, and in one run that left
+  # an inverter 275 um north of its flop and the bit 180 ps over its budget.
+  lassign [$inst getLocation] out_x out_y
+  set driver [[$port getNet] getFirstOutput]
+  while {$driver ne "NULL" && [$driver getInst] ne $inst
+         && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+    [$driver getInst] setLocation $out_x $out_y
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+
   # Buffers and inverters between the stages go beside stage 1, so that the
   # bit leaves the west band only through the repeaters. Timing-driven
   # placement buffers these nets already, and its buffers stand anywhere
