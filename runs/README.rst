@@ -50,6 +50,9 @@ Tile placement             placement      +48.4 ps  0          -9.4 ps (fast) no
 Tile global route trial    global route   -3.5 ps   -3.5 ps    +10 ps (fast)  151,025    not routed 40,236
 Top placement              placement      +35.0 ps  0          -9.1 ps (fast) not routed not routed 232,550
 Top global route           global route   -0.1 ps   -0.1 ps    +4.2 ps (fast) 78         not routed 232,550
+Top GDS, placed tile views GDS            +3.8 ps   0          +10 ps (fast)  5          0          232,550
+Top GDS, 250 ps insertion  GDS            +22.7 ps  0          +11 ps (fast)  5          0          232,550
+Top, period share          global route   +11.3 ps  0          +7.9 ps (fast) 1 short    not routed 232,550
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The rows "Scan reorder, HB cells" and "Bump feed, M5 6 periods" (commits 59c6fef and
@@ -72,6 +75,14 @@ described in the record "Placement and global routing of
 chameleon_dcmp4". The first gives the placed slack with ideal clocks, the second the slack
 and hold at the end of the global routing stage and the tracks over the adjusted capacity
 there, each edge with free tracks. The area is the top's core.
+
+The three rows after them are the top taken to the GDS with the tiles' placed views at
+commit 70f054a, the same at e8bcf58 with copies of the tile's models that carry a clock
+tree path of 240 to 260 ps, and a trial at d3cbf9e of the tiles' period share of M6 and
+M7, stopped at its global routing gate on one gcell edge short of free tracks (its WNS and
+hold are the clock tree stage's). Their overflow counts edges over the adjusted capacity, each
+with free tracks but the one named; WNS and hold are the repair stage's. They are
+described in the record "Clock tree, routing and GDS of chameleon_dcmp4".
 
 The synthesis slack is the synthesis tool's estimate of the layout. The runs
 are described in the records "Synthesis of chameleon_dcmp" (both syntheses),
