@@ -110,14 +110,15 @@ proc track_centers {layer_name} {
   list $horizontal $centers
 }
 
-# The level above's share, from the block's layout settings: a band of M6
-# tracks (TOP_SHARE_TRACKS, first and last index of the block's grid) with M7
-# over the same height, or one index of each four-track period on both
-# layers (TOP_SHARE_INDEX)
+# The level above's share, from the block's layout settings, by track index
+# of the block's own grid: a band of M6 tracks (TOP_SHARE_TRACKS, first and
+# last index) with M7 over the same height, one index of each four-track
+# period (TOP_SHARE_INDEX), or a list of residues modulo 8 (TOP_SHARE_RESIDUES),
+# each on both layers
 set settings [dict create]
 set file [open $config_path]
 foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*(?:export\s+)?(TOP_SHARE_TRACKS|TOP_SHARE_INDEX)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
+  if {[regexp {^\s*(?:export\s+)?(TOP_SHARE_TRACKS|TOP_SHARE_INDEX|TOP_SHARE_RESIDUES)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
     dict set settings $name $value
   }
 }
@@ -125,22 +126,38 @@ close $file
 
 lassign [track_centers M6] m6_horizontal m6_centers
 if {[dict size $settings] != 1} {
-  stop "rule of the share not read: [dict size $settings] of TOP_SHARE_TRACKS and TOP_SHARE_INDEX set in $config_path"
+  stop "rule of the share not read: [dict size $settings] of TOP_SHARE_TRACKS, TOP_SHARE_INDEX and\
+    TOP_SHARE_RESIDUES set in $config_path"
 }
 lassign [dict keys $settings] setting
 set share [dict get $settings $setting]
+set rule  ""
 if {$setting eq "TOP_SHARE_TRACKS" && [regexp {^(\d+)\s+(\d+)$} $share -> band_first band_last]} {
   if {$band_first > $band_last || $band_last >= [llength $m6_centers]} {
     stop "band of M6 tracks $band_first to $band_last beyond the block's [llength $m6_centers] tracks"
   }
   set rule band
   set rule_text "M6 tracks $band_first to $band_last and M7 over them"
-} elseif {$setting eq "TOP_SHARE_INDEX" && [regexp {^[012]$} $share]} {
-  set rule period
-  set residue $share
-  set rule_text "index $residue of each four-track period on M6 and M7"
-} else {
+} elseif {$setting eq "TOP_SHARE_INDEX" && [regexp {^\d+$} $share]} {
+  set rule      period
+  set modulus   4
+  set residues  [list $share]
+  set rule_text "index $share of each four-track period on M6 and M7"
+} elseif {$setting eq "TOP_SHARE_RESIDUES" && [regexp {^\d+(\s+\d+)*$} $share]} {
+  set rule      period
+  set modulus   8
+  set residues  $share
+  set rule_text "tracks of index [join $share {, }] modulo 8 on M6 and M7"
+}
+if {$rule eq ""} {
   stop "rule of the share not read: $setting '$share' in $config_path"
+}
+if {$rule eq "period"} {
+  foreach residue $residues {
+    if {$residue >= $modulus || $residue % 4 == 3} {
+      stop "residue $residue modulo $modulus of the share is not an unreserved track of the period"
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -173,14 +190,17 @@ foreach mterm [$master getMTerms] {
 
 # The block stands on a multiple of four pitches of the level's grid, so in
 # R0 the level's tracks are the block's own, and in MX the level's track at
-# height y over the block's origin meets the block at height - y.
+# height y over the block's origin meets the block at height - y. The
+# reservation is the level's grid, index 3 modulo 4; the share is the block's,
+# so in MX the level above has the mirror images of the block's share tracks.
 say "Abstract tracks of [$master getName], [um $width] x [um $height] um, [file tail $lef_path]"
 say "  share of the level above: $rule_text ($setting $share)"
 
-set reserved_hits [dict create]
-set share_hits    [dict create]
-set own_open      [dict create]
-set examples      {}
+set off_grid_tracks [dict create]
+set reserved_hits   [dict create]
+set share_hits      [dict create]
+set own_open        [dict create]
+set examples        {}
 foreach layer_name {M6 M7} {
   set layer [$tech findLayer $layer_name]
   lassign [track_centers $layer_name] horizontal centers
@@ -204,17 +224,27 @@ foreach layer_name {M6 M7} {
     set mirror [expr {$orientation eq "MX" && $horizontal}]
 
     # Each track of the level over the block, with its owner: reserved, the
-    # level above's, or the block's own
+    # level above's, or the block's own. A mirrored track must meet a track
+    # of the block's grid.
     set tracks {}
+    set off_grid 0
+    set first_center [lindex $centers 0]
+    set pitch        [expr {[lindex $centers 1] - $first_center}]
     for {set index 0} {$index < [llength $centers]} {incr index} {
       set center [lindex $centers $index]
       set local  [expr {$mirror ? $across_size - $center : $center}]
       if {$local - $half < 0 || $local + $half > $across_size} {
         continue
       }
+      if {($local - $first_center) % $pitch != 0} {
+        incr off_grid
+        set block_index -1
+      } else {
+        set block_index [expr {($local - $first_center) / $pitch}]
+      }
       if {$index % 4 == 3} {
         set owner reserved
-      } elseif {$rule eq "period" && $index % 4 == $residue} {
+      } elseif {$rule eq "period" && $block_index >= 0 && ($block_index % $modulus) in $residues} {
         set owner share
       } elseif {$rule eq "band" && $horizontal} {
         set band_low  [expr {$mirror ? $across_size - [lindex $band 1] : [lindex $band 0]}]
@@ -325,6 +355,7 @@ foreach layer_name {M6 M7} {
         }
       }
     }
+    dict incr off_grid_tracks $orientation $off_grid
     dict incr reserved_hits $orientation $hit_reserved
     dict incr share_hits $orientation $hit_share
     dict incr own_open $orientation $open_own
@@ -337,14 +368,18 @@ foreach example [lrange $examples 0 19] {
   say "    $example"
 }
 
+set grid_text     {}
 set reserved_text {}
 set share_text    {}
 set own_text      {}
 foreach orientation {R0 MX} {
+  lappend grid_text "[dict get $off_grid_tracks $orientation] in $orientation"
   lappend reserved_text "[dict get $reserved_hits $orientation] in $orientation"
   lappend share_text "[dict get $share_hits $orientation] in $orientation"
   lappend own_text "[dict get $own_open $orientation] in $orientation"
 }
+verdict rules.abstract_grid [expr {[tcl::mathop::+ {*}[dict values $off_grid_tracks]] == 0}] \
+  "M6 and M7 tracks of the level that meet no track of the block's grid: [join $grid_text {, }]"
 verdict rules.abstract_reserved_tracks [expr {[tcl::mathop::+ {*}[dict values $reserved_hits]] == 0}] \
   "reserved M6 and M7 tracks obstructed: [join $reserved_text {, }]"
 verdict rules.abstract_share_tracks [expr {[tcl::mathop::+ {*}[dict values $share_hits]] == 0}] \
