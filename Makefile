@@ -10,7 +10,7 @@ PYTHON       ?= python3
 CHECK_BUILD  ?= build
 
 .PHONY: all ci test-model cases bench bench-four-state mutants early check-slack check-reset check-scan check-scan-final model signoff handoff clean \
-        bench-four mutants-four bench-tile signoff-four check-slack-level check-reset-four equivalence-synth equivalence-grt ci-released ci-four ci-tile ci-top
+        bench-four mutants-four bench-tile signoff-four overview-four check-slack-level check-reset-four equivalence-synth equivalence-grt ci-released ci-four ci-tile ci-top
 
 all: ci
 
@@ -152,6 +152,22 @@ signoff-four:
 	  $(MAKE) --no-print-directory $$check || { echo "Own check $$check across the levels failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Picture of the derivative's final layout for the README: the top's units,
+# each tile's units drawn into its four places, the 44 SRAM macros and the
+# clock trunks of both levels
+OVERVIEW_FOUR      = doc/chameleon_dcmp4_overview.png
+OVERVIEW_TOP_DEF  ?= build/chameleon_dcmp4/results/6_final.def
+OVERVIEW_TILE_DEF ?= build/dcmp_decoder/results/6_final.def
+OVERVIEW_LEFS      = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+                     asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram7_256x256.lef fakeram_256x128.lef) \
+                     build/dcmp_decoder/views/dcmp_decoder.lef
+
+overview-four: $(OVERVIEW_FOUR)
+
+$(OVERVIEW_FOUR): $(OVERVIEW_TOP_DEF) $(OVERVIEW_TILE_DEF) scripts/overview_picture.py
+	$${PYTHON_EXE:-python3} scripts/overview_picture.py --def $(OVERVIEW_TOP_DEF) \
+	  --block dcmp_decoder $(OVERVIEW_TILE_DEF) --width 800 --out $@ --lef $(OVERVIEW_LEFS)
 
 clean:
 	rm -rf build/*

@@ -208,6 +208,35 @@ def clock_trunk(nets, components, masters):
     return wires
 
 
+FLIP_Y = {"N": "FS", "FS": "N", "S": "FN", "FN": "S"}
+
+
+def place_block(instance, block, masters, components, unit, trunk, frames):
+    """Cells, units and trunk of a hardened block, placed where the top has its instance."""
+    name, (_, x, y, orient) = instance
+    die, block_components, block_nets = block["def"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    if orient not in ("N", "FS"):
+        sys.exit(f"overview_picture: block {name} placed {orient}, only N and FS are drawn")
+    for inner, (master, inner_x, inner_y, inner_orient) in block_components.items():
+        if inner not in block["unit"]:
+            continue
+        _, _, inner_width, inner_height = footprint(master, 0.0, 0.0, inner_orient, masters)
+        if orient == "N":
+            placed = (master, x + inner_x - die[0], y + inner_y - die[1], inner_orient)
+        else:
+            placed = (master, x + inner_x - die[0], y + height - (inner_y - die[1]) - inner_height,
+                      FLIP_Y.get(inner_orient, inner_orient))
+        components[f"{name}/{inner}"] = placed
+        unit[f"{name}/{inner}"] = block["unit"][inner]
+    for x0, y0, x1, y1 in block["trunk"]:
+        if orient == "N":
+            trunk.append((x + x0 - die[0], y + y0 - die[1], x + x1 - die[0], y + y1 - die[1]))
+        else:
+            trunk.append((x + x0 - die[0], y + height - (y0 - die[1]), x + x1 - die[0], y + height - (y1 - die[1])))
+    frames.append((x, y, x + width, y + height))
+
+
 def footprint(master, x, y, orient, masters):
     width, height = masters.get(master, {"size": (0.0, 0.0)})["size"]
     if orient in ("E", "W", "FE", "FW"):
@@ -240,12 +269,28 @@ def main():
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--out", required=True)
     parser.add_argument("--placed", action="store_true", help="a placed DEF, which has no clock trunk yet")
+    parser.add_argument("--block", nargs=2, action="append", default=[], metavar=("MASTER", "DEF"),
+                        help="a hardened block's own DEF, drawn into every instance of it")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
     die, components, nets = read_def(args.def_path)
+    blocks = {}
+    for master, path in args.block:
+        block_def = read_def(path)
+        block_unit = assign_units(block_def[1], block_def[2], masters)
+        blocks[master] = {"def": block_def, "unit": block_unit,
+                          "trunk": [] if args.placed else clock_trunk(block_def[2], block_def[1], masters)}
+    instances = [(name, value) for name, value in components.items() if value[0] in blocks]
+    if args.block and not instances:
+        sys.exit("overview_picture: no instance of " + ", ".join(blocks) + f" in {args.def_path}")
+    for name, _ in instances:
+        del components[name]
     unit = assign_units(components, nets, masters)
     trunk = [] if args.placed else clock_trunk(nets, components, masters)
+    frames = []
+    for instance in instances:
+        place_block(instance, blocks[instance[1][0]], masters, components, unit, trunk, frames)
     if not unit or (not trunk and not args.placed):
         sys.exit(f"overview_picture: {len(unit)} cells and {len(trunk)} clock trunk wires in {args.def_path}")
 
@@ -291,6 +336,9 @@ def main():
     for x0, y0, x1, y1 in trunk:
         top.shapes(trunk_layer).insert(db.DPath([db.DPoint(x0, y0), db.DPoint(x1, y1)], 1.0))
     top.shapes(die_layer).insert(db.DBox(*die))
+    frame_layer = layout.layer(53, 0)
+    for frame in frames:
+        top.shapes(frame_layer).insert(db.DBox(*frame))
 
     # Legend below the die, three columns of swatches, drawn smaller below a
     # die narrower than the flat block's
@@ -303,6 +351,8 @@ def main():
     legend = [(name, label) for name, label, _ in UNITS if name in present]
     if trunk:
         legend.append(("trunk", "Clock trunk"))
+    if frames:
+        legend.append(("frame", "Tile outline"))
     legend.append(("macro", "SRAM, tint of its unit"))
     per_column = (len(legend) + 2) // 3
     column_width = (die[2] - die[0]) / 3
@@ -312,6 +362,8 @@ def main():
         box = db.DBox(x, y, x + swatch, y + swatch)
         if name == "trunk":
             top.shapes(trunk_layer).insert(db.DPath([db.DPoint(x, y + swatch / 2), db.DPoint(x + swatch, y + swatch / 2)], 1.5))
+        elif name == "frame":
+            top.shapes(frame_layer).insert(box)
         elif name == "macro":
             top.shapes(macro_layer["other"]).insert(box)
         else:
@@ -345,6 +397,7 @@ def main():
         style(f"{index + 1}/0", int(colour[1:], 16), int(colour[1:], 16))
     style("51/0", 0xffffff, 0x000000, width=1, pattern=1)
     style("50/0", 0x000000, 0x000000)
+    style("53/0", 0xffffff, 0x000000, width=2, pattern=1)
     style("52/0", 0x000000, 0x000000)
     view.max_hier()
 
