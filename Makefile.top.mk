@@ -30,9 +30,21 @@ doc/chameleon_dcmp4_track_use.png: $(STAMPS)/grt.$(GRT_KEY) scripts/congestion_m
 	ls -l $@
 
 # The shared targets below are the flat block's: the skew and rule scripts
-# know neither the tiles nor the top's constraints, and the pictures are the
-# README's. At this level they are replaced, and make reports the overriding
+# know neither the tiles nor the top's constraints, the pictures are the
+# README's, and the repair's far-load step stops on the top's dont_touch
+# repeaters. At this level they are replaced, and make reports the overriding
 # recipes.
+
+# Repair on the routed database, by the top's copy of the shared script: it
+# leaves the loads on the dont_touch pass-through repeaters to their wires,
+# where the shared one stops on them
+$(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(STAMPS)/eco.* $(STAMPS)/final.*
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/chameleon_dcmp4/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
+	$(call stage_timing,5_route,eco,func shift scan_enable)
+	touch $@
 
 # Rule report of the routed top with its tiles by their abstract: reserved
 # tracks, padding and the clock trunk's layers
