@@ -312,14 +312,14 @@ verdict channel_mouths [expr {[llength $open_mouths] == 0}] \
 # The parser's interfaces and the scan inputs west above the input buffer,
 # the reorder buffer's and the scan outputs east, clock, resets and test
 # control within 10 um of the north edge's middle. West and east pins are on
-# M6 tracks, off the reserved tracks and the top's band, so that they keep
+# M6 tracks, off the reserved tracks and the top's tracks, so that they keep
 # the top's grid in R0 and MX.
 set north_pins    {core_clk core_rst core_rst_n scan_en scan_mode}
 set west_patterns {desc_* ib_wr_* scan_in*}
 set east_patterns {res_* drain_* scan_out*}
 set die_center [expr {([$die xMin] + [$die xMax]) / 2}]
 set west_low   [expr {round(([dict get $geometry input_top] + $::floorplan_halo) * $dbu)}]
-lassign [setting TOP_SHARE_TRACKS] share_first share_last
+set share_residues [setting TOP_SHARE_RESIDUES]
 set wrong_pins {}
 set sides [dict create west 0 east 0 north 0]
 foreach bterm [$block getBTerms] {
@@ -341,7 +341,7 @@ foreach bterm [$block getBTerms] {
   set box    [lindex [[lindex $pins 0] getBoxes] 0]
   set layer  [[$box getTechLayer] getName]
   set track  [lsearch -sorted -integer $m6_tracks [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set free   [expr {$track >= 0 && $track % 4 != 3 && ($share_first eq "" || $track < $share_first || $track > $share_last)}]
+  set free   [expr {$track >= 0 && $track % 4 != 3 && ($track % 8) ni $share_residues}]
   switch $edge {
     west  { set ok [expr {[$box xMin] == [$die xMin] && $layer eq "M6" && [$box yMin] >= $west_low && $free}] }
     east  { set ok [expr {[$box xMax] == [$die xMax] && $layer eq "M6" && $free}] }
@@ -510,45 +510,60 @@ foreach layer [list $m6 $m7] {
   verdict reserved_power_$layer_name [expr {$touching == 0}] "$touching of [llength $shapes] supply shapes on reserved tracks"
 }
 
-# The top's band: M6 and M7 obstructed across the die from the band's first
-# M6 track to its last, the same band in MX, and no supply shape inside it
-lassign [setting TOP_SHARE_TRACKS] band_first band_last
-if {$band_first eq "" || $band_last eq "" || $band_last > $m6_last} {
-  verdict top_share 0 "no band of M6 tracks in the settings (TOP_SHARE_TRACKS '[setting TOP_SHARE_TRACKS]')"
+# The top's tracks: the M6 and M7 tracks of the listed residues modulo 8,
+# none of them reserved, obstructed across the die and free of supply shapes
+set bad_residues [lmap residue $share_residues {expr {[string is integer -strict $residue] && $residue >= 0 && $residue < 8 && $residue % 4 != 3 ? [continue] : $residue}}]
+if {[llength $share_residues] == 0 || [llength $bad_residues] > 0} {
+  verdict top_share 0 "no unreserved residues modulo 8 of the top in the settings (TOP_SHARE_RESIDUES '$share_residues')"
 } else {
-  set m6_half   [expr {[$m6 getWidth] / 2}]
-  set band_low  [expr {[lindex $m6_tracks $band_first] - $m6_half}]
-  set band_high [expr {[lindex $m6_tracks $band_last] + $m6_half}]
-  set found {}
+  set detail {}
+  set ok 1
   foreach layer [list $m6 $m7] {
+    set layer_name [$layer getName]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set tracks     [expr {$horizontal ? $m6_tracks : $m7_tracks}]
+    set half       [expr {[$layer getWidth] / 2}]
+    set centers    {}
+    for {set index 0} {$index < [llength $tracks]} {incr index} {
+      if {($index % 8) in $share_residues} {
+        lappend centers [lindex $tracks $index]
+      }
+    }
+    set obstructed [dict create]
     foreach box [obstructions $layer] {
       lassign $box x_low y_low x_high y_high
-      if {$x_low <= [$die xMin] && $x_high >= [$die xMax] && $y_low == $band_low && $y_high == $band_high} {
-        lappend found [$layer getName]
+      if {$horizontal && $x_low <= [$die xMin] && $x_high >= [$die xMax]} {
+        dict set obstructed [expr {($y_low + $y_high) / 2}] 1
+      } elseif {!$horizontal && $y_low <= [$die yMin] && $y_high >= [$die yMax]} {
+        dict set obstructed [expr {($x_low + $x_high) / 2}] 1
       }
     }
-  }
-  set mirrored [expr {$band_first + $band_last == $m6_last}]
-  set top_tracks 0
-  for {set index $band_first} {$index <= $band_last} {incr index} {
-    if {$index % 4 != 3} {
-      incr top_tracks
+    set covered 0
+    foreach center $centers {
+      if {[dict exists $obstructed $center]} {
+        incr covered
+      }
     }
-  }
-  verdict top_share [expr {[lsort $found] eq {M6 M7} && $mirrored}] \
-    [format "M6 tracks %d to %d (%.3f to %.3f um, %d unreserved) obstructed on %s, %s in MX" \
-    $band_first $band_last [um $band_low] [um $band_high] $top_tracks [lsort $found] \
-    [expr {$mirrored ? "the same band" : "another band"}]]
-  set inside 0
-  foreach layer_name {M6 M7 M8} {
-    foreach box [supply_shapes [$tech findLayer $layer_name]] {
+    set touching 0
+    foreach box [supply_shapes $layer] {
       lassign $box x_low y_low x_high y_high
-      if {$y_low < $band_high && $y_high > $band_low} {
-        incr inside
+      set low  [expr {$horizontal ? $y_low : $x_low}]
+      set high [expr {$horizontal ? $y_high : $x_high}]
+      set index [lsearch -sorted -integer -bisect $centers [expr {$low + $half}]]
+      foreach candidate [list $index [expr {$index + 1}]] {
+        if {$candidate >= 0 && $candidate < [llength $centers]} {
+          set center [lindex $centers $candidate]
+          if {$center - $half < $high && $center + $half > $low} {
+            incr touching
+            break
+          }
+        }
       }
     }
+    set ok [expr {$ok && $covered == [llength $centers] && $touching == 0}]
+    lappend detail "$layer_name $covered of [llength $centers] obstructed, $touching supply shapes on them"
   }
-  verdict top_share_clear [expr {$inside == 0}] "$inside supply shapes on M6, M7 or M8 inside the top's band"
+  verdict top_share $ok [format "tracks of residues %s modulo 8: %s" $share_residues [join $detail ", "]]
 }
 
 # ----------------------------------------------------------------------------

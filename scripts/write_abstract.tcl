@@ -52,12 +52,18 @@ if {[info exists ::env(VIEW_SUPPLY_LAYERS)] && $::env(VIEW_SUPPLY_LAYERS) ne ""}
   set supply_layers $::env(VIEW_SUPPLY_LAYERS)
 }
 
-# A hardened block shares M6 and M7 with the level above it: over a band of
-# M6 tracks (first and last index of the block's grid) both layers belong to
-# that level and stay open.
+# A hardened block shares M6 and M7 with the level above it: the tracks
+# whose index in the block's grid has one of the listed residues modulo 8
+# belong to that level and stay open.
 set top_share {}
 if {[info exists ::env(VIEW_TOP_SHARE)] && $::env(VIEW_TOP_SHARE) ne ""} {
   set top_share $::env(VIEW_TOP_SHARE)
+  foreach residue $top_share {
+    if {![string is integer -strict $residue] || $residue < 0 || $residue > 7 || $residue % 4 == 3} {
+      puts "Error: residue '$residue' modulo 8 of the level above is not an unreserved one"
+      exit 1
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -261,28 +267,11 @@ foreach layer_name $lower_layers {
 
 # M6 and M7 are closed but for the reserved tracks (index 3 modulo 4 of the
 # block's grid), on which the chip routes its test and control nets, and the
-# band of the level above, if any. Each opening is the track's wire with the
-# layer's minimum spacing on each side, and the band opens from the first to
-# the last of its M6 tracks with the same clearance. The obstructions carry a
-# design rule width of one wire, because they stand for wires of minimum width
-# on the neighbouring tracks, and a router would otherwise hold the wider
+# tracks of the level above, if any. Each opening is the track's wire with
+# the layer's minimum spacing on each side. The obstructions carry a design
+# rule width of one wire, because they stand for wires of minimum width on
+# the neighbouring tracks, and a router would otherwise hold the wider
 # spacing of a wide shape against them.
-set band {}
-if {[llength $top_share] == 2} {
-  set m6       [$tech findLayer M6]
-  set m6_grid  [$block findTrackGrid $m6]
-  set m6_half  [expr {[$m6 getWidth] / 2 + [$m6 getSpacing]}]
-  set m6_y     [$m6_grid getGridY]
-  lassign $top_share first last
-  if {$first < 0 || $last >= [llength $m6_y] || $first > $last} {
-    puts "Error: band of M6 tracks $top_share beyond the block's [llength $m6_y] tracks"
-    exit 1
-  }
-  set band [list [expr {[lindex $m6_y $first] - $m6_half}] [expr {[lindex $m6_y $last] + $m6_half}]]
-  puts [format "Band of the level above: M6 tracks %d to %d, %.3f to %.3f um" $first $last \
-    [um [expr {[lindex $band 0] - $die_y}]] [um [expr {[lindex $band 1] - $die_y}]]]
-}
-
 foreach layer_name $reserved_layers {
   set layer      [$tech findLayer $layer_name]
   set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
@@ -296,16 +285,20 @@ foreach layer_name $reserved_layers {
   set low    [expr {$horizontal ? [$die yMin] : [$die xMin]}]
   set high   [expr {$horizontal ? [$die yMax] : [$die xMax]}]
 
-  # Openings across the layer's tracks, the band among them on M6
+  # Openings across the layer's tracks
   set openings {}
   set count 0
-  for {set index 3} {$index < [llength $tracks]} {incr index 4} {
+  set shared 0
+  for {set index 0} {$index < [llength $tracks]} {incr index} {
+    if {$index % 4 == 3} {
+      incr count
+    } elseif {($index % 8) in $top_share} {
+      incr shared
+    } else {
+      continue
+    }
     set center [lindex $tracks $index]
     lappend openings [list [expr {$center - $half}] [expr {$center + $half}]]
-    incr count
-  }
-  if {$horizontal && [llength $band] == 2} {
-    lappend openings $band
   }
   set spans {}
   set from  $low
@@ -320,11 +313,7 @@ foreach layer_name $reserved_layers {
     lappend spans [list $from $high]
   }
 
-  # Along a vertical layer the band cuts every span in two
   set lengths [list [list [$die yMin] [$die yMax]]]
-  if {!$horizontal && [llength $band] == 2} {
-    set lengths [list [list [$die yMin] [lindex $band 0]] [list [lindex $band 1] [$die yMax]]]
-  }
 
   # Openings around the pins on this layer, with the layer's spacing
   set holes {}
@@ -364,9 +353,8 @@ foreach layer_name $reserved_layers {
       }
     }
   }
-  puts [format "Obstruction %-3s %6d rectangles, %d reserved tracks open of %d%s, %d pin shapes" $layer_name \
-    $rectangles $count [llength $tracks] [expr {[llength $band] == 2 ? ", the band of the level above open" : ""}] \
-    [llength $holes]]
+  puts [format "Obstruction %-3s %6d rectangles, %d reserved and %d shared tracks open of %d, %d pin shapes" \
+    $layer_name $rectangles $count $shared [llength $tracks] [llength $holes]]
 }
 
 # ----------------------------------------------------------------------------

@@ -2,6 +2,10 @@
 # config.mk  Layout settings of the decoder tile by flow stage
 # ----------------------------------------------------------------------------
 
+# Threads of every stage, in CI and in a release run alike, since the placer
+# and the router give other results at another count
+FLOW_THREADS            = 8
+
 # Shared hooks through DESIGN_FLOW_DIR, the tile's own through LEVEL_FLOW_DIR
 export LEVEL_FLOW_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export DESIGN_FLOW_DIR := $(abspath $(LEVEL_FLOW_DIR)/..)
@@ -51,7 +55,7 @@ export MACRO_PLACEMENT_TCL   = $(LEVEL_FLOW_DIR)/macro_placement.tcl
 # top's router found no access point on any pin of a mirrored tile. The M6
 # grid is symmetric about the tile's centre, so M6 pins stand on the top's
 # tracks in both orientations. The pin placer keeps them off the reserved
-# tracks and the top's band, which are obstructed.
+# tracks and the top's tracks, which are obstructed.
 export IO_PLACER_H           = M6
 
 export MACRO_ROWS_HALO_X     = 2.0
@@ -66,10 +70,13 @@ export FASTROUTE_TCL         = $(DESIGN_FLOW_DIR)/routing_layers.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 
-# M6 and M7 shared with the top: over the band of M6 tracks 1,088 to 1,662
-# (centred on the tile, the same band in R0 and MX) both layers are the
-# top's, elsewhere the tile's. The band holds 432 unreserved M6 tracks.
-export TOP_SHARE_TRACKS      = 1088 1662
+# M6 and M7 shared with the top: the tracks whose index in the kit's grid is
+# 0 modulo 8 are the top's (344 M6 tracks over the tile), the reserved ones
+# (3 modulo 4) the chip's, and the others the tile's (1,719 M6 tracks). A
+# band of 432 M6 tracks across the tile's middle took both layers from the
+# middle of every bank's pin edge, and one track in four left the tile too
+# few M6 tracks over its columns.
+export TOP_SHARE_RESIDUES    = 0
 
 # The tile's supply pins are its M8 straps, below the top's M9
 export SUPPLY_PIN_LAYERS     = M8

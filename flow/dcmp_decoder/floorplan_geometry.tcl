@@ -21,6 +21,28 @@ set ::tile_front_region   18.1
 set ::tile_west_channel   24.0
 set ::tile_least_row      14.0
 
+# The south bank of each window column stands mirrored about x, so that its
+# read pins lie along its north edge, beside the north bank's read pins. The
+# copy and drain selects of a channel read all four of its banks, and the
+# read pins of a channel then span 74 um of its height instead of 121 um. A
+# mirrored bank is lifted by the part of an M4 pitch that brings its pins
+# back onto the M4 tracks.
+set ::tile_mirrored_rows {0}
+set ::tile_mirrored_columns {A B C D}
+
+proc tile_mirror_lift {block master} {
+  set pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box  [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set lift [expr {([$box yMin] + [$box yMax] - [$master getHeight]) % $pitch}]
+    return [floorplan_um $block [expr {$lift < 0 ? $lift + $pitch : $lift}]]
+  }
+  return 0.0
+}
+
 # Macros by role: the input buffer, and the window banks by index
 proc tile_macros {block} {
   set input  {}
@@ -58,8 +80,11 @@ proc tile_geometry {block} {
   set height     [floorplan_um $block [[[lindex $banks 0] getMaster] getHeight]]
   set input_width [floorplan_um $block [[$input getMaster] getWidth]]
 
-  # Columns west to east: name, x, pin side, macros from the south. Column k
-  # of the windows holds banks 2k and 2k + 1. D's west edge is snapped down
+  # Columns west to east: name, x, pin side, macros from the south. The even
+  # banks face the west engine channel and the odd ones the east one, as the
+  # copy engine's read selects are built by bank parity: each lane's select
+  # then stays in one channel, and only the odd lane's word, the odd drain
+  # word and the row write cross between the channels. D's west edge is snapped down
   # to the site grid, so that it ends within one site of the core's east edge.
   set input_x  $core_x
   set a_x      [floorplan_snap [expr {$input_x + $input_width + $::tile_front_region}] $core_x $site_width]
@@ -68,10 +93,10 @@ proc tile_geometry {block} {
   set d_x      [expr {$core_x + floor(($core_right - $width - $core_x) / $site_width + 1e-6) * $site_width}]
   set columns [list \
     [list input $input_x east [list $input]] \
-    [list A $a_x east [lrange $banks 0 1]] \
-    [list B $b_x west [lrange $banks 2 3]] \
-    [list C $c_x east [lrange $banks 4 5]] \
-    [list D $d_x west [lrange $banks 6 7]]]
+    [list A $a_x east [list [lindex $banks 0] [lindex $banks 2]]] \
+    [list B $b_x west [list [lindex $banks 4] [lindex $banks 6]]] \
+    [list C $c_x east [list [lindex $banks 1] [lindex $banks 3]]] \
+    [list D $d_x west [list [lindex $banks 5] [lindex $banks 7]]]]
 
   # Rows beside the macros, between the halos
   foreach {region room} [list front [expr {$a_x - $input_x - $input_width - 2 * $halo}] \
@@ -88,9 +113,21 @@ proc tile_geometry {block} {
   foreach column $columns {
     lassign $column name x side macros
     set y $core_y
+    set row 0
+    set m4_pitch [floorplan_um $block [[[ord::get_db_tech] findLayer M4] getPitch]]
     foreach inst $macros {
-      lappend places [list $inst $x $y [floorplan_facing [$inst getMaster] $side] $name]
-      set y [expr {$y + [floorplan_um $block [[$inst getMaster] getHeight]] + $gap}]
+      set orientation [floorplan_facing [$inst getMaster] $side]
+      set lift 0.0
+      if {$name in $::tile_mirrored_columns && $row in $::tile_mirrored_rows} {
+        set orientation [dict get {R0 MX MY R180} $orientation]
+        set lift [tile_mirror_lift $block [$inst getMaster]]
+      }
+      lappend places [list $inst $x [expr {$y + $lift}] $orientation $name]
+      set y [expr {$y + $lift + [floorplan_um $block [[$inst getMaster] getHeight]] + $gap}]
+      if {$lift > 0} {
+        set y [expr {$y + $m4_pitch - $lift}]
+      }
+      incr row
     }
     set column_top [expr {max($column_top, $y - $gap)}]
   }

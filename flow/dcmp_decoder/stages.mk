@@ -10,3 +10,20 @@ FLOORPLAN_INPUTS = flow/dcmp_decoder/config.mk flow/dcmp_decoder/stages.mk flow/
 PLACE_INPUTS     = flow/scan_stitch.tcl flow/dcmp_decoder/pre_resize.tcl flow/buffer_trees.tcl flow/output_flops.tcl flow/pre_legalize.tcl flow/post_detail_place.tcl \
                    flow/report_timing.tcl
 FLOORPLAN_CHECK  = scripts/check_tile_floorplan.tcl
+
+# The tile's stages after the placement
+CTS_INPUTS       = flow/pre_cts.tcl flow/post_cts.tcl flow/hold_census.tcl flow/scan_reorder.tcl
+GRT_INPUTS       = flow/pre_global_route.tcl flow/post_global_route.tcl
+ROUTE_INPUTS     = flow/pre_legalize.tcl
+ECO_INPUTS       = flow/eco.tcl flow/hold_census.tcl flow/pre_global_route.tcl
+FINAL_INPUTS     = flow/pre_final_report.tcl
+ECO_MODES        = func shift
+
+# The tile's drop is analysed with the top's feed, not at the chip's bumps
+SUPPLY_DROP_SCRIPT =
+
+# Skew over every register and SRAM clock pin of the tile, within its 30 ps
+# share of the 60 ps
+SKEW_SDC         = constraints/dcmp_decoder/flow.sdc
+SKEW_CLOCKS      = core_clk
+SKEW_LIMIT_PS    = 30
