@@ -721,22 +721,38 @@ is about 235 x 176 um (41,360 um2). The first layout has 6,845 um2 of cells, 76.
 tile's core.
 
 The macros stand in five columns flush with the south edge of the core, as given below from
-west to east. Columns A and B, and C and D, stand back to back.
+west to east. Columns B and C stand back to back, and D stands against the core's east
+edge, since the east pins are on M6, which crosses it. Each pair of columns faces an engine
+channel of 24 um.
 
 ========== ======================= =========== =============================
-Column     Macros                  Pins face   Region in front of the pins
+Column     Macros, south first     Pins face   Region in front of the pins
 ========== ======================= =========== =============================
-Input      input buffer            east        front channel
-A          banks 0 and 1           west        front channel
-B          banks 2 and 3           east        engine channel
-C          banks 4 and 5           west        engine channel
-D          banks 6 and 7           east        east band
+Input      input buffer            east        front region, 18.1 um
+A          banks 0 and 2           east        west engine channel
+B          banks 4 and 6           west        west engine channel
+C          banks 1 and 3           east        east engine channel
+D          banks 5 and 7           west        east engine channel
 ========== ======================= =========== =============================
 
-The core is 232.848 um wide, so the front channel, the engine channel and the east band
-share 232.848 - 5 x 33.25 - 2 x 0.576 = 65.45 um, about 20, 24 and 21 um. Every row beside a
-macro is then at least 16 um long. Cells are placed without regions, by their connections
-to the pins and the macros.
+The even banks face the west engine channel and the odd banks the east one, because the
+copy engine builds its read selects by bank parity behind kept nets (``even_word``,
+``odd_word``, ``drain_even`` and ``drain_odd``). A copy read takes one even and one odd
+bank, so each lane's select stays in one channel, and only the odd lane's word, the odd
+drain word and the row write data cross between the channels, about 800 wires with their
+controls. The south bank of each column stands mirrored about x, so that its read pins lie
+along its north edge beside the north bank's, and the read pins of a channel span 74 um of
+its height rather than 121 um. A mirrored bank is lifted by the part of an M4 pitch that
+brings its pins back onto the M4 tracks. Every row beside a macro is at least 14 um long
+between the halos. Cells are placed without regions, by their connections to the pins and
+the macros.
+
+The first routed arrangements held banks 0 to 3 west and 4 to 7 east, with the selects by
+index, and the top's band across the middle of the tile. Their global routes ended with
+150,000 to 200,000 tracks of overflow, with about 2,500 nets between the engine channels
+over 1,387 M6 tracks. The parity split, the share of one track in eight and the mirrored
+south banks brought this to 6 gcell edges over the adjusted capacity by one track, each
+with free tracks.
 
 The outline is fixed on the kit's grids as 235.008 x 176.032 um. The width is 918 periods of
 the reserved tracks (0.256 um) and 4,352 sites. The height is 2,750 M6 tracks of 0.064 um
@@ -762,7 +778,7 @@ North  M5     ``core_clk``, ``core_rst``, ``core_rst_n``, ``scan_en`` and ``scan
 South         None
 ====== ====== ======================================================================
 
-The west and east pins are on M6, on unreserved tracks outside the top's band. The tile's M6
+The west and east pins are on M6, on the tile's own tracks. The tile's M6
 grid is symmetric about its centre, so a pin on an M6 track of the tile lies on an M6 track
 of the top in ``R0`` and ``MX`` alike. M4 pins cannot, because at a position that keeps the
 reserved tracks the M4 grid of a mirrored tile falls half a pitch (0.024 um) off the top's,
@@ -816,13 +832,14 @@ Resource across one tile pair                      Free tracks  Usable at 70%  O
 ================================================== ============ ============== =======
 Middle channel, 29 um, M4                          604          423            top
 Middle channel, 29 um, M6                          340          238            top
-Top's M6 band, 36.7 um, over each of the two tiles 2 x 432      2 x 302        top
-Tile's M6 outside the band, 139.3 um, in each tile 2 x 1,630    2 x 1,141      tile
+Top's M6 share, one track in eight, in each tile   2 x 344      2 x 241        top
+Tile's own M6 tracks, in each tile                 2 x 1,719    2 x 1,203      tile
 ================================================== ============ ============== =======
 
-The top then has about 1,265 usable tracks across each tile pair, against 883 wires across
-the west pair (70%) and 1,158 across the east pair (92%). The tile keeps about 1,141 usable
-M6 tracks against its 640 wires (56%). The figures are checked at the top's global routing,
+The top then has about 1,143 usable tracks across each tile pair, against 883 wires across
+the west pair (77%) and 1,158 across the east pair (101%), so the east cut relies on the
+router's use above 70% of the free tracks. The tile keeps about 1,203 usable M6 tracks against
+its crossing of about 800 wires (67%). The figures are checked at the top's global routing,
 by its overflow and by the project's count of the track use at each cut, and at the tile's
 routing within its share.
 
@@ -832,16 +849,21 @@ Shared and reserved tracks over a tile
 M6 and M7 over a tile are shared between the tile and the top by the rule below, and the
 tile's abstract obstructs exactly the tile's share.
 
-- The top owns M6 and M7 over a band across the middle of the tile, M6 tracks 1,088 to 1,662
-  of the tile's grid (y = 69.648 to 106.384 um, 36.736 um high). The band is centred on the
-  tile, so it is the same band in ``R0`` and ``MX``. It holds 432 unreserved M6 tracks.
-- The tile owns M6 and M7 everywhere else over its area, 1,630 unreserved M6 tracks. The
-  tile's own routing keeps out of the band, and its M8 supply straps leave the band free.
+- The top owns the M6 and M7 tracks whose index in the tile's grid is 0 modulo 8, 344 M6
+  and 459 M7 tracks over a tile, spread evenly over its whole height and width.
+- The tile owns every other unreserved track, 1,719 M6 and 2,295 M7 tracks.
 - The reserved tracks (index 3 modulo 4 of the kit's M6 and M7 grid) belong to neither. The
   tile obstructs them like every level and its abstract leaves them open, so the chip's
   routes pass over the tiles.
 
-The top's west-east wires thus run in the middle channel and in the band of each tile row,
+Under ``MX`` track k maps to track 2,750 - k, so the top's tracks over the north tile row
+are those of index 6 modulo 8 of the tile's grid counted from the top's side, and not the
+same tracks of the top's grid as over the south row. The abstract carries the open tracks
+of each orientation, so the top's router needs nothing else. A band across the tile's middle
+for the top, the first rule, left the tile 1,387 M6 tracks in two strips and its supply
+straps out of the band, which the drop could not afford.
+
+The top's west-east wires thus run in the middle channel and on its share of each tile row,
 which they reach from the bands and the middle column. The tile's reserved tracks must stay
 on the block's grid in both orientations. Because the tile's M6 grid is symmetric about its
 centre and its width is a whole number of periods, it is enough that every tile's
@@ -873,15 +895,16 @@ Power grid of the levels
 ------------------------
 
 The tile's grid has M1 and M2 followpins, M5 straps over its channels and macros, and M8
-straps, which are its supply pins. It has no M9. The M5 straps are 0.12 um wide and each
-rail's stand 1.536 um apart. The M8 straps are 0.48 um wide, and a VDD and a VSS strap
-stand three track periods apart in every 1.536 um, 44 pairs south of the top's band and 43
-north of it, none in the band. Each M5 strap lies on an M7 track and each M8 strap on an M6
-track of index 1 modulo 4, so no supply shape touches a reserved track, and index 1 stays
-index 1 in ``MX``. The top adds M5 straps in its bands,
-channel and middle column, M8 straps outside the tiles, and the M9 straps over the whole
-core, which are the block's supply pins under the chip's bumps. The top's M9 straps join the
-tiles' M8 straps where they cross them.
+straps, which are its supply pins. It has no M9. A VDD and a VSS strap of M5 (0.12 um wide)
+stand 0.512 um apart, and a VDD and a VSS strap of M8 (0.48 um) 1.024 um apart, each pair
+every 3.072 um over the tile's whole width and height. Each M5 strap lies on an M7 track and
+each M8 strap on an M6 track of index 5 modulo 8, so that every M5-M8 via lands on the
+tile's own tracks, away from the top's (0) and the reserved ones (3 and 7). That is half the
+flat block's strap density, because each M5-M8 via takes an M6 and an M7 track where it
+lands and the tile has only M6 to cross its macro columns. The top adds M5 straps in its
+bands, channel and middle column, M8 straps outside the tiles, and the M9 straps over the
+whole core, which are the block's supply pins under the chip's bumps. The top's M9 straps
+join the tiles' M8 straps where they cross them.
 
 The 2% drop limit (14 mV at 0.70 V) is shared as 1.2% (8.4 mV) inside a tile and 0.8%
 (5.6 mV) at the top, since the drops of the two levels add. Every macro is taken as active.
