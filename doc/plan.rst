@@ -628,6 +628,12 @@ flat timing of both levels, with each level's netlist and parasitics, shows a bo
 whole. The project's flat timing script times every boundary path for setup and hold at the
 slow and the fast corner in both modes.
 
+The reset pin ``core_rst_n`` reaches the tiles' reset stages through their scan bypass, and
+the block allows that path one core period (0.9 ns). The period is shared as 450 ps from the
+top's port to each tile's ``core_rst_n`` pin and 450 ps from that pin to the tile's reset
+stages, since each level's own constraints otherwise take the whole period and a flat
+timing then finds the path 0.9 ns plus the wire long.
+
 Top floorplan
 -------------
 
