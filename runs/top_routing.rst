@@ -91,15 +91,27 @@ Pass-through inverters left behind   176 edges      the inverter after each stag
 Committed flow, placed views         5 edges        crossbar channel at the break, east tiles'
                                                     channel corner
 250 ps model, skew limit 30 ps       5 edges        as above
-Period share                         1 edge short   repair buffers over the tiles' channel
+Period share, first try              1 edge short   repair buffers over the tiles' channel
                                                     corners on the top's one track in four
+Period share, committed flow         114 edges      M2 and M4 in the channel; routes with 0
+                                                    violations, repair ends at -8.6 ps
+One track in eight                   1 edge         the top's 344 M6 tracks a tile row are full
 ==================================== ============== ================================================
 
 Every edge of the band runs has free tracks, and detailed routing closes each of them; the
 stage's target of no edge over the adjusted capacity is not met. The router ends its rounds
 by itself at about 26, whatever limit it is given, so a larger limit changed nothing and was
-taken back. The period share's run stopped at the stage's gate, which now also reads the
-router's warning with the count of edges short of free tracks.
+taken back. The first run of the period share stopped at the stage's gate, which now also
+reads the router's warning with the count of edges short of free tracks.
+
+The tile's share of M6 and M7 decides the top's room over the tile rows, where the
+pass-through bits (273 a row) and the boundary nets that cut over a tile run. The band
+gave 432 tracks a row and carried 274 to 291 wires, one track in four 688. With one track
+in eight, 344 a row, the global route has a single edge over the adjusted capacity, but the
+router warns that 18% of the die, the tile rows, asks for more than detailed routing can
+fill, setup falls to -389 ps at global routing (a parser output to tile 3 through a
+detoured net of 1.6 ns), and detailed routing still had 5,373 violations after four
+rounds. The top needs about 430 tracks a row or more.
 
 The track use at the cuts through the middle of each tile pair (``make
 LEVEL=chameleon_dcmp4 track-use``) is given below for the committed flow.
@@ -227,9 +239,10 @@ reports. The checks took about 4 min, the sign-off groups 12 min 29 s.
 Left open
 =========
 
-The global route ends with 5 edges over the adjusted capacity, each with free tracks. The
-period share, which the tile's trials now use, stops the global routing stage on one edge
-short of free tracks, and its cause is not mended. The tile's final views, which carry its
+The global route ends with 5 edges over the adjusted capacity, each with free tracks. With
+the tile's share of one track in four the top routes with 114 such edges and repairs to
+-8.6 ps; with one track in eight, which the tile's trials now use, the top's tracks over the
+tile rows are full and setup is lost. The tile's final views, which carry its
 insertion delay, and its routed GDS were not there, so the tree's balance and the GDS rest
 on the stand-ins above. The sign-off groups fail on the tile model's pulse width and on the
 slew of every hop across a tile, which needs repeater sites inside the tile rows or a
