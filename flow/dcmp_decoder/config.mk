@@ -65,7 +65,7 @@ export MACRO_ROWS_HALO_Y     = 2.0
 # take most of the 20 and 24 um channels, whose cells then crowd their middle.
 export MACRO_PLACE_HALO      = 4 4
 export PDN_TCL               = $(LEVEL_FLOW_DIR)/power_grid.tcl
-export POST_PDN_TCL          = $(DESIGN_FLOW_DIR)/reserved_tracks.tcl
+export POST_PDN_TCL          = $(LEVEL_FLOW_DIR)/post_pdn.tcl
 export FASTROUTE_TCL         = $(DESIGN_FLOW_DIR)/routing_layers.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7

@@ -1,6 +1,5 @@
 # ----------------------------------------------------------------------------
-# post_floorplan.tcl  Scan flops and the top's band after the floorplan
+# post_floorplan.tcl  Scan flops after the floorplan
 # ----------------------------------------------------------------------------
 
 source [file join $::env(DESIGN_FLOW_DIR) scan_swap.tcl]
-source [file join $::env(LEVEL_FLOW_DIR) top_share.tcl]

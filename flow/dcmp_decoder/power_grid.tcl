@@ -10,12 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strap positions against the reserved and the top's tracks: each M5 strap
 # on an M7 track of residue 5 modulo 8 and each M8 strap on such an M6
-# track. A supply via's M6 and M7 landings are wider than a wire, and the
-# grid builder leaves out every via whose landing would touch an obstructed
-# track beside it, after which it drops the M8 straps as unconnected. Residue
-# 5 has tile tracks on both sides (4 and 6), away from the top's (0) and the
-# reserved ones (3 and 7). Every strap of a layer keeps that residue, so the
-# straps and the gaps between them are whole multiples of 8 tracks.
+# track, so that every M5-M8 via lands on one M6 and one M7 track of the
+# tile, away from the top's (residue 0) and the reserved ones (3 and 7).
+# Every strap of a layer keeps that residue, so the straps and the gaps
+# between them are whole multiples of 8 tracks. Those tracks are obstructed
+# only after the grid (post_pdn.tcl): with them in place the grid builder
+# left out nearly every M5-M8 via and then dropped the unconnected M8
+# straps, 55 of 56 of each net.
 set block      [ord::get_db_block]
 set tech       [ord::get_db_tech]
 set dbu        [$block getDbUnitsPerMicron]
@@ -29,9 +30,10 @@ set m7_free    [expr {double([lindex $m7_tracks 5]) / $dbu}]
 set m6_free    [expr {double([lindex $m6_tracks 5]) / $dbu}]
 set period     [expr {8.0 * ([lindex $m7_tracks 1] - [lindex $m7_tracks 0]) / $dbu}]
 
-proc strap_offset {free_track period core_edge width} {
+# Offset of the first strap's centre from the core edge
+proc strap_offset {free_track period core_edge} {
   set first [expr {$free_track + ceil(($core_edge + 1.0 - $free_track) / $period) * $period}]
-  expr {$first - $width / 2 - $core_edge}
+  expr {$first - $core_edge}
 }
 
 # M5 straps over the channels and the macros, VDD and VSS one period of
@@ -41,14 +43,14 @@ proc strap_offset {free_track period core_edge width} {
 set m5_width   0.120
 set m5_pitch   [expr {6 * $period}]
 set m5_spacing [expr {$period - $m5_width}]
-set m5_offset  [strap_offset $m7_free $period $core_x $m5_width]
+set m5_offset  [strap_offset $m7_free $period $core_x]
 
 # M8 straps, the tile's supply pins, from the south core edge to the north
 # one: VDD and VSS 1.024 um apart, pairs every 3.072 um
 set m8_width   0.480
 set m8_pitch   [expr {6 * $period}]
 set m8_spacing [expr {2 * $period - $m8_width}]
-set m8_offset  [strap_offset $m6_free $period $core_y $m8_width]
+set m8_offset  [strap_offset $m6_free $period $core_y]
 set m8_count   [expr {int(floor(($core_top - 1.0 - $core_y - $m8_offset - $m8_spacing - 2 * $m8_width) / $m8_pitch)) + 1}]
 
 # Core grid

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 FLOORPLAN_INPUTS = flow/dcmp_decoder/config.mk flow/dcmp_decoder/stages.mk flow/pre_floorplan.tcl flow/outline.tcl \
-                   flow/dcmp_decoder/post_floorplan.tcl flow/scan_swap.tcl flow/dcmp_decoder/top_share.tcl \
+                   flow/dcmp_decoder/post_floorplan.tcl flow/scan_swap.tcl flow/dcmp_decoder/post_pdn.tcl flow/dcmp_decoder/top_share.tcl \
                    flow/dcmp_decoder/floorplan_geometry.tcl flow/dcmp_decoder/macro_placement.tcl \
                    flow/dcmp_decoder/pin_placement.tcl flow/dcmp_decoder/power_grid.tcl flow/reserved_tracks.tcl \
                    flow/routing_layers.tcl

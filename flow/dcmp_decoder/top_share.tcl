@@ -5,8 +5,9 @@
 # The top routes over the tile on the M6 and M7 tracks whose index in the
 # kit's grid has one of TOP_SHARE_RESIDUES modulo 8, as the reserved tracks
 # take residues 3 and 7. The tile obstructs those tracks on both layers
-# across the die before the power grid, so that neither its wires nor its
-# supply vias take them. In MX residue r of the die's 2,751 M6 tracks lands
+# across the die after the power grid, whose vias keep off them by their
+# place (power_grid.tcl), so that its wires do not take them either. In MX
+# residue r of the die's 2,751 M6 tracks lands
 # where residue 6 - r would, so over a mirrored row the top routes on other
 # tracks of its own grid, which it reads from the abstract.
 set block [ord::get_db_block]
