@@ -22,7 +22,7 @@ LEVEL_DESIGN      = designs/$(LEVEL).json
 LEVEL_CONFIG      = flow/$(LEVEL)/config.mk
 LEVEL_CONSTRAINTS = constraints/$(LEVEL)
 FLOW_BUILD       ?= build/$(LEVEL)
-THREADS          ?= 4
+THREADS          ?= $(or $(shell sed -n 's/^FLOW_THREADS *= *//p' $(LEVEL_CONFIG)),4)
 endif
 
 ifeq ($(wildcard $(LEVEL_DESIGN)),)
@@ -89,6 +89,7 @@ ROUTE_INPUTS     = flow/pre_legalize.tcl
 ECO_INPUTS       = flow/eco.tcl flow/hold_census.tcl
 FINAL_INPUTS     = flow/pre_final_report.tcl flow/supply_drop.tcl flow/supply_feed_VDD.vsrc flow/supply_feed_VSS.vsrc
 FLOORPLAN_CHECK  = scripts/check_floorplan.tcl
+ECO_MODES        = func shift scan_enable
 else
 -include flow/$(LEVEL)/stages.mk
 FLOORPLAN_INPUTS ?= $(LEVEL_CONFIG) $(wildcard flow/$(LEVEL)/*) flow/pre_floorplan.tcl flow/outline.tcl \
@@ -101,12 +102,17 @@ ROUTE_INPUTS     ?= flow/pre_legalize.tcl
 ECO_INPUTS       ?= flow/eco.tcl flow/hold_census.tcl
 FINAL_INPUTS     ?= flow/pre_final_report.tcl
 FLOORPLAN_CHECK  ?= scripts/check_$(LEVEL)_floorplan.tcl
+ECO_MODES        ?= func shift
 endif
 
 # Scripts that a level may replace with its own in its stages.mk
 SKEW_SCRIPT ?= scripts/clock_skew.tcl
 RULE_SCRIPT ?= scripts/rule_report.tcl
 ECO_SCRIPT  ?= flow/eco.tcl
+
+# The final stage's drop analysis at the chip's bumps, which a level fed
+# from the level above leaves out
+SUPPLY_DROP_SCRIPT ?= flow/supply_drop.tcl
 
 SYNTH_KEY     := $(call content_hash,$(SYNTH_INPUTS),$(LEVEL_TOP) $(RTL_FILES) $(NUM_DECODERS) $(FLOW_DONT_USE_CELLS) $(THREADS))
 FLOORPLAN_KEY := $(call content_hash,$(FLOORPLAN_INPUTS),$(SYNTH_KEY))
@@ -119,7 +125,7 @@ FINAL_KEY     := $(call content_hash,$(FINAL_INPUTS),$(ECO_KEY))
 
 .PHONY: synth floorplan place stitch cts grt route eco final check-drop check-route check-rules check-skew check-skew-final \
         check-floorplan synth-counts picture overview equivalence equivalence-place views check-early level-pictures \
-        check-pin-access
+        check-pin-access check-model
 
 # Synthesis
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
@@ -219,7 +225,7 @@ $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/route.$(ROUTE_KEY)
 	$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_4_eco
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
-	$(call stage_timing,5_route,eco,func shift scan_enable)
+	$(call stage_timing,5_route,eco,$(ECO_MODES))
 	touch $@
 
 # Router violations and unrouted nets of the detailed route and of the repair
@@ -244,6 +250,7 @@ define clock_skew
 	  rm -f $(FLOW_REPORTS)/$(3)_$$corner.rpt; \
 	  $(call run_layout_script,$(SKEW_SCRIPT),$(FLOW_REPORTS)/$(3)_$$corner.log,\
 	    CHECK_DB=$(abspath $(1)) CHECK_SPEF=$(if $(2),$(abspath $(2))) CHECK_CORNER=$$corner \
+	    CHECK_SDC=$(if $(SKEW_SDC),$(abspath $(SKEW_SDC))) CHECK_CLOCKS="$(SKEW_CLOCKS)" CHECK_LIMIT_PS=$(SKEW_LIMIT_PS) \
 	    CHECK_REPORT=$(abspath $(FLOW_REPORTS))/$(3)_$$corner.rpt FLOW_HOME=$(FLOW_HOME) DESIGN_ROOT=$(CURDIR)) \
 	    || status=1; \
 	  cat $(FLOW_REPORTS)/$(3)_$$corner.rpt 2>/dev/null || cat $(FLOW_REPORTS)/$(3)_$$corner.log; \
@@ -264,7 +271,7 @@ $(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/eco.$(ECO_KEY)
 	rm -f $(STAMPS)/final.*
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/supply_drop.tcl) RUN_LOG_NAME_STEM=6_supply_drop
+	$(if $(SUPPLY_DROP_SCRIPT),$(ORFS) run RUN_SCRIPT=$(abspath $(SUPPLY_DROP_SCRIPT)) RUN_LOG_NAME_STEM=6_supply_drop)
 	touch $@
 
 # Static drop of the final layout, fed at the chip's bumps
@@ -316,6 +323,21 @@ doc/placement.png: $(STAMPS)/final.$(FINAL_KEY) scripts/layout_picture.tcl
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl \
 	  > $(FLOW_REPORTS)/placement_picture.log 2>&1 || { cat $(FLOW_REPORTS)/placement_picture.log; exit 1; }
 
+# Picture of the tile's final layout, routed, cut to 64 colours like the
+# level pictures below
+ifeq ($(LEVEL),dcmp_decoder)
+picture: doc/dcmp_decoder_layout.png
+endif
+
+doc/dcmp_decoder_layout.png: $(STAMPS)/final.$(FINAL_KEY) scripts/layout_picture.tcl
+	mkdir -p $(FLOW_REPORTS)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef PICTURE_WIDTH=800 \
+	  PICTURE_DEF=$(abspath $(FLOW_RESULTS))/6_final.def PICTURE_ROUTED=1 PICTURE_FILE=$(abspath $@) \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl \
+	  > $(FLOW_REPORTS)/layout_picture.log 2>&1 || { cat $(FLOW_REPORTS)/layout_picture.log; exit 1; }
+	$(IMAGE_CONVERT) $@ -dither None -colors 64 $@
+	ls -l $@
+
 # Picture of the units, SRAM macros and clock trunk of the final layout
 overview: doc/overview.png
 
@@ -347,40 +369,65 @@ check-pin-access: $(STAMPS)/place.$(PLACE_KEY)
 check-early: $(STAMPS)/place.$(PLACE_KEY)
 	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) -j 4 --out $(FLOW_BUILD)/early
 
-# Views of the placed level for the placement of the level above it:
-# abstract and netlist, and a timing model for each corner, each corner in a
-# session of its own. They rest on ideal clocks and estimated wires, and say
+# Views of the level for the level above it: abstract and netlists, and a
+# timing model for each corner, each corner in a session of its own. Once
+# the level's final stage is current they come from its final database and
+# parasitics, with the clock's real insertion delay. Before that they come
+# from the placed database, with ideal clocks and estimated wires, and say
 # so in their headers.
 VIEWS         = $(FLOW_BUILD)/views
 VIEW_BASE     = $(VIEWS)/$(LEVEL_TOP)
 VIEW_CORNERS  = slow typical fast
 VIEW_SDC      = $(LEVEL_CONSTRAINTS)/views.sdc
 VIEW_INPUTS   = scripts/write_abstract.tcl scripts/write_timing_model.tcl $(VIEW_SDC) $(LEVEL_CONFIG)
-VIEWS_KEY     = $(call content_hash,$(wildcard $(VIEW_INPUTS)),$(PLACE_KEY))
-LEVEL_TOP_SHARE     := $(shell sed -n 's/^export TOP_SHARE_TRACKS *= *//p' $(LEVEL_CONFIG))
+VIEW_FINAL   := $(wildcard $(STAMPS)/final.$(FINAL_KEY))
+VIEW_STAMP    = $(if $(VIEW_FINAL),$(STAMPS)/final.$(FINAL_KEY),$(STAMPS)/place.$(PLACE_KEY))
+VIEW_DB       = $(FLOW_RESULTS)/$(if $(VIEW_FINAL),6_final,3_place).odb
+VIEW_SPEF     = $(if $(VIEW_FINAL),$(abspath $(FLOW_RESULTS))/6_final.spef)
+VIEW_NOTE     = $(if $(VIEW_FINAL),,Estimate: abstract of the placed database before the clock tree and routing)
+VIEWS_KEY     = $(call content_hash,$(wildcard $(VIEW_INPUTS)),$(if $(VIEW_FINAL),$(FINAL_KEY),$(PLACE_KEY)))
+LEVEL_TOP_SHARE     := $(shell sed -n 's/^export TOP_SHARE_RESIDUES *= *//p' $(LEVEL_CONFIG))
 LEVEL_SUPPLY_LAYERS := $(or $(shell sed -n 's/^export SUPPLY_PIN_LAYERS *= *//p' $(LEVEL_CONFIG)),M8 M9)
 
 views: $(STAMPS)/views.$(VIEWS_KEY)
 
-$(STAMPS)/views.$(VIEWS_KEY): $(STAMPS)/place.$(PLACE_KEY)
+$(STAMPS)/views.$(VIEWS_KEY): $(VIEW_STAMP)
 	rm -f $(STAMPS)/views.*
 	mkdir -p $(VIEWS) $(FLOW_REPORTS)
 	$(call run_layout_script,scripts/write_abstract.tcl,$(FLOW_REPORTS)/views_abstract.log,\
-	  VIEW_DB=$(abspath $(FLOW_RESULTS))/3_place.odb VIEW_LEF=$(abspath $(VIEW_BASE)).lef \
+	  VIEW_DB=$(abspath $(VIEW_DB)) VIEW_LEF=$(abspath $(VIEW_BASE)).lef \
 	  VIEW_NETLIST=$(abspath $(VIEW_BASE)).v VIEW_POWER_NETLIST=$(abspath $(VIEW_BASE)).pwr.v \
-	  VIEW_SUPPLY_LAYERS="$(LEVEL_SUPPLY_LAYERS)" VIEW_TOP_SHARE="$(LEVEL_TOP_SHARE)" \
-	  VIEW_NOTE="Estimate: abstract of the placed database before the clock tree and routing") \
+	  VIEW_SUPPLY_LAYERS="$(LEVEL_SUPPLY_LAYERS)" VIEW_TOP_SHARE="$(LEVEL_TOP_SHARE)" VIEW_NOTE="$(VIEW_NOTE)") \
 	  || { cat $(FLOW_REPORTS)/views_abstract.log; exit 1; }
 	grep '^Obstruction\|^Abstract\|^Netlists' $(FLOW_REPORTS)/views_abstract.log
 	for corner in $(VIEW_CORNERS); do \
 	  $(call run_layout_script,scripts/write_timing_model.tcl,$(FLOW_REPORTS)/views_model_$$corner.log,\
-	    VIEW_CORNER=$$corner VIEW_DB=$(abspath $(FLOW_RESULTS))/3_place.odb VIEW_SPEF= \
+	    VIEW_CORNER=$$corner VIEW_DB=$(abspath $(VIEW_DB)) VIEW_SPEF=$(VIEW_SPEF) \
 	    VIEW_SDC=$(abspath $(VIEW_SDC)) VIEW_MODEL=$(abspath $(VIEW_BASE))_$$corner.lib \
 	    FLOW_HOME=$(FLOW_HOME) DESIGN_ROOT=$(CURDIR)) \
 	    || { cat $(FLOW_REPORTS)/views_model_$$corner.log; exit 1; }; \
 	  grep '^Timing model' $(FLOW_REPORTS)/views_model_$$corner.log; \
 	done
 	touch $@
+
+# Each timing model against the level's flat timing of the same database and
+# parasitics, within 2 ps or 2 % for every arc, one corner a session. A model
+# of the placed database has no parasitics to compare against, so the check
+# needs the final stage.
+check-model: views $(STAMPS)/final.$(FINAL_KEY)
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  rm -f $(FLOW_REPORTS)/timing_model_$$corner.rpt; \
+	  $(call run_layout_script,scripts/check_timing_model.tcl,$(FLOW_REPORTS)/timing_model_$$corner.log,\
+	    CHECK_CORNER=$$corner CHECK_DB=$(abspath $(FLOW_RESULTS))/6_final.odb \
+	    CHECK_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef CHECK_SDC=$(abspath $(VIEW_SDC)) \
+	    CHECK_MODEL=$(abspath $(or $(CHECK_MODEL_BASE),$(VIEW_BASE)))_$$corner.lib \
+	    CHECK_REPORT=$(abspath $(FLOW_REPORTS))/timing_model_$$corner.rpt FLOW_HOME=$(FLOW_HOME) DESIGN_ROOT=$(CURDIR)) \
+	    || status=1; \
+	  grep -h '^PASS\|^FAIL' $(FLOW_REPORTS)/timing_model_$$corner.rpt 2>/dev/null \
+	    || { tail -n 5 $(FLOW_REPORTS)/timing_model_$$corner.log; status=1; }; \
+	done; \
+	exit $$status
 
 # Pictures of the placed level: its units and macros, and the estimated
 # routing congestion. The congestion map's fine texture makes a file of about

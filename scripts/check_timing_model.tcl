@@ -9,6 +9,13 @@ set spef     $::env(CHECK_SPEF)
 set model    $::env(CHECK_MODEL)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
+# The constraints that the model was written from, the flat block's by
+# default
+set sdc $root/constraints/views.sdc
+if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
+  set sdc $::env(CHECK_SDC)
+}
+
 # Allowed difference, the larger of an absolute and a relative one
 set tolerance_ps  2.0
 set tolerance_pct 2.0
@@ -46,7 +53,7 @@ set library_tags {slow SS typical TT fast FF}
 if {![dict exists $library_tags $corner]} {
   stop "corner '$corner' is not one of [dict keys $library_tags]"
 }
-foreach input [list $database $spef $model $root/constraints/views.sdc] {
+foreach input [list $database $spef $model $sdc] {
   if {![file readable $input]} {
     stop "no file $input"
   }
@@ -314,7 +321,8 @@ foreach macro {fakeram7_64x256 fakeram7_256x256 fakeram_256x128} {
   read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
 }
 read_db $database
-read_sdc $root/constraints/views.sdc
+set ::clock_tree_built 1
+read_sdc $sdc
 read_spef -corner $corner $spef
 
 set clocks {}

@@ -8,6 +8,18 @@ set database $::env(CHECK_DB)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set limit    60.0
 set clocks   {core_clk fab_clk}
+set sdc      $root/constraints/flow.sdc
+
+# A hardened block has its own constraints, clocks and share of the limit
+if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
+  set sdc $::env(CHECK_SDC)
+}
+if {[info exists ::env(CHECK_CLOCKS)] && $::env(CHECK_CLOCKS) ne ""} {
+  set clocks $::env(CHECK_CLOCKS)
+}
+if {[info exists ::env(CHECK_LIMIT_PS)] && $::env(CHECK_LIMIT_PS) ne ""} {
+  set limit $::env(CHECK_LIMIT_PS)
+}
 
 # Report lines go to the log and to CHECK_REPORT if set
 set report ""
@@ -94,8 +106,10 @@ set library_tags {slow SS fast FF}
 if {![dict exists $library_tags $corner]} {
   stop "corner '$corner' is neither slow nor fast"
 }
-if {![file readable $database]} {
-  stop "no database $database"
+foreach input [list $database $sdc] {
+  if {![file readable $input]} {
+    stop "no file $input"
+  }
 }
 
 # Views of the corner, LVT and SLVT, then the SRAM macros' typical views.
@@ -119,7 +133,7 @@ foreach macro {fakeram7_64x256 fakeram7_256x256 fakeram_256x128} {
 read_db $database
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $root/constraints/flow.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 

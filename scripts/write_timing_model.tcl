@@ -62,15 +62,18 @@ set name [[ord::get_db_block] getName]
 file mkdir [file dirname $model]
 write_timing_model -corner $corner -library_name ${name}_$corner -cell_name $name $model.part
 
-# A model of the placed database is an estimate, and its header says so
+# A model of the placed database is an estimate, and its header says so.
+# Every model's SRAM arcs rest on the macros' typical-only views.
+set file [open $model.part]
+set text [read $file]
+close $file
+set file [open $model.part w]
 if {$spef eq ""} {
-  set file [open $model.part]
-  set text [read $file]
-  close $file
-  set file [open $model.part w]
   puts $file "/* Estimate: $name at the $corner corner from the placed database, with estimated wires and\n   ideal clocks (no clock insertion delay in any arc) */"
-  puts -nonewline $file $text
-  close $file
+} else {
+  puts $file "/* $name at the $corner corner from the final database, its parasitics and its clock tree.\n   Paths through the SRAM macros rest on their typical-only views and are estimates. */"
 }
+puts -nonewline $file $text
+close $file
 file rename -force $model.part $model
 puts "Timing model [file tail $model] of $name at the $corner corner ($tag)[expr {$spef eq "" ? ", an estimate" : ""}]"
