@@ -680,15 +680,22 @@ foreach inst [$block getInsts] {
   }
   if {[string match SDFH* $master_name]} {
     incr scan_flops
+
+    # Back to scan_en through buffers, and through inverters in pairs, which
+    # the repairs put in as buffers
     set enable [[$inst findITerm SE] getNet]
+    set inverted 0
     for {set depth 0} {$depth < 100 && $enable ne "NULL" && $enable ne $scan_enable} {incr depth} {
       set driver [$enable getFirstOutput]
-      if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [set driver_master [[[$driver getInst] getMaster] getName]]]} {
         break
+      }
+      if {[string match INV* $driver_master]} {
+        set inverted [expr {!$inverted}]
       }
       set enable [[[$driver getInst] findITerm A] getNet]
     }
-    if {$enable ne $scan_enable} {
+    if {$enable ne $scan_enable || $inverted} {
       incr loose_enable
     }
   } elseif {$plain} {
