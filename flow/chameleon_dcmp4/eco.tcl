@@ -8,6 +8,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 source [file join $::env(LEVEL_FLOW_DIR) pre_global_route.tcl]
 foreach corner {slow fast} {
@@ -156,7 +157,9 @@ dict for {net_name pin_names} $far_nets {
 puts "ECO: $repeaters repeaters for far loads"
 
 
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+# Aimed 10 ps above zero, as at the earlier stages: aiming at zero, the
+# repair stopped 0.4 ps short on the routed top
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
 source [file join $::env(DESIGN_FLOW_DIR) hold_census.tcl]
 set census_report $::env(REPORTS_DIR)/hold_census_eco.rpt
 file delete $census_report

@@ -16,7 +16,8 @@ FLOORPLAN_INPUTS = flow/chameleon_dcmp4/config.mk flow/chameleon_dcmp4/stages.mk
                    flow/routing_layers.tcl $(TILE_VIEWS)/dcmp_decoder.lef
 PLACE_INPUTS     = flow/chameleon_dcmp4/scan_stitch.tcl flow/chameleon_dcmp4/pre_resize.tcl \
                    flow/chameleon_dcmp4/reset_stages.tcl flow/chameleon_dcmp4/pass_through_repeaters.tcl flow/chameleon_dcmp4/output_registers.tcl \
-                   flow/buffer_trees.tcl flow/capture_flops.tcl flow/pre_legalize.tcl flow/post_detail_place.tcl \
+                   flow/buffer_trees.tcl flow/capture_flops.tcl flow/pre_legalize.tcl flow/chameleon_dcmp4/pre_detail_place.tcl \
+                   flow/post_detail_place.tcl \
                    flow/report_timing.tcl $(TILE_VIEWS)/dcmp_decoder_fast.lib $(TILE_NETLIST)
 CTS_INPUTS       = flow/chameleon_dcmp4/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/hold_census.tcl
 GRT_INPUTS       = flow/chameleon_dcmp4/pre_global_route.tcl flow/post_global_route.tcl
