@@ -357,7 +357,22 @@ foreach net_name {VDD VSS} {
   set_pdnsim_net_voltage -net $net_name -voltage [expr {$net_name eq "VDD" ? $supply : 0.0}] -corner $corner
   if {[catch {analyze_power_grid -net $net_name -corner $corner -vsrc $path -voltage_file $voltages \
         -error_file $errors} message]} {
-    stop "analysis of $net_name ended with: $message"
+    set faults ""
+    if {[file exists $errors] && [file size $errors] > 0} {
+      set first ""
+      set count 0
+      set file [open $errors]
+      while {[gets $file line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+          incr count
+        } elseif {$first eq "" && [string match "*bbox*" $line]} {
+          set first [string trim $line]
+        }
+      }
+      close $file
+      set faults ", $count faults in [file tail $errors], the first at $first"
+    }
+    stop "analysis of $net_name ended with: $message$faults"
   }
   if {[file exists $errors] && [file size $errors] > 0} {
     set faults [llength [split [string trim [read_data $errors]] "\n"]]
