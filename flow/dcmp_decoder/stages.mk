@@ -15,7 +15,8 @@ FLOORPLAN_CHECK  = scripts/check_tile_floorplan.tcl
 CTS_INPUTS       = flow/pre_cts.tcl flow/post_cts.tcl flow/hold_census.tcl flow/scan_reorder.tcl
 GRT_INPUTS       = flow/pre_global_route.tcl flow/post_global_route.tcl
 ROUTE_INPUTS     = flow/pre_legalize.tcl
-ECO_INPUTS       = flow/eco.tcl flow/hold_census.tcl flow/pre_global_route.tcl
+ECO_INPUTS       = flow/dcmp_decoder/eco.tcl flow/eco.tcl flow/hold_census.tcl flow/pre_global_route.tcl
+ECO_SCRIPT       = flow/dcmp_decoder/eco.tcl
 FINAL_INPUTS     = flow/pre_final_report.tcl
 ECO_MODES        = func shift
 
