@@ -113,13 +113,20 @@ proc track_centers {layer_name} {
 # The level above's share, from the block's layout settings, by track index
 # of the block's own grid: a band of M6 tracks (TOP_SHARE_TRACKS, first and
 # last index) with M7 over the same height, one index of each four-track
-# period (TOP_SHARE_INDEX), or a list of residues modulo 8 (TOP_SHARE_RESIDUES),
-# each on both layers
+# period (TOP_SHARE_INDEX), or a list of residues (TOP_SHARE_RESIDUES) modulo
+# 8 or modulo TOP_SHARE_MODULUS, each on both layers
 set settings [dict create]
+set modulus  8
 set file [open $config_path]
 foreach line [split [read $file] "\n"] {
   if {[regexp {^\s*(?:export\s+)?(TOP_SHARE_TRACKS|TOP_SHARE_INDEX|TOP_SHARE_RESIDUES)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
     dict set settings $name $value
+  } elseif {[regexp {^\s*(?:export\s+)?TOP_SHARE_MODULUS\s*[?:]?=\s*(.*?)\s*$} $line -> value]} {
+    if {![regexp {^\d+$} $value] || $value == 0 || $value % 4 != 0} {
+      close $file
+      stop "TOP_SHARE_MODULUS '$value' is not a multiple of the four-track period"
+    }
+    set modulus $value
   }
 }
 close $file
@@ -145,9 +152,8 @@ if {$setting eq "TOP_SHARE_TRACKS" && [regexp {^(\d+)\s+(\d+)$} $share -> band_f
   set rule_text "index $share of each four-track period on M6 and M7"
 } elseif {$setting eq "TOP_SHARE_RESIDUES" && [regexp {^\d+(\s+\d+)*$} $share]} {
   set rule      period
-  set modulus   8
   set residues  $share
-  set rule_text "tracks of index [join $share {, }] modulo 8 on M6 and M7"
+  set rule_text "tracks of index [join $share {, }] modulo $modulus on M6 and M7"
 }
 if {$rule eq ""} {
   stop "rule of the share not read: $setting '$share' in $config_path"
