@@ -280,11 +280,11 @@ proc level_of {name} {
 
 # Clock arrival at the register of a path's end, midway between early and
 # late, or nothing at a port
-proc clock_arrival {pin} {
-  if {[get_property $pin is_port]} {
+proc clock_arrival {name} {
+  if {[level_of $name] eq "port"} {
     return ""
   }
-  set clock_pins [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+  set clock_pins [get_pins -quiet -of_objects [get_cells -of_objects [get_pins $name]] -filter "is_register_clock == 1"]
   if {[llength $clock_pins] != 1} {
     return ""
   }
@@ -351,9 +351,15 @@ foreach {side delay} {setup max hold min} {
     dict set groups $key [list [expr {min($worst, $slack)}] [incr count]]
   }
 
-  # Worst paths across a tile's pins, whichever their slack
-  set crossing [find_timing_paths -path_delay $delay -through $boundary -sort_by_slack -group_path_count $path_count]
-  set crossing_worst [expr {[llength $crossing] > 0 ? [get_property [lindex $crossing 0] slack] : "none"}]
+  # Worst paths across a tile's pins, whichever their slack, read out at once
+  # because a later query of the timer may free them
+  set crossing {}
+  foreach end [find_timing_paths -path_delay $delay -through $boundary -sort_by_slack -group_path_count $path_count] {
+    lappend crossing [list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+      [get_full_name [get_property $end endpoint]]]
+  }
+  set crossing [lsort -real -index 0 $crossing]
+  set crossing_worst [expr {[llength $crossing] > 0 ? [lindex $crossing 0 0] : "none"}]
 
   say ""
   say "$side ($delay delay)"
@@ -368,15 +374,15 @@ foreach {side delay} {setup max hold min} {
   }
   # Each with the clocks' share: the capture register's clock arrival less
   # the launch register's, which a setup check gains and a hold check loses
-  foreach end [lrange $crossing 0 [expr {$path_count - 1}]] {
-    set launch  [clock_arrival [get_property $end startpoint]]
-    set capture [clock_arrival [get_property $end endpoint]]
+  foreach row [lrange $crossing 0 [expr {$path_count - 1}]] {
+    lassign $row slack from to
+    set launch  [clock_arrival $from]
+    set capture [clock_arrival $to]
     set clocks "port"
     if {$launch ne "" && $capture ne ""} {
       set clocks [format "clocks %+.1f ps" [expr {$capture - $launch}]]
     }
-    say [format "    %9.1f ps  %-18s %s -> %s" [get_property $end slack] $clocks \
-      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    say [format "    %9.1f ps  %-18s %s -> %s" $slack $clocks $from $to]
   }
   if {[dict size $groups] > 0} {
     say "  failing ends by units      worst    count"
