@@ -61,4 +61,13 @@ set_input_delay  {*}$fab_outside  -min 0   $fab_scan_inputs
 set_output_delay {*}$fab_outside  -max 315 $fab_scan_outputs
 set_output_delay {*}$fab_outside  -min 0   $fab_scan_outputs
 
+# The tiles' models keep their scan_in arcs in every mode, since one model
+# serves shift mode too, while scan_en holds the scan inputs off every
+# register in functional operation. Their setup is timed in shift mode
+# instead; the hold check stays. With the tiles' clock pins their insertion
+# delay early, the link from a west scan input to the north-east tile read
+# -372 ps against the 405 ps budget of the functional inputs.
+set_false_path -setup -from [concat $core_scan_inputs $fab_scan_inputs]
+set_false_path -setup -to   [concat $core_scan_outputs $fab_scan_outputs]
+
 source [file join $sdc_folder exceptions.sdc]
