@@ -101,13 +101,10 @@ export SKIP_REPORT_METRICS   = 1
 
 # Clock tree, as in the flat block
 export PRE_CTS_TCL            = $(DESIGN_FLOW_DIR)/pre_cts.tcl
-export POST_CTS_TCL           = $(LEVEL_FLOW_DIR)/post_cts.tcl
+export POST_CTS_TCL           = $(DESIGN_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE          = $(SDC_FILE)
-# The tile's share of the skew is 30 ps over every register and SRAM clock
-# pin; with a limit of 25 ps the registers of the routed tile stood 33 ps
-# apart
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 10
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 25
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 10
 

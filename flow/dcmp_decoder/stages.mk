@@ -12,7 +12,7 @@ PLACE_INPUTS     = flow/scan_stitch.tcl flow/dcmp_decoder/pre_resize.tcl flow/bu
 FLOORPLAN_CHECK  = scripts/check_tile_floorplan.tcl
 
 # The tile's stages after the placement
-CTS_INPUTS       = flow/pre_cts.tcl flow/dcmp_decoder/post_cts.tcl flow/post_cts.tcl flow/hold_census.tcl flow/scan_reorder.tcl
+CTS_INPUTS       = flow/pre_cts.tcl flow/post_cts.tcl flow/hold_census.tcl flow/scan_reorder.tcl
 GRT_INPUTS       = flow/pre_global_route.tcl flow/post_global_route.tcl
 ROUTE_INPUTS     = flow/pre_legalize.tcl
 ECO_INPUTS       = flow/dcmp_decoder/eco.tcl flow/eco.tcl flow/hold_census.tcl flow/pre_global_route.tcl
