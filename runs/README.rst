@@ -53,6 +53,7 @@ Top global route           global route   -0.1 ps   -0.1 ps    +4.2 ps (fast) 78
 Top GDS, placed tile views GDS            +3.8 ps   0          +10 ps (fast)  5          0          232,550
 Top GDS, 250 ps insertion  GDS            +22.7 ps  0          +11 ps (fast)  5          0          232,550
 Top, period share          global route   +11.3 ps  0          +7.9 ps (fast) 1 short    not routed 232,550
+Tile GDS, parity selects   GDS            +18.4 ps  0          +12 ps (fast)  31         0          40,236
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The rows "Scan reorder, HB cells" and "Bump feed, M5 6 periods" (commits 59c6fef and
@@ -83,6 +84,12 @@ M7, stopped at its global routing gate on one gcell edge short of free tracks (i
 hold are the clock tree stage's). Their overflow counts edges over the adjusted capacity, each
 with free tracks but the one named; WNS and hold are the repair stage's. They are
 described in the record "Clock tree, routing and GDS of chameleon_dcmp4".
+
+"Tile GDS, parity selects" is the decoder tile at the RTL of 5bfe4f1 with the layout of
+98e4b0b, taken to the GDS at its own outline, described in the record "Routing of the
+decoder tile dcmp_decoder". Its overflow counts gcell edges over the adjusted capacity by
+one track each, all with free tracks; WNS and hold are the repair stage's, and the area is
+the tile's core.
 
 The synthesis slack is the synthesis tool's estimate of the layout. The runs
 are described in the records "Synthesis of chameleon_dcmp" (both syntheses),
