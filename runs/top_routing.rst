@@ -105,13 +105,29 @@ taken back. The first run of the period share stopped at the stage's gate, which
 reads the router's warning with the count of edges short of free tracks.
 
 The tile's share of M6 and M7 decides the top's room over the tile rows, where the
-pass-through bits (273 a row) and the boundary nets that cut over a tile run. The band
-gave 432 tracks a row and carried 274 to 291 wires, one track in four 688. With one track
-in eight, 344 a row, the global route has a single edge over the adjusted capacity, but the
-router warns that 18% of the die, the tile rows, asks for more than detailed routing can
-fill, setup falls to -389 ps at global routing (a parser output to tile 3 through a
-detoured net of 1.6 ns), and detailed routing still had 5,373 violations after four
-rounds. The top needs about 430 tracks a row or more.
+pass-through bits (273 a row) and the boundary nets that cut over a tile run. The table
+gives the global route by share, the last two with the tile's models from its routed
+database (clock tree path 229 to 292 ps at the slow corner).
+
+============================== ========= ============ ============== =============
+Share, abstract                Tracks a  Edges over,  Die above      Setup at
+                               tile row  short        routing's fill global route
+============================== ========= ============ ============== =============
+Band, placed views             432       5, 0         4.5%           +23.6 ps
+One in four, trial abstract    688       114, 0       8%             -13.6 ps
+One in eight, trial abstract   344       1, 0         18%            -389 ps
+One in eight, tile's abstract  344       0, 0         19%            -154 ps
+Three in sixteen, trial        516       0, 0         17%            +25.8 ps
+============================== ========= ============ ============== =============
+
+With one track in eight the rows are full: detailed routing of the trial still had 5,373
+violations after 14 minutes, a third of the bits moved into the channel left one edge
+short of free tracks, and more of them do not fit the east edge beside the stream's pins.
+With three tracks in sixteen detailed routing falls from 116,091 violations to 574 in seven
+rounds and 13 minutes, where the band's closed in 1.5 minutes.
+On the tile's own models the functional inputs' budget also met the scan links into the
+tiles, whose models keep their ``scan_in`` arcs in every mode; their setup is now left to
+shift mode.
 
 The track use at the cuts through the middle of each tile pair (``make
 LEVEL=chameleon_dcmp4 track-use``) is given below for the committed flow.
@@ -160,6 +176,12 @@ Global route +23.6       +120.5      +26.3      +10.0      +49.8       +10.1
 Route        +3.7        +159.6      +26.6      +2.9       +22.7       +6.2
 Repair       +3.8        +159.7      +26.9      +10.3      +22.7       +10.5
 ============ =========== =========== ========== ========== =========== ===========
+
+At e1a42bd, with the barred cells set in the legalization session (the repairs there had
+put in 12,692 xp33 cells) and the routed repair aiming 10 ps above zero, the same views
+give +34.8, +12.4, +20.6, +1.1 and +10.8 ps of functional setup by stage, hold at the fast
+corner +9.3 ps after the repair, 16 edges over the adjusted capacity, and 94.78% of the
+trunk on M6 and M7.
 
 Hold at placement is before any hold repair. The scan enable at the tester's cycle has
 +167.6 ps after the repair. The 250 ps model's miss after the tree is the
@@ -241,8 +263,10 @@ Left open
 
 The global route ends with 5 edges over the adjusted capacity, each with free tracks. With
 the tile's share of one track in four the top routes with 114 such edges and repairs to
--8.6 ps; with one track in eight, which the tile's trials now use, the top's tracks over the
-tile rows are full and setup is lost. The tile's final views, which carry its
+-8.6 ps; with one track in eight, the share of the tile's routed database, the top's tracks
+over the tile rows are full and setup is lost, so the top was not taken to the GDS on the
+tile's final views. The clock trunk's share on M6 and M7 varies from 94.3% to 96.5% between
+runs, under the rule's 95% in some, from vertical trunk wire in the crossbar channel. The tile's final views, which carry its
 insertion delay, and its routed GDS were not there, so the tree's balance and the GDS rest
 on the stand-ins above. The sign-off groups fail on the tile model's pulse width and on the
 slew of every hop across a tile, which needs repeater sites inside the tile rows or a
