@@ -222,7 +222,13 @@ Not done
 ========
 
 The skew, the model check and the slew limit miss their targets as
-sections 3, 5 and 6 give. The global route is not free of overflow: 31
+sections 3, 5 and 6 give. A repair with a 25 % slew margin in place of 10 %
+closed its route but left the routed tile at -204.8 ps with 43 pins over the
+limit, and was taken back. The final tile holds 9,054 cells of the barred
+list (5,491 of them INVxp33), none from synthesis: the legalization and
+repair sessions do not read the bar. Setting it there changed the placement
+so that global routing then failed its gate on 5 gcell edges short of free
+tracks, and it was taken back too. The global route is not free of overflow: 31
 gcell edges stay over the adjusted capacity by one track. The tile's drop
 with the thinned grid was not measured here. With one M6 and M7 track in
 eight the top has 344 tracks over each tile row, which its own trials found
