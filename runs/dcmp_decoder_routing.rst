@@ -209,6 +209,14 @@ over Liberty's own limits.
     PASS  slack        36 of 36 items passed, 656 s
     figures: period_ns=0.9 setup_slack_ns=0.020156 hold_slack_ns=0.012083
 
+The layout group (``--only layout -j 2``, 21 min 29 s) passed every item
+that it ran: placement 4 of 4, grid 7 of 7, macros 11 of 11, routing 6 of 6,
+power 3 of 3 and ir 2 of 2, with antennas not applicable on the kit. Its
+power of 56.5 mW comes from the workload's activity, 40.0 mW of it the
+macros' stated power. Its static drop of 2.07 mV (0.30 %) feeds the grid at
+all 56 M8 pins of each net, not where the top's M9 straps cross them, so it
+is no figure against the tile's 1.2 % share.
+
 Stage times
 ===========
 
