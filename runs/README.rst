@@ -53,6 +53,7 @@ Top global route           global route   -0.1 ps   -0.1 ps    +4.2 ps (fast) 78
 Top GDS, placed tile views GDS            +3.8 ps   0          +10 ps (fast)  5          0          232,550
 Top GDS, 250 ps insertion  GDS            +22.7 ps  0          +11 ps (fast)  5          0          232,550
 Top, period share          global route   +11.3 ps  0          +7.9 ps (fast) 1 short    not routed 232,550
+Top, tile's routed views   detailed route -154 ps   -1,184 ps  +10 ps (fast)  0          52         232,550
 Tile GDS, parity selects   GDS            +18.4 ps  0          +12 ps (fast)  31         0          40,236
 ========================== ============== ========= ========== ============== ========== ========== ============
 
@@ -82,8 +83,12 @@ commit 70f054a, the same at e8bcf58 with copies of the tile's models that carry 
 tree path of 240 to 260 ps, and a trial at d3cbf9e of the tiles' period share of M6 and
 M7, stopped at its global routing gate on one gcell edge short of free tracks (its WNS and
 hold are the clock tree stage's). Their overflow counts edges over the adjusted capacity, each
-with free tracks but the one named; WNS and hold are the repair stage's. They are
-described in the record "Clock tree, routing and GDS of chameleon_dcmp4".
+with free tracks but the one named; WNS and hold are the repair stage's. The row after them
+is the top at dfbaccc on the tile's views from its routed database, with the tile's share
+of one track in eight: its WNS, TNS and hold are those of global routing, whose tile rows
+ask for more than detailed routing can fill, and its detailed route ended with the
+violations given, which the extraction refused. They are described in the record "Clock tree, routing and GDS of
+chameleon_dcmp4".
 
 "Tile GDS, parity selects" is the decoder tile at the RTL of 5bfe4f1 with the layout of
 98e4b0b, taken to the GDS at its own outline, described in the record "Routing of the

@@ -258,6 +258,38 @@ From synthesis to the merged GDS the committed flow took 6 min 23 s on 4 threads
 route and fill 1 min 49 s, repair 39 s and the final stage 41 s, each with its timing
 reports. The checks took about 4 min, the sign-off groups 12 min 29 s.
 
+Run on the tile's final views
+=============================
+
+Once the tile's share stayed at one track in eight, the flow as committed (dfbaccc) ran on
+the tile's views from its routed database, its routed GDS and its synthesized netlist, copied
+unchanged into a folder of their own. Every bit stands over the tile rows, the only
+arrangement that passed the global routing stage's gate at that share.
+
+==================== ============ =========== ========== ==========
+Stage                Setup, func  Setup,      Hold, slow Hold, fast
+                                  shift
+==================== ============ =========== ========== ==========
+Placement            -248.4       -69.3       +13.7      -13.9
+Clock tree           +22.3        +94.7       +26.5      +4.1
+Global route         -154.0       +118.5      +31.6      +10.2
+==================== ============ =========== ========== ==========
+
+The global route ends with no edge over the adjusted capacity and none short, but 19% of
+the die, the tile rows, asks for more than detailed routing can fill, up to 147% near
+(49.0, 120.8) um. Its 33 failing ends are the parser's row bus into tile 2 through a
+detoured net of 372 ps and pass-through bits. The tree holds 1,759 hold buffers and the
+global route 4,124. Detailed routing started from 116,091 violations, stood at 364 after
+16 minutes and 13 rounds, most of them shorts on M6 (260) and M7 (52) over the tile rows,
+and ended after 27 rounds and 25 minutes with 52, its count no longer falling; the router
+named the wires over tile 1 as the cause. Extraction then refused the layout (60 faults,
+shorts between nets), so the stage failed and no repair, GDS or sign-off group followed.
+
+::
+
+    [WARNING DRT-9910] 52 violations are left after 27 rounds; this call does not close the route.
+    [ERROR RCX-0577] 60 faults of the layout; no parasitics are kept.
+
 Left open
 =========
 
