@@ -1072,13 +1072,20 @@ module dcmp_copy_engine
   logic [11:0]             p_limit1;
   logic [11:0]             p_limit2;
 
-  // Checks start once the reset has been seen. The flag has no reset of its
-  // own and counts as clear while unknown.
+  // Checks start once the reset has been held for six cycles, longer than a
+  // random start can show it through the synchronizer and the reset stages.
+  // The flags have no reset of their own and count as clear while unknown.
+  logic [2:0]              reset_cycles = 3'd0;
   logic                    checks_armed = 1'b0;
   logic                    checks_off;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (!rst) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd6) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (rst && (reset_cycles == 3'd5)) begin
       checks_armed <= 1'b1;
     end
   end

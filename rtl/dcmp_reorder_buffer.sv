@@ -966,8 +966,11 @@ module dcmp_reorder_buffer
   // Assertions
   // --------------------------------------------------------------------------
 
-  // Checks start once a reset has been seen, so that no check judges the
-  // random or unknown state before the reset has acted.
+  // Checks start once a reset has been held for six cycles, longer than a
+  // random start can show it through the synchronizer and the reset stages,
+  // so that no check judges the random or unknown state before the reset has
+  // acted.
+  logic [2:0] reset_cycles = 3'd0;
   logic checks_armed = 1'b0;
 
   // Ports whose last result announced rows that have not all arrived,
@@ -975,7 +978,12 @@ module dcmp_reorder_buffer
   logic [NUM_DECODERS-1:0] check_rows_due;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (!rst) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd6) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (rst && (reset_cycles == 3'd5)) begin
       checks_armed <= 1'b1;
     end
   end

@@ -746,6 +746,8 @@ module dcmp_tag_frontend
   always_ff @(posedge clk) begin
     if (rst) begin
       state          <= STATE_IDLE;
+      next_received  <= '0;
+      next_truncated <= 1'b0;
       row_held       <= 1'b0;
       spare_valid    <= 1'b0;
       credits_owed   <= '0;
@@ -1030,14 +1032,21 @@ module dcmp_tag_frontend
   // Assertions
   // --------------------------------------------------------------------------
 
-  // Checks start once the reset has been seen. The flag has no reset of its
-  // own and counts as clear while unknown.
+  // Checks start once the reset has been held for six cycles, longer than a
+  // random start can show it through the synchronizer and the reset stages.
+  // The flags have no reset of their own and count as clear while unknown.
+  logic [2:0] reset_cycles = 3'd0;
   logic checks_armed = 1'b0;
   logic checks_off;
   logic boundary_off;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (!rst) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd6) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (rst && (reset_cycles == 3'd5)) begin
       checks_armed <= 1'b1;
     end
   end
