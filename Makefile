@@ -52,9 +52,10 @@ include Makefile.flow.mk
 # Hand-off views for chip integration
 include Makefile.handoff.mk
 
-# Checks across the derivative's levels: flat timing and skew, the flat grid
-# and the rule report of the whole block, scan shift and floorplan targets
--include Makefile.levels.mk Makefile.grid.mk Makefile.scan.mk
+# Checks across the derivative's levels: flat timing and skew, the flat grid,
+# the rule report of the whole block, scan shift, floorplan targets and the
+# tile's netlists in the second simulator
+-include Makefile.levels.mk Makefile.grid.mk Makefile.scan.mk Makefile.gatesim.mk
 
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
@@ -133,7 +134,7 @@ TILE_CONFIG       = signoff/dcmp_decoder.toml
 TOP_CONFIG        = signoff/chameleon_dcmp4.toml
 TILE_OWN_CHECKS   = check-route check-rules check-skew-final check-model
 TOP_OWN_CHECKS    = check-route check-rules check-skew-final
-LEVELS_OWN_CHECKS = check-flat-timing check-flat-skew check-flat-drop check-block-rules check-scan-top \
+LEVELS_OWN_CHECKS = check-flat-timing check-flat-skew check-flat-drop check-block-rules check-scan-top check-gatesim-tile \
                     check-floorplan-levels check-tile-abstract check-reset-four
 
 signoff-four:
