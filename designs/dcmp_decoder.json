@@ -47,9 +47,24 @@
       "tb/bench_pkg.sv",
       "tb/chameleon_dcmp_tb.sv"
     ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
     "instance": "dut.g_decoder[0].u_decoder",
     "plusargs": [
-      "+test=workload"
+      "+test=framing",
+      "+test=decode_errors",
+      "+test=crc",
+      "+test=config",
+      "+test=backpressure",
+      "+test=contexts",
+      "+test=history",
+      "+test=burst",
+      "+test=reset",
+      "+test=workload",
+      "+test=random +seed=7",
+      "+test=fabric"
     ]
   },
   "spec": "doc/interface.rst",
