@@ -87,8 +87,9 @@ check-slack-level:
 #
 # The released block's bench and synthesis, the derivative's bench with its
 # mutation and coverage checks, and the derivative's two levels through
-# placement, the tile first since the top reads its views. The three groups
-# run side by side on four to six threads each, and each group's steps in
+# placement with the floorplan and abstract checks across them, the tile
+# first since the top reads its views. The three groups
+# run side by side on four to eight threads each, and each group's steps in
 # order, since a check reads the stage before it.
 ci: test-model
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-released ci-four ci-top
@@ -114,6 +115,7 @@ ci-tile:
 
 ci-top: ci-tile
 	$(MAKE) --no-print-directory -j 1 LEVEL=chameleon_dcmp4 place check-floorplan check-pin-access check-slack-level check-early equivalence-place
+	$(MAKE) --no-print-directory -j 1 check-floorplan-levels check-tile-abstract
 
 # Sign-off: every stage to the GDS, the sign-off command, then the project's
 # own checks, each run whatever the others gave
