@@ -156,13 +156,13 @@ The derivative's plan (Chameleon-DCMP plan, section Four-decoder derivative) was
 against the requirements and the plan alone, before its RTL and layout work, for failures
 against the budgets and across the boundary between the decoder tile ``dcmp_decoder`` and
 the top ``chameleon_dcmp4``. Each fix is now in the plan. The findings are listed below with
-their failing case, severity, fix, and the test or run that covers them. "planned" in the
-status column means that the covering run has not been made yet.
+their failing case, severity, fix, and the test or run that covers them. "open" in the
+status column means that the covering run has been made and the item is not met.
 
 ===== ============================================ ======== ============================================ ================================ ==========
 No.   Failing case                                 Severity Fix                                          Test or run                      Status
 ===== ============================================ ======== ============================================ ================================ ==========
-D1    The tile cannot route without M6. Its        high     M6 and M7 over a tile are shared by a        Global and detailed routing of   planned
+D1    The tile cannot route without M6. Its        high     M6 and M7 over a tile are shared by a        Global and detailed routing of   open
       window columns are two banks high (176 um),           declared rule. The top owns both layers      the tile within its share; the
       so the only horizontal room not over a                over a band of 575 M6 tracks (36.7 um)       rule report's section on the
       macro is the 8 um of halos, about 116                 centred on the tile, and the tile owns the   tile's abstract, which counts
@@ -171,7 +171,7 @@ D1    The tile cannot route without M6. Its        high     M6 and M7 over a til
       about 640 wires across the macro columns.             obstructs exactly the tile's share.
       An abstract that leaves M6 to the top
       cannot be built.
-D2    The busiest cut is miscounted. With every    high     The parser's interfaces on the tile's west   The top's global routing         partly
+D2    The busiest cut is miscounted. With every    high     The parser's interfaces on the tile's west   The top's global routing         open
       tile pin facing the channel, the results              edge and the reorder buffer's on its east,   overflow and the project's count
       and drains of all four tiles (1,152) and              so the busiest cut, over the east pair,      of track use at each cut; the
       the pass-through bus (544) cross the                  carries 1,158 wires against about 1,265      top's floorplan target check
@@ -180,18 +180,18 @@ D2    The busiest cut is miscounted. With every    high     The parser's interfa
       gives about 49% starting utilization, and             25 + 235 + 70 = 610 um, and a short cut is
       the bands added up to 615 um in a 610 um              fixed at the tiles' arrangement or share,
       core.                                                 never by widening the channel.
-D3    No repeater sites over the tiles. Abutted    high     A middle column of 25 um between the tile    The top's slew, capacitance and  planned
+D3    No repeater sites over the tiles. Abutted    high     A middle column of 25 um between the tile    The top's slew, capacitance and  open
       tile pairs leave the pass-through wire                pairs holds the top's repeaters and          setup checks on the pass-through
       about 500 um of unbuffered M6 (about 5.9              pipeline registers, so no top wire runs      and boundary nets; the flat
       kohm and 88 fF), over the fabric clock's              more than one tile width (235 um) between    timing script
       slew and delay budget.                                repeaters.
-D4    The boundary budgets leave nothing for skew  high     About 790 ps of data on a boundary path,     The flat setup and hold script   planned
+D4    The boundary budgets leave nothing for skew  high     About 790 ps of data on a boundary path,     The flat setup and hold script   open
       or OCV. With 550 ps outside the tile, 320             480 ps outside the tile and 310 ps inside.   across the levels at the slow
       inside and 27 ps of uncertainty, a parser             Skew is shared as 30 ps inside a tile and    and fast corners in both modes;
       flop clocked 30 ps late and a tile flop               30 ps between the top's registers and the    the skew script over every
       clocked 30 ps early give -57 ps while each            tiles' insertion points.                     register and SRAM pin of every
       level passes its own check.                                                                        level
-D5    The drop along the tile's M8 falls between   medium   The tile's analysis is fed only where the    The tile's drop check with that  planned
+D5    The drop along the tile's M8 falls between   medium   The tile's analysis is fed only where the    The tile's drop check with that  open
       the levels. Fed at every M8 pin, the tile             top's M9 straps cross its M8 straps, and     feed; the project's flat drop
       takes each strap as ideal, and the top                the east tile pair stands a whole number of  script against 2%
       stops at those pins, so both pass (8.4 and            M9 periods from the west pair, so all four
@@ -199,19 +199,22 @@ D5    The drop along the tile's M8 falls between   medium   The tile's analysis 
                                                             analysis of the whole grid checks the 2%.
 ===== ============================================ ======== ============================================ ================================ ==========
 
-Only part of D2 is covered so far. The top's floorplan target check
-(``make LEVEL=chameleon_dcmp4 check-floorplan``) on the top's first placement finds the core
-at 609.984 x 381.240 um, 1.600:1, and 60.95% over every level, which meets its outline
-items. The layout's widths are 45, 235, about 26.1, 235 and about 68.9 um, since the east
-pair stands a whole number of supply periods from the west pair (Chameleon-DCMP plan,
-section Top floorplan). The same check fails one item, 6 of the 296 output flops placed
-outside the east band. The top's global routing stopped before it reported an overflow,
-because the mirrored tiles' M4 pins fell between the top's M4 tracks. The tile's west and
-east pins are now on M6, where a pin access check of the top's placement finds an access
-point for every tile pin, but the top has not been routed again, so the overflow and the
-count of track use at each cut are not yet measured. Neither level is routed, and the
-project's scripts for flat timing, skew and drop across the levels are not yet written, so
-no run covers D1, D3, D4 or D5.
+The first full pass (runs record "First full pass of the four-decoder derivative") ran the
+covering checks, and each item is open with a figure. D1: the tile routes within its share
+only when the top keeps one M6 and M7 track in eight (31 gcell edges over the adjusted
+capacity by one track, all with free tracks, and 0 router violations), and the band that
+this finding planned left it 150,356 tracks of overflow. D2: with one track in eight the top
+has 344 M6 tracks over a tile row, and its detailed routing stopped at 52 violations over the
+tiles. One track in four routes the top and leaves the tile 10,400 tracks of overflow. D3: the
+sign-off command reads 0.484 ns of slew at the end of a 250 um hop across a tile, against
+0.32 ns, on 291 pass-through repeater inputs, where the flow's timer reads 271 ps, so a tile
+width between repeaters is too long. D4: the flat timing script reads -241.9 ps of setup and
+-170.9 ps of hold on boundary paths, dominated by a top tree built on tile models without
+insertion delay, and the tile's own spread of 50.4 ps is over its 30 ps share. D5: the flat
+drop reads 3.04% against 2%, with the tile alone at 16.85 mV against its 8.4 mV, since the
+tile's supply straps stand at half the flat block's density to leave M6 for its crossing.
+D1, D2 and D3 point at the same change, repeater sites for the top within the tile rows,
+which is the next design step.
 
 The review also found these sound: the area and outline (141,836 um2 of macros and cells at
 61% gives 610 x 381 um at 1.6:1), the tile's use of its area, the scan chains (about 1,780
