@@ -55,6 +55,8 @@ Top GDS, 250 ps insertion  GDS            +22.7 ps  0          +11 ps (fast)  5 
 Top, period share          global route   +11.3 ps  0          +7.9 ps (fast) 1 short    not routed 232,550
 Top, tile's routed views   detailed route -154 ps   -1,184 ps  +10 ps (fast)  0          52         232,550
 Tile GDS, parity selects   GDS            +18.4 ps  0          +12 ps (fast)  31         0          40,236
+Tile at df0d01e            global route   not read  not read   not read       20,888     not routed 40,236
+Released block at df0d01e  GDS            +44.6 ps  0          +12 ps (fast)  15         0          128,519
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The rows "Scan reorder, HB cells" and "Bump feed, M5 6 periods" (commits 59c6fef and
@@ -95,6 +97,13 @@ chameleon_dcmp4".
 decoder tile dcmp_decoder". Its overflow counts gcell edges over the adjusted capacity by
 one track each, all with free tracks; WNS and hold are the repair stage's, and the area is
 the tile's core.
+
+The last two rows are described in the record "First full pass of the four-decoder
+derivative". "Tile at df0d01e" is the tile's recorded layout on the RTL with the front end's
+reset fix, whose global route failed its gate with 14,102 gcell edges short of free tracks.
+"Released block at df0d01e" is the released two-decoder configuration through ``make
+signoff`` on the same RTL, with the repair stage's WNS and hold; its overflow counts edges
+over the adjusted capacity, all with free tracks.
 
 The synthesis slack is the synthesis tool's estimate of the layout. The runs
 are described in the records "Synthesis of chameleon_dcmp" (both syntheses),
