@@ -176,6 +176,20 @@ df0d01e  The reset of ``next_received`` and ``next_truncated``, and the checkers
          after six cycles of reset, from the tile's gate-level run.
 ======== =====================================================================================
 
+At df0d01e the bench passes 16 of 16 at both counts (26.802 and 13.289 bytes a cycle), the
+reset check 17 of 17 at both counts, and the mutation check at four decoders catches 27 of 30
+mutants and 18 of 20 in control logic, with the same five survivors as before, and its
+coverage check passes (CI dry run). Run from random starts and from all ones with the
+sign-off's gate-level options, the RTL tile of df0d01e passes the workload from every start.
+The synthesized cells by level, with the hierarchy kept, are given below.
+
+======================= ======== ======== ===========
+Level                   Cells    Flops    Area (um2)
+======================= ======== ======== ===========
+Tile ``dcmp_decoder``   48,120   9,615    6,995.5
+Top without the tiles   53,069   13,981   7,737.6
+======================= ======== ======== ===========
+
 The RTL is not frozen. The share conflict above may need the tile to carry repeaters for the
 top, or less of its own crossing, which is a change of the tile's RTL or ports, so the
 outline and the cell area are not yet final.
