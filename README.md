@@ -96,7 +96,7 @@ Timing involving an SRAM rests on its typical-only view and is an estimate.
 
 | Item | Tile `dcmp_decoder` | Top `chameleon_dcmp4` | Run |
 | --- | --- | --- | --- |
-| Synthesized cells | 48,370 (ceiling 94,000); 48,187 at df0d01e | 52,721 without the tiles (ceiling 92,000) | tile: whole sign-off run at 5bfe4f1; top: `synth-counts` at e0892c0 |
+| Synthesized cells | 48,370 at 5bfe4f1 (ceiling 94,000); 48,120 cells, 9,615 flops, 6,995.5 um2 at df0d01e | 53,069 cells, 13,981 flops, 7,737.6 um2 without the tiles at df0d01e (ceiling 92,000) | tile: whole sign-off run at 5bfe4f1; both: `make LEVEL=... synth-counts` at df0d01e |
 | Outline | die 235.008 x 176.032 um, 9 SRAMs | core 609.984 x 381.24 um (1.600:1), 61.39% starting utilization over both levels, 44 SRAMs in all | `make check-floorplan-levels` |
 | Setup WNS at SS, func, by stage | placement +49.5, clock tree +22.9, global route -270.6 (estimated wires), route -23.1, repair +18.4 ps | on the tile's final views: placement -248.4 (ideal clocks against the tiles' insertion), clock tree +22.3, global route -154.0 ps | `runs/dcmp_decoder_routing.rst`, `runs/top_routing.rst` |
 | Hold after the repair | +30.1 ps slow, +12.3 ps fast; 1,337 hold buffers | on stand-in tile views: +26.9 ps slow, +10.3 ps fast; 4,213 hold buffers | as above |
@@ -119,10 +119,11 @@ through all 28 chains of the top passes, the floorplan targets over both levels 
 `runs/derivative_signoff.rst` gives each check with its databases.
 
 The bench passes 16 of 16 items at both counts. The tile's bench now runs the top bench's
-twelve runs with the tile where it stands. At four decoders the mutation check caught 27 of
-30 mutants (90%, bar 85%) and 18 of 20 in control logic at ea208bd, and coverage reached
-99.71% of lines and 99.70% of branches. The four-state reset check passes 17 of 17 at both
-counts. Each bench change is listed with its reason in `tb/README.rst`.
+twelve runs with the tile where it stands. At four decoders the mutation check catches 27 of
+30 mutants (90%, bar 85%) and 18 of 20 in control logic at df0d01e, and the coverage check
+passes (CI dry run). The four-state reset check passes 17 of 17 at both counts, and the RTL
+tile passes the workload from random starts and from all ones under the sign-off's
+gate-level options. Each bench change is listed with its reason in `tb/README.rst`.
 
 The workload at four decoders gives 26.802 bytes a cycle against the 28 required and the
 bound of 26.9 (4 x 6.72 bytes a tag at one tag a cycle). The census counts 3.17% of decoder
