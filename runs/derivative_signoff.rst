@@ -225,6 +225,11 @@ Scan shift, final netlist    pass    18 chains of 545 to 1,897 flops
 Reset check                  pass    17 of 17
 ============================ ======= ===============================================================
 
+The sign-off command's groups on the same final DEF passed slack (36 of 36 items, every
+corner in both modes) and failed ``electrical`` on slew: 10 pins over 0.32 ns at SS (9 at TT
+and FF) in both modes, worst 0.714 ns at ``rebuffer13647/A``, the nets that the stage slack
+check also names.
+
 Tile at the final RTL
 =====================
 

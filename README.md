@@ -164,9 +164,11 @@ another change of the tile.
 The released two-decoder configuration on the present RTL (df0d01e) goes through every
 stage to the GDS with `make signoff` (global routing 15 gcell edges over the adjusted
 capacity, all with free tracks, 0 router violations, repair setup +44.6 ps, hold +12.2 ps
-fast). Its whole sign-off run, about two hours, did not fit the working time; its own checks
-pass but the final skew (two SRAM clock pins 2 ps after the latest register) and the stage
-slack's electrical item (4 pins over their Liberty limits). Release 1.0's figures above
+fast). Its whole sign-off run, about two hours, did not fit the working time. The sign-off
+command's slack and electrical groups on its final DEF pass slack (36 of 36) and fail slew
+on 10 pins at SS (worst 0.714 ns against 0.32 ns), and its own checks pass but the final
+skew (two SRAM clock pins 2 ps after the latest register) and the stage slack's electrical
+item (4 pins over their Liberty limits). Release 1.0's figures above
 stay those of 4cce05a.
 
 Open, each with its figure in `signoff/pending` or above:
@@ -227,8 +229,8 @@ check, the router's pin access, the stage slack against `signoff/pending`, the s
 command's early check of the constraints on the placed DEF and the equivalence proofs of the
 synthesized and placed netlists; the tile's views for the top's placement are built between
 them, and the floorplan targets across both levels and the tile abstract's tracks are
-checked last. A dry run of `.ci/run` in a clean clone of 8c99598 with an empty `HOME` passed in 15
-minutes.
+checked last. A dry run of `.ci/run` in a clean clone of 19f2ea0 with an empty `HOME` passed in 16
+minutes (the later commits change only documents).
 
 | Target | What it does |
 | --- | --- |
