@@ -4,7 +4,7 @@
 
 # Threads of every stage, in CI and in a release run alike, since the placer
 # and the router give other results at another count
-FLOW_THREADS            = 8
+FLOW_THREADS            = 4
 
 # Shared hooks through DESIGN_FLOW_DIR, the tile's own through LEVEL_FLOW_DIR
 export LEVEL_FLOW_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -34,16 +34,21 @@ FLOW_DONT_USE_CELLS     = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp
 
 # Floorplan
 #
-# The die is 918 x 0.256 um wide and 0.032 + 2,750 x 0.064 um high, so that
+# The die is 972 x 0.256 um wide and 0.032 + 2,750 x 0.064 um high, so that
 # the M6 grid is symmetric about the tile's centre: a copy in MX keeps every
 # reserved track (index 3 modulo 4) on the block's grid. The core holds
-# 4,312 sites in 640 rows. Its south edge, on which the SRAMs stand, is
+# 4,568 sites in 640 rows. Its south edge, on which the SRAMs stand, is
 # 2.16 um up, a whole number of rows and of M4 pitches, since the SRAMs' M4
 # pins are on their own 0.048 um grid: with the core at 1.08 um every SRAM
 # pin lay half a pitch off the M4 tracks, and the router found no access
 # point on any of the 4,705.
-export DIE_AREA              = 0 0 235.008 176.032
-export CORE_AREA             = 1.080 2.160 233.928 174.960
+#
+# The die is 13.824 um (a whole number of sites and of eight-track periods)
+# wider than the plan's 235 um, all in the east engine channel. At 235 um a
+# change of 192 cells in the RTL took the global route from 39 tracks over
+# the adjusted capacity to 20,888, and at 241.9 um it ended at 30,551.
+export DIE_AREA              = 0 0 248.832 176.032
+export CORE_AREA             = 1.080 2.160 247.752 174.960
 export PRE_FLOORPLAN_TCL     = $(DESIGN_FLOW_DIR)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(LEVEL_FLOW_DIR)/post_floorplan.tcl
 export IO_CONSTRAINTS        = $(LEVEL_FLOW_DIR)/pin_placement.tcl
