@@ -657,56 +657,62 @@ every level's cells and macros against the top's core, as the flow counts it. At
 core is 141,836 / 0.61 = 232,518 um2. At 1.6:1 its width is the square root of 1.6 times
 that area, 609.9 um, and its height 381.2 um, so the core is about 610 x 381 um.
 
-The first layout of both levels counts 6,845 um2 of cells in a tile and 7,521 um2 in the
-top by their LEF sizes, 34,901 um2 in all, on RTL that is not yet frozen. The top's
-floorplan script fixes the core on the site and row grid at 609.984 x 381.240 um (1.600:1),
-which the floorplan target check finds at 60.95% over every level. The outline joins the
+The layout of both levels at the present RTL counts 6,998 um2 of cells in a tile and
+7,872 um2 in the top by their LEF sizes, 35,864 um2 in all. The tile needs 13.824 um more
+width than planned (section `Tile floorplan`_), and with it the reorder buffer's columns no
+longer fit in a 610 um core. The top's floorplan script therefore fixes the core on the site
+and row grid at 617.544 x 386.100 um (1.599:1), which the floorplan target check finds at
+59.85% over every level, 1.15 points under the specification's 61%. The outline joins the
 limits at the derivative's RTL freeze.
 
 The four tiles stand in two rows of two. The south row is placed ``R0`` and the north row
 ``MX``, so one tile serves all four places, every tile keeps the parser's interfaces west
 and the reorder buffer's east, and the clock and test pins of both rows face a west-east channel in the middle. The
 south row stands flush with the core's south edge and the north row flush with its north
-edge, so two tiles of 176.032 um leave 381.24 - 2 x 176.032 = 29.18 um for that channel. Tiles 0 and 1 form the west
+edge, so two tiles of 176.032 um leave about 386.1 - 2 x 176.032 = 34.0 um for that channel
+(33.9 um once the rows are on the reserved-track grid). Tiles 0 and 1 form the west
 pair, next to the parser, with tile 0 in the north row, and tiles 2 and 3 form the east pair
 in the same order. The regions from west to east are given below.
 
 ======================= =========== ============================================================
 Region                  Width (um)  Contents
 ======================= =========== ============================================================
-West band               45          Input and pass-through input pins, ingress buffers, parser,
+West band               40          Input and pass-through input pins, ingress buffers, parser,
                                     pass-through stage 1, the top's reset synchronizers
-West tile pair          235         Tiles 0 (north, ``MX``) and 1 (south, ``R0``)
-Middle column           about 26.1  Repeaters and pipeline registers of the top's buses, clock
+West tile pair          248.832     Tiles 0 (north, ``MX``) and 1 (south, ``R0``)
+Middle column           12.288      Repeaters and pipeline registers of the top's buses, clock
                                     drops
-East tile pair          235         Tiles 2 (north, ``MX``) and 3 (south, ``R0``)
-East band               about 68.9  Reorder buffer with its banks and crossbar, release logic,
+East tile pair          248.832     Tiles 2 (north, ``MX``) and 3 (south, ``R0``)
+East band               about 67.5  Reorder buffer with its banks and crossbar, release logic,
                                     output registers, pass-through stage 2, output pins
-Total                   609.984
+Total                   617.544
 ======================= =========== ============================================================
 
 The plan's widths were 45 + 235 + 25 + 235 + 70 = 610 um. The middle column's width is
 set by the power grid of section `Power grid of the levels`_. The east pair must stand a
 whole number of steps of 15.36 um east of the west pair, the common period of the M9
 straps of one rail (5.12 um), the reserved M7 tracks (0.256 um) and the M5 tracks
-(0.048 um). The nearest such distance to 235.008 + 25 um is 17 steps, 261.12 um, so the
-middle column is about 26.1 um wide and the east band about 68.9 um.
+(0.048 um). The nearest such distance to 248.832 + 12.3 um is 17 steps, 261.12 um, so the
+middle column is 12.288 um wide. The next step, 276.48 um, would leave the east band too
+narrow for the reorder columns and stage 2.
 
 The east band holds the reorder buffer's eight banks in two columns of four, 4 x 84 um plus
-halos, which the 381 um height allows. The columns face a crossbar channel of 16 um, even
+halos, which the 386 um height allows. The columns face a crossbar channel of 16 um, even
 banks west with their pins east and odd banks east with their pins west. Each column stands
 as two banks flush with the south edge and two flush with the north edge, so that the break
 between them faces the middle channel, and the channel's wires run straight on east at
-their height. A gap of 10 um between the east tiles and the reorder buffer's west column
+their height. A gap of 8 um between the east tiles and the reorder buffer's west column
 gives the east tiles' output wires room to climb from M4 to M6, since 4 um overflowed in
-global routing. The gap, the two columns and the channel take 10 + 2 x 16.72 + 16 = 59.4
-um, and the rest of the band, about 9 um, lies along the east edge with pass-through stage
-2 and the output registers. The west band no longer holds the front ends, which moved into
-the tiles, so 45 um (17,100 um2) hold the ingress buffers, the parser and stage 1.
+global routing. The gap, the two columns and the channel take 8 + 2 x 16.72 + 16 = 57.4
+um, and the rest of the band, about 10 um, lies along the east edge with pass-through stage
+2. The stream's output registers stand 15 um into the band at their pins' heights and are
+held there, since the detailed placer's wire-length passes drew the side-band registers
+back into the channel. The west band no longer holds the front ends, which moved into the
+tiles, so 40 um (15,400 um2) hold the ingress buffers, the parser and stage 1.
 
 The top can place no cell inside a tile. Its wires therefore run between repeaters in the
 bands, the middle column and the channel, and no top wire runs more than one tile width
-(235 um) between repeaters. A design whose tracks do not suffice (section `Tracks at the
+(249 um) between repeaters. A design whose tracks do not suffice (section `Tracks at the
 west-east cuts`_) is changed at the tile's arrangement or its share of the tracks, not by
 widening the channel, since a channel of 75 um would bring the starting utilization at 1.6:1
 to about 49%.
@@ -722,14 +728,15 @@ bank's pin edge faces a channel inside the tile, as in release 1.0.
 
 The tile's width follows from its use of area. Its macros take 8 x 2,793 + 1,556 = 23,900
 um2 and its cells about 6,900 um2 (section `Top floorplan`_), 30,800 um2 in all. At about
-75% of the tile's area this gives 30,800 / 0.75 / 176 = 233 um, rounded to 235 um, so a tile
-is about 235 x 176 um (41,360 um2). The first layout has 6,845 um2 of cells, 76.1% of the
-tile's core.
+75% of the tile's area this gives 30,800 / 0.75 / 176 = 233 um, rounded to 235 um. At that
+width the routing did not hold (see below), so the tile is 248.832 x 176.032 um
+(43,802 um2). The layout at the present RTL has 6,998 um2 of cells, 72.5% of the tile's
+core.
 
 The macros stand in five columns flush with the south edge of the core, as given below from
 west to east. Columns B and C stand back to back, and D stands against the core's east
-edge, since the east pins are on M6, which crosses it. Each pair of columns faces an engine
-channel of 24 um.
+edge, since the east pins are on M6, which crosses it. Columns A and B face the west engine
+channel of 24 um, and C and D the east engine channel of about 37.6 um.
 
 ========== ======================= =========== =============================
 Column     Macros, south first     Pins face   Region in front of the pins
@@ -758,10 +765,18 @@ index, and the top's band across the middle of the tile. Their global routes end
 150,000 to 200,000 tracks of overflow, with about 2,500 nets between the engine channels
 over 1,387 M6 tracks. The parity split, the share of one track in eight and the mirrored
 south banks brought this to 6 gcell edges over the adjusted capacity by one track, each
-with free tracks.
+with free tracks. That margin did not last. A change of 192 cells in the RTL (the reset of
+two front-end flags) took the global route at 235 um from 39 tracks over the adjusted
+capacity to 20,888, with 40% of the die above what detailed routing can fill and the
+routed wire length 15% up, and placement without timing weights gave the same. With 6.912
+um more in the east channel it ended at 30,551. With 13.824 um more in the east channel
+every edge ended within its free tracks (424 tracks over the adjusted capacity at the end
+of the stage), the wire demand fell by 12%, and M6 use over the tile fell from 51% to 38%.
+The same width in the west channel ended with 2 edges short of tracks, and the share of
+one track in four at the wider outline with 34,287 tracks over.
 
-The outline is fixed on the kit's grids as 235.008 x 176.032 um. The width is 918 periods of
-the reserved tracks (0.256 um) and 4,352 sites. The height is 2,750 M6 tracks of 0.064 um
+The outline is fixed on the kit's grids as 248.832 x 176.032 um. The width is 972 periods of
+the reserved tracks (0.256 um) and 4,608 sites. The height is 2,750 M6 tracks of 0.064 um
 with the grid's offset of 0.016 um at both edges, so the tile's M6 grid is symmetric about
 its centre. Under ``MX`` track k of the tile maps to track 2,750 - k, which keeps index 3
 modulo 4 at index 3 (section `Shared and reserved tracks over a tile`_).
@@ -836,15 +851,14 @@ one M6 track in four is reserved, and 70% of the free tracks are taken as usable
 ================================================== ============ ============== =======
 Resource across one tile pair                      Free tracks  Usable at 70%  Owner
 ================================================== ============ ============== =======
-Middle channel, 29 um, M4                          604          423            top
-Middle channel, 29 um, M6                          340          238            top
+Middle channel, 33.9 um, M4                        706          494            top
+Middle channel, 33.9 um, M6                        397          278            top
 Top's M6 share, one track in eight, in each tile   2 x 344      2 x 241        top
 Tile's own M6 tracks, in each tile                 2 x 1,719    2 x 1,203      tile
 ================================================== ============ ============== =======
 
-The top then has about 1,143 usable tracks across each tile pair, against 883 wires across
-the west pair (77%) and 1,158 across the east pair (101%), so the east cut relies on the
-router's use above 70% of the free tracks. The tile keeps about 1,203 usable M6 tracks against
+The top then has about 1,254 usable tracks across each tile pair, against 883 wires across
+the west pair (70%) and 1,158 across the east pair (92%). The tile keeps about 1,203 usable M6 tracks against
 its crossing of about 800 wires (67%). The figures are checked at the top's global routing,
 by its overflow and by the project's count of the track use at each cut, and at the tile's
 routing within its share.

@@ -35,14 +35,15 @@ FLOW_DONT_USE_CELLS     = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp
 
 # Floorplan
 #
-# Every level's cells and SRAMs take 141,734 um2 by their LEF sizes (the
-# top's 7,517 and 11,236, each tile's 6,845 and 23,900), so 61% asks for a
-# core of 232,351 um2, or 609.72 x 381.08 um at 1.6:1. Rounded up to whole
-# rows that is 1,412 rows (381.24 um) by 11,296 sites (609.984 um), 60.95%.
-# The tiles' places on the reserved-track grid follow in
+# Every level's cells and SRAMs take 142,699 um2 by their LEF sizes (the
+# top's 7,872 and 11,236, each tile's 6,998 and 23,900), so 61% asks for a
+# core of 233,933 um2, about 612 x 382 um at 1.6:1. The tiles, 13.824 um
+# wider than planned, and the east band's reorder columns do not fit in that
+# width, so the core is 11,436 sites (617.544 um) by 1,430 rows (386.1 um),
+# 1.599:1 and 59.85%. The tiles' places on the reserved-track grid follow in
 # floorplan_geometry.tcl.
-export CORE_AREA             = 2.160 2.160 612.144 383.400
-export DIE_AREA              = 0 0 614.304 385.560
+export CORE_AREA             = 2.160 2.160 619.704 388.260
+export DIE_AREA              = 0 0 621.864 390.420
 export PRE_FLOORPLAN_TCL     = $(LEVEL_FLOW_DIR)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(LEVEL_FLOW_DIR)/post_floorplan.tcl
 export IO_CONSTRAINTS        = $(LEVEL_FLOW_DIR)/pin_placement.tcl

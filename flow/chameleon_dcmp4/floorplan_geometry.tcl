@@ -4,8 +4,14 @@
 
 # Design values in um. Everything else follows from the core, the tile's
 # abstract and the macros.
-set ::top_west_band       45.0
-set ::top_middle_column   25.0
+#
+# The tiles are 13.824 um wider than planned, so the west band and the middle
+# column give up 5 and 12.7 um, the reorder gap 2 um, and the core grows by
+# 7.56 um at 1.6:1. The middle column keeps the repeaters' column and the
+# tiles' pin access, and the east pair stands 17 steps of 15.36 um east of the
+# west pair.
+set ::top_west_band       40.0
+set ::top_middle_column   12.3
 set ::top_reorder_channel 16.0
 
 # The east tiles' outputs leave their east edges facing the reorder buffer's
@@ -14,7 +20,7 @@ set ::top_reorder_channel 16.0
 # pins' wires room to turn and climb over the column. A 4 um gap with a
 # 22 um channel, tried once the pins were on M6, overflowed at the tiles'
 # edges instead.
-set ::top_reorder_gap     10.0
+set ::top_reorder_gap     8.0
 
 # The M9 straps of each rail stand 5.12 um apart, and the east tiles stand a
 # whole number of strap periods east of the west tiles, so that every tile

@@ -15,6 +15,39 @@ set block    [ord::get_db_block]
 set geometry [top_geometry $block]
 set edge     [expr {[lindex [dict get $geometry east_band] 0] + [top_dbu $block 15.0]}]
 
+# Legal site nearest to x and y, clear of the registers placed so far. The
+# registers are held FIRM there: with the channel 34 um high, the detailed
+# placer's wire-length passes drew the side-band registers (tid, tlast,
+# tuser) 20 to 45 um back west out of the band.
+set ::output_register_sites {}
+proc output_register_site {block x y width} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    set site  [[$row getSite] getWidth]
+    set sites [expr {($width + $site - 1) / $site}]
+    set row_x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    set clear 0
+    while {!$clear} {
+      set clear 1
+      for {set index 0} {$index < $sites} {incr index} {
+        if {[lsearch -exact $::output_register_sites [list [$box yMin] [expr {$row_x + $index * $site}]]] >= 0} {
+          set clear 0
+          set row_x [expr {$row_x + $site}]
+          break
+        }
+      }
+    }
+    for {set index 0} {$index < $sites} {incr index} {
+      lappend ::output_register_sites [list [$box yMin] [expr {$row_x + $index * $site}]]
+    }
+    return [list $row_x [$box yMin] [$row getOrient]]
+  }
+  utl::error FLW 968 "No row at y [top_um $block $y] for an output register"
+}
+
 set moved {}
 foreach bterm [$block getBTerms] {
   if {![string match m_axis_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
@@ -31,7 +64,10 @@ foreach bterm [$block getBTerms] {
       lassign [$inst getLocation] x y
       lassign [$bterm getFirstPinLocation] found pin_x pin_y
       if {$x < $edge && $found} {
-        $inst setLocation $edge $pin_y
+        lassign [output_register_site $block $edge $pin_y [[$inst getMaster] getWidth]] site_x site_y orient
+        $inst setOrient $orient
+        $inst setLocation $site_x $site_y
+        $inst setPlacementStatus FIRM
         lappend moved [$inst getName]
       }
       break
