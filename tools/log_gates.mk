@@ -6,8 +6,11 @@
 # the adjusted capacity is printed, and the stage fails on an edge over its full
 # track count or on a log without the final congestion report. The router
 # reports edges short of free tracks either in its GRT-9010 line or, where the
-# die is crowded, only in a GRT-9012 warning, so both are read.
-#   $(1) log
+# die is crowded, only in a GRT-9012 warning, so both are read. Edges short
+# of free tracks pass where signoff/pending lists the level's flow.grt.short,
+# since detailed routing may still close them, and a listed count of zero
+# fails.
+#   $(1) log  $(2) pending file  $(3) key of the level's row
 define check_global_route
 	grep -q 'GRT-0096' $(1) || { echo "Global routing log has no congestion report"; exit 1; }
 	grep -h 'GRT-9010\|GRT-9011\|GRT-9012' $(1) || true
@@ -18,8 +21,13 @@ define check_global_route
 	if grep -q 'GRT-9012' $(1) && ! grep 'GRT-9012' $(1) | tail -n 1 | grep -q 'gcell edges short of free tracks'; then \
 	  echo "Global routing log has a GRT-9012 line without a count of edges short of free tracks"; exit 1; \
 	fi; \
+	listed=$$(grep -c '^$(3) ' $(2) || true); \
 	if [ -n "$$short" ] && [ "$$short" -gt 0 ]; then \
-	  echo "Global routing ends with $$short gcell edges short of free tracks"; exit 1; \
+	  echo "Global routing ends with $$short gcell edges short of free tracks"; \
+	  [ "$$listed" -gt 0 ] || exit 1; \
+	  echo "OPEN $(3): listed in $(2)"; \
+	elif [ "$$listed" -gt 0 ]; then \
+	  echo "FAIL $(3) listed in $(2) with no gcell edge short of free tracks"; exit 1; \
 	fi
 endef
 
