@@ -204,7 +204,7 @@ grt: $(STAMPS)/grt.$(GRT_KEY)
 $(STAMPS)/grt.$(GRT_KEY): $(STAMPS)/cts.$(CTS_KEY)
 	rm -f $(STAMPS)/grt.* $(STAMPS)/route.*
 	$(ORFS) do-5_1_grt
-	$(call check_global_route,$(FLOW_BUILD)/logs/5_1_grt.log)
+	$(call check_global_route,$(FLOW_BUILD)/logs/5_1_grt.log,signoff/pending,$(LEVEL).flow.grt.short)
 	$(call stage_timing,5_1_grt,grt,func shift)
 	touch $@
 
