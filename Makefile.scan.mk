@@ -95,7 +95,7 @@ check-floorplan-levels:
 	  LEVELS_TOP_NETLIST=$(abspath $(LEVELS_TOP_NETLIST)) \
 	  LEVELS_TILE_NETLIST=$(abspath $(LEVELS_TILE_NETLIST)) \
 	  DESIGN_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME)) || status=1; \
-	echo "Both levels:"; grep -h '^PASS\|^FAIL\|passed\|Error' $(LEVELS_OUT)/levels.log; \
+	echo "Both levels:"; grep -h '^PASS\|^FAIL\|^OPEN\|passed\|Error' $(LEVELS_OUT)/levels.log; \
 	[ $$status -eq 0 ] || echo "Floorplan targets over the levels failed (logs in $(LEVELS_OUT))"; \
 	exit $$status
 

@@ -659,10 +659,11 @@ that area, 609.9 um, and its height 381.2 um, so the core is about 610 x 381 um.
 
 The layout of both levels at the present RTL counts 6,998 um2 of cells in a tile and
 7,872 um2 in the top by their LEF sizes, 35,864 um2 in all. The tile needs 13.824 um more
-width than planned (section `Tile floorplan`_), and with it the reorder buffer's columns no
-longer fit in a 610 um core. The top's floorplan script therefore fixes the core on the site
-and row grid at 617.544 x 386.100 um (1.599:1), which the floorplan target check finds at
-59.85% over every level, 1.15 points under the specification's 61%. The outline joins the
+width than planned (section `Tile floorplan`_), and the top's global route needs a middle
+column of about 27.6 um, so the bands no longer fit in a 610 um core. The top's floorplan
+script therefore fixes the core on the site and row grid at 632.880 x 386.100 um (1.639:1),
+which the floorplan target check finds at about 58.4% over every level, against the
+specification's 61% at 1.6:1. Both misses are listed in ``signoff/pending``. The outline joins the
 limits at the derivative's RTL freeze.
 
 The four tiles stand in two rows of two. The south row is placed ``R0`` and the north row
@@ -680,21 +681,22 @@ Region                  Width (um)  Contents
 West band               40          Input and pass-through input pins, ingress buffers, parser,
                                     pass-through stage 1, the top's reset synchronizers
 West tile pair          248.832     Tiles 0 (north, ``MX``) and 1 (south, ``R0``)
-Middle column           12.288      Repeaters and pipeline registers of the top's buses, clock
+Middle column           27.648      Repeaters and pipeline registers of the top's buses, clock
                                     drops
 East tile pair          248.832     Tiles 2 (north, ``MX``) and 3 (south, ``R0``)
 East band               about 67.5  Reorder buffer with its banks and crossbar, release logic,
                                     output registers, pass-through stage 2, output pins
-Total                   617.544
+Total                   632.880
 ======================= =========== ============================================================
 
 The plan's widths were 45 + 235 + 25 + 235 + 70 = 610 um. The middle column's width is
 set by the power grid of section `Power grid of the levels`_. The east pair must stand a
 whole number of steps of 15.36 um east of the west pair, the common period of the M9
 straps of one rail (5.12 um), the reserved M7 tracks (0.256 um) and the M5 tracks
-(0.048 um). The nearest such distance to 248.832 + 12.3 um is 17 steps, 261.12 um, so the
-middle column is 12.288 um wide. The next step, 276.48 um, would leave the east band too
-narrow for the reorder columns and stage 2.
+(0.048 um). At 18 steps, 276.48 um, the middle column is 27.648 um wide. At 17 steps
+(12.288 um) the top's global route ended with 855 gcell edges short of free tracks beside
+the west tiles' east edges, where the tiles' output pins and the top's wires into the east
+tiles meet, and at 18 steps with 3, which detailed routing closed.
 
 The east band holds the reorder buffer's eight banks in two columns of four, 4 x 84 um plus
 halos, which the 386 um height allows. The columns face a crossbar channel of 16 um, even
@@ -768,7 +770,7 @@ south banks brought this to 6 gcell edges over the adjusted capacity by one trac
 with free tracks. That margin did not last. A change of 192 cells in the RTL (the reset of
 two front-end flags) took the global route at 235 um from 39 tracks over the adjusted
 capacity to 20,888, with 40% of the die above what detailed routing can fill and the
-routed wire length 15% up, and placement without timing weights gave the same. With 6.912
+global route's wire demand 15% up. With 6.912
 um more in the east channel it ended at 30,551. With 13.824 um more in the east channel
 every edge ended within its free tracks (424 tracks over the adjusted capacity at the end
 of the stage), the wire demand fell by 12%, and M6 use over the tile fell from 51% to 38%.

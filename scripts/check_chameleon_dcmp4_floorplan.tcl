@@ -207,10 +207,10 @@ verdict tile_reserved_tracks [expr {[llength $off_track] == 0 && [llength $tile_
   "[llength $off_track] tiles whose reserved M6 or M7 tracks miss the block's[examples $off_track]"
 
 # Bands and channel of the plan's floorplan: west band 40, middle column
-# 12.3, east band 67.5 and channel 33.9 um, each within the grid's adjustments
+# 27.6, east band 67.5 and channel 33.9 um, each within the grid's adjustments
 set band_widths [list \
   west_band     [um [expr {[dict get $geometry west_x] - [$core xMin]}]] 40.0 1.0 \
-  middle_column [um [expr {[lindex [dict get $geometry middle_column] 1] - [lindex [dict get $geometry middle_column] 0]}]] 12.3 1.5 \
+  middle_column [um [expr {[lindex [dict get $geometry middle_column] 1] - [lindex [dict get $geometry middle_column] 0]}]] 27.6 1.5 \
   east_band     [um [expr {[lindex [dict get $geometry east_band] 1] - [lindex [dict get $geometry east_band] 0]}]] 67.5 2.0 \
   channel       [um [expr {[lindex [dict get $geometry channel] 1] - [lindex [dict get $geometry channel] 0]}]] 33.9 1.5]
 set wrong_bands {}

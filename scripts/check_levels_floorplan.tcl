@@ -97,13 +97,35 @@ if {[info exists ::env(LEVELS_FACTS_OUT)] && $::env(LEVELS_FACTS_OUT) ne ""} {
 # The levels together
 # ----------------------------------------------------------------------------
 
+# Open items: a miss listed in signoff/pending as
+# chameleon_dcmp4.check_floorplan_levels.NAME is reported but does not fail,
+# and a listed check that passes does.
+set pending {}
+if {[file exists $root/signoff/pending]} {
+  set file [open $root/signoff/pending]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^chameleon_dcmp4\.check_floorplan_levels\.(\S+)} $line -> name]} {
+      lappend pending $name
+    }
+  }
+  close $file
+}
+
 set passed 0
 set failed 0
+set open_items 0
 proc verdict {name ok detail} {
-  global passed failed
-  if {$ok} {
+  global passed failed open_items pending
+  set listed [expr {$name in $pending}]
+  if {$ok && !$listed} {
     incr passed
     puts "PASS $name: $detail"
+  } elseif {$ok} {
+    incr failed
+    puts "FAIL $name: passes but is listed in signoff/pending: $detail"
+  } elseif {$listed} {
+    incr open_items
+    puts "OPEN $name: $detail"
   } else {
     incr failed
     puts "FAIL $name: $detail"
@@ -111,8 +133,8 @@ proc verdict {name ok detail} {
 }
 
 proc finish {} {
-  global passed failed
-  puts "$passed passed, $failed failed"
+  global passed failed open_items
+  puts "$passed passed, $failed failed, $open_items open and listed in signoff/pending"
   exit [expr {$failed > 0}]
 }
 

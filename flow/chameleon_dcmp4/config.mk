@@ -37,13 +37,14 @@ FLOW_DONT_USE_CELLS     = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp
 #
 # Every level's cells and SRAMs take 142,699 um2 by their LEF sizes (the
 # top's 7,872 and 11,236, each tile's 6,998 and 23,900), so 61% asks for a
-# core of 233,933 um2, about 612 x 382 um at 1.6:1. The tiles, 13.824 um
-# wider than planned, and the east band's reorder columns do not fit in that
-# width, so the core is 11,436 sites (617.544 um) by 1,430 rows (386.1 um),
-# 1.599:1 and 59.85%. The tiles' places on the reserved-track grid follow in
-# floorplan_geometry.tcl.
-export CORE_AREA             = 2.160 2.160 619.704 388.260
-export DIE_AREA              = 0 0 621.864 390.420
+# core of 233,933 um2, about 612 x 382 um at 1.6:1. The tiles are 13.824 um
+# wider than planned, and the top's global route needs a middle column of
+# 27.6 um (with 12.3 um it ended 855 gcell edges short of tracks at the west
+# tiles' east edges), so the core is 11,720 sites (632.88 um) by 1,430 rows
+# (386.1 um), 1.639:1 and about 58.4%. The tiles' places on the reserved-track
+# grid follow in floorplan_geometry.tcl.
+export CORE_AREA             = 2.160 2.160 635.040 388.260
+export DIE_AREA              = 0 0 637.224 390.420
 export PRE_FLOORPLAN_TCL     = $(LEVEL_FLOW_DIR)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(LEVEL_FLOW_DIR)/post_floorplan.tcl
 export IO_CONSTRAINTS        = $(LEVEL_FLOW_DIR)/pin_placement.tcl

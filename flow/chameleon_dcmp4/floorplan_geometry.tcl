@@ -5,13 +5,13 @@
 # Design values in um. Everything else follows from the core, the tile's
 # abstract and the macros.
 #
-# The tiles are 13.824 um wider than planned, so the west band and the middle
-# column give up 5 and 12.7 um, the reorder gap 2 um, and the core grows by
-# 7.56 um at 1.6:1. The middle column keeps the repeaters' column and the
-# tiles' pin access, and the east pair stands 17 steps of 15.36 um east of the
-# west pair.
+# The tiles are 13.824 um wider than planned. The west band gives up 5 um
+# and the reorder gap 2 um, and the middle column stays wide enough for the
+# top's global route: the east pair stands 18 steps of 15.36 um east of the
+# west pair, which leaves 27.648 um. At 17 steps (12.288 um) the route ended
+# 855 gcell edges short of tracks beside the west tiles' east edges.
 set ::top_west_band       40.0
-set ::top_middle_column   12.3
+set ::top_middle_column   27.6
 set ::top_reorder_channel 16.0
 
 # The east tiles' outputs leave their east edges facing the reorder buffer's

@@ -1,0 +1,138 @@
+=====================================================
+Wider decoder tile and the derivative's outline
+=====================================================
+
+.. sectnum::
+
+Cause
+=====
+
+The decoder tile ``dcmp_decoder`` at the RTL of df0d01e, with the layout of its recorded
+run at 235.008 x 176.032 um, ended global routing with 20,888 tracks of overflow and 14,102
+gcell edges short of free tracks. The change of the RTL behind it is 192 cells (the reset of
+two front-end flags), and the same layout had ended with 39 tracks over the adjusted
+capacity, all with free tracks, at 5bfe4f1. The failing route asked for 1,809,250 tracks
+against 1,578,567 at 5bfe4f1, 15% more, with M6 over the tile 51% used against 44%. Its
+tightest spot lies over column C near the north edge, where the east channel's wires cross
+the odd banks on M6.
+
+::
+
+    [WARNING GRT-9012] 40% of the die asks for more than detailed routing can fill, up to
+    181% near (166.4, 156.2) um. With 53149 tracks over 115% and 14102 gcell edges short of
+    free tracks (1.1 tracks a crowded gcell), it is unlikely to close
+
+Every trial below was a tile run to global routing from the same netlist at 4 threads, with
+the one-in-eight share of M6 and M7 for the top unless stated.
+
+=================================================== =========== ======================== =================
+Tile outline                                        Die width   Global route             Setup at global
+                                                                                         route
+=================================================== =========== ======================== =================
+As recorded                                         235.008 um  20,888 tracks over,      not read
+                                                                14,102 edges short
+6.912 um more in the east engine channel            241.920 um  30,551 tracks over       not read
+13.824 um more in the west engine channel           248.832 um  193 over the adjusted    not read
+                                                                capacity, then 2 edges
+                                                                short after the repair
+13.824 um more in the east engine channel           248.832 um  242 over the adjusted    -524.8 ps
+                                                                capacity, all with free
+                                                                tracks
+The same with the top's share at one track in four  248.832 um  34,287 tracks over       not read
+=================================================== =========== ======================== =================
+
+A trial meant to place without timing weights ran with the weights on, since the flow's
+call of the stock flow does not pass make's command line on, so it repeated the recorded
+figure and is not counted. With 13.824 um more in the east channel the route's wire demand
+fell by 12%, M6 use over the tile fell to 38%, and the stage passed its gate. The tile is
+now 248.832 x 176.032 um (commit fafe747), with the flow pinned at 4 threads. The width is
+a whole number of sites and of eight-track periods, so the reserved and shared tracks keep
+their places.
+
+Tile run at the wider outline
+=============================
+
+The tile ran from synthesis to its GDS and views at fafe747 and 4211fe5 on 4 threads.
+
+============ ============ ============ ============ ============
+Stage        Setup, func  Setup, shift Hold, slow   Hold, fast
+============ ============ ============ ============ ============
+Placement    +59.2 ps     +257.4 ps    +9.1 ps      -7.5 ps
+Clock tree   +40.0 ps     +255.1 ps    +17.8 ps     +10.1 ps
+Global route -524.8 ps    +277.1 ps    +26.3 ps     +10.0 ps
+Route        -49.7 ps     +284.9 ps    +21.8 ps     +9.8 ps
+============ ============ ============ ============ ============
+
+Global routing ended with 202 gcell edges over the adjusted capacity by 242 tracks, all
+with free tracks, and detailed routing ended with 0 violations. The global route's setup
+figure comes from estimated wires that detour, and the routed figure is 17 endpoints at
+-49.7 ps. Hold buffers by class were 377 register, 210 scan link and 132 SRAM input after
+the tree (719), and 1,132, 443 and 163 after the global route (1,738).
+
+The repair on the routed database reached setup +30.2 ps, hold +31.5 ps slow and +12.5 ps
+fast, and 26 slew violations, from 144 before it, with 608 hold buffers, 187 repair
+buffers and 112 repeaters for far loads. It opened 3,677 nets, and their reroute stopped
+at 128 violations over bank 4 after 9 rounds, where the count no longer fell.
+
+::
+
+    [WARNING DRT-9910] 128 violations are left after 9 rounds; this call does not close the route.
+    [INFO DRT-9984] Why: the count no longer falls. Cure: fewer wires over blocks (most over
+    u_engine.g_bank\[4\].u_sram.u_macro)
+
+Two further attempts were taken back. Routing every signal wire again on the repair's
+guides ended at 5,660 violations, and taking up only the wires of the nets in violation
+ended at 1,119. Locking the unchanged cells around the repair's legalization opened the
+same 3,677 nets, since they belong to the repair's own cells. The tile's repair script now
+keeps the routing stage's database, which has no violations, when the repair's route does
+not close (4211fe5), so the tile's final database, GDS and views carry the routed figures
+above without the repair.
+
+The tile's own checks on that final database:
+
+============================ ======= ===============================================================
+Own check                    Result  Figure
+============================ ======= ===============================================================
+Floorplan targets            pass    35 of 35, 72.49% starting utilization against a planned 75%
+Router violations            pass    0 in the routing stage, the repair's route discarded
+Rule report                  pass    0 reserved-track shapes in 60,857 routed nets, 0 padding
+                                     violations beside 33,440 padded cells, trunk 97.97% on M6/M7
+Skew, final                  fail    74.19 ps slow, 55.22 ps fast over 9,615 registers and 9 SRAM
+                                     clock pins against 30 ps, from the input buffer's clock pin
+                                     (early on purpose) to the latest register
+Timing model                 fail    2 (slow), 38 (typical) and 74 (fast) of 4,800 arcs beyond
+                                     2 ps or 2%, largest 2.82 ps at an input buffer write setup arc
+Abstract tracks              pass    4 of 4, 0 reserved and 0 shared tracks obstructed in R0 and MX
+============================ ======= ===============================================================
+
+The top's outline
+=================
+
+At 610 x 381 um the wider tiles leave the east band too narrow for the reorder buffer's
+columns: with the west band at 40 um and the middle column at 12.3 um the columns ended
+0.25 um beyond the core. With the reorder gap at 8 um, stage 2's region along the east
+edge was 5,368 sites short, and with the crossbar channel also cut to 12 um the top placed
+but missed by -411.7 ps on the output register's control. The
+top's core is now 617.544 x 386.1 um (1.599:1), 59.85% over every level against the
+specification's 61%, with a west band of 40 um, a middle column of 12.288 um, a reorder
+gap of 8 um and a channel of 33.9 um (9ddcc1e). Its placement on the tile's views misses by
+-37.0 ps at ideal clocks, on the path from ``m_axis_tready`` to the output registers, and
+its floorplan check passes 34 of 34, with the stream's output registers held in the east
+band.
+
+On the tile's final views the top's global routing failed its gate: 4,691 tracks of
+overflow with 855 gcell edges short, tightest at (281.6, 132.2) um, the west tiles' east
+edge beside the narrow middle column. A trial with the middle column at 27.6 um and the
+core 15.36 um wider (632.904 x 386.1 um, 1.64:1, about 58.4%) ended with 5 tracks of
+overflow and 3 edges short, so the middle column's width is the cause.
+
+Left open
+=========
+
+The tile's outline departs from the plan, and the top's outline misses the specification's
+61% by 1.15 points. Neither level's routing closes with margin at the plan's outline, and
+the top needs both its 25 um middle column and more than one track in eight over the
+tiles, which the tile cannot give. These are the same findings as the review's D1 to D3,
+now with the tile's width as a fourth term, and the change that they call for is in the
+tile's arrangement or in repeater sites for the top within the tile rows, not in layout
+settings. The derivative's RTL is therefore not frozen.
