@@ -112,27 +112,33 @@ At 610 x 381 um the wider tiles leave the east band too narrow for the reorder b
 columns: with the west band at 40 um and the middle column at 12.3 um the columns ended
 0.25 um beyond the core. With the reorder gap at 8 um, stage 2's region along the east
 edge was 5,368 sites short, and with the crossbar channel also cut to 12 um the top placed
-but missed by -411.7 ps on the output register's control. The
-top's core is now 617.544 x 386.1 um (1.599:1), 59.85% over every level against the
-specification's 61%, with a west band of 40 um, a middle column of 12.288 um, a reorder
-gap of 8 um and a channel of 33.9 um (9ddcc1e). Its placement on the tile's views misses by
--37.0 ps at ideal clocks, on the path from ``m_axis_tready`` to the output registers, and
-its floorplan check passes 34 of 34, with the stream's output registers held in the east
-band.
+but missed by -411.7 ps on the output register's control. A core of 617.544 x 386.1 um
+(1.599:1, 59.85%) with the middle column at 12.288 um placed at -37.0 ps with the
+stream's output registers held in the east band (9ddcc1e), but on the tile's final views
+its global routing failed the gate with 4,691 tracks of overflow and 855 gcell edges short,
+tightest at (281.6, 132.2) um, the west tiles' east edge beside the narrow middle column.
 
-On the tile's final views the top's global routing failed its gate: 4,691 tracks of
-overflow with 855 gcell edges short, tightest at (281.6, 132.2) um, the west tiles' east
-edge beside the narrow middle column. A trial with the middle column at 27.6 um and the
-core 15.36 um wider (632.904 x 386.1 um, 1.64:1, about 58.4%) ended with 5 tracks of
-overflow and 3 edges short, so the middle column's width is the cause.
+With the middle column at 27.648 um (18 steps of 15.36 um) and the core 632.88 x 386.1 um,
+the global route ended with 5 tracks of overflow and 3 edges short, near tile 0's west
+edge, and detailed routing then closed with 0 violations at one track in eight over the
+tiles, where at 235 um and a 26.1 um column it had stopped at 52. The top's core is now
+632.88 x 386.1 um (77c1076), 1.639:1 and about 58.4% over every level, against the
+specification's 1.6:1 and 61%. Both misses and the 3 short edges are listed in
+``signoff/pending``, and the global routing gate reads that row.
+
+=========================== ============ ============ ============ ============
+Top stage, trial at 77c1076 Setup, func  Setup, shift Hold, slow   Hold, fast
+=========================== ============ ============ ============ ============
+Placement                   +38.4 ps     not read     not read     not read
+Clock tree                  +22.0 ps     not read     not read     +10.0 ps
+Route                       -78.4 ps     not read     +8.4 ps      -4.7 ps
+=========================== ============ ============ ============ ============
 
 Left open
 =========
 
 The tile's outline departs from the plan, and the top's outline misses the specification's
-61% by 1.15 points. Neither level's routing closes with margin at the plan's outline, and
-the top needs both its 25 um middle column and more than one track in eight over the
-tiles, which the tile cannot give. These are the same findings as the review's D1 to D3,
-now with the tile's width as a fourth term, and the change that they call for is in the
-tile's arrangement or in repeater sites for the top within the tile rows, not in layout
-settings. The derivative's RTL is therefore not frozen.
+61% and 1.6:1. Neither level routes at the plan's outline at the present RTL. The findings
+are the review's D1 to D3 with the tile's width as a fourth term, and a design that meets
+the outline needs a change in the tile's arrangement or repeater sites for the top within
+the tile rows, not in layout settings. The derivative's RTL is therefore not frozen.

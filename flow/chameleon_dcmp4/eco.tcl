@@ -197,10 +197,41 @@ puts "ECO: [dict size $touched] nets opened for routing"
 global_route -end_incremental
 
 # Detailed routing of the opened nets, then fill and supply connections
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed 1 -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-if {![design_is_routed]} {
-  error "ECO left unrouted nets"
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+detailed_route -output_drc $drc_report -or_seed 1 -verbose 1
+
+proc drc_count {report} {
+  set count 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $file
+  }
+  return $count
 }
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# The router's first call stops where its count no longer falls (50
+# violations over the tiles after 10 rounds, with the 27.6 um middle column),
+# so it goes on for up to the 64 rounds of the routing stage. With violations
+# still left, the routing stage's database, which has none, stands
+# unrepaired, and its timing misses stay listed.
+set left [drc_count $drc_report]
+if {$left > 0} {
+  detailed_route -output_drc $drc_report -or_seed 1 -droute_end_iter 64 -verbose 1
+  set left [drc_count $drc_report]
+}
+if {$left > 0} {
+  puts "ECO: $left router violations after the repair's route, the routing stage's database kept unrepaired"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
+} else {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  if {![design_is_routed]} {
+    error "ECO left unrouted nets"
+  }
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+}
