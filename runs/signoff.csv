@@ -16,3 +16,20 @@ chameleon_dcmp,setup_slack_ns,0.052052
 chameleon_dcmp,synth_cells,137705
 chameleon_dcmp,timed_endpoints,139266
 chameleon_dcmp,wire_length_um,2.62783e+06
+dcmp_decoder,bench_cycles,29342
+dcmp_decoder,bench_output_bytes_per_cycle,26.802
+dcmp_decoder,bench_workload_chunk_bytes,65536
+dcmp_decoder,bench_workload_compression_ratio,1.9989
+dcmp_decoder,cell_area_um2,8446.6
+dcmp_decoder,core_area_um2,42624.9
+dcmp_decoder,die_area_um2,43802.4
+dcmp_decoder,excepted_endpoints,424
+dcmp_decoder,exceptions,6
+dcmp_decoder,hold_slack_ns,0.009396
+dcmp_decoder,max_delays_ns,0.9
+dcmp_decoder,period_ns,0.9
+dcmp_decoder,power_mw,56.7312
+dcmp_decoder,setup_slack_ns,-0.040944
+dcmp_decoder,synth_cells,48178
+dcmp_decoder,timed_endpoints,43837
+dcmp_decoder,wire_length_um,908622
