@@ -201,23 +201,32 @@ D5    The drop along the tile's M8 falls between   medium   The tile's analysis 
 
 The first full pass (runs record "First full pass of the four-decoder derivative") ran the
 covering checks, and each item is open with a figure. D1: the tile routes within its share
-only when the top keeps one M6 and M7 track in eight (31 gcell edges over the adjusted
-capacity by one track, all with free tracks, and 0 router violations), and the band that
-this finding planned left it 150,356 tracks of overflow. D2: with one track in eight the top
-has 344 M6 tracks over a tile row, and its detailed routing stopped at 52 violations over the
-tiles. One track in four routes the top and leaves the tile 10,400 tracks of overflow. D3: the
-sign-off command reads 0.484 ns of slew at the end of a 250 um hop across a tile, against
-0.32 ns, on 291 pass-through repeater inputs, where the flow's timer reads 271 ps, so a tile
-width between repeaters is too long. D4: the flat timing script reads -241.9 ps of setup and
--170.9 ps of hold on boundary paths, dominated by a top tree built on tile models without
-insertion delay, and the tile's own spread of 50.4 ps is over its 30 ps share. D5: the flat
-drop reads 3.04% against 2%, with the tile alone at 16.85 mV against its 8.4 mV, since the
-tile's supply straps stand at half the flat block's density to leave M6 for its crossing.
-D1, D2 and D3 point at the same change, repeater sites for the top within the tile rows,
-which is the next design step.
+only when the top keeps one M6 and M7 track in eight, and at the present RTL only with the
+tile 13.824 um wider than planned (runs record "Wider decoder tile and the derivative's
+outline"): at 235 um its global route ended with 20,888 tracks of overflow, and at 248.832
+um with every edge within its free tracks and 0 router violations. The band that this
+finding planned left it 150,356 tracks of overflow. D2: with one track in eight and a
+middle column of 26.1 um the top's detailed routing stopped at 52 violations over the
+tiles. With the wider tiles, a middle column of 27.6 um and a channel of 33.9 um it routes
+with 0 violations, but its core is then 632.88 x 386.1 um, 1.639:1 and about 58.4% against
+1.6:1 and 61%, and with a 12.3 um middle column its global route ended 855 gcell edges
+short. One track in four leaves the tile 34,287 tracks of overflow even at the wider
+outline. D3: the sign-off command reads 0.484 ns of slew at the end of a 250 um hop across
+a tile, against 0.32 ns, on 291 pass-through repeater inputs, where the flow's timer reads
+271 ps, so a tile width between repeaters is too long. D4: on both levels' final
+databases the flat timing script reads -78.4 ps of setup (-6.8 ps on a path across a
+tile's edge), -15.9 ps in shift mode across a tile's edge and -4.6 ps of hold, with both
+repairs discarded; the tile's own spread of 74.2 ps is over its 30 ps share and the tiles'
+insertion points stand up to 45.7 ps from a top register against 30 ps. D5: the flat drop
+reads 4.41% against 2%, since the tile's supply straps stand at half the flat block's
+density to leave M6 for its crossing (the first pass read the tile alone at 16.85 mV
+against its 8.4 mV). D1, D2 and D3 point at the same change, repeater sites for the top within
+the tile rows or a tile arrangement that crosses its own columns less, which is the next
+design step.
 
 The review also found these sound: the area and outline (141,836 um2 of macros and cells at
-61% gives 610 x 381 um at 1.6:1), the tile's use of its area, the scan chains (about 1,780
-flops a tile chain and 1,885 a top core chain, 28 scan ports at four decoders), the cell
-estimates of each level, and the throughput bound of 4 x 6.72 = 26.9 bytes a cycle at one
-tag a cycle on the fixed workload, which stays under the required 28 and is open.
+61% gives 610 x 381 um at 1.6:1, which the layouts above could not keep), the tile's use
+of its area, the scan chains (about 1,780 flops a tile chain and 1,885 a top core chain,
+28 scan ports at four decoders), the cell estimates of each level, and the throughput
+bound of 4 x 6.72 = 26.9 bytes a cycle at one tag a cycle on the fixed workload, which
+stays under the required 28 and is open.

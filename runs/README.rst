@@ -57,6 +57,10 @@ Top, tile's routed views   detailed route -154 ps   -1,184 ps  +10 ps (fast)  0 
 Tile GDS, parity selects   GDS            +18.4 ps  0          +12 ps (fast)  31         0          40,236
 Tile at df0d01e            global route   not read  not read   not read       20,888     not routed 40,236
 Released block at df0d01e  GDS            +44.6 ps  0          +12 ps (fast)  15         0          128,519
+Tile 241.9 um wide         global route   not read  not read   not read       30,551     not routed 41,430
+Tile 248.8 um wide         GDS            -49.7 ps  -364 ps    +9.8 ps (fast) 242        0          42,625
+Top, 12.3 um middle column global route   not read  not read   not read       4,691      not routed 238,434
+Top, 27.6 um middle column GDS            -78.4 ps  -359 ps    -4.7 ps (fast) 5, 3 short 0          244,355
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The rows "Scan reorder, HB cells" and "Bump feed, M5 6 periods" (commits 59c6fef and
@@ -104,6 +108,15 @@ reset fix, whose global route failed its gate with 14,102 gcell edges short of f
 "Released block at df0d01e" is the released two-decoder configuration through ``make
 signoff`` on the same RTL, with the repair stage's WNS and hold; its overflow counts edges
 over the adjusted capacity, all with free tracks.
+
+The four rows after them are described in the record "Wider decoder tile and the
+derivative's outline", all at the RTL of df0d01e. The two tile rows differ from the
+recorded tile in the width of the east engine channel; the 248.8 um tile is the present
+layout (fafe747, 4211fe5), whose WNS, TNS and hold are those of the routed database, which
+stands without the repair. The two top rows are on that tile's final views with the top's
+middle column at 12.3 um (9ddcc1e) and 27.6 um (77c1076, f25691b, the present layout); the
+second ends global routing with 5 tracks over and 3 edges short of free tracks, which
+detailed routing closed, and its figures are the routed database's.
 
 The synthesis slack is the synthesis tool's estimate of the layout. The runs
 are described in the records "Synthesis of chameleon_dcmp" (both syntheses),
