@@ -126,13 +126,114 @@ tiles, where at 235 um and a 26.1 um column it had stopped at 52. The top's core
 specification's 1.6:1 and 61%. Both misses and the 3 short edges are listed in
 ``signoff/pending``, and the global routing gate reads that row.
 
-=========================== ============ ============ ============ ============
-Top stage, trial at 77c1076 Setup, func  Setup, shift Hold, slow   Hold, fast
-=========================== ============ ============ ============ ============
-Placement                   +38.4 ps     not read     not read     not read
-Clock tree                  +22.0 ps     not read     not read     +10.0 ps
-Route                       -78.4 ps     not read     +8.4 ps      -4.7 ps
-=========================== ============ ============ ============ ============
+The top's run at 77c1076 and f25691b gave the figures below, with the tiles' final views.
+
+============ ============ ============ ============ ============
+Top stage    Setup, func  Setup, shift Hold, slow   Hold, fast
+============ ============ ============ ============ ============
+Placement    +38.4 ps     +106.8 ps    +1.3 ps      -13.3 ps
+Clock tree   +22.0 ps     +104.9 ps    +20.7 ps     +10.0 ps
+Global route -100.3 ps    +130.6 ps    +24.7 ps     +9.9 ps
+Route        -78.4 ps     +146.4 ps    +8.4 ps      -4.7 ps
+============ ============ ============ ============ ============
+
+Hold buffers by class were 1,422 register, 113 scan link and 726 SRAM input after the tree
+(2,261), and 2,390, 205, 794 and 539 at output ports after the global route (3,928). The
+routed setup misses are on the core clock (27 endpoints, -358.6 ps in all) and -3.3 ps on
+the fabric clock. The repair reached setup -10.8 ps, hold +34.0 ps slow and +12.0 ps fast
+and 41 slew violations, opened 4,757 nets, and its reroute stopped at 50 violations over
+the tiles after 10 rounds and at 17 after 6 more, so the top's repair script now goes on
+for up to 64 rounds and then keeps the routing stage's database (f25691b), as the tile's
+does. A repair of timing alone, to a hold margin of zero and without the slew repair,
+reached setup +10.0 ps and hold +8.9 ps fast but still opened 3,824 nets, and its reroute
+stood at 30 violations after 17 minutes; it was stopped and not taken.
+
+Whole sign-off runs
+===================
+
+Each level's whole run read its final DEF and GDS with ``--record``, one run at a time on
+8 jobs.
+
+===================================== ================== =============================================
+Run                                   Time               Verdict
+===================================== ================== =============================================
+Released block at df0d01e             2 h 1 min          SIGNOFF FAIL, 26 passed; failed: electrical
+                                                         (10 slew pins at SS, worst 0.714 ns); open:
+                                                         goals
+Tile, first run                       26 min             SIGNOFF FAIL, 23 passed; failed: slack, and
+                                                         gatesim and record on stale rows of
+                                                         ``signoff/pending``; open: mutants, electrical
+Tile, with the stale rows removed     27 min             SIGNOFF OPEN, 24 passed; open (listed): slack,
+                                                         electrical, mutants
+Top                                   69 min             SIGNOFF FAIL, 22 passed; failed: crossings,
+                                                         power, ir, slack, electrical; open: levels,
+                                                         goals
+===================================== ================== =============================================
+
+The tile's figures are setup -40.9 ps at SS in func mode on 13 of 21,625 endpoints (the odd
+bank selects to the lanes across the east channel), hold +9.4 ps at FF, 135 pins over the
+0.32 ns slew limit at SS and 2 over their capacitance limit, all of them the missing
+repair's; 83.3% of mutants caught (25 of 30, 85% in control logic); power 56.7 mW on the
+top's workload, 40.0 mW of it in the macros; drop 0.25% fed at every M8 pin; wire length
+908,622 um; skew 55.9 ps and clock latency 294 ps at SS. The released block's figures are
+setup +52.1 ps, hold +11.6 ps, power 218.1 mW and 137,705 synthesized cells.
+
+The top's figures are setup -37.6 ps at SS in func mode on 14 of 30,262 endpoints (the
+reorder buffer's row read slot to its bank write data), hold -1.7 ps at FF on 2 endpoints
+(a pass-through input to its stage 1 flop), 66 pins over the slew limit at SS (worst
+0.907 ns), 0 router and 0 DRC violations, LVS passed, 53,770 synthesized cells and
+1,765,666 um of wire; ``levels`` is open since the tile's run is open. Its crossing check
+failed on two items:
+
+::
+
+    fail unlisted/func: 20 crossings with no [[crossing]] entry: scan_in[25] (asynchronous)
+         to g_decoder[3].u_decoder.scan_in[4] (core_clk)
+    fail reset/core_rst_n: core_rst_n reaches g_decoder[0].u_decoder.core_rst, which is no
+         flip-flop, ...
+
+The tiles are timing models at the top, so the command cannot follow the reset into a
+tile's reset stages nor a scan input into a chain head. Two entries now name them, as
+``other`` and ``static`` with their reasons, and ``--only crossings`` then passes 5 of 6
+items. The last one is a real structure of the top's netlist: synthesis merged the reset
+synchronizer's scan-mode bypass into the parser's reset stage input, an OA222 whose third
+term is the mux's consensus term (the inverted raw reset or the synchronizer's output), so
+the raw reset reaches that stage whatever ``scan_mode`` holds, where the flat block's check
+finds it at the synchronizers' first stages only. Keeping the synchronizer's mux as its own
+cell is the fix, not yet made. Power and the drop stopped with an error, since the top's limits give power
+to the 256x256 and 64x256 SRAMs, which stand inside the tiles, and the command requires
+each listed macro in the top's own layout; both are listed with 'tool:' and the project's
+flat drop script stands in.
+
+Checks across the levels
+========================
+
+The project's checks ran on the tile's and the top's final databases of the runs above.
+
+====================== ======= =====================================================================
+Check                  Result  Figure
+====================== ======= =====================================================================
+Flat timing            fail    func setup -78.4 ps slow (-6.8 ps across a tile's edge), +149.0 ps
+                               fast; hold +9.2 ps slow, -4.6 ps fast on one endpoint; shift setup
+                               -15.9 ps slow across a tile's edge
+Flat skew              fail    core_clk 78.53 ps slow, 60.13 ps fast against 60 ps over 51,393
+                               sinks, from a tile's input buffer clock pin to the latest register;
+                               fab_clk 5.13 and 17.44 ps
+Flat drop              fail    4.41% on VDD and 4.09% on VSS against 2%, worst inside tiles 1 and 3
+Rule report, all       pass    0 reserved-track shapes in 324,664 routed nets, 0 padding violations
+levels                         beside 165,900 padded cells, trunk 97.27% on M6 and M7
+Scan shift at the top  pass    29 of 29, every chain of 28 from top port to top port
+Floorplan targets      pass    9 of 11, outline aspect and utilization open and listed; tile 35 of
+                               35; top 32 of 34 with the same two open
+Tile abstract          pass    4 of 4
+Tile netlists, four-   pass    2 of 2, the synthesized and final netlists on the workload
+state simulation
+Reset, four decoders   pass    17 of 17
+Top skew, final        fail    45.68 ps slow and 34.28 ps fast over the top's registers, SRAMs and
+                               tile insertion points (pass against 60), tile insertion points up
+                               to 45.68 ps from a top register against their 30 ps share
+Top rule report        pass    0, 0, trunk 96.06%
+====================== ======= =====================================================================
 
 Left open
 =========

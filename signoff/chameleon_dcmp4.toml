@@ -48,6 +48,24 @@ stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
 # Crossings
+#
+# The tiles are timing models here, so the command cannot follow the core
+# reset into a tile's reset stages, nor the scan inputs into a chain head.
+# Each tile's own run checks its reset stages as flip-flops.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["g_decoder[*].u_decoder.core_rst"]
+modes  = ["func"]
+reason = "the tile's core_rst pin takes the synchronizer's output and ends at the tile's reset stage flops; the raw reset reaches it only through the synchronizer's scan-mode bypass, held off by scan_mode = 0"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["g_decoder[*].u_decoder.scan_in"]
+modes  = ["func"]
+reason = "a tile's scan_in feeds only its chain head's scan input, which captures only with scan_en = 1, held at 0 in func mode"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "fab_rst_n"]
