@@ -97,7 +97,8 @@ route ended 855 gcell edges short). Its core is then 632.88 x 386.1 um, 1.639:1 
 listed. Each level's repair on the routed database reached better timing, but its reroute
 did not close (128 violations in the tile, 17 at the top), so each final database is the
 routing stage's, unrepaired. `runs/derivative_outline.rst` records the trials. The table
-below gives the figures of each level at the RTL of df0d01e, with the run that made them.
+below gives the figures of each level at the RTL of df0d01e and the layout of 5452561,
+with the run that made them.
 Timing involving an SRAM rests on its typical-only view and is an estimate.
 
 | Item | Tile `dcmp_decoder` | Top `chameleon_dcmp4` | Run |
@@ -250,8 +251,10 @@ check, the router's pin access, the stage slack against `signoff/pending`, the s
 command's early check of the constraints on the placed DEF and the equivalence proofs of the
 synthesized and placed netlists; the tile's views for the top's placement are built between
 them, and the floorplan targets across both levels and the tile abstract's tracks are
-checked last. A dry run of `.ci/run` in a clean clone of 19f2ea0 with an empty `HOME` passed in 16
-minutes (the later commits change only documents).
+checked last. A dry run of `.ci/run` in a clean clone of fb89bb0 with an empty `HOME`, on 7
+cores beside a sign-off run, passed in 18 minutes; the later commits change the top's
+crossing entries, `signoff/pending` and documents, and the top's lock, design and early
+checks pass with them.
 
 | Target | What it does |
 | --- | --- |
