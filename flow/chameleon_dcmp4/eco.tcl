@@ -6,6 +6,29 @@
 # route stage's timing report extracted from it. Extraction in this session
 # would drop the router's patches from the database that is written.
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# Only new and resized cells move in the repair's legalization
+rename detailed_placement detailed_placement_free
+proc detailed_placement {args} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::before $name]
+        && [dict get $::before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set status [catch {detailed_placement_free {*}$args} result]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$status} {
+    error $result
+  }
+  return $result
+}
+
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -47,126 +70,24 @@ if {[slack_summary before]} {
   exit
 }
 
-# Far loads over the slew limit
-#
-# The setup repairs before routing rebuild logic on the branch nets of the
-# reset and scan-enable trees, and a rebuilt gate can stand 300 um from its
-# branch, which the routed wire then cannot drive within the slew limit. On
-# routed nets the repair only resizes. Loads more than 60 um from their
-# driver that the timer lists over their limit with the routed parasitics
-# are found here, before the incremental global route replaces those
-# parasitics with estimates, and get a chain of buffers after the repair.
-set far_distance 60.0
-set dbu          [$block getDbUnitsPerMicron]
-set far_nets     [dict create]
-set kept_loads   {}
-set violators    $::env(REPORTS_DIR)/eco_slew_violators.rpt
-report_check_types -max_slew -violators > $violators
-set report       [open $violators]
-foreach line [split [read $report] "\n"] {
-  if {![string match "*VIOLATED*" $line]} {
-    continue
-  }
-  regexp {^(\S+)} $line -> pin_name
-  set split     [string last / $pin_name]
-  set inst      [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$split - 1}]]]]
-  }
-  if {$inst eq "NULL"} {
-    error "ECO: no instance for the slew violator $pin_name"
-  }
-  set iterm     [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
-  set net       [$iterm getNet]
-  if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-
-  # The pass-through repeaters are dont_touch, and a buffer in front of one
-  # would stand over a tile, so their loads keep their wire
-  if {[$inst isDoNotTouch]} {
-    lappend kept_loads $pin_name
-    continue
-  }
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      lassign [[$other getInst] getLocation] driver_x driver_y
-      lassign [[$iterm getInst] getLocation] load_x load_y
-      if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > $far_distance * $dbu} {
-        dict lappend far_nets [$net getName] $pin_name
-      }
-    }
-  }
-}
-close $report
-puts "ECO: [dict size $far_nets] nets with far loads over the slew limit,\
-  [llength $kept_loads] loads over it on dont_touch cells left as they are [lrange $kept_loads 0 3]"
-
 # Repair with the fill taken out and the global routes kept
 remove_fillers
 set before [instance_state $block]
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
 
-# Repeaters for the far loads, one every 80 um from the loads back. The tree
-# nets stay untouchable for the repairs, and are opened for this alone.
-set repeater_step 80.0
-set repeater_cell BUFx4f_ASAP7_75t_L
-set repeaters     0
-dict for {net_name pin_names} $far_nets {
-  set net [$block findNet $net_name]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach pin_name $pin_names {
-    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-    lassign [[$block findInst $inst_name] getLocation] load_x load_y
-    set sum_x [expr {$sum_x + $load_x}]
-    set sum_y [expr {$sum_y + $load_y}]
-  }
-  set count    [llength $pin_names]
-  set target_x [expr {$sum_x / $count}]
-  set target_y [expr {$sum_y / $count}]
-  set length   [expr {(abs($target_x - $driver_x) + abs($target_y - $driver_y)) / $dbu}]
-  set stages   [expr {max(1, int(ceil($length / $repeater_step)) - 1)}]
-  set kept     [$net isDoNotTouch]
-  if {$kept} {
-    unset_dont_touch [get_nets $net_name]
-  }
-  set loads [get_pins $pin_names]
-  for {set stage $stages} {$stage >= 1} {incr stage -1} {
-    set fraction [expr {double($stage) / ($stages + 1)}]
-    set x [expr {($driver_x + $fraction * ($target_x - $driver_x)) / $dbu}]
-    set y [expr {($driver_y + $fraction * ($target_y - $driver_y)) / $dbu}]
-    set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins $loads -location [list $x $y] \
-                  -buffer_name far_load_repeater -net_name far_load_net]
-    set loads [get_pins [get_full_name $buffer]/A]
-    incr repeaters
-  }
-  if {$kept} {
-    set_dont_touch [get_nets $net_name]
-  }
-  puts "ECO: $net_name drives $count far loads over [format %.0f $length] um, $stages repeaters"
-}
-puts "ECO: $repeaters repeaters for far loads"
-
-
-# Aimed 10 ps above zero, as at the earlier stages: aiming at zero, the
-# repair stopped 0.4 ps short on the routed top
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+# Sizing only, to zero. Buffering, the slew repair and repeaters for far
+# loads opened 4,757 nets on the routed top, and their reroute stopped at 17
+# violations over the tiles; sizing and the hold buffers opened 100 nets,
+# which routed clean. The slew misses of the hops across the tiles stay
+# listed, since no repeater can stand over a tile.
+repair_timing -setup -setup_margin 0 -skip_pin_swap -sequence sizeup,swap,vt_swap
 source [file join $::env(DESIGN_FLOW_DIR) hold_census.tcl]
 set census_report $::env(REPORTS_DIR)/hold_census_eco.rpt
 file delete $census_report
 foreach corner {fast slow} {
   hold_endpoint_census before $corner $::env(HOLD_SLACK_MARGIN) $census_report
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0
+repair_timing -hold -hold_margin 0 -setup_margin 0
 hold_buffer_census eco $census_report
 detailed_placement
 check_placement
