@@ -126,7 +126,8 @@ tiles, where at 235 um and a 26.1 um column it had stopped at 52. The top's core
 specification's 1.6:1 and 61%. Both misses and the 3 short edges are listed in
 ``signoff/pending``, and the global routing gate reads that row.
 
-The top's run at 77c1076 and f25691b gave the figures below, with the tiles' final views.
+The top's run at 77c1076, f25691b and 24a7a79 gave the figures below, with the tiles' final
+views.
 
 ============ ============ ============ ============ ============
 Top stage    Setup, func  Setup, shift Hold, slow   Hold, fast
@@ -135,6 +136,7 @@ Placement    +38.4 ps     +106.8 ps    +1.3 ps      -13.3 ps
 Clock tree   +22.0 ps     +104.9 ps    +20.7 ps     +10.0 ps
 Global route -100.3 ps    +130.6 ps    +24.7 ps     +9.9 ps
 Route        -78.4 ps     +146.4 ps    +8.4 ps      -4.7 ps
+Repair       -3.4 ps      +146.4 ps    +23.8 ps     +9.2 ps
 ============ ============ ============ ============ ============
 
 Hold buffers by class were 1,422 register, 113 scan link and 726 SRAM input after the tree
@@ -146,7 +148,11 @@ the tiles after 10 rounds and at 17 after 6 more, so the top's repair script now
 for up to 64 rounds and then keeps the routing stage's database (f25691b), as the tile's
 does. A repair of timing alone, to a hold margin of zero and without the slew repair,
 reached setup +10.0 ps and hold +8.9 ps fast but still opened 3,824 nets, and its reroute
-stood at 30 violations after 17 minutes; it was stopped and not taken.
+stood at 30 violations after 17 minutes; it was stopped and not taken. Sizing alone for
+setup, hold buffers to zero and the unchanged cells locked around legalization opened 100
+nets, which routed with 0 violations in one call. That is now the top's repair (24a7a79):
+setup -3.4 ps on 2 endpoints (TNS -4.4 ps) and hold +23.8 ps slow and +9.2 ps fast after
+extraction, with 23 more hold buffers (3,951 in all).
 
 Whole sign-off runs
 ===================
@@ -165,9 +171,11 @@ Tile, first run                       26 min             SIGNOFF FAIL, 23 passed
                                                          ``signoff/pending``; open: mutants, electrical
 Tile, with the stale rows removed     27 min             SIGNOFF OPEN, 24 passed; open (listed): slack,
                                                          electrical, mutants
-Top                                   69 min             SIGNOFF FAIL, 22 passed; failed: crossings,
+Top, unrepaired database (f25691b)    69 min             SIGNOFF FAIL, 22 passed; failed: crossings,
                                                          power, ir, slack, electrical; open: levels,
                                                          goals
+Top, repaired database (24a7a79),     4 min              slack 36 of 36 (and its row, now removed);
+``--only slack,electrical``                              electrical open (listed)
 ===================================== ================== =============================================
 
 The tile's figures are setup -40.9 ps at SS in func mode on 13 of 21,625 endpoints (the odd
@@ -213,9 +221,10 @@ The project's checks ran on the tile's and the top's final databases of the runs
 ====================== ======= =====================================================================
 Check                  Result  Figure
 ====================== ======= =====================================================================
-Flat timing            fail    func setup -78.4 ps slow (-6.8 ps across a tile's edge), +149.0 ps
-                               fast; hold +9.2 ps slow, -4.6 ps fast on one endpoint; shift setup
-                               -15.9 ps slow across a tile's edge
+Flat timing            fail    func setup -49.7 ps slow inside the unrepaired tile (-6.8 ps across
+                               a tile's edge), +149.0 ps fast; hold +21.9 ps slow, +9.2 ps fast;
+                               shift setup -15.9 ps slow across a tile's edge (with the unrepaired
+                               top: setup -78.4 ps, hold -4.6 ps fast on one endpoint)
 Flat skew              fail    core_clk 78.53 ps slow, 60.13 ps fast against 60 ps over 51,393
                                sinks, from a tile's input buffer clock pin to the latest register;
                                fab_clk 5.13 and 17.44 ps
@@ -229,9 +238,9 @@ Tile abstract          pass    4 of 4
 Tile netlists, four-   pass    2 of 2, the synthesized and final netlists on the workload
 state simulation
 Reset, four decoders   pass    17 of 17
-Top skew, final        fail    45.68 ps slow and 34.28 ps fast over the top's registers, SRAMs and
+Top skew, final        fail    45.75 ps slow and 34.35 ps fast over the top's registers, SRAMs and
                                tile insertion points (pass against 60), tile insertion points up
-                               to 45.68 ps from a top register against their 30 ps share
+                               to 45.75 ps from a top register against their 30 ps share
 Top rule report        pass    0, 0, trunk 96.06%
 ====================== ======= =====================================================================
 

@@ -94,10 +94,12 @@ and detailed routing is clean. The top keeps one M6 and M7 track in eight over t
 and routes with 0 violations once its middle column is 27.6 um wide (at 12.3 um its global
 route ended 855 gcell edges short). Its core is then 632.88 x 386.1 um, 1.639:1 and about
 58.4% over every level, against the specification's 1.6:1 and 61%, and both misses are
-listed. Each level's repair on the routed database reached better timing, but its reroute
-did not close (128 violations in the tile, 17 at the top), so each final database is the
-routing stage's, unrepaired. `runs/derivative_outline.rst` records the trials. The table
-below gives the figures of each level at the RTL of df0d01e and the layout of 5452561,
+listed. The tile's repair on the routed database reached better timing, but its reroute
+did not close (128 violations), so the tile's final database is the routing stage's,
+unrepaired. The top's full repair stopped the same way (17 violations); a repair by sizing
+and hold buffers alone opens 100 nets, which route clean, and is the top's final stage.
+`runs/derivative_outline.rst` records the trials. The table
+below gives the figures of each level at the RTL of df0d01e and the layout of 24a7a79,
 with the run that made them.
 Timing involving an SRAM rests on its typical-only view and is an estimate.
 
@@ -105,20 +107,20 @@ Timing involving an SRAM rests on its typical-only view and is an estimate.
 | --- | --- | --- | --- |
 | Synthesized cells | 48,178 (ceiling 94,000), 9,615 flops | 53,069 cells, 13,981 flops, 7,737.6 um2 without the tiles (ceiling 92,000) | tile: whole sign-off run; top: `make LEVEL=chameleon_dcmp4 synth-counts` |
 | Outline | die 248.832 x 176.032 um, 72.5% starting utilization, 9 SRAMs | core 632.88 x 386.1 um (1.639:1), 58.4% over both levels, 44 SRAMs in all | `make check-floorplan-levels` |
-| Setup WNS at SS, func, by stage | placement +59.2, clock tree +40.0, global route -524.8 (estimated wires), route -49.7 ps | placement +38.4, clock tree +22.0, global route -100.3, route -78.4 ps | `runs/derivative_outline.rst` |
-| Hold at the final stage | +21.8 ps slow, +9.8 ps fast; 1,738 hold buffers | +8.4 ps slow, -4.7 ps fast; 3,928 hold buffers | as above |
+| Setup WNS at SS, func, by stage | placement +59.2, clock tree +40.0, global route -524.8 (estimated wires), route -49.7 ps | placement +38.4, clock tree +22.0, global route -100.3, route -78.4, repair -3.4 ps | `runs/derivative_outline.rst` |
+| Hold at the final stage | +21.8 ps slow, +9.8 ps fast; 1,738 hold buffers | +23.8 ps slow, +9.2 ps fast; 3,951 hold buffers | as above |
 | Global routing | 202 gcell edges over the adjusted capacity by 242 tracks, all with free tracks | 5 tracks over, 3 gcell edges short of free tracks (listed) | as above |
-| Detailed routing | 0 violations; the repair's reroute 128, discarded | 0 violations; the repair's reroute 17, discarded | as above |
+| Detailed routing | 0 violations; the repair's reroute 128, discarded | 0 violations in routing and in the repair | as above |
 | Skew over registers and SRAM pins | 74.2 ps slow, 55.2 ps fast, against the tile's 30 ps share | 45.7 ps slow, 34.3 ps fast over the top's registers, SRAMs and tile insertion points (60 ps), tiles up to 45.7 ps from a top register against 30 | `make LEVEL=... check-skew-final` |
 | Rule report | 0 reserved-track shapes, 0 padding violations, trunk 97.97% on M6 and M7 | 0, 0, trunk 96.06% | `make LEVEL=... check-rules` |
-| Whole sign-off run | SIGNOFF OPEN, 24 passed; open (listed): slack (-40.9 ps setup), electrical (135 slew pins), mutants (83.3%) | SIGNOFF FAIL, 22 passed; failed: slack (-37.6 ps setup, -1.7 ps hold), electrical (66 slew pins), crossings, and power and ir on a command error (all listed); open: levels, goals | `runs/derivative_outline.rst` |
+| Whole sign-off run | SIGNOFF OPEN, 24 passed; open (listed): slack (-40.9 ps setup), electrical (135 slew pins), mutants (83.3%) | on the unrepaired database: SIGNOFF FAIL, 22 passed; failed: slack (-37.6 ps setup, -1.7 ps hold), electrical (66 slew pins, a port without buffer), crossings, and power and ir on a command error; open: levels, goals. On the repaired database: slack 36 of 36 (`--only slack,electrical`) | `runs/derivative_outline.rst` |
 | Views | abstract LEF, netlists, models at slow, typical and fast, each corner in its own session, insertion 239 to 399 ps at slow | | `make LEVEL=dcmp_decoder views` |
 | Model against flat timing | 2, 38 and 74 of 4,800 arcs beyond 2 ps or 2%, largest 2.82 ps | | `make LEVEL=dcmp_decoder check-model` |
 
 The project's checks across the levels (`make signoff-four`) ran on both levels' final
-databases. Flat timing reads -78.4 ps of setup in func mode at the slow corner (-6.8 ps
-on a path across a tile's edge), -15.9 ps in shift mode across a tile's edge, and -4.6 ps
-of hold at the fast corner. Flat skew reads 78.5 ps slow and 60.1 ps fast against 60 ps,
+databases. Flat timing reads -49.7 ps of setup in func mode at the slow corner, inside
+the unrepaired tile (-6.8 ps on a path across a tile's edge), -15.9 ps in shift mode
+across a tile's edge, and hold +21.9 ps slow and +9.2 ps fast. Flat skew reads 78.5 ps slow and 60.1 ps fast against 60 ps,
 from a tile's input buffer clock pin to the latest register. The flat drop reads 4.41% on
 VDD and 4.09% on VSS against 2%. The rule report over the whole block finds no shape on a
 reserved track and no padding violation among 165,900 padded cells, with 97.27% of the
@@ -217,14 +219,15 @@ Open, each with its figure in `signoff/pending` or above:
   0.32 ns on about 250 um of M6 in the first pass), since it can place no repeater within
   a tile's width. Repeater sites for the top inside the tile rows, or a tile that crosses
   its own columns less, are the next step (`runs/derivative_outline.rst`).
-- Each level's repair on the routed database did not reroute cleanly (tile 128
-  violations, top 17), so both final databases are unrepaired: the tile's setup is -40.9 ps
-  at sign-off with 135 slew pins, and the top's is -78.4 ps with -4.7 ps of hold at the fast
-  corner. The tile's skew is 74.2 ps against its 30 ps share, its model differs from its
+- The tile's repair on the routed database did not reroute cleanly (128 violations), so
+  its final database is unrepaired: its setup is -40.9 ps at sign-off with 135 slew pins. The
+  top's repair by sizing and hold buffers alone routes clean, and the top's slack passes at
+  sign-off; the same repair for the tile is untried, and its views would then change under
+  the top. The tile's skew is 74.2 ps against its 30 ps share, its model differs from its
   flat timing by up to 2.82 ps on 2 to 74 of 4,800 arcs, and its mutation score is 83.3%
   against 85% (listed in `signoff/pending`).
-- Across the levels: flat setup -78.4 ps and hold -4.6 ps, flat skew 78.5 ps against 60 ps,
-  and the flat drop 4.41% against 2%.
+- Across the levels: flat setup -49.7 ps (inside the tile), flat skew 78.5 ps against 60
+  ps, and the flat drop 4.41% against 2%.
 - The top's crossing check: with the tiles as timing models the command cannot follow the
   reset or the scan inputs into a tile, which two entries with their reasons now cover,
   and synthesis merged the top's reset synchronizer's scan-mode bypass into the parser's
@@ -251,10 +254,9 @@ check, the router's pin access, the stage slack against `signoff/pending`, the s
 command's early check of the constraints on the placed DEF and the equivalence proofs of the
 synthesized and placed netlists; the tile's views for the top's placement are built between
 them, and the floorplan targets across both levels and the tile abstract's tracks are
-checked last. A dry run of `.ci/run` in a clean clone of fb89bb0 with an empty `HOME`, on 7
-cores beside a sign-off run, passed in 18 minutes; the later commits change the top's
-crossing entries, `signoff/pending` and documents, and the top's lock, design and early
-checks pass with them.
+checked last. A dry run of `.ci/run` in a clean clone of f2c8dc5 with an empty `HOME`
+passed in 15 minutes; the later commits change the top's repair stage, which CI does not
+run, `signoff/pending` and documents.
 
 | Target | What it does |
 | --- | --- |
