@@ -98,9 +98,8 @@ listed. The tile's repair on the routed database reached better timing, but its 
 did not close (128 violations), so the tile's final database is the routing stage's,
 unrepaired. The top's full repair stopped the same way (17 violations); a repair by sizing
 and hold buffers alone opens 100 nets, which route clean, and is the top's final stage.
-`runs/derivative_outline.rst` records the trials. The table
-below gives the figures of each level at the RTL of df0d01e and the layout of 24a7a79,
-with the run that made them.
+`runs/derivative_outline.rst` records the trials. The table below gives the figures of
+each level at the RTL of df0d01e and the layout of 24a7a79, with the run that made them.
 Timing involving an SRAM rests on its typical-only view and is an estimate.
 
 | Item | Tile `dcmp_decoder` | Top `chameleon_dcmp4` | Run |
@@ -120,8 +119,9 @@ Timing involving an SRAM rests on its typical-only view and is an estimate.
 The project's checks across the levels (`make signoff-four`) ran on both levels' final
 databases. Flat timing reads -49.7 ps of setup in func mode at the slow corner, inside
 the unrepaired tile (-6.8 ps on a path across a tile's edge), -15.9 ps in shift mode
-across a tile's edge, and hold +21.9 ps slow and +9.2 ps fast. Flat skew reads 78.5 ps slow and 60.1 ps fast against 60 ps,
-from a tile's input buffer clock pin to the latest register. The flat drop reads 4.41% on
+across a tile's edge, and hold +21.9 ps slow and +9.2 ps fast. Flat skew reads 78.5 ps
+slow and 60.1 ps fast against 60 ps, from a tile's input buffer clock pin to the latest
+register. The flat drop reads 4.41% on
 VDD and 4.09% on VSS against 2%. The rule report over the whole block finds no shape on a
 reserved track and no padding violation among 165,900 padded cells, with 97.27% of the
 trunk on M6 and M7; the scan shift through all 28 chains of the top passes; the floorplan
