@@ -176,6 +176,9 @@ Top, unrepaired database (f25691b)    69 min             SIGNOFF FAIL, 22 passed
                                                          goals
 Top, repaired database (24a7a79),     4 min              slack 36 of 36 (and its row, now removed);
 ``--only slack,electrical``                              electrical open (listed)
+Top, repaired database, ``-j 12``     44 min             SIGNOFF OPEN, 23 passed (setup +1.0 ps, hold
+                                                         +7.1 ps); open: crossings, power, ir,
+                                                         electrical, levels, goals
 ===================================== ================== =============================================
 
 The tile's figures are setup -40.9 ps at SS in func mode on 13 of 21,625 endpoints (the odd

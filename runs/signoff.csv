@@ -20,18 +20,18 @@ chameleon_dcmp4,bench_cycles,29342
 chameleon_dcmp4,bench_output_bytes_per_cycle,26.802
 chameleon_dcmp4,bench_workload_chunk_bytes,65536
 chameleon_dcmp4,bench_workload_compression_ratio,1.9989
-chameleon_dcmp4,cell_area_um2,11773.7
+chameleon_dcmp4,cell_area_um2,11777.6
 chameleon_dcmp4,core_area_um2,244355
 chameleon_dcmp4,die_area_um2,248785
 chameleon_dcmp4,excepted_endpoints,1316
 chameleon_dcmp4,exceptions,9
-chameleon_dcmp4,hold_slack_ns,-0.001696
+chameleon_dcmp4,hold_slack_ns,0.007089
 chameleon_dcmp4,max_delays_ns,1.35
 chameleon_dcmp4,period_ns,0.9
-chameleon_dcmp4,setup_slack_ns,-0.037576
+chameleon_dcmp4,setup_slack_ns,0.001011
 chameleon_dcmp4,synth_cells,53770
 chameleon_dcmp4,timed_endpoints,62268
-chameleon_dcmp4,wire_length_um,1.76567e+06
+chameleon_dcmp4,wire_length_um,1.76572e+06
 dcmp_decoder,bench_cycles,29342
 dcmp_decoder,bench_output_bytes_per_cycle,26.802
 dcmp_decoder,bench_workload_chunk_bytes,65536

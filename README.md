@@ -112,7 +112,7 @@ Timing involving an SRAM rests on its typical-only view and is an estimate.
 | Detailed routing | 0 violations; the repair's reroute 128, discarded | 0 violations in routing and in the repair | as above |
 | Skew over registers and SRAM pins | 74.2 ps slow, 55.2 ps fast, against the tile's 30 ps share | 45.7 ps slow, 34.3 ps fast over the top's registers, SRAMs and tile insertion points (60 ps), tiles up to 45.7 ps from a top register against 30 | `make LEVEL=... check-skew-final` |
 | Rule report | 0 reserved-track shapes, 0 padding violations, trunk 97.97% on M6 and M7 | 0, 0, trunk 96.06% | `make LEVEL=... check-rules` |
-| Whole sign-off run | SIGNOFF OPEN, 24 passed; open (listed): slack (-40.9 ps setup), electrical (135 slew pins), mutants (83.3%) | on the unrepaired database: SIGNOFF FAIL, 22 passed; failed: slack (-37.6 ps setup, -1.7 ps hold), electrical (66 slew pins, a port without buffer), crossings, and power and ir on a command error; open: levels, goals. On the repaired database: slack 36 of 36 (`--only slack,electrical`) | `runs/derivative_outline.rst` |
+| Whole sign-off run | SIGNOFF OPEN, 24 passed; open (listed): slack (-40.9 ps setup), electrical (135 slew pins), mutants (83.3%) | SIGNOFF OPEN, 23 passed (setup +1.0 ps, hold +7.1 ps); open (listed): electrical (66 slew pins, a port without buffer), crossings, power and ir on a command error, levels, goals. The unrepaired database's run had failed slack (-37.6 ps) | `runs/derivative_outline.rst` |
 | Views | abstract LEF, netlists, models at slow, typical and fast, each corner in its own session, insertion 239 to 399 ps at slow | | `make LEVEL=dcmp_decoder views` |
 | Model against flat timing | 2, 38 and 74 of 4,800 arcs beyond 2 ps or 2%, largest 2.82 ps | | `make LEVEL=dcmp_decoder check-model` |
 
