@@ -53,7 +53,13 @@ module chameleon_dcmp
   logic parser_rst;
   logic reorder_rst;
 
-  dcmp_sync2 u_core_reset (
+  // The core reset feeds only the register stages below and the tiles'
+  // stages, each bypassed in scan mode by the pin, so the synchronizer keeps
+  // no bypass of its own: synthesis merged that mux into a stage's input,
+  // where the raw pin then reached the stage flop structurally.
+  dcmp_sync2 #(
+    .SCAN_BYPASS (1'b0)
+  ) u_core_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .scan_mode (scan_mode),
