@@ -98,11 +98,17 @@ set before [instance_state $block]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 
-# Repeaters for the far loads, one every 80 um from the loads back. The tree
-# nets stay untouchable for the repairs, and are opened for this alone.
-set repeater_step 80.0
-set repeater_cell BUFx4f_ASAP7_75t_L
-set repeaters     0
+# Repeaters for the far loads, one every 80 um from the loads back. Far
+# loads of one net are grouped where they lie within 60 um of the group's
+# first load, and each group gets its own chain: one chain towards the
+# centre of loads scattered over the block left its last repeater driving
+# 863 um of wire to nine loads (0.714 ns at SS, the released block's sign-off
+# at df0d01e). The tree nets stay untouchable for the repairs, and are
+# opened for this alone.
+set repeater_step  80.0
+set group_distance 60.0
+set repeater_cell  BUFx4f_ASAP7_75t_L
+set repeaters      0
 dict for {net_name pin_names} $far_nets {
   set net [$block findNet $net_name]
   set driver ""
@@ -112,37 +118,62 @@ dict for {net_name pin_names} $far_nets {
     }
   }
   lassign [[$driver getInst] getLocation] driver_x driver_y
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach pin_name $pin_names {
+  set located {}
+  foreach pin_name [lsort -unique $pin_names] {
     set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
     lassign [[$block findInst $inst_name] getLocation] load_x load_y
-    set sum_x [expr {$sum_x + $load_x}]
-    set sum_y [expr {$sum_y + $load_y}]
+    lappend located [list $pin_name $load_x $load_y]
   }
-  set count    [llength $pin_names]
-  set target_x [expr {$sum_x / $count}]
-  set target_y [expr {$sum_y / $count}]
-  set length   [expr {(abs($target_x - $driver_x) + abs($target_y - $driver_y)) / $dbu}]
-  set stages   [expr {max(1, int(ceil($length / $repeater_step)) - 1)}]
-  set kept     [$net isDoNotTouch]
+  set groups {}
+  while {[llength $located] > 0} {
+    lassign [lindex $located 0] seed_name seed_x seed_y
+    set group {}
+    set rest  {}
+    foreach entry $located {
+      lassign $entry pin_name load_x load_y
+      if {abs($load_x - $seed_x) + abs($load_y - $seed_y) <= $group_distance * $dbu} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    lappend groups $group
+    set located $rest
+  }
+  set kept [$net isDoNotTouch]
   if {$kept} {
     unset_dont_touch [get_nets $net_name]
   }
-  set loads [get_pins $pin_names]
-  for {set stage $stages} {$stage >= 1} {incr stage -1} {
-    set fraction [expr {double($stage) / ($stages + 1)}]
-    set x [expr {($driver_x + $fraction * ($target_x - $driver_x)) / $dbu}]
-    set y [expr {($driver_y + $fraction * ($target_y - $driver_y)) / $dbu}]
-    set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins $loads -location [list $x $y] \
-                  -buffer_name far_load_repeater -net_name far_load_net]
-    set loads [get_pins [get_full_name $buffer]/A]
-    incr repeaters
+  foreach group $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    set names {}
+    foreach entry $group {
+      lassign $entry pin_name load_x load_y
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+      lappend names $pin_name
+    }
+    set count    [llength $group]
+    set target_x [expr {$sum_x / $count}]
+    set target_y [expr {$sum_y / $count}]
+    set length   [expr {(abs($target_x - $driver_x) + abs($target_y - $driver_y)) / $dbu}]
+    set stages   [expr {max(1, int(ceil($length / $repeater_step)) - 1)}]
+    set loads    [get_pins $names]
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+      set fraction [expr {double($stage) / ($stages + 1)}]
+      set x [expr {($driver_x + $fraction * ($target_x - $driver_x)) / $dbu}]
+      set y [expr {($driver_y + $fraction * ($target_y - $driver_y)) / $dbu}]
+      set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins $loads -location [list $x $y] \
+                    -buffer_name far_load_repeater -net_name far_load_net]
+      set loads [get_pins [get_full_name $buffer]/A]
+      incr repeaters
+    }
+    puts "ECO: $net_name drives $count far loads over [format %.0f $length] um, $stages repeaters"
   }
   if {$kept} {
     set_dont_touch [get_nets $net_name]
   }
-  puts "ECO: $net_name drives $count far loads over [format %.0f $length] um, $stages repeaters"
 }
 puts "ECO: $repeaters repeaters for far loads"
 
