@@ -49,16 +49,9 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 
 # Crossings
 #
-# The tiles are timing models here, so the command cannot follow the core
-# reset into a tile's reset stages, nor the scan inputs into a chain head.
-# Each tile's own run checks its reset stages as flip-flops.
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n"]
-to     = ["g_decoder[*].u_decoder.core_rst"]
-modes  = ["func"]
-reason = "the tile's core_rst pin takes the synchronizer's output and ends at the tile's reset stage flops; the raw reset reaches it only through the synchronizer's scan-mode bypass, held off by scan_mode = 0"
-
+# The tiles are timing models here, so the command cannot follow the scan
+# inputs into a chain head. Each tile's own run checks its reset stages as
+# flip-flops; their core_rst pin takes the synchronizer's second stage only.
 [[crossing]]
 scheme = "static"
 from   = ["scan_in"]
