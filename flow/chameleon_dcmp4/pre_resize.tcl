@@ -14,8 +14,10 @@ source [file join $::env(LEVEL_FLOW_DIR) output_registers.tcl]
 # The repair after the clock tree removed the input buffer of fab_rst_n,
 # together with a buffer that the placement's repair had put ahead of it, and
 # left the port on a gate and its synchronizer's first flop (sign-off's port
-# buffer check). The nets between the ports and their buffers are held from
-# the repairs from here on; the clock ports are left to the tree.
+# buffer check). A net between a port and its own buffer is held from the
+# repairs from here on. Ports that meet their pass-through flops directly
+# stay free, so that hold buffers can still go ahead of those flops, and the
+# clock ports are left to the tree.
 set clock_ports [dict create]
 foreach port [all_inputs] {
   dict set clock_ports [get_full_name $port] 1
@@ -27,10 +29,13 @@ set port_nets {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [dict exists $clock_ports [$bterm getName]]
-      || [$net getSigType] in {POWER GROUND}} {
+      || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] != 1} {
     continue
   }
-  lappend port_nets [$net getName]
+  set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+  if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+    lappend port_nets [$net getName]
+  }
 }
 set_dont_touch [get_nets $port_nets]
 puts "Port nets held from the repairs: [llength $port_nets]"
