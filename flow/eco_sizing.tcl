@@ -5,6 +5,8 @@
 # The level's eco.tcl sets, before sourcing this:
 #   eco_global_route_tcl  the level's global-route settings (layer adjustments)
 #   eco_setup_margin      the setup slack in ps that the sizing aims for
+#   eco_extra_tcl         optional: a script run before the sizing, with the
+#                         routed wires and their parasitics still in place
 
 # One round on the routed and filled database, with the parasitics that the
 # route stage's timing report extracted from it. Extraction in this session
@@ -78,6 +80,9 @@ if {[slack_summary before]} {
 remove_fillers
 set before [instance_state $block]
 global_route -start_incremental
+if {[info exists ::eco_extra_tcl] && $::eco_extra_tcl ne ""} {
+  source $::eco_extra_tcl
+}
 
 # Sizing only. Buffering, the slew repair and repeaters for far loads open
 # thousands of nets on a routed database (4,757 on the top, 3,677 on the

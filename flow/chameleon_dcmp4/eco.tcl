@@ -9,4 +9,7 @@
 # listed, since no repeater can stand over a tile.
 set eco_global_route_tcl [file join $::env(LEVEL_FLOW_DIR) pre_global_route.tcl]
 set eco_setup_margin     0
+
+# Repeaters first on the hops that detour round the tiles
+set eco_extra_tcl        [file join $::env(LEVEL_FLOW_DIR) detour_repeaters.tcl]
 source [file join $::env(DESIGN_FLOW_DIR) eco_sizing.tcl]
