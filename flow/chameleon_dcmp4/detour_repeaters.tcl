@@ -8,8 +8,8 @@
 # 420 ps at SS and a slew of 1.0 ns at the load. The top can place no cell
 # over a tile, but the detour itself runs where cells can stand. Each load
 # over the slew limit gets a repeater on its net's routed wire, at the
-# placeable wire point that lies most evenly between the driver and the
-# load, which splits the detour in two. The slew violators are read with the
+# placeable wire point furthest from both the driver and the load, which
+# splits the detour in two. The slew violators are read with the
 # routed parasitics, before anything moves.
 set dbu        [$block getDbUnitsPerMicron]
 set blocked    {}
@@ -88,7 +88,10 @@ foreach pin_name [lsort -unique $loads] {
   lassign [$driver getAvgXY] -> driver_x driver_y
   lassign [$load getAvgXY] -> load_x load_y
 
-  # The placeable wire point most evenly between the two ends
+  # The placeable wire point furthest from both ends. Along a detour the
+  # middle of the channel run is further from either end than the straight
+  # distance; on a straight hop over a tile only points near the ends stand
+  # clear of it, and that load is left.
   set best  ""
   set score 0
   foreach point [detour_points $net] {
@@ -98,14 +101,14 @@ foreach pin_name [lsort -unique $loads] {
     }
     set from_driver [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
     set from_load   [expr {abs($x - $load_x) + abs($y - $load_y)}]
-    set worse       [expr {max($from_driver, $from_load)}]
-    if {$best eq "" || $worse < $score} {
+    set nearer      [expr {min($from_driver, $from_load)}]
+    if {$best eq "" || $nearer > $score} {
       set best  $point
-      set score $worse
+      set score $nearer
     }
   }
   set straight [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
-  if {$best eq "" || $score > 0.9 * $straight} {
+  if {$best eq "" || $score < 0.3 * $straight} {
     incr skipped
     continue
   }
