@@ -211,16 +211,18 @@ tiles. With the wider tiles, a middle column of 27.6 um and a channel of 33.9 um
 with 0 violations, but its core is then 632.88 x 386.1 um, 1.639:1 and about 58.4% against
 1.6:1 and 61%, and with a 12.3 um middle column its global route ended 855 gcell edges
 short. One track in four leaves the tile 34,287 tracks of overflow even at the wider
-outline. D3: the sign-off command reads 0.484 ns of slew at the end of a 250 um hop across
-a tile, against 0.32 ns, on 291 pass-through repeater inputs, where the flow's timer reads
-271 ps, so a tile width between repeaters is too long. D4: on both levels' final
-databases the flat timing script reads -78.4 ps of setup (-6.8 ps on a path across a
-tile's edge), -15.9 ps in shift mode across a tile's edge and -4.6 ps of hold, with both
-repairs discarded; the tile's own spread of 74.2 ps is over its 30 ps share and the tiles'
-insertion points stand up to 45.7 ps from a top register against 30 ps. D5: the flat drop
-reads 4.41% against 2%, since the tile's supply straps stand at half the flat block's
-density to leave M6 for its crossing (the first pass read the tile alone at 16.85 mV
-against its 8.4 mV). D1, D2 and D3 point at the same change, repeater sites for the top within
+outline. D3: the first pass read 0.484 ns of slew at the end of a 250 um hop across a
+tile, against 0.32 ns, on 291 pass-through repeater inputs. At the frozen RTL (runs record
+"Repairs and RTL freeze of the four-decoder derivative") about 430 of the 564 wires across
+the west pair detour through the channel between the rows, and the top reads 121 slew pins
+(worst 0.912 ns) and -24.9 ps of setup on 11 endpoints at sign-off after repeaters were
+put on the detouring hops. D4: on both levels' final databases the flat timing script
+reads -51.7 ps of setup in func mode (-44.1 ps on a path across a tile's edge), +13.7 ps in
+shift mode and +8.5 ps of hold; the tile's own spread of 74.7 ps is over its 30 ps share and
+the tiles' insertion points stand up to 50.8 ps from a top register against 30 ps. D5: the
+flat drop reads 5.13% against 2%, since the tile's supply straps stand at half the flat
+block's density to leave M6 for its crossing (the first pass read the tile alone at 16.85
+mV against its 8.4 mV). D1, D2 and D3 point at the same change, repeater sites for the top within
 the tile rows or a tile arrangement that crosses its own columns less, which is the next
 design step.
 

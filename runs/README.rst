@@ -61,6 +61,12 @@ Tile 241.9 um wide         global route   not read  not read   not read       30
 Tile 248.8 um wide         GDS            -49.7 ps  -364 ps    +9.8 ps (fast) 242        0          42,625
 Top, 12.3 um middle column global route   not read  not read   not read       4,691      not routed 238,434
 Top, 27.6 um middle column GDS            -78.4 ps  -359 ps    -4.7 ps (fast) 5, 3 short 0          244,355
+Released block at 654eb0c  GDS            +33.3 ps  0          +11 ps (fast)  31         0          128,519
+Tile, sizing repair        GDS            +5.1 ps   0          +9.8 ps (fast) 242        0          42,625
+Top, all port nets held    detailed route -226.9 ps not read   -41 ps (fast)  6, 1 short 0          244,355
+Top, buffered ports held   GDS            -89.4 ps  not read   +4.8 ps (fast) 5, 2 short 0          244,355
+Top, hops spread (trial)   detailed route -216.1 ps not read   +10 ps (fast)  not read   166        244,355
+Top, detour repeaters      GDS            -51.7 ps  -2,850 ps  +4.8 ps (fast) 5, 2 short 0          244,355
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The rows "Scan reorder, HB cells" and "Bump feed, M5 6 periods" (commits 59c6fef and
@@ -117,6 +123,17 @@ stands without the repair. The two top rows are on that tile's final views with 
 middle column at 12.3 um (9ddcc1e) and 27.6 um (77c1076, f25691b, the present layout); the
 second ends global routing with 5 tracks over and 3 edges short of free tracks, which
 detailed routing closed, and its figures are the routed database's.
+
+The six rows after them are described in the record "Repairs and RTL freeze of the
+four-decoder derivative", at the RTL of 654eb0c. "Released block at 654eb0c" is the
+released configuration through ``make signoff`` with the grouped far-load chains, with the
+repair stage's WNS and hold. "Tile, sizing repair" is the tile with the sizing repair on
+its routed database (02016a2), the present tile. The top rows are on that tile's views:
+with every port net held from the repairs (2630f2a), stopped in its repair, with the route
+stage's figures; with only the nets between ports and their buffers held (97d4eff),
+through the sizing repair; the hop repeater trial spread over the tiles' height, whose
+figures are global routing's and whose detailed route was stopped at the violations
+given; and the present top (8c75728) with repeaters on detouring hops ahead of the sizing.
 
 The synthesis slack is the synthesis tool's estimate of the layout. The runs
 are described in the records "Synthesis of chameleon_dcmp" (both syntheses),

@@ -20,23 +20,23 @@ chameleon_dcmp4,bench_cycles,29342
 chameleon_dcmp4,bench_output_bytes_per_cycle,26.802
 chameleon_dcmp4,bench_workload_chunk_bytes,65536
 chameleon_dcmp4,bench_workload_compression_ratio,1.9989
-chameleon_dcmp4,cell_area_um2,11777.6
+chameleon_dcmp4,cell_area_um2,11884.2
 chameleon_dcmp4,core_area_um2,244355
 chameleon_dcmp4,die_area_um2,248785
-chameleon_dcmp4,excepted_endpoints,1316
+chameleon_dcmp4,excepted_endpoints,1290
 chameleon_dcmp4,exceptions,9
-chameleon_dcmp4,hold_slack_ns,0.007089
+chameleon_dcmp4,hold_slack_ns,0.00908
 chameleon_dcmp4,max_delays_ns,1.35
 chameleon_dcmp4,period_ns,0.9
-chameleon_dcmp4,setup_slack_ns,0.001011
-chameleon_dcmp4,synth_cells,53770
-chameleon_dcmp4,timed_endpoints,62268
-chameleon_dcmp4,wire_length_um,1.76572e+06
+chameleon_dcmp4,setup_slack_ns,-0.024892
+chameleon_dcmp4,synth_cells,54036
+chameleon_dcmp4,timed_endpoints,62267
+chameleon_dcmp4,wire_length_um,1.76358e+06
 dcmp_decoder,bench_cycles,29342
 dcmp_decoder,bench_output_bytes_per_cycle,26.802
 dcmp_decoder,bench_workload_chunk_bytes,65536
 dcmp_decoder,bench_workload_compression_ratio,1.9989
-dcmp_decoder,cell_area_um2,8446.6
+dcmp_decoder,cell_area_um2,8448.94
 dcmp_decoder,core_area_um2,42624.9
 dcmp_decoder,die_area_um2,43802.4
 dcmp_decoder,excepted_endpoints,424
@@ -44,8 +44,8 @@ dcmp_decoder,exceptions,6
 dcmp_decoder,hold_slack_ns,0.009396
 dcmp_decoder,max_delays_ns,0.9
 dcmp_decoder,period_ns,0.9
-dcmp_decoder,power_mw,56.7312
-dcmp_decoder,setup_slack_ns,-0.040944
+dcmp_decoder,power_mw,56.731
+dcmp_decoder,setup_slack_ns,0.017665
 dcmp_decoder,synth_cells,48178
 dcmp_decoder,timed_endpoints,43837
-dcmp_decoder,wire_length_um,908622
+dcmp_decoder,wire_length_um,906640

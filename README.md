@@ -12,7 +12,8 @@ The same RTL also builds the four-decoder derivative, in which the decoder is ha
 as the tile `dcmp_decoder` and placed four times under the top `chameleon_dcmp4`. The
 decoder count of each configuration is set by the define `DCMP_NUM_DECODERS` in its design
 description. Both levels of the derivative are routed to their GDS, on an outline wider
-than the specification's, and neither is signed off.
+than the specification's, and neither is signed off. The derivative's RTL is frozen at
+commit 654eb0c (section Status).
 
 ![Units, SRAM macros and clock trunk of the final layout](doc/overview.png)
 
@@ -94,46 +95,48 @@ and detailed routing is clean. The top keeps one M6 and M7 track in eight over t
 and routes with 0 violations once its middle column is 27.6 um wide (at 12.3 um its global
 route ended 855 gcell edges short). Its core is then 632.88 x 386.1 um, 1.639:1 and about
 58.4% over every level, against the specification's 1.6:1 and 61%, and both misses are
-listed. The tile's repair on the routed database reached better timing, but its reroute
-did not close (128 violations), so the tile's final database is the routing stage's,
-unrepaired. The top's full repair stopped the same way (17 violations); a repair by sizing
-and hold buffers alone opens 100 nets, which route clean, and is the top's final stage.
-`runs/derivative_outline.rst` records the trials. The table below gives the figures of
-each level at the RTL of df0d01e and the layout of 24a7a79, with the run that made them.
-Timing involving an SRAM rests on its typical-only view and is an estimate.
+listed. Each level's repair on the routed database sizes cells and adds hold buffers with
+the unchanged cells held in place, since the full repair opened thousands of nets whose
+reroute did not close. The top's repair first puts a repeater on each routed hop that
+detours round a tile and breaks the slew limit, where the detour passes placeable rows.
+`runs/derivative_outline.rst` records the outline trials and `runs/derivative_freeze.rst`
+the repairs of this pass. The table below gives the figures of each level at the RTL of
+654eb0c and the layouts of 8c75728, with the run that made them. Timing involving an SRAM
+rests on its typical-only view and is an estimate.
 
 | Item | Tile `dcmp_decoder` | Top `chameleon_dcmp4` | Run |
 | --- | --- | --- | --- |
-| Synthesized cells | 48,178 (ceiling 94,000), 9,615 flops | 53,069 cells, 13,981 flops, 7,737.6 um2 without the tiles (ceiling 92,000) | tile: whole sign-off run; top: `make LEVEL=chameleon_dcmp4 synth-counts` |
-| Outline | die 248.832 x 176.032 um, 72.5% starting utilization, 9 SRAMs | core 632.88 x 386.1 um (1.639:1), 58.4% over both levels, 44 SRAMs in all | `make check-floorplan-levels` |
-| Setup WNS at SS, func, by stage | placement +59.2, clock tree +40.0, global route -524.8 (estimated wires), route -49.7 ps | placement +38.4, clock tree +22.0, global route -100.3, route -78.4, repair -3.4 ps | `runs/derivative_outline.rst` |
-| Hold at the final stage | +21.8 ps slow, +9.8 ps fast; 1,738 hold buffers | +23.8 ps slow, +9.2 ps fast; 3,951 hold buffers | as above |
-| Global routing | 202 gcell edges over the adjusted capacity by 242 tracks, all with free tracks | 5 tracks over, 3 gcell edges short of free tracks (listed) | as above |
-| Detailed routing | 0 violations; the repair's reroute 128, discarded | 0 violations in routing and in the repair | as above |
-| Skew over registers and SRAM pins | 74.2 ps slow, 55.2 ps fast, against the tile's 30 ps share | 45.7 ps slow, 34.3 ps fast over the top's registers, SRAMs and tile insertion points (60 ps), tiles up to 45.7 ps from a top register against 30 | `make LEVEL=... check-skew-final` |
-| Rule report | 0 reserved-track shapes, 0 padding violations, trunk 97.97% on M6 and M7 | 0, 0, trunk 96.06% | `make LEVEL=... check-rules` |
-| Whole sign-off run | SIGNOFF OPEN, 24 passed; open (listed): slack (-40.9 ps setup), electrical (135 slew pins), mutants (83.3%) | SIGNOFF OPEN, 23 passed (setup +1.0 ps, hold +7.1 ps); open (listed): electrical (66 slew pins, a port without buffer), crossings, power and ir on a command error, levels, goals. The unrepaired database's run had failed slack (-37.6 ps) | `runs/derivative_outline.rst` |
-| Views | abstract LEF, netlists, models at slow, typical and fast, each corner in its own session, insertion 239 to 399 ps at slow | | `make LEVEL=dcmp_decoder views` |
-| Model against flat timing | 2, 38 and 74 of 4,800 arcs beyond 2 ps or 2%, largest 2.82 ps | | `make LEVEL=dcmp_decoder check-model` |
+| Synthesized cells | 48,178 by the sign-off size check (ceiling 94,000); 48,120 cells, 9,615 flops, 6,995.5 um2 by unit | 53,314 cells, 13,981 flops, 7,761.9 um2 without the tiles (ceiling 92,000) | whole sign-off run; `make LEVEL=... synth-counts` |
+| Outline | die 248.832 x 176.032 um, 72.5% starting utilization, 9 SRAMs | core 632.88 x 386.1 um (1.639:1), 58.4% over both levels (35,861 um2 of cells and 106,836 um2 of SRAMs) over both levels, 44 SRAMs in all | `make check-floorplan-levels` |
+| Setup WNS at SS, func, by stage | placement +59.2, clock tree +40.0, global route -524.8 (estimated wires), route -49.7, repair +5.1 ps | placement +26.7, clock tree +1.9, global route -176.3, route -148.0, repair -51.7 ps (225 endpoints) | `runs/derivative_freeze.rst` |
+| Hold at the final stage | +21.8 ps slow, +9.8 ps fast; 1,766 hold buffers (1,136 register, 462 scan link, 168 SRAM input) | +29.5 ps slow, +4.8 ps fast; 4,324 hold buffers (3,485 register, 307 scan link, 532 SRAM input) | as above |
+| Global routing | 202 gcell edges over the adjusted capacity by 242 tracks, all with free tracks | 5 tracks over, 2 gcell edges short of free tracks (listed) | as above |
+| Detailed routing | 0 violations in routing and in the repair (255 nets opened) | 0 violations in routing and in the repair (45 repeaters, 230 nets opened) | as above |
+| Skew over registers and SRAM pins | 74.7 ps slow, 55.7 ps fast, against the tile's 30 ps share (registers alone 52.4 ps slow, SRAM pins early by design) | 50.8 ps slow, 46.7 ps fast over the top's registers, SRAMs and tile insertion points (60 ps), tiles up to 50.8 ps from a top register against 30 | `make LEVEL=... check-skew-final` |
+| Rule report | 0 reserved-track shapes, 0 padding violations, trunk 97.97% on M6 and M7 | 0, 0, trunk 96.52% | `make LEVEL=... check-rules` |
+| Whole sign-off run | SIGNOFF OPEN, 24 passed (setup +17.7 ps, hold +9.4 ps, 56.7 mW); open (listed): electrical (135 slew pins, 2 capacitance), mutants (83.3%, no survivor reaches the ports) | SIGNOFF OPEN, 22 passed (hold +9.1 ps; crossings, DRC, LVS, equivalence, mutants 90%, gatesim pass); open (listed): slack (setup -24.9 ps on 11 of 30,261 endpoints), electrical (121 slew pins), power and ir on a command error, levels (tile OPEN), goals (26.802) | `runs/derivative_freeze.rst` |
+| Views | abstract LEF, netlists, models at slow, typical and fast, each corner in its own session | | `make LEVEL=dcmp_decoder views` |
+| Model against flat timing | 2, 39 and 74 of 4,800 arcs beyond 2 ps or 2% at slow, typical and fast (fails) | | `make LEVEL=dcmp_decoder check-model` |
 
-The project's checks across the levels (`make signoff-four`) ran on both levels' final
-databases. Flat timing reads -49.7 ps of setup in func mode at the slow corner, inside
-the unrepaired tile (-6.8 ps on a path across a tile's edge), -15.9 ps in shift mode
-across a tile's edge, and hold +21.9 ps slow and +9.2 ps fast. Flat skew reads 78.5 ps
-slow and 60.1 ps fast against 60 ps, from a tile's input buffer clock pin to the latest
-register. The flat drop reads 4.41% on
-VDD and 4.09% on VSS against 2%. The rule report over the whole block finds no shape on a
-reserved track and no padding violation among 165,900 padded cells, with 97.27% of the
-trunk on M6 and M7; the scan shift through all 28 chains of the top passes; the floorplan
-targets over both levels pass 9 of 11 with the two outline items open and listed; the tile
-abstract leaves every reserved and shared track open; and the tile's synthesized and final
-netlists pass the workload in the four-state simulator. `runs/derivative_outline.rst`
-gives each check with its databases.
+The project's checks across the levels (`make signoff-four`, 67 minutes with the two whole
+runs at `-j 12`) ran on both levels' final databases. Flat timing reads -51.7 ps of setup in
+func mode at the slow corner on 30 endpoints (-44.1 ps on a path across a tile's edge),
++13.7 ps in shift mode, and hold +21.7 ps slow and +8.5 ps fast. Flat skew reads 80.9 ps
+slow and 67.0 ps fast against 60 ps, from a tile's input buffer clock pin to the latest
+register of the reorder buffer. The flat drop reads 5.13% on VDD and 4.73% on VSS against
+2%. The rule report over the whole block finds no shape on a reserved track and no padding
+violation among 166,235 padded cells, with 97.41% of the trunk on M6 and M7; the scan shift
+through all 28 chains of the top passes; the floorplan targets over both levels pass 9 of
+11 with the two outline items open and listed; the tile abstract leaves every reserved and
+shared track open; the tile's synthesized and final netlists pass the workload in the
+four-state simulator; and the reset check at four decoders passes 17 of 17.
+`runs/derivative_freeze.rst` gives each check with its figures.
 
-The bench passes 16 of 16 items at both counts. The tile's bench now runs the top bench's
+The bench passes 16 of 16 items at both counts. The tile's bench runs the top bench's
 twelve runs with the tile where it stands. At four decoders the mutation check catches 27 of
-30 mutants (90%, bar 85%) and 18 of 20 in control logic at df0d01e, and the coverage check
-passes (CI dry run). The four-state reset check passes 17 of 17 at both counts, and the RTL
+30 mutants (90%, bar 85%) and 18 of 20 in control logic, and the coverage check passes with
+99.7% of lines and branches, in the top's whole run. The tile's check catches 25 of 30
+(83.3%, bar 85%); none of its five survivors can change the block's ports (`tb/README.rst`). The four-state reset check passes 17 of 17 at both counts, and the RTL
 tile passes the workload from random starts and from all ones under the sign-off's
 gate-level options. Each bench change is listed with its reason in `tb/README.rst`.
 
@@ -166,26 +169,32 @@ counts, the design descriptions and sign-off configurations of both levels, the 
 stages by level, both levels placed on their floorplans with their target, pin access,
 early and equivalence checks, both levels through every stage to their GDS (the top's
 merged with the tile's) with the tile's views, the whole sign-off run of each level with
-its rows recorded, and the project's checks across the levels as make targets on both
-final databases, each seen to fail on a bad input.
+its rows recorded, the project's checks across the levels as make targets on both final
+databases, each seen to fail on a bad input, and the derivative's RTL freeze.
 
-RTL freeze: release 1.0 read the RTL of commit 4839894. The derivative's RTL is not frozen.
-Its four changes of the first full pass (ea208bd, 7951255, 5bfe4f1, df0d01e) each name the
-report behind them in `runs/derivative_signoff.rst`. Its layouts hold only at an outline
-wider than the specification's, and the change that would restore the outline (repeater
-sites for the top within the tile rows, or a tile that crosses its own columns less) may
-change the tile's RTL.
+RTL freeze: release 1.0 read the RTL of commit 4839894. The derivative's RTL is frozen at
+commit 654eb0c; `rtl/` has not changed since. Its five changes after release 1.0 (ea208bd,
+7951255, 5bfe4f1, df0d01e and 654eb0c) each name the report behind them in
+`runs/derivative_signoff.rst` and `runs/derivative_freeze.rst`. The frozen netlists give
+48,120 cells and 6,995.5 um2 a tile (9 SRAMs) and 53,314 cells and 7,761.9 um2 at the top
+(8 SRAMs), by unit in synthesis, and 35,861 um2 of cells and 106,836 um2 of SRAMs over both
+levels by the floorplan check. At 61% starting utilization and 1.6:1 that gives a core of
+611.8 x 382.4 um. The layouts do not route at that outline: the tile needs 248.832 um of
+width and the top's core is 632.88 x 386.1 um (58.4%, 1.639:1), both listed. The open
+items of the derivative (the outline, the hops across the tiles, the tile's skew, the flat
+drop) are physical, and no further RTL change is planned for them.
 
-The released two-decoder configuration on the present RTL (df0d01e) goes through every
-stage to the GDS with `make signoff` (global routing 15 gcell edges over the adjusted
-capacity, all with free tracks, 0 router violations, repair setup +44.6 ps, hold +12.2 ps
-fast). Its whole sign-off run (2 h 1 min at `-j 8`, recorded in `runs/signoff.csv`) gives
-SIGNOFF FAIL with 26 checks passed: slack passes at every corner in both modes (setup
-+52.1 ps, hold +11.6 ps) and electrical fails slew on 10 pins at SS (worst 0.714 ns
-against 0.32 ns, listed), with the throughput goal open. Its own checks pass but the final
-skew (two SRAM clock pins 2 ps after the latest register) and the stage slack's electrical
-items (4 pins over their Liberty limits, listed). Release 1.0's figures above stay those of
-4cce05a, whose rows `runs/signoff.csv` held until this run.
+The released two-decoder configuration on the present RTL goes through every stage to the
+GDS with `make signoff` (global routing 31 gcell edges over the adjusted capacity, all
+with free tracks, 0 router violations, repair setup +33.3 ps, hold +10.7 ps fast). Its
+whole sign-off run (1 h 41 min at `-j 8` on the files of 0684a3d, recorded in
+`runs/signoff.csv`) gives SIGNOFF OPEN with 26 checks passed and only the throughput goal
+open: setup +47.6 ps, hold +12.0 ps, 219.8 mW, and electrical now passes. Its own checks
+pass but the stage slack, which reads -0.2 ps of hold at the fast corner at the end of
+global routing (listed). Release 1.0's figures above stay those of 4cce05a. The whole runs
+of this pass ran in an exported copy of the checkout, where the command finds no locked
+limits and reports the lock check as not applicable; `signoff run --only lock` of each
+configuration in the checkout passes 2 of 2.
 
 Open, each with its figure in `signoff/pending` or above:
 
@@ -215,29 +224,30 @@ Open, each with its figure in `signoff/pending` or above:
   plan's outline the tile's global route overflowed (20,888 tracks) and the top, with one
   M6 track in eight over the tiles and a 26.1 um middle column, stopped at 52 router
   violations. One track in four leaves the tile 34,287 tracks over even at the wider
-  outline. The top also fails the slew limit on hops across a tile (0.484 ns against
-  0.32 ns on about 250 um of M6 in the first pass), since it can place no repeater within
-  a tile's width. Repeater sites for the top inside the tile rows, or a tile that crosses
-  its own columns less, are the next step (`runs/derivative_outline.rst`).
-- The tile's repair on the routed database did not reroute cleanly (128 violations), so
-  its final database is unrepaired: its setup is -40.9 ps at sign-off with 135 slew pins. The
-  top's repair by sizing and hold buffers alone routes clean, and the top's slack passes at
-  sign-off; the same repair for the tile is untried, and its views would then change under
-  the top. The tile's skew is 74.2 ps against its 30 ps share, its model differs from its
-  flat timing by up to 2.82 ps on 2 to 74 of 4,800 arcs, and its mutation score is 83.3%
-  against 85% (listed in `signoff/pending`).
-- Across the levels: flat setup -49.7 ps (inside the tile), flat skew 78.5 ps against 60
-  ps, and the flat drop 4.41% against 2%.
-- The top's crossing check: with the tiles as timing models the command cannot follow the
-  reset or the scan inputs into a tile, which two entries with their reasons now cover,
-  and synthesis merged the top's reset synchronizer's scan-mode bypass into the parser's
-  reset stage input with the mux's consensus term, so the raw reset reaches that stage
-  whatever scan_mode holds. Keeping the synchronizer's mux as its own cell is the fix, not
-  yet made.
+  outline (`runs/derivative_outline.rst`).
+- The hops across the tiles: 564 nets span the west tile pair, a tile's 256 `ib_wr_data`
+  pins stand within 44 um of its edge, and about 430 wires cross through the channel
+  between the rows on M2 and M4. The top fails the slew limit on 121 pins (worst 0.912 ns)
+  and setup by 24.9 ps on 11 endpoints at sign-off, and flat setup reads -51.7 ps. The
+  repair's repeaters on detouring hops took sign-off setup from -58.7 to -24.9 ps; repeaters
+  at both ends of every hop were tried and not taken, since their detailed route did not
+  converge. Spreading the tile's bus pins over its edges, or repeater sites within the
+  tile rows, are the next step (`runs/derivative_freeze.rst`).
+- The tile: 135 slew pins and 2 capacitance pins remain, since its repair only sizes cells
+  and adds hold buffers (the full repair's reroute did not close). Its skew is 74.7 ps
+  against its 30 ps share: the east branch of the gated tree arrives 30 ps after the west
+  once routed, though the clock tree stage balanced them. Its model differs from its flat
+  timing by up to 2.82 ps on 2 to 74 of 4,800 arcs, and its mutation score is 83.3%
+  against 85% with five survivors that cannot reach the ports (listed).
+- Across the levels: flat setup -51.7 ps, flat skew 80.9 ps against 60 ps, the tiles'
+  insertion points up to 50.8 ps from a top register against 30 ps, and the flat drop
+  5.13% against 2%.
 - The top's power and drop were not measured by the sign-off command: the top's limits
   give power to the SRAMs inside the tiles, and the command stops unless each such macro
-  is in the top's own layout (listed with 'tool:'). The project's flat drop script stands
-  in.
+  is in the top's own layout (listed with 'tool:', tried again at 1.6d with the same
+  error). The project's flat drop script stands in.
+- The released block's global routing stage reads -0.2 ps of hold at the fast corner
+  (listed); the stages after it and the sign-off command read positive hold.
 - Scan room: the top's 12,887 core flops exceed its six chains of 2,000 and ride on the
   tiles' twenty chains, which leaves about 650 flops of room in all at 2,000 a chain.
 - Weaknesses found by the mutation check and by reasoning are listed in `tb/README.rst`.
@@ -325,3 +335,4 @@ versions and which tool runs each step.
 | `runs/top_routing.rst` | The derivative's top: clock tree, routing and GDS trials, the share conflict |
 | `runs/derivative_signoff.rst` | The derivative's first full pass: sign-off runs, checks across the levels, RTL changes |
 | `runs/derivative_outline.rst` | The derivative's wider tile and top outline, both levels to the GDS, their whole sign-off runs and the checks across the levels |
+| `runs/derivative_freeze.rst` | The derivative's repairs, the reset synchronizer, the hop trials, the whole sign-off runs of all three configurations on the frozen RTL |
