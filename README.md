@@ -264,9 +264,8 @@ check, the router's pin access, the stage slack against `signoff/pending`, the s
 command's early check of the constraints on the placed DEF and the equivalence proofs of the
 synthesized and placed netlists; the tile's views for the top's placement are built between
 them, and the floorplan targets across both levels and the tile abstract's tracks are
-checked last. A dry run of `.ci/run` in a clean clone of f2c8dc5 with an empty `HOME`
-passed in 15 minutes; the later commits change the top's repair stage, which CI does not
-run, `signoff/pending` and documents.
+checked last. A dry run of `.ci/run` in a clean clone of 5947773 with an empty `HOME`
+passed in 15 minutes 26 seconds.
 
 | Target | What it does |
 | --- | --- |
