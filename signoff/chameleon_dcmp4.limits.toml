@@ -74,10 +74,10 @@ output_ns = [0.0, 2.5]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
-# Static IR drop: every macro taken as active
+# Static IR drop: every macro taken as active. The window and input buffer
+# SRAMs stand inside the tiles, whose own runs give them their power, and
+# each tile counts here with its own run's power.
 [power]
-macro_mw.fakeram7_256x256 = 3.0
-macro_mw.fakeram7_64x256  = 1.5
 macro_mw.fakeram_256x128  = 1.5
 
 # Throughput on the sustained workload: 64 KiB chunks compressed 2:1
@@ -94,3 +94,11 @@ max    = 65536
 figure = "bench_workload_compression_ratio"
 min    = 1.95
 max    = 2.05
+
+# Outline of the frozen RTL at 61% starting utilization, 1.6:1: 35,861 um2 of
+# cells and 106,836 um2 of SRAMs over both levels give a core of 611.8 x
+# 382.4 um, and with the 2.16 um core margin a die of 238,243 um2 (1.5% either way)
+[[goal]]
+figure = "die_area_um2"
+min    = 234700
+max    = 241800
