@@ -374,12 +374,15 @@ check-early: $(STAMPS)/place.$(PLACE_KEY)
 # the level's final stage is current they come from its final database and
 # parasitics, with the clock's real insertion delay. Before that they come
 # from the placed database, with ideal clocks and estimated wires, and say
-# so in their headers.
+# so in their headers. Their setup and hold tables are timed again on the
+# flat layout (scripts/model_checks.tcl), since the model writer misses the
+# late delay's growth with the transition on long port nets.
 VIEWS         = $(FLOW_BUILD)/views
 VIEW_BASE     = $(VIEWS)/$(LEVEL_TOP)
 VIEW_CORNERS  = slow typical fast
 VIEW_SDC      = $(LEVEL_CONSTRAINTS)/views.sdc
-VIEW_INPUTS   = scripts/write_abstract.tcl scripts/write_timing_model.tcl $(VIEW_SDC) $(LEVEL_CONFIG)
+VIEW_INPUTS   = scripts/write_abstract.tcl scripts/write_timing_model.tcl scripts/model_checks.tcl $(VIEW_SDC) \
+                $(LEVEL_CONFIG)
 VIEW_FINAL   := $(wildcard $(STAMPS)/final.$(FINAL_KEY))
 VIEW_STAMP    = $(if $(VIEW_FINAL),$(STAMPS)/final.$(FINAL_KEY),$(STAMPS)/place.$(PLACE_KEY))
 VIEW_DB       = $(FLOW_RESULTS)/$(if $(VIEW_FINAL),6_final,3_place).odb
@@ -403,10 +406,10 @@ $(STAMPS)/views.$(VIEWS_KEY): $(VIEW_STAMP)
 	for corner in $(VIEW_CORNERS); do \
 	  $(call run_layout_script,scripts/write_timing_model.tcl,$(FLOW_REPORTS)/views_model_$$corner.log,\
 	    VIEW_CORNER=$$corner VIEW_DB=$(abspath $(VIEW_DB)) VIEW_SPEF=$(VIEW_SPEF) \
-	    VIEW_SDC=$(abspath $(VIEW_SDC)) VIEW_MODEL=$(abspath $(VIEW_BASE))_$$corner.lib \
+	    VIEW_SDC=$(abspath $(VIEW_SDC)) VIEW_MODEL=$(abspath $(VIEW_BASE))_$$corner.lib VIEW_MEASURE_CHECKS=1 \
 	    FLOW_HOME=$(FLOW_HOME) DESIGN_ROOT=$(CURDIR)) \
 	    || { cat $(FLOW_REPORTS)/views_model_$$corner.log; exit 1; }; \
-	  grep '^Timing model' $(FLOW_REPORTS)/views_model_$$corner.log; \
+	  grep '^Timing model\|^Setup and hold' $(FLOW_REPORTS)/views_model_$$corner.log; \
 	done
 	touch $@
 

@@ -62,6 +62,16 @@ set name [[ord::get_db_block] getName]
 file mkdir [file dirname $model]
 write_timing_model -corner $corner -library_name ${name}_$corner -cell_name $name $model.part
 
+# The writer takes each setup table's dependence on the pin's transition from
+# the early delay of the port's net, which stays flat while the late delay
+# grows with the transition (2.8 ps at 30 ps on a 15 fF input net). It also
+# leaves out hold paths through a cell's arc from one output to another (the
+# full adder's CON to SN). With VIEW_MEASURE_CHECKS at 1 the setup and hold
+# tables are therefore timed again on the flat layout.
+if {[info exists ::env(VIEW_MEASURE_CHECKS)] && $::env(VIEW_MEASURE_CHECKS) eq "1"} {
+  source $root/scripts/model_checks.tcl
+}
+
 # A model of the placed database is an estimate, and its header says so.
 # Every model's SRAM arcs rest on the macros' typical-only views.
 set file [open $model.part]

@@ -115,8 +115,8 @@ rests on its typical-only view and is an estimate.
 | Skew over registers and SRAM pins | 74.7 ps slow, 55.7 ps fast, against the tile's 30 ps share (registers alone 52.4 ps slow, SRAM pins early by design) | 50.8 ps slow, 46.7 ps fast over the top's registers, SRAMs and tile insertion points (60 ps), tiles up to 50.8 ps from a top register against 30 | `make LEVEL=... check-skew-final` |
 | Rule report | 0 reserved-track shapes, 0 padding violations, trunk 97.97% on M6 and M7 | 0, 0, trunk 96.52% | `make LEVEL=... check-rules` |
 | Whole sign-off run | SIGNOFF OPEN, 24 passed (setup +17.7 ps, hold +9.4 ps, 56.7 mW); open (listed): electrical (135 slew pins, 2 capacitance), mutants (83.3%, no survivor reaches the ports) | SIGNOFF OPEN, 22 passed (hold +9.1 ps; crossings, DRC, LVS, equivalence, mutants 90%, gatesim pass); open (listed): slack (setup -24.9 ps on 11 of 30,261 endpoints), electrical (121 slew pins), power and ir on a command error, levels (tile OPEN), goals (26.802) | `runs/derivative_freeze.rst` |
-| Views | abstract LEF, netlists, models at slow, typical and fast, each corner in its own session | | `make LEVEL=dcmp_decoder views` |
-| Model against flat timing | 2, 39 and 74 of 4,800 arcs beyond 2 ps or 2% at slow, typical and fast (fails) | | `make LEVEL=dcmp_decoder check-model` |
+| Views | abstract LEF, netlists, models at slow, typical and fast, each corner in its own session, setup and hold tables timed on the flat layout | | `make LEVEL=dcmp_decoder views` |
+| Model against flat timing | 4,800 of 4,800 arcs within 2 ps or 2% at each corner, largest gap 0.76 ps slow, 0.48 ps typical, 0.43 ps fast (the top not yet rerun on these models) | | `make LEVEL=dcmp_decoder check-model`, `runs/dcmp_decoder_model.rst` |
 
 The project's checks across the levels (`make signoff-four`, 67 minutes with the two whole
 runs at `-j 12`) ran on both levels' final databases. Flat timing reads -51.7 ps of setup in
@@ -236,8 +236,7 @@ Open, each with its figure in `signoff/pending` or above:
 - The tile: 135 slew pins and 2 capacitance pins remain, since its repair only sizes cells
   and adds hold buffers (the full repair's reroute did not close). Its skew is 74.7 ps
   against its 30 ps share: the east branch of the gated tree arrives 30 ps after the west
-  once routed, though the clock tree stage balanced them. Its model differs from its flat
-  timing by up to 2.82 ps on 2 to 74 of 4,800 arcs, and its mutation score is 83.3%
+  once routed, though the clock tree stage balanced them. Its mutation score is 83.3%
   against 85% with five survivors that cannot reach the ports (listed).
 - Across the levels: flat setup -51.7 ps, flat skew 80.9 ps against 60 ps, the tiles'
   insertion points up to 50.8 ps from a top register against 30 ps, and the flat drop
@@ -335,3 +334,4 @@ versions and which tool runs each step.
 | `runs/derivative_signoff.rst` | The derivative's first full pass: sign-off runs, checks across the levels, RTL changes |
 | `runs/derivative_outline.rst` | The derivative's wider tile and top outline, both levels to the GDS, their whole sign-off runs and the checks across the levels |
 | `runs/derivative_freeze.rst` | The derivative's repairs, the reset synchronizer, the hop trials, the whole sign-off runs of all three configurations on the frozen RTL |
+| `runs/dcmp_decoder_model.rst` | The tile's timing models against its flat timing: the setup tables' fault and their timing on the flat layout |
