@@ -33,15 +33,7 @@ foreach {corner tag} {slow SS fast FF} {
   }
 }
 
-# Behind the tree the clocks are propagated and the port budgets count from
-# their mean arrival
 read_db $results/$stage.odb
-set tree_built [expr {$stage ne "3_place"}]
-set ::clock_tree_built $tree_built
-read_sdc $constraints/$mode.sdc
-if {$tree_built} {
-  set_propagated_clock [all_clocks]
-}
 source $platform/setRC.tcl
 
 # Wires as placed, as globally routed, or extracted from the routed layout
@@ -60,6 +52,21 @@ if {$stage eq "5_1_grt"} {
   }
 } else {
   estimate_parasitics -placement
+}
+
+# Behind the tree the clocks are propagated and the port budgets count from
+# their mean arrival
+#
+# The constraints are read after the wires, as sign-off reads them. The port
+# budgets count from the register nearest the mean clock arrival when they
+# are read, and on a tree without wires that mean is about half the wired
+# one. Read first, they counted at global routing from a register 13 ps
+# before the wired mean at the fast corner.
+set tree_built [expr {$stage ne "3_place"}]
+set ::clock_tree_built $tree_built
+read_sdc $constraints/$mode.sdc
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
 }
 
 # Summary and worst paths

@@ -67,6 +67,7 @@ Top, all port nets held    detailed route -226.9 ps not read   -41 ps (fast)  6,
 Top, buffered ports held   GDS            -89.4 ps  not read   +4.8 ps (fast) 5, 2 short 0          244,355
 Top, hops spread (trial)   detailed route -216.1 ps not read   +10 ps (fast)  not read   166        244,355
 Top, detour repeaters      GDS            -51.7 ps  -2,850 ps  +4.8 ps (fast) 5, 2 short 0          244,355
+Released block, reports    GDS            +33.3 ps  0          +12 ps (fast)  31         0          128,519
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The rows "Scan reorder, HB cells" and "Bump feed, M5 6 periods" (commits 59c6fef and
@@ -134,6 +135,11 @@ stage's figures; with only the nets between ports and their buffers held (97d4ef
 through the sizing repair; the hop repeater trial spread over the tiles' height, whose
 figures are global routing's and whose detailed route was stopped at the violations
 given; and the present top (8c75728) with repeaters on detouring hops ahead of the sizing.
+
+"Released block, reports" is the released configuration on the same RTL with the stage
+reports reading the constraints after the wires, described in the section "Port budgets in
+the stage reports" of the record "Closure runs of chameleon_dcmp". Its layout is that of
+"Released block at 654eb0c", unchanged, and its WNS and hold are the repair stage's report.
 
 The synthesis slack is the synthesis tool's estimate of the layout. The runs
 are described in the records "Synthesis of chameleon_dcmp" (both syntheses),

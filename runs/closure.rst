@@ -160,3 +160,76 @@ router 0 violations after routing and after the repair, skew 45.37 ps slow and 3
 fast on core_clk with 0 SRAM clock pins after the latest register, 12.17 and 11.02 ps on
 fab_clk, scan shift 19 of 19 through 16 chains of 1,778 flops and 2 of 545, and the drop
 above.
+
+Port budgets in the stage reports
+=================================
+
+On the present RTL (the files of 0684a3d) the global routing stage read -0.2 ps of hold at
+the fast corner in both modes (TNS -0.5 ps), and the stage slack check failed on it. The
+stage's own repair had ended at +10.0 ps with its 10 ps margin, and the sign-off command
+read +12.0 ps on the final layout. Every failing path started at an input stream port:
+
+::
+
+     192.4  192.4   clock network delay (propagated)
+       0.0  192.4 v input external delay
+       3.0  195.4 v s_axis_tdata[76] (in)
+      20.7  216.1 v input796/Y (HB1xp67_ASAP7_75t_L)
+      30.8  246.9 v hold44263/Y (HB3xp67_ASAP7_75t_L)
+      19.0  265.9 v hold44264/Y (HB2xp67_ASAP7_75t_L)
+     251.6  251.6   clock network delay (propagated)
+            -0.2   slack (VIOLATED)
+
+The minimum input delay of 0 counts from the clock arrival at a reference register, which
+the constraints choose when they are read, as the register nearest the mean arrival. The
+stage report read them before it estimated the wires. Without wires the mean arrival at
+the fast corner is 115.0 ps, against 220.2 ps with the global route's wires, and the
+register chosen (``g_decoder[1].u_decoder.cmd_stage2_q[44]``) arrives at 192.4 to 222.2 ps
+(early to late) with them, 13 ps before the mean. The stage's repair timed the same paths against the
+constraints that the clock tree stage wrote, whose register was chosen with the placement's
+wires (``g_decoder[0].u_decoder.u_engine.odd_lane[1][182]``, 208.1 to 241.2 ps), and left
+them at +15.5 ps.
+
+``flow/report_timing.tcl`` now reads the constraints after the wires are estimated or
+extracted, as the sign-off command does. On the global route database, estimating first
+gave the same parasitics and slack as the old order followed by a second reading of the
+constraints. The script is an input of the placement stage, so ``make final`` rebuilt the
+block from placement: every stage's database has the checksum that it had before, and
+only the reports changed. The table below gives the stage reports' hold at the fast corner
+and setup in the functional mode at the slow corner, before and after, in ps.
+
+============= ============ ============ ============ ============
+Stage         Hold before  Hold after   Setup before Setup after
+============= ============ ============ ============ ============
+Clock tree    +8.5         +10.0        +41.9        +41.9
+Global route  -0.2         +10.0        +27.7        +27.7
+Route         +4.7         +6.8         +33.3        +33.3
+Repair        +10.7        +12.1        +33.3        +33.3
+============= ============ ============ ============ ============
+
+The worst input path at global routing now reads +12.3 ps, and the repair stage's report
+equals the repair's own figure (+12.1 ps). Only the slack of port paths moved (worst input
+setup at global routing +76.8 to +65.5 ps, worst output setup +181.3 to +208.4 ps).
+``make check-slack`` passes 21 of 21 and was seen to fail on the listed row once the
+figure passed. ``make check-route`` (0 violations after routing and after the repair),
+``make check-rules`` (0 shapes on reserved tracks in 174,946 nets, 0 padding violations
+beside 93,460 cells, 98.21% of 13,810 um of trunk on M6 and M7), ``make check-skew-final``
+(core_clk 30.52 ps slow and 29.97 ps fast, 0 SRAM clock pins after the latest register;
+fab_clk 6.17 and 12.55 ps) and ``make check-drop`` (1.45% VDD, 1.50% VSS) give the figures
+that they gave before. ``signoff run --only slack,electrical`` on the final layout passes
+both checks (36 of 36 and 13 of 13 items) with setup +47.6 ps and hold +12.0 ps, as in the
+whole run.
+
+In the layout tool, the procedure that the constraints source for the mean arrival
+counts the 26 SRAM clock pins among the registers, and with the wires it chooses the clock
+pin of ``u_reorder.g_bank[0]``'s SRAM (204.9 to 235.3 ps at the fast corner), while the
+sign-off command leaves the macros out. The flow's repairs choose the same way, so this is
+left as it is.
+
+The tile and the top read the same script, so their placement keys change too and their
+next builds run again from placement. Their databases do not change, but their stage
+reports do wherever a port path counts. Run with the new script on their present
+databases, the top's global routing reads +10.0 ps of hold at the fast corner instead of
+-0.9 ps on output port paths, and its route and repair stages +9.2 instead of +4.8 ps. The
+setup WNS of every stage of both levels is unchanged, and the tile's hold moves by at most
+1.2 ps. Neither level was rebuilt here.

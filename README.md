@@ -186,15 +186,17 @@ drop) are physical, and no further RTL change is planned for them.
 
 The released two-decoder configuration on the present RTL goes through every stage to the
 GDS with `make signoff` (global routing 31 gcell edges over the adjusted capacity, all
-with free tracks, 0 router violations, repair setup +33.3 ps, hold +10.7 ps fast). Its
+with free tracks, 0 router violations, repair setup +33.3 ps, hold +12.1 ps fast). Its
 whole sign-off run (1 h 41 min at `-j 8` on the files of 0684a3d, recorded in
 `runs/signoff.csv`) gives SIGNOFF OPEN with 26 checks passed and only the throughput goal
 open: setup +47.6 ps, hold +12.0 ps, 219.8 mW, and electrical now passes. Its own checks
-pass but the stage slack, which reads -0.2 ps of hold at the fast corner at the end of
-global routing (listed). Release 1.0's figures above stay those of 4cce05a. The whole runs
-of this pass ran in an exported copy of the checkout, where the command finds no locked
-limits and reports the lock check as not applicable; `signoff run --only lock` of each
-configuration in the checkout passes 2 of 2.
+pass, the stage slack included, since the stage reports now read the constraints after
+the wires as the sign-off command does. Read before the wires, the port budgets counted
+from a register 13 ps early, and global routing read -0.2 ps of hold at the fast corner
+on the same layout (`runs/closure.rst`). Release 1.0's figures above stay those of
+4cce05a. The whole runs of this pass ran in an exported copy of the checkout, where the
+command finds no locked limits and reports the lock check as not applicable; `signoff run
+--only lock` of each configuration in the checkout passes 2 of 2.
 
 Open, each with its figure in `signoff/pending` or above:
 
@@ -246,8 +248,6 @@ Open, each with its figure in `signoff/pending` or above:
   give power to the SRAMs inside the tiles, and the command stops unless each such macro
   is in the top's own layout (listed with 'tool:', tried again at 1.6d with the same
   error). The project's flat drop script stands in.
-- The released block's global routing stage reads -0.2 ps of hold at the fast corner
-  (listed); the stages after it and the sign-off command read positive hold.
 - Scan room: the top's 12,887 core flops exceed its six chains of 2,000 and ride on the
   tiles' twenty chains, which leaves about 650 flops of room in all at 2,000 a chain.
 - Weaknesses found by the mutation check and by reasoning are listed in `tb/README.rst`.
