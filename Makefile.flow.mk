@@ -125,7 +125,7 @@ FINAL_KEY     := $(call content_hash,$(FINAL_INPUTS),$(ECO_KEY))
 
 .PHONY: synth floorplan place stitch cts grt route eco final check-drop check-route check-rules check-skew check-skew-final \
         check-floorplan synth-counts picture overview equivalence equivalence-place views check-early level-pictures \
-        check-pin-access check-model
+        check-pin-access check-model check-hops
 
 # Synthesis
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
@@ -294,6 +294,18 @@ endef
 equivalence: $(STAMPS)/eco.$(ECO_KEY)
 	$(call run_equivalence,$(FLOW_RESULTS)/1_synth.v,$(EQUIV_BUILD)/synth)
 	$(call run_equivalence,$(FLOW_RESULTS)/5_route.odb,$(EQUIV_BUILD)/route)
+
+# Global-route length of the long nets against their spans: every hop
+# across a tile's edge, and every net that crosses a tile, within HOP_LIMIT
+# times its span, judged before detailed routing
+HOP_LIMIT ?= 1.25
+
+check-hops: $(STAMPS)/grt.$(GRT_KEY)
+	$(call run_layout_script,scripts/hop_lengths.tcl,$(FLOW_REPORTS)/hop_lengths.log,\
+	  HOP_DB=$(abspath $(FLOW_RESULTS))/5_1_grt.odb HOP_REPORT=$(abspath $(FLOW_REPORTS))/hop_lengths.rpt \
+	  HOP_MIN_SPAN=40 HOP_LONG_SPAN=100 HOP_LIMIT=$(HOP_LIMIT)) \
+	  || { grep '^Hops\|^Other\|ERROR' $(FLOW_REPORTS)/hop_lengths.log; exit 1; }
+	grep '^Hops\|^Other' $(FLOW_REPORTS)/hop_lengths.log
 
 # Floorplan and scan targets on the placed design
 CHECK_FLOORPLAN_DB ?= $(FLOW_RESULTS)/3_place.odb
