@@ -9,8 +9,8 @@ SIGNOFF_FLAGS ?=
 PYTHON       ?= python3
 CHECK_BUILD  ?= build
 
-.PHONY: all ci test-model cases bench bench-four-state mutants early check-slack check-reset check-scan check-scan-final model signoff handoff clean \
-        bench-four mutants-four bench-tile signoff-four overview-four check-slack-level check-reset-four equivalence-synth equivalence-grt ci-released ci-four ci-tile ci-top
+.PHONY: all ci test-model cases bench bench-four-state mutants early check-slack check-reset check-gating check-scan check-scan-final model signoff handoff clean \
+        bench-four mutants-four bench-tile signoff-four overview-four check-slack-level check-reset-four check-gating-four equivalence-synth equivalence-grt ci-released ci-four ci-tile ci-top
 
 all: ci
 
@@ -70,6 +70,13 @@ check-reset:
 check-reset-four:
 	RESET_DESIGN=designs/chameleon_dcmp4.json bash tools/reset_check.sh $(CHECK_BUILD)/check_reset_four
 
+# Decoder clock gates against each tile's traffic, in the bench's runs
+check-gating:
+	GATING_DESIGN=design.json bash tools/gating_check.sh $(CHECK_BUILD)/check_gating
+
+check-gating-four:
+	GATING_DESIGN=designs/chameleon_dcmp4.json bash tools/gating_check.sh $(CHECK_BUILD)/check_gating_four
+
 # Scan shift through every chain of the clock tree and of the final netlist
 check-scan: cts
 	SCAN_DB=$(FLOW_RESULTS)/4_cts.odb bash tools/scan_check.sh $(CHECK_BUILD)/check_scan
@@ -109,6 +116,7 @@ ci-released:
 ci-four:
 	$(MAKE) --no-print-directory -j 1 SIGNOFF_JOBS=6 mutants-four
 	$(MAKE) --no-print-directory -j 1 bench-tile
+	$(MAKE) --no-print-directory -j 1 check-gating-four
 
 ci-tile:
 	$(MAKE) --no-print-directory -j 1 LEVEL=dcmp_decoder place check-floorplan check-pin-access check-slack-level check-early equivalence-place views
@@ -119,7 +127,8 @@ ci-top: ci-tile
 
 # Sign-off: every stage to the GDS, the sign-off command, then the project's
 # own checks, each run whatever the others gave
-OWN_CHECKS = check-floorplan check-drop check-route check-rules check-skew-final check-slack check-scan-final check-reset
+OWN_CHECKS = check-floorplan check-drop check-route check-rules check-skew-final check-slack check-scan-final check-reset \
+             check-gating
 
 signoff: final
 	status=0; \
@@ -137,7 +146,7 @@ TOP_CONFIG        = signoff/chameleon_dcmp4.toml
 TILE_OWN_CHECKS   = check-route check-rules check-skew-final check-model
 TOP_OWN_CHECKS    = check-route check-rules check-skew-final
 LEVELS_OWN_CHECKS = check-flat-timing check-flat-skew check-flat-drop check-block-rules check-scan-top check-gatesim-tile \
-                    check-floorplan-levels check-tile-abstract check-reset-four
+                    check-floorplan-levels check-tile-abstract check-reset-four check-gating-four
 
 signoff-four:
 	status=0; \

@@ -136,7 +136,7 @@ The bench passes 16 of 16 items at both counts. The tile's bench runs the top be
 twelve runs with the tile where it stands. At four decoders the mutation check catches 27 of
 30 mutants (90%, bar 85%) and 18 of 20 in control logic, and the coverage check passes with
 99.7% of lines and branches, in the top's whole run. The tile's check catches 25 of 30
-(83.3%, bar 85%); none of its five survivors can change the block's ports (`tb/README.rst`). The four-state reset check passes 17 of 17 at both counts, and the RTL
+(83.3%, bar 85%); none of its five survivors can change the block's ports (`tb/README.rst`), and the project's clock gating check (`make check-gating-four`) catches the three that change only a decoder's gated clocks. The four-state reset check passes 17 of 17 at both counts, and the RTL
 tile passes the workload from random starts and from all ones under the sign-off's
 gate-level options. Each bench change is listed with its reason in `tb/README.rst`.
 
@@ -288,6 +288,7 @@ passed in 15 minutes 26 seconds.
 | `make check-slack` | Setup and hold of each stage by mode and corner, and the scan enable at the tester's cycle, against `signoff/pending` |
 | `make equivalence` | Proof that the synthesized and the repaired netlists equal the RTL |
 | `make check-reset` | Four-state reset check of the RTL |
+| `make check-gating`, `make check-gating-four` | The bench's runs with a monitor that holds each decoder's clock gates to the tile's reset and idle cycles |
 | `make check-scan`, `make check-scan-final` | Scan shift through every chain of the clock tree or the final netlist |
 | `make picture` | The two layout pictures of the final database |
 | `make overview` | The README's picture of units, macros and clock trunk |
