@@ -67,6 +67,11 @@ Top, all port nets held    detailed route -226.9 ps not read   -41 ps (fast)  6,
 Top, buffered ports held   GDS            -89.4 ps  not read   +4.8 ps (fast) 5, 2 short 0          244,355
 Top, hops spread (trial)   detailed route -216.1 ps not read   +10 ps (fast)  not read   166        244,355
 Top, detour repeaters      GDS            -51.7 ps  -2,850 ps  +4.8 ps (fast) 5, 2 short 0          244,355
+Tile, repair on routes     clock tree     -18.3 ps  not read   +9.7 ps (fast) 1 short    not routed 42,625
+Tile, last slew repair     detailed route -588.8 ps -60.5 ns   +10 ps (fast)  389        2,573      42,625
+Tile, region drivers       GDS            -6.0 ps   -7.6 ps    +9.5 ps (fast) 61         0          42,625
+Tile, setup aim 15 ps      GDS            -0.4 ps   -0.4 ps    +9.5 ps (fast) 61         0          42,625
+Tile, setup aim 25 ps      GDS            +14.2 ps  0          +9.5 ps (fast) 61         0          42,625
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The rows "Scan reorder, HB cells" and "Bump feed, M5 6 periods" (commits 59c6fef and
@@ -134,6 +139,17 @@ stage's figures; with only the nets between ports and their buffers held (97d4ef
 through the sizing repair; the hop repeater trial spread over the tiles' height, whose
 figures are global routing's and whose detailed route was stopped at the violations
 given; and the present top (8c75728) with repeaters on detouring hops ahead of the sizing.
+
+The last five rows are described in the record "Clock skew and slew of the decoder tile
+dcmp_decoder", at the RTL of 654eb0c. The first two were taken back: a design and timing
+repair on global routes after the clock tree, whose global routing then failed its gate on
+one gcell edge short of free tracks (its figures are the clock tree stage's), and a last
+design repair at the end of global routing with the clock trunk routed first without
+timing, whose detailed route stopped at the violations given (its figures are global
+routing's). The other three have the tile's own clock tree (region drivers, balance on
+global routes, trunk routed first) and the routed repair's stronger drivers, with the
+sizing aiming 5, 15 and 25 ps above zero; their WNS, TNS and hold are the repair stage's,
+and the last one is the present tile.
 
 The synthesis slack is the synthesis tool's estimate of the layout. The runs
 are described in the records "Synthesis of chameleon_dcmp" (both syntheses),

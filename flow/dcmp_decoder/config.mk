@@ -98,15 +98,17 @@ export PRE_DETAIL_PLACE_TCL  = $(DESIGN_FLOW_DIR)/pre_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/post_detail_place.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/post_global_route.tcl
-export PRE_DETAIL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/pre_legalize.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(LEVEL_FLOW_DIR)/pre_detail_route.tcl
 export PRE_FINAL_REPORT_TCL  = $(DESIGN_FLOW_DIR)/pre_final_report.tcl
 export PWR_NETS_VOLTAGES     =
 export GND_NETS_VOLTAGES     =
 export SKIP_REPORT_METRICS   = 1
 
-# Clock tree, as in the flat block
-export PRE_CTS_TCL            = $(DESIGN_FLOW_DIR)/pre_cts.tcl
-export POST_CTS_TCL           = $(DESIGN_FLOW_DIR)/post_cts.tcl
+# Clock tree: the tile's own region drivers and gate places before the
+# builder, and its balance on global routes after it (pre_cts.tcl and
+# post_cts.tcl here, each around the shared hook of the same name)
+export PRE_CTS_TCL            = $(LEVEL_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(LEVEL_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE          = $(SDC_FILE)
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 25
