@@ -33,22 +33,24 @@ endef
 
 # Detailed routing gate: the router's count of violations after its last
 # round, and no unrouted net. A count above zero fails unless signoff/pending
-# lists flow.route.drc, and a listed count of zero fails too. With a third
-# argument, a log in which the router did not run passes, and so does one
-# whose repair was discarded for the routing stage's database.
-#   $(1) log  $(2) pending file  $(3) optional
+# lists the key given (LEVEL.flow.route.drc or LEVEL.flow.eco.drc, without
+# the prefix at the flat block), and a listed count of zero fails too. With
+# a fourth argument, a log in which the router did not run passes, and so
+# does one whose repair was discarded for the routing stage's database.
+#   $(1) log  $(2) pending file  $(3) key  $(4) optional
 define check_detailed_route
 	test -s $(1) || { echo "No log $(1)"; exit 1; }; \
-	if [ -n "$(3)" ] && ! grep -q 'DRT-0194' $(1); then echo "No detailed routing in $(1)"; exit 0; fi; \
-	if [ -n "$(3)" ] && grep -q "database kept unrepaired" $(1); then echo "The repair's route in $(1) was discarded, the routing stage's database stands"; exit 0; fi; \
+	if [ -n "$(4)" ] && ! grep -q 'DRT-0194' $(1); then echo "No detailed routing in $(1)"; exit 0; fi; \
+	if [ -n "$(4)" ] && grep -q "database kept unrepaired" $(1); then echo "The repair's route in $(1) was discarded, the routing stage's database stands"; exit 0; fi; \
 	grep -q 'DRT-0198' $(1) || { echo "Detailed routing log $(1) has no end of routing"; exit 1; }; \
 	! grep -q 'unrouted nets' $(1) || { echo "Detailed routing left unrouted nets"; exit 1; }; \
 	count=$$(grep 'DRT-0199' $(1) | tail -n 1 | sed -n 's/.*Number of violations = \([0-9]*\)\..*/\1/p'); \
-	listed=$$(grep -c '^flow\.route\.drc ' $(2) || true); \
+	listed=$$(grep -c '^$(subst .,\.,$(3)) ' $(2) || true); \
 	[ -n "$$count" ] || { echo "Detailed routing log $(1) has no violation count"; exit 1; }; \
 	echo "Router violations after the last round in $(1): $$count"; \
-	if [ "$$count" -gt 0 ] && [ "$$listed" -eq 0 ]; then echo "FAIL router violations not listed in $(2)"; exit 1; fi; \
-	if [ "$$count" -eq 0 ] && [ "$$listed" -ne 0 ]; then echo "FAIL flow.route.drc listed in $(2) with no violation"; exit 1; fi
+	if [ "$$count" -gt 0 ] && [ "$$listed" -eq 0 ]; then echo "FAIL router violations not listed in $(2) as $(3)"; exit 1; fi; \
+	if [ "$$count" -eq 0 ] && [ "$$listed" -ne 0 ]; then echo "FAIL $(3) listed in $(2) with no violation"; exit 1; fi; \
+	if [ "$$count" -gt 0 ]; then echo "OPEN $(3): listed in $(2)"; else echo "PASS $(3): no violation"; fi
 endef
 
 # Static drop gate of the final layout's own analysis: each supply net's
