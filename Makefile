@@ -10,7 +10,8 @@ PYTHON       ?= python3
 CHECK_BUILD  ?= build
 
 .PHONY: all ci test-model cases bench bench-four-state mutants early check-slack check-reset check-scan check-scan-final model signoff handoff clean \
-        bench-four mutants-four bench-tile signoff-four overview-four check-slack-level check-reset-four equivalence-synth equivalence-grt ci-released ci-four ci-tile ci-top
+        bench-four mutants-four bench-tile signoff-four overview-four check-slack-level check-reset-four equivalence-synth equivalence-grt ci-released ci-four ci-tile-place ci-tile-placed ci-tile \
+        ci-tile-proof ci-top-place ci-top-placed ci-top
 
 all: ci
 
@@ -77,22 +78,29 @@ check-scan: cts
 check-scan-final: final
 	SCAN_DB=$(FLOW_RESULTS)/6_final.odb bash tools/scan_check.sh $(CHECK_BUILD)/check_scan_final
 
-# Stage slack of a level against the open items
+# Stage slack of a level against the open items. The scan_enable mode is
+# timed only at a level with its own constraints for it, since the tile's
+# scan_en is timed in that mode at the top, through the tile's model.
 SLACK_STAGES ?= place
 
 check-slack-level:
-	$(PYTHON) scripts/check_slack.py --reports $(FLOW_REPORTS) --stages $(SLACK_STAGES) --level $(LEVEL)
+	$(PYTHON) scripts/check_slack.py --reports $(FLOW_REPORTS) --stages $(SLACK_STAGES) --level $(LEVEL) \
+	  --scan-enable-stages "$(if $(wildcard $(LEVEL_CONSTRAINTS)/scan_enable.sdc),eco)"
 
 # Continuous integration
 #
-# The released block's bench and synthesis, the derivative's bench with its
-# mutation and coverage checks, and the derivative's two levels through
-# placement with the floorplan and abstract checks across them, the tile
-# first since the top reads its views. The three groups
-# run side by side on four to eight threads each, and each group's steps in
-# order, since a check reads the stage before it.
+# Groups side by side: the released block's bench, synthesis and proof, the
+# derivative's bench with its mutation and coverage checks, and the
+# derivative's two levels through detailed routing and the repair on the
+# routed database. The tile goes first, to its final database, since the top
+# reads the views written from it, as in the whole sign-off run. Each level's
+# placed checks and its equivalence proofs run beside its next stages, and
+# each level keeps its pinned thread count.
+CI_SLACK_STAGES = place,cts,grt,route,eco
+CI_GROUPS       = ci-released ci-four ci-tile-placed ci-tile-proof ci-top-placed ci-top
+
 ci: test-model
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-released ci-four ci-top
+	$(MAKE) --no-print-directory -j $(words $(CI_GROUPS)) --output-sync=target $(CI_GROUPS)
 
 # Equivalence to the RTL of a level's synthesized netlist, and of its
 # database after global routing and its repair
@@ -110,12 +118,37 @@ ci-four:
 	$(MAKE) --no-print-directory -j 1 SIGNOFF_JOBS=6 mutants-four
 	$(MAKE) --no-print-directory -j 1 bench-tile
 
-ci-tile:
-	$(MAKE) --no-print-directory -j 1 LEVEL=dcmp_decoder place check-floorplan check-pin-access check-slack-level check-early equivalence-place views
+# Tile: placement, its floorplan, pin access and early checks, then the
+# routed stages with the routing and slack gates, the final database and the
+# views for the top
+ci-tile-place:
+	$(MAKE) --no-print-directory -j 1 LEVEL=dcmp_decoder place
 
-ci-top: ci-tile
-	$(MAKE) --no-print-directory -j 1 LEVEL=chameleon_dcmp4 place check-floorplan check-pin-access check-slack-level check-early equivalence-place
+ci-tile-placed: ci-tile-place
+	$(MAKE) --no-print-directory -j 1 LEVEL=dcmp_decoder check-floorplan check-pin-access check-early
+
+# The views target picks the final database only where the final stage was
+# current when make started, so it runs in a make of its own
+ci-tile: ci-tile-place
+	$(MAKE) --no-print-directory -j 1 LEVEL=dcmp_decoder eco check-route check-slack-level SLACK_STAGES=$(CI_SLACK_STAGES)
+	$(MAKE) --no-print-directory -j 1 LEVEL=dcmp_decoder final
+	$(MAKE) --no-print-directory -j 1 LEVEL=dcmp_decoder views
+
+ci-tile-proof: ci-tile
+	$(MAKE) --no-print-directory -j 1 LEVEL=dcmp_decoder equivalence
+
+# Top on the tile's final views: the same steps, then the floorplan targets
+# across both levels and the tracks of the tile's abstract
+ci-top-place: ci-tile
+	$(MAKE) --no-print-directory -j 1 LEVEL=chameleon_dcmp4 place
+
+ci-top-placed: ci-top-place
+	$(MAKE) --no-print-directory -j 1 LEVEL=chameleon_dcmp4 check-floorplan check-pin-access check-early
 	$(MAKE) --no-print-directory -j 1 check-floorplan-levels check-tile-abstract
+
+ci-top: ci-top-place
+	$(MAKE) --no-print-directory -j 1 LEVEL=chameleon_dcmp4 eco check-route check-slack-level SLACK_STAGES=$(CI_SLACK_STAGES)
+	$(MAKE) --no-print-directory -j 1 LEVEL=chameleon_dcmp4 equivalence
 
 # Sign-off: every stage to the GDS, the sign-off command, then the project's
 # own checks, each run whatever the others gave
@@ -141,7 +174,8 @@ LEVELS_OWN_CHECKS = check-flat-timing check-flat-skew check-flat-drop check-bloc
 
 signoff-four:
 	status=0; \
-	$(MAKE) --no-print-directory LEVEL=dcmp_decoder final views || exit 1; \
+	$(MAKE) --no-print-directory LEVEL=dcmp_decoder final || exit 1; \
+	$(MAKE) --no-print-directory LEVEL=dcmp_decoder views || exit 1; \
 	signoff run $(TILE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory LEVEL=chameleon_dcmp4 final || exit 1; \
 	signoff run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

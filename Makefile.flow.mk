@@ -228,10 +228,13 @@ $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/route.$(ROUTE_KEY)
 	$(call stage_timing,5_route,eco,$(ECO_MODES))
 	touch $@
 
-# Router violations and unrouted nets of the detailed route and of the repair
+# Router violations and unrouted nets of the detailed route and of the
+# repair, each against its own key in signoff/pending
+LEVEL_KEY_PREFIX = $(if $(filter chameleon_dcmp,$(LEVEL)),,$(LEVEL).)
+
 check-route: $(STAMPS)/eco.$(ECO_KEY)
-	$(call check_detailed_route,$(FLOW_BUILD)/logs/5_2_route.log,signoff/pending)
-	$(call check_detailed_route,$(FLOW_BUILD)/logs/5_4_eco.log,signoff/pending,optional)
+	$(call check_detailed_route,$(FLOW_BUILD)/logs/5_2_route.log,signoff/pending,$(LEVEL_KEY_PREFIX)flow.route.drc)
+	$(call check_detailed_route,$(FLOW_BUILD)/logs/5_4_eco.log,signoff/pending,$(LEVEL_KEY_PREFIX)flow.eco.drc,optional)
 
 # Manufacturability rules on the routed database: reserved tracks, padding and
 # the clock trunk's layers

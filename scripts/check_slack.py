@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--stages", default="place,cts,grt,route,eco")
     parser.add_argument("--level", default="", help="prefix of the keys, for a level other than the flat block")
+    parser.add_argument("--scan-enable-stages", default=",".join(SCAN_ENABLE_STAGES),
+                        help="stages timed in the scan_enable mode, empty for a level without that mode")
     arguments = parser.parse_args()
 
     reports = pathlib.Path(arguments.reports)
@@ -114,8 +116,9 @@ def main():
 
     # Test inputs at one tester cycle, the reason for the layout's multicycle
     # on them, on the last stage that the run reached
+    scan_enable_stages = [stage for stage in arguments.scan_enable_stages.split(",") if stage]
     for stage in arguments.stages.split(","):
-        if stage not in SCAN_ENABLE_STAGES:
+        if stage not in scan_enable_stages:
             continue
         key = f"{prefix}flow.{stage}.scan_enable"
         path = reports / f"{STAGES[stage]}_scan_enable.summary"
