@@ -281,14 +281,17 @@ $(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/eco.$(ECO_KEY)
 check-drop: $(STAMPS)/final.$(FINAL_KEY)
 	$(call check_supply_drop,$(FLOW_BUILD)/logs/6_supply_drop.log,2.0)
 
-# Timing of a stage's database by mode, with a summary each
+# Timing of a stage's database by mode, with a summary each. A session that
+# fails prints the end of its log, which names the cause (such as shorts that
+# stop the extraction).
 #   $(1) database  $(2) report name  $(3) modes
 define stage_timing
 	$(foreach mode,$(3),\
-	  $(call run_layout_script,flow/report_timing.tcl,$(FLOW_REPORTS)/$(2)_$(mode).log,\
+	  { $(call run_layout_script,flow/report_timing.tcl,$(FLOW_REPORTS)/$(2)_$(mode).log,\
 	    FLOW_MODE=$(mode) FLOW_STAGE=$(1) FLOW_REPORT=$(2) FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) \
 	    FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) FLOW_HOME=$(FLOW_HOME) DESIGN_ROOT=$(CURDIR) \
-	    FLOW_CONSTRAINTS=$(abspath $(LEVEL_CONSTRAINTS)) FLOW_BLOCK_VIEWS="$(abspath $(LEVEL_BLOCK_LIBS:_slow.lib=))") &&) true
+	    FLOW_CONSTRAINTS=$(abspath $(LEVEL_CONSTRAINTS)) FLOW_BLOCK_VIEWS="$(abspath $(LEVEL_BLOCK_LIBS:_slow.lib=))") \
+	    || { tail -n 4 $(FLOW_REPORTS)/$(2)_$(mode).log; false; }; } &&) true
 	cat $(foreach mode,$(3),$(FLOW_REPORTS)/$(2)_$(mode).summary)
 endef
 
