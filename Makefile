@@ -9,9 +9,9 @@ SIGNOFF_FLAGS ?=
 PYTHON       ?= python3
 CHECK_BUILD  ?= build
 
-.PHONY: all ci test-model cases bench bench-four-state mutants early check-slack check-reset check-scan check-scan-final model signoff handoff clean \
-        bench-four mutants-four bench-tile signoff-four overview-four check-slack-level check-reset-four equivalence-synth equivalence-grt ci-released ci-four ci-tile-place ci-tile-placed ci-tile \
-        ci-tile-proof ci-top-place ci-top-placed ci-top
+.PHONY: all ci test-model cases bench bench-four-state mutants early check-slack check-reset check-gating check-scan check-scan-final model signoff handoff clean \
+        bench-four mutants-four bench-tile signoff-four overview-four check-slack-level check-reset-four check-gating-four equivalence-synth equivalence-grt ci-released \
+        ci-four ci-tile-place ci-tile-placed ci-tile ci-tile-proof ci-top-place ci-top-placed ci-top
 
 all: ci
 
@@ -71,6 +71,13 @@ check-reset:
 check-reset-four:
 	RESET_DESIGN=designs/chameleon_dcmp4.json bash tools/reset_check.sh $(CHECK_BUILD)/check_reset_four
 
+# Decoder clock gates against each tile's traffic, in the bench's runs
+check-gating:
+	GATING_DESIGN=design.json bash tools/gating_check.sh $(CHECK_BUILD)/check_gating
+
+check-gating-four:
+	GATING_DESIGN=designs/chameleon_dcmp4.json bash tools/gating_check.sh $(CHECK_BUILD)/check_gating_four
+
 # Scan shift through every chain of the clock tree and of the final netlist
 check-scan: cts
 	SCAN_DB=$(FLOW_RESULTS)/4_cts.odb bash tools/scan_check.sh $(CHECK_BUILD)/check_scan
@@ -117,6 +124,7 @@ ci-released:
 ci-four:
 	$(MAKE) --no-print-directory -j 1 SIGNOFF_JOBS=6 mutants-four
 	$(MAKE) --no-print-directory -j 1 bench-tile
+	$(MAKE) --no-print-directory -j 1 check-gating-four
 
 # Tile: placement, its floorplan, pin access and early checks, then the
 # routed stages with the routing and slack gates, the final database and the
@@ -152,7 +160,8 @@ ci-top: ci-top-place
 
 # Sign-off: every stage to the GDS, the sign-off command, then the project's
 # own checks, each run whatever the others gave
-OWN_CHECKS = check-floorplan check-drop check-route check-rules check-skew-final check-slack check-scan-final check-reset
+OWN_CHECKS = check-floorplan check-drop check-route check-rules check-skew-final check-slack check-scan-final check-reset \
+             check-gating
 
 signoff: final
 	status=0; \
@@ -170,7 +179,7 @@ TOP_CONFIG        = signoff/chameleon_dcmp4.toml
 TILE_OWN_CHECKS   = check-route check-rules check-skew-final check-model
 TOP_OWN_CHECKS    = check-route check-rules check-skew-final
 LEVELS_OWN_CHECKS = check-flat-timing check-flat-skew check-flat-drop check-block-rules check-scan-top check-gatesim-tile \
-                    check-floorplan-levels check-tile-abstract check-reset-four
+                    check-floorplan-levels check-tile-abstract check-reset-four check-gating-four
 
 signoff-four:
 	status=0; \
