@@ -97,8 +97,8 @@ check-slack-level:
 # Continuous integration
 #
 # Groups side by side: the released block's bench, synthesis and proof, the
-# derivative's bench with its mutation and coverage checks, and the
-# derivative's two levels through detailed routing and the repair on the
+# derivative's bench with its mutation, coverage and clock gating checks, and
+# the derivative's two levels through detailed routing and the repair on the
 # routed database. The tile goes first, to its final database, since the top
 # reads the views written from it, as in the whole sign-off run. Each level's
 # placed checks and its equivalence proofs run beside its next stages, and

@@ -68,6 +68,7 @@ Top, buffered ports held   GDS            -89.4 ps  not read   +4.8 ps (fast) 5,
 Top, hops spread (trial)   detailed route -216.1 ps not read   +10 ps (fast)  not read   166        244,355
 Top, detour repeaters      GDS            -51.7 ps  -2,850 ps  +4.8 ps (fast) 5, 2 short 0          244,355
 Released block, reports    GDS            +33.3 ps  0          +12 ps (fast)  31         0          128,519
+Top, re-timed tile views   detailed route -325.5 ps -1,582 ps  +10 ps (fast)  2 short    556        244,355
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The rows "Scan reorder, HB cells" and "Bump feed, M5 6 periods" (commits 59c6fef and
@@ -140,6 +141,10 @@ given; and the present top (8c75728) with repeaters on detouring hops ahead of t
 reports reading the constraints after the wires, described in the section "Port budgets in
 the stage reports" of the record "Closure runs of chameleon_dcmp". Its layout is that of
 "Released block at 654eb0c", unchanged, and its WNS and hold are the repair stage's report.
+
+"Top, re-timed tile views" is the top of 8c75728 on the tile's views of ce22823, in the CI
+dry run described in the record "CI through detailed routing of the derivative's levels".
+Its route did not close, and its figures are global routing's.
 
 The synthesis slack is the synthesis tool's estimate of the layout. The runs
 are described in the records "Synthesis of chameleon_dcmp" (both syntheses),

@@ -253,25 +253,39 @@ Open, each with its figure in `signoff/pending` or above:
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's tests
-and then three groups side by side. The first is the released block's lock, design and
-bench checks at two decoders, its synthesis and the equivalence proof of the synthesized
-netlist. The second is the four-decoder top's lock, design, bench, mutation and coverage
-checks, and the tile's bench, which is the top's workload run with the tile where it stands.
-The third takes the tile and then the top through placement, each with its floorplan target
-check, the router's pin access, the stage slack against `signoff/pending`, the sign-off
-command's early check of the constraints on the placed DEF and the equivalence proofs of the
-synthesized and placed netlists; the tile's views for the top's placement are built between
-them, and the floorplan targets across both levels and the tile abstract's tracks are
-checked last. A dry run of `.ci/run` in a clean clone of 5947773 with an empty `HOME`
-passed in 15 minutes 26 seconds.
+The test command is `make ci`, which `.ci/run` calls once it has installed what is missing
+(make and GNU time from Debian, pytest) and checked the installed tools
+(`tools/check_tools.sh`). It runs the reference model's tests and then these groups side by
+side:
+
+- the released block's lock, design and bench checks at two decoders, its synthesis and the
+  equivalence proof of the synthesized netlist
+- the four-decoder top's lock, design, bench, mutation and coverage checks, the tile's
+  bench, which is the top's workload run with the tile where it stands, and the decoder clock
+  gating check
+- the tile through placement, clock tree, global and detailed routing and the repair on the
+  routed database, then its final database and the views written from it, and the top on
+  those views through the same stages.
+
+Beside each level's routing run its floorplan target check, the router's pin access and the
+sign-off command's early check of the placed DEF, and after the top's placement the floorplan
+targets across both levels and the tile abstract's tracks. After each level's repair the
+routing gate (`check-route`) fails on router violations or unrouted nets, and the stage slack
+check (`check-slack-level`) on negative setup or hold at any stage from placement to the
+repair or on pins over their slew and load limits after it, wherever `signoff/pending` does
+not list them. `equivalence` then proves the synthesized netlist and the repaired routed
+database of each level equal to the RTL. The top reads the tile's views from its final
+database, as `make signoff-four` does. A dry run of `.ci/run` in a clean clone of a897056
+with an empty `HOME` failed after 40 minutes 37 seconds at the top's detailed route, which left 556
+violations over the tiles on the tile's present views (`runs/ci_routed_levels.rst`). The
+tile and every other group passed.
 
 | Target | What it does |
 | --- | --- |
 | `make ci` | Everything that continuous integration runs |
 | `make LEVEL=dcmp_decoder TARGET`, `make LEVEL=chameleon_dcmp4 TARGET` | A stage or check of the derivative's tile or top (default level: the released flat block) |
 | `make bench-four`, `make mutants-four`, `make bench-tile` | The four-decoder bench, with mutants and coverage, and the tile's bench |
-| `make LEVEL=... check-early`, `check-pin-access`, `equivalence-place`, `views`, `synth-counts` | The early sign-off check, pin access, equivalence of the placed netlist, the placed level's views, cells by unit |
+| `make LEVEL=... check-early`, `check-pin-access`, `equivalence-place`, `views`, `synth-counts` | The early sign-off check, pin access, equivalence of the placed netlist, the level's views (from its final database once that stage is current), cells by unit |
 | `make LEVEL=chameleon_dcmp4 track-use`, `top-pictures` | Track use at the top's two west-east cuts, the top's pictures |
 | `make test-model` | Tests of the Python reference model and of the committed vectors |
 | `make bench` | Sign-off lock, design and bench checks (the bench's runs and cases, 16 items) |
@@ -309,9 +323,9 @@ takes about 10 minutes on 8 threads, and a whole sign-off run 85 to 115 minutes 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts in
-`$FLOW_HOME` with the ASAP7 platform, Verilator, Python 3 with pytest, and the synthesis,
-layout, simulation and equivalence tools named in `tools/README.rst`, which also gives their
-versions and which tool runs each step.
+`$FLOW_HOME` with the ASAP7 platform, KLayout, Verilator, Python 3 with pytest, make, GNU
+time, and the synthesis, layout, simulation and equivalence tools named in
+`tools/README.rst`, which also gives their versions and which tool runs each step.
 
 ## Documents
 
@@ -336,3 +350,4 @@ versions and which tool runs each step.
 | `runs/derivative_outline.rst` | The derivative's wider tile and top outline, both levels to the GDS, their whole sign-off runs and the checks across the levels |
 | `runs/derivative_freeze.rst` | The derivative's repairs, the reset synchronizer, the hop trials, the whole sign-off runs of all three configurations on the frozen RTL |
 | `runs/dcmp_decoder_model.rst` | The tile's timing models against its flat timing: the setup tables' fault and their timing on the flat layout |
+| `runs/ci_routed_levels.rst` | CI through detailed routing of both derivative levels: the dry run, its stage times, the top's route on the re-timed tile views |
