@@ -73,6 +73,7 @@ Tile, last slew repair     detailed route -588.8 ps -60.5 ns   +10 ps (fast)  38
 Tile, region drivers       GDS            -6.0 ps   -7.6 ps    +9.5 ps (fast) 61         0          42,625
 Tile, setup aim 15 ps      GDS            -0.4 ps   -0.4 ps    +9.5 ps (fast) 61         0          42,625
 Tile, setup aim 25 ps      GDS            +14.2 ps  0          +9.5 ps (fast) 61         0          42,625
+Top, re-timed tile views   detailed route -325.5 ps -1,582 ps  +10 ps (fast)  2 short    556        244,355
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The rows "Scan reorder, HB cells" and "Bump feed, M5 6 periods" (commits 59c6fef and
@@ -155,6 +156,10 @@ routing's). The other three have the tile's own clock tree (region drivers, bala
 global routes, trunk routed first) and the routed repair's stronger drivers, with the
 sizing aiming 5, 15 and 25 ps above zero; their WNS, TNS and hold are the repair stage's,
 and the last one is the present tile.
+
+"Top, re-timed tile views" is the top of 8c75728 on the tile's views of ce22823, in the CI
+dry run described in the record "CI through detailed routing of the derivative's levels".
+Its route did not close, and its figures are global routing's.
 
 The synthesis slack is the synthesis tool's estimate of the layout. The runs
 are described in the records "Synthesis of chameleon_dcmp" (both syntheses),
