@@ -32,7 +32,7 @@ GRID_FLAT      = $(GRID_BUILD)/flat
 GRID_DROP      = $(GRID_BUILD)/drop
 GRID_RULES     = $(GRID_BUILD)/rules
 
-.PHONY: flat-view check-flat-drop check-block-rules grid-inputs
+.PHONY: flat-view check-flat-drop check-block-rules grid-inputs tile-feed
 
 # Every input must be there; a level without its final layout has nothing
 # to check yet
@@ -98,6 +98,7 @@ check-flat-drop: flat-view
 	  DROP_MODE=tile DROP_LEFS="$(GRID_LEFS)" DROP_DEF=$(abspath $(GRID_TILE_DEF)) DROP_SDC=$(abspath $(GRID_TILE_SDC)) \
 	  DROP_TOP_COUNTS=$(abspath $(GRID_FLAT))/top.counts DROP_LIMIT_PCT=1.2 \
 	  DROP_TILE_MASTER=$(GRID_TILE) DROP_POWER=$(abspath $(GRID_DROP))/power.tcl \
+	  DROP_FEED_TOML=$(abspath $(GRID_DROP))/tile/$(notdir $(GRID_TILE_FEED)) \
 	  DROP_REPORT=$(abspath $(GRID_DROP))/tile/tile_drop.rpt FLOW_HOME=$(FLOW_HOME) DESIGN_ROOT=$(CURDIR)) \
 	  || status=1; \
 	cat $(GRID_DROP)/tile/tile_drop.rpt 2>/dev/null || tail -n 20 $(GRID_DROP)/tile/tile_drop.log; \
@@ -113,6 +114,18 @@ check-flat-drop: flat-view
 	grep -h '^PASS drop\|^FAIL\|share of' $(GRID_DROP)/flat/flat_drop.rpt $(GRID_DROP)/tile/tile_drop.rpt \
 	  $(GRID_DROP)/top/top_drop.rpt 2>/dev/null; \
 	exit $$status
+
+# The tile's feed points for the sign-off command's drop check, the
+# crossings that the last check-flat-drop found. The tile's sign-off
+# configuration includes the file, so it must follow every change of
+# either level's grid or of the tiles' places.
+GRID_TILE_FEED ?= signoff/dcmp_decoder_feed.toml
+
+tile-feed:
+	@[ -s $(GRID_DROP)/tile/$(notdir $(GRID_TILE_FEED)) ] || \
+	  { echo "FAIL tile feed: no $(GRID_DROP)/tile/$(notdir $(GRID_TILE_FEED)); run make check-flat-drop first"; exit 1; }
+	cp $(GRID_DROP)/tile/$(notdir $(GRID_TILE_FEED)) $(GRID_TILE_FEED)
+	grep -c '"M8"' $(GRID_TILE_FEED)
 
 # Rule report over the whole block: reserved tracks on the block's grid,
 # padding and the clock trunk's layers, inside the tiles too, with each
