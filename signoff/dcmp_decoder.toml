@@ -2,7 +2,7 @@
 # dcmp_decoder.toml  Sign-off configuration of the decoder tile
 # ----------------------------------------------------------------------------
 
-include  = ["signoff/dcmp_decoder.limits.toml"]
+include  = ["signoff/dcmp_decoder.limits.toml", "signoff/dcmp_decoder_feed.toml"]
 design   = "designs/dcmp_decoder.json"
 patience = 3
 
