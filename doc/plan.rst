@@ -934,9 +934,36 @@ A tile's macros take 8 x 3 mW plus 1.5 mW, 25.5 mW, and the whole block's 32 x 3
 12 x 1.5 mW, 114 mW. The tile's analysis is fed only where the top's M9 straps cross its M8
 straps of the same rail, so the drop along the tile's M8 is counted in the tile. All four
 placements must see the same crossings, so the east tile pair stands a whole number of M9
-periods of one rail (5.12 um) east of the west pair, as section `Top floorplan`_ sets it. Mirroring in y leaves the crossings' x positions unchanged.
-The top's analysis runs from the bumps to those crossings and the top's own cells, and a
-project script analyses the whole grid flat against 2%.
+periods of one rail (5.12 um) east of the west pair, as section `Top floorplan`_ sets it.
+Mirroring in y leaves the crossings' x positions unchanged. The top's analysis runs from
+the bumps to those crossings and the top's own cells, and a project script analyses the
+whole grid flat against 2%.
+
+Both the project's analysis and the sign-off command's drop check of the tile take the same
+feed. The project's flat analysis lists the crossings (2,688 a rail, 49 M9 straps over the
+tile's 56 M8 straps of the rail) and writes them as the feed points of the tile's sign-off configuration,
+which therefore must be written again after any change of either level's grid or of the
+tiles' places. The top's sign-off check is fed at its M9 pins.
+
+The project's analysis takes the logic's power at the slow corner (0.63 V) from the timer's
+vectorless estimate, with every clock gate open, and bounds the activity of every data net
+to one transition a cycle of the core clock, since glitches are not counted, as in the
+sign-off command's power. Without that bound the estimate adds the densities of both inputs
+at every XOR gate and full adder. The CRC lane's trees then reach 52 transitions a cycle,
+put 4.7 mW into about 150 um2 of each tile. M5 straps three times as dense still left that
+spot at 13.2 mV in the tile alone, and twice as dense already left the tile's global route
+2,426 gcell edges short of free tracks (run record Supply drop of the derivative).
+
+The table below gives the drop in the project's analysis on the final layouts of both levels
+at the frozen RTL.
+
+=================== ============= ============= =======
+Analysis            VDD           VSS           Share
+=================== ============= ============= =======
+Flat, every level   6.51 mV       6.43 mV       14 mV
+Tile alone          4.69 mV       4.07 mV       8.4 mV
+Top alone           4.52 mV       4.26 mV       5.6 mV
+=================== ============= ============= =======
 
 Scan chains of the levels
 -------------------------
