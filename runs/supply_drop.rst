@@ -26,8 +26,9 @@ Where the drop builds
 The worst pin is the same repeater in every tile, and both rails peak at the same place.
 Over most of a tile alone the drop is 3 to 6 mV, and only a patch of about 24 x 18 um in the
 east engine channel (tile coordinates x 170 to 195 um, y 70 to 90 um) rises to 31 mV. That
-patch holds the CRC lane's XOR trees and the repeaters that drive them, and it takes
-4.7 mW in 144 um2, where the rest of the channels take about 1 mW.
+patch holds the CRC lane's XOR trees (the logic between ``u_engine.crc_data`` and
+``u_engine.u_crc.block_term``) and the repeaters that drive them, and it takes 4.7 mW in
+144 um2, where the rest of the channels take about 1 mW.
 
 The analysis's grid was written out as a netlist (``write_pg_spice``) and solved again
 outside the tool, which gave the same worst voltage. From the worst pin the path of largest
@@ -55,7 +56,7 @@ flat analysis is the spread along the tile's M8 from the nearest bump, about 30 
 The top alone, with each tile as a macro at its whole power, reads 2.4 to 5.9 mV at the
 tiles' pins.
 
-The patch's power is not real. The timer propagates activity without filtering glitches,
+The patch's power is an artifact of the estimate. The timer propagates activity without filtering glitches,
 so the density at an XOR output or a full adder's sum is the sum of its inputs' densities.
 In the tile 17,470 outputs were above one transition a cycle and the CRC trees reached 52
 (``rebuffer3698/Y`` 25.6, ``load_slew13333/Y`` 39.6). A net of a synchronous design
@@ -175,9 +176,12 @@ The tile's check had passed before at its whole M8 pins. Fed at the crossings it
 most of its share to spare, since the workload's logic power is far below the analysis's
 bounded estimate. The top's check now runs, since the top's limits name only the reorder
 buffer's SRAMs, and it feeds each rail over its M9 pins (123 and 124 pin shapes). Its
-instance table gives each tile 0 W: the command takes a tile's power from the tile's own
-run under ``build/signoff``, and this tile run had its own output folder, so the top's
-figure leaves the tiles' current out of the top's grid.
+power and drop scripts give each tile 0 W, so the top's figure leaves the tiles' current
+(about 4 x 57 mW in the workload) out of the top's grid. A second top run, with the tile's
+run also under ``build/signoff/dcmp_decoder``, again gave each tile 0 W in its power, and
+it was stopped before its drop check. Until the command counts the tiles, the project's
+top-alone analysis (4.52 and 4.26 mV against 5.6 mV, tiles at their whole power) stands
+for the top's share.
 
 Not checked
 ===========
@@ -188,4 +192,5 @@ trials stopped at global routing. The tile's feed file must be written again
 (``make check-flat-drop`` and ``make tile-feed``) whenever either level's grid or the
 tiles' places change, and nothing checks that it is current. The sign-off command's power
 of the SRAMs rests on their typical-only models, so both levels' drop figures there are
-estimates.
+estimates. The top's sign-off drop check does not count the tiles' current, as given
+above.
