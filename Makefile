@@ -177,7 +177,7 @@ signoff: final
 TILE_CONFIG       = signoff/dcmp_decoder.toml
 TOP_CONFIG        = signoff/chameleon_dcmp4.toml
 TILE_OWN_CHECKS   = check-route check-rules check-skew-final check-model
-TOP_OWN_CHECKS    = check-route check-rules check-skew-final
+TOP_OWN_CHECKS    = check-route check-rules check-skew-final check-hops
 LEVELS_OWN_CHECKS = check-flat-timing check-flat-skew check-flat-drop check-block-rules check-scan-top check-gatesim-tile \
                     check-floorplan-levels check-tile-abstract check-reset-four check-gating-four
 
