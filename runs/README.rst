@@ -74,6 +74,18 @@ Tile, region drivers       GDS            -6.0 ps   -7.6 ps    +9.5 ps (fast) 61
 Tile, setup aim 15 ps      GDS            -0.4 ps   -0.4 ps    +9.5 ps (fast) 61         0          42,625
 Tile, setup aim 25 ps      GDS            +14.2 ps  0          +9.5 ps (fast) 61         0          42,625
 Top, re-timed tile views   detailed route -325.5 ps -1,582 ps  +10 ps (fast)  2 short    556        244,355
+Top, pins at channel end   global route   +29.2 ps  0          +4.0 ps (fast) 2 short    not routed 244,355
+Tile, pins at channel end  global route   not read  not read   not read       1,714      not routed 42,625
+Tile, west pins at end     global route   not read  not read   not read       1,465      not routed 42,625
+Tile, input buffer corner  global route   not read  not read   not read       13,434     not routed 42,625
+Tile, 96 um pin bands      global route   not read  not read   not read       12,651     not routed 42,625
+Tile, west channel 26.3 um global route   not read  not read   not read       5,171      not routed 42,625
+Top, reorder registers     placement      -3,036 ps -11,755 ns -15 ps (fast)  not routed not routed 244,355
+Top, reorder logic fenced  placement      -1,317 ps -643 ns    -14 ps (fast)  not routed not routed 244,355
+Top, 12.3 um column        global route   not read  not read   not read       5,815      not routed 237,266
+Tile 235 um, top share     global route   not read  not read   not read       21,623     not routed 40,236
+Tile 235 um, no top share  global route   not read  not read   not read       135        not routed 40,236
+Top on the clocked tile    GDS            -28.2 ps  -126.8 ps  +9.8 ps (fast) 3 short    0          244,355
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The rows "Scan reorder, HB cells" and "Bump feed, M5 6 periods" (commits 59c6fef and
@@ -160,6 +172,16 @@ and the last one is the present tile.
 "Top, re-timed tile views" is the top of 8c75728 on the tile's views of ce22823, in the CI
 dry run described in the record "CI through detailed routing of the derivative's levels".
 Its route did not close, and its figures are global routing's.
+
+The next eleven rows are the closure trials described in the record "Closure of the
+four-decoder derivative: trials by class". The first six move the tile's interface pins
+to the channel end in the arrangements named; the top's trial read the first tile's
+placed views, and the tiles' overflows are their global routes', each stopped by edges
+short of free tracks. The two reorder rows fence the reorder buffer in the east band, and
+their figures are the placement's. The last three are the outline attempts. None was
+taken. "Top on the clocked tile" is the top rebuilt on the tile with its own clock tree
+and the re-timed views (commit 794a508), the layout of the whole sign-off runs of this
+pass; its WNS, TNS and hold are the repair stage's.
 
 The synthesis slack is the synthesis tool's estimate of the layout. The runs
 are described in the records "Synthesis of chameleon_dcmp" (both syntheses),
