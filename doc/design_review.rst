@@ -157,7 +157,7 @@ against the requirements and the plan alone, before its RTL and layout work, for
 against the budgets and across the boundary between the decoder tile ``dcmp_decoder`` and
 the top ``chameleon_dcmp4``. Each fix is now in the plan. The findings are listed below with
 their failing case, severity, fix, and the test or run that covers them. "open" in the
-status column means that the covering run has been made and the item is not met.
+status column means that the covering run has been made and the item is not met, "met" that it is.
 
 ===== ============================================ ======== ============================================ ================================ ==========
 No.   Failing case                                 Severity Fix                                          Test or run                      Status
@@ -191,7 +191,7 @@ D4    The boundary budgets leave nothing for skew  high     About 790 ps of data
       flop clocked 30 ps late and a tile flop               30 ps between the top's registers and the    the skew script over every
       clocked 30 ps early give -57 ps while each            tiles' insertion points.                     register and SRAM pin of every
       level passes its own check.                                                                        level
-D5    The drop along the tile's M8 falls between   medium   The tile's analysis is fed only where the    The tile's drop check with that  open
+D5    The drop along the tile's M8 falls between   medium   The tile's analysis is fed only where the    The tile's drop check with that  met
       the levels. Fed at every M8 pin, the tile             top's M9 straps cross its M8 straps, and     feed; the project's flat drop
       takes each strap as ideal, and the top                the east tile pair stands a whole number of  script against 2%
       stops at those pins, so both pass (8.4 and            M9 periods from the west pair, so all four
@@ -225,6 +225,20 @@ block's density to leave M6 for its crossing (the first pass read the tile alone
 mV against its 8.4 mV). D1, D2 and D3 point at the same change, repeater sites for the top within
 the tile rows or a tile arrangement that crosses its own columns less, which is the next
 design step.
+
+The closure pass (runs record "Closure of the four-decoder derivative: trials by class")
+revised D2 to D5. D2 and D3: the tile's interface pins at the channel end took the top's
+global route from -176.3 to +29.2 ps with 19 long hops over 1.25 times their span instead
+of 207, but in five arrangements the tile's global route ended 436 to 10,849 gcell edges
+short of free tracks, so the pins stayed. The top reads 46 slew pins and -0.71 ps of setup
+on one path inside the reorder buffer at sign-off, and three outline attempts missed the
+die-area goal. D4: the tile's own clock tree brings its skew to 26.98 ps against its 30 ps
+share and the flat skew over every sink of both levels to 58.59 ps against 60 ps, but the
+tiles' insertion points stand 48.0 ps from a top register against 30 ps, and flat setup
+reads -28.2 ps in func mode (-4.8 ps across a tile's edge) and -20.2 ps in shift mode. D5
+is met: the tile's drop check is fed only at the top's M9 crossings (0.368% against 1.2%),
+and the flat analysis reads 0.908% against 2%, after its activity estimate was bounded to
+one transition a cycle a net; the grid is unchanged.
 
 The review also found these sound: the area and outline (141,836 um2 of macros and cells at
 61% gives 610 x 381 um at 1.6:1, which the layouts above could not keep), the tile's use

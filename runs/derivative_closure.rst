@@ -111,8 +111,23 @@ converged, but a region holds out every cell that is not in its group, and the p
 and the cells that timing-driven placement creates join no group: the input buffer of
 ``m_axis_tready`` was placed at x = 305.7 um, 330 um from its pin, and a remapped gate of the
 release logic in the middle column. Neither fence was kept. With the pins at the channel
-end the unfenced top had no failing reorder path at global routing. On the base tile the
-reorder paths remain as listed.
+end the unfenced top had no failing reorder path at global routing.
+
+On the base tile pins the routed top of this pass (on the tile's new clock tree and
+re-timed views) reads -30.6 ps after routing and -28.2 ps after the sizing repair, all on
+``row_read_slot`` to ``bank_wdata``. The launch register's clock arrives 70 ps after the
+capture register's, and the data runs through the row slot's select tree (six buffers,
+fanout up to 35) and a chain of four wire repeaters after the select. A trial allowed the
+routed repair to buffer the failing paths after the detour repeaters:
+
+::
+
+    ECO: 19 endpoints miss setup before buffering
+    ECO: setup -53.2 ps after buffering the failing paths
+    ECO: 2719 nets opened for routing
+
+It made setup worse and opened 2,719 nets, and was stopped before its reroute. The sign-off
+command reads the same layout at -0.71 ps on one endpoint, which stays listed.
 
 Outline
 =======
@@ -140,3 +155,66 @@ tiles. Over the east pair the top then carries 1,120 west-east wires (544 pass-t
 and the west tiles' 576 result and drain bits) through a 34 um channel with 1,079 M4 and M6
 tracks, besides the channel's cells and the clock trunk, so it was not taken to the top.
 The outline stays listed with the present die (``chameleon_dcmp4:goals:die_area_um2``).
+
+Other classes
+=============
+
+The other classes have records of their own: the tile's clock tree and slew in "Clock
+skew and slew of the decoder tile dcmp_decoder", the tile's timing models in "Timing models of the decoder tile
+dcmp_decoder", the static drop in "Supply drop of the derivative", the released
+block's global-route hold in "Closure runs of chameleon_dcmp" (section Port budgets in
+the stage reports) and CI in "CI through detailed routing of the derivative's levels".
+The clock gating check that catches the tile's mutation survivors 2, 4 and 5 is described
+in the testbench's README. The tile's score stays 83.3%, since the sign-off command's
+design check refuses a monitor bound into the design.
+
+Whole runs and checks across the levels
+=======================================
+
+Both levels were rebuilt on the files of 794a508 and run whole with ``make signoff-four``
+(``-j 12 --record``, 68.6 minutes, 26.3 GB at its peak). The tile's run:
+
+::
+
+    SIGNOFF OPEN dcmp_decoder (not signed off): 25 passed; open: mutants, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The top's first run failed its goals on the die-area row, which named the goal and not its
+item (``die_area_um2/max``); with the key corrected the top was run again whole
+(section below). The table compares the figures with those of the previous whole runs at
+the layouts of 8c75728. Figures that involve an SRAM are estimates.
+
+=============================================== ========================== ==========================
+Figure                                          Before (8c75728)           This pass (794a508)
+=============================================== ========================== ==========================
+Tile setup / hold, sign-off                     +17.7 / +9.4 ps            +25.5 / +9.0 ps
+Tile slew pins over 0.32 ns (SS), capacitance   135, 2                     27, 0
+Tile skew over every sink, SS / FF              74.7 / 55.7 ps             26.98 / 20.74 ps
+Tile model against flat timing, arcs beyond     2 / 39 / 74                0 / 0 / 0
+Tile drop, sign-off (fed at the M9 crossings)   fed at its M8 pins         0.368%
+Tile power, sign-off                            56.7 mW                    56.6 mW
+Top setup / hold, sign-off                      -24.9 ps (11) / +9.1 ps    -0.71 ps (1) / +9.6 ps
+Top slew pins over 0.32 ns (SS)                 121                        46
+Top power and drop, sign-off                    not measured               315.2 mW, 0.269%
+Top setup by stage: place, tree, global route,  +26.7, +1.9, -176.3,       +31.8, +5.6, -7.8,
+route, repair                                   -148.0, -51.7 ps           -30.6, -28.2 ps
+Top hops over 1.25 x span at global route       317 (207 long)             225 (131 long)
+Flat setup, func / shift, slow                  -51.7 / +13.7 ps           -28.2 / -20.2 ps
+Flat hold, slow / fast                          +21.7 / +8.5 ps            +26.2 / +9.5 ps
+Flat skew over every sink, slow / fast          80.9 / 67.0 ps             58.59 / 55.20 ps
+Tiles' insertion points from a top register     50.8 ps                    48.00 ps
+Flat drop, VDD / VSS                            5.13% / 4.73%              0.908% / 0.905%
+Hold buffers, tile (register, scan, SRAM)       1,136 / 462 / 168          753 / 396 / 335
+Hold buffers, top (register, scan, SRAM)        3,485 / 307 / 532          3,257 / 267 / 343
+=============================================== ========================== ==========================
+
+The flat drop's fall comes from the activity bound of the drop analysis, not from the
+grid, which is unchanged (runs record "Supply drop of the derivative").
+The own checks of the tile pass (routing gate, rule report, skew, model). The top's
+routing gate and rule report pass (0 shapes on reserved tracks in 85,626 nets, 0 padding
+violations, 96.52% of the trunk on M6 and M7). The top's skew check fails only on the
+tiles' insertion points, its hop check on 225 hops, and the flat timing on the paths
+above; each is listed. Flat skew, flat drop, the rule report over the whole block, scan
+shift through all 28 chains, the floorplan targets over both levels (outline items
+listed), the tile abstract's tracks, the tile's netlists in the second simulator, the
+reset check and the clock gating check at four decoders pass.
