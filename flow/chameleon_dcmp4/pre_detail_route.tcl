@@ -29,6 +29,8 @@ foreach net [$block getNets] {
 if {[llength $trunk] == 0} {
   utl::error FLW 975 "No clock trunk nets to route first"
 }
-set ::env(DETAILED_ROUTE_ARGS) [concat -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1 \
-  -drc_report_iter_step 5 -no_timing -first_nets [list $trunk]]
+set ::env(DETAILED_ROUTE_ARGS) [concat -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+set ::first_nets $trunk
+set ::route_without_timing 1
+source [file join $::env(DESIGN_FLOW_DIR) .. tools router_first_nets.tcl]
 puts "Detailed routing: [llength $trunk] clock trunk nets routed first"

@@ -21,7 +21,7 @@ PLACE_INPUTS     = flow/chameleon_dcmp4/scan_stitch.tcl flow/chameleon_dcmp4/pre
                    flow/report_timing.tcl $(TILE_VIEWS)/dcmp_decoder_fast.lib $(TILE_NETLIST)
 CTS_INPUTS       = flow/chameleon_dcmp4/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/hold_census.tcl
 GRT_INPUTS       = flow/chameleon_dcmp4/pre_global_route.tcl flow/post_global_route.tcl
-ROUTE_INPUTS     = flow/chameleon_dcmp4/pre_detail_route.tcl flow/pre_legalize.tcl
+ROUTE_INPUTS     = flow/chameleon_dcmp4/pre_detail_route.tcl tools/router_first_nets.tcl flow/pre_legalize.tcl
 ECO_INPUTS       = flow/chameleon_dcmp4/eco.tcl flow/chameleon_dcmp4/detour_repeaters.tcl flow/eco_sizing.tcl flow/hold_census.tcl flow/chameleon_dcmp4/pre_global_route.tcl
 
 # The final stage merges the tile's GDS, so its content keys the stage

@@ -25,6 +25,7 @@ foreach net [$block getNets] {
 if {[llength $trunk] == 0} {
   utl::error FLW 976 "No clock trunk nets to route first"
 }
-set ::env(DETAILED_ROUTE_ARGS) [concat -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1 \
-  -drc_report_iter_step 5 -first_nets [list $trunk]]
+set ::env(DETAILED_ROUTE_ARGS) [concat -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+set ::first_nets $trunk
+source [file join $::env(DESIGN_FLOW_DIR) .. tools router_first_nets.tcl]
 puts "Detailed routing: [llength $trunk] clock trunk nets routed first"

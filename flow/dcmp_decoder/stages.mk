@@ -14,7 +14,7 @@ FLOORPLAN_CHECK  = scripts/check_tile_floorplan.tcl
 # The tile's stages after the placement
 CTS_INPUTS       = flow/dcmp_decoder/pre_cts.tcl flow/pre_cts.tcl flow/dcmp_decoder/post_cts.tcl tools/clock_balance.tcl flow/post_cts.tcl flow/hold_census.tcl flow/scan_reorder.tcl
 GRT_INPUTS       = flow/pre_global_route.tcl flow/post_global_route.tcl
-ROUTE_INPUTS     = flow/dcmp_decoder/pre_detail_route.tcl flow/pre_legalize.tcl
+ROUTE_INPUTS     = flow/dcmp_decoder/pre_detail_route.tcl tools/router_first_nets.tcl flow/pre_legalize.tcl
 ECO_INPUTS       = flow/dcmp_decoder/eco.tcl flow/dcmp_decoder/eco_slew.tcl flow/eco_sizing.tcl flow/hold_census.tcl flow/pre_global_route.tcl
 ECO_SCRIPT       = flow/dcmp_decoder/eco.tcl
 FINAL_INPUTS     = flow/pre_final_report.tcl
