@@ -102,3 +102,26 @@ Not checked
 The top's routing gate, stage slack from the route on, repair and equivalence
 of its routed database did not run, since its route stage failed. No row was
 added for the top.
+
+Dry run on the clocked tile
+===========================
+
+After the tile's own clock tree and repair and the top's rebuild on its views, the same
+dry run ran on a clean clone of 2ae8871 (empty ``HOME``, ``CI=true``, no standard input),
+with the top's whole sign-off run and a rebuild of both levels in another folder running
+beside it. It passed:
+
+::
+
+    eqcheck exit 0, 13.19 s, 1.41 GB peak
+    2115.37 s 6125212 kB
+    rc 0
+
+The tile's gates passed 20 of 20 with its four rows at their new figures (global route
+-299.2 ps, route -56.7 ps, 32 pins after the repair), and the top's 21 of 21 with five new
+rows (global route -7.8 ps, route -30.6 ps, repair -28.2 ps and its 37 pins in each mode).
+The top's detailed route closed with 0 violations on the same keys as the whole runs'
+layout, and both levels' repaired routed netlists were proved equal to the RTL. At 35
+minutes it is within the 45-minute bound and over the 30-minute aim; the top's detailed
+route, which the router closes over about 64 rounds on the tiles' shared M6, is most of the
+difference.

@@ -283,10 +283,11 @@ check (`check-slack-level`) on negative setup or hold at any stage from placemen
 repair or on pins over their slew and load limits after it, wherever `signoff/pending` does
 not list them. `equivalence` then proves the synthesized netlist and the repaired routed
 database of each level equal to the RTL. The top reads the tile's views from its final
-database, as `make signoff-four` does. A dry run of `.ci/run` in a clean clone of a897056
-with an empty `HOME` failed after 40 minutes 37 seconds at the top's detailed route, which left 556
-violations over the tiles on the tile's present views (`runs/ci_routed_levels.rst`). The
-tile and every other group passed.
+database, as `make signoff-four` does. A dry run of `.ci/run` in a clean clone of 2ae8871
+with an empty `HOME` and `CI=true` passed in 35 minutes 15 seconds (6.1 GB at its largest
+process), with a whole sign-off run and a rebuild of both levels running beside it; both
+levels routed with 0 violations and their repaired netlists were proved equal to the RTL.
+The run of a897056 before it failed at the top's detailed route (`runs/ci_routed_levels.rst`).
 
 | Target | What it does |
 | --- | --- |
