@@ -123,5 +123,5 @@ rows (global route -7.8 ps, route -30.6 ps, repair -28.2 ps and its 37 pins in e
 The top's detailed route closed with 0 violations on the same keys as the whole runs'
 layout, and both levels' repaired routed netlists were proved equal to the RTL. At 35
 minutes it is within the 45-minute bound and over the 30-minute aim; the top's detailed
-route, which the router closes over about 64 rounds on the tiles' shared M6, is most of the
+route, which the router closes in 20 rounds from about 1,000 violations on the tiles' shared M6, is most of the
 difference.
