@@ -181,7 +181,15 @@ Both levels were rebuilt on the files of 794a508 and run whole with ``make signo
 
 The top's first run failed its goals on the die-area row, which named the goal and not its
 item (``die_area_um2/max``); with the key corrected the top was run again whole
-(section below). The table compares the figures with those of the previous whole runs at
+(54 minutes at ``-j 10``, 25.4 GB at its peak):
+
+::
+
+    SIGNOFF OPEN chameleon_dcmp4 (not signed off): 25 passed; open: slack, electrical,
+    levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+A clean rebuild of both levels at 0e61bcb, after the router's own options moved to the
+tools folder, gave byte-identical final DEFs and netlists. The table compares the figures with those of the previous whole runs at
 the layouts of 8c75728. Figures that involve an SRAM are estimates.
 
 =============================================== ========================== ==========================

@@ -106,8 +106,10 @@ over 1.25 times their span instead of 207, but none of five tile arrangements ke
 tile's global route within its tracks, so the tile keeps its pins. Two fences of the
 reorder buffer, buffering of the top's last failing paths and three outline attempts were
 tried and not kept. The table below gives each level's figures from the whole sign-off runs
-of this pass on the files of 794a508 (`make signoff-four`, `-j 12 --record`), with the
-flow's figures of the same layouts. Timing involving an SRAM rests on its typical-only
+of this pass on the files of 794a508 (`make signoff-four`, `-j 12 --record`, and the top
+again at `-j 10 --record` with its die-area row keyed to the goal's item), with the flow's
+figures of the same layouts. A clean rebuild of both levels at 0e61bcb gave byte-identical
+final DEFs and netlists. Timing involving an SRAM rests on its typical-only
 view and is an estimate.
 
 | Item | Tile `dcmp_decoder` | Top `chameleon_dcmp4` | Run |
@@ -123,7 +125,7 @@ view and is an estimate.
 | Rule report | 0 reserved-track shapes, 0 padding violations, trunk 98.36% on M6 and M7 | 0, 0, trunk 96.52% | `make LEVEL=... check-rules` |
 | Power and drop, sign-off command | 56.6 mW; drop 0.368% fed at the top's M9 crossings, against its 1.2% share | 315.2 mW (the tiles at their own runs); drop 0.269% against the top's 0.8% | whole runs |
 | Model against flat timing | 4,800 of 4,800 arcs within 2 ps or 2% at slow, typical and fast | | `make LEVEL=dcmp_decoder check-model` |
-| Whole sign-off run | SIGNOFF OPEN, 25 passed; open (listed): electrical, mutants (83.3%) | see below; open (listed): slack, electrical, levels (tile OPEN), goals (throughput 26.802, die area) | `runs/signoff.csv` |
+| Whole sign-off run | SIGNOFF OPEN, 25 passed; open (listed): electrical, mutants (83.3%) | SIGNOFF OPEN, 25 passed (crossings, DRC, LVS, equivalence, power, ir, mutants 90%, coverage 99.7%, gatesim pass); open (listed): slack, electrical, levels (tile OPEN), goals (throughput 26.802, die area) | `runs/signoff.csv` |
 
 The project's checks across the levels ran after the whole runs on both final databases.
 Flat skew over every sink of both levels reads 58.59 ps slow and 55.20 ps fast against 60
