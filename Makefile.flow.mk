@@ -307,11 +307,17 @@ equivalence: $(STAMPS)/eco.$(ECO_KEY)
 HOP_LIMIT ?= 1.25
 
 check-hops: $(STAMPS)/grt.$(GRT_KEY)
-	$(call run_layout_script,scripts/hop_lengths.tcl,$(FLOW_REPORTS)/hop_lengths.log,\
+	listed=$$(grep -c '^$(LEVEL).check_hops ' signoff/pending || true); \
+	if $(call run_layout_script,scripts/hop_lengths.tcl,$(FLOW_REPORTS)/hop_lengths.log,\
 	  HOP_DB=$(abspath $(FLOW_RESULTS))/5_1_grt.odb HOP_REPORT=$(abspath $(FLOW_REPORTS))/hop_lengths.rpt \
-	  HOP_MIN_SPAN=40 HOP_LONG_SPAN=100 HOP_LIMIT=$(HOP_LIMIT)) \
-	  || { grep '^Hops\|^Other\|ERROR' $(FLOW_REPORTS)/hop_lengths.log; exit 1; }
-	grep '^Hops\|^Other' $(FLOW_REPORTS)/hop_lengths.log
+	  HOP_MIN_SPAN=40 HOP_LONG_SPAN=100 HOP_LIMIT=$(HOP_LIMIT)); then \
+	  grep '^Hops\|^Other' $(FLOW_REPORTS)/hop_lengths.log; \
+	  if [ "$$listed" -gt 0 ]; then echo "FAIL $(LEVEL).check_hops passes but is listed in signoff/pending"; exit 1; fi; \
+	else \
+	  grep '^Hops\|^Other\|ERROR' $(FLOW_REPORTS)/hop_lengths.log; \
+	  grep -q '^Hops' $(FLOW_REPORTS)/hop_lengths.log && [ "$$listed" -gt 0 ] || exit 1; \
+	  echo "OPEN $(LEVEL).check_hops: listed in signoff/pending"; \
+	fi
 
 # Floorplan and scan targets on the placed design
 CHECK_FLOORPLAN_DB ?= $(FLOW_RESULTS)/3_place.odb

@@ -36,16 +36,39 @@ proc end_report {status} {
   exit $status
 }
 
+# Open items: a miss whose key (chameleon_dcmp4.skew.NAME.CORNER) is listed in
+# signoff/pending is reported as open and does not fail, and a listed item
+# that passes does
+set pending {}
+if {[file exists $root/signoff/pending]} {
+  set file [open $root/signoff/pending]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^chameleon_dcmp4\.(skew\.[\w.]+)} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $file
+}
+
 set passed 0
 set failed 0
+set open_items 0
 proc verdict {name ok detail} {
-  global passed failed corner
-  if {$ok} {
+  global passed failed open_items corner pending
+  set key    $name.$corner
+  set listed [expr {$key in $pending}]
+  if {$ok && !$listed} {
     incr passed
-    say "PASS $name.$corner: $detail"
+    say "PASS $key: $detail"
+  } elseif {$ok} {
+    incr failed
+    say "FAIL $key: passes but is listed in signoff/pending: $detail"
+  } elseif {$listed} {
+    incr open_items
+    say "OPEN $key: $detail"
   } else {
     incr failed
-    say "FAIL $name.$corner: $detail"
+    say "FAIL $key: $detail"
   }
 }
 
@@ -288,5 +311,5 @@ foreach clock $clocks {
 }
 
 say ""
-say "Clock skew at the $corner corner: $passed passed, $failed failed"
+say "Clock skew at the $corner corner: $passed passed, $failed failed, $open_items open and listed in signoff/pending"
 end_report [expr {$failed > 0}]
