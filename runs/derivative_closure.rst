@@ -220,9 +220,9 @@ The flat drop's fall comes from the activity bound of the drop analysis, not fro
 grid, which is unchanged (runs record "Supply drop of the derivative").
 The own checks of the tile pass (routing gate, rule report, skew, model). The top's
 routing gate and rule report pass (0 shapes on reserved tracks in 85,626 nets, 0 padding
-violations, 96.52% of the trunk on M6 and M7). The top's skew check fails only on the
+violations, 96.52% of the trunk on M6 and M7). The top's skew check misses only on the
 tiles' insertion points, its hop check on 225 hops, and the flat timing on the paths
-above; each is listed. Flat skew, flat drop, the rule report over the whole block, scan
+above; each is listed, and the checks report them as open. Flat skew, flat drop, the rule report over the whole block, scan
 shift through all 28 chains, the floorplan targets over both levels (outline items
 listed), the tile abstract's tracks, the tile's netlists in the second simulator, the
 reset check and the clock gating check at four decoders pass.
