@@ -51,7 +51,7 @@ Release 1.0 sign-off The whole sign-off run on the layout of release 1.0 (commit
                      RTL of commit 4839894, and the release run (``--release``) on the same
                      checkout and layout
 Release 1.0 hand-off ``make handoff`` on the final layout of release 1.0 (commit 4cce05a)
-Specification        Chameleon-DCMP interface specification at commit 4cce05a
+Specification        Chameleon-DCMP interface specification as it stands in the same checkout
 Constraints          ``constraints/``, ``flow/`` and ``signoff/`` at commit 4cce05a
 ==================== ========================================================================
 
@@ -405,7 +405,8 @@ Each reset pin is active low and asynchronous, and passes a two-flop synchronize
 own clock. The core reset then passes one more registered stage for each unit, 14 in all,
 on the free-running core clock. Every other flop has a synchronous reset or none. The two
 resets are independent. Either may be asserted alone while the other domain runs, or both
-together, and no order between them is required. While the core is in reset,
+together, and no order between them is required. Either clock may stop while the other
+domain runs. While the core is in reset,
 ``s_axis_tready``, ``s_axis_room`` and ``m_axis_tvalid`` are low, so no transfer is
 accepted. While the fabric domain is in reset, ``fab_out_valid`` is low. The table below
 gives the minimum lengths, counted in cycles of the reset's own clock with that clock
@@ -427,11 +428,14 @@ Reset       Acts on the logic from           Outputs                            
 =========== ================================ ======================================= ==============
 core_rst_n  the third or fourth edge         ``s_axis_tready``, ``s_axis_room`` and  Specification
                                              ``m_axis_tvalid`` fall within four
-                                             cycles after the pin falls and rise no
-                                             earlier than three cycles after it
-                                             rises
+                                             cycles after the pin falls.
+                                             ``s_axis_tready`` and ``s_axis_room``
+                                             are high again from the fourth or fifth
+                                             edge after the pin rises
 fab_rst_n   the second or third edge         ``fab_out_valid`` falls within three    Specification
-                                             cycles after the pin falls
+                                             cycles after the pin falls, and repeats
+                                             ``fab_in_valid`` again from the fourth
+                                             or fifth edge after the pin rises
 =========== ================================ ======================================= ==============
 
 The four-state reset check of the RTL sees the core outputs low from the fourth edge of the

@@ -95,7 +95,8 @@ Each context has an ingress buffer of four beats. ``s_axis_room[c]`` is high in 
 when context c's ingress buffer has four free entries at the start of that cycle. A sender
 may send a beat of context c in cycle t only if ``s_axis_room[c]`` was high in cycle t - L,
 where L is the sender's own fixed latency of 0 to 3 cycles. A sender that keeps this rule
-never finds an ingress buffer full.
+never finds an ingress buffer full. The room flags alone bound the input rate of one
+context, and no rate is guaranteed to it.
 
 ``s_axis_tready`` is high in every cycle in which the core is out of reset. A context whose
 next chunk is waiting for a decoder or a sequence number holds its beats in its ingress
@@ -166,8 +167,8 @@ A configuration applies to every data chunk whose header is dispatched after the
 configuration chunk is read. Within one context this is every later chunk. Between
 contexts the order in which headers are read is free, so a sender that needs a
 configuration to apply to another context's chunks must wait until the configuration's
-context has been read up to that point (for example by waiting for an earlier chunk of that
-context to be released). A chunk keeps the ``crc_enable`` and ``drop_errors`` that were in
+context has been read up to that point (for example by waiting for the release of a chunk
+that follows the configuration in that context). A chunk keeps the ``crc_enable`` and ``drop_errors`` that were in
 force when it was dispatched, and a decoder that is disabled finishes its current chunk.
 
 Output stream
@@ -178,7 +179,8 @@ Chunks and beats
 
 Each data chunk and each framing error leaves as one output chunk. An output chunk is a
 sequence of beats ending with ``m_axis_tlast``. ``m_axis_tid`` is the context of the chunk,
-and ``m_axis_tuser`` is the same on every beat of it.
+and ``m_axis_tuser`` is the same on every beat of it. The beats of one output chunk are
+contiguous on the stream.
 
 A chunk with data is sent in 32-byte beats, byte 0 of the chunk in bits 7:0 of the first
 beat. Every beat has all 32 enables set except the last, whose enables are contiguous from
@@ -193,7 +195,9 @@ Order
 
 Output chunks leave in the order in which the block read their headers. Within one context
 this is the order of the chunks in its pages. Between contexts the order is free, and a
-testbench should check each context's chunks in order and every chunk once.
+testbench should check each context's chunks in order and every chunk once. A context that
+pauses inside a data chunk keeps that chunk's decoder, and every chunk read after it waits
+for it.
 
 Backpressure on ``m_axis_tready`` holds the output beat and everything behind it. The input
 keeps flowing until the block's buffers are full, which then lowers the room flags.
@@ -229,7 +233,8 @@ A Snappy block is malformed (cause 5) when any of the following holds.
 When a chunk has several faults, the first one in the order of the chunk's bytes gives the
 cause. A decode fault is placed at the byte that shows it (a preamble byte, a tag byte or a
 literal's last length byte), so a tag that declares bytes past the chunk's end is cause 5
-even when the page then ends before the chunk does. A framing fault is placed at the first
+even when the page then ends before the chunk does. A copy's offset fault is placed at its
+last offset byte. A framing fault is placed at the first
 byte that shows it in the same way. A header cut by the page's end is thus cause 1 when it
 begins the page with a type byte other than 0xff, and cause 2 when its type byte is 0x02 to
 0x7f. A stream identifier whose payload byte differs from ``sNaPpY`` is cause 1 at that byte,
@@ -274,7 +279,8 @@ Limits
 
 At most 16 output chunks are in flight, counted from the reading of their headers to the
 last beat of their output. A header that would be the seventeenth waits in its ingress
-buffer. A data chunk's output holds at most 65,536 bytes.
+buffer. Only a header that gives an output chunk waits. Other headers are read, and an
+error found later in their chunk waits for a sequence number like a header. A data chunk's output holds at most 65,536 bytes.
 
 Shared resources
 ================
@@ -301,7 +307,8 @@ Reorder buffer pages                  Head chunk and later chunks       The head
 Clocks and resets
 =================
 
-The two clocks have no path between them. Each reset input is asynchronous and is brought
+The two clocks have no path between them. Either clock may stop while the other domain
+runs. Each reset input is asynchronous and is brought
 into its clock by two flip-flops. The core reset then passes one more register beside each
 unit, so it acts on the logic from the third or fourth rising edge after it changes, and the
 fabric reset from the second or third.
@@ -320,8 +327,9 @@ Core reset
 ----------
 
 While the core is in reset, ``s_axis_tready``, ``s_axis_room`` and ``m_axis_tvalid`` are
-low. These outputs fall within four core_clk cycles after ``core_rst_n`` falls and rise no
-earlier than three cycles after it rises. Every chunk in flight is lost, and an output chunk
+low. These outputs fall within four core_clk cycles after ``core_rst_n`` falls.
+``s_axis_tready`` and ``s_axis_room`` are high again from the fourth or fifth rising edge
+after ``core_rst_n`` rises. Every chunk in flight is lost, and an output chunk
 in progress ends without ``m_axis_tlast``. The SRAM contents are not cleared and are not
 read before they are written again. After the reset every context starts a new page, and
 the configuration is the reset value. The fabric pipe keeps running.
@@ -330,7 +338,8 @@ Fabric reset
 ------------
 
 While the fabric domain is in reset, ``fab_out_valid`` is low. It falls within three
-fab_clk cycles after ``fab_rst_n`` falls. The core keeps running.
+fab_clk cycles after ``fab_rst_n`` falls, and it repeats ``fab_in_valid`` again from the
+fourth or fifth fab_clk rising edge after ``fab_rst_n`` rises. The core keeps running.
 
 Pass-through bus
 ================
