@@ -104,7 +104,10 @@ module dcmp_chunk_parser
     in_last_q <= s_axis_tlast;
   end
 
-  assign s_axis_tready = ready_q;
+  // The ready and the room flags fall with the unit's reset itself, a cycle
+  // ahead of their registers, so that no beat is taken in the cycle in which
+  // the reset reaches the parser.
+  assign s_axis_tready = ready_q & ~rst;
 
   // Enables are contiguous from byte 0, so the count is the length of a thermometer code
   function automatic logic [5:0] keep_count(input logic [31:0] keep);
@@ -170,13 +173,17 @@ module dcmp_chunk_parser
                                     & ~(s_axis_tvalid & ready_q & (s_axis_tid == context_index));
   end
 
+  logic [CONTEXTS-1:0] room_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      s_axis_room <= '0;
+      room_q <= '0;
     end else begin
-      s_axis_room <= room_next;
+      room_q <= room_next;
     end
   end
+
+  assign s_axis_room = room_q & {CONTEXTS{~rst}};
 
   // ==========================================================================
   // Context state

@@ -9,7 +9,7 @@ module reset_tb;
   localparam realtime CORE_PERIOD       = 0.9;
   localparam realtime FAB_PERIOD        = 1.0;
   localparam int      RESET_CYCLES      = 8;
-  localparam int      CORE_FALL_BOUND   = 4;
+  localparam int      CORE_FALL_BOUND   = 3;
   localparam int      FABRIC_FALL_BOUND = 3;
   localparam int      KNOWN_CYCLES      = 200;
 
