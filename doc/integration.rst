@@ -427,8 +427,9 @@ after the pin changes.
 Reset       Acts on the logic from           Outputs                                 Source
 =========== ================================ ======================================= ==============
 core_rst_n  the third or fourth edge         ``s_axis_tready``, ``s_axis_room`` and  Specification
-                                             ``m_axis_tvalid`` fall within four
-                                             cycles after the pin falls.
+                                             ``m_axis_tvalid`` fall at the same edge
+                                             as the reset acts, the third or fourth
+                                             after the pin falls.
                                              ``s_axis_tready`` and ``s_axis_room``
                                              are high again from the fourth or fifth
                                              edge after the pin rises
@@ -438,9 +439,10 @@ fab_rst_n   the second or third edge         ``fab_out_valid`` falls within thre
                                              or fifth edge after the pin rises
 =========== ================================ ======================================= ==============
 
-The four-state reset check of the RTL sees the core outputs low from the fourth edge of the
+The four-state reset check of the RTL holds the core outputs low from the third edge of the
 core reset and ``fab_out_valid`` low from the third edge of the fabric reset, and passes 17
-of 17 items. The bench judges the core outputs from the fifth edge of the first core reset
+of 17 items at both decoder counts (``make check-reset`` and ``make check-reset-four`` on
+the RTL of commit 5afe598). The bench judges the core outputs from the fifth edge of the first core reset
 on, and its ``reset`` run passes (Bench 4839894). With ``scan_mode`` high the pins act
 on the first edge, and the bench holds the core outputs and ``fab_out_valid`` low from the
 second edge of each reset (Bench 2264523).

@@ -327,7 +327,9 @@ Core reset
 ----------
 
 While the core is in reset, ``s_axis_tready``, ``s_axis_room`` and ``m_axis_tvalid`` are
-low. These outputs fall within four core_clk cycles after ``core_rst_n`` falls.
+low. These outputs fall at the third or fourth rising edge after ``core_rst_n`` falls, the
+edge at which the reset reaches the units, so no transfer completes at an edge at which the
+logic behind a port is in reset. With ``scan_mode`` high they fall with the pin.
 ``s_axis_tready`` and ``s_axis_room`` are high again from the fourth or fifth rising edge
 after ``core_rst_n`` rises. Every chunk in flight is lost, and an output chunk
 in progress ends without ``m_axis_tlast``. The SRAM contents are not cleared and are not
