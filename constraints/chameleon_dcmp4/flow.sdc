@@ -26,3 +26,9 @@ set_multicycle_path -setup 10 -from $test_inputs -to [get_clocks core_clk]
 set_multicycle_path -hold  9  -from $test_inputs -to [get_clocks core_clk]
 set_multicycle_path -setup 9  -from $test_inputs -to [get_clocks fab_clk]
 set_multicycle_path -hold  8  -from $test_inputs -to [get_clocks fab_clk]
+
+# With scan mode free, the reset pin reaches the ready, the room flags and
+# the output valid through the reset stages' bypass. That path exists only in
+# scan mode, where the tester's 10 ns cycle bounds it.
+set reset_outputs [get_ports {s_axis_tready s_axis_room* m_axis_tvalid}]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_outputs

@@ -70,4 +70,8 @@ set_output_delay {*}$fab_outside  -min 0   $fab_scan_outputs
 set_false_path -setup -from [concat $core_scan_inputs $fab_scan_inputs]
 set_false_path -setup -to   [concat $core_scan_outputs $fab_scan_outputs]
 
+# Reset pins, which reach only their synchronizers in functional operation,
+# within one core period and without the capture clock's latency
+set_max_delay 900 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+
 source [file join $sdc_folder exceptions.sdc]

@@ -18,9 +18,9 @@ source [file join $sdc_folder environment.sdc]
 
 set outside [at_mean_arrival core_clk]
 
-# Every port but the clock, the reset pin and the test inputs, a quarter of
-# the period outside
-set inputs  [get_ports {core_rst desc_valid desc_seq* desc_tid* desc_uncompressed desc_length* desc_offset*
+# Every port but the clock and the test inputs, a quarter of the period
+# outside
+set inputs  [get_ports {core_rst core_rst_n desc_valid desc_seq* desc_tid* desc_uncompressed desc_length* desc_offset*
                          desc_crc_enable desc_drop_errors ib_wr_valid ib_wr_data* ib_wr_bytes* ib_wr_truncated
                          res_credit drain_credit scan_in*}]
 set outputs [get_ports {desc_ready ib_wr_credit res_valid res_seq* res_tid* res_length* res_cause* res_has_data
