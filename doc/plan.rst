@@ -628,11 +628,12 @@ flat timing of both levels, with each level's netlist and parasitics, shows a bo
 whole. The project's flat timing script times every boundary path for setup and hold at the
 slow and the fast corner in both modes.
 
-The reset pin ``core_rst_n`` reaches the tiles' reset stages through their scan bypass, and
-the block allows that path one core period (0.9 ns). The period is shared as 450 ps from the
-top's port to each tile's ``core_rst_n`` pin and 450 ps from that pin to the tile's reset
-stages, since each level's own constraints otherwise take the whole period and a flat
-timing then finds the path 0.9 ns plus the wire long.
+The reset pin ``core_rst_n`` reaches a register beyond its synchronizer only through the
+reset stages' scan bypass, at the top and in each tile, so only in scan mode, where the
+tester drives it in its own 100 MHz cycle. Both levels therefore time it in shift mode as a
+port of that cycle, 2.5 ns outside like every other shift input, and the flat timing of
+both levels times the whole path from the top's port against the same cycle. In functional
+operation the pin reaches only the synchronizer, within one core period.
 
 Top floorplan
 -------------
