@@ -106,21 +106,18 @@ def decode_block(received, length):
                 out += take(count)
                 continue
 
+            # the tag byte gives a copy's length, so its overflow comes
+            # before the offset bytes
+            count = 4 + ((tag >> 2) & 7) if kind == 1 else (tag >> 2) + 1
+            if len(out) + count > expected:
+                raise DecodeFault
             if kind == 1:
                 field = take(2)
-                count = 4 + ((tag >> 2) & 7)
                 offset = ((tag >> 5) << 8) | field[1]
-            elif kind == 2:
-                field = take(3)
-                count = (tag >> 2) + 1
-                offset = int.from_bytes(field[1:], "little")
             else:
-                field = take(5)
-                count = (tag >> 2) + 1
+                field = take(3 if kind == 2 else 5)
                 offset = int.from_bytes(field[1:], "little")
             if offset == 0 or offset > len(out):
-                raise DecodeFault
-            if len(out) + count > expected:
                 raise DecodeFault
             start = len(out) - offset
             for index in range(count):
