@@ -33,6 +33,13 @@ model = ["tb/models/fakeram7_256x256.sv"]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# Second bench of the top: fault placement at a page's end, reset entry and
+# the workload under another interleave
+[[extra_bench]]
+top      = "chameleon_dcmp_edge_tb"
+files    = ["tb/bench_pkg.sv", "tb/chameleon_dcmp_edge_tb.sv"]
+plusargs = ["+test=fault_causes", "+test=reset_entry", "+test=interleave"]
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
