@@ -10,7 +10,7 @@ PYTHON       ?= python3
 CHECK_BUILD  ?= build
 
 .PHONY: all ci test-model cases bench bench-four-state mutants early check-slack check-reset check-gating check-scan check-scan-final model signoff handoff clean \
-        bench-four mutants-four bench-tile signoff-four overview-four check-slack-level check-reset-four check-gating-four equivalence-synth equivalence-grt ci-released \
+        bench-four mutants-four bench-tile bench-edge bench-edge-four signoff-four overview-four check-slack-level check-reset-four check-gating-four equivalence-synth equivalence-grt ci-released \
         ci-four ci-tile-place ci-tile-placed ci-tile ci-tile-proof ci-top-place ci-top-placed ci-top
 
 all: ci
@@ -39,6 +39,14 @@ bench-four:
 
 mutants-four:
 	signoff run signoff/chameleon_dcmp4.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/mutants_four
+
+# The edge bench's runs alone, at each decoder count, outside the sign-off
+# command, which runs that bench only in its coverage and mutation checks
+bench-edge:
+	$(MAKE) --no-print-directory -C tb edge DESIGN=design.json THREADS=$(SIGNOFF_JOBS)
+
+bench-edge-four:
+	$(MAKE) --no-print-directory -C tb edge DESIGN=designs/chameleon_dcmp4.json THREADS=$(SIGNOFF_JOBS)
 
 bench-tile:
 	signoff run signoff/dcmp_decoder.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench_tile

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile  Census build of the top testbench, RTL only
+# Makefile  Census and edge bench builds of the top, RTL only
 # ----------------------------------------------------------------------------
 
 ROOT    := $(abspath ..)
@@ -16,7 +16,7 @@ DEFINES := $(shell python3 -c "import json; defines = json.load(open('$(ROOT)/$(
 MODELS  := $(wildcard $(ROOT)/tb/models/*.sv) $(ROOT)/tests/sim/ICGx1_ASAP7_75t_L.sv
 BENCH   := $(ROOT)/tb/bench_pkg.sv $(ROOT)/tb/decoder_census.sv $(ROOT)/tb/chameleon_dcmp_tb.sv
 
-.PHONY: census build
+.PHONY: census build edge
 
 # The run must end with BENCH PASS and print the census
 census: build
@@ -31,3 +31,29 @@ $(BUILD)/Vchameleon_dcmp_tb: $(ROOT)/$(DESIGN) $(RTL) $(MODELS) $(BENCH)
 	  --timescale 1ns/1ps --build-jobs $(THREADS) --top-module chameleon_dcmp_tb \
 	  --x-initial unique --x-assign unique -DDCMP_CENSUS $(DEFINES) \
 	  -Mdir $(BUILD) $(MODELS) $(RTL) $(BENCH)
+
+# Edge bench, each of its runs alone; every run must end with BENCH PASS
+EDGE_BUILD := $(ROOT)/build/edge/$(NAME)
+EDGE_BENCH := $(ROOT)/tb/bench_pkg.sv $(ROOT)/tb/chameleon_dcmp_edge_tb.sv
+EDGE_RUNS  := fault_causes reset_entry interleave
+
+edge: $(EDGE_BUILD)/Vchameleon_dcmp_edge_tb
+	cd $(ROOT) && status=0; \
+	for run in $(EDGE_RUNS); do \
+	  $(EDGE_BUILD)/Vchameleon_dcmp_edge_tb +test=$$run +period_ns=$(PERIOD) > $(EDGE_BUILD)/$$run.log 2>&1; \
+	  grep -h '^FIGURE' $(EDGE_BUILD)/$$run.log; \
+	  if [ "$$(grep -v '^- ' $(EDGE_BUILD)/$$run.log | tail -n 1)" = 'BENCH PASS' ] \
+	     && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(EDGE_BUILD)/$$run.log; then \
+	    echo "$$run: BENCH PASS"; \
+	  else \
+	    echo "$$run: failed (see $(EDGE_BUILD)/$$run.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+$(EDGE_BUILD)/Vchameleon_dcmp_edge_tb: $(ROOT)/$(DESIGN) $(RTL) $(MODELS) $(EDGE_BENCH)
+	mkdir -p $(EDGE_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --timescale 1ns/1ps --build-jobs $(THREADS) --top-module chameleon_dcmp_edge_tb \
+	  --x-initial unique --x-assign unique $(DEFINES) \
+	  -Mdir $(EDGE_BUILD) $(MODELS) $(RTL) $(EDGE_BENCH)
