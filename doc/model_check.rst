@@ -12,8 +12,9 @@ stream to the output stream: the per-context ingress buffers and room flags, the
 parser's dispatch, the decoders (front end and copy engine with its window and drain),
 sequence numbers, reorder-buffer pages and in-order release. It is checked with rumur
 (2025.02.02), whose C output is compiled with ``cc -O2 -mcx16``. ``model/murphi/run.sh``
-generates, compiles and runs every configuration of section 4 with four threads and a
-time-out of 300 s, and fails when a run times out, when a run of the current plan finds an
+generates, compiles and runs every configuration of section 4, or the ones named on its
+command line, with four threads unless ``MODEL_THREADS`` gives another count and a time-out
+of 300 s, and fails when a run times out, when a run of the current plan finds an
 error, or when a run that must fail does not stop on its expected error.
 
 Every component is a set of rules that fire in any order, so the model covers every
@@ -35,7 +36,7 @@ Decoders              2 to 4     2          Two decoders meet on dispatch and on
 Ingress buffer        4 beats    2 beats    Room flag high only while the buffer is empty
 Input buffer          64 rows    1 beat     A two-beat chunk must refill it
 Chunk input           any        1 or 2     Beats of payload after the header
-Chunk output          to 64 KiB  1 or 4     Window rows, 4 being longer than the reorder buffer
+Chunk output          to 64 KiB  0, 1 or 4  Window rows, 4 being longer than the reorder buffer
 Window                2,048 rows 4 rows     Holds one whole chunk
 Reorder buffer pages  64         3          One window row a page
 Pages kept for head   4          1          See section 5
@@ -53,17 +54,27 @@ Left out
 The model leaves out the following.
 
 - Contents of the chunks. A data chunk's decode, CRC result and error cause are not
-  modeled, and a decode error is not modeled as a chunk without data. Framing errors are
-  modeled as chunks without data that take a sequence number.
+  modeled. Framing errors are modeled as chunks without data that take a sequence number.
+  A data chunk without rows (an empty block, a decode error, or a CRC error that the error
+  policy drops) is sent only in the run ``plan_without_rows``.
 - Cycle timing. The input-buffer port, the window banks, the bank pairs of the reorder
   buffer and the command credits are not modeled, and neither are the four drain reads in
-  flight, which the plan allows to complete out of order.
+  flight, which the plan allows to complete out of order. The output rate that the dispatch
+  rule of section 5 protects is therefore not checked here but in the testbench's workload
+  runs.
 - A beat that holds the end of one chunk and the next header. A header is its own beat, which
   is the state of the parser after it has moved the tail of the previous chunk.
 - The configuration's ``crc_enable`` and ``drop_errors``, resets, and the pass-through bus.
 - More than two chunks per context. With three chunks in flight the limit case of section
   6.2 needs three chunks of one context, which made the state space too large, so that case
   is covered by the run with two chunks in flight.
+- With three chunks in flight, a configuration chunk and a framing error in the same run,
+  a configuration that enables both decoders again after one was disabled, and chunks
+  without rows together with configurations, framing errors or two beats of input. One run
+  with configurations and framing errors took 351 s with two threads (9,638,347 states, no
+  error), over the time-out, so it is split into ``plan_framing`` and ``plan_mask``, and
+  ``plan_without_rows`` is smaller again. The run with two chunks in flight still holds
+  every kind of chunk but those without rows.
 
 Properties
 ==========
@@ -80,6 +91,8 @@ In flight             The in-flight count equals the number of open reorder-buff
 Data                  Every released row holds the data that its chunk wrote to that row
 Release order         Rows of a chunk leave once and in order, chunks in sequence order and,
                       for each context, in the order of that context's chunks
+Window                A chunk is decoded behind a drain only when that drain is the head
+                      chunk's
 Deadlock              Every state other than the final one has a rule that changes the state
 Reach                 Both cases of section 6 are reached (cover properties)
 ===================== ======================================================================
@@ -94,24 +107,33 @@ room flag high, which covers every sender latency of 0 to 3 cycles at the design
 Results
 =======
 
-The runs below were made on this machine with four threads. Times are the verifier's own.
+The runs below were made on this machine with two threads (``MODEL_THREADS=2``). Times are
+the verifier's own.
 
 =================== ============================================= ============ ======== ======
 Run                 Configuration                                 States       Time     Result
 =================== ============================================= ============ ======== ======
-plan                Current plan, 3 in flight                     10,355,543   190 s    pass
-plan_two_in_flight  Current plan, 2 in flight, limit case covered 2,922,709    45 s     pass
-original_mask       Original plan, 3 in flight                    322          0 s      fails
-original_taken      Original plan, no configuration, 4 in flight  33,524       1 s      fails
-original_limit      Original plan, no configuration, 2 in flight  308          0 s      fails
-no_page_reserve     Current plan without pages kept for the head  3,140,359    39 s     fails
-no_window_stall     Current plan without the stall at the drain   562,316      4 s      fails
+plan_framing        Current plan, no configuration, 3 in flight   5,056,811    191 s    pass
+plan_mask           Current plan, no framing error, masks of one  6,103,386    237 s    pass
+                    decoder, 3 in flight
+plan_two_in_flight  Current plan, 2 in flight, limit case covered 2,922,709    86 s     pass
+plan_without_rows   Current plan, data chunks with and without    920,596      32 s     pass
+                    rows only, one beat of input, 3 in flight
+original_mask       Original plan, 3 in flight                    150          0 s      fails
+original_taken      Original plan, no configuration, 4 in flight  194,508      5 s      fails
+original_limit      Original plan, no configuration, 2 in flight  397          0 s      fails
+no_head_rule        Current plan without the head rule            78,036       1 s      fails
+no_page_reserve     Current plan without pages kept for the head  912,139      19 s     fails
+no_window_stall     Current plan without the stall at the drain   338,981      6 s      fails
 =================== ============================================= ============ ======== ======
 
-The first two runs find no error and reach both cases of section 6. Each of the other five
+The first four runs find no error and reach both cases of section 6. Each of the other six
 stops on the error that ``run.sh`` expects, so every group of properties is seen to fail
-once. With four threads the trace that a failing run prints can differ from run to run,
-and the traces in section 7 are ones that the runs printed.
+once. The head rule never acts with two chunks in flight, because a decoder whose drain
+holds a chunk other than the head then leaves the in-flight count at its limit, so
+``plan_two_in_flight`` has the same state count as without the rule. With several threads
+the trace that a failing run prints, and the state count at which it stops, can differ
+from run to run, and the traces in section 6 are ones that the runs printed.
 
 Decisions
 =========
@@ -119,10 +141,23 @@ Decisions
 The points below had to be decided while the model was written. They are part of the
 specification.
 
-- A decoder is free exactly when its decode slot is empty. A chunk leaves the decode slot
-  when its front end has read all of its input, its rows are written and the drain of the
-  previous chunk has ended, and its result goes to the reorder buffer at that moment.
-  A decoder therefore holds at most two chunks, one draining and one decoding.
+- A decoder is free when its decode slot is empty and its drain slot is empty or holds the
+  head chunk. With the decode slot empty, the chunk in the drain slot is the last chunk
+  given to the decoder, so this is the plan's rule that the last chunk is the head, has
+  been released or has left the window. A chunk leaves the decode slot when its front end
+  has read all of its input, its rows are written and the drain of the previous chunk has
+  ended, and its result goes to the reorder buffer at that moment. A decoder therefore
+  holds at most two chunks, one draining and one decoding, and a chunk is decoded only
+  behind the drain of the head chunk, which always finds a page. The model frees a decoder
+  later than the plan, whose front end takes the next chunk while its copy engine is still
+  finishing the last one.
+- A chunk without rows leaves the window when its result arrives. It is a chunk whose result
+  carries no data (``res_has_data`` 0), whatever its length, so a CRC error that the policy
+  drops frees its decoder at its result.
+- The rule needs one flag for each decoder, set at dispatch and cleared when the reorder
+  buffer takes the last row of the decoder's chunk or stores its result without data. The
+  decoder's last sequence number is compared with the head only while the flag is set,
+  because a 5-bit number of a chunk released 32 chunks earlier can equal one in flight.
 - The copy engine writes the last row of a chunk only after the front end has read all of the
   chunk's input. The drain of a chunk starts only after the drain of the decoder's
   previous chunk has ended.
@@ -134,7 +169,7 @@ specification.
   than ``RESERVE`` pages are free, so later chunks together hold at most ``PAGES - RESERVE``
   pages and the head always finds one. Any value of at least 1 keeps the head going, and the
   design's 4 (one page per decoder) also keeps a page ready for every decoder's drain after
-  the head moves on. With 0 the model deadlocks (section 7.4).
+  the head moves on. With 0 the model deadlocks (section 6.4).
 - The head chunk's output may leave while it is still draining, and its released pages go
   back to the free list. (The RTL frees a page one beat later than the model, when the release
   reads the page's link to the next page, since a page and its link are one object here.) This is what lets a chunk longer than the whole reorder
@@ -149,7 +184,7 @@ Counterexamples
 
 Each case below is a concrete input sequence for the testbench. Contexts are called A and
 B, decoders 0 and 1, and "short" and "long" chunks are small chunks and chunks longer than
-the reorder buffer. Cases 7.1 to 7.3 belong to the original plan, in which a chunk that
+the reorder buffer. Cases 6.1 to 6.3 belong to the original plan, in which a chunk that
 finds no free decoder is queued in the input buffer of the decoder of its context's current
 chunk and the room flag describes that input buffer. The current plan handles each of them,
 and the testbench should run each sequence against it and check that every chunk is
@@ -236,3 +271,24 @@ only with the stall removed.
 The row released for A's chunk holds B's data, and the check stops with "released row holds
 other data". The testbench case is a short chunk followed on another context by a long
 chunk with an early copy, with the output stream held back so that the first drain is slow.
+
+Chunk decoded behind the drain of a later chunk
+-----------------------------------------------
+
+This case shows why a decoder takes a header only when its last chunk is the head or has
+left its window. It fails only with that condition removed.
+
+1. Context B sends a long chunk, which goes to decoder 1 and becomes the head.
+2. Context A sends a configuration that enables decoder 0 only, and then a short chunk,
+   which goes to decoder 0.
+3. Context B sends the header of a short chunk.
+4. Decoder 0 writes the row of A's chunk and starts its drain.
+5. B's header takes decoder 0, whose drain holds A's chunk, which is not the head.
+
+The check stops with "decoding behind the drain of a later chunk". B's chunk can then write
+only the rows that A's drain has given up, and A's drain takes pages only while more than
+``RESERVE`` are free. In the current plan B's header waits until A's chunk has drained its
+row into a page or has become the head. At the design's size the same order at four
+decoders is the workload with the first headers from contexts 1, 2, 3 and 0 and a sender
+latency of 3 cycles. Decoder 3 finishes sequence 3 first and takes sequence 4, which is
+then decoded behind the drain of sequence 3 while sequences 0 to 2 are released.

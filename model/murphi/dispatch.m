@@ -24,9 +24,16 @@ const
   -- 0 waits at the head of the ingress buffer, 1 queues behind a busy decoder
   QUEUE_BEHIND   : 0;
 
+  -- a free decoder's drain holds no chunk or the head chunk
+  HEAD_RULE      : true;
+
   WINDOW_STALL   : true;
   SEND_CONFIG    : true;
+  CONFIG_ALL     : true;
   SEND_FERR      : true;
+
+  -- data chunks without rows: empty blocks, decode errors, dropped CRC errors
+  SEND_EMPTY     : false;
 
   -- case 2 of the cover below needs three chunks of one context in flight
   LIMIT_CASE     : false;
@@ -227,9 +234,18 @@ begin
           & unit[d].drain.tag.index = latest_id[c]);
 end;
 
+-- With the decode slot empty, the last chunk given to the decoder is in its
+-- drain slot until the reorder buffer has taken its last row. A chunk whose
+-- result shows no rows never enters the drain slot.
+function decoder_free(d : decoder_t) : boolean;
+begin
+  return enabled[d] & !unit[d].decode.busy
+       & (!HEAD_RULE | !unit[d].drain.busy | unit[d].drain.seq = head_seq);
+end;
+
 function any_free_decoder() : boolean;
 begin
-  return exists d : decoder_t do enabled[d] & !unit[d].decode.busy endexists;
+  return exists d : decoder_t do decoder_free(d) endexists;
 end;
 
 function all_done() : boolean;
@@ -383,26 +399,40 @@ begin
   return ingress[c].count = 0 | sender[c].allowance > 0;
 end;
 
+procedure send_data(c : context_t; beats : beat_t; rows : row_t);
+var e : entry_t;
+begin
+  undefine e;
+  e.kind := HEADER;
+  e.chunk := DATA;
+  e.beats := beats;
+  e.rows := rows;
+  e.tag.context := c;
+  e.tag.index := sender[c].outputs;
+  e.tag.part := 0;
+  push_ingress(c, e);
+  sender[c].sent := sender[c].sent + 1;
+  sender[c].outputs := sender[c].outputs + 1;
+  sender[c].left := beats;
+  sender[c].beats := beats;
+  sender[c].index := e.tag.index;
+end;
+
 ruleset c : context_t; beats : 1..MAX_BEATS; long : boolean do
   rule "send data header"
     may_send(c) & sender[c].left = 0 & sender[c].sent < CHUNKS
   ==>
-  var e : entry_t;
   begin
-    undefine e;
-    e.kind := HEADER;
-    e.chunk := DATA;
-    e.beats := beats;
-    e.rows := long ? MAX_ROWS : SHORT_ROWS;
-    e.tag.context := c;
-    e.tag.index := sender[c].outputs;
-    e.tag.part := 0;
-    push_ingress(c, e);
-    sender[c].sent := sender[c].sent + 1;
-    sender[c].outputs := sender[c].outputs + 1;
-    sender[c].left := beats;
-    sender[c].beats := beats;
-    sender[c].index := e.tag.index;
+    send_data(c, beats, long ? MAX_ROWS : SHORT_ROWS);
+  end;
+end;
+
+ruleset c : context_t; beats : 1..MAX_BEATS do
+  rule "send data header without rows"
+    SEND_EMPTY & may_send(c) & sender[c].left = 0 & sender[c].sent < CHUNKS
+  ==>
+  begin
+    send_data(c, beats, 0);
   end;
 end;
 
@@ -424,7 +454,7 @@ ruleset c : context_t do
   end;
 
   rule "send configuration for all decoders"
-    SEND_CONFIG & may_send(c) & sender[c].left = 0 & sender[c].sent < CHUNKS
+    SEND_CONFIG & CONFIG_ALL & may_send(c) & sender[c].left = 0 & sender[c].sent < CHUNKS
   ==>
   var e : entry_t;
   begin
@@ -479,8 +509,7 @@ end;
 
 ruleset c : context_t; d : decoder_t do
   rule "dispatch to a free decoder"
-    head_is(c, DATA) & in_flight < MAX_IN_FLIGHT
-    & enabled[d] & !unit[d].decode.busy
+    head_is(c, DATA) & in_flight < MAX_IN_FLIGHT & decoder_free(d)
   ==>
   begin
     dispatch(c, d, false);
@@ -591,11 +620,13 @@ ruleset d : decoder_t do
          & same_chunk(chunk[s].tag, unit[d].decode.tag) "result not expected";
     chunk[s].result := true;
     chunk[s].rows := unit[d].decode.rows;
-    unit[d].drain.busy := true;
-    unit[d].drain.seq := s;
-    unit[d].drain.tag := unit[d].decode.tag;
-    unit[d].drain.rows := unit[d].decode.rows;
-    unit[d].drain.drained := 0;
+    if unit[d].decode.rows > 0 then
+      unit[d].drain.busy := true;
+      unit[d].drain.seq := s;
+      unit[d].drain.tag := unit[d].decode.tag;
+      unit[d].drain.rows := unit[d].decode.rows;
+      unit[d].drain.drained := 0;
+    end;
     if unit[d].queued.busy then
       unit[d].decode := unit[d].queued;
       clear_decode(unit[d].queued);
@@ -713,6 +744,14 @@ invariant "page held by exactly one row or free"
 
 invariant "in-flight count matches the reorder buffer"
   in_flight = busy_chunks();
+
+-- A chunk is decoded only behind the drain of the head chunk, whose pages are
+-- never held back.
+invariant "decoding behind the drain of a later chunk"
+  QUEUE_BEHIND = 1
+  | forall d : decoder_t do
+      (unit[d].decode.busy & unit[d].drain.busy) -> unit[d].drain.seq = head_seq
+    endforall;
 
 -- decoder of a context's previous chunk taken by another context
 cover "context waits after its decoder was taken"

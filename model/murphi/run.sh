@@ -9,6 +9,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 build=${MODEL_BUILD:-/var/cache/dcmp/murphi}
 threads=${MODEL_THREADS:-4}
 limit=${MODEL_TIMEOUT:-300}
+only=" $* "
 mkdir -p "$build"
 
 # Each run is the model with some constants replaced. A run that expects an
@@ -16,6 +17,9 @@ mkdir -p "$build"
 check() {
   local name=$1 expect=$2
   shift 2
+  if [ "$only" != "  " ] && [[ "$only" != *" $name "* ]]; then
+    return 0
+  fi
   local model=$build/$name.m
   cp "$here/dispatch.m" "$model"
   local setting
@@ -53,16 +57,19 @@ check() {
   echo "$name: ok ($expect) $states in ${took} s"
 }
 
-# Header waits in its ingress buffer
-check plan                 pass
+# Header waits in its ingress buffer for a decoder behind the head
+check plan_framing         pass SEND_CONFIG=false
+check plan_mask            pass SEND_FERR=false CONFIG_ALL=false
 check plan_two_in_flight   pass MAX_IN_FLIGHT=2 LIMIT_CASE=true
+check plan_without_rows    pass SEND_EMPTY=true SEND_CONFIG=false SEND_FERR=false MAX_BEATS=1
 
 # Chunk queued behind the decoder of the context's current chunk
-check original_mask        deadlock QUEUE_BEHIND=1
+check original_mask        deadlock QUEUE_BEHIND=1 HEAD_RULE=false
 check original_taken       "front end read a beat of another chunk" \
-                           QUEUE_BEHIND=1 SEND_CONFIG=false MAX_IN_FLIGHT=4 SEQ_SPAN=6
-check original_limit       deadlock QUEUE_BEHIND=1 SEND_CONFIG=false MAX_IN_FLIGHT=2
+                           QUEUE_BEHIND=1 HEAD_RULE=false SEND_CONFIG=false MAX_IN_FLIGHT=4 SEQ_SPAN=6
+check original_limit       deadlock QUEUE_BEHIND=1 HEAD_RULE=false SEND_CONFIG=false MAX_IN_FLIGHT=2
 
 # Checks seen to fail
+check no_head_rule         "decoding behind the drain of a later chunk" HEAD_RULE=false
 check no_page_reserve      deadlock RESERVE=0
 check no_window_stall      "released row holds other data" WINDOW_STALL=false
