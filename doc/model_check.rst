@@ -75,6 +75,12 @@ The model leaves out the following.
   error), over the time-out, so it is split into ``plan_framing`` and ``plan_mask``, and
   ``plan_without_rows`` is smaller again. The run with two chunks in flight still holds
   every kind of chunk but those without rows.
+- A decoder enabled again while it holds a chunk older than a drain that another decoder
+  decodes behind. The case needs five chunks in one run (the older chunk, two
+  configurations, the drained chunk and the chunk behind it). A run with three chunks a
+  context, one beat of input, configurations and no framing error found no error in
+  12,040,000 states but did not end within 300 s with three threads, so it is not part of
+  section 4.
 
 Properties
 ==========
@@ -91,8 +97,10 @@ In flight             The in-flight count equals the number of open reorder-buff
 Data                  Every released row holds the data that its chunk wrote to that row
 Release order         Rows of a chunk leave once and in order, chunks in sequence order and,
                       for each context, in the order of that context's chunks
-Window                A chunk is decoded behind a drain only when that drain is the head
-                      chunk's
+Window                A chunk is decoded behind a drain only when no decoder that was enabled
+                      at its dispatch still decodes an older chunk than that drain's
+Dispatch              A data header that the in-flight limit allows waits for a decoder
+                      only while an enabled decoder is decoding
 Deadlock              Every state other than the final one has a rule that changes the state
 Reach                 Both cases of section 6 are reached (cover properties)
 ===================== ======================================================================
@@ -107,33 +115,39 @@ room flag high, which covers every sender latency of 0 to 3 cycles at the design
 Results
 =======
 
-The runs below were made on this machine with two threads (``MODEL_THREADS=2``). Times are
-the verifier's own.
+The runs below were made on this machine with three threads (``MODEL_THREADS=3``). Times
+are the verifier's own.
 
 =================== ============================================= ============ ======== ======
 Run                 Configuration                                 States       Time     Result
 =================== ============================================= ============ ======== ======
-plan_framing        Current plan, no configuration, 3 in flight   5,056,811    191 s    pass
-plan_mask           Current plan, no framing error, masks of one  6,103,386    237 s    pass
+plan_framing        Current plan, no configuration, 3 in flight   5,112,173    131 s    pass
+plan_mask           Current plan, no framing error, masks of one  6,359,620    170 s    pass
                     decoder, 3 in flight
-plan_two_in_flight  Current plan, 2 in flight, limit case covered 2,922,709    86 s     pass
-plan_without_rows   Current plan, data chunks with and without    920,596      32 s     pass
+plan_two_in_flight  Current plan, 2 in flight, limit case covered 2,972,403    57 s     pass
+plan_without_rows   Current plan, data chunks with and without    940,804      23 s     pass
                     rows only, one beat of input, 3 in flight
-original_mask       Original plan, 3 in flight                    150          0 s      fails
-original_taken      Original plan, no configuration, 4 in flight  194,508      5 s      fails
-original_limit      Original plan, no configuration, 2 in flight  397          0 s      fails
-no_head_rule        Current plan without the head rule            78,036       1 s      fails
-no_page_reserve     Current plan without pages kept for the head  912,139      19 s     fails
-no_window_stall     Current plan without the stall at the drain   338,981      6 s      fails
+original_mask       Original plan, 3 in flight                    167          0 s      fails
+original_taken      Original plan, no configuration, 4 in flight  27,939       1 s      fails
+original_limit      Original plan, no configuration, 2 in flight  198          0 s      fails
+front_end_rule      Current plan, decoder freed by its decode     53,687       0 s      fails
+                    slot alone
+head_rule           Current plan, drain empty or the head, no     10,898       0 s      fails
+                    framing error, masks of one decoder
+drain_rule          Current plan, windows compared by their       25,016       1 s      fails
+                    drains
+no_page_reserve     Current plan without pages kept for the head  4,658,114    96 s     fails
+no_window_stall     Current plan without the stall at the drain   49,065       1 s      fails
 =================== ============================================= ============ ======== ======
 
-The first four runs find no error and reach both cases of section 6. Each of the other six
-stops on the error that ``run.sh`` expects, so every group of properties is seen to fail
-once. The head rule never acts with two chunks in flight, because a decoder whose drain
-holds a chunk other than the head then leaves the in-flight count at its limit, so
-``plan_two_in_flight`` has the same state count as without the rule. With several threads
-the trace that a failing run prints, and the state count at which it stops, can differ
-from run to run, and the traces in section 6 are ones that the runs printed.
+The first four runs find no error and reach both cases of section 6. Each of the other
+eight stops on the error that ``run.sh`` expects, so every group of properties is seen to
+fail once. The dispatch rule never acts with two chunks in flight, because a decoder whose
+drain holds a chunk other than the head then leaves the in-flight count at its limit, so
+``plan_two_in_flight`` gives the same state count with the decoder freed by its decode slot
+alone. With several threads the trace that a failing run prints, and the state count at
+which it stops, can differ from run to run, and the traces in section 6 are ones that the
+runs printed.
 
 Decisions
 =========
@@ -141,23 +155,35 @@ Decisions
 The points below had to be decided while the model was written. They are part of the
 specification.
 
-- A decoder is free when its decode slot is empty and its drain slot is empty or holds the
-  head chunk. With the decode slot empty, the chunk in the drain slot is the last chunk
-  given to the decoder, so this is the plan's rule that the last chunk is the head, has
-  been released or has left the window. A chunk leaves the decode slot when its front end
-  has read all of its input, its rows are written and the drain of the previous chunk has
-  ended, and its result goes to the reorder buffer at that moment. A decoder therefore
-  holds at most two chunks, one draining and one decoding, and a chunk is decoded only
-  behind the drain of the head chunk, which always finds a page. The model frees a decoder
-  later than the plan, whose front end takes the next chunk while its copy engine is still
-  finishing the last one.
+- A decoder is free when its decode slot is empty and its drain slot is empty or holds a
+  chunk older than the last chunk given to every other enabled decoder whose window is
+  held. A window is held while the last chunk given to its decoder is in the decode or the
+  drain slot. Ages count from the head, so the head chunk's drain always qualifies. With
+  the decode slot empty, the chunk in the drain slot is the decoder's own last chunk, so
+  this is the plan's rule that the last chunk has been released, has left the window or is
+  the oldest of the held windows. A chunk leaves the decode slot when its front end has read
+  all of its input, its rows are written and the drain of the previous chunk has ended, and
+  its result goes to the reorder buffer at that moment. A decoder therefore holds at most
+  two chunks, one draining and one decoding. The model frees a decoder later than the plan,
+  whose front end takes the next chunk while its copy engine is still finishing the last
+  one.
+- The rule compares the last chunk given to each decoder, not the oldest chunk in its
+  window. Compared by drains alone, a decoder that is still decoding its first chunk has no
+  drain and does not count, and a chunk is again decoded behind a drain that waits for
+  that decode (run ``drain_rule``, section 6.8).
+- A disabled decoder does not count, so its chunk can hold up a drain that an enabled
+  decoder decodes behind. This is the case with one enabled decoder, which then takes the
+  next chunk as soon as its decode slot is empty, as the rule without windows did. The
+  window property therefore counts only the decoders that were enabled at the dispatch,
+  which the model records for that check.
 - A chunk without rows leaves the window when its result arrives. It is a chunk whose result
   carries no data (``res_has_data`` 0), whatever its length, so a CRC error that the policy
   drops frees its decoder at its result.
 - The rule needs one flag for each decoder, set at dispatch and cleared when the reorder
-  buffer takes the last row of the decoder's chunk or stores its result without data. The
-  decoder's last sequence number is compared with the head only while the flag is set,
-  because a 5-bit number of a chunk released 32 chunks earlier can equal one in flight.
+  buffer takes the last row of the decoder's chunk, stores its result without data or
+  releases it. The decoder's last sequence number enters the comparison only while the
+  flag is set, because a 5-bit number of a chunk released 32 chunks earlier can equal one
+  in flight. With at most 16 chunks in flight the 5-bit ages of held chunks never wrap.
 - The copy engine writes the last row of a chunk only after the front end has read all of the
   chunk's input. The drain of a chunk starts only after the drain of the decoder's
   previous chunk has ended.
@@ -272,23 +298,62 @@ The row released for A's chunk holds B's data, and the check stops with "release
 other data". The testbench case is a short chunk followed on another context by a long
 chunk with an early copy, with the output stream held back so that the first drain is slow.
 
-Chunk decoded behind the drain of a later chunk
------------------------------------------------
+Chunk decoded behind a drain that waits for a decode
+----------------------------------------------------
 
-This case shows why a decoder takes a header only when its last chunk is the head or has
-left its window. It fails only with that condition removed.
+This case shows why a decoder takes a header only when its window is clear or holds the
+oldest chunk of the held windows. It fails with the decoder freed by its decode slot alone
+(run ``front_end_rule``).
 
-1. Context B sends a long chunk, which goes to decoder 1 and becomes the head.
-2. Context A sends a configuration that enables decoder 0 only, and then a short chunk,
-   which goes to decoder 0.
-3. Context B sends the header of a short chunk.
-4. Decoder 0 writes the row of A's chunk and starts its drain.
-5. B's header takes decoder 0, whose drain holds A's chunk, which is not the head.
+1. Context B sends the header of a long chunk of two beats, which goes to decoder 0 and
+   becomes the head. Its payload is not yet sent.
+2. Context A sends a short chunk, which goes to decoder 1.
+3. Decoder 1 reads A's beat, writes its row and starts its drain.
+4. Context A sends the header of a second short chunk, which takes decoder 1.
 
-The check stops with "decoding behind the drain of a later chunk". B's chunk can then write
-only the rows that A's drain has given up, and A's drain takes pages only while more than
-``RESERVE`` are free. In the current plan B's header waits until A's chunk has drained its
-row into a page or has become the head. At the design's size the same order at four
-decoders is the workload with the first headers from contexts 1, 2, 3 and 0 and a sender
-latency of 3 cycles. Decoder 3 finishes sequence 3 first and takes sequence 4, which is
-then decoded behind the drain of sequence 3 while sequences 0 to 2 are released.
+The check stops with "decoding behind a drain that waits for a decode". A's second chunk
+can write only the rows that A's first drain gives up, and that drain takes pages only
+while more than ``RESERVE`` are free until B's chunk, which has not yet received its input,
+is released. With the rule the header waits until decoder 0 has finished B's chunk and
+takes decoder 0 behind the head, or until A's first chunk has left decoder 1's window. At the design's size this is the workload with the first
+headers from contexts 1, 2, 3 and 0 and a sender latency of 3 cycles, in which sequence 4
+went to the decoder of sequence 3 while sequences 0 to 2 were held in the other decoders
+and the output stopped for 4,345 cycles.
+
+Header held by a drain that is not the head
+-------------------------------------------
+
+This case shows why the oldest held window counts and not only the head. It fails with a
+decoder freed only when its drain is empty or holds the head (run ``head_rule``).
+
+1. Context A sends the header of a short chunk, which goes to decoder 0 and becomes the
+   head. Context A then sends its beat and the header of a second short chunk.
+2. Context B sends a short chunk, which goes to decoder 1, and a configuration that enables
+   decoder 1 only.
+3. Decoder 1 reads B's beat, writes its row and starts its drain.
+
+The check stops with "header waits with no enabled decoder decoding". A's second header
+waits although the only enabled decoder has nothing left to decode, and it waits until
+A's first chunk is released or B's chunk has drained. With one decoder and the output held
+back, the head is a chunk that has left the window and waits to be released, and the
+decoder's drain holds a later chunk that cannot end in the free pages, so the header waits
+for the output and the input stops. With the rule decoder 1 holds the only held window of
+the enabled decoders and takes the header.
+
+Windows compared by their drains
+--------------------------------
+
+This case shows why the rule compares the last chunk given to each decoder. It fails with
+a decoder freed when its drain holds the oldest chunk of the enabled decoders' drains (run
+``drain_rule``).
+
+1. Context B sends the header of a long chunk of two beats, which goes to decoder 1 and
+   becomes the head, and then its first beat.
+2. Context B sends its second beat and the header of a short chunk, which goes to
+   decoder 0.
+3. Decoder 0 reads B's beat, writes its row and starts its drain.
+4. Context A sends the header of a short chunk, which takes decoder 0, since decoder 1 has
+   no drain.
+
+The check stops with "decoding behind a drain that waits for a decode", as in section 6.6.
+Decoder 1 is still decoding the head, so its window holds an older chunk than decoder 0's.

@@ -24,8 +24,13 @@ const
   -- 0 waits at the head of the ingress buffer, 1 queues behind a busy decoder
   QUEUE_BEHIND   : 0;
 
-  -- a free decoder's drain holds no chunk or the head chunk
-  HEAD_RULE      : true;
+  -- a free decoder's drain holds no chunk, or else
+  --   0 any chunk (front end alone)
+  --   1 the head chunk
+  --   2 a chunk older than the last chunk of every other enabled decoder
+  --     whose window is held
+  --   3 the oldest chunk in the drains of the enabled decoders
+  DISPATCH_RULE  : 2;
 
   WINDOW_STALL   : true;
   SEND_CONFIG    : true;
@@ -149,6 +154,7 @@ var
   latest_id : array [context_t] of index_t;
   unit      : array [decoder_t] of unit_t;
   enabled   : array [decoder_t] of boolean;
+  counted   : array [decoder_t] of array [decoder_t] of boolean;
   chunk     : array [seq_t] of chunk_state_t;
   page      : array [page_t] of page_state_t;
   output    : array [context_t] of output_t;
@@ -234,13 +240,56 @@ begin
           & unit[d].drain.tag.index = latest_id[c]);
 end;
 
--- With the decode slot empty, the last chunk given to the decoder is in its
--- drain slot until the reorder buffer has taken its last row. A chunk whose
--- result shows no rows never enters the drain slot.
+-- age in the release order, 0 for the head
+function age(s : seq_t) : seq_t;
+begin
+  return (s + SEQ_SPAN - head_seq) % SEQ_SPAN;
+end;
+
+-- The window is held while the last chunk given to the decoder is in its
+-- decode or drain slot. A chunk whose result shows no rows never enters the
+-- drain slot, and a drained chunk has left it.
+function held(d : decoder_t) : boolean;
+begin
+  return unit[d].queued.busy | unit[d].decode.busy | unit[d].drain.busy;
+end;
+
+function last_seq(d : decoder_t) : seq_t;
+begin
+  if unit[d].queued.busy then
+    return unit[d].queued.seq;
+  end;
+  if unit[d].decode.busy then
+    return unit[d].decode.seq;
+  end;
+  return unit[d].drain.seq;
+end;
+
+-- the drain of d holds a chunk that no other enabled window holds back
+function drain_oldest(d : decoder_t) : boolean;
+begin
+  if DISPATCH_RULE = 1 then
+    return unit[d].drain.seq = head_seq;
+  end;
+  if DISPATCH_RULE = 2 then
+    return forall e : decoder_t do
+             (e != d & enabled[e] & held(e))
+             -> age(unit[d].drain.seq) < age(last_seq(e))
+           endforall;
+  end;
+  if DISPATCH_RULE = 3 then
+    return forall e : decoder_t do
+             (e != d & enabled[e] & unit[e].drain.busy)
+             -> age(unit[d].drain.seq) < age(unit[e].drain.seq)
+           endforall;
+  end;
+  return true;
+end;
+
 function decoder_free(d : decoder_t) : boolean;
 begin
   return enabled[d] & !unit[d].decode.busy
-       & (!HEAD_RULE | !unit[d].drain.busy | unit[d].drain.seq = head_seq);
+       & (!unit[d].drain.busy | drain_oldest(d));
 end;
 
 function any_free_decoder() : boolean;
@@ -330,6 +379,11 @@ begin
     load_decode(unit[d].queued, e);
   else
     load_decode(unit[d].decode, e);
+    if unit[d].drain.busy then
+      for x : decoder_t do
+        counted[d][x] := enabled[x];
+      end;
+    end;
   end;
   open_chunk(e.tag, true);
   receive[c].busy := true;
@@ -366,6 +420,7 @@ begin
     undefine unit[d].input;
     undefine unit[d].window;
     enabled[d] := true;
+    undefine counted[d];
   end;
   for s : seq_t do
     clear_chunk(s);
@@ -658,6 +713,7 @@ ruleset d : decoder_t; p : page_t do
     unit[d].drain.drained := r + 1;
     if r + 1 = unit[d].drain.rows then
       clear_drain(unit[d].drain);
+      undefine counted[d];
     end;
   end;
 end;
@@ -745,12 +801,27 @@ invariant "page held by exactly one row or free"
 invariant "in-flight count matches the reorder buffer"
   in_flight = busy_chunks();
 
--- A chunk is decoded only behind the drain of the head chunk, whose pages are
--- never held back.
-invariant "decoding behind the drain of a later chunk"
+-- A chunk is decoded behind a drain only when no decoder that was enabled at
+-- its dispatch still decodes an older chunk, so the drain waits only for
+-- chunks whose decode has ended.
+invariant "decoding behind a drain that waits for a decode"
   QUEUE_BEHIND = 1
   | forall d : decoder_t do
-      (unit[d].decode.busy & unit[d].drain.busy) -> unit[d].drain.seq = head_seq
+      (unit[d].decode.busy & unit[d].drain.busy)
+      -> forall e : decoder_t do
+           (counted[d][e] & unit[e].decode.busy)
+           -> age(unit[d].drain.seq) < age(unit[e].decode.seq)
+         endforall
+    endforall;
+
+-- The dispatch rule alone never holds a header while no enabled decoder
+-- decodes.
+invariant "header waits with no enabled decoder decoding"
+  QUEUE_BEHIND = 1
+  | forall c : context_t do
+      (head_is(c, DATA) & in_flight < MAX_IN_FLIGHT)
+      -> (any_free_decoder()
+          | exists e : decoder_t do enabled[e] & unit[e].decode.busy endexists)
     endforall;
 
 -- decoder of a context's previous chunk taken by another context

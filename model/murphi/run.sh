@@ -57,19 +57,25 @@ check() {
   echo "$name: ok ($expect) $states in ${took} s"
 }
 
-# Header waits in its ingress buffer for a decoder behind the head
+# Header waits in its ingress buffer for a decoder whose window is clear or
+# holds the oldest chunk of the held windows
 check plan_framing         pass SEND_CONFIG=false
 check plan_mask            pass SEND_FERR=false CONFIG_ALL=false
 check plan_two_in_flight   pass MAX_IN_FLIGHT=2 LIMIT_CASE=true
 check plan_without_rows    pass SEND_EMPTY=true SEND_CONFIG=false SEND_FERR=false MAX_BEATS=1
 
 # Chunk queued behind the decoder of the context's current chunk
-check original_mask        deadlock QUEUE_BEHIND=1 HEAD_RULE=false
+check original_mask        deadlock QUEUE_BEHIND=1 DISPATCH_RULE=0
 check original_taken       "front end read a beat of another chunk" \
-                           QUEUE_BEHIND=1 HEAD_RULE=false SEND_CONFIG=false MAX_IN_FLIGHT=4 SEQ_SPAN=6
-check original_limit       deadlock QUEUE_BEHIND=1 HEAD_RULE=false SEND_CONFIG=false MAX_IN_FLIGHT=2
+                           QUEUE_BEHIND=1 DISPATCH_RULE=0 SEND_CONFIG=false MAX_IN_FLIGHT=4 SEQ_SPAN=6
+check original_limit       deadlock QUEUE_BEHIND=1 DISPATCH_RULE=0 SEND_CONFIG=false MAX_IN_FLIGHT=2
+
+# Dispatch by the front end alone, by the head alone, and by the drains alone
+check front_end_rule       "decoding behind a drain that waits for a decode" DISPATCH_RULE=0
+check head_rule            "header waits with no enabled decoder decoding" \
+                           DISPATCH_RULE=1 SEND_FERR=false CONFIG_ALL=false
+check drain_rule           "decoding behind a drain that waits for a decode" DISPATCH_RULE=3
 
 # Checks seen to fail
-check no_head_rule         "decoding behind the drain of a later chunk" HEAD_RULE=false
 check no_page_reserve      deadlock RESERVE=0
 check no_window_stall      "released row holds other data" WINDOW_STALL=false
