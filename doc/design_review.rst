@@ -246,3 +246,66 @@ of its area, the scan chains (about 1,780 flops a tile chain and 1,885 a top cor
 28 scan ports at four decoders), the cell estimates of each level, and the throughput
 bound of 4 x 6.72 = 26.9 bytes a cycle at one tag a cycle on the fixed workload, which
 stays under the required 28 and is open.
+
+Dispatch rule
+-------------
+
+The change of the plan's section Ingress and dispatch that makes a decoder free only with its
+window clear or holding the oldest chunk was reviewed against the requirements and the
+changed plan alone, before its RTL was kept, by working cases through it and through the
+dispatch model (Chameleon-DCMP model check). A first version freed a decoder only when its
+last chunk was the head or had left the window. The findings are listed below.
+
+===== ============================================ ======== ============================================ ================================ ==========
+No.   Failing case                                 Severity Fix                                          Test or run                      Status
+===== ============================================ ======== ============================================ ================================ ==========
+W1    Four decoders, the workload, a sender that   high     A decoder takes a header only with its       Edge bench run ``interleave``;   met
+      serves the contexts with room in turn at a            window clear or holding a chunk older than   model run ``front_end_rule``
+      latency of three cycles. The fifth header             the last chunk of every other enabled        must fail
+      goes to the decoder whose window holds the            decoder whose window is not clear.
+      fourth chunk while the first three sit in
+      other decoders, and the output idles 4,345
+      cycles (21.7 bytes a cycle).
+W2    The first version, one decoder enabled,      high     The oldest held window counts, not only the  Bench runs ``backpressure`` and  met
+      ``m_axis_tready`` low: a head chunk longer            head, so one decoder behaves as before.      ``contexts``; model run
+      than the reorder buffer, then two error                                                            ``head_rule`` must fail
+      chunks. The second error chunk's header
+      waits for the first, which waits for the
+      head's drain, and the input stops. It also
+      cost 1.3 bytes a cycle on the bench's own
+      sender at four decoders.
+W3    Compared by drains, a decoder still          medium   The plan compares the last chunk given to    Model run ``drain_rule`` must    met
+      decoding its first chunk has no drain and             each decoder.                                fail
+      does not count, and W1 returns.
+W4    Two decoders: a decoder held back waits      low      The rule applies only while three or more    Twelve senders at two decoders   met
+      only for the other one, whose front end               decoders are enabled.                        (13.08 to 13.30 bytes a cycle,
+      takes the header itself once free, so the                                                          11.83 and 11.84 before the fix)
+      rule only delays. Two of twelve senders
+      fell to 11.8 bytes a cycle.
+W5    The parser cannot see when a chunk has left  medium   The reorder buffer reports each decoder's    Parser unit bench; the RTL's     met
+      its decoder's window.                                 window clear with the chunk's sequence       dispatch assertion
+                                                            number, and the parser keeps a flag a
+                                                            decoder, set at dispatch.
+W6    A chunk dropped by the error policy has a    low      A chunk without rows is one whose result     Model run ``plan_without_rows``  met
+      length but no rows. Read by its length, its           carries no data (``res_has_data`` 0).
+      decoder stays held until it is the head.
+W7    "Has been released" compared on 5-bit        low      The per-decoder flag is compared with the    Parser unit bench                met
+      sequence numbers: a decoder unused while 32           head only while it is set.
+      chunks pass reads a released chunk as in
+      flight.
+W8    A context that pauses mid-workload for       low      None. The specification's throughput is      Not measured on the RTL          open
+      2,000 cycles costs its full length under              stated for the bench's sender.
+      the rule, against none under the present
+      rule (estimate, 26.5 against 27.9 bytes a
+      cycle).
+W9    The input stops with input buffers empty     low      The specification's Order section says that  None                             open
+      while the oldest held chunk still decodes,            the input also stops while a header waits
+      against "the input keeps flowing until the            for a decoder.
+      block's buffers are full".
+===== ============================================ ======== ============================================ ================================ ==========
+
+W1, W2 and W4 were measured on the RTL of this checkout with twelve senders, the round robin
+at a latency of three cycles from each first context and eight random choices among the
+contexts with room: 26.77 to 27.15 bytes a cycle at four decoders (21.7 to 26.9 before the
+rule) and 13.08 to 13.30 at two. The locked bench passes at both counts. W8 rests on a
+cycle estimate made for the review, not on the RTL.

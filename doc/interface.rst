@@ -200,7 +200,8 @@ pauses inside a data chunk keeps that chunk's decoder, and every chunk read afte
 for it.
 
 Backpressure on ``m_axis_tready`` holds the output beat and everything behind it. The input
-keeps flowing until the block's buffers are full, which then lowers the room flags.
+keeps flowing until the block's buffers are full, or until the next header waits for a
+decoder, which then lowers the room flags.
 
 Error causes
 ------------
@@ -293,8 +294,12 @@ Resource                              Requests                          Outcome
 ===================================== ================================= ===========================================================================
 Chunk parser                          Beats waiting in several contexts The contexts are served in turn, one step a cycle, skipping a context whose
                                                                         head waits for a decoder or a sequence number
-Decoders                              A header and several free         The lowest-numbered free enabled decoder takes it
-                                      decoders
+Decoders                              A header and several free         The lowest-numbered free enabled decoder takes it. A decoder is free when its
+                                      decoders                          front end holds no chunk or has all of its chunk's input and, while three or
+                                                                        more decoders are enabled, its window is clear or its last chunk is older
+                                                                        than that of every other enabled decoder whose window is not clear. A window
+                                                                        is clear once its last chunk has been released, has been drained whole, or
+                                                                        has a result without data
 Sequence numbers                      Headers of several contexts       Given in the order in which headers are read, one a cycle
 Input buffer port (one per decoder)   Parser write and front-end read   Taken in turn when both wait; neither waits more than one cycle
 Window bank (eight per decoder)       Row write, copy read, drain read  Copy read first, then the row write, which waits one cycle in a hold register

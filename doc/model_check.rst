@@ -167,6 +167,14 @@ specification.
   two chunks, one draining and one decoding. The model frees a decoder later than the plan,
   whose front end takes the next chunk while its copy engine is still finishing the last
   one.
+- The design applies the window rule only while three or more decoders are enabled. With two
+  or one, a decoder that the rule held back would wait only for the other decoder, whose
+  front end takes the header itself once free, so the rule is off there and a decoder is
+  free with its decode slot empty, as in the rule without windows, which passed every run of
+  the plan before the window property was added (run ``front_end_rule`` now stops on that
+  property). The model has two decoders, and its runs
+  of the plan apply the rule to them so that it is checked at the smallest size at which
+  windows meet, standing in for three or more.
 - The rule compares the last chunk given to each decoder, not the oldest chunk in its
   window. Compared by drains alone, a decoder that is still decoding its first chunk has no
   drain and does not count, and a chunk is again decoded behind a drain that waits for

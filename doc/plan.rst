@@ -76,8 +76,20 @@ three cycles never overruns it. ``s_axis_tready`` is high whenever the core is o
 
 A decoder is free when its front end holds no chunk, or when the front end has sent the last
 command of its chunk and has received all of the chunk's input, of which it discards any
-bytes not read. Its copy engine may then still be finishing or draining that chunk, and it
-takes the next chunk's commands behind it. A header is dispatched only to a free enabled
+bytes not read, and, while three or more decoders are enabled, when in addition its window
+is clear or the last chunk given to it is older than the last chunk given to every other
+enabled decoder whose window is not clear. A window is clear once the last chunk given to
+its decoder has been released or has left the window, that is, once the reorder buffer has
+taken the chunk's last drained row or the chunk's result carries no data. Ages count from
+the head of the release order. With two decoders enabled or one, a decoder held back by
+the window rule would wait only for the other, whose front end takes the header itself once
+free, so the rule is off there. The copy engine may still be finishing or
+draining its window's chunk, and it takes the next chunk's commands behind that drain. The
+window rule keeps a new chunk from waiting behind a younger chunk's drain, which would wait
+for the release of every older chunk in the other decoders: on the workload at four decoders,
+with a sender that serves the contexts with room in turn at a latency of three cycles, the
+header of the fifth chunk then went to the decoder that held the fourth, and the output
+idled for 4,345 cycles. A header is dispatched only to a free enabled
 decoder, and only while fewer than 16 chunks are in flight. Framing errors take a sequence number when they are found and need no decoder.
 
 A chunk whose header is dispatched is the only chunk in its decoder's input buffer. The
