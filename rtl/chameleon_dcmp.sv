@@ -120,6 +120,8 @@ module chameleon_dcmp
   logic [1:0]                               ferr_tid;
   logic [2:0]                               ferr_cause;
   logic                                     seq_release;
+  logic [NUM_DECODERS-1:0]                  window_clear;
+  logic [NUM_DECODERS-1:0][SEQ_BITS-1:0]    window_clear_seq;
 
   dcmp_chunk_parser #(
     .NUM_DECODERS (NUM_DECODERS)
@@ -152,7 +154,9 @@ module chameleon_dcmp
     .ferr_seq          (ferr_seq),
     .ferr_tid          (ferr_tid),
     .ferr_cause        (ferr_cause),
-    .seq_release       (seq_release)
+    .seq_release       (seq_release),
+    .window_clear      (window_clear),
+    .window_clear_seq  (window_clear_seq)
   );
 
   // ==========================================================================
@@ -224,32 +228,34 @@ module chameleon_dcmp
   dcmp_reorder_buffer #(
     .NUM_DECODERS (NUM_DECODERS)
   ) u_reorder (
-    .clk           (core_clk),
-    .rst           (reorder_rst),
-    .res_valid     (res_valid),
-    .res_seq       (res_seq),
-    .res_tid       (res_tid),
-    .res_length    (res_length),
-    .res_cause     (res_cause),
-    .res_has_data  (res_has_data),
-    .res_credit    (res_credit),
-    .drain_valid   (drain_valid),
-    .drain_data    (drain_data),
-    .drain_last    (drain_last),
-    .drain_credit  (drain_credit),
-    .ferr_valid    (ferr_valid),
-    .ferr_ready    (ferr_ready),
-    .ferr_seq      (ferr_seq),
-    .ferr_tid      (ferr_tid),
-    .ferr_cause    (ferr_cause),
-    .seq_release   (seq_release),
-    .m_axis_tdata  (release_data),
-    .m_axis_tkeep  (release_keep),
-    .m_axis_tlast  (release_last),
-    .m_axis_tid    (release_tid),
-    .m_axis_tuser  (release_user),
-    .m_axis_tvalid (release_valid),
-    .m_axis_tready (release_ready)
+    .clk              (core_clk),
+    .rst              (reorder_rst),
+    .res_valid        (res_valid),
+    .res_seq          (res_seq),
+    .res_tid          (res_tid),
+    .res_length       (res_length),
+    .res_cause        (res_cause),
+    .res_has_data     (res_has_data),
+    .res_credit       (res_credit),
+    .drain_valid      (drain_valid),
+    .drain_data       (drain_data),
+    .drain_last       (drain_last),
+    .drain_credit     (drain_credit),
+    .ferr_valid       (ferr_valid),
+    .ferr_ready       (ferr_ready),
+    .ferr_seq         (ferr_seq),
+    .ferr_tid         (ferr_tid),
+    .ferr_cause       (ferr_cause),
+    .seq_release      (seq_release),
+    .window_clear     (window_clear),
+    .window_clear_seq (window_clear_seq),
+    .m_axis_tdata     (release_data),
+    .m_axis_tkeep     (release_keep),
+    .m_axis_tlast     (release_last),
+    .m_axis_tid       (release_tid),
+    .m_axis_tuser     (release_user),
+    .m_axis_tvalid    (release_valid),
+    .m_axis_tready    (release_ready)
   );
 
   // Output stream register

@@ -43,7 +43,11 @@ module dcmp_chunk_parser
   output logic [SEQ_BITS-1:0]                       ferr_seq,
   output logic [1:0]                                ferr_tid,
   output logic [2:0]                                ferr_cause,
-  input  logic                                      seq_release
+  input  logic                                      seq_release,
+
+  // Decoder windows left by their last chunk
+  input  logic [NUM_DECODERS-1:0]                   window_clear,
+  input  logic [NUM_DECODERS-1:0][SEQ_BITS-1:0]     window_clear_seq
 );
 
   // ==========================================================================
@@ -613,6 +617,9 @@ module dcmp_chunk_parser
   logic [4:0]              in_flight_q;
   logic [NUM_DECODERS-1:0] desc_ready_q;
   logic [NUM_DECODERS-1:0] desc_sent_q;
+  logic [NUM_DECODERS-1:0] window_free_q;
+  logic [NUM_DECODERS-1:0] given_held_q;
+  logic [NUM_DECODERS-1:0] given_oldest;
   logic [NUM_DECODERS-1:0] row_credit_ok;
   logic [NUM_DECODERS-1:0] free;
   logic                    free_any;
@@ -628,7 +635,7 @@ module dcmp_chunk_parser
   // The decoder's ready is seen through a register here, so it shows the
   // descriptor two cycles after it was sent. The decoder counts as busy in
   // those two cycles.
-  assign free = desc_ready_q & mask_q & ~desc_valid & ~desc_sent_q;
+  assign free = desc_ready_q & window_free_q & mask_q & ~desc_valid & ~desc_sent_q;
 
   always_comb begin
     free_any   = 1'b0;
@@ -655,14 +662,46 @@ module dcmp_chunk_parser
     assign pop[context_index] = go & step_pop & (s2_context_q == 2'(context_index));
   end
 
-  // Sequence numbers and chunks in flight
+  // Sequence numbers, chunks in flight and the oldest chunk
+  logic [SEQ_BITS-1:0] head_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       seq_q       <= '0;
       in_flight_q <= '0;
+      head_q      <= '0;
     end else begin
       seq_q       <= seq_q + {4'd0, allocate};
       in_flight_q <= in_flight_q + {4'd0, allocate} - {4'd0, seq_release};
+      head_q      <= head_q + {4'd0, seq_release};
+    end
+  end
+
+  // Oldest chunk held in an enabled window
+  //
+  // Ages count from the head of the release order. With at most 16 chunks
+  // in flight the 5-bit difference never wraps, and no two windows hold the
+  // same chunk. In the cycle in which a mask is stored every held window
+  // counts, because the flag registered from it is used under the new mask.
+  logic [NUM_DECODERS-1:0]               contender;
+  logic [NUM_DECODERS-1:0][SEQ_BITS-1:0] given_seq_q;
+  logic [NUM_DECODERS-1:0][SEQ_BITS-1:0] given_age;
+
+  assign contender = given_held_q & (mask_q | {NUM_DECODERS{go & step_config}});
+
+  always_comb begin
+    for (int decoder = 0; decoder < NUM_DECODERS; decoder++) begin
+      given_age[decoder] = given_seq_q[decoder] - head_q;
+    end
+
+    for (int decoder = 0; decoder < NUM_DECODERS; decoder++) begin
+      given_oldest[decoder] = contender[decoder];
+      for (int other = 0; other < NUM_DECODERS; other++) begin
+        if (other != decoder) begin
+          given_oldest[decoder] = given_oldest[decoder]
+                                & (~contender[other] | (given_age[decoder] < given_age[other]));
+        end
+      end
     end
   end
 
@@ -769,6 +808,10 @@ module dcmp_chunk_parser
     logic                dispatch_here;
     logic                row_here;
     logic [ROW_BITS-1:0] row_credits;
+    logic                given_head;
+    logic                given_left;
+    logic                clear_q;
+    logic [SEQ_BITS-1:0] clear_seq_q;
 
     assign dispatch_here          = go & step_dispatch & (free_first == DECODER_BITS'(decoder));
     assign row_here               = go & step_row & (s2_decoder_q == DECODER_BITS'(decoder));
@@ -794,6 +837,40 @@ module dcmp_chunk_parser
       end
     end
 
+    // Window of the last chunk given
+    //
+    // A chunk given to a decoder decodes behind the drain of the chunk that
+    // its window still holds. The decoder is therefore taken only with its
+    // window clear, or with the oldest chunk of the enabled held windows,
+    // whose drain is released first. The reorder buffer's report is
+    // registered once more here, and the flag seen by the dispatch lags by a
+    // cycle, which only holds a decoder longer.
+    assign given_head = given_seq_q[decoder] == head_q;
+    assign given_left = (clear_q && (clear_seq_q == given_seq_q[decoder])) || (seq_release && given_head);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        clear_q                <= 1'b0;
+        given_held_q[decoder]  <= 1'b0;
+        window_free_q[decoder] <= 1'b1;
+      end else begin
+        clear_q                <= window_clear[decoder];
+        window_free_q[decoder] <= ~given_held_q[decoder] | given_oldest[decoder];
+        if (dispatch_here) begin
+          given_held_q[decoder] <= 1'b1;
+        end else if (given_left) begin
+          given_held_q[decoder] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      clear_seq_q <= window_clear_seq[decoder];
+      if (dispatch_here) begin
+        given_seq_q[decoder] <= seq_q;
+      end
+    end
+
     // Credit count within the receive slots
     assert property (@(posedge clk) disable iff (checks_off)
                      (row_credits <= ROW_BITS'(ROW_CREDITS)) && !(row_here && (row_credits == '0)))
@@ -807,6 +884,11 @@ module dcmp_chunk_parser
     assert property (@(posedge clk) disable iff (checks_off)
                      !dispatch_here || (desc_ready_q[decoder] && !desc_sent_q[decoder] && !desc_valid[decoder]))
       else $error("descriptor sent while the previous one may still be held");
+
+    // No chunk behind a window younger than another held window
+    assert property (@(posedge clk) disable iff (checks_off)
+                     !dispatch_here || !given_held_q[decoder] || given_oldest[decoder])
+      else $error("chunk dispatched behind a window that holds a younger chunk than another");
   end
 
   always_ff @(posedge clk) begin

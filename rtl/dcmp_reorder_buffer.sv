@@ -34,6 +34,10 @@ module dcmp_reorder_buffer
 
   output logic                                      seq_release,
 
+  // Decoder windows left by their last chunk
+  output logic [NUM_DECODERS-1:0]                   window_clear,
+  output logic [NUM_DECODERS-1:0][SEQ_BITS-1:0]     window_clear_seq,
+
   // Output stream
   output logic [255:0]                              m_axis_tdata,
   output logic [31:0]                               m_axis_tkeep,
@@ -86,6 +90,7 @@ module dcmp_reorder_buffer
   logic [NUM_DECODERS-1:0]                 row_held;
   logic [NUM_DECODERS-1:0][255:0]          row_data;
   logic [NUM_DECODERS-1:0]                 row_last;
+  logic [NUM_DECODERS-1:0][SEQ_BITS-1:0]   window_seq;
 
   // Chunk slots, indexed by the low bits of the sequence number
   logic [SLOTS-1:0]                        slot_valid;
@@ -960,6 +965,34 @@ module dcmp_reorder_buffer
     end
 
     m_axis_tdata <= m_axis_tready ? out_data_next : hold_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Window reports
+  // --------------------------------------------------------------------------
+
+  // A decoder's window is left once its result shows no rows or its last
+  // row arrives, straight from the decoder's pins
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_clear <= '0;
+    end else begin
+      for (int d = 0; d < NUM_DECODERS; d++) begin
+        window_clear[d] <= (res_valid[d] && (!res_has_data[d] || (res_length[d] == '0)))
+                        || (drain_valid[d] && drain_last[d]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < NUM_DECODERS; d++) begin
+      if (res_valid[d]) begin
+        window_seq[d]       <= res_seq[d];
+        window_clear_seq[d] <= res_seq[d];
+      end else begin
+        window_clear_seq[d] <= window_seq[d];
+      end
+    end
   end
 
   // --------------------------------------------------------------------------

@@ -48,6 +48,8 @@ module parser_tb;
   logic [1:0]                               ferr_tid;
   logic [2:0]                               ferr_cause;
   logic                                     seq_release;
+  logic [NUM_DECODERS-1:0]                  window_clear;
+  logic [NUM_DECODERS-1:0][SEQ_BITS-1:0]    window_clear_seq;
 
   dcmp_chunk_parser #(.NUM_DECODERS(NUM_DECODERS)) dut (.*);
 
@@ -345,6 +347,24 @@ module parser_tb;
 
   bit  done_seq      [32];
   int  release_next;
+
+  // Window of the last chunk given to each decoder, and the window reports
+  // still to come, in order for each decoder
+  typedef struct {
+    int due;
+    int seq;
+  } clear_t;
+
+  int      given_seq     [NUM_DECODERS];
+  bit      given_held    [NUM_DECODERS];
+  int      rule_ok_cycles[NUM_DECODERS];
+  clear_t  clear_q       [NUM_DECODERS][$];
+  bit      clear_pending [32];
+  int      clear_percent;
+  int      clears_sent;
+  int      held_dispatches;
+  int      behind_head_dispatches;
+  logic [NUM_DECODERS-1:0] mask_last;
   int  allocated;
   int  released;
   int  released_start;
@@ -360,6 +380,20 @@ module parser_tb;
   logic [NUM_DECODERS-1:0] desc_ready_last;
   logic [NUM_DECODERS-1:0] desc_ready_before;
   logic                    ferr_valid_last;
+
+  // A decoder may take a chunk with its window clear, or with the oldest
+  // chunk of the enabled held windows, ages counted from the release head
+  function automatic bit window_rule(input int decoder);
+    int age;
+    if (!given_held[decoder]) return 1'b1;
+    age = (given_seq[decoder] - release_next) & 31;
+    for (int other = 0; other < NUM_DECODERS; other++) begin
+      if (other != decoder && dut.mask_q[other] && given_held[other]
+          && ((given_seq[other] - release_next) & 31) < age)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   task automatic check_allocation(input int seq, input int context_id, input string what);
     if (seq != expected_seq % 32) fail($sformatf("%s of context %0d has seq %0d, expected %0d", what, context_id, seq, expected_seq % 32));
@@ -380,8 +414,14 @@ module parser_tb;
         check_allocation(desc_seq, context_id, "descriptor");
         if (!dut.mask_q[decoder]) fail($sformatf("chunk dispatched to disabled decoder %0d", decoder));
         if (!desc_ready[decoder]) fail($sformatf("descriptor to decoder %0d while its ready is low", decoder));
+        if (!window_rule(decoder))
+          fail($sformatf("decoder %0d taken while its window holds seq %0d, younger than another held window (head %0d)",
+                         decoder, given_seq[decoder], release_next % 32));
+        if (given_held[decoder]) held_dispatches++;
+        if (given_held[decoder] && given_seq[decoder] != release_next % 32) behind_head_dispatches++;
         for (int lower = 0; lower < decoder; lower++) begin
-          if (dut.mask_q[lower] && desc_ready_before[lower] && !desc_valid_last[lower] && !desc_valid_before[lower])
+          if (dut.mask_q[lower] && desc_ready_before[lower] && !desc_valid_last[lower] && !desc_valid_before[lower]
+              && rule_ok_cycles[lower] > 8)
             fail($sformatf("decoder %0d taken while decoder %0d was free", decoder, lower));
         end
         if (expect_q[context_id].size() == 0) begin
@@ -409,6 +449,8 @@ module parser_tb;
         if (busy[decoder]) fail("descriptor to a busy decoder");
         busy[decoder]       = 1;
         seq_of[decoder]     = desc_seq;
+        given_held[decoder] = 1'b1;
+        given_seq[decoder]  = desc_seq;
         context_of[decoder] = desc_tid;
         first_row[decoder]  = 1'b1;
         offset_of[decoder]  = desc_offset;
@@ -440,6 +482,13 @@ module parser_tb;
           if (ib_wr_truncated != truncated_of[decoder])
             fail($sformatf("decoder %0d: truncated flag %0d, expected %0d", decoder, ib_wr_truncated, truncated_of[decoder]));
           done_seq[seq_of[decoder]] = 1'b1;
+          if ($urandom_range(0, 99) < clear_percent) begin
+            clear_t item;
+            item.due = cycle + $urandom_range(1, 40);
+            item.seq = seq_of[decoder];
+            clear_q[decoder].push_back(item);
+            clear_pending[item.seq] = 1'b1;
+          end
           busy[decoder]             = 2;
           free_delay[decoder]       = $urandom_range(0, 6);
           chunks_seen++;
@@ -476,16 +525,40 @@ module parser_tb;
     end
     ferr_ready = $urandom_range(0, 99) < ready_percent;
 
+    // Window reports, each before its chunk's release
+    window_clear     = '0;
+    window_clear_seq = '0;
+    for (int decoder = 0; decoder < NUM_DECODERS; decoder++) begin
+      if (clear_q[decoder].size() != 0 && clear_q[decoder][0].due <= cycle) begin
+        clear_t item;
+        item = clear_q[decoder].pop_front();
+        window_clear[decoder]     = 1'b1;
+        window_clear_seq[decoder] = SEQ_BITS'(item.seq);
+        clear_pending[item.seq]   = 1'b0;
+        clears_sent++;
+        if (given_seq[decoder] == item.seq) given_held[decoder] = 1'b0;
+      end
+    end
+
     // In-order release, held back in stretches in some tests
     seq_release = 1'b0;
     if (stall_release > 0) begin
       stall_release--;
-    end else if (done_seq[release_next % 32] && $urandom_range(0, 99) < 80) begin
+    end else if (done_seq[release_next % 32] && !clear_pending[release_next % 32] && $urandom_range(0, 99) < 80) begin
+      for (int decoder = 0; decoder < NUM_DECODERS; decoder++)
+        if (given_seq[decoder] == release_next % 32) given_held[decoder] = 1'b0;
       done_seq[release_next % 32] = 1'b0;
       release_next++;
       released++;
       seq_release = 1'b1;
     end
+
+    // Cycles for which each decoder's window rule has held, under one mask
+    for (int decoder = 0; decoder < NUM_DECODERS; decoder++) begin
+      if (window_rule(decoder) && dut.mask_q == mask_last) rule_ok_cycles[decoder]++;
+      else rule_ok_cycles[decoder] = 0;
+    end
+    mask_last = dut.mask_q;
   endtask
 
   // ==========================================================================
@@ -583,6 +656,7 @@ module parser_tb;
     model_drop_errors = 1'b0;
     model_mask        = (1 << NUM_DECODERS) - 1;
     ready_percent     = 75;
+    if (!$value$plusargs("clear=%d", clear_percent)) clear_percent = 60;
     stall_release     = 0;
     limit_cycles      = 400000;
 
@@ -610,7 +684,12 @@ module parser_tb;
     ib_wr_credit  = '0;
     ferr_ready    = 1'b0;
     seq_release   = 1'b0;
+    window_clear     = '0;
+    window_clear_seq = '0;
     for (int decoder = 0; decoder < NUM_DECODERS; decoder++) busy[decoder] = 0;
+    for (int decoder = 0; decoder < NUM_DECODERS; decoder++) given_held[decoder] = 1'b0;
+    for (int decoder = 0; decoder < NUM_DECODERS; decoder++) rule_ok_cycles[decoder] = 0;
+    mask_last = '0;
     for (int decoder = 0; decoder < NUM_DECODERS; decoder++) rows_held[decoder] = 0;
     for (int position = 0; position < 4; position++) room_history[position] = '0;
     desc_valid_last   = '0;
@@ -619,7 +698,7 @@ module parser_tb;
     desc_ready_before = '0;
     ferr_valid_last = 1'b0;
 
-    repeat (4) @(negedge clk);
+    repeat (8) @(negedge clk);
     if (s_axis_tready || s_axis_room != 0) fail("ready or room high in reset");
     rst = 1'b0;
 
@@ -686,6 +765,8 @@ module parser_tb;
     $display("FIGURE cycles %0d", cycle);
     $display("test %s latency %0d: %0d beats, %0d chunks, %0d errors, %0d cycles at sixteen in flight",
              test_name, latency, sent_beats, chunks_seen, errors_seen, full_cycles);
+    $display("window reports %0d, chunks given behind a held window %0d, of them behind one other than the head %0d",
+             clears_sent, held_dispatches, behind_head_dispatches);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", failures);
     $finish;
