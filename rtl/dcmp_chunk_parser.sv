@@ -705,6 +705,22 @@ module dcmp_chunk_parser
     end
   end
 
+  // With two decoders enabled or fewer, a decoder that the window rule holds
+  // back waits only for the other one, whose front end takes the header
+  // itself once free, so the rule is off there. In the cycle in which a mask
+  // is stored it is on, as the flag registered then is used under the new mask.
+  logic [2:0] enabled_count;
+  logic       window_rule_off;
+
+  always_comb begin
+    enabled_count = '0;
+    for (int decoder = 0; decoder < NUM_DECODERS; decoder++) begin
+      enabled_count = enabled_count + {2'b00, mask_q[decoder]};
+    end
+  end
+
+  assign window_rule_off = (enabled_count <= 3'd2) & ~(go & step_config);
+
   // Configuration
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -855,7 +871,7 @@ module dcmp_chunk_parser
         window_free_q[decoder] <= 1'b1;
       end else begin
         clear_q                <= window_clear[decoder];
-        window_free_q[decoder] <= ~given_held_q[decoder] | given_oldest[decoder];
+        window_free_q[decoder] <= ~given_held_q[decoder] | given_oldest[decoder] | window_rule_off;
         if (dispatch_here) begin
           given_held_q[decoder] <= 1'b1;
         end else if (given_left) begin
@@ -887,7 +903,7 @@ module dcmp_chunk_parser
 
     // No chunk behind a window younger than another held window
     assert property (@(posedge clk) disable iff (checks_off)
-                     !dispatch_here || !given_held_q[decoder] || given_oldest[decoder])
+                     !dispatch_here || !given_held_q[decoder] || given_oldest[decoder] || $past(window_rule_off))
       else $error("chunk dispatched behind a window that holds a younger chunk than another");
   end
 
