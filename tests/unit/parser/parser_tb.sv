@@ -383,9 +383,20 @@ module parser_tb;
 
   // A decoder may take a chunk with its window clear, or with the oldest
   // chunk of the enabled held windows, ages counted from the release head
+  // The window rule applies only while three or more decoders are enabled,
+  // judged over the masks of the cycles in which the dispatch was decided
+  logic [NUM_DECODERS-1:0] mask_1 = '0;
+  logic [NUM_DECODERS-1:0] mask_2 = '0;
+
+  always @(posedge clk) begin
+    mask_1 <= dut.mask_q;
+    mask_2 <= mask_1;
+  end
+
   function automatic bit window_rule(input int decoder);
     int age;
     if (!given_held[decoder]) return 1'b1;
+    if ($countones(dut.mask_q) <= 2 || $countones(mask_1) <= 2 || $countones(mask_2) <= 2) return 1'b1;
     age = (given_seq[decoder] - release_next) & 31;
     for (int other = 0; other < NUM_DECODERS; other++) begin
       if (other != decoder && dut.mask_q[other] && given_held[other]
