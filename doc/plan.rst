@@ -382,8 +382,10 @@ East band                 18                            435.23 to 453.22
 ========================= ============================= ==========
 
 Macro columns are flush with the south core edge, so that no row beside a macro is shorter
-than 14 um. Each macro has a halo, and soft blockages keep the placer out of the column
-mouths. Over the macros only M5 to M7 carry signals. The scripts find every macro by its
+than 14 um. Each macro has a 2 um halo. A soft blockage over each macro and 10 um beyond
+its edges keeps the placer's cells out of every channel, which then carries only wires
+(Chameleon-DCMP keep-out record), and soft blockages keep them out of the column mouths.
+Over the macros only M5 to M7 carry signals. The scripts find every macro by its
 hierarchy name and compute each position from the core's size. The reorder buffer's
 channels are 18 um wide, because 12 um pushed about 2,000 of its flops into the east band
 and overflowed M6 across its east column (Chameleon-DCMP routing record).

@@ -43,6 +43,8 @@ export IO_CONSTRAINTS        = $(DESIGN_FLOW_DIR)/pin_placement.tcl
 export MACRO_PLACEMENT_TCL   = $(DESIGN_FLOW_DIR)/macro_placement.tcl
 export MACRO_ROWS_HALO_X     = 2.0
 export MACRO_ROWS_HALO_Y     = 2.0
+# Keep-out around the macros by flow/macro_placement.tcl alone
+export MACRO_PLACE_HALO      = 0 0
 export PDN_TCL               = $(DESIGN_FLOW_DIR)/power_grid.tcl
 export POST_PDN_TCL          = $(DESIGN_FLOW_DIR)/reserved_tracks.tcl
 export FASTROUTE_TCL         = $(DESIGN_FLOW_DIR)/routing_layers.tcl

@@ -16,6 +16,10 @@ set ::floorplan_east_band       18.0
 set ::floorplan_least_west_band 30.0
 set ::floorplan_mouth_depth     12.0
 
+# Cells keep this far off every macro. It covers each channel between the
+# columns whole (14 and 18 um), so that the channels carry only wires.
+set ::floorplan_keep_out        10.0
+
 # Macros stacked in a column or standing back to back keep twelve M4 tracks
 # apart. Their obstructions cover M1 to M4 whole, so abutting macros break
 # the spacing rules between them, and pins next to a corner lose their
@@ -24,6 +28,23 @@ set ::floorplan_macro_gap       0.576
 
 proc floorplan_um {block value} {
   expr {double($value) / [$block getDbUnitsPerMicron]}
+}
+
+# Keep-out box of each placed macro in database units, inside the core
+proc floorplan_keep_outs {block} {
+  set core   [$block getCoreArea]
+  set margin [expr {round($::floorplan_keep_out * [$block getDbUnitsPerMicron])}]
+  set boxes  {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend boxes [list $inst \
+      [expr {max([$core xMin], [$box xMin] - $margin)}] [expr {max([$core yMin], [$box yMin] - $margin)}] \
+      [expr {min([$core xMax], [$box xMax] + $margin)}] [expr {min([$core yMax], [$box yMax] + $margin)}]]
+  }
+  return $boxes
 }
 
 # Column edges go up to the next site from the core's west edge

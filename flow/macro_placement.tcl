@@ -31,3 +31,18 @@ foreach mouth [dict get $geometry mouths] {
   $blockage setSoft
 }
 puts "Macro placement: [llength [dict get $geometry mouths]] channel mouths blocked"
+
+# Cells off the macros
+#
+# Cells in the channels take the tracks of the banks' buses. The flow's own
+# macro step added these blockages only when its wiring estimate asked for
+# them, and a netlist 87 um2 larger then had its engine channels filled and
+# its global route 2,021 gcell edges short, so the keep-out is set here and
+# that step adds none.
+foreach keep_out [floorplan_keep_outs $block] {
+  lassign $keep_out inst x_low y_low x_high y_high
+  set blockage [odb::dbBlockage_create $block $x_low $y_low $x_high $y_high $inst]
+  $blockage setSoft
+}
+puts [format "Macro placement: cells kept %.1f um off %d macros" $::floorplan_keep_out \
+  [llength [dict get $geometry places]]]

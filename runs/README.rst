@@ -86,6 +86,8 @@ Top, 12.3 um column        global route   not read  not read   not read       5,
 Tile 235 um, top share     global route   not read  not read   not read       21,623     not routed 40,236
 Tile 235 um, no top share  global route   not read  not read   not read       135        not routed 40,236
 Top on the clocked tile    GDS            -28.2 ps  -126.8 ps  +9.8 ps (fast) 3 short    0          244,355
+Released block, 8f14a22    global route   +19.1 ps  0          +10 ps (fast)  13,201     not routed 128,519
+Released block, keep-out   global route   +31.3 ps  0          +9.4 ps (fast) 51         not routed 128,519
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The rows "Scan reorder, HB cells" and "Bump feed, M5 6 periods" (commits 59c6fef and
@@ -182,6 +184,12 @@ their figures are the placement's. The last three are the outline attempts. None
 taken. "Top on the clocked tile" is the top rebuilt on the tile with its own clock tree
 and the re-timed views (commit 794a508), the layout of the whole sign-off runs of this
 pass; its WNS, TNS and hold are the repair stage's.
+
+The last two rows are described in the record "Macro keep-out of
+chameleon_dcmp". The first is the released block at the RTL of 8f14a22,
+whose global route failed with 2,021 gcell edges short of free tracks; its
+WNS, TNS and hold are the clock tree stage's. The second keeps the placer's
+cells 10 um off every macro, and its figures are the global routing stage's.
 
 The synthesis slack is the synthesis tool's estimate of the layout. The runs
 are described in the records "Synthesis of chameleon_dcmp" (both syntheses),

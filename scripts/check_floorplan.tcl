@@ -328,6 +328,28 @@ foreach mouth $mouths {
 verdict channel_mouths [expr {$open_mouths == 0}] \
   "[expr {[llength $mouths] - $open_mouths}] of [llength $mouths] channel mouths under a soft blockage"
 
+# Soft blockage over every macro and its keep-out
+set keep_outs [floorplan_keep_outs $block]
+set open_keep_outs {}
+foreach keep_out $keep_outs {
+  lassign $keep_out inst x_low y_low x_high y_high
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] && [$box xMin] <= $x_low && [$box yMin] <= $y_low
+        && [$box xMax] >= $x_high && [$box yMax] >= $y_high} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    lappend open_keep_outs [$inst getName]
+  }
+}
+verdict macro_keep_out [expr {[llength $keep_outs] > 0 && [llength $open_keep_outs] == 0}] \
+  [format "%d of %d macros under a soft blockage %.1f um beyond their edges %s" \
+    [expr {[llength $keep_outs] - [llength $open_keep_outs]}] [llength $keep_outs] $::floorplan_keep_out \
+    [lrange $open_keep_outs 0 2]]
+
 # Pass-through stage 1 in the west band and stage 2 in the east band
 set west_band [dict get $geometry west_band_edge]
 set east_band [dict get $geometry east_band_edge]
