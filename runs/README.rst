@@ -86,7 +86,7 @@ Top, 12.3 um column        global route   not read  not read   not read       5,
 Tile 235 um, top share     global route   not read  not read   not read       21,623     not routed 40,236
 Tile 235 um, no top share  global route   not read  not read   not read       135        not routed 40,236
 Top on the clocked tile    GDS            -28.2 ps  -126.8 ps  +9.8 ps (fast) 3 short    0          244,355
-Released block, 8f14a22    global route   +19.1 ps  0          +10 ps (fast)  13,201     not routed 128,519
+Released block, 82e6ba0    global route   +19.1 ps  0          +10 ps (fast)  13,201     not routed 128,519
 Released block, keep-out   global route   +31.3 ps  0          +9.4 ps (fast) 51         not routed 128,519
 ========================== ============== ========= ========== ============== ========== ========== ============
 
@@ -186,7 +186,7 @@ and the re-timed views (commit 794a508), the layout of the whole sign-off runs o
 pass; its WNS, TNS and hold are the repair stage's.
 
 The last two rows are described in the record "Macro keep-out of
-chameleon_dcmp". The first is the released block at the RTL of 8f14a22,
+chameleon_dcmp". The first is the released block at the RTL of 82e6ba0,
 whose global route failed with 2,021 gcell edges short of free tracks; its
 WNS, TNS and hold are the clock tree stage's. The second keeps the placer's
 cells 10 um off every macro, and its figures are the global routing stage's.

@@ -7,7 +7,7 @@ Macro keep-out of chameleon_dcmp
 Runs
 ====
 
-The flow at the RTL of 8f14a22 (the tag front end's fault causes, the
+The flow at the RTL of 82e6ba0 (the tag front end's fault causes, the
 parser's dispatch rule and reset gating, the reorder buffer's window reports
 and the output register's valid gating) failed global routing with 2,021
 gcell edges short of free tracks. Release 1.0 and every run since had ended
