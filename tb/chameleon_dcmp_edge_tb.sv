@@ -32,7 +32,7 @@ module chameleon_dcmp_edge_tb;
   localparam int  SCAN_WIDTH = 8 + 5 * DECODERS;
 
   // Least bytes a cycle of the interleave run, 0 for a count without a bound
-  localparam real INTERLEAVE_BOUND = (DECODERS == 4) ? 26.0 : (DECODERS == 2) ? 13.0 : 0.0;
+  localparam real INTERLEAVE_BOUND = (DECODERS == 4) ? 26.5 : (DECODERS == 2) ? 13.0 : 0.0;
 
   bench_random rng = new;
   string       test_name;
