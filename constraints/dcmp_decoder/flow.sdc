@@ -16,9 +16,3 @@ set_input_delay {*}$outside -min 0   $test_inputs
 # keep the hold check of the edge before.
 set_multicycle_path -setup 10 -from $test_inputs
 set_multicycle_path -hold  9  -from $test_inputs
-
-# With scan mode free the reset pin reaches every register through the
-# stages' bypass. Layout keeps those paths within one core period, which
-# holds them well inside the tester's cycle that sign-off times them against
-# (shift.sdc), so the tile is laid out with the timing it had before.
-set_max_delay 900 -ignore_clock_latency -from [get_ports core_rst_n]

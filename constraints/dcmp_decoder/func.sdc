@@ -65,4 +65,10 @@ set_input_delay  {*}$outside -min 0   $scan_inputs
 set_output_delay {*}$outside -max 480 $scan_outputs
 set_output_delay {*}$outside -min 0   $scan_outputs
 
+# Reset pin of the stages' scan bypass, which reaches no register in
+# functional operation. It keeps one core period there, without the capture
+# clock's latency, so that layout, which leaves scan mode free, holds the
+# bypass paths well inside the tester's cycle that shift mode times.
+set_max_delay 900 -ignore_clock_latency -from [get_ports core_rst_n]
+
 source [file join $sdc_folder exceptions.sdc]
