@@ -644,9 +644,10 @@ slow and the fast corner in both modes.
 
 The reset pin ``core_rst_n`` reaches a register beyond its synchronizer only through the
 reset stages' scan bypass, at the top and in each tile, so only in scan mode, where the
-tester drives it in its own 100 MHz cycle. Both levels therefore time it in shift mode as a
-port of that cycle, 2.5 ns outside like every other shift input, and the flat timing of
-both levels times the whole path from the top's port against the same cycle. In functional
+tester drives it in its own 100 MHz cycle. Both levels therefore bound its paths in shift
+mode by that cycle less the 2.5 ns that every other shift input keeps outside, 7.5 ns,
+and the flat timing of both levels times the whole path from the top's port against the
+same bound. In functional
 operation the pin reaches only the synchronizer, within one core period.
 
 Top floorplan

@@ -20,9 +20,8 @@ source [file join $sdc_folder environment.sdc]
 set core_outside [at_mean_arrival core_clk]
 set fab_outside  [at_mean_arrival fab_clk]
 
-# Core clock ports, a quarter of the period outside. The tester drives the
-# reset pins in its own cycle too, through the reset stages' scan bypass.
-set core_inputs       [get_ports {core_rst_n s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tid* s_axis_tvalid m_axis_tready}]
+# Core clock ports, a quarter of the period outside
+set core_inputs       [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tid* s_axis_tvalid m_axis_tready}]
 set core_outputs      [get_ports {s_axis_tready s_axis_room* m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tid* m_axis_tuser* m_axis_tvalid}]
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25]}]
@@ -32,11 +31,16 @@ set_output_delay {*}$core_outside -max 2500 [concat $core_outputs $core_scan_out
 set_output_delay {*}$core_outside -min 0    [concat $core_outputs $core_scan_outputs]
 
 # Fabric clock ports
-set fab_inputs  [get_ports {fab_rst_n fab_in_data* fab_in_valid scan_in[26] scan_in[27]}]
+set fab_inputs  [get_ports {fab_in_data* fab_in_valid scan_in[26] scan_in[27]}]
 set fab_outputs [get_ports {fab_out_data* fab_out_valid scan_out[26] scan_out[27]}]
 set_input_delay  {*}$fab_outside -max 2500 $fab_inputs
 set_input_delay  {*}$fab_outside -min 0    $fab_inputs
 set_output_delay {*}$fab_outside -max 2500 $fab_outputs
 set_output_delay {*}$fab_outside -min 0    $fab_outputs
+
+# The reset pins, asynchronous, which the tester drives in its own cycle,
+# through the reset stages' scan bypass too: their paths take the cycle less
+# the quarter outside
+set_max_delay 7500 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 
 source [file join $sdc_folder exceptions.sdc]

@@ -18,9 +18,9 @@ source [file join $sdc_folder environment.sdc]
 
 set outside [at_mean_arrival core_clk]
 
-# Every port but the clock and the test inputs, a quarter of the period
-# outside
-set inputs  [get_ports {core_rst core_rst_n desc_valid desc_seq* desc_tid* desc_uncompressed desc_length* desc_offset*
+# Every port but the clock, the reset pin and the test inputs, a quarter of
+# the period outside
+set inputs  [get_ports {core_rst desc_valid desc_seq* desc_tid* desc_uncompressed desc_length* desc_offset*
                          desc_crc_enable desc_drop_errors ib_wr_valid ib_wr_data* ib_wr_bytes* ib_wr_truncated
                          res_credit drain_credit scan_in*}]
 set outputs [get_ports {desc_ready ib_wr_credit res_valid res_seq* res_tid* res_length* res_cause* res_has_data
@@ -29,5 +29,9 @@ set_input_delay  {*}$outside -max 2500 $inputs
 set_input_delay  {*}$outside -min 0    $inputs
 set_output_delay {*}$outside -max 2500 $outputs
 set_output_delay {*}$outside -min 0    $outputs
+
+# The reset pin of the stages' bypass, asynchronous, which the tester changes
+# in its own cycle: its paths take the cycle less the quarter outside
+set_max_delay 7500 -ignore_clock_latency -from [get_ports core_rst_n]
 
 source [file join $sdc_folder exceptions.sdc]
