@@ -42,7 +42,7 @@ source [file join $sdc_folder exceptions.sdc]
 
 # In scan mode the reset pin reaches the ready, the room flags and the output
 # valid through the reset stages' bypass, with no register between, so that
-# they fall with the pin. The tester strobes those outputs in the same 10 ns
-# cycle, so the path is bounded by that cycle and not by the registers' 900 ps.
-set reset_outputs [get_ports {s_axis_tready s_axis_room* m_axis_tvalid}]
-set_max_delay 5000 -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_outputs
+# they fall with the pin. The tester strobes no functional output in shift,
+# and the pin changes only between loads, so these paths have no timing
+# relation to the tester's cycle.
+set_false_path -from [get_ports core_rst_n] -to [get_ports {s_axis_tready s_axis_room* m_axis_tvalid}]

@@ -643,12 +643,13 @@ whole. The project's flat timing script times every boundary path for setup and 
 slow and the fast corner in both modes.
 
 The reset pin ``core_rst_n`` reaches a register beyond its synchronizer only through the
-reset stages' scan bypass, at the top and in each tile, so only in scan mode, where the
-tester drives it in its own 100 MHz cycle. Both levels therefore bound its paths in shift
-mode by that cycle less the 2.5 ns that every other shift input keeps outside, 7.5 ns,
-and the flat timing of both levels times the whole path from the top's port against the
-same bound. In functional
-operation the pin reaches only the synchronizer, within one core period.
+reset stages' scan bypass, at the top and in each tile, so only in scan mode. The block
+allows that path one core period (0.9 ns) in every mode. In shift mode the period is
+shared as 450 ps from the top's port to each tile's ``core_rst_n`` pin and 450 ps from that
+pin to the tile's registers, and each level's shift constraints hold its half, since each
+level's own constraints otherwise take the whole period and a flat timing then finds the
+path the top's wire longer. In functional operation the pin reaches only the synchronizer,
+within one core period.
 
 Top floorplan
 -------------

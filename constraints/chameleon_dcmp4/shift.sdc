@@ -38,9 +38,18 @@ set_input_delay  {*}$fab_outside -min 0    $fab_inputs
 set_output_delay {*}$fab_outside -max 2500 $fab_outputs
 set_output_delay {*}$fab_outside -min 0    $fab_outputs
 
-# The reset pins, asynchronous, which the tester drives in its own cycle,
-# through the reset stages' scan bypass too: their paths take the cycle less
-# the quarter outside
-set_max_delay 7500 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+# The reset pins, asynchronous, within one core period from the pin. Through
+# the stages' scan bypass core_rst_n reaches each tile's registers too, whose
+# constraints take 450 ps of that period from the tile's pin, so the top
+# holds its wire to each tile's core_rst_n within the other 450 ps.
+set_max_delay 900 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+set tile_reset_pins [get_pins -of_objects [get_cells -filter "ref_name == dcmp_decoder" *] -filter "lib_pin_name == core_rst_n"]
+set_max_delay 450 -ignore_clock_latency -from [get_ports core_rst_n] -to $tile_reset_pins
+
+# The ready, the room flags and the output valid fall with the pin through
+# the bypass, with no register between. The tester strobes no functional
+# output in shift, and the pin changes only between loads, so these paths
+# have no timing relation to the tester's cycle.
+set_false_path -from [get_ports core_rst_n] -to [get_ports {s_axis_tready s_axis_room* m_axis_tvalid}]
 
 source [file join $sdc_folder exceptions.sdc]

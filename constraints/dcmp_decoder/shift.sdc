@@ -30,8 +30,9 @@ set_input_delay  {*}$outside -min 0    $inputs
 set_output_delay {*}$outside -max 2500 $outputs
 set_output_delay {*}$outside -min 0    $outputs
 
-# The reset pin of the stages' bypass, asynchronous, which the tester changes
-# in its own cycle: its paths take the cycle less the quarter outside
-set_max_delay 7500 -ignore_clock_latency -from [get_ports core_rst_n]
+# The reset pin of the stages' bypass, asynchronous. Its 900 ps from the
+# block's pin are shared with the top, whose constraints hold its wire to
+# this pin within 450 ps, so the tile's paths from the pin take the other 450.
+set_max_delay 450 -ignore_clock_latency -from [get_ports core_rst_n]
 
 source [file join $sdc_folder exceptions.sdc]

@@ -1,0 +1,153 @@
+==================================================
+Repairs at the ports and in the constraints
+==================================================
+
+.. sectnum::
+
+Faults
+======
+
+Four faults were repaired together and laid out once at every level. Each RTL commit
+declares the RTL freeze again. The commits and the checks that show each fault are listed
+below. The edge bench is ``tb/chameleon_dcmp_edge_tb.sv``, run by ``make bench-edge`` and
+``make bench-edge-four`` and as an extra bench of each sign-off configuration.
+
+===== ================================================ ========================= =======================================
+No.   Fault                                            Commits                   Check, before and after the repair
+===== ================================================ ========================= =======================================
+1     A decode fault shown before the page's end was   de62ecb (front end, held  Edge run ``fault_causes``: 43 of 95
+      reported as truncation (cause 4 for 5)           back by e82538b),         cases fail, then pass; the front end's
+                                                       e4284eb (model)           unit bench: 339 checks fail, then pass
+2     A beat was taken in the cycle in which the core  5afe598                   Four-state reset check: 2 of 17 items
+      reset reached the parser                                                   fail, then pass; edge run
+                                                                                 ``reset_entry``: 32 of 32 resets fail,
+                                                                                 then pass
+3     The workload rate at four decoders depended on   82e6ba0, f9c7198          Edge run ``interleave`` at four
+      the interleave and fell to 21.7 bytes a cycle                              decoders: 21.699, then 26.789 bytes a
+                                                                                 cycle against its bound of 26.5
+4     The tile's half of the reset pin's budget was    91104a1                   Flat timing in shift mode (section
+      never written                                                              `Layouts and sign-off`_)
+===== ================================================ ========================= =======================================
+
+Fault 1. The front end judged a tag's header bytes and a literal's bytes only against the
+bytes received, and took the run's cause (4 once the page had ended) where they fell
+short. It now keeps the chunk's declared end in a register and judges each queued tag
+against it, so a tag that declares bytes past the chunk's end is cause 5 whatever has
+arrived, and a copy longer than the preamble's remaining output is judged at its tag byte.
+The reference model gave cause 4 for that copy when the page ended inside its offset bytes
+and now gives 5. No locked vector changes: the model regenerates all 42 files of
+``tests/cases`` byte for byte. The front end's repair is held back, as section `Decoder
+tile`_ gives, and stands as ``eco/frontend_fault_causes.patch``: the present RTL still
+gives cause 4 in these cases, and ``fault_causes`` is listed as failing.
+
+Fault 2. ``s_axis_tready`` and ``s_axis_room`` were registers that the parser's reset
+cleared only at the edge after its reset stage had asserted, and ``m_axis_tvalid`` likewise
+at the output register. Each is now gated by its unit's reset, so it falls at the edge at
+which the reset reaches the units, and with the pin in scan mode.
+
+Fault 3. A decoder counted as free from its front end alone. With a sender that serves the
+contexts with room in turn at a latency of three cycles, the first four headers came from
+contexts 1, 2, 3 and 0, decoder 3's front end finished first, and the fifth header went to
+it while its window still held the fourth chunk. The copy engine writes no row at or beyond
+the drain's accepted row, so the fifth chunk decoded behind the fourth's drain, which waited
+for the first three to be released, and the output idled for 4,345 cycles. The dispatch
+rule was changed in two steps, each reviewed (Chameleon-DCMP design review, section Dispatch
+rule) and model-checked (Chameleon-DCMP model check).
+
+The figures below are the workload's bytes a cycle, counted as the specification counts
+the throughput. "Round robin" is the edge bench's sender at a latency of three cycles, from
+each first context; "random" picks among the contexts with room, with eight seeds. The
+probe that ran the twelve senders was a copy of the main bench outside the repository.
+
+================================== ============== ============== ============== ==============
+Rule                               Bench sender,  Edge bench,    Twelve         Twelve
+                                   4 decoders     4 decoders     senders, 4     senders, 2
+================================== ============== ============== ============== ==============
+Front end alone (before)           26.802         21.699         20.80 to 26.89 13.08 to 13.30
+Head or clear window (first try)   25.489         not run        25.47 to 25.74 13.22 to 13.23
+Clear or oldest held window        26.824         26.789         26.77 to 27.15 11.83 to 13.31
+The same, off at two decoders      26.824         26.789         26.77 to 27.15 13.08 to 13.30
+================================== ============== ============== ============== ==============
+
+The first try stopped the input of two locked bench cases that enable one decoder and hold
+``m_axis_tready`` low, since the second of two error chunks behind a head chunk longer than
+the reorder buffer waited for a window that the head's drain held. Counting the oldest held
+window, not only the head, keeps one decoder as before. At two decoders that rule only
+delayed a header that the other decoder's front end would take itself once free: two
+senders ended with one context's last two chunks read last and fell to 11.83 and 11.84, so
+the rule applies only while three or more decoders are enabled.
+
+Fault 4. The top's constraints held its wire to each tile's ``core_rst_n`` within 450 ps
+and said that the tile's constraints gave that pin 450 ps of input delay, but the tile's
+gave it none and bounded its bypass at 900 ps from its own pin, so each level passed a path
+of up to 1,350 ps against 900 ps. Both ways that the fault's report offered were tried in
+the sign-off command. An input delay on the tile's pin with the hold check cut failed its
+constrained check ("timed against a clock for setup, with hold cut (give an asynchronous
+one a set_max_delay)"), and a bound by the tester's cycle as a maximum delay of 7,500 ps
+failed its limits ("set_max_delay: 7.5 (at most 0.9)"), a limit of the specification. The
+tile's shift constraints now bound the pin's paths at 450 ps (commit given in the README),
+its functional constraints keep the 900 ps of the pin that reaches no register there, and
+the top keeps 900 ps from its port and 450 ps to each tile's pin in shift mode. The tile
+was laid out with the whole 900 ps on those paths, and its sign-off misses the 450 ps
+(listed, section `Layouts and sign-off`_).
+
+The ready, room and valid outputs now fall with the reset, so in scan mode the pin reaches
+them through the bypass with no register between. Shift mode holds no timing relation on
+those paths (a false path from the pin to the three outputs, with its reason), since the
+tester strobes no functional output in shift and the pin changes only between loads; a
+maximum delay of 5,000 ps there would break the same limit.
+
+Decoder tile
+============
+
+With the front end's repair the tile's layout did not route. At cd04ee7 its global route
+ended 1 gcell edge short of tracks (GRT-9038) and its detailed route closed in 11 rounds.
+At the repaired RTL, 18 flops and about 500 gates more in the front end, every run failed.
+The runs below went to global routing on 4 threads; the counts are the edges short of free
+tracks that the routing gate reads (GRT-9012), and of tracks (GRT-9038).
+
+=========================================================== ============ ============ ===============
+Run                                                         Short, free  Short        Nets over the
+                                                                                      middle columns
+=========================================================== ============ ============ ===============
+cd04ee7                                                     0            1            774
+Repaired RTL, reset bound dropped from the flow             1,059        1,059        not counted
+Repaired RTL, reset bound kept in the flow                  18,926       not counted  937
+Timing-driven global placement off                          4,982        not counted  not counted
+Fence of the copy engine's joining registers                183,521      not counted  2,416
+Read select trees moved into their banks' channel           262          387          773
+The same, row write data rebuilt, one far buffer            16           592          505
+The same, one far buffer for each row                       195          358          not counted
+The same, routability mode held at density 0.65             18,027       not counted  not counted
+Placer's kept repairs off alone                             102          263          not counted
+Placer's kept repairs off, select trees, write data by row  5            60           not counted
+=========================================================== ============ ============ ===============
+
+The placement was chaotic under the small netlist change: the global placer's final
+wire length went from 704,025 um to 754,342 um, its routability mode took its cell
+swelling back and raised the target density to 0.68, and, with its kept repairs, it split
+most of the 256 row write bits into a south and a north half that each crossed the two
+back-to-back middle macro columns (50 bits kept whole against 108). The fence kept every
+other cell out of the east channel. Holding the density made the route far worse. The
+last run's detailed route, allowed to start from 5 short edges, fell from 161,932 to 7,081
+violations in seven rounds and then stopped itself, since the count fell too slowly
+(16,294 to 12,115 in 16 passes), with 4,269 of the violations on M6 over column C and the
+east channel by the banks' mid-height pin edges, and nets unrouted. The same happened with
+the pass limit raised from 64 to 200.
+
+The front end's repair was therefore held back (e82538b). With the RTL of the front end and
+the layout constraints of cd04ee7 in the flow (the reset pin's bound of one core period
+kept there, ce9c087), the tile's global placement ends at the same 704,024.71 um, and the
+tile reaches its GDS with placement +59.2 ps and repair +14.2 ps setup at SS and +9.5 ps
+hold at FF, as before. The scripts of the runs above are not kept in the tree.
+
+Released block
+==============
+
+The released block failed global routing at the repaired RTL too (2,021 gcell edges short
+of free tracks), for another cause: the stock macro placement step decides by its own
+wiring estimate whether to keep cells off the macros, and at this netlist it kept none, so
+the engine channels filled. Its floorplan now sets those keep-outs itself (record "Macro
+keep-out of chameleon_dcmp"). At the present RTL it reaches its GDS with 25 gcell edges
+over the adjusted capacity, all with free tracks, 0 router violations, and setup -13.5 ps
+at global routing, +48.9 ps after routing and repair (SS), hold +12.2 ps (FF) after repair.
