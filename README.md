@@ -12,8 +12,8 @@ The same RTL also builds the four-decoder derivative, in which the decoder is ha
 as the tile `dcmp_decoder` and placed four times under the top `chameleon_dcmp4`. The
 decoder count of each configuration is set by the define `DCMP_NUM_DECODERS` in its design
 description. Both levels of the derivative are routed to their GDS, on an outline wider
-than the specification's, and neither is signed off. The derivative's RTL is frozen at
-commit 654eb0c (section Status).
+than the specification's, and neither is signed off. The RTL is frozen again at commit
+e82538b for the repairs at the ports and in the constraints (section Status).
 
 ![Units, SRAM macros and clock trunk of the final layout](doc/overview.png)
 
@@ -101,31 +101,30 @@ in place. The tile's timing models have their setup and hold tables timed again 
 flat layout, and match it within 2 ps or 2% on every arc at each corner.
 
 The closure pass (`runs/derivative_closure.rst`) tried the tile's interface pins at the
-channel end, which took the top's global route from -176.3 to +29.2 ps with 19 long hops
-over 1.25 times their span instead of 207, but none of five tile arrangements kept the
-tile's global route within its tracks, so the tile keeps its pins. Two fences of the
-reorder buffer, buffering of the top's last failing paths and three outline attempts were
-tried and not kept. The table below gives each level's figures from the whole sign-off runs
-of this pass on the files of 794a508 (`make signoff-four`, `-j 12 --record`, and the top
-again at `-j 10 --record` with its die-area row keyed to the goal's item), with the flow's
-figures of the same layouts. A clean rebuild of both levels at 0e61bcb gave byte-identical
-final DEFs and netlists. Timing involving an SRAM rests on its typical-only
+channel end, two fences of the reorder buffer, buffering of the top's last failing paths
+and three outline attempts, none kept. The repairs at the ports and in the constraints
+(`runs/port_repairs.rst`) then changed the top's RTL (the parser's reset gating and
+dispatch rule, the reorder buffer's window reports, the output register's valid gating)
+and both levels' shift constraints, and both levels were built again to their GDS. The
+front end's part of those repairs is held back (`eco/README.rst`), since with it the tile
+did not route, so the tile's RTL and layout are those of the closure pass. The table below
+gives each level's figures from the whole sign-off runs of this pass (`-j 12 --record`,
+the tile on the files of {TILE_COMMIT} and the top on those of {TOP_COMMIT}), with the
+flow's figures of the same layouts. The tile's rebuild in a clean worktree gave
+byte-identical final DEF and netlist. Timing involving an SRAM rests on its typical-only
 view and is an estimate.
 
 | Item | Tile `dcmp_decoder` | Top `chameleon_dcmp4` | Run |
 | --- | --- | --- | --- |
-| Synthesized cells | 48,178 by the sign-off size check (ceiling 94,000); 48,120 cells, 9,615 flops, 6,995.5 um2 by unit | 53,934 by the size check; 53,314 cells, 13,981 flops, 7,761.9 um2 by unit, without the tiles (ceiling 92,000) | whole sign-off runs; `make LEVEL=... synth-counts` |
-| Outline | die 248.832 x 176.032 um (43,802 um2), 9 SRAMs | die 637.224 x 390.420 um (248,785 um2 against 234,700 to 241,800, listed), core 1.639:1 and 58.4% over both levels, 44 SRAMs in all | `make check-floorplan-levels`, whole run |
-| Setup WNS at SS, func, by stage | placement +59.2, clock tree +27.6, global route -299.2 (estimated wires), route -56.7, repair +14.2 ps | placement +31.8, clock tree +5.6, global route -7.8, route -30.6, repair -28.2 ps (13 endpoints) | stage reports; `runs/derivative_closure.rst` |
-| Setup and hold by the sign-off command | setup +25.5 ps, hold +9.0 ps (FF) | setup -0.71 ps on 1 of 30,261 endpoints (listed), hold +9.6 ps (FF); shift +144.3 ps | whole runs |
-| Hold buffers | 1,484 (753 register, 396 scan link, 335 SRAM input) | 3,867 (3,257 register, 267 scan link, 343 SRAM input) | repair stage's census |
-| Global and detailed routing | 56 gcell edges over the adjusted capacity by 61 tracks, all with free tracks; 0 router violations in routing and repair | 3 gcell edges short of free tracks (listed); 0 router violations; 225 hops over 1.25 times their span (listed) | `make LEVEL=... check-route`, `check-hops` |
-| Slew and capacitance | 27 pins over 0.32 ns at SS (listed), 0 over capacitance | 46 pins over 0.32 ns at SS (listed) | whole runs |
-| Skew over every sink | 26.98 ps slow, 20.74 ps fast against the tile's 30 ps share, SRAM pins included | 48.0 ps slow, 46.8 ps fast over the top's registers, SRAMs and tile insertion points; the tiles stand up to 48.0 ps from a top register against 30 (listed) | `make LEVEL=... check-skew-final` |
-| Rule report | 0 reserved-track shapes, 0 padding violations, trunk 98.36% on M6 and M7 | 0, 0, trunk 96.52% | `make LEVEL=... check-rules` |
-| Power and drop, sign-off command | 56.6 mW; drop 0.368% fed at the top's M9 crossings, against its 1.2% share | 315.2 mW (the tiles at their own runs); drop 0.269% against the top's 0.8% | whole runs |
-| Model against flat timing | 4,800 of 4,800 arcs within 2 ps or 2% at slow, typical and fast | | `make LEVEL=dcmp_decoder check-model` |
-| Whole sign-off run | SIGNOFF OPEN, 25 passed; open (listed): electrical, mutants (83.3%) | SIGNOFF OPEN, 25 passed (crossings, DRC, LVS, equivalence, power, ir, mutants 90%, coverage 99.7%, gatesim pass); open (listed): slack, electrical, levels (tile OPEN), goals (throughput 26.802, die area) | `runs/signoff.csv` |
+| Synthesized cells | 48,178 by the sign-off size check (ceiling 94,000) | {TOP_CELLS} by the size check, without the tiles (ceiling 92,000) | whole sign-off runs |
+| Outline | die 248.832 x 176.032 um (43,802 um2), 9 SRAMs | die 637.224 x 390.420 um (248,785 um2 against 234,700 to 241,800, listed), core 1.639:1 and 58.4% over both levels, 44 SRAMs in all | whole runs |
+| Setup WNS at SS, func, by stage | placement +59.2, clock tree +27.6, global route -299.2 (estimated wires), route -56.7, repair +14.2 ps | placement +11.7, clock tree +34.1, global route -14.1, route -2.0, repair +2.9 ps | stage reports (`make LEVEL=... check-slack-level`) |
+| Setup and hold by the sign-off command | setup +25.5 ps func, -133.7 ps shift on 40 reset bypass endpoints against the tile's 450 ps (listed); hold +9.0 ps (FF) | setup {TOP_SETUP} func, {TOP_SHIFT} shift; hold {TOP_HOLD} (FF) | whole runs |
+| Hold buffers | 1,484 (753 register, 396 scan link, 335 SRAM input) | 4,638 (3,630 register, 423 scan link, 585 SRAM input) | repair stage's census |
+| Global and detailed routing | 56 gcell edges over the adjusted capacity, all with free tracks; 0 router violations | 3 gcell edges short of free tracks (listed); 0 router violations | stage logs, whole runs |
+| Slew and capacitance | {TILE_SLEW} | 37 pins over 0.32 ns at SS (listed), 0 over capacitance | whole runs |
+| Power | 56.6 mW | {TOP_POWER} | whole runs |
+| Whole sign-off run | {TILE_VERDICT} | {TOP_VERDICT} | `runs/signoff.csv` |
 
 The project's checks across the levels ran after the whole runs on both final databases.
 Flat skew over every sink of both levels reads 58.59 ps slow and 55.20 ps fast against 60
@@ -147,11 +146,13 @@ twelve runs with the tile where it stands. At four decoders the mutation check c
 tile passes the workload from random starts and from all ones under the sign-off's
 gate-level options. Each bench change is listed with its reason in `tb/README.rst`.
 
-The workload at four decoders gives 26.802 bytes a cycle against the 28 required and the
-bound of 26.9 (4 x 6.72 bytes a tag at one tag a cycle). The census counts 3.17% of decoder
-cycles lost, 0.49% of them waits for a window bank and 1.13% the copy engine waiting for
-the previous chunk's drain behind the reorder buffer's pages. At two decoders the same RTL
-gives 13.289 bytes a cycle, with 1.94% of decoder cycles lost.
+The workload at four decoders gives 26.824 bytes a cycle with the bench's own sender and
+26.789 with the edge bench's round robin at a latency of three cycles, against the 28
+required and the bound of 26.9 (4 x 6.72 bytes a tag at one tag a cycle). Twelve legal
+senders give 26.77 to 27.15, since a decoder now takes a chunk only with its window clear
+or holding the oldest held chunk; before that rule they gave 21.7 to 26.9
+(`runs/port_repairs.rst`). At two decoders the same RTL gives 13.289 bytes a cycle (13.08
+to 13.30 over the twelve senders), with 1.94% of decoder cycles lost.
 
 ## Status
 
