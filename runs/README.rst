@@ -88,6 +88,11 @@ Tile 235 um, no top share  global route   not read  not read   not read       13
 Top on the clocked tile    GDS            -28.2 ps  -126.8 ps  +9.8 ps (fast) 3 short    0          244,355
 Released block, 82e6ba0    global route   +19.1 ps  0          +10 ps (fast)  13,201     not routed 128,519
 Released block, keep-out   global route   +31.3 ps  0          +9.4 ps (fast) 51         not routed 128,519
+Tile, front end repaired   global route   not read  not read   not read       3,452      not routed 42,625
+Tile, repaired, rebuilt    route          not read  not read   not read       469        7,081      42,625
+Tile, e82538b              GDS            +14.2 ps  0          +9.5 ps (fast) 244        0          42,625
+Top, e82538b               GDS            +2.9 ps   0          +9.2 ps (fast) 3 short    0          244,355
+Released block, e82538b    GDS            +48.9 ps  0          +12 ps (fast)  27         0          128,519
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The rows "Scan reorder, HB cells" and "Bump feed, M5 6 periods" (commits 59c6fef and
@@ -222,3 +227,10 @@ two arrays packed, and is the present state of the flow.
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run. It
 is written by the sign-off command's ``--record`` option, not by hand, and its
 ``record`` check compares later runs with it.
+
+The last five rows are described in the record "Repairs at the ports and in the
+constraints". The first two are the tile at the RTL with the front end's repair: the first
+run, and the run with the placer's kept repairs off and the window selects and row write
+data rebuilt, whose detailed route stopped itself at 7,081 violations. The last three are
+the levels built again at e82538b, with the repair's figures; the tile's layout is that of
+the closure pass.
