@@ -151,3 +151,42 @@ the engine channels filled. Its floorplan now sets those keep-outs itself (recor
 keep-out of chameleon_dcmp"). At the present RTL it reaches its GDS with 25 gcell edges
 over the adjusted capacity, all with free tracks, 0 router violations, and setup -13.5 ps
 at global routing, +48.9 ps after routing and repair (SS), hold +12.2 ps (FF) after repair.
+
+Layouts and sign-off
+====================
+
+The three levels were built again at e82538b. The tile's layout is that of the closure pass
+at every stage (placement +59.2 ps, repair +14.2 ps setup, +9.5 ps hold at FF), and a
+rebuild in a clean worktree gave a byte-identical final DEF and netlist. The top's global
+route ended 3 gcell edges short of free tracks (listed) and its detailed route closed with 0
+violations. The figures below are the flow's stage reports and the whole sign-off runs
+(``-j 12 --record``, rows in ``runs/signoff.csv``).
+
+=================================== ============================ ============================ ============================
+Item                                Tile                         Top                          Released block
+=================================== ============================ ============================ ============================
+Setup at SS by stage (func)         +59.2, +27.6, -299.2,        +11.7, +34.1, -14.1, -2.0,   +74.6, +37.0, -13.5, +48.9,
+(placement, clock tree, global      -56.7, +14.2 ps              +2.9 ps                      +48.9 ps
+route, route, repair)
+Hold at FF after the repair         +9.5 ps                      +9.2 ps                      +12.2 ps
+Hold buffers (register, scan link,  753, 396, 335                3,630, 423, 585              not counted here
+SRAM input)
+Sign-off setup, func / shift        +25.5 ps / -133.7 ps         +23.6 ps / +68.5 ps          met in both (partial run)
+Sign-off hold (FF)                  +9.0 ps                      +9.1 ps                      met (partial run)
+Slew pins over 0.32 ns at SS        27                           37                           0
+Whole run                           OPEN: mutants 83.3%, slack,  OPEN: electrical, levels,    not made; the partial run
+                                    electrical (listed)          goals (listed); mutants 90%, passed lock, design, bench,
+                                                                 coverage 99.7%, DRC, LVS     slack, electrical,
+                                                                 pass                         parasitics, corners
+=================================== ============================ ============================ ============================
+
+The tile's shift setup is the reset pin's bypass against the tile's 450 ps (fault 4). The
+checks across the levels on both final databases read: flat timing +2.9 ps of setup in func
+mode at SS, hold +26.2 ps slow and +9.2 ps fast, and -101.2 ps in shift mode on 38 reset
+bypass endpoints (the tile's half overrun, listed); flat skew 42.77 ps slow and 41.53 ps fast
+over 51,494 sinks against 60 ps (58.59 and 55.20 in the closure pass); the floorplan
+targets over both levels pass but for the outline items and the output register's valid
+flop, now 31 um west of the east band, since the reorder buffer's reset stage gates it
+(listed); the tile abstract's tracks, the rule report over the block, scan shift through all
+28 chains, the tile's netlists in the second simulator, and the reset and clock gating
+checks at four decoders pass. The flat drop reads 0.908% on VDD and 0.906% on VSS against 2%.

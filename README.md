@@ -109,39 +109,43 @@ and both levels' shift constraints, and both levels were built again to their GD
 front end's part of those repairs is held back (`eco/README.rst`), since with it the tile
 did not route, so the tile's RTL and layout are those of the closure pass. The table below
 gives each level's figures from the whole sign-off runs of this pass (`-j 12 --record`,
-the tile on the files of {TILE_COMMIT} and the top on those of {TOP_COMMIT}), with the
+the tile on the files of b1684ce and the top on those of 8f5e592), with the
 flow's figures of the same layouts. The tile's rebuild in a clean worktree gave
 byte-identical final DEF and netlist. Timing involving an SRAM rests on its typical-only
 view and is an estimate.
 
 | Item | Tile `dcmp_decoder` | Top `chameleon_dcmp4` | Run |
 | --- | --- | --- | --- |
-| Synthesized cells | 48,178 by the sign-off size check (ceiling 94,000) | {TOP_CELLS} by the size check, without the tiles (ceiling 92,000) | whole sign-off runs |
+| Synthesized cells | 48,178 by the sign-off size check (ceiling 94,000) | 54,428 by the size check, without the tiles (ceiling 92,000) | whole sign-off runs |
 | Outline | die 248.832 x 176.032 um (43,802 um2), 9 SRAMs | die 637.224 x 390.420 um (248,785 um2 against 234,700 to 241,800, listed), core 1.639:1 and 58.4% over both levels, 44 SRAMs in all | whole runs |
 | Setup WNS at SS, func, by stage | placement +59.2, clock tree +27.6, global route -299.2 (estimated wires), route -56.7, repair +14.2 ps | placement +11.7, clock tree +34.1, global route -14.1, route -2.0, repair +2.9 ps | stage reports (`make LEVEL=... check-slack-level`) |
-| Setup and hold by the sign-off command | setup +25.5 ps func, -133.7 ps shift on 40 reset bypass endpoints against the tile's 450 ps (listed); hold +9.0 ps (FF) | setup {TOP_SETUP} func, {TOP_SHIFT} shift; hold {TOP_HOLD} (FF) | whole runs |
+| Setup and hold by the sign-off command | setup +25.5 ps func, -133.7 ps shift on 40 reset bypass endpoints against the tile's 450 ps (listed); hold +9.0 ps (FF) | setup +23.6 ps func, +68.5 ps shift; hold +9.1 ps (FF) | whole runs |
 | Hold buffers | 1,484 (753 register, 396 scan link, 335 SRAM input) | 4,638 (3,630 register, 423 scan link, 585 SRAM input) | repair stage's census |
-| Global and detailed routing | 56 gcell edges over the adjusted capacity, all with free tracks; 0 router violations | 3 gcell edges short of free tracks (listed); 0 router violations | stage logs, whole runs |
-| Slew and capacitance | {TILE_SLEW} | 37 pins over 0.32 ns at SS (listed), 0 over capacitance | whole runs |
-| Power | 56.6 mW | {TOP_POWER} | whole runs |
-| Whole sign-off run | {TILE_VERDICT} | {TOP_VERDICT} | `runs/signoff.csv` |
+| Global and detailed routing | 244 gcell edges over the adjusted capacity by 244 tracks, all with free tracks; 0 router violations | 3 gcell edges short of free tracks (listed); 0 router violations | stage logs, whole runs |
+| Slew and capacitance | 27 pins over 0.32 ns at SS (listed), 0 over capacitance | 37 pins over 0.32 ns at SS (listed), 0 over capacitance | whole runs |
+| Power | 56.6 mW | 316.2 mW (the tiles at their own runs) | whole runs |
+| Whole sign-off run | SIGNOFF OPEN, 24 passed; open (listed): mutants (83.3%), slack (shift, the reset bypass), electrical | SIGNOFF OPEN, 26 passed (slack, crossings, DRC, LVS, equivalence, power, ir, mutants 90%, coverage 99.7%, gatesim pass); open (listed): electrical, levels (tile OPEN), goals (throughput 26.824 by the bench, die area) | `runs/signoff.csv` |
 
-The project's checks across the levels ran after the whole runs on both final databases.
-Flat skew over every sink of both levels reads 58.59 ps slow and 55.20 ps fast against 60
-ps, and the flat drop 0.908% on VDD and 0.905% on VSS against 2%, with every macro active
-and each data net bounded to one transition a cycle (`runs/supply_drop.rst`; the grid is
-unchanged). Flat timing reads -28.2 ps of setup in func mode on 15 endpoints, most inside
-the reorder buffer and three on hops across a tile's edge (worst -4.8 ps), -20.2 ps in shift
-mode on the reset's scan bypass into two east tiles, and hold +26.2 ps slow and +9.5 ps fast
-(listed). The rule report over the whole block, the scan shift through all 28 chains, the
-floorplan targets over both levels (outline items listed), the tile abstract's tracks, the
-tile's netlists in the second simulator, and the reset and clock gating checks at four
-decoders pass.
+The project's checks across the levels ran on both final databases of this pass. Flat
+timing reads +2.9 ps of setup in func mode at SS, hold +26.2 ps slow and +9.2 ps fast, and
+-101.2 ps in shift mode on 38 endpoints of the reset pin's scan bypass into the tiles, whose
+paths take up to 583.7 ps against the tile's 450 ps (listed). Flat skew over every sink of
+both levels reads 42.77 ps slow and 41.53 ps fast against 60 ps, and the flat drop 0.908% on
+VDD and 0.906% on VSS against 2%. The floorplan targets over both levels pass but for the
+outline items and the output register's valid flop, 31 um west of the east band now that
+the reorder buffer's reset stage gates it (listed). The rule report over the whole block,
+the scan shift through all 28 chains, the tile abstract's tracks, the tile's netlists in the
+second simulator, and the reset and clock gating checks at four decoders pass. The top's
+own rule report, skew and hop checks were not run again on its new layout, and the tile's
+own checks stand as in the closure pass, whose layout the tile keeps.
 
-The bench passes 16 of 16 items at both counts. The tile's bench runs the top bench's
-twelve runs with the tile where it stands. At four decoders the mutation check catches 27 of
-30 mutants (90%, bar 85%) and 18 of 20 in control logic, and the coverage check passes with
-99.7% of lines and branches, in the top's whole run. The tile's check catches 25 of 30
+The bench passes 16 of 16 items at both counts, and the edge bench (`tb/README.rst`) adds
+the runs `reset_entry` and `interleave` to the mutation and coverage checks of each
+configuration; its run `fault_causes` fails while the front end's repair is held back
+(listed). The tile's bench runs the top bench's twelve runs with the tile where it stands.
+At four decoders the mutation check catches 27 of 30 mutants (90%, bar 85%) and 18 of 20 in
+control logic, and the coverage check passes with 99.7% of lines and branches, in the top's
+whole run. The tile's check catches 25 of 30
 (83.3%, bar 85%); none of its five survivors can change the block's ports (`tb/README.rst`), and the project's clock gating check (`make check-gating-four`) catches the three that change only a decoder's gated clocks. The four-state reset check passes 17 of 17 at both counts, and the RTL
 tile passes the workload from random starts and from all ones under the sign-off's
 gate-level options. Each bench change is listed with its reason in `tb/README.rst`.
@@ -182,40 +186,54 @@ databases, each seen to fail on a bad input, and the derivative's RTL freeze. Th
 within its 30 ps share, its models against its flat timing at every corner, its
 capacitance pins, the flat skew and the flat drop across the levels, the top's power and
 drop by the sign-off command, the released block's global-route hold row, and CI through
-detailed routing at both derivative levels.
+detailed routing at both derivative levels. The repairs at the ports and in the constraints closed the
+beat taken at reset entry and the workload rate's dependence on the interleave, each with a
+run of the edge bench that fails before the repair, and wrote the reset pin's budget into
+both levels' shift constraints; all three levels were built again to their GDS.
 
-RTL freeze: release 1.0 read the RTL of commit 4839894. The derivative's RTL is frozen at
-commit 654eb0c; `rtl/` has not changed since. Its five changes after release 1.0 (ea208bd,
-7951255, 5bfe4f1, df0d01e and 654eb0c) each name the report behind them in
-`runs/derivative_signoff.rst` and `runs/derivative_freeze.rst`. The frozen netlists give
-48,120 cells and 6,995.5 um2 a tile (9 SRAMs) and 53,314 cells and 7,761.9 um2 at the top
-(8 SRAMs), by unit in synthesis, and 35,861 um2 of cells and 106,836 um2 of SRAMs over both
-levels by the floorplan check. At 61% starting utilization and 1.6:1 that gives a core of
-611.8 x 382.4 um. The layouts do not route at that outline: the tile needs 248.832 um of
-width and the top's core is 632.88 x 386.1 um (58.4%, 1.639:1), both listed. The open
-items of the derivative (the outline, the hops across the tiles, the tile's skew, the flat
-drop) are physical, and no further RTL change is planned for them.
+RTL freeze: release 1.0 read the RTL of commit 4839894. The derivative's RTL was frozen at
+commit 654eb0c and is frozen again at e82538b after the repairs at the ports and in the
+constraints (`runs/port_repairs.rst`), whose RTL commits each declare it: 5afe598 (the
+ready, room and valid fall with the reset), 82e6ba0 and f9c7198 (the dispatch rule, after
+the plan's review in 22a3894), and de62ecb with e82538b (the front end's fault-cause repair,
+then held back as `eco/frontend_fault_causes.patch`, since the tile did not route with it).
+The tile's RTL is therefore that of 654eb0c, and the top's changed in the parser, the
+reorder buffer, the output register and the top's wiring. The shift constraints of both
+derivative levels now share the reset pin's 900 ps as 450 ps in the tile and 450 ps on the
+top's wire to each tile's pin.
 
 The released two-decoder configuration on the present RTL goes through every stage to the
-GDS with `make signoff` (global routing 31 gcell edges over the adjusted capacity, all
-with free tracks, 0 router violations, repair setup +33.3 ps, hold +12.1 ps fast). Its
-whole sign-off run (1 h 41 min at `-j 8` on the files of 0684a3d, recorded in
-`runs/signoff.csv`) gives SIGNOFF OPEN with 26 checks passed and only the throughput goal
-open: setup +47.6 ps, hold +12.0 ps, 219.8 mW, and electrical now passes. Its own checks
-pass, the stage slack included, since the stage reports now read the constraints after
-the wires as the sign-off command does. Read before the wires, the port budgets counted
-from a register 13 ps early, and global routing read -0.2 ps of hold at the fast corner
-on the same layout (`runs/closure.rst`). Release 1.0's figures above stay those of
-4cce05a. The derivative's whole runs of the closure pass ran in the checkout, where the
-lock check passes 3 of 3.
+GDS with `make final` once its floorplan sets its own macro keep-outs (`runs/keep_out.rst`;
+without them its global route ended 2,021 gcell edges short): global routing 25 gcell edges
+over the adjusted capacity, all with free tracks, 0 router violations, setup -13.5 ps at
+global routing (listed) and +48.9 ps after routing and repair, hold +12.2 ps fast after the
+repair. Its whole sign-off run was not made on this layout: a run of the lock, design,
+bench, slack, electrical, parasitics and corner checks (`--only`) passed all of them, setup
+and hold met at every corner and mode, no pin over a limit, and the constraint audits of that
+run had not ended when it was stopped. Release 1.0's figures above stay those of 4cce05a.
 
 Open, each with its figure in `signoff/pending` or above:
 
 - Throughput: 28 bytes a cycle is not reached at either count. At one tag a cycle and the
   workload's 6.72 bytes a tag, two decoders are bound to 13.4 and four to 26.9. Release 1.0
   gives 12.888 bytes a cycle. The present RTL, with the copy engine's hold register for a
-  row write that meets a copy read (8add3d3), gives 13.289 at two decoders and 26.802 at
-  four. The census counts 1.94% and 3.17% of decoder cycles lost, against the plan's 2.5%.
+  row write that meets a copy read (8add3d3), gives 13.289 at two decoders and 26.789 at
+  four, the lower of the bench's sender and the edge bench's round robin (26.824). The
+  census counts 1.94% and 3.17% of decoder cycles lost, against the plan's 2.5%.
+- The released block's whole sign-off run was not made on its layout at the present RTL,
+  only the partial run above; its mutation, coverage, DRC, LVS, drop and gate-level checks
+  stand as in the run of 0684a3d, on the earlier RTL and layout.
+- Decode-fault causes at a page's end: a tag that declares bytes past the chunk's end gives
+  cause 4 instead of 5 when the page ends inside the chunk (interface specification, Error
+  causes). The front end's repair and the model's agree with the specification, but with the
+  repair the tile did not route (global route down to 5 gcell edges short, detailed routing
+  stopped at 7,081 violations over the middle macro columns), so the repair stands as
+  `eco/frontend_fault_causes.patch` and the edge bench's `fault_causes` run fails 43 of 95
+  cases (listed, off the sign-off benches' list). The tile's placement proved chaotic under
+  that small netlist change (`runs/port_repairs.rst`, Decoder tile).
+- The reset pin's bypass in the tile: 450 ps of the 900 ps from the block's pin are the
+  tile's in shift mode, and the tile, laid out with the whole 900 ps, misses them by 133.7 ps
+  on 40 endpoints (listed); the flat shift timing across the levels is given above.
 - Size: release 1.0 has 131,395 synthesized cells and 26 SRAMs against about 85,000 cells
   and 44 SRAMs. A decoder costs about 48,000 cells against the 20,000 first planned, so the
   derivative hardens it as a tile to reach four decoders and 44 SRAMs.
@@ -240,13 +258,13 @@ Open, each with its figure in `signoff/pending` or above:
   share, or 2 short with all of M6 and M7, which leaves the top too few channel tracks
   (`runs/derivative_closure.rst`).
 - The hops across the tiles: a tile's `ib_wr_data` pins stand 80 to 124 um from the
-  channel, so hops to the east tiles climb the middle column. 225 hops are routed over 1.25
+  channel, so hops to the east tiles climb the middle column. In the closure pass 225 hops were routed over 1.25
   times their span at global routing, and the top breaks the slew limit on 46 pins (worst
-  0.548 ns). Pins at the channel end fix the top's hops but not the tile's routing; giving
+  0.548 ns in the closure pass; 37 pins, worst 0.624 ns, at the present layout). Pins at the channel end fix the top's hops but not the tile's routing; giving
   the tile more of M6 over itself is what the trials point to.
-- The top's setup: -0.71 ps on one path inside the reorder buffer at sign-off (-28.2 ps in
-  the flow), from `row_read_slot` to `bank_wdata`; flat setup -28.2 ps in func mode and
-  -20.2 ps in shift mode (listed).
+- The top's setup in the flow: -14.1 ps at global routing and -2.0 ps after routing on one
+  path inside the reorder buffer, from `row_read_slot` to `bank_wdata` (listed); the repair
+  and the sign-off command meet it.
 - The tile: 27 slew pins on nets that cross a macro column, where no repeater can stand;
   mutation score 83.3% against 85%. The project's clock gating check catches survivors 2,
   4 and 5, which the sign-off command's bench may not see; 13 and 30 cannot reach the
@@ -301,6 +319,7 @@ The run of a897056 before it failed at the top's detailed route (`runs/ci_routed
 | `make LEVEL=chameleon_dcmp4 track-use`, `top-pictures` | Track use at the top's two west-east cuts, the top's pictures |
 | `make test-model` | Tests of the Python reference model and of the committed vectors |
 | `make bench` | Sign-off lock, design and bench checks (the bench's runs and cases, 16 items) |
+| `make bench-edge`, `make bench-edge-four` | The edge bench's runs alone at two and four decoders (fault causes at a page's end, reset entry, the workload under another interleave) |
 | `make bench-four-state` | The bench runs in the four-state simulator |
 | `make mutants` | The same with the mutation and coverage checks |
 | `make model` | The Murphi model of dispatch and pages (needs Debian's `rumur`; outside CI) |
@@ -362,4 +381,7 @@ time, and the synthesis, layout, simulation and equivalence tools named in
 | `runs/derivative_outline.rst` | The derivative's wider tile and top outline, both levels to the GDS, their whole sign-off runs and the checks across the levels |
 | `runs/derivative_freeze.rst` | The derivative's repairs, the reset synchronizer, the hop trials, the whole sign-off runs of all three configurations on the frozen RTL |
 | `runs/dcmp_decoder_model.rst` | The tile's timing models against its flat timing: the setup tables' fault and their timing on the flat layout |
+| `runs/port_repairs.rst` | The repairs at the ports and in the constraints: faults, dispatch rule trials, the tile's routing trials, the levels built again and their sign-off runs |
+| `runs/keep_out.rst` | The released block's macro keep-out at the repaired RTL |
+| `eco/README.rst` | The front end's repair, held back as a patch |
 | `runs/ci_routed_levels.rst` | CI through detailed routing of both derivative levels: the dry run, its stage times, the top's route on the re-timed tile views |
