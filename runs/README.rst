@@ -93,6 +93,10 @@ Tile, repaired, rebuilt    route          not read  not read   not read       46
 Tile, e82538b              GDS            +14.2 ps  0          +9.5 ps (fast) 244        0          42,625
 Top, e82538b               GDS            +2.9 ps   0          +9.2 ps (fast) 3 short    0          244,355
 Released block, e82538b    GDS            +48.9 ps  0          +12 ps (fast)  27         0          128,519
+Tile, reset in the repair  GDS            -132.0 ps not read   +9.5 ps (fast) 244        0          42,625
+Tile, reset from the tree  route          -144.9 ps not read   +9.5 ps (fast) not read   0          42,625
+Tile, reset round, 9c5b5a1 GDS            +0.9 ps   0          +9.5 ps (fast) 244        0          42,625
+Top on that tile's views   GDS            -35.0 ps  -109.4 ps  +10 ps (fast)  2 short    0          244,355
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The rows "Scan reorder, HB cells" and "Bump feed, M5 6 periods" (commits 59c6fef and
@@ -234,3 +238,9 @@ run, and the run with the placer's kept repairs off and the window selects and r
 data rebuilt, whose detailed route stopped itself at 7,081 violations. The last three are
 the levels built again at e82538b, with the repair's figures; the tile's layout is that of
 the closure pass.
+The four rows after them are the tile's reset bypass at its 450 ps shift bound (section
+Reset bypass in the tile's layout of that record): the bound in the repair's one round, the
+bound from the clock tree stage on (its repair's reroute left 1,440 violations and the
+routing stage's database stood), the second repair round of 9c5b5a1 (shift +47.6 ps), and
+the top built again on that tile's views. The second round is held back
+(``eco/tile_reset_bypass.tcl``).

@@ -88,8 +88,10 @@ failed its limits ("set_max_delay: 7.5 (at most 0.9)"), a limit of the specifica
 tile's shift constraints now bound the pin's paths at 450 ps (commit given in the README),
 its functional constraints keep the 900 ps of the pin that reaches no register there, and
 the top keeps 900 ps from its port and 450 ps to each tile's pin in shift mode. The tile
-was laid out with the whole 900 ps on those paths, and its sign-off misses the 450 ps
-(listed, section `Layouts and sign-off`_).
+keeps the layout made with the whole 900 ps on those paths, and its sign-off misses the
+450 ps (listed, section `Layouts and sign-off`_): a repair round that meets it on the
+routed tile moved the top's functional timing to -35.0 ps (section `Reset bypass in the
+tile's layout`_).
 
 The ready, room and valid outputs now fall with the reset, so in scan mode the pin reaches
 them through the bypass with no register between. Shift mode holds no timing relation on
@@ -140,6 +142,54 @@ the layout constraints of cd04ee7 in the flow (the reset pin's bound of one core
 kept there, ce9c087), the tile's global placement ends at the same 704,024.71 um, and the
 tile reaches its GDS with placement +59.2 ps and repair +14.2 ps setup at SS and +9.5 ps
 hold at FF, as before. The scripts of the runs above are not kept in the tree.
+
+Reset bypass in the tile's layout
+=================================
+
+The tile's layout constraints hold ``core_rst_n`` at one core period in every stage, and
+its placement stays that of the closure pass, since a tighter bound before placement
+drives the placer's repairs to rebuild the reset tree across the macro columns (section
+`Decoder tile`_). The tile's 450 ps half of the shift bound was then brought into the
+stages after placement in three ways, each run from the same placement on 4 threads. The
+figures are the flow's stage reports at SS; the clock tree stage's written constraints
+reach the repair after global routing.
+
+====================================== ============ ============ ============ =============
+Where the 450 ps bound entered         Route, func  Repair, func Repair,      Nets routed
+                                                                 shift        again
+====================================== ============ ============ ============ =============
+Nowhere (closure pass layout, kept)    -56.7 ps     +14.2 ps     -164.7 ps    1,013
+The repair's round, with the slew fix  -56.7 ps     -132.0 ps    +43.1 ps     1,060
+The clock tree stage's constraints     -144.9 ps    -144.9 ps    +61.8 ps     1,171, 1,440
+                                                                              violations
+A second repair round, bypass alone    -56.7 ps     +0.9 ps      +47.6 ps     1,013 + 374
+====================================== ============ ============ ============ =============
+
+In the one-round try, the 47 nets more that the sizing opened changed the reroute, and a
+crossing net that the slew fix gives a new driver went round column B: 93.9 fF of wire,
+439.5 ps into a buffer west of the column. With the bound from the clock tree on, the
+repair after global routing took the reset paths to +47.4 ps but left the functional paths
+at -499.4 ps on estimated wires and detailed routing at -144.9 ps, and the repair's reroute
+ended with 1,440 violations, so the routing stage's database stood. The second round
+(``eco/tile_reset_bypass.tcl``, run at 9c5b5a1) runs the first round unchanged, then times
+only the paths from ``core_rst_n`` (every path that the clock launches is left out of that
+round), sizes their cells to 25 ps above the 450 ps, and routes again the 374 nets on the
+resized cells, with 0 violations. The tile then met both modes in the flow.
+
+The top, built again on that tile's timing views, ended its repair at -35.0 ps of func
+setup on 6 endpoints (TNS -109.4 ps; route -34.6 ps, clock tree -36.8 ps, placement
+-6.7 ps), where the top built on the kept tile reads +2.9 ps. The failing paths are hops
+from the parser's input buffer write registers to the east tiles' ``ib_wr_data`` pins. The
+worst runs from ``u_parser.ib_wr_data[19]`` at (37.0, 240.6) um north along the west band
+to a strong buffer at (38.7, 321.8) um, whose wire crosses tile 0 at the height of the
+north tiles' pins (46.8 fF, 154.7 ps with the buffer at its end, at (293.2, 321.8) um),
+and then down the middle column through eleven repeaters to tile 3's pin at
+(318.8, 68.2) um: the repairs' buffer tree for the net's four tile pins takes its branch
+to the east tiles over tile 0, where no repeater can stand, and not along the channel
+between the rows. Since a functional miss at the top weighs more than the tile's half of
+the scan-mode reset bound, the second round is held back, the tile keeps the layout of the
+closure pass with its shift miss listed, and the top's hop topology is the work before
+the round can come in.
 
 Released block
 ==============

@@ -16,6 +16,3 @@ set eco_setup_margin     25
 # slew or load limit
 set eco_extra_tcl        [file join $::env(LEVEL_FLOW_DIR) eco_slew.tcl]
 source [file join $::env(DESIGN_FLOW_DIR) eco_sizing.tcl]
-
-# Then the reset pin's bypass at its shift-mode bound, in a round of its own
-source [file join $::env(LEVEL_FLOW_DIR) eco_reset.tcl]

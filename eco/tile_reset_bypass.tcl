@@ -1,8 +1,12 @@
 # ----------------------------------------------------------------------------
-# eco_reset.tcl  Second repair round on the routed tile: the reset bypass
+# tile_reset_bypass.tcl  Second repair round on the routed tile: the reset
+#                        bypass
 # ----------------------------------------------------------------------------
 
-# Sourced by eco.tcl after the first round (eco_sizing.tcl), in its session.
+# Held back (eco/README.rst): no build sources it. At commit 9c5b5a1 it stood
+# as flow/dcmp_decoder/eco_reset.tcl, sourced at the end of the tile's
+# eco.tcl after the first round (eco_sizing.tcl), in its session, and listed
+# in the tile's ECO_INPUTS.
 #
 # In shift mode the reset stages' bypass takes core_rst_n to every
 # register's next-state logic, within the tile's 450 ps half of the 900 ps

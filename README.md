@@ -107,7 +107,11 @@ and three outline attempts, none kept. The repairs at the ports and in the const
 dispatch rule, the reorder buffer's window reports, the output register's valid gating)
 and both levels' shift constraints, and both levels were built again to their GDS. The
 front end's part of those repairs is held back (`eco/README.rst`), since with it the tile
-did not route, so the tile's RTL and layout are those of the closure pass. The table below
+did not route, so the tile's RTL and layout are those of the closure pass. A second round of
+the tile's repair that meets its half of the reset pin's shift bound is held back too
+(`eco/tile_reset_bypass.tcl`): the tile met both modes with it, but the top, built again on
+that tile's timing views, missed func setup by 35.0 ps on hops from the parser to the east
+tiles (`runs/port_repairs.rst`, Reset bypass in the tile's layout). The table below
 gives each level's figures from the whole sign-off runs of this pass (`-j 12 --record`,
 the tile on the files of b1684ce and the top on those of 8f5e592), with the
 flow's figures of the same layouts. The tile's rebuild in a clean worktree gave
@@ -233,7 +237,12 @@ Open, each with its figure in `signoff/pending` or above:
   that small netlist change (`runs/port_repairs.rst`, Decoder tile).
 - The reset pin's bypass in the tile: 450 ps of the 900 ps from the block's pin are the
   tile's in shift mode, and the tile, laid out with the whole 900 ps, misses them by 133.7 ps
-  on 40 endpoints (listed); the flat shift timing across the levels is given above.
+  on 40 endpoints (listed); the flat shift timing across the levels is given above. A second
+  repair round on the routed tile meets them (+47.6 ps, func +0.9 ps), but the top built on
+  that tile reads -35.0 ps of func setup: the repairs' buffer tree of a parser output that
+  feeds all four tiles takes its branch to the east tiles over tile 0, where no repeater can
+  stand, instead of along the channel between the rows. That hop topology is the work
+  before the round can come in (`eco/README.rst`).
 - Size: release 1.0 has 131,395 synthesized cells and 26 SRAMs against about 85,000 cells
   and 44 SRAMs. A decoder costs about 48,000 cells against the 20,000 first planned, so the
   derivative hardens it as a tile to reach four decoders and 44 SRAMs.
