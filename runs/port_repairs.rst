@@ -221,13 +221,13 @@ route, route, repair)
 Hold at FF after the repair         +9.5 ps                      +9.2 ps                      +12.2 ps
 Hold buffers (register, scan link,  753, 396, 335                3,630, 423, 585              not counted here
 SRAM input)
-Sign-off setup, func / shift        +25.5 ps / -133.7 ps         +23.6 ps / +68.5 ps          met in both (partial run)
-Sign-off hold (FF)                  +9.0 ps                      +9.1 ps                      met (partial run)
+Sign-off setup, func / shift        +25.5 ps / -133.7 ps         +23.6 ps / +68.5 ps          +57.2 ps / +160.4 ps
+Sign-off hold (FF)                  +9.0 ps                      +9.1 ps                      +9.8 ps
 Slew pins over 0.32 ns at SS        27                           37                           0
-Whole run                           OPEN: mutants 83.3%, slack,  OPEN: electrical, levels,    not made; the partial run
-                                    electrical (listed)          goals (listed); mutants 90%, passed lock, design, bench,
-                                                                 coverage 99.7%, DRC, LVS     slack, electrical,
-                                                                 pass                         parasitics, corners
+Whole run                           OPEN: mutants 83.3%, slack,  OPEN: electrical, levels,    OPEN: goals (listed);
+                                    electrical (listed)          goals (listed); mutants 90%, mutants 93.3%, coverage
+                                                                 coverage 99.7%, DRC, LVS     99.7%, DRC, LVS, drop,
+                                                                 pass                         gatesim pass
 =================================== ============================ ============================ ============================
 
 The tile's shift setup is the reset pin's bypass against the tile's 450 ps (fault 4). The

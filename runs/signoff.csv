@@ -3,19 +3,19 @@ chameleon_dcmp,bench_cycles,59181
 chameleon_dcmp,bench_output_bytes_per_cycle,13.289
 chameleon_dcmp,bench_workload_chunk_bytes,65536
 chameleon_dcmp,bench_workload_compression_ratio,1.9989
-chameleon_dcmp,cell_area_um2,24919
+chameleon_dcmp,cell_area_um2,24757.2
 chameleon_dcmp,core_area_um2,128519
 chameleon_dcmp,die_area_um2,131721
-chameleon_dcmp,excepted_endpoints,1768
-chameleon_dcmp,exceptions,6
-chameleon_dcmp,hold_slack_ns,0.011973
+chameleon_dcmp,excepted_endpoints,1812
+chameleon_dcmp,exceptions,7
+chameleon_dcmp,hold_slack_ns,0.009818
 chameleon_dcmp,max_delays_ns,0.9
 chameleon_dcmp,period_ns,0.9
-chameleon_dcmp,power_mw,219.754
-chameleon_dcmp,setup_slack_ns,0.047619
-chameleon_dcmp,synth_cells,137725
-chameleon_dcmp,timed_endpoints,139266
-chameleon_dcmp,wire_length_um,2.7199e+06
+chameleon_dcmp,power_mw,219.386
+chameleon_dcmp,setup_slack_ns,0.057207
+chameleon_dcmp,synth_cells,137667
+chameleon_dcmp,timed_endpoints,139494
+chameleon_dcmp,wire_length_um,2.68026e+06
 chameleon_dcmp4,bench_cycles,29318
 chameleon_dcmp4,bench_output_bytes_per_cycle,26.824
 chameleon_dcmp4,bench_workload_chunk_bytes,65536

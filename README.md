@@ -139,9 +139,13 @@ VDD and 0.906% on VSS against 2%. The floorplan targets over both levels pass bu
 outline items and the output register's valid flop, 31 um west of the east band now that
 the reorder buffer's reset stage gates it (listed). The rule report over the whole block,
 the scan shift through all 28 chains, the tile abstract's tracks, the tile's netlists in the
-second simulator, and the reset and clock gating checks at four decoders pass. The top's
-own rule report, skew and hop checks were not run again on its new layout, and the tile's
-own checks stand as in the closure pass, whose layout the tile keeps.
+second simulator, and the reset and clock gating checks at four decoders pass. On the
+same layouts the tile's own checks pass: routing, rule report, skew (26.98 ps slow and
+20.74 ps fast against its 30 ps) and its timing models (4,800 arcs within 2 ps or 2% at each
+corner). The top's routing and rule report pass; its skew reads 42.77 ps slow and 40.77 ps
+fast against 60 ps, with the tiles' insertion points up to 26.46 ps slow and 32.61 ps fast
+from a top register against the 30 ps share (fast listed), and 206 of 3,001 hops route over
+1.25 times their span at global routing (listed).
 
 The bench passes 16 of 16 items at both counts, and the edge bench (`tb/README.rst`) adds
 the runs `reset_entry` and `interleave` to the mutation and coverage checks of each
@@ -193,7 +197,9 @@ drop by the sign-off command, the released block's global-route hold row, and CI
 detailed routing at both derivative levels. The repairs at the ports and in the constraints closed the
 beat taken at reset entry and the workload rate's dependence on the interleave, each with a
 run of the edge bench that fails before the repair, and wrote the reset pin's budget into
-both levels' shift constraints; all three levels were built again to their GDS.
+both levels' shift constraints; all three levels were built again to their GDS, and the
+released block's whole sign-off run on the present RTL leaves only the throughput goal
+open.
 
 RTL freeze: release 1.0 read the RTL of commit 4839894. The derivative's RTL was frozen at
 commit 654eb0c and is frozen again at e82538b after the repairs at the ports and in the
@@ -211,10 +217,17 @@ GDS with `make final` once its floorplan sets its own macro keep-outs (`runs/kee
 without them its global route ended 2,021 gcell edges short): global routing 25 gcell edges
 over the adjusted capacity, all with free tracks, 0 router violations, setup -13.5 ps at
 global routing (listed) and +48.9 ps after routing and repair, hold +12.2 ps fast after the
-repair. Its whole sign-off run was not made on this layout: a run of the lock, design,
-bench, slack, electrical, parasitics and corner checks (`--only`) passed all of them, setup
-and hold met at every corner and mode, no pin over a limit, and the constraint audits of that
-run had not ended when it was stopped. Release 1.0's figures above stay those of 4cce05a.
+repair. `make signoff` from its synthesis on (`-j 8 --record`, on the files of d4c3866, 2 h
+35 min for the sign-off command) gave SIGNOFF OPEN with 27 checks passed and only the
+throughput goal open (13.289 bytes a cycle, listed): setup +57.2 ps (func, SS; shift +160.4 ps)
+and hold +9.8 ps (FF) by the sign-off command, met in every mode and corner, mutants 93.3% (95% in control logic), coverage
+99.7% of lines and 99.6% of branches, DRC, LVS, equivalence, gate-level runs, no pin over a
+slew or capacitance limit (neither Liberty nor the constraints limit fanout), static drop 0.50% on VDD and 0.54% on VSS
+and 219.4 mW (estimates, since the SRAMs have typical-only views, as are paths that touch
+an SRAM). Every own check passed: floorplan, drop at the chip's bumps (1.52% and 1.47%),
+routing, rule report, skew (52.56 ps slow, 44.41 ps fast), stage slack, scan shift through
+its 18 chains, four-state reset and clock gating. Release 1.0's figures above stay those of
+4cce05a.
 
 Open, each with its figure in `signoff/pending` or above:
 
@@ -224,9 +237,6 @@ Open, each with its figure in `signoff/pending` or above:
   row write that meets a copy read (8add3d3), gives 13.289 at two decoders and 26.789 at
   four, the lower of the bench's sender and the edge bench's round robin (26.824). The
   census counts 1.94% and 3.17% of decoder cycles lost, against the plan's 2.5%.
-- The released block's whole sign-off run was not made on its layout at the present RTL,
-  only the partial run above; its mutation, coverage, DRC, LVS, drop and gate-level checks
-  stand as in the run of 0684a3d, on the earlier RTL and layout.
 - Decode-fault causes at a page's end: a tag that declares bytes past the chunk's end gives
   cause 4 instead of 5 when the page ends inside the chunk (interface specification, Error
   causes). The front end's repair and the model's agree with the specification, but with the
@@ -267,10 +277,13 @@ Open, each with its figure in `signoff/pending` or above:
   share, or 2 short with all of M6 and M7, which leaves the top too few channel tracks
   (`runs/derivative_closure.rst`).
 - The hops across the tiles: a tile's `ib_wr_data` pins stand 80 to 124 um from the
-  channel, so hops to the east tiles climb the middle column. In the closure pass 225 hops were routed over 1.25
-  times their span at global routing, and the top breaks the slew limit on 46 pins (worst
-  0.548 ns in the closure pass; 37 pins, worst 0.624 ns, at the present layout). Pins at the channel end fix the top's hops but not the tile's routing; giving
-  the tile more of M6 over itself is what the trials point to.
+  channel, so hops to the east tiles climb the middle column. At the present layout 206 hops
+  are routed over 1.25 times their span at global routing (225 in the closure pass), and
+  the top breaks the slew limit on 37 pins (worst 0.624 ns). Pins at the channel end fix
+  the top's hops but not the tile's routing; giving the tile more of M6 over itself is what
+  the trials point to. The repairs' buffer tree of a parser output to all four tiles can
+  take its branch to the east tiles over a west tile, where no repeater stands, which is
+  what made the top miss with the tile's reset bypass round.
 - The top's setup in the flow: -14.1 ps at global routing and -2.0 ps after routing on one
   path inside the reorder buffer, from `row_read_slot` to `bank_wdata` (listed); the repair
   and the sign-off command meet it.
@@ -278,8 +291,9 @@ Open, each with its figure in `signoff/pending` or above:
   mutation score 83.3% against 85%. The project's clock gating check catches survivors 2,
   4 and 5, which the sign-off command's bench may not see; 13 and 30 cannot reach the
   ports (listed).
-- The tiles' insertion points stand up to 48.0 ps from a top register against the 30 ps
-  share, though the flat skew over every sink meets 60 ps (listed).
+- The tiles' insertion points stand up to 32.61 ps from a top register at the fast corner
+  against the 30 ps share (26.46 ps at the slow corner), though the flat skew over every
+  sink meets 60 ps (listed).
 - The top's drop by the sign-off command counts each tile at 0 W, so the tiles' current
   through the top's grid is in the project's flat analysis only.
 - The second simulator's bench run (`make bench-four-state`) fails on the front end's span
