@@ -183,7 +183,7 @@ from the parser's input buffer write registers to the east tiles' ``ib_wr_data``
 worst runs from ``u_parser.ib_wr_data[19]`` at (37.0, 240.6) um north along the west band
 to a strong buffer at (38.7, 321.8) um, whose wire crosses tile 0 at the height of the
 north tiles' pins (46.8 fF, 154.7 ps with the buffer at its end, at (293.2, 321.8) um),
-and then down the middle column through eleven repeaters to tile 3's pin at
+and then down the middle column through twelve repeaters to tile 3's pin at
 (318.8, 68.2) um: the repairs' buffer tree for the net's four tile pins takes its branch
 to the east tiles over tile 0, where no repeater can stand, and not along the channel
 between the rows. Since a functional miss at the top weighs more than the tile's half of
@@ -210,7 +210,11 @@ at every stage (placement +59.2 ps, repair +14.2 ps setup, +9.5 ps hold at FF), 
 rebuild in a clean worktree gave a byte-identical final DEF and netlist. The top's global
 route ended 3 gcell edges short of free tracks (listed) and its detailed route closed with 0
 violations. The figures below are the flow's stage reports and the whole sign-off runs
-(``-j 12 --record``, rows in ``runs/signoff.csv``).
+(``--record``, rows in ``runs/signoff.csv``). The released block's whole run (``make
+signoff``, ``-j 8``) was made on the files of d4c3866. After the reset bypass trials
+(section `Reset bypass in the tile's layout`_) the tile and the top were built again from
+their synthesis and their whole runs made again on the files of f6b6b89, with the same
+stage figures and sign-off figures as the runs of b1684ce and 8f5e592.
 
 =================================== ============================ ============================ ============================
 Item                                Tile                         Top                          Released block

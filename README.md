@@ -112,10 +112,12 @@ the tile's repair that meets its half of the reset pin's shift bound is held bac
 (`eco/tile_reset_bypass.tcl`): the tile met both modes with it, but the top, built again on
 that tile's timing views, missed func setup by 35.0 ps on hops from the parser to the east
 tiles (`runs/port_repairs.rst`, Reset bypass in the tile's layout). The table below
-gives each level's figures from the whole sign-off runs of this pass (`-j 12 --record`,
-the tile on the files of b1684ce and the top on those of 8f5e592), with the
-flow's figures of the same layouts. The tile's rebuild in a clean worktree gave
-byte-identical final DEF and netlist. Timing involving an SRAM rests on its typical-only
+gives each level's figures from the whole sign-off runs (`--record`), made on the files of
+f6b6b89 after both levels were built again from their synthesis (the tile at `-j 10`, the
+top at `-j 12`), with the flow's figures of the same layouts. Every figure is that of the
+runs of the previous pass (the tile on the files of b1684ce, the top on those of 8f5e592),
+and `runs/signoff.csv` did not change for either level. The tile's rebuild in a clean
+worktree gave byte-identical final DEF and netlist. Timing involving an SRAM rests on its typical-only
 view and is an estimate.
 
 | Item | Tile `dcmp_decoder` | Top `chameleon_dcmp4` | Run |
