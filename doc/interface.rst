@@ -91,14 +91,16 @@ are not allowed.
 Room flags
 ----------
 
-Each context has an ingress buffer of four beats. ``s_axis_room[c]`` is high in a cycle
-when context c's ingress buffer has four free entries at the start of that cycle. A sender
+Each context has an ingress buffer of four beats. From the fourth or fifth rising edge
+after ``core_rst_n`` rises until the core is reset again, ``s_axis_room[c]`` is high in a
+cycle when context c's ingress buffer has four free entries at the start of that cycle. A sender
 may send a beat of context c in cycle t only if ``s_axis_room[c]`` was high in cycle t - L,
 where L is the sender's own fixed latency of 0 to 3 cycles. A sender that keeps this rule
 never finds an ingress buffer full. The room flags alone bound the input rate of one
 context, and no rate is guaranteed to it.
 
-``s_axis_tready`` is high in every cycle in which the core is out of reset. A context whose
+``s_axis_tready`` is high from the fourth or fifth rising edge after ``core_rst_n`` rises
+until the core is reset again. A context whose
 next chunk is waiting for a decoder or a sequence number holds its beats in its ingress
 buffer and lowers only its own room flag, so it never stops the other contexts.
 

@@ -72,7 +72,9 @@ without a decoder, and a seventeenth chunk in flight could stop the link.
 
 Each context has an ingress buffer of four beats in flip-flops. Its room flag is high while
 all four entries are free at the start of the cycle, so a sender with a latency of up to
-three cycles never overruns it. ``s_axis_tready`` is high whenever the core is out of reset.
+three cycles never overruns it. From the fourth or fifth rising edge after ``core_rst_n``
+rises until the core is reset again, ``s_axis_tready`` is high and the room flags follow
+that rule.
 
 A decoder is free when its front end holds no chunk, or when the front end has sent the last
 command of its chunk and has received all of the chunk's input, of which it discards any
@@ -86,11 +88,8 @@ the window rule would wait only for the other, whose front end takes the header 
 free, so the rule is off there. The copy engine may still be finishing or
 draining its window's chunk, and it takes the next chunk's commands behind that drain. The
 window rule keeps a new chunk from waiting behind a younger chunk's drain, which would wait
-for the release of every older chunk in the other decoders: on the workload at four decoders,
-with a sender that serves the contexts with room in turn at a latency of three cycles, the
-header of the fifth chunk then went to the decoder that held the fourth, and the output
-idled for 4,345 cycles. A header is dispatched only to a free enabled
-decoder, and only while fewer than 16 chunks are in flight. Framing errors take a sequence number when they are found and need no decoder.
+for the release of every older chunk in the other decoders. A header is dispatched only to
+a free enabled decoder, and only while fewer than 16 chunks are in flight. Framing errors take a sequence number when they are found and need no decoder.
 
 A chunk whose header is dispatched is the only chunk in its decoder's input buffer. The
 oldest chunk in flight therefore never waits for a younger one. Its decoder had no older

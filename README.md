@@ -164,8 +164,7 @@ The workload at four decoders gives 26.824 bytes a cycle with the bench's own se
 26.789 with the edge bench's round robin at a latency of three cycles, against the 28
 required and the bound of 26.9 (4 x 6.72 bytes a tag at one tag a cycle). Twelve legal
 senders give 26.77 to 27.15, since a decoder now takes a chunk only with its window clear
-or holding the oldest held chunk; before that rule they gave 21.7 to 26.9
-(`runs/port_repairs.rst`). At two decoders the same RTL gives 13.289 bytes a cycle (13.08
+or holding the oldest held chunk (`runs/port_repairs.rst`). At two decoders the same RTL gives 13.289 bytes a cycle (13.08
 to 13.30 over the twelve senders), with 1.94% of decoder cycles lost.
 
 ## Status
