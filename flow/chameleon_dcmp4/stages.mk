@@ -15,7 +15,7 @@ FLOORPLAN_INPUTS = flow/chameleon_dcmp4/config.mk flow/chameleon_dcmp4/stages.mk
                    flow/chameleon_dcmp4/power_grid.tcl flow/chameleon_dcmp4/post_pdn.tcl flow/reserved_tracks.tcl \
                    flow/routing_layers.tcl $(TILE_VIEWS)/dcmp_decoder.lef
 PLACE_INPUTS     = flow/chameleon_dcmp4/scan_stitch.tcl flow/chameleon_dcmp4/pre_resize.tcl \
-                   flow/chameleon_dcmp4/reset_stages.tcl flow/chameleon_dcmp4/pass_through_repeaters.tcl flow/chameleon_dcmp4/output_registers.tcl \
+                   flow/chameleon_dcmp4/reset_stages.tcl flow/chameleon_dcmp4/pass_through_repeaters.tcl flow/chameleon_dcmp4/broadcast_repeaters.tcl flow/chameleon_dcmp4/output_registers.tcl \
                    flow/buffer_trees.tcl flow/capture_flops.tcl flow/pre_legalize.tcl flow/chameleon_dcmp4/pre_detail_place.tcl \
                    flow/post_detail_place.tcl \
                    flow/report_timing.tcl $(TILE_VIEWS)/dcmp_decoder_fast.lib $(TILE_NETLIST)
