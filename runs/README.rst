@@ -97,6 +97,11 @@ Tile, reset in the repair  GDS            -132.0 ps not read   +9.5 ps (fast) 24
 Tile, reset from the tree  route          -144.9 ps not read   +9.5 ps (fast) not read   0          42,625
 Tile, reset round, 9c5b5a1 GDS            +0.9 ps   0          +9.5 ps (fast) 244        0          42,625
 Top on that tile's views   GDS            -35.0 ps  -109.4 ps  +10 ps (fast)  2 short    0          244,355
+Tile, registers seeded     global route   not read  not read   not read       45,641     not routed 42,625
+Released block, repaired   repair         +19.0 ps  0          +12 ps (fast)  38         0          128,519
+Top, broadcast, kept tile  route          not read  not read   not read       2 short    7          244,355
+Tile, second round kept    GDS            +0.9 ps   0          +9.5 ps (fast) 244        0          42,625
+Top, broadcast repeaters   GDS            +2.3 ps   0          +9.8 ps (fast) 3 short    0          244,355
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The rows "Scan reorder, HB cells" and "Bump feed, M5 6 periods" (commits 59c6fef and
@@ -242,5 +247,10 @@ The four rows after them are the tile's reset bypass at its 450 ps shift bound (
 Reset bypass in the tile's layout of that record): the bound in the repair's one round, the
 bound from the clock tree stage on (its repair's reroute left 1,440 violations and the
 routing stage's database stood), the second repair round of 9c5b5a1 (shift +47.6 ps), and
-the top built again on that tile's views. The second round is held back
-(``eco/tile_reset_bypass.tcl``).
+the top built again on that tile's views. The last five rows are the tile at the repaired RTL with
+both global placements started from the registers' places of the present layout, the
+released block at the repaired RTL (a scratch checkout, not signed off), and the top's
+broadcast repeaters (section Broadcast bits at the top of that record): on the kept tile,
+whose detailed route stopped itself at 7 violations, then the tile with its second repair
+round and the top on its views with the broadcast repeaters and its own second round,
+the present state of both levels.

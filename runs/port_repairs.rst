@@ -87,11 +87,11 @@ one a set_max_delay)"), and a bound by the tester's cycle as a maximum delay of 
 failed its limits ("set_max_delay: 7.5 (at most 0.9)"), a limit of the specification. The
 tile's shift constraints now bound the pin's paths at 450 ps (commit given in the README),
 its functional constraints keep the 900 ps of the pin that reaches no register there, and
-the top keeps 900 ps from its port and 450 ps to each tile's pin in shift mode. The tile
-keeps the layout made with the whole 900 ps on those paths, and its sign-off misses the
-450 ps (listed, section `Layouts and sign-off`_): a repair round that meets it on the
-routed tile moved the top's functional timing to -35.0 ps (section `Reset bypass in the
-tile's layout`_).
+the top keeps 900 ps from its port and 450 ps to each tile's pin in shift mode. The layout
+stages of both levels time the pin at one core period, and a second round of each level's
+repair on its routed database sizes the pin's paths to that level's 450 ps (section `Reset
+bypass in the tile's layout`_). The top's broadcast repeaters (section `Broadcast bits at
+the top`_) keep its functional timing met on the tile's new views.
 
 The ready, room and valid outputs now fall with the reset, so in scan mode the pin reaches
 them through the bypass with no register between. Shift mode holds no timing relation on
@@ -123,6 +123,7 @@ The same, one far buffer for each row                       195          358    
 The same, routability mode held at density 0.65             18,027       not counted  not counted
 Placer's kept repairs off alone                             102          263          not counted
 Placer's kept repairs off, select trees, write data by row  5            60           not counted
+Placement from the registers' places of the present layout  35,229       35,666       not counted
 =========================================================== ============ ============ ===============
 
 The placement was chaotic under the small netlist change: the global placer's final
@@ -136,6 +137,22 @@ violations in seven rounds and then stopped itself, since the count fell too slo
 (16,294 to 12,115 in 16 passes), with 4,269 of the violations on M6 over column C and the
 east channel by the banks' mid-height pin edges, and nets unrouted. The same happened with
 the pass limit raised from 64 to 200.
+
+The last run (at de50f26 with the repair applied) started both global placements from the
+places of the 9,617 registers and clock gates of the present tile's global placement,
+written to a seed file by a script, with the placer going on from present places and the
+gates first put among the registers. The placer's final wire length was 818,016 um against
+704,025 um: its timing-driven passes after the first buffering doubled the weighted wire
+length and spread the cells again. A seed of the registers alone therefore does not hold
+the placement, and neither the seed file nor its scripts are kept. The two RTLs'
+synthesized netlists differ in the input cones of 8,930 of 19,273 register and SRAM inputs
+by a structural comparison of both netlists (gate names do not match between them), so a
+patch that copies the changed cones into the routed tile would replace about half of its
+logic; a functional patch would first have to pair the nets of both netlists by function.
+That was not tried. The released block, built from its synthesis with the repair applied
+in a scratch checkout on 8 threads, reached its repair with 0 gcell edges short of
+tracks, 0 router violations, setup +19.0 ps in func and +163.9 ps in shift mode at SS
+and hold +12.3 ps at FF in the flow; it was not signed off with it.
 
 The front end's repair was therefore held back (e82538b). With the RTL of the front end and
 the layout constraints of cd04ee7 in the flow (the reset pin's bound of one core period
@@ -171,7 +188,7 @@ crossing net that the slew fix gives a new driver went round column B: 93.9 fF o
 repair after global routing took the reset paths to +47.4 ps but left the functional paths
 at -499.4 ps on estimated wires and detailed routing at -144.9 ps, and the repair's reroute
 ended with 1,440 violations, so the routing stage's database stood. The second round
-(``eco/tile_reset_bypass.tcl``, run at 9c5b5a1) runs the first round unchanged, then times
+(first run at 9c5b5a1, now the end of ``flow/dcmp_decoder/eco.tcl``) runs the first round unchanged, then times
 only the paths from ``core_rst_n`` (every path that the clock launches is left out of that
 round), sizes their cells to 25 ps above the 450 ps, and routes again the 374 nets on the
 resized cells, with 0 violations. The tile then met both modes in the flow.
@@ -186,10 +203,57 @@ north tiles' pins (46.8 fF, 154.7 ps with the buffer at its end, at (293.2, 321.
 and then down the middle column through twelve repeaters to tile 3's pin at
 (318.8, 68.2) um: the repairs' buffer tree for the net's four tile pins takes its branch
 to the east tiles over tile 0, where no repeater can stand, and not along the channel
-between the rows. Since a functional miss at the top weighs more than the tile's half of
-the scan-mode reset bound, the second round is held back, the tile keeps the layout of the
-closure pass with its shift miss listed, and the top's hop topology is the work before
-the round can come in.
+between the rows. The round was therefore held back until the top placed those bits' repeaters
+itself (section `Broadcast bits at the top`_); with them, the top built on this tile's views
+meets func setup, and the round is part of the tile's repair.
+
+Broadcast bits at the top
+=========================
+
+The parser drives 295 bits to all four tiles at once: the input buffer's write data and
+byte count and the chunk descriptor, each a net with one pin on each tile's west edge. The
+west tiles' pins stand beside the parser in the west band, and the east tiles' pins 277 um
+further east at the same heights, across a west tile, where the top can place no cell.
+After global placement the top now takes each such bit back to its driver (3,325
+repeaters of the placement's buffering removed) and gives its east branch two dont_touch
+BUFx12f at one height in the channel between the rows: one at the west band's east edge
+and a hub in the middle column, which drives both east tiles' pins up and down the column
+(``flow/chameleon_dcmp4/broadcast_repeaters.tcl``). The nets between them are left to the
+repairs. Four pins of the east-north tile whose nets reach one tile only are passed over.
+
+With the tile's new views the top's repair read -20.1 ps in shift mode on the reset pin's
+wire to the east tiles against the top's 450 ps, since the repairs' buffer chain on that
+wire now runs beside the broadcast repeaters. A second round of the top's repair times
+those paths alone and sizes their cells, like the tile's, and routes again the 9 nets on
+them (``flow/chameleon_dcmp4/eco.tcl``). The runs below are the flow's stage reports at SS
+(func setup) on 4 threads, each from the top's floorplan.
+
+============================================== ========== ========== ========== ========== ==========
+Top                                            Placement  Clock tree Global     Route      Repair
+                                                                     route
+============================================== ========== ========== ========== ========== ==========
+Kept tile, the repairs' own buffer trees       +11.7 ps   +34.1 ps   -14.1 ps   -2.0 ps    +2.9 ps
+Tile with the second round, the repairs' trees -6.7 ps    -36.8 ps   -124.1 ps  -34.6 ps   -35.0 ps
+Kept tile, broadcast repeaters                 +13.2 ps   +28.8 ps   +8.0 ps    7 router   not run
+                                                                                violations
+Tile with the second round, broadcast          +0.9 ps    -30.1 ps   +5.4 ps    -9.2 ps    +2.3 ps
+repeaters, the top's second round
+============================================== ========== ========== ========== ========== ==========
+
+The run kept is the last: its global route ended 3 gcell edges short of free tracks, its
+detailed route closed with 0 violations in 26 rounds, and its repair reads +2.3 ps of func
+setup, +174.8 ps in shift mode and +9.8 ps of hold at FF, with 1 pin over the slew limit (30
+before). Its clock tree stage reads -30.1 ps on a fab_clk pass-through bit launched 72.9 ps
+after its capture clock, which the repairs after global routing mend. With the kept tile the
+broadcast repeaters gave better stage figures, but detailed routing stopped itself after 20
+rounds with 7 violations at the corner of tile 2 by the middle column and at the east band's
+entry to the channel, so that layout was not taken further. 202 of 3,350 hops now route over
+1.25 times their span at global routing, worst 1.84 times (206 of 3,001, worst 1.96 times,
+before). In the flow's own scan_enable mode, which frees scan_en and scan_mode with the
+tester's input budget, the repaired top reads -9.7 ps of hold at SS from scan_en to the
+scan enable of the parser's input registers (+28.1 ps before); the sign-off command's
+modes hold both inputs by case analysis, and the project's slack gate does not judge that
+figure. It is listed here as a weakness of this layout and was not repaired.
 
 Released block
 ==============
@@ -205,42 +269,42 @@ at global routing, +48.9 ps after routing and repair (SS), hold +12.2 ps (FF) af
 Layouts and sign-off
 ====================
 
-The three levels were built again at e82538b. The tile's layout is that of the closure pass
-at every stage (placement +59.2 ps, repair +14.2 ps setup, +9.5 ps hold at FF), and a
-rebuild in a clean worktree gave a byte-identical final DEF and netlist. The top's global
-route ended 3 gcell edges short of free tracks (listed) and its detailed route closed with 0
-violations. The figures below are the flow's stage reports and the whole sign-off runs
-(``--record``, rows in ``runs/signoff.csv``). The released block's whole run (``make
-signoff``, ``-j 8``) was made on the files of d4c3866. After the reset bypass trials
-(section `Reset bypass in the tile's layout`_) the tile and the top were built again from
-their synthesis and their whole runs made again on the files of f6b6b89, with the same
-stage figures and sign-off figures as the runs of b1684ce and 8f5e592.
+The three levels were built again at e82538b, and the released block's whole run (``make
+signoff``, ``-j 8``) was made on the files of d4c3866. The tile then took the second round of
+its repair and the top its broadcast repeaters and its own second round (sections `Reset
+bypass in the tile's layout`_ and `Broadcast bits at the top`_): the tile's repair and final
+stages and the top from its synthesis ran again, 4 threads each, and both whole runs
+(``--record``, rows in ``runs/signoff.csv``; the tile at ``-j 10``, the top at ``-j 11``) were
+made on the files of 9b3c31c. The tile's placement and route are still those of the closure
+pass. The figures below are the flow's stage reports and the whole sign-off runs.
 
 =================================== ============================ ============================ ============================
 Item                                Tile                         Top                          Released block
 =================================== ============================ ============================ ============================
-Setup at SS by stage (func)         +59.2, +27.6, -299.2,        +11.7, +34.1, -14.1, -2.0,   +74.6, +37.0, -13.5, +48.9,
-(placement, clock tree, global      -56.7, +14.2 ps              +2.9 ps                      +48.9 ps
+Setup at SS by stage (func)         +59.2, +27.6, -299.2,        +0.9, -30.1, +5.4, -9.2,     +74.6, +37.0, -13.5, +48.9,
+(placement, clock tree, global      -56.7, +0.9 ps               +2.3 ps                      +48.9 ps
 route, route, repair)
-Hold at FF after the repair         +9.5 ps                      +9.2 ps                      +12.2 ps
-Hold buffers (register, scan link,  753, 396, 335                3,630, 423, 585              not counted here
+Shift setup after the repair        +47.6 ps                     +174.8 ps                    +116.9 ps
+Hold at FF after the repair         +9.5 ps                      +9.8 ps                      +12.2 ps
+Hold buffers (register, scan link,  753, 396, 335                3,045, 378, 608              not counted here
 SRAM input)
-Sign-off setup, func / shift        +25.5 ps / -133.7 ps         +23.6 ps / +68.5 ps          +57.2 ps / +160.4 ps
-Sign-off hold (FF)                  +9.0 ps                      +9.1 ps                      +9.8 ps
-Slew pins over 0.32 ns at SS        27                           37                           0
-Whole run                           OPEN: mutants 83.3%, slack,  OPEN: electrical, levels,    OPEN: goals (listed);
+Sign-off setup, func / shift        +17.0 ps / +56.3 ps          +23.7 ps / +178.2 ps         +57.2 ps / +160.4 ps
+Sign-off hold (FF)                  +9.0 ps                      +7.4 ps                      +9.8 ps
+Slew pins over 0.32 ns at SS        27                           19                           0
+Whole run                           OPEN: mutants 83.3%,         OPEN: electrical, levels,    OPEN: goals (listed);
                                     electrical (listed)          goals (listed); mutants 90%, mutants 93.3%, coverage
                                                                  coverage 99.7%, DRC, LVS     99.7%, DRC, LVS, drop,
                                                                  pass                         gatesim pass
 =================================== ============================ ============================ ============================
 
-The tile's shift setup is the reset pin's bypass against the tile's 450 ps (fault 4). The
-checks across the levels on both final databases read: flat timing +2.9 ps of setup in func
-mode at SS, hold +26.2 ps slow and +9.2 ps fast, and -101.2 ps in shift mode on 38 reset
-bypass endpoints (the tile's half overrun, listed); flat skew 42.77 ps slow and 41.53 ps fast
-over 51,494 sinks against 60 ps (58.59 and 55.20 in the closure pass); the floorplan
-targets over both levels pass but for the outline items and the output register's valid
-flop, now 31 um west of the east band, since the reorder buffer's reset stage gates it
-(listed); the tile abstract's tracks, the rule report over the block, scan shift through all
-28 chains, the tile's netlists in the second simulator, and the reset and clock gating
-checks at four decoders pass. The flat drop reads 0.908% on VDD and 0.906% on VSS against 2%.
+The checks across the levels on both final databases read: flat timing +0.9 ps of setup in
+func mode at SS, hold +27.3 ps slow and +9.5 ps fast, and +227.8 ps in shift mode, the reset
+pin's bypass into the tiles included; flat skew 34.16 ps slow and 36.83 ps fast over 51,494
+sinks against 60 ps; the floorplan targets over both levels pass but for the outline items
+(listed), the output register's valid flop now inside the east band; the tile abstract's
+tracks, the rule report over the block, scan shift through all 28 chains, the tile's
+netlists in the second simulator, and the reset and clock gating checks at four decoders
+pass. The flat drop reads 0.907% on VDD and 0.906% on VSS against 2%. The tile's skew reads
+28.25 ps slow and 20.74 ps fast against its 30 ps, and the top's 31.92 ps and 29.11 ps, with
+the tiles' insertion points up to 22.28 ps slow and 27.74 ps fast from a top register
+against the 30 ps share.

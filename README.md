@@ -107,47 +107,45 @@ and three outline attempts, none kept. The repairs at the ports and in the const
 dispatch rule, the reorder buffer's window reports, the output register's valid gating)
 and both levels' shift constraints, and both levels were built again to their GDS. The
 front end's part of those repairs is held back (`eco/README.rst`), since with it the tile
-did not route, so the tile's RTL and layout are those of the closure pass. A second round of
-the tile's repair that meets its half of the reset pin's shift bound is held back too
-(`eco/tile_reset_bypass.tcl`): the tile met both modes with it, but the top, built again on
-that tile's timing views, missed func setup by 35.0 ps on hops from the parser to the east
-tiles (`runs/port_repairs.rst`, Reset bypass in the tile's layout). The table below
-gives each level's figures from the whole sign-off runs (`--record`), made on the files of
-f6b6b89 after both levels were built again from their synthesis (the tile at `-j 10`, the
-top at `-j 12`), with the flow's figures of the same layouts. Every figure is that of the
-runs of the previous pass (the tile on the files of b1684ce, the top on those of 8f5e592),
-and `runs/signoff.csv` did not change for either level. The tile's rebuild in a clean
-worktree gave byte-identical final DEF and netlist. Timing involving an SRAM rests on its typical-only
-view and is an estimate.
+did not route, so the tile's RTL and placement are those of the closure pass. The tile's
+repair has a second round that sizes the paths from `core_rst_n` through the reset bypass
+to its 450 ps half of the pin's shift bound, and the top places the east branch of each of
+the parser's 295 bits to all four tiles through the channel between the rows, a repeater at
+the west band's edge and a hub in the middle column, in place of the repairs' buffer trees,
+one of which crossed tile 0 where no repeater can stand; the top's repair has a second round
+for its own 450 ps on the reset pin's wire to the tiles (`runs/port_repairs.rst`, Reset
+bypass in the tile's layout and Broadcast bits at the top). The table below gives each
+level's figures from the whole sign-off runs (`--record`, the tile at `-j 10`, the top at
+`-j 11`), made on the files of 9b3c31c, with the flow's figures of the same layouts (the
+tile's repair and final stages and the top from its synthesis, 4 threads each). Timing
+involving an SRAM rests on its typical-only view and is an estimate.
 
 | Item | Tile `dcmp_decoder` | Top `chameleon_dcmp4` | Run |
 | --- | --- | --- | --- |
-| Synthesized cells | 48,178 by the sign-off size check (ceiling 94,000) | 54,428 by the size check, without the tiles (ceiling 92,000) | whole sign-off runs |
+| Synthesized cells | 48,178 by the sign-off size check (ceiling 94,000) | 54,253 by the size check, without the tiles (ceiling 92,000) | whole sign-off runs |
 | Outline | die 248.832 x 176.032 um (43,802 um2), 9 SRAMs | die 637.224 x 390.420 um (248,785 um2 against 234,700 to 241,800, listed), core 1.639:1 and 58.4% over both levels, 44 SRAMs in all | whole runs |
-| Setup WNS at SS, func, by stage | placement +59.2, clock tree +27.6, global route -299.2 (estimated wires), route -56.7, repair +14.2 ps | placement +11.7, clock tree +34.1, global route -14.1, route -2.0, repair +2.9 ps | stage reports (`make LEVEL=... check-slack-level`) |
-| Setup and hold by the sign-off command | setup +25.5 ps func, -133.7 ps shift on 40 reset bypass endpoints against the tile's 450 ps (listed); hold +9.0 ps (FF) | setup +23.6 ps func, +68.5 ps shift; hold +9.1 ps (FF) | whole runs |
-| Hold buffers | 1,484 (753 register, 396 scan link, 335 SRAM input) | 4,638 (3,630 register, 423 scan link, 585 SRAM input) | repair stage's census |
+| Setup WNS at SS, func, by stage | placement +59.2, clock tree +27.6, global route -299.2 (estimated wires), route -56.7, repair +0.9 ps after both rounds (listed before the repair) | placement +0.9, clock tree -30.1 (a fab_clk pass-through bit), global route +5.4, route -9.2, repair +2.3 ps (listed before the repair) | stage reports (`make LEVEL=... check-slack-level`) |
+| Setup and hold by the sign-off command | setup +17.0 ps func, +56.3 ps shift (the reset bypass against the tile's 450 ps); hold +9.0 ps (FF) | setup +23.7 ps func, +178.2 ps shift; hold +7.4 ps (FF) | whole runs |
+| Hold buffers | 1,484 (753 register, 396 scan link, 335 SRAM input) | 4,031 (3,045 register, 378 scan link, 608 SRAM input) | repair stage's census |
 | Global and detailed routing | 244 gcell edges over the adjusted capacity by 244 tracks, all with free tracks; 0 router violations | 3 gcell edges short of free tracks (listed); 0 router violations | stage logs, whole runs |
-| Slew and capacitance | 27 pins over 0.32 ns at SS (listed), 0 over capacitance | 37 pins over 0.32 ns at SS (listed), 0 over capacitance | whole runs |
-| Power | 56.6 mW | 316.2 mW (the tiles at their own runs) | whole runs |
-| Whole sign-off run | SIGNOFF OPEN, 24 passed; open (listed): mutants (83.3%), slack (shift, the reset bypass), electrical | SIGNOFF OPEN, 26 passed (slack, crossings, DRC, LVS, equivalence, power, ir, mutants 90%, coverage 99.7%, gatesim pass); open (listed): electrical, levels (tile OPEN), goals (throughput 26.824 by the bench, die area) | `runs/signoff.csv` |
+| Slew and capacitance | 27 pins over 0.32 ns at SS (listed), 0 over capacitance | 19 pins over 0.32 ns at SS (listed), 0 over capacitance | whole runs |
+| Power | 56.6 mW | 316.1 mW (the tiles at their own runs) | whole runs |
+| Whole sign-off run | SIGNOFF OPEN, 25 passed; open (listed): mutants (83.3%), electrical | SIGNOFF OPEN, 26 passed (slack, crossings, DRC, LVS, equivalence, power, ir, mutants 90%, coverage 99.7%, gatesim pass); open (listed): electrical, levels (tile OPEN), goals (throughput 26.824 by the bench, die area) | `runs/signoff.csv` |
 
 The project's checks across the levels ran on both final databases of this pass. Flat
-timing reads +2.9 ps of setup in func mode at SS, hold +26.2 ps slow and +9.2 ps fast, and
--101.2 ps in shift mode on 38 endpoints of the reset pin's scan bypass into the tiles, whose
-paths take up to 583.7 ps against the tile's 450 ps (listed). Flat skew over every sink of
-both levels reads 42.77 ps slow and 41.53 ps fast against 60 ps, and the flat drop 0.908% on
-VDD and 0.906% on VSS against 2%. The floorplan targets over both levels pass but for the
-outline items and the output register's valid flop, 31 um west of the east band now that
-the reorder buffer's reset stage gates it (listed). The rule report over the whole block,
-the scan shift through all 28 chains, the tile abstract's tracks, the tile's netlists in the
-second simulator, and the reset and clock gating checks at four decoders pass. On the
-same layouts the tile's own checks pass: routing, rule report, skew (26.98 ps slow and
-20.74 ps fast against its 30 ps) and its timing models (4,800 arcs within 2 ps or 2% at each
-corner). The top's routing and rule report pass; its skew reads 42.77 ps slow and 40.77 ps
-fast against 60 ps, with the tiles' insertion points up to 26.46 ps slow and 32.61 ps fast
-from a top register against the 30 ps share (fast listed), and 206 of 3,001 hops route over
-1.25 times their span at global routing (listed).
+timing reads +0.9 ps of setup in func mode at SS, hold +27.3 ps slow and +9.5 ps fast, and
++227.8 ps in shift mode, the reset pin's scan bypass into the tiles included. Flat skew over
+every sink of both levels reads 34.16 ps slow and 36.83 ps fast against 60 ps, and the flat
+drop 0.907% on VDD and 0.906% on VSS against 2%. The floorplan targets over both levels pass
+but for the outline items (listed). The rule report over the whole block, the scan shift
+through all 28 chains, the tile abstract's tracks, the tile's netlists in the second
+simulator, and the reset and clock gating checks at four decoders pass. On the same layouts
+the tile's own checks pass: routing, rule report, skew (28.25 ps slow and 20.74 ps fast
+against its 30 ps) and its timing models (4,800 arcs within 2 ps or 2% at each corner). The
+top's routing and rule report pass (clock trunk 95.03% on M6 and M7 against 95%); its skew
+reads 31.92 ps slow and 29.11 ps fast against 60 ps, with the tiles' insertion points up to
+22.28 ps slow and 27.74 ps fast from a top register against the 30 ps share, and 202 of
+3,350 hops route over 1.25 times their span at global routing (listed).
 
 The bench passes 16 of 16 items at both counts, and the edge bench (`tb/README.rst`) adds
 the runs `reset_entry` and `interleave` to the mutation and coverage checks of each
@@ -200,7 +198,10 @@ beat taken at reset entry and the workload rate's dependence on the interleave, 
 run of the edge bench that fails before the repair, and wrote the reset pin's budget into
 both levels' shift constraints; all three levels were built again to their GDS, and the
 released block's whole sign-off run on the present RTL leaves only the throughput goal
-open.
+open. Each derivative level now meets its half of the reset pin's shift bound by a second
+round of its repair, the top's broadcast repeaters keep its func setup met on the tile's
+new views, and the tiles' insertion points, the output register's valid flop and the flat
+shift timing across the levels now meet their targets.
 
 RTL freeze: release 1.0 read the RTL of commit 4839894. The derivative's RTL was frozen at
 commit 654eb0c and is frozen again at e82538b after the repairs at the ports and in the
@@ -245,15 +246,16 @@ Open, each with its figure in `signoff/pending` or above:
   stopped at 7,081 violations over the middle macro columns), so the repair stands as
   `eco/frontend_fault_causes.patch` and the edge bench's `fault_causes` run fails 43 of 95
   cases (listed, off the sign-off benches' list). The tile's placement proved chaotic under
-  that small netlist change (`runs/port_repairs.rst`, Decoder tile).
-- The reset pin's bypass in the tile: 450 ps of the 900 ps from the block's pin are the
-  tile's in shift mode, and the tile, laid out with the whole 900 ps, misses them by 133.7 ps
-  on 40 endpoints (listed); the flat shift timing across the levels is given above. A second
-  repair round on the routed tile meets them (+47.6 ps, func +0.9 ps), but the top built on
-  that tile reads -35.0 ps of func setup: the repairs' buffer tree of a parser output that
-  feeds all four tiles takes its branch to the east tiles over tile 0, where no repeater can
-  stand, instead of along the channel between the rows. That hop topology is the work
-  before the round can come in (`eco/README.rst`).
+  that small netlist change, also when both global placements start from the registers'
+  places of the present layout (35,229 edges short). The released block routes with the
+  repair (setup +19.0 ps, hold +12.3 ps in the flow, not signed off), and the synthesized
+  netlists of the two RTLs differ in the cones of 8,930 of 19,273 register and SRAM inputs,
+  so the tile needs a functional patch that pairs nets by function
+  (`runs/port_repairs.rst`, Decoder tile).
+- The reset pin's bound in the layout stages: both derivative levels lay out with the pin at
+  one core period, and only the second round of each level's repair sizes its paths to the
+  level's 450 ps in shift mode; the stages before it read -192.6 ps (tile) and -49.1 ps (top,
+  at global routing) against that bound (listed).
 - Size: release 1.0 has 131,395 synthesized cells and 26 SRAMs against about 85,000 cells
   and 44 SRAMs. A decoder costs about 48,000 cells against the 20,000 first planned, so the
   derivative hardens it as a tile to reach four decoders and 44 SRAMs.
@@ -278,23 +280,23 @@ Open, each with its figure in `signoff/pending` or above:
   share, or 2 short with all of M6 and M7, which leaves the top too few channel tracks
   (`runs/derivative_closure.rst`).
 - The hops across the tiles: a tile's `ib_wr_data` pins stand 80 to 124 um from the
-  channel, so hops to the east tiles climb the middle column. At the present layout 206 hops
-  are routed over 1.25 times their span at global routing (225 in the closure pass), and
-  the top breaks the slew limit on 37 pins (worst 0.624 ns). Pins at the channel end fix
+  channel, so hops to the east tiles climb the middle column. At the present layout 202 hops
+  are routed over 1.25 times their span at global routing, and the top breaks the slew
+  limit on 19 pins (worst 0.491 ns). Pins at the channel end fix
   the top's hops but not the tile's routing; giving the tile more of M6 over itself is what
-  the trials point to. The repairs' buffer tree of a parser output to all four tiles can
-  take its branch to the east tiles over a west tile, where no repeater stands, which is
-  what made the top miss with the tile's reset bypass round.
-- The top's setup in the flow: -14.1 ps at global routing and -2.0 ps after routing on one
-  path inside the reorder buffer, from `row_read_slot` to `bank_wdata` (listed); the repair
-  and the sign-off command meet it.
+  the trials point to. The parser's bits to all four tiles now reach the east tiles through
+  the channel and a hub in the middle column.
+- The top's setup in the flow: -30.1 ps after the clock tree on a fab_clk pass-through bit
+  launched 72.9 ps after its capture clock, and -9.2 ps after routing on a path inside the
+  reorder buffer, from `row_read_slot` to `bank_wdata` (listed); the repairs and the sign-off
+  command meet both. In the flow's own scan_enable mode, which frees scan_en with the
+  tester's input budget, the top reads -9.7 ps of hold at SS from scan_en to the parser's
+  input registers; the sign-off modes hold scan_en by case analysis and the slack gate does
+  not judge that figure (`runs/port_repairs.rst`, Broadcast bits at the top).
 - The tile: 27 slew pins on nets that cross a macro column, where no repeater can stand;
   mutation score 83.3% against 85%. The project's clock gating check catches survivors 2,
   4 and 5, which the sign-off command's bench may not see; 13 and 30 cannot reach the
   ports (listed).
-- The tiles' insertion points stand up to 32.61 ps from a top register at the fast corner
-  against the 30 ps share (26.46 ps at the slow corner), though the flat skew over every
-  sink meets 60 ps (listed).
 - The top's drop by the sign-off command counts each tile at 0 W, so the tiles' current
   through the top's grid is in the project's flat analysis only.
 - The second simulator's bench run (`make bench-four-state`) fails on the front end's span
