@@ -2,8 +2,8 @@
 Patches and scripts held back
 ==============================
 
-The patch below is not applied by any build. It is kept for the next layout work on the
-decoder tile.
+The files below are not applied or run by any build. They are kept for the next layout work
+on the decoder tile.
 
 ================================= =========================================================
 File                              Contents
@@ -17,4 +17,15 @@ File                              Contents
                                   violations, while the released block routes with it
                                   (record "Repairs at the ports and in the constraints",
                                   section Decoder tile).
+``functional_patch.py``           A functional patch of a laid-out netlist to the netlist
+                                  of a new RTL: nets paired by random simulation, the
+                                  deepest differing gate pins rewired, new logic only
+                                  where no net carries its function; writes the patch as
+                                  Tcl data. Its one trial on the tile left the database
+                                  not equivalent to the repaired RTL (same record,
+                                  section Decoder tile).
+``functional_patch.tcl``          Applies such a patch to a routed database: new gates
+                                  and scan flops, rewired pins, placement beside their
+                                  connections, legalization of the new cells alone and
+                                  an incremental route.
 ================================= =========================================================

@@ -148,8 +148,25 @@ the placement, and neither the seed file nor its scripts are kept. The two RTLs'
 synthesized netlists differ in the input cones of 8,930 of 19,273 register and SRAM inputs
 by a structural comparison of both netlists (gate names do not match between them), so a
 patch that copies the changed cones into the routed tile would replace about half of its
-logic; a functional patch would first have to pair the nets of both netlists by function.
-That was not tried. The released block, built from its synthesis with the repair applied
+logic; a functional patch has to pair the nets of both netlists by function first.
+
+A first functional patch was then tried on the tile's routed database (the repair's
+output, both rounds) in a scratch folder. ``eco/functional_patch.py`` simulates both
+netlists on 1,024 random values of the registers, SRAM outputs and ports, pairs their nets
+by these signatures, rewires the deepest gate pins whose function differs and copies the
+new netlist's logic where no net of the layout carries its function;
+``eco/functional_patch.tcl`` applies the patch. It found 2 register inputs to change
+(``u_frontend.end_cause[0]`` and ``u_frontend.cmd[185]``) and the 18 new ``declared_end``
+registers, and added 252 gates and 18 scan flops stitched into the chain of
+``u_frontend.chunk_offset[0]``. The new cells legalized with 30 of them moved up to 12.4 um,
+and the 466 nets on them routed again with 0 violations in about a minute. The patched
+database is not equivalent to the repaired RTL: the equivalence check finds
+``res_cause[0]`` different, since random values reach the new fault cases too seldom to show
+every register input that the repair changes (a first run, with other values, found only
+one of the two), so the inputs to change must come from a proof, not from simulation. Its
+setup at SS reads -875.3 ps on 54 endpoints without any repair, on the copied comparison
+behind the tag's length decode. Neither the patched database nor the patch is kept; the
+two scripts stand in ``eco/``. The released block, built from its synthesis with the repair applied
 in a scratch checkout on 8 threads, reached its repair with 0 gcell edges short of
 tracks, 0 router violations, setup +19.0 ps in func and +163.9 ps in shift mode at SS
 and hold +12.3 ps at FF in the flow; it was not signed off with it.

@@ -250,7 +250,9 @@ Open, each with its figure in `signoff/pending` or above:
   places of the present layout (35,229 edges short). The released block routes with the
   repair (setup +19.0 ps, hold +12.3 ps in the flow, not signed off), and the synthesized
   netlists of the two RTLs differ in the cones of 8,930 of 19,273 register and SRAM inputs,
-  so the tile needs a functional patch that pairs nets by function
+  so the tile needs a functional patch that pairs nets by function. A first one
+  (`eco/functional_patch.py`) routed clean on the tile but was not equivalent to the
+  repaired RTL, since random simulation missed register inputs that the repair changes
   (`runs/port_repairs.rst`, Decoder tile).
 - The reset pin's bound in the layout stages: both derivative levels lay out with the pin at
   one core period, and only the second round of each level's repair sizes its paths to the
