@@ -21,9 +21,9 @@ File                              Contents
                                   of a new RTL: nets paired by random simulation, the
                                   deepest differing gate pins rewired, new logic only
                                   where no net carries its function; writes the patch as
-                                  Tcl data. Its one trial on the tile left the database
-                                  not equivalent to the repaired RTL (same record,
-                                  section Decoder tile).
+                                  Tcl data. Its trials on the tile left the database not
+                                  equivalent to the repaired RTL (same record, section
+                                  Decoder tile).
 ``functional_patch.tcl``          Applies such a patch to a routed database: new gates
                                   and scan flops, rewired pins, placement beside their
                                   connections, legalization of the new cells alone and

@@ -15,7 +15,11 @@ patched database has to follow.
 import argparse, glob, gzip, hashlib, json, re, sys, collections
 import numpy as np
 
-WORDS = 16  # 1,024 patterns
+WORDS = 64  # 4,096 patterns
+# Share of ones in each word of a source's values: half of the words are even,
+# the rest lean to zeros or ones, so that conditions that need many bits of
+# one value together come up too
+DENSITIES = [0.5] * 32 + [0.25, 0.75, 0.1, 0.9, 0.03, 0.97, 0.01, 0.99] * 4
 
 def read_liberty(paths):
     """cell -> {output pin: function string}, {input pins}"""
@@ -129,7 +133,9 @@ def simulate(d, sources, rng_seed):
     def source_value(key):
         if key not in keyed:
             h = int.from_bytes(hashlib.sha256(key.encode()).digest()[:4], 'little')
-            keyed[key] = np.random.default_rng(h).integers(0, 2**63, size=WORDS, dtype=np.uint64) | (np.random.default_rng(h + 1).integers(0, 2, size=WORDS, dtype=np.uint64) << np.uint64(63))
+            generator = np.random.default_rng(h)
+            bits = generator.random((WORDS, 64)) < np.array(DENSITIES)[:, None]
+            keyed[key] = np.packbits(bits, axis=1, bitorder='little').view(np.uint64).reshape(WORDS)
         return keyed[key]
     ones = np.full(WORDS, np.uint64(0xFFFFFFFFFFFFFFFF))
     zeros = np.zeros(WORDS, dtype=np.uint64)

@@ -152,20 +152,20 @@ logic; a functional patch has to pair the nets of both netlists by function firs
 
 A first functional patch was then tried on the tile's routed database (the repair's
 output, both rounds) in a scratch folder. ``eco/functional_patch.py`` simulates both
-netlists on 1,024 random values of the registers, SRAM outputs and ports, pairs their nets
-by these signatures, rewires the deepest gate pins whose function differs and copies the
-new netlist's logic where no net of the layout carries its function;
-``eco/functional_patch.tcl`` applies the patch. It found 2 register inputs to change
-(``u_frontend.end_cause[0]`` and ``u_frontend.cmd[185]``) and the 18 new ``declared_end``
-registers, and added 252 gates and 18 scan flops stitched into the chain of
-``u_frontend.chunk_offset[0]``. The new cells legalized with 30 of them moved up to 12.4 um,
-and the 466 nets on them routed again with 0 violations in about a minute. The patched
-database is not equivalent to the repaired RTL: the equivalence check finds
-``res_cause[0]`` different, since random values reach the new fault cases too seldom to show
-every register input that the repair changes (a first run, with other values, found only
-one of the two), so the inputs to change must come from a proof, not from simulation. Its
-setup at SS reads -875.3 ps on 54 endpoints without any repair, on the copied comparison
-behind the tag's length decode. Neither the patched database nor the patch is kept; the
+netlists on 4,096 random values of the registers, SRAM outputs and ports (half of them
+leaning to zeros or ones), pairs their nets by these signatures, rewires the deepest gate
+pins whose function differs and copies the new netlist's logic where no net of the layout
+carries its function; ``eco/functional_patch.tcl`` applies the patch. It found 2 register
+inputs to change (``u_frontend.end_cause[0]`` and ``u_frontend.cmd[185]``) and the 18 new
+``declared_end`` registers, and added 226 gates and 18 scan flops stitched into the chain of
+``u_frontend.chunk_offset[0]``. The new cells legalized with 28 of them moved up to 12.4 um,
+and the 413 nets on them routed again with 0 violations in about a minute. The netlist
+written back from the patched database simulates equal to the new netlist at every
+endpoint, but the equivalence check finds it not equivalent to the repaired RTL (at
+``desc_ready``; with an earlier version of the script, on 1,024 even values, at
+``res_cause[0]``): some net pairs agree on every random value and still differ, so each
+pairing that the patch relies on needs a proof. Its setup at SS reads -237.8 ps on 86
+endpoints without any repair. Neither the patched database nor the patch is kept; the
 two scripts stand in ``eco/``. The released block, built from its synthesis with the repair applied
 in a scratch checkout on 8 threads, reached its repair with 0 gcell edges short of
 tracks, 0 router violations, setup +19.0 ps in func and +163.9 ps in shift mode at SS

@@ -252,8 +252,8 @@ Open, each with its figure in `signoff/pending` or above:
   netlists of the two RTLs differ in the cones of 8,930 of 19,273 register and SRAM inputs,
   so the tile needs a functional patch that pairs nets by function. A first one
   (`eco/functional_patch.py`) routed clean on the tile but was not equivalent to the
-  repaired RTL, since random simulation missed register inputs that the repair changes
-  (`runs/port_repairs.rst`, Decoder tile).
+  repaired RTL, since nets that agree on every random value can still differ; its pairings
+  need a proof (`runs/port_repairs.rst`, Decoder tile).
 - The reset pin's bound in the layout stages: both derivative levels lay out with the pin at
   one core period, and only the second round of each level's repair sizes its paths to the
   level's 450 ps in shift mode; the stages before it read -192.6 ps (tile) and -49.1 ps (top,
