@@ -7,7 +7,9 @@ design   = "designs/dcmp_decoder.json"
 patience = 3
 
 [files]
-synth = "build/dcmp_decoder/results/1_synth.v"
+# The present RTL's synthesis, from the patch stage; the layout's base is
+# synthesized from the front end's former RTL (flow/dcmp_decoder/stages.mk)
+synth = "build/dcmp_decoder/results/1_patch_synth.v"
 def   = "build/dcmp_decoder/results/6_final.def"
 gds   = "build/dcmp_decoder/results/6_final.gds"
 
