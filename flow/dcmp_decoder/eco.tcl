@@ -105,3 +105,62 @@ if {$left > 0} {
   }
 }
 
+
+# Third round, on the second round's routed database: clock nets routed round
+# the congestion
+#
+# With the patched front end the routing stage took the CRC lane's gated
+# clock net from the middle column to the east channel round the north edge
+# (231 um against a 76 um span, 58 ps of skew against the tile's 30 ps share);
+# routed again alone on the routed tile it took 89 um with 0 violations. So
+# every clock net from one driver to one load whose wire runs over 1.5 times
+# the distance between its pins is routed again here, and nothing else. A
+# failed route keeps the second round's database.
+if {$left == 0} {
+  set detoured {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] != 2} {
+      continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set length [[$net getWire] getLength]
+    if {$span > 20000 && $length > 1.5 * $span} {
+      puts [format "ECO clock: %s routed %.1f um against a %.1f um span" [$net getName] \
+        [expr {$length / 1000.0}] [expr {$span / 1000.0}]]
+      lappend detoured $net
+    }
+  }
+  if {[llength $detoured] > 0} {
+    remove_fillers
+    global_route -start_incremental
+    foreach net $detoured {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    set left [route_round $drc_report]
+    if {$left > 0} {
+      puts "ECO clock: $left router violations after this round's route, the second round's database kept"
+    } else {
+      foreach net $detoured {
+        puts [format "ECO clock: %s routed again in %.1f um" [$net getName] [expr {[[$net getWire] getLength] / 1000.0}]]
+      }
+      filler_placement $::env(FILL_CELLS)
+      global_connect
+      if {![design_is_routed]} {
+        error "ECO clock round left unrouted nets"
+      }
+      orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+    }
+  }
+}
