@@ -2,30 +2,33 @@
 Patches and scripts held back
 ==============================
 
-The files below are not applied or run by any build. They are kept for the next layout work
-on the decoder tile.
+The files below are not applied or run by any build. They hold the tag front end's
+fault-cause repair and the decoder tile's functional patch to it, with which the tile reaches
+its GDS but the four-decoder top built on the tile's views did not route (record "Functional
+patch of the decoder tile").
 
-================================= =========================================================
-File                              Contents
-================================= =========================================================
-``frontend_fault_causes.patch``   The tag front end's repair of the decode-fault cause at a
-                                  page's end (a tag that declares bytes past the chunk's end
-                                  is cause 5 whatever has arrived), with its unit bench.
-                                  It applies with ``git apply`` to the RTL of this checkout.
-                                  With it the tile's global route ended 5 to 35,229 gcell
-                                  edges short and detailed routing stopped at 7,081
-                                  violations, while the released block routes with it
-                                  (record "Repairs at the ports and in the constraints",
-                                  section Decoder tile).
-``functional_patch.py``           A functional patch of a laid-out netlist to the netlist
-                                  of a new RTL: nets paired by random simulation, the
-                                  deepest differing gate pins rewired, new logic only
-                                  where no net carries its function; writes the patch as
-                                  Tcl data. Its trials on the tile left the database not
-                                  equivalent to the repaired RTL (same record, section
-                                  Decoder tile).
-``functional_patch.tcl``          Applies such a patch to a routed database: new gates
-                                  and scan flops, rewired pins, placement beside their
-                                  connections, legalization of the new cells alone and
-                                  an incremental route.
-================================= =========================================================
+=================================== =======================================================
+File                                Contents
+=================================== =======================================================
+``frontend_fault_causes.patch``     The front end's repair of the decode-fault cause at a
+                                    page's end (a tag that declares bytes past the chunk's
+                                    end is cause 5 whatever has arrived), with its unit
+                                    bench.
+``tile_functional_patch.patch``     The tile's patch stage as the build ran it at b7bf025:
+                                    the layout base (``LAYOUT_RTL_FILES``), the stage in
+                                    ``Makefile.flow.mk``, ``flow/functional_patch.py`` (net
+                                    pairs by simulation, each proved by SAT sweeping, the
+                                    patch proved again), ``flow/functional_patch.tcl`` (the
+                                    patch on the placed database and a repair of its new
+                                    cells alone), ``flow/layout_netlist.tcl``, the tile's
+                                    repair without the slew round and with a round for
+                                    detoured clock nets, and the tile's synthesized netlist
+                                    of record.
+=================================== =======================================================
+
+To build that state, copy ``rtl/dcmp_tag_frontend.sv`` to
+``flow/dcmp_decoder/layout_base/dcmp_tag_frontend.sv``, apply both patches with
+``git apply``, add ``+test=fault_causes`` to the edge bench's runs in the three sign-off
+configurations and take the ``bench.edge.fault_causes`` row out of ``signoff/pending``. The
+patch stage also needs ABC (``yosys-abc``) and NumPy. The patched tile's stage rows are those
+of commit 4492207.
