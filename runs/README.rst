@@ -102,6 +102,11 @@ Released block, repaired   repair         +19.0 ps  0          +12 ps (fast)  38
 Top, broadcast, kept tile  route          not read  not read   not read       2 short    7          244,355
 Tile, second round kept    GDS            +0.9 ps   0          +9.5 ps (fast) 244        0          42,625
 Top, broadcast repeaters   GDS            +2.3 ps   0          +9.8 ps (fast) 3 short    0          244,355
+Tile patch, routed base    route          not read  not read   not read       2,642      stopped    42,625
+Tile patch, placed, free   global route   not read  not read   not read       11 short   not routed 42,625
+Tile patch, loads buffered global route   not read  not read   not read       1 short    not routed 42,625
+Tile patch, cells repaired GDS            -6.1 ps   -22.4 ps   +2.4 ps (fast) 217        0          42,625
+Top on the patched tile    route          -52.0 ps  not read   not read       3 short    62         244,355
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The rows "Scan reorder, HB cells" and "Bump feed, M5 6 periods" (commits 59c6fef and
@@ -247,10 +252,11 @@ The four rows after them are the tile's reset bypass at its 450 ps shift bound (
 Reset bypass in the tile's layout of that record): the bound in the repair's one round, the
 bound from the clock tree stage on (its repair's reroute left 1,440 violations and the
 routing stage's database stood), the second repair round of 9c5b5a1 (shift +47.6 ps), and
-the top built again on that tile's views. The last five rows are the tile at the repaired RTL with
-both global placements started from the registers' places of the present layout, the
-released block at the repaired RTL (a scratch checkout, not signed off), and the top's
-broadcast repeaters (section Broadcast bits at the top of that record): on the kept tile,
-whose detailed route stopped itself at 7 violations, then the tile with its second repair
-round and the top on its views with the broadcast repeaters and its own second round,
-the present state of both levels.
+the top built again on that tile's views. The last five rows are the functional patch of the record "Functional patch of the decoder
+tile". Four are the tile at the repaired RTL: the patch of the routed database with proved
+pairs, whose incremental route overflowed and lost pin access, and the patch of the
+placement with every cell legalized again, with its loads buffered, and with its new cells
+repaired in the patch stage (b7bf025), whose repair leaves the slew drivers as they are. The
+last is the top built on that tile's views, whose detailed route stopped itself at 62
+violations (its WNS is that of global routing), so the repair and the patch were held back
+again (9303bbc).

@@ -177,6 +177,13 @@ kept there, ce9c087), the tile's global placement ends at the same 704,024.71 um
 tile reaches its GDS with placement +59.2 ps and repair +14.2 ps setup at SS and +9.5 ps
 hold at FF, as before. The scripts of the runs above are not kept in the tree.
 
+At e0d0965 the repair was part of the RTL again, the tile taking it by a functional patch of
+its placement with every net pair that the patch relies on proved, and at 9303bbc it was held
+back again, since the top did not route on the patched tile's views (record "Functional
+patch of the decoder tile"). Those proofs show that the simulated pairs above were wrong in
+scale, not only in detail: 424 register and macro inputs change, not 2, since the repair
+changes the command's select under conditions that random values seldom reach.
+
 Reset bypass in the tile's layout
 =================================
 

@@ -13,7 +13,7 @@ as the tile `dcmp_decoder` and placed four times under the top `chameleon_dcmp4`
 decoder count of each configuration is set by the define `DCMP_NUM_DECODERS` in its design
 description. Both levels of the derivative are routed to their GDS, on an outline wider
 than the specification's, and neither is signed off. The RTL is frozen again at commit
-e82538b for the repairs at the ports and in the constraints (section Status).
+9303bbc for the repairs at the ports and in the constraints (section Status).
 
 ![Units, SRAM macros and clock trunk of the final layout](doc/overview.png)
 
@@ -106,8 +106,10 @@ and three outline attempts, none kept. The repairs at the ports and in the const
 (`runs/port_repairs.rst`) then changed the top's RTL (the parser's reset gating and
 dispatch rule, the reorder buffer's window reports, the output register's valid gating)
 and both levels' shift constraints, and both levels were built again to their GDS. The
-front end's part of those repairs is held back (`eco/README.rst`), since with it the tile
-did not route, so the tile's RTL and placement are those of the closure pass. The tile's
+front end's part of those repairs is held back (`eco/README.rst`), since with it no new
+placement of the tile routed, and with the tile patched at its placement instead the top
+built on its views did not route (`runs/functional_patch.rst`), so the tile's RTL and
+placement are those of the closure pass. The tile's
 repair has a second round that sizes the paths from `core_rst_n` through the reset bypass
 to its 450 ps half of the pin's shift bound, and the top places the east branch of each of
 the parser's 295 bits to all four tiles through the channel between the rows, a repeater at
@@ -204,11 +206,13 @@ new views, and the tiles' insertion points, the output register's valid flop and
 shift timing across the levels now meet their targets.
 
 RTL freeze: release 1.0 read the RTL of commit 4839894. The derivative's RTL was frozen at
-commit 654eb0c and is frozen again at e82538b after the repairs at the ports and in the
+commit 654eb0c and is frozen again at 9303bbc after the repairs at the ports and in the
 constraints (`runs/port_repairs.rst`), whose RTL commits each declare it: 5afe598 (the
 ready, room and valid fall with the reset), 82e6ba0 and f9c7198 (the dispatch rule, after
 the plan's review in 22a3894), and de62ecb with e82538b (the front end's fault-cause repair,
-then held back as `eco/frontend_fault_causes.patch`, since the tile did not route with it).
+then held back as `eco/frontend_fault_causes.patch`, since the tile did not route with it),
+e0d0965 (the repair applied again, with the tile's functional patch) and 9303bbc (held back
+again, since the top did not route on the patched tile).
 The tile's RTL is therefore that of 654eb0c, and the top's changed in the parser, the
 reorder buffer, the output register and the top's wiring. The shift constraints of both
 derivative levels now share the reset pin's 900 ps as 450 ps in the tile and 450 ps on the
@@ -241,19 +245,18 @@ Open, each with its figure in `signoff/pending` or above:
   census counts 1.94% and 3.17% of decoder cycles lost, against the plan's 2.5%.
 - Decode-fault causes at a page's end: a tag that declares bytes past the chunk's end gives
   cause 4 instead of 5 when the page ends inside the chunk (interface specification, Error
-  causes). The front end's repair and the model's agree with the specification, but with the
-  repair the tile did not route (global route down to 5 gcell edges short, detailed routing
-  stopped at 7,081 violations over the middle macro columns), so the repair stands as
-  `eco/frontend_fault_causes.patch` and the edge bench's `fault_causes` run fails 43 of 95
-  cases (listed, off the sign-off benches' list). The tile's placement proved chaotic under
-  that small netlist change, also when both global placements start from the registers'
-  places of the present layout (35,229 edges short). The released block routes with the
-  repair (setup +19.0 ps, hold +12.3 ps in the flow, not signed off), and the synthesized
-  netlists of the two RTLs differ in the cones of 8,930 of 19,273 register and SRAM inputs,
-  so the tile needs a functional patch that pairs nets by function. A first one
-  (`eco/functional_patch.py`) routed clean on the tile but was not equivalent to the
-  repaired RTL, since nets that agree on every random value can still differ; its pairings
-  need a proof (`runs/port_repairs.rst`, Decoder tile).
+  causes). The front end's repair and the model's agree with the specification, and the
+  released block routes with the repair (setup +19.0 ps, hold +12.3 ps in the flow; its
+  whole sign-off run passed 26 checks before it was stopped, `runs/functional_patch.rst`).
+  No new placement of the tile routed with it, so the tile was patched at its placement
+  instead: the patch proves every net pair that it reuses (46,459 of 47,689 candidate pairs
+  proved; 424 register and macro inputs change), the patched tile is equivalent to the
+  repaired RTL by eqcheck and routes with 0 violations (repair -6.1 ps in the flow), but the
+  top built again on its views stopped at 62 router violations (30 after a second call from
+  its own wires) in the middle column and the east channel. The repair and the patch stage
+  stand as `eco/frontend_fault_causes.patch` and `eco/tile_functional_patch.patch`, and the
+  edge bench's `fault_causes` run fails 43 of 95 cases (listed, off the sign-off benches'
+  list). The top's routing margin is what now blocks the repair.
 - The reset pin's bound in the layout stages: both derivative levels lay out with the pin at
   one core period, and only the second round of each level's repair sizes its paths to the
   level's 450 ps in shift mode; the stages before it read -192.6 ps (tile) and -49.1 ps (top,
@@ -411,5 +414,6 @@ time, and the synthesis, layout, simulation and equivalence tools named in
 | `runs/dcmp_decoder_model.rst` | The tile's timing models against its flat timing: the setup tables' fault and their timing on the flat layout |
 | `runs/port_repairs.rst` | The repairs at the ports and in the constraints: faults, dispatch rule trials, the tile's routing trials, the levels built again and their sign-off runs |
 | `runs/keep_out.rst` | The released block's macro keep-out at the repaired RTL |
-| `eco/README.rst` | The front end's repair, held back as a patch |
+| `eco/README.rst` | The front end's repair and the tile's functional patch stage, held back as patches |
+| `runs/functional_patch.rst` | The tile's functional patch to the front end's repair: the proofs, the trials, the patched tile and the top on its views |
 | `runs/ci_routed_levels.rst` | CI through detailed routing of both derivative levels: the dry run, its stage times, the top's route on the re-timed tile views |
