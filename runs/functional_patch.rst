@@ -153,7 +153,7 @@ database in a scratch folder: the nets named in the violations routed again alon
 between 31 and 191 violations in three passes, and a second call of the router from its
 own wires ended at 30. The top's placement is as chaotic under a change of the tile's
 timing views as the tile's is under a change of its netlist, and its detailed route was
-already at its limit (26 rounds on the former views). No fix was found in the session, so
+already at its limit (26 rounds on the former views). No fix was found in these runs, so
 the repair was held back again, since CI builds the top through its repair.
 
 The released block
