@@ -240,11 +240,12 @@ even when the page then ends before the chunk does. A copy's offset fault is pla
 last offset byte. A framing fault is placed at the first
 byte that shows it in the same way. A header cut by the page's end is thus cause 1 when it
 begins the page with a type byte other than 0xff, and cause 2 when its type byte is 0x02 to
-0x7f. A stream identifier whose payload byte differs from ``sNaPpY`` is cause 1 at that byte,
-so a page that ends later inside the same payload gives cause 1, not 4. A configuration word
-is judged as one word once its fourth byte has arrived, so a word that the page's end cuts
-is cause 4 whatever its arrived bytes hold, and the configuration is unchanged. A CRC compare
-is made only for a chunk without any other fault.
+0x7f. A header's length is judged once its last byte has arrived, so any other header cut by
+the page's end is cause 4. A stream identifier whose payload byte differs from ``sNaPpY``
+is cause 1 at that byte, so a page that ends later inside the same payload gives cause 1,
+not 4. A configuration word is judged as one word once its fourth byte has arrived, so a
+word that the page's end cuts is cause 4 whatever its arrived bytes hold, and the
+configuration is unchanged. A CRC compare is made only for a chunk without any other fault.
 
 Error policy
 ------------
