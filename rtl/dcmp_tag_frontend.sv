@@ -84,6 +84,7 @@ module dcmp_tag_frontend
   logic [4:0]                chunk_offset;
   logic [LENGTH_BITS-1:0]    chunk_received;
   logic                      chunk_truncated;
+  logic [POSITION_BITS:0]    declared_end;
 
   logic                      next_valid;
   logic [SEQ_BITS-1:0]       next_seq;
@@ -516,8 +517,12 @@ module dcmp_tag_frontend
   logic                     header_fault;
   logic [4:0]               new_count;
   logic                     literal_fault;
+  logic                     header_past_end;
+  logic                     literal_past_end;
+  logic                     copy_overflow;
   logic [POSITION_BITS:0]   in_room;
   logic [POSITION_BITS:0]   data_room;
+  logic [POSITION_BITS:0]   declared_room;
   logic [POSITION_BITS:0]   out_room;
   logic                     overflow;
   logic                     bad_offset;
@@ -532,9 +537,10 @@ module dcmp_tag_frontend
   assign continuing = (tag_kind != TAG_NONE);
 
   // Input and output room, from registers only
-  assign in_room    = received_end - {1'b0, in_position};
-  assign data_room  = received_end - {1'b0, head.data_position};
-  assign out_room   = {1'b0, out_length} - {1'b0, head.out_before};
+  assign in_room       = received_end - {1'b0, in_position};
+  assign data_room     = received_end - {1'b0, head.data_position};
+  assign declared_room = declared_end - {1'b0, head.data_position};
+  assign out_room      = {1'b0, out_length} - {1'b0, head.out_before};
 
   always_comb begin
     first_count = room;
@@ -589,6 +595,12 @@ module dcmp_tag_frontend
                                  : ({1'b0, new_length} > out_room);
     bad_offset    = !new_literal && (head.bad || (POSITION_BITS'(new_offset) > head.out_before));
 
+    // Against the chunk's declared end, so that a page ending inside the
+    // chunk does not hide a fault that the tag already shows
+    header_past_end  = !at_end && ({1'b0, head.data_position} > declared_end);
+    literal_past_end = new_literal && ($signed(declared_room) < $signed({1'b0, new_length}));
+    copy_overflow    = !at_end && !new_literal && overflow;
+
     // A second copy segment must read only bytes before the command
     defer_limit = 7'(first_count) + 7'(new_length);
     if (defer_limit > 7'(room)) begin
@@ -596,13 +608,16 @@ module dcmp_tag_frontend
     end
     defer = continuing && !new_literal && (new_offset < 16'(defer_limit));
 
-    new_fault = header_fault || overflow || bad_offset || (new_literal && literal_fault);
+    new_fault = header_fault || overflow || bad_offset || (new_literal && (literal_fault || literal_past_end));
 
+    // Faults in byte order: the tag byte, the header, then the literal's bytes
     if (at_end && (head.out_before == out_length) && !chunk_truncated) begin
       new_cause = CAUSE_NONE;
+    end else if (header_past_end || copy_overflow) begin
+      new_cause = CAUSE_DECODE;
     end else if (header_fault) begin
       new_cause = run_cause;
-    end else if (overflow || bad_offset) begin
+    end else if (overflow || bad_offset || literal_past_end) begin
       new_cause = CAUSE_DECODE;
     end else begin
       new_cause = run_cause;
@@ -903,6 +918,7 @@ module dcmp_tag_frontend
       chunk_tid          <= next_tid;
       chunk_uncompressed <= next_uncompressed;
       chunk_offset       <= next_offset;
+      declared_end       <= (POSITION_BITS + 1)'(next_offset) + (POSITION_BITS + 1)'(next_length);
       chunk_crc_enable   <= next_crc_enable;
       chunk_drop_errors  <= next_drop_errors;
       window_row         <= '0;

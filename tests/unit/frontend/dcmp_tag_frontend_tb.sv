@@ -125,8 +125,9 @@ module dcmp_tag_frontend_tb;
   // Reference decoder
   // --------------------------------------------------------------------------
 
-  // Faults are taken in byte order: a tag's own faults at its tag byte,
-  // missing bytes at the first byte not present.
+  // Faults are taken in byte order: a tag's own faults at its tag byte or
+  // a literal's last length byte, missing bytes at the first byte not
+  // present. Bytes declared past the chunk's end are a fault of the tag.
   function automatic void reference(Chunk c);
     int available;
     int run_cause;
@@ -199,6 +200,17 @@ module dcmp_tag_frontend_tb;
         2'd2:    header = 3;
         default: header = 5;
       endcase
+      if (position + header > c.length) begin
+        c.expect_cause = 5;
+        return;
+      end
+      if (b[1:0] != 2'd0) begin
+        length = (b[1:0] == 2'd1) ? ((b >> 2) & 7) + 4 : (b >> 2) + 1;
+        if (length > value - c.expect_data.size()) begin
+          c.expect_cause = 5;
+          return;
+        end
+      end
       if (position + header > available) begin
         c.expect_cause = run_cause;
         return;
@@ -215,6 +227,10 @@ module dcmp_tag_frontend_tb;
           length = (bits < 0 || bits >= 65536) ? 65537 + 65536 : bits + 1;
         end
         if (length > value - c.expect_data.size()) begin
+          c.expect_cause = 5;
+          return;
+        end
+        if (position + header + length > c.length) begin
           c.expect_cause = 5;
           return;
         end
@@ -690,6 +706,78 @@ module dcmp_tag_frontend_tb;
     end
   endtask
 
+  // Tags that declare bytes past the chunk's end, or a copy past the
+  // preamble, after a fixed or a random start, whole and cut at every byte
+  task automatic build_truncated_faults();
+    byte unsigned block[$];
+    byte unsigned body[$];
+    byte unsigned out[$];
+    byte unsigned bytes[$];
+    int length;
+    int kept;
+    int form;
+    int preamble;
+    for (int e = 0; e < 24; e++) begin
+      body.delete();
+      out.delete();
+      if (e < 8) begin
+        random_bytes(bytes, 8);
+        put_literal(body, out, bytes, 0);
+      end else begin
+        random_block(block, out, $urandom_range(1, 200));
+        while (block[0][7]) void'(block.pop_front());
+        void'(block.pop_front());
+        body = block;
+      end
+      preamble = out.size() + 100;
+      form     = e % 8;
+      case (form)
+        0, 1, 2, 3: begin
+          length = $urandom_range(13, 60);
+          kept   = $urandom_range(0, length - 1);
+          random_bytes(bytes, kept);
+          if (form == 0) begin
+            body.push_back(8'((length - 1) << 2));
+          end else begin
+            body.push_back(8'((59 + form) << 2));
+            body.push_back(8'(length - 1));
+            for (int k = 1; k < form; k++) body.push_back(8'h00);
+          end
+          foreach (bytes[k]) body.push_back(bytes[k]);
+        end
+        4: begin
+          preamble = out.size() + 2;
+          body.push_back(8'h0e);
+          body.push_back(8'h01);
+          body.push_back(8'h00);
+        end
+        5: begin
+          body.push_back(8'hf4);
+          body.push_back(8'h20);
+        end
+        6: begin
+          body.push_back(8'h0e);
+          body.push_back(8'h01);
+        end
+        default: begin
+          body.push_back(8'h03 | 8'(($urandom_range(1, 8) - 1) << 2));
+          body.push_back(8'h01);
+          body.push_back(8'h00);
+          body.push_back(8'h00);
+        end
+      endcase
+      block.delete();
+      put_varint(block, preamble);
+      foreach (body[k]) block.push_back(body[k]);
+      add_chunk(make_chunk($sformatf("tag fault %0d", e), block, 1'b0));
+      length = block.size() + 4;
+      for (int cut = 0; cut < length; cut++) begin
+        add_truncated($sformatf("tag fault %0d cut %0d of %0d", e, cut, length), block, 1'b0, cut,
+                      1'($urandom));
+      end
+    end
+  endtask
+
   task automatic build_uncompressed();
     byte unsigned data[$];
     Chunk c;
@@ -737,6 +825,7 @@ module dcmp_tag_frontend_tb;
     .CREDITS (CREDITS)
   ) dut (
     .clk                    (clk),
+    .receive_clk            (clk),
     .rst                    (rst),
     .active                 (active),
     .desc_valid             (desc_valid),
@@ -937,6 +1026,7 @@ module dcmp_tag_frontend_tb;
     build_text(16384, 1'b1);
     build_text(65536, 1'b1);
     build_random(4, 65536);
+    build_truncated_faults();
     $display("chunks %0d", chunks.size());
 
     rst                    = 1'b1;
