@@ -40,6 +40,10 @@ LEVEL_DEFINED_DECODERS := $(call design_field,d.get("defines"$(comma) {}).get("D
 PACKAGE_DECODERS       := $(shell sed -n 's/^ *`define *DCMP_NUM_DECODERS *\([0-9]*\).*/\1/p' rtl/dcmp_pkg.sv)
 NUM_DECODERS           ?= $(or $(LEVEL_DEFINED_DECODERS),$(PACKAGE_DECODERS),2)
 
+# RTL of the layout's base, which a level whose layout takes the RTL's later
+# changes by a functional patch (flow/LEVEL/stages.mk) names there
+LAYOUT_RTL_FILES := $(RTL_FILES)
+
 # Hardened blocks below the level, black boxes timed by their own models
 LEVEL_BLACKBOXES =
 LEVEL_BLOCK_LIBS =
@@ -74,7 +78,7 @@ content_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
 # Stage inputs. The flat block lists its hooks here. Another level lists its
 # own in flow/LEVEL/stages.mk, or else every file of flow/LEVEL counts
 # towards its floorplan with the shared hooks of each stage.
-SYNTH_INPUTS = $(RTL_FILES) $(filter-out $(LEVEL_CONSTRAINTS)/views.sdc,$(wildcard $(LEVEL_CONSTRAINTS)/*.sdc)) \
+SYNTH_INPUTS = $(LAYOUT_RTL_FILES) $(filter-out $(LEVEL_CONSTRAINTS)/views.sdc,$(wildcard $(LEVEL_CONSTRAINTS)/*.sdc)) \
                $(LEVEL_BLOCK_LIBS) tools/synthesis.tcl tools/flow.mk
 
 ifeq ($(LEVEL),chameleon_dcmp)
@@ -105,6 +109,11 @@ FLOORPLAN_CHECK  ?= scripts/check_$(LEVEL)_floorplan.tcl
 ECO_MODES        ?= func shift
 endif
 
+# The top's repair script also sources laypnr's routed repair
+ifeq ($(LEVEL),chameleon_dcmp4)
+ECO_INPUTS += tools/routed_repair.tcl
+endif
+
 # Scripts that a level may replace with its own in its stages.mk
 SKEW_SCRIPT ?= scripts/clock_skew.tcl
 RULE_SCRIPT ?= scripts/rule_report.tcl
@@ -117,24 +126,44 @@ SUPPLY_DROP_SCRIPT ?= flow/supply_drop.tcl
 SYNTH_KEY     := $(call content_hash,$(SYNTH_INPUTS),$(LEVEL_TOP) $(RTL_FILES) $(NUM_DECODERS) $(FLOW_DONT_USE_CELLS) $(THREADS))
 FLOORPLAN_KEY := $(call content_hash,$(FLOORPLAN_INPUTS),$(SYNTH_KEY))
 PLACE_KEY     := $(call content_hash,$(PLACE_INPUTS),$(FLOORPLAN_KEY))
+
+# A level whose layout base is older RTL (LAYOUT_RTL_FILES) takes the present
+# RTL by a functional patch of its placement, a stage of its own between the
+# placement and the clock tree
+ifneq ($(LAYOUT_RTL_FILES),$(RTL_FILES))
+PATCH_BUILD    = $(FLOW_BUILD)/patch
+PATCH_NETLIST  = $(FLOW_RESULTS)/1_patch_synth.v
+PATCH_STAGES   = $(PATCH_BUILD)/stages
+PATCH_INPUTS   = $(RTL_FILES) $(filter-out $(LEVEL_CONSTRAINTS)/views.sdc,$(wildcard $(LEVEL_CONSTRAINTS)/*.sdc)) \
+                 tools/synthesis.tcl tools/flow.mk flow/layout_netlist.tcl flow/functional_patch.py \
+                 flow/functional_patch.tcl flow/pre_legalize.tcl
+PATCH_KEY     := $(call content_hash,$(PATCH_INPUTS),$(PLACE_KEY) $(RTL_FILES) $(PATCH_REFERENCE) $(THREADS))
+PLACED_STAMP   = $(STAMPS)/patch.$(PATCH_KEY)
+SYNTH_RESULT   = $(PATCH_NETLIST)
+CTS_KEY       := $(call content_hash,$(CTS_INPUTS),$(PATCH_KEY))
+else
+PLACED_STAMP   = $(STAMPS)/place.$(PLACE_KEY)
+SYNTH_RESULT   = $(FLOW_RESULTS)/1_synth.v
 CTS_KEY       := $(call content_hash,$(CTS_INPUTS),$(PLACE_KEY))
+endif
 GRT_KEY       := $(call content_hash,$(GRT_INPUTS),$(CTS_KEY))
 ROUTE_KEY     := $(call content_hash,$(ROUTE_INPUTS),$(GRT_KEY))
 ECO_KEY       := $(call content_hash,$(ECO_INPUTS),$(ROUTE_KEY))
 FINAL_KEY     := $(call content_hash,$(FINAL_INPUTS),$(ECO_KEY))
 
-.PHONY: synth floorplan place stitch cts grt route eco final check-drop check-route check-rules check-skew check-skew-final \
+.PHONY: synth floorplan place patch stitch cts grt route eco final check-drop check-route check-rules check-skew check-skew-final \
         check-floorplan synth-counts picture overview equivalence equivalence-place views check-early level-pictures \
         check-pin-access check-model check-hops
 
 # Synthesis
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 
+$(STAMPS)/synth.$(SYNTH_KEY): RTL_FILES = $(LAYOUT_RTL_FILES)
 $(STAMPS)/synth.$(SYNTH_KEY): $(LEVEL_BLOCK_LIBS)
 	mkdir -p $(STAMPS) $(FLOW_RESULTS)
 	rm -f $(STAMPS)/synth.*
-	rm -rf $(SYNTH_STAGES)
-	$(call run_synthesis,$(SYNTH_NETLIST),$(NUM_DECODERS),0,$(FLOW_BUILD)/synth/synthesis.log,$(SYNTH_STAGES))
+	rm -rf $(FLOW_BUILD)/synth/stages
+	$(call run_synthesis,$(SYNTH_NETLIST),$(NUM_DECODERS),0,$(FLOW_BUILD)/synth/synthesis.log,$(FLOW_BUILD)/synth/stages)
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_synth.v
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	echo "source $(abspath $(LEVEL_CONSTRAINTS)/flow.sdc)" > $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -173,26 +202,58 @@ $(STAMPS)/floorplan.$(FLOORPLAN_KEY): $(STAMPS)/synth.$(SYNTH_KEY)
 	touch $@
 
 # Placement, its timing by mode and the placed DEF
-place: $(STAMPS)/place.$(PLACE_KEY)
+place: $(PLACED_STAMP)
 
 $(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 	mkdir -p $(FLOW_REPORTS)
-	rm -f $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.*
+	rm -f $(STAMPS)/place.* $(STAMPS)/patch.* $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.*
 	$(ORFS) do-place
 	$(call stage_timing,3_place,placement,func shift flow)
 	touch $@
 
+# Functional patch of the placement: the present RTL's synthesis, the placed
+# netlist of the layout base, the patch with its proofs, and the patched
+# placement with its timing. The patch reads the last placement step's
+# database, which the patch stage leaves as it is.
+patch: $(PLACED_STAMP)
+
+ifdef PATCH_KEY
+equivalence equivalence-place: SYNTH_STAGES = $(PATCH_STAGES)
+
+$(STAMPS)/patch.$(PATCH_KEY): $(STAMPS)/place.$(PLACE_KEY)
+	rm -f $(STAMPS)/patch.* $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.*
+	rm -rf $(PATCH_BUILD)
+	$(call run_synthesis,$(PATCH_BUILD)/$(LEVEL_TOP).v,$(NUM_DECODERS),0,$(PATCH_BUILD)/synthesis.log,$(PATCH_STAGES))
+	cp $(PATCH_BUILD)/$(LEVEL_TOP).v $(PATCH_NETLIST)
+	$(call run_layout_script,flow/layout_netlist.tcl,$(PATCH_BUILD)/layout_netlist.log,\
+	  NETLIST_DB=$(abspath $(FLOW_RESULTS))/3_5_place_dp.odb NETLIST_FILE=$(abspath $(PATCH_BUILD))/layout.v) \
+	  || { cat $(PATCH_BUILD)/layout_netlist.log; exit 1; }
+	python3 flow/functional_patch.py $(PATCH_BUILD)/layout.v $(PATCH_NETLIST) \
+	  '$(ASAP7_LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib*' $(PATCH_BUILD)/patch.tcl $(PATCH_BUILD)/proofs \
+	  > $(PATCH_BUILD)/functional_patch.log 2>&1 || { cat $(PATCH_BUILD)/functional_patch.log; exit 1; }
+	cat $(PATCH_BUILD)/functional_patch.log
+	$(call run_layout_script,flow/functional_patch.tcl,$(PATCH_BUILD)/apply.log,\
+	  PATCH_DB_IN=$(abspath $(FLOW_RESULTS))/3_5_place_dp.odb PATCH_DATA=$(abspath $(PATCH_BUILD))/patch.tcl \
+	  PATCH_DB_OUT=$(abspath $(FLOW_RESULTS))/3_place.odb PATCH_REFERENCE='$(PATCH_REFERENCE)' \
+	  PATCH_SDC=$(abspath $(FLOW_RESULTS))/3_place.sdc DONT_USE_CELLS="$(FLOW_DONT_USE_CELLS)" \
+	  FLOW_HOME=$(FLOW_HOME) DESIGN_FLOW_DIR=$(CURDIR)/flow) \
+	  || { cat $(PATCH_BUILD)/apply.log; exit 1; }
+	grep '^Patch' $(PATCH_BUILD)/apply.log
+	$(call stage_timing,3_place,placement,func shift flow)
+	touch $@
+endif
+
 # Clock tree, repair at both corners and its timing by mode
 cts: $(STAMPS)/cts.$(CTS_KEY)
 
-$(STAMPS)/cts.$(CTS_KEY): $(STAMPS)/place.$(PLACE_KEY)
+$(STAMPS)/cts.$(CTS_KEY): $(PLACED_STAMP)
 	rm -f $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.*
 	$(ORFS) do-cts
 	$(call stage_timing,4_cts,cts,func shift)
 	touch $@
 
 # Scan chains of the placed design, in order for the shift simulation
-stitch: $(STAMPS)/place.$(PLACE_KEY)
+stitch: $(PLACED_STAMP)
 	$(call run_layout_script,scripts/scan_chains.tcl,$(FLOW_REPORTS)/scan_chains.log,\
 	  SCAN_CHAIN_DB=$(abspath $(FLOW_RESULTS))/3_place.odb SCAN_CHAIN_REPORT=$(abspath $(FLOW_REPORTS))/scan_chains.txt) \
 	  || { cat $(FLOW_REPORTS)/scan_chains.log; exit 1; }
@@ -254,7 +315,8 @@ define clock_skew
 	  $(call run_layout_script,$(SKEW_SCRIPT),$(FLOW_REPORTS)/$(3)_$$corner.log,\
 	    CHECK_DB=$(abspath $(1)) CHECK_SPEF=$(if $(2),$(abspath $(2))) CHECK_CORNER=$$corner \
 	    CHECK_SDC=$(if $(SKEW_SDC),$(abspath $(SKEW_SDC))) CHECK_CLOCKS="$(SKEW_CLOCKS)" CHECK_LIMIT_PS=$(SKEW_LIMIT_PS) \
-	    CHECK_REPORT=$(abspath $(FLOW_REPORTS))/$(3)_$$corner.rpt FLOW_HOME=$(FLOW_HOME) DESIGN_ROOT=$(CURDIR)) \
+	    CHECK_REPORT=$(abspath $(FLOW_REPORTS))/$(3)_$$corner.rpt CHECK_KEY_PREFIX=$(LEVEL_KEY_PREFIX) \
+	    FLOW_HOME=$(FLOW_HOME) DESIGN_ROOT=$(CURDIR)) \
 	    || status=1; \
 	  cat $(FLOW_REPORTS)/$(3)_$$corner.rpt 2>/dev/null || cat $(FLOW_REPORTS)/$(3)_$$corner.log; \
 	done; \
@@ -298,7 +360,7 @@ endef
 # Equivalence to the RTL, of the synthesized netlist first and then of the
 # routed database after its repair, the last stage that the flow runs in CI
 equivalence: $(STAMPS)/eco.$(ECO_KEY)
-	$(call run_equivalence,$(FLOW_RESULTS)/1_synth.v,$(EQUIV_BUILD)/synth)
+	$(call run_equivalence,$(SYNTH_RESULT),$(EQUIV_BUILD)/synth)
 	$(call run_equivalence,$(FLOW_RESULTS)/5_route.odb,$(EQUIV_BUILD)/route)
 
 # Global-route length of the long nets against their spans: every hop
@@ -322,7 +384,7 @@ check-hops: $(STAMPS)/grt.$(GRT_KEY)
 # Floorplan and scan targets on the placed design
 CHECK_FLOORPLAN_DB ?= $(FLOW_RESULTS)/3_place.odb
 
-check-floorplan: $(STAMPS)/place.$(PLACE_KEY)
+check-floorplan: $(PLACED_STAMP)
 	$(call run_layout_script,$(FLOORPLAN_CHECK),$(FLOW_REPORTS)/check_floorplan.log,\
 	  CHECK_DB=$(abspath $(CHECK_FLOORPLAN_DB)) CHECK_NETLIST=$(abspath $(FLOW_RESULTS))/1_2_yosys.v \
 	  CHECK_DECODERS=$(NUM_DECODERS) CHECK_CONFIG=$(abspath $(LEVEL_CONFIG)) DESIGN_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME)) \
@@ -374,13 +436,13 @@ doc/overview.png: $(STAMPS)/final.$(FINAL_KEY) scripts/overview_picture.py
 
 # Equivalence to the RTL of the synthesized netlist and of the placed
 # database, for a level whose flow ends at placement
-equivalence-place: $(STAMPS)/place.$(PLACE_KEY)
-	$(call run_equivalence,$(FLOW_RESULTS)/1_synth.v,$(EQUIV_BUILD)/synth)
+equivalence-place: $(PLACED_STAMP)
+	$(call run_equivalence,$(SYNTH_RESULT),$(EQUIV_BUILD)/synth)
 	$(call run_equivalence,$(FLOW_RESULTS)/3_place.odb,$(EQUIV_BUILD)/place)
 
 # Router access to every pin of the placed DEF, hardened blocks by their
 # abstracts
-check-pin-access: $(STAMPS)/place.$(PLACE_KEY)
+check-pin-access: $(PLACED_STAMP)
 	mkdir -p $(FLOW_REPORTS)
 	$(call run_layout_script,scripts/pin_access.tcl,$(FLOW_REPORTS)/pin_access.log,\
 	  ACCESS_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef ACCESS_DEF=$(abspath $(PLACED_DEF)) \
@@ -390,7 +452,7 @@ check-pin-access: $(STAMPS)/place.$(PLACE_KEY)
 	grep 'access points\|Pin access' $(FLOW_REPORTS)/pin_access.log
 
 # Early sign-off check of the constraints and taps on the placed DEF
-check-early: $(STAMPS)/place.$(PLACE_KEY)
+check-early: $(PLACED_STAMP)
 	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) -j 4 --out $(FLOW_BUILD)/early
 
 # Views of the level for the level above it: abstract and netlists, and a
@@ -408,7 +470,7 @@ VIEW_SDC      = $(LEVEL_CONSTRAINTS)/views.sdc
 VIEW_INPUTS   = scripts/write_abstract.tcl scripts/write_timing_model.tcl scripts/model_checks.tcl $(VIEW_SDC) \
                 $(LEVEL_CONFIG)
 VIEW_FINAL   := $(wildcard $(STAMPS)/final.$(FINAL_KEY))
-VIEW_STAMP    = $(if $(VIEW_FINAL),$(STAMPS)/final.$(FINAL_KEY),$(STAMPS)/place.$(PLACE_KEY))
+VIEW_STAMP    = $(if $(VIEW_FINAL),$(STAMPS)/final.$(FINAL_KEY),$(PLACED_STAMP))
 VIEW_DB       = $(FLOW_RESULTS)/$(if $(VIEW_FINAL),6_final,3_place).odb
 VIEW_SPEF     = $(if $(VIEW_FINAL),$(abspath $(FLOW_RESULTS))/6_final.spef)
 VIEW_NOTE     = $(if $(VIEW_FINAL),,Estimate: abstract of the placed database before the clock tree and routing)
@@ -466,7 +528,7 @@ PICTURE_LEFS   = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_
 
 level-pictures: doc/$(LEVEL)_placement.png doc/$(LEVEL)_congestion.png
 
-doc/$(LEVEL)_placement.png: $(STAMPS)/place.$(PLACE_KEY) scripts/overview_picture.py
+doc/$(LEVEL)_placement.png: $(PLACED_STAMP) scripts/overview_picture.py
 	mkdir -p $(FLOW_REPORTS)
 	$${PYTHON_EXE:-python3} scripts/overview_picture.py --placed --def $(PLACED_DEF) --width 800 --out $@ \
 	  --lef $(PICTURE_LEFS) > $(FLOW_REPORTS)/$(LEVEL)_placement_picture.log 2>&1 \
@@ -474,7 +536,7 @@ doc/$(LEVEL)_placement.png: $(STAMPS)/place.$(PLACE_KEY) scripts/overview_pictur
 	cat $(FLOW_REPORTS)/$(LEVEL)_placement_picture.log
 	ls -l $@
 
-doc/$(LEVEL)_congestion.png: $(STAMPS)/place.$(PLACE_KEY) scripts/layout_picture.tcl
+doc/$(LEVEL)_congestion.png: $(PLACED_STAMP) scripts/layout_picture.tcl
 	mkdir -p $(FLOW_REPORTS)
 	QT_QPA_PLATFORM=offscreen PICTURE_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef PICTURE_WIDTH=800 \
 	  PICTURE_EXTRA_LEFS="$(abspath $(LEVEL_BLOCK_LIBS:_slow.lib=.lef))" PICTURE_KIND=congestion \

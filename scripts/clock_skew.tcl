@@ -43,13 +43,19 @@ proc end_report {status} {
   exit $status
 }
 
-# Open items: a miss whose key (skew.NAME.CORNER) is listed in signoff/pending
-# is reported but does not fail, and a listed item that passes does.
+# Open items: a miss whose key (skew.NAME.CORNER, after the level's prefix
+# CHECK_KEY_PREFIX, such as "dcmp_decoder.", and none for the released block)
+# is listed in signoff/pending is reported but does not fail, and a listed item
+# that passes does.
+set key_prefix [expr {[info exists ::env(CHECK_KEY_PREFIX)] ? $::env(CHECK_KEY_PREFIX) : ""}]
 set pending {}
 if {[file exists $root/signoff/pending]} {
   set file [open $root/signoff/pending]
   foreach line [split [read $file] "\n"] {
-    if {[regexp {^(skew\.[\w.]+)} $line -> key]} {
+    set words [split [string trim $line]]
+    set first [lindex $words 0]
+    if {[string first $key_prefix $first] == 0
+        && [regexp {^(skew\.[\w.]+)$} [string range $first [string length $key_prefix] end] -> key]} {
       lappend pending $key
     }
   }

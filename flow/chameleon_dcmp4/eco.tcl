@@ -14,8 +14,31 @@ set eco_setup_margin     0
 set eco_extra_tcl        [file join $::env(LEVEL_FLOW_DIR) detour_repeaters.tcl]
 source [file join $::env(DESIGN_FLOW_DIR) eco_sizing.tcl]
 
-# Second round, on the first round's routed database: the reset pin's wire
-# to the tiles
+# Second round, on the first round's routed database: a repair on extracted
+# parasitics that may also buffer, move wires to faster layers and delay the
+# clocks of late registers
+#
+# On the patched tile's views the top's routing stage read -127.0 ps, 311 of
+# its 337 failing endpoints inside the reorder buffer, on wires from the cells
+# that the placement left in the middle column to the banks' registers in the
+# east band, whose clocks come 66 ps earlier. Sizing alone reached -29.4 ps.
+# This round runs as a trial that is taken back unless its route is clean and
+# setup gains (tools/routed_repair.tcl); its router calls share 40 minutes.
+# The repair prices all but a few thousand nets quickly, about 2% off, which
+# on these paths of 1.37 ns is 27 ps: aimed at 0 it read +1.6 ps itself and
+# -21.6 ps once extracted, so it aims at 25 ps.
+if {$left == 0} {
+  set ::routed_repair_report       $::env(REPORTS_DIR)/5_4_eco_routed_drc.rpt
+  set ::routed_repair_seconds      2400
+  set ::routed_repair_setup_margin 25
+  source [file join $::env(DESIGN_FLOW_DIR) .. tools routed_repair.tcl]
+  if {$::routed_repair_kept} {
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  }
+}
+
+# Third round, on the routed database of the rounds before: the reset pin's
+# wire to the tiles
 #
 # In shift mode the top holds its wire from core_rst_n to each tile's
 # core_rst_n pin within 450 ps, the top's half of the 900 ps that the tiles'

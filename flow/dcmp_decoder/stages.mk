@@ -11,6 +11,16 @@ PLACE_INPUTS     = flow/scan_stitch.tcl flow/dcmp_decoder/pre_resize.tcl flow/bu
                    flow/report_timing.tcl
 FLOORPLAN_CHECK  = scripts/check_tile_floorplan.tcl
 
+# Layout base
+#
+# The tile is placed from the tag front end's RTL of its closure pass
+# (layout_base/), since with the front end's fault-cause repair a new
+# placement did not route. The patch stage brings the present RTL into that
+# placement (flow/functional_patch.py), and the new registers join the scan
+# chain of PATCH_REFERENCE.
+LAYOUT_RTL_FILES := $(patsubst rtl/dcmp_tag_frontend.sv,flow/dcmp_decoder/layout_base/dcmp_tag_frontend.sv,$(RTL_FILES))
+PATCH_REFERENCE   = u_frontend.chunk_offset[0]$$_DFFE_PP_
+
 # The tile's stages after the placement
 CTS_INPUTS       = flow/dcmp_decoder/pre_cts.tcl flow/pre_cts.tcl flow/dcmp_decoder/post_cts.tcl tools/clock_balance.tcl flow/post_cts.tcl flow/hold_census.tcl flow/scan_reorder.tcl
 GRT_INPUTS       = flow/pre_global_route.tcl flow/post_global_route.tcl
