@@ -1,11 +1,14 @@
-==============================
-Patches and scripts held back
-==============================
+===========================
+Patches of an earlier state
+===========================
 
 The files below are not applied or run by any build. They hold the tag front end's
-fault-cause repair and the decoder tile's functional patch to it, with which the tile reaches
-its GDS but the four-decoder top built on the tile's views did not route (record "Functional
-patch of the decoder tile").
+fault-cause repair and the decoder tile's functional patch to it as they were held back at
+9303bbc, when the four-decoder top built on the patched tile's views did not route (record
+"Functional patch of the decoder tile"). Both now stand in the tree: the repair since
+42a5cdd and the patch stage since 326f664, where the top's global route spares the tile
+corners and its repair has a round of the router's own repair, so the patches apply only to
+the files of 9303bbc.
 
 =================================== =======================================================
 File                                Contents
@@ -26,7 +29,7 @@ File                                Contents
                                     of record.
 =================================== =======================================================
 
-To build that state, copy ``rtl/dcmp_tag_frontend.sv`` to
+To build the held-back state from the files of 9303bbc, copy ``rtl/dcmp_tag_frontend.sv`` to
 ``flow/dcmp_decoder/layout_base/dcmp_tag_frontend.sv``, apply both patches with
 ``git apply``, add ``+test=fault_causes`` to the edge bench's runs in the three sign-off
 configurations and take the ``bench.edge.fault_causes`` row out of ``signoff/pending``. The

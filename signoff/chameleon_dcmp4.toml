@@ -34,13 +34,11 @@ name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 # Second bench of the top: reset entry and the workload under another
-# interleave. Its run fault_causes stays off the list while the front end's
-# repair stands as eco/frontend_fault_causes.patch, with which the tile did
-# not route; on the present RTL it fails 43 of 95 cases (signoff/pending).
+# interleave, and the decode-fault causes at a page's end.
 [[extra_bench]]
 top      = "chameleon_dcmp_edge_tb"
 files    = ["tb/bench_pkg.sv", "tb/chameleon_dcmp_edge_tb.sv"]
-plusargs = ["+test=reset_entry", "+test=interleave"]
+plusargs = ["+test=fault_causes", "+test=reset_entry", "+test=interleave"]
 
 # Decoder tile, hardened once and placed four times
 [[macro]]

@@ -7,7 +7,9 @@ design   = "designs/dcmp_decoder.json"
 patience = 3
 
 [files]
-synth = "build/dcmp_decoder/results/1_synth.v"
+# The present RTL's synthesis, from the patch stage; the layout's base is
+# synthesized from the front end's former RTL (flow/dcmp_decoder/stages.mk)
+synth = "build/dcmp_decoder/results/1_patch_synth.v"
 def   = "build/dcmp_decoder/results/6_final.def"
 gds   = "build/dcmp_decoder/results/6_final.gds"
 
@@ -55,16 +57,14 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 # Second bench of the top, run around the tile as the main bench is: reset
 # entry and the workload under another
-# interleave. Its run fault_causes stays off the list while the front end's
-# repair stands as eco/frontend_fault_causes.patch, with which the tile did
-# not route; on the present RTL it fails 43 of 95 cases (signoff/pending).
+# interleave, and the decode-fault causes at a page's end.
 [[extra_bench]]
 top      = "chameleon_dcmp_edge_tb"
 files    = ["rtl/dcmp_sync2.sv", "rtl/dcmp_sram_256x128.sv", "rtl/dcmp_chunk_parser.sv",
             "rtl/dcmp_reorder_buffer.sv", "rtl/dcmp_stream_register.sv",
             "rtl/dcmp_fabric_pipe.sv", "rtl/chameleon_dcmp.sv", "tb/bench_pkg.sv",
             "tb/chameleon_dcmp_edge_tb.sv"]
-plusargs = ["+test=reset_entry", "+test=interleave"]
+plusargs = ["+test=fault_causes", "+test=reset_entry", "+test=interleave"]
 
 # Scan
 [[inserted]]
