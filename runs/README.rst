@@ -107,6 +107,10 @@ Tile patch, placed, free   global route   not read  not read   not read       11
 Tile patch, loads buffered global route   not read  not read   not read       1 short    not routed 42,625
 Tile patch, cells repaired GDS            -6.1 ps   -22.4 ps   +2.4 ps (fast) 217        0          42,625
 Top on the patched tile    route          -52.0 ps  not read   not read       3 short    62         244,355
+Top, tile corners spared   route          -127.0 ps -10,534 ps -3.5 ps (fast) 3 short    0          244,355
+Top, sizing repair alone   repair         -29.4 ps  -2,420 ps  +2.8 ps (fast) 3 short    0          244,355
+Top, router's repair at 0  repair         -21.6 ps  -58.2 ps   +2.8 ps (fast) 3 short    0          244,355
+Top, router's repair at 25 GDS            +27.6 ps  0          +2.7 ps (fast) 3 short    0          244,355
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The rows "Scan reorder, HB cells" and "Bump feed, M5 6 periods" (commits 59c6fef and
@@ -259,4 +263,8 @@ placement with every cell legalized again, with its loads buffered, and with its
 repaired in the patch stage (b7bf025), whose repair leaves the slew drivers as they are. The
 last is the top built on that tile's views, whose detailed route stopped itself at 62
 violations (its WNS is that of global routing), so the repair and the patch were held back
-again (9303bbc).
+again (9303bbc). The four rows after it are the top on the same views with its global
+route sparing the tile corners at the channel between the tile rows, and its repair three
+ways: the sizing round alone, and with the router's own repair on extracted parasitics
+aimed at 0 and at 25 ps (section Tile corners and section The top's repair of that
+record; 326f664).

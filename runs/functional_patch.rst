@@ -11,8 +11,11 @@ pass, synthesized from the front end's former RTL (the layout base), and a stage
 between the placement and the clock tree that brings the present RTL into it (367777d,
 b7bf025). The tile reached its GDS so, but the four-decoder top built on its views did not
 route, and at 9303bbc the repair and the patch stage were held back again
-(``eco/frontend_fault_causes.patch``, ``eco/tile_functional_patch.patch``). All runs below
-are on 4 threads, and the tile's start from its placement at the files of 78ca8d6.
+(``eco/frontend_fault_causes.patch``, ``eco/tile_functional_patch.patch``). At 42a5cdd and
+326f664 both stand again: the top's global route spares the tile corners where its route
+had stopped, and the top's repair has a round of the router's own repair (sections Tile
+corners and The top's repair). All layout runs below are on 4 threads, and the tile's start
+from its placement at the files of 78ca8d6.
 
 Method
 ======
@@ -153,8 +156,66 @@ database in a scratch folder: the nets named in the violations routed again alon
 between 31 and 191 violations in three passes, and a second call of the router from its
 own wires ended at 30. The top's placement is as chaotic under a change of the tile's
 timing views as the tile's is under a change of its netlist, and its detailed route was
-already at its limit (26 rounds on the former views). No fix was found in these runs, so
-the repair was held back again, since CI builds the top through its repair.
+already at its limit (26 rounds on the former views). No fix was found in those runs, so
+the repair was held back again (9303bbc), since CI builds the top through its repair.
+
+Tile corners
+------------
+
+The stopped route's report puts 58 of its 62 violations within 4 um of three tile corners
+that face the channel between the tile rows: tile 3's north-east corner (567.5, 178.3 um;
+25), tile 2's south-west corner (318.7, 212.2 um; 15) and tile 3's north-west corner (318.7,
+178.3 um; 11); the other 9 lie over tile 3. Shorts and end-of-line spacing on M2 to M7, and
+for the five densest places the router gave an obstruction taking the tracks as the cause.
+Every wire that turns from that channel into the middle column or the east band passes such
+a corner, where the tile's obstruction ends and the global route counts the corner's gcells
+as nearly free. A further call of the router from the stopped route's own wires, run again
+in a scratch folder, ended at 62 once more, and the calls after it stayed at 57, so a
+continuation is no cure. The top's global-route hook (``flow/chameleon_dcmp4/pre_global_route.tcl``)
+now takes 30% of every layer's capacity in a 12 um square round each of the eight tile
+corners at the channel. Global routing then ended as before with 3 gcell edges short of
+free tracks, and the detailed route with 0 violations after 8 rounds (7 minutes, against 26
+minutes to the 62 before). With a 6 um square it also routed clean (489 s, -123.4 ps after
+routing against -127.0 ps); the 12 um square stands.
+
+The cut costs the global route's estimates: -139.5 ps (377 endpoints, TNS -10,837.4 ps)
+against -52.0 ps without it. After detailed routing the top read -127.0 ps on 337 endpoints
+(TNS -10,534.2 ps), 311 of them inside the reorder buffer: the placement left part of the
+reorder buffer in the middle column and the channel (as it did on the former views, in a
+picture of the placed database of each), and its wires to the banks' registers in the east
+band, whose clocks come about 65 ps earlier, run through chains of up to ten slew buffers
+(``row_read_slot`` to ``bank_wdata``, launched 66.6 ps after its capture clock).
+
+The top's repair
+----------------
+
+The repair's sizing round (``flow/eco_sizing.tcl``) reached -39.7 ps on its estimates and
+-29.4 ps on 197 endpoints once routed (TNS -2,420.4 ps). The top's repair script
+(``flow/chameleon_dcmp4/eco.tcl``) now has a second round before its reset round: the
+router's own repair on extracted parasitics (``tools/routed_repair.tcl``), which sizes,
+buffers, moves late nets to faster layers and delays the clocks of late registers, and
+routes and extracts each round again. It runs as a trial that is taken back unless the
+route ends with no violation, setup gains and hold at either corner keeps at least the
+smaller of 0 and its value before. Three runs of the repair stage, each from the same routed
+database:
+
+=========================== ============= ============= ============= ===========
+Repair                      Setup, func   TNS           Hold FF       Router
+=========================== ============= ============= ============= ===========
+Sizing round alone          -29.4 ps      -2,420.4 ps   +2.8 ps       0
+With the router's repair,   -21.6 ps      -58.2 ps      +2.8 ps       0
+aimed at 0 ps
+With the router's repair,   +27.6 ps      0             +2.7 ps       0
+aimed at 25 ps
+=========================== ============= ============= ============= ===========
+
+Aimed at 0 ps the router's repair read +1.6 ps by its own pricing, which times all but
+about 5,000 of the top's 88,662 nets quickly and about 2% off (27 ps on these 1.37 ns
+paths); the stage report then read -21.6 ps, on the reorder buffer's reset stage to its
+queue and to ``m_axis_tvalid``. Aimed at 25 ps it read +29.9 ps itself and +27.6 ps after a
+full extraction, and the repair stage reads +27.6 ps func, +125.8 ps shift (the reset
+round sizes the pin's paths to the tiles to +117.5 ps), hold +22.7 ps slow and +2.7 ps
+fast, 2 pins over the slew limit and 0 router violations.
 
 The released block
 ==================
@@ -167,10 +228,88 @@ power, crossings, macros, electrical, parasitics, slack, corners, ir, exceptions
 constrained and sdc, 26 in 2 h 17 min) and was stopped when the repair was held back again,
 before its last checks and its record; it is not a sign-off.
 
+On the same build, whose stage keys equal those of the files of 9aa15ca, a whole sign-off
+run (``signoff run signoff/chameleon_dcmp.toml -j 8 --record``, 2 h 40 min) gave SIGNOFF
+OPEN with 27 checks passed and only the throughput goal open (13.289 bytes a cycle): setup
++25.0 ps func and +172.7 ps shift at SS, hold +10.8 ps at FF, mutants 90.0%, coverage 99.7%
+of lines and 99.6% of branches, no pin over a limit, drop 0.61% and 0.52%, 219.4 mW. Its
+own checks all pass once the pending list drops its global-route row (+10.3 ps now): skew
+58.71 ps slow and 45.13 ps fast, drop at the bumps 1.56% and 1.52%, 18 chains shifted.
+
+Sign-off of the patched tile and the top
+========================================
+
+Both derivative levels were signed off on the builds of 9aa15ca (the tile's from b7bf025,
+whose stage keys are the same; the top's from its synthesis on the patched tile's views).
+
+The tile's whole run (``signoff run signoff/dcmp_decoder.toml -j 10 --record``, 40 min)
+gave SIGNOFF FAIL with 24 checks passed: slack failed on one hold path at FF, -1.1 ps from
+``u_engine.u_crc.tail[89]`` to the scan input of ``u_engine.crc_data[10]`` in both modes
+(setup +2.4 ps func and +64.2 ps shift at SS), and mutants (83.3%, the same five survivors
+as before) and electrical (99 slew pins at SS, 63 at TT, 52 at FF, worst 0.645 ns, and one
+capacitance pin, 28.16 fF against 23.04 fF) stayed open as listed. The flow read +2.4 ps of
+hold at FF after the repair's clock round, below the repair's 10 ps margin, and no hold
+repair follows that round. A hold repair in the tile changes its views, whose area at least
+keys the top's synthesis, and with it the top's whole layout, so the path is listed
+(``dcmp_decoder:slack``) and not mended here. The rest passed: DRC and LVS, equivalence and
+the RTL check (compared with the present RTL), gate-level runs, coverage 99.5% of lines and
+branches, 56.8 mW and 0.24% of drop, 48,129 synthesized cells.
+
+Own checks on the final databases of both levels (make targets of ``signoff-four``): the
+tile's routing, rule report (clock trunk 98.25% on M6 and M7) and timing models (4,800 arcs
+within 2 ps or 2% at each corner) pass, and its skew reads 33.36 ps slow and 33.60 ps fast
+against its 30 ps share (listed). The top's routing and rule report (trunk 95.55%) pass, its
+skew reads 41.94 ps slow and 34.07 ps fast against 60 ps, with the tiles' insertion points
+up to 32.46 ps and 34.07 ps from a top register against the 30 ps share (listed), and 242 of
+2,755 hops route over 1.25 times their span at global routing (listed). Across the levels,
+flat timing reads -6.1 ps of setup in func mode at SS on 28 endpoints, the tile's own 7 in
+each copy (listed), hold +22.7 ps slow and +2.4 ps fast, and +165.4 ps in shift mode; flat
+skew 44.56 ps slow and 48.77 ps fast against 60 ps; flat drop 0.928% on VDD and 0.906% on
+VSS against 2%; the rule report over the whole block (trunk 97.30%), the scan shift through
+all 28 chains, the tile abstract's tracks, the tile's netlists in the second simulator (the
+patch stage's synthesis and the final netlist), the floorplan targets but for the outline
+items (listed), and the reset and clock gating checks at four decoders pass. The edge
+bench's ``fault_causes`` passes at both counts (``make bench-edge``, ``make
+bench-edge-four``).
+
+The top's whole run (``signoff run signoff/chameleon_dcmp4.toml -j 11 --record``, 65 min)
+gave SIGNOFF FAIL with 25 checks passed: slack failed on hold at FF, -3.6 ps on three of the
+fabric pipe's inputs (``fab_in_data[400]``, ``[429]`` and ``[259]``) to their first
+registers in both modes, with setup +19.8 ps func (``drain_data[181]`` of tile 1 into the
+reorder buffer's row queue) and +125.0 ps shift; levels failed since the tile's run did;
+electrical (12 slew pins, worst 0.553 ns on a pass-through repeater) and goals (26.824 bytes
+a cycle, die area) stayed open as listed. The top's repair aims hold at 0 ps, and the flow
+read +2.7 ps at FF after it, where the top on the former tile views had +9.8 ps. The rest
+passed: DRC and LVS, equivalence, gate-level runs, mutants 90% (18 of 20 in control logic),
+coverage 99.7% of lines and branches, 317.3 mW and 0.25% of drop, 53,755 cells by the size
+check. Both hold paths are listed after the runs (``dcmp_decoder:slack``,
+``chameleon_dcmp4:slack``).
+
+The verdicts, as the three runs printed them (the two hold rows were written after the
+runs):
+
+.. code-block:: text
+
+    SIGNOFF OPEN chameleon_dcmp (not signed off): 27 passed; open: goals; not applicable:
+      frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL dcmp_decoder (not signed off): 24 passed; failed: slack; open: mutants,
+      electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+      fail hold/func/FF: -0.001125 ns (at least 0), u_engine.u_crc.tail[89]$_DFFE_PP_/QN
+      to u_engine.crc_data[10]$_DFFE_PP_/SI; 1 of 21660 endpoints miss
+    SIGNOFF FAIL chameleon_dcmp4 (not signed off): 25 passed; failed: slack, levels; open:
+      electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
+      fail hold/func/FF: -0.003556 ns (at least 0), fab_in_data[400] to
+      u_fabric_pipe.stage1_data_q[400]$_DFF_P_/D; 3 of 30482 endpoints miss
+      fail dcmp_decoder: build/signoff/dcmp_decoder/report.json says FAIL
+
+The skew check now reads a level's rows by its key prefix (``dcmp_decoder.skew...``), since
+the tile's keys were those of the released block; a row for an item that passes
+(``dcmp_decoder.skew.buffered.slow``) failed the tile's check, as it should.
+
 Not done
 ========
 
-The patched tile was not signed off, and neither was the top on it. The tile's own checks on
-b7bf025 are given above; the checks across the levels were not run. The fault_causes run
-passed at both decoder counts on e0d0965 (``make bench-edge``, ``make bench-edge-four``) and
-fails again on the present RTL.
+The tile's and the top's hold paths at FF and the two skew shares are not mended; a mend in
+the tile changes its views and the top's layout again, and each level then needs a new
+whole sign-off run. Continuations of the router from the stopped
+top's wires were tried only as above.

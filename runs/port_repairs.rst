@@ -36,9 +36,10 @@ against it, so a tag that declares bytes past the chunk's end is cause 5 whateve
 arrived, and a copy longer than the preamble's remaining output is judged at its tag byte.
 The reference model gave cause 4 for that copy when the page ended inside its offset bytes
 and now gives 5. No locked vector changes: the model regenerates all 42 files of
-``tests/cases`` byte for byte. The front end's repair is held back, as section `Decoder
-tile`_ gives, and stands as ``eco/frontend_fault_causes.patch``: the present RTL still
-gives cause 4 in these cases, and ``fault_causes`` is listed as failing.
+``tests/cases`` byte for byte. The front end's repair was held back, as section `Decoder
+tile`_ gives, as ``eco/frontend_fault_causes.patch``, and stands in the RTL again since
+42a5cdd, with the tile patched at its placement (record "Functional patch of the decoder
+tile").
 
 Fault 2. ``s_axis_tready`` and ``s_axis_room`` were registers that the parser's reset
 cleared only at the edge after its reset stage had asserted, and ``m_axis_tvalid`` likewise
@@ -179,8 +180,9 @@ hold at FF, as before. The scripts of the runs above are not kept in the tree.
 
 At e0d0965 the repair was part of the RTL again, the tile taking it by a functional patch of
 its placement with every net pair that the patch relies on proved, and at 9303bbc it was held
-back again, since the top did not route on the patched tile's views (record "Functional
-patch of the decoder tile"). Those proofs show that the simulated pairs above were wrong in
+back again, since the top did not route on the patched tile's views. Since 42a5cdd and
+326f664 it stands again, the top's global route sparing the tile corners where its route had
+stopped (record "Functional patch of the decoder tile"). Those proofs show that the simulated pairs above were wrong in
 scale, not only in detail: 424 register and macro inputs change, not 2, since the repair
 changes the command's select under conditions that random values seldom reach.
 

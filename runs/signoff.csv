@@ -3,50 +3,50 @@ chameleon_dcmp,bench_cycles,59181
 chameleon_dcmp,bench_output_bytes_per_cycle,13.289
 chameleon_dcmp,bench_workload_chunk_bytes,65536
 chameleon_dcmp,bench_workload_compression_ratio,1.9989
-chameleon_dcmp,cell_area_um2,24757.2
+chameleon_dcmp,cell_area_um2,24940.8
 chameleon_dcmp,core_area_um2,128519
 chameleon_dcmp,die_area_um2,131721
 chameleon_dcmp,excepted_endpoints,1812
 chameleon_dcmp,exceptions,7
-chameleon_dcmp,hold_slack_ns,0.009818
+chameleon_dcmp,hold_slack_ns,0.01083
 chameleon_dcmp,max_delays_ns,0.9
 chameleon_dcmp,period_ns,0.9
-chameleon_dcmp,power_mw,219.386
-chameleon_dcmp,setup_slack_ns,0.057207
-chameleon_dcmp,synth_cells,137667
-chameleon_dcmp,timed_endpoints,139494
-chameleon_dcmp,wire_length_um,2.68026e+06
+chameleon_dcmp,power_mw,219.381
+chameleon_dcmp,setup_slack_ns,0.025027
+chameleon_dcmp,synth_cells,139425
+chameleon_dcmp,timed_endpoints,139638
+chameleon_dcmp,wire_length_um,2.70772e+06
 chameleon_dcmp4,bench_cycles,29318
 chameleon_dcmp4,bench_output_bytes_per_cycle,26.824
 chameleon_dcmp4,bench_workload_chunk_bytes,65536
 chameleon_dcmp4,bench_workload_compression_ratio,1.9989
-chameleon_dcmp4,cell_area_um2,11872.9
+chameleon_dcmp4,cell_area_um2,12222.1
 chameleon_dcmp4,core_area_um2,244355
 chameleon_dcmp4,die_area_um2,248785
 chameleon_dcmp4,excepted_endpoints,1346
 chameleon_dcmp4,exceptions,11
-chameleon_dcmp4,hold_slack_ns,0.007437
+chameleon_dcmp4,hold_slack_ns,-0.003556
 chameleon_dcmp4,max_delays_ns,1.35
 chameleon_dcmp4,period_ns,0.9
-chameleon_dcmp4,power_mw,316.08
-chameleon_dcmp4,setup_slack_ns,0.023684
-chameleon_dcmp4,synth_cells,54253
+chameleon_dcmp4,power_mw,317.295
+chameleon_dcmp4,setup_slack_ns,0.01977
+chameleon_dcmp4,synth_cells,53933
 chameleon_dcmp4,timed_endpoints,62671
-chameleon_dcmp4,wire_length_um,1.75734e+06
+chameleon_dcmp4,wire_length_um,1.86429e+06
 dcmp_decoder,bench_cycles,29318
 dcmp_decoder,bench_output_bytes_per_cycle,26.824
 dcmp_decoder,bench_workload_chunk_bytes,65536
 dcmp_decoder,bench_workload_compression_ratio,1.9989
-dcmp_decoder,cell_area_um2,8408.56
+dcmp_decoder,cell_area_um2,8441.94
 dcmp_decoder,core_area_um2,42624.9
 dcmp_decoder,die_area_um2,43802.4
 dcmp_decoder,excepted_endpoints,424
 dcmp_decoder,exceptions,7
-dcmp_decoder,hold_slack_ns,0.008999
+dcmp_decoder,hold_slack_ns,-0.001125
 dcmp_decoder,max_delays_ns,1.35
 dcmp_decoder,period_ns,0.9
-dcmp_decoder,power_mw,56.6216
-dcmp_decoder,setup_slack_ns,0.01696
-dcmp_decoder,synth_cells,48178
-dcmp_decoder,timed_endpoints,43837
-dcmp_decoder,wire_length_um,888682
+dcmp_decoder,power_mw,56.8216
+dcmp_decoder,setup_slack_ns,0.00242
+dcmp_decoder,synth_cells,48129
+dcmp_decoder,timed_endpoints,43909
+dcmp_decoder,wire_length_um,912969

@@ -13,7 +13,7 @@ as the tile `dcmp_decoder` and placed four times under the top `chameleon_dcmp4`
 decoder count of each configuration is set by the define `DCMP_NUM_DECODERS` in its design
 description. Both levels of the derivative are routed to their GDS, on an outline wider
 than the specification's, and neither is signed off. The RTL is frozen again at commit
-9303bbc for the repairs at the ports and in the constraints (section Status).
+42a5cdd for the repairs at the ports and in the constraints (section Status).
 
 ![Units, SRAM macros and clock trunk of the final layout](doc/overview.png)
 
@@ -94,10 +94,11 @@ one M6 and M7 track in eight over the tiles and a middle column of 27.6 um, so i
 632.88 x 386.1 um, 1.639:1 and about 58.4% over every level against 1.6:1 and 61% (listed).
 The tile builds its own clock tree: a driver for each region between its macro columns at
 the centre of its sinks, the clock gates at the centres of theirs, the tree balanced on the
-global routes' parasitics and its trunk routed first. Its repair on the routed database
-strengthens the drivers of nets over the slew or load limit and sizes for setup, and the
-top's repair puts repeaters on detouring hops and sizes, each with the unchanged cells held
-in place. The tile's timing models have their setup and hold tables timed again on the
+global routes' parasitics (its trunk is named to the router to be routed first, which the
+router does not do: section Status). Its repair on the routed database sizes for setup and
+adds hold buffers, and routes again a clock net that the route took round the congestion
+over a macro column; the top's repair puts repeaters on detouring hops and sizes, each with
+the unchanged cells held in place, and then runs the router's own repair as a trial. The tile's timing models have their setup and hold tables timed again on the
 flat layout, and match it within 2 ps or 2% on every arc at each corner.
 
 The closure pass (`runs/derivative_closure.rst`) tried the tile's interface pins at the
@@ -106,10 +107,14 @@ and three outline attempts, none kept. The repairs at the ports and in the const
 (`runs/port_repairs.rst`) then changed the top's RTL (the parser's reset gating and
 dispatch rule, the reorder buffer's window reports, the output register's valid gating)
 and both levels' shift constraints, and both levels were built again to their GDS. The
-front end's part of those repairs is held back (`eco/README.rst`), since with it no new
-placement of the tile routed, and with the tile patched at its placement instead the top
-built on its views did not route (`runs/functional_patch.rst`), so the tile's RTL and
-placement are those of the closure pass. The tile's
+front end's part of those repairs reaches the tile by a functional patch of its placement,
+since no new placement of the repaired RTL routed: the tile keeps the placement of the
+closure pass, synthesized from the front end's former RTL, and a stage between the
+placement and the clock tree brings the present RTL into it, with every net pair that it
+reuses proved (`runs/functional_patch.rst`). The top built on the patched tile's views
+routes once its global route takes 30% of every layer round the tile corners at the channel
+between the tile rows, and its repair reaches its setup with a round of the router's own
+repair on extracted parasitics after the sizing round. The tile's
 repair has a second round that sizes the paths from `core_rst_n` through the reset bypass
 to its 450 ps half of the pin's shift bound, and the top places the east branch of each of
 the parser's 295 bits to all four tiles through the channel between the rows, a repeater at
@@ -118,44 +123,47 @@ one of which crossed tile 0 where no repeater can stand; the top's repair has a 
 for its own 450 ps on the reset pin's wire to the tiles (`runs/port_repairs.rst`, Reset
 bypass in the tile's layout and Broadcast bits at the top). The table below gives each
 level's figures from the whole sign-off runs (`--record`, the tile at `-j 10`, the top at
-`-j 11`), made on the files of 9b3c31c, with the flow's figures of the same layouts (the
-tile's repair and final stages and the top from its synthesis, 4 threads each). Timing
-involving an SRAM rests on its typical-only view and is an estimate.
+`-j 11`), made on the builds of 9aa15ca (the tile's from b7bf025, whose stage keys are the
+same), with the flow's figures of the same layouts (4 threads each). Timing involving an
+SRAM rests on its typical-only view and is an estimate.
 
 | Item | Tile `dcmp_decoder` | Top `chameleon_dcmp4` | Run |
 | --- | --- | --- | --- |
-| Synthesized cells | 48,178 by the sign-off size check (ceiling 94,000) | 54,253 by the size check, without the tiles (ceiling 92,000) | whole sign-off runs |
+| Synthesized cells | 47,850 by the sign-off size check, buffers and ties aside (94,000 planned), in the patch stage's synthesis of the present RTL | 53,755 by the size check, without the tiles (92,000 planned) | whole sign-off runs |
 | Outline | die 248.832 x 176.032 um (43,802 um2), 9 SRAMs | die 637.224 x 390.420 um (248,785 um2 against 234,700 to 241,800, listed), core 1.639:1 and 58.4% over both levels, 44 SRAMs in all | whole runs |
-| Setup WNS at SS, func, by stage | placement +59.2, clock tree +27.6, global route -299.2 (estimated wires), route -56.7, repair +0.9 ps after both rounds (listed before the repair) | placement +0.9, clock tree -30.1 (a fab_clk pass-through bit), global route +5.4, route -9.2, repair +2.3 ps (listed before the repair) | stage reports (`make LEVEL=... check-slack-level`) |
-| Setup and hold by the sign-off command | setup +17.0 ps func, +56.3 ps shift (the reset bypass against the tile's 450 ps); hold +9.0 ps (FF) | setup +23.7 ps func, +178.2 ps shift; hold +7.4 ps (FF) | whole runs |
-| Hold buffers | 1,484 (753 register, 396 scan link, 335 SRAM input) | 4,031 (3,045 register, 378 scan link, 608 SRAM input) | repair stage's census |
-| Global and detailed routing | 244 gcell edges over the adjusted capacity by 244 tracks, all with free tracks; 0 router violations | 3 gcell edges short of free tracks (listed); 0 router violations | stage logs, whole runs |
-| Slew and capacitance | 27 pins over 0.32 ns at SS (listed), 0 over capacitance | 19 pins over 0.32 ns at SS (listed), 0 over capacitance | whole runs |
-| Power | 56.6 mW | 316.1 mW (the tiles at their own runs) | whole runs |
-| Whole sign-off run | SIGNOFF OPEN, 25 passed; open (listed): mutants (83.3%), electrical | SIGNOFF OPEN, 26 passed (slack, crossings, DRC, LVS, equivalence, power, ir, mutants 90%, coverage 99.7%, gatesim pass); open (listed): electrical, levels (tile OPEN), goals (throughput 26.824 by the bench, die area) | `runs/signoff.csv` |
+| Setup WNS at SS, func, by stage | placement +14.3 (after the patch stage), clock tree +35.7, global route -1,366.3 (estimated wires), route -122.3, repair -6.1 ps (all listed but the first two) | placement -407.2, clock tree -19.4, global route -139.5 (estimated wires), route -127.0, repair +27.6 ps (listed before the repair) | stage reports (`make LEVEL=... check-slack-level`) |
+| Setup and hold by the sign-off command | setup +2.4 ps func, +64.2 ps shift (the reset bypass against the tile's 450 ps); hold -1.1 ps (FF) on one scan link in the CRC lane (listed) | setup +19.8 ps func, +125.0 ps shift; hold -3.6 ps (FF) on three of the fabric pipe's inputs (listed) | whole runs |
+| Hold buffers | 1,800 (975 register, 443 scan link, 381 SRAM input) | 4,203 (3,473 register, 247 scan link, 483 SRAM input) | repair stage's census |
+| Global and detailed routing | 189 gcell edges over the adjusted capacity by 217 tracks, all with free tracks; 0 router violations | 3 gcell edges short of free tracks (listed), 30% less capacity round the tile corners at the channel between the tile rows; 0 router violations | stage logs, whole runs |
+| Slew and capacitance | 99 pins over 0.32 ns at SS and 1 over its capacitance limit (listed) | 12 pins over 0.32 ns at SS (listed), 0 over capacitance | whole runs |
+| Power | 56.8 mW | 317.3 mW (the tiles at their own runs) | whole runs |
+| Whole sign-off run | SIGNOFF FAIL, 24 passed; failed: slack (the hold path, listed after the run); open (listed): mutants (83.3%), electrical | SIGNOFF FAIL, 25 passed (crossings, DRC, LVS, equivalence, power, ir, mutants 90%, coverage 99.7%, gatesim pass); failed: slack (the hold paths, listed after the run), levels (the tile's run FAIL); open (listed): electrical, goals (throughput 26.824 by the bench, die area) | `runs/signoff.csv` |
 
-The project's checks across the levels ran on both final databases of this pass. Flat
-timing reads +0.9 ps of setup in func mode at SS, hold +27.3 ps slow and +9.5 ps fast, and
-+227.8 ps in shift mode, the reset pin's scan bypass into the tiles included. Flat skew over
-every sink of both levels reads 34.16 ps slow and 36.83 ps fast against 60 ps, and the flat
-drop 0.907% on VDD and 0.906% on VSS against 2%. The floorplan targets over both levels pass
-but for the outline items (listed). The rule report over the whole block, the scan shift
-through all 28 chains, the tile abstract's tracks, the tile's netlists in the second
-simulator, and the reset and clock gating checks at four decoders pass. On the same layouts
-the tile's own checks pass: routing, rule report, skew (28.25 ps slow and 20.74 ps fast
-against its 30 ps) and its timing models (4,800 arcs within 2 ps or 2% at each corner). The
-top's routing and rule report pass (clock trunk 95.03% on M6 and M7 against 95%); its skew
-reads 31.92 ps slow and 29.11 ps fast against 60 ps, with the tiles' insertion points up to
-22.28 ps slow and 27.74 ps fast from a top register against the 30 ps share, and 202 of
-3,350 hops route over 1.25 times their span at global routing (listed).
+The project's checks across the levels ran on both final databases of these builds. Flat
+timing reads -6.1 ps of setup in func mode at SS on 28 endpoints, the tile's own 7 in its
+CRC lane and front end in each copy (listed), hold +22.7 ps slow and +2.4 ps fast, and
++165.4 ps in shift mode, the reset pin's scan bypass into the tiles included. Flat skew over
+every sink of both levels reads 44.56 ps slow and 48.77 ps fast against 60 ps, and the flat
+drop 0.928% on VDD and 0.906% on VSS against 2%. The floorplan targets over both levels pass
+but for the outline items (listed). The rule report over the whole block (clock trunk
+97.30% on M6 and M7), the scan shift through all 28 chains, the tile abstract's tracks, the
+tile's netlists in the second simulator (the patch stage's synthesis and the final
+netlist), and the reset and clock gating checks at four decoders pass. The tile's own
+routing, rule report (trunk 98.25%) and timing models (4,800 arcs within 2 ps or 2% at each
+corner) pass, and its skew reads 33.36 ps slow and 33.60 ps fast against its 30 ps share
+(listed). The top's routing and rule report pass (trunk 95.55% against 95%); its skew reads
+41.94 ps slow and 34.07 ps fast against 60 ps, with the tiles' insertion points up to 32.46
+ps slow and 34.07 ps fast from a top register against the 30 ps share (listed), and 242 of
+2,755 hops route over 1.25 times their span at global routing (listed).
 
 The bench passes 16 of 16 items at both counts, and the edge bench (`tb/README.rst`) adds
-the runs `reset_entry` and `interleave` to the mutation and coverage checks of each
-configuration; its run `fault_causes` fails while the front end's repair is held back
-(listed). The tile's bench runs the top bench's twelve runs with the tile where it stands.
+the runs `fault_causes`, `reset_entry` and `interleave` to the mutation and coverage checks
+of each configuration; `fault_causes`, which failed 43 of its 95 cases before the front
+end's repair, passes at both counts on the present RTL (`make bench-edge`, `make
+bench-edge-four`). The tile's bench runs the top bench's twelve runs with the tile where it stands.
 At four decoders the mutation check catches 27 of 30 mutants (90%, bar 85%) and 18 of 20 in
 control logic, and the coverage check passes with 99.7% of lines and branches, in the top's
-whole run. The tile's check catches 25 of 30
+whole run of 9aa15ca. The tile's check catches 25 of 30
 (83.3%, bar 85%); none of its five survivors can change the block's ports (`tb/README.rst`), and the project's clock gating check (`make check-gating-four`) catches the three that change only a decoder's gated clocks. The four-state reset check passes 17 of 17 at both counts, and the RTL
 tile passes the workload from random starts and from all ones under the sign-off's
 gate-level options. Each bench change is listed with its reason in `tb/README.rst`.
@@ -196,44 +204,48 @@ within its 30 ps share, its models against its flat timing at every corner, its
 capacitance pins, the flat skew and the flat drop across the levels, the top's power and
 drop by the sign-off command, the released block's global-route hold row, and CI through
 detailed routing at both derivative levels. The repairs at the ports and in the constraints closed the
-beat taken at reset entry and the workload rate's dependence on the interleave, each with a
-run of the edge bench that fails before the repair, and wrote the reset pin's budget into
-both levels' shift constraints; all three levels were built again to their GDS, and the
+beat taken at reset entry, the workload rate's dependence on the interleave and the
+decode-fault causes at a page's end, each with a run of the edge bench that fails before the
+repair (the last with the tile patched at its placement, proved equal to the repaired RTL),
+and wrote the reset pin's budget into both levels' shift constraints; all three levels were built again to their GDS, and the
 released block's whole sign-off run on the present RTL leaves only the throughput goal
 open. Each derivative level now meets its half of the reset pin's shift bound by a second
-round of its repair, the top's broadcast repeaters keep its func setup met on the tile's
-new views, and the tiles' insertion points, the output register's valid flop and the flat
-shift timing across the levels now meet their targets.
+round of its repair, and the output register's valid flop and the flat shift timing
+across the levels meet their targets. The tiles' insertion points met the top's 30 ps share
+before the tile was patched and miss it again now (below).
 
 RTL freeze: release 1.0 read the RTL of commit 4839894. The derivative's RTL was frozen at
-commit 654eb0c and is frozen again at 9303bbc after the repairs at the ports and in the
+commit 654eb0c and is frozen again at 42a5cdd after the repairs at the ports and in the
 constraints (`runs/port_repairs.rst`), whose RTL commits each declare it: 5afe598 (the
 ready, room and valid fall with the reset), 82e6ba0 and f9c7198 (the dispatch rule, after
 the plan's review in 22a3894), and de62ecb with e82538b (the front end's fault-cause repair,
 then held back as `eco/frontend_fault_causes.patch`, since the tile did not route with it),
-e0d0965 (the repair applied again, with the tile's functional patch) and 9303bbc (held back
-again, since the top did not route on the patched tile).
-The tile's RTL is therefore that of 654eb0c, and the top's changed in the parser, the
-reorder buffer, the output register and the top's wiring. The shift constraints of both
+e0d0965 (the repair applied again, with the tile's functional patch), 9303bbc (held back
+again, since the top did not route on the patched tile) and 42a5cdd (applied a third time,
+with the top's global route sparing the tile corners, 326f664). The tile's RTL is that of
+654eb0c but for the front end's repair, which its layout takes by the patch stage, and the
+top's changed in the parser, the reorder buffer, the output register and the top's wiring. The shift constraints of both
 derivative levels now share the reset pin's 900 ps as 450 ps in the tile and 450 ps on the
 top's wire to each tile's pin.
 
 The released two-decoder configuration on the present RTL goes through every stage to the
 GDS with `make final` once its floorplan sets its own macro keep-outs (`runs/keep_out.rst`;
-without them its global route ended 2,021 gcell edges short): global routing 25 gcell edges
-over the adjusted capacity, all with free tracks, 0 router violations, setup -13.5 ps at
-global routing (listed) and +48.9 ps after routing and repair, hold +12.2 ps fast after the
-repair. `make signoff` from its synthesis on (`-j 8 --record`, on the files of d4c3866, 2 h
-35 min for the sign-off command) gave SIGNOFF OPEN with 27 checks passed and only the
-throughput goal open (13.289 bytes a cycle, listed): setup +57.2 ps (func, SS; shift +160.4 ps)
-and hold +9.8 ps (FF) by the sign-off command, met in every mode and corner, mutants 93.3% (95% in control logic), coverage
-99.7% of lines and 99.6% of branches, DRC, LVS, equivalence, gate-level runs, no pin over a
-slew or capacitance limit (neither Liberty nor the constraints limit fanout), static drop 0.50% on VDD and 0.54% on VSS
-and 219.4 mW (estimates, since the SRAMs have typical-only views, as are paths that touch
-an SRAM). Every own check passed: floorplan, drop at the chip's bumps (1.52% and 1.47%),
-routing, rule report, skew (52.56 ps slow, 44.41 ps fast), stage slack, scan shift through
-its 18 chains, four-state reset and clock gating. Release 1.0's figures above stay those of
-4cce05a.
+without them its global route ended 2,021 gcell edges short): global routing 38 gcell edges
+over the adjusted capacity, all with free tracks (listed), 0 router violations, setup
++13.0, +38.8, +10.3, +19.0 and +19.0 ps at placement, clock tree, global route, route and
+repair, hold +12.3 ps fast after the repair. The whole sign-off run on it (`signoff run
+signoff/chameleon_dcmp.toml -j 8 --record` after `make final`, on the build of the files of
+9aa15ca, 2 h 40 min) gave SIGNOFF OPEN with 27 checks passed and only the throughput goal
+open (13.289 bytes a cycle, listed): setup +25.0 ps (func, SS; shift +172.7 ps) and hold
++10.8 ps (FF) by the sign-off command, met in every mode and corner, mutants 90.0% (95% in
+control logic), coverage 99.7% of lines and 99.6% of branches, DRC, LVS, equivalence,
+gate-level runs, no pin over a slew or capacitance limit (neither Liberty nor the
+constraints limit fanout), static drop 0.61% on VDD and 0.52% on VSS and 219.4 mW
+(estimates, since the SRAMs have typical-only views, as are paths that touch an SRAM).
+Every own check passed on the same build: floorplan, drop at the chip's bumps (1.56% and
+1.52%), routing, rule report, skew (58.71 ps slow, 45.13 ps fast), stage slack, scan shift
+through its 18 chains, four-state reset and clock gating. Release 1.0's figures above stay
+those of 4cce05a.
 
 Open, each with its figure in `signoff/pending` or above:
 
@@ -243,24 +255,10 @@ Open, each with its figure in `signoff/pending` or above:
   row write that meets a copy read (8add3d3), gives 13.289 at two decoders and 26.789 at
   four, the lower of the bench's sender and the edge bench's round robin (26.824). The
   census counts 1.94% and 3.17% of decoder cycles lost, against the plan's 2.5%.
-- Decode-fault causes at a page's end: a tag that declares bytes past the chunk's end gives
-  cause 4 instead of 5 when the page ends inside the chunk (interface specification, Error
-  causes). The front end's repair and the model's agree with the specification, and the
-  released block routes with the repair (setup +19.0 ps, hold +12.3 ps in the flow; its
-  whole sign-off run passed 26 checks before it was stopped, `runs/functional_patch.rst`).
-  No new placement of the tile routed with it, so the tile was patched at its placement
-  instead: the patch proves every net pair that it reuses (46,459 of 47,689 candidate pairs
-  proved; 424 register and macro inputs change), the patched tile is equivalent to the
-  repaired RTL by eqcheck and routes with 0 violations (repair -6.1 ps in the flow), but the
-  top built again on its views stopped at 62 router violations (30 after a second call from
-  its own wires) in the middle column and the east channel. The repair and the patch stage
-  stand as `eco/frontend_fault_causes.patch` and `eco/tile_functional_patch.patch`, and the
-  edge bench's `fault_causes` run fails 43 of 95 cases (listed, off the sign-off benches'
-  list). The top's routing margin is what now blocks the repair.
 - The reset pin's bound in the layout stages: both derivative levels lay out with the pin at
-  one core period, and only the second round of each level's repair sizes its paths to the
-  level's 450 ps in shift mode; the stages before it read -192.6 ps (tile) and -49.1 ps (top,
-  at global routing) against that bound (listed).
+  one core period, and only a later round of each level's repair sizes its paths to the
+  level's 450 ps in shift mode; the stages before it read -195.3 ps (tile, at placement after
+  its patch stage) and -103.1 ps (top, at global routing) against that bound (listed).
 - Size: release 1.0 has 131,395 synthesized cells and 26 SRAMs against about 85,000 cells
   and 44 SRAMs. A decoder costs about 48,000 cells against the 20,000 first planned, so the
   derivative hardens it as a tile to reach four decoders and 44 SRAMs.
@@ -291,15 +289,40 @@ Open, each with its figure in `signoff/pending` or above:
   the top's hops but not the tile's routing; giving the tile more of M6 over itself is what
   the trials point to. The parser's bits to all four tiles now reach the east tiles through
   the channel and a hub in the middle column.
-- The top's setup in the flow: -30.1 ps after the clock tree on a fab_clk pass-through bit
-  launched 72.9 ps after its capture clock, and -9.2 ps after routing on a path inside the
-  reorder buffer, from `row_read_slot` to `bank_wdata` (listed); the repairs and the sign-off
-  command meet both. In the flow's own scan_enable mode, which frees scan_en with the
-  tester's input budget, the top reads -9.7 ps of hold at SS from scan_en to the parser's
-  input registers; the sign-off modes hold scan_en by case analysis and the slack gate does
-  not judge that figure (`runs/port_repairs.rst`, Broadcast bits at the top).
-- The tile: 27 slew pins on nets that cross a macro column, where no repeater can stand;
-  mutation score 83.3% against 85%. The project's clock gating check catches survivors 2,
+- Hold at FF by the sign-off command, which fails both derivative levels' slack checks
+  (listed after their runs): the tile -1.1 ps on one scan link in its CRC lane, where its
+  repair's clock round leaves +2.4 ps in the flow, and the top -3.6 ps on three of the fabric
+  pipe's inputs to their first registers, where its repair aims hold at 0 ps and leaves
+  +2.7 ps in the flow. Setup is met at both levels (+2.4 ps and +19.8 ps). A hold repair
+  with a margin in the tile changes its views and so the top's synthesis and layout, and
+  each needs a new whole sign-off run; the top's levels check fails with the tile's run.
+- The top's setup in the flow, on the patched tile's views: -407.2 ps at placement, -19.4 ps
+  after the clock tree, -139.5 ps at global routing and -127.0 ps after routing, most of it
+  inside the reorder buffer, where the placement leaves part of it in the middle column and
+  the channel, away from its banks' registers in the east band, whose clocks come about 65
+  ps earlier (listed). Only the repair's round by the router's own repair meets it (+27.6 ps;
+  sizing alone -29.4 ps), aimed 25 ps above zero since its quick pricing is about 2% off
+  (`runs/functional_patch.rst`). The global route's cut round the tile corners, without which
+  the detailed route stopped at 62 violations there, costs 87 ps at global routing.
+- Skew shares: the patched tile's skew reads 33.36 ps at SS and 33.60 ps at FF against its
+  30 ps share, and the top's tiles' insertion points stand up to 32.46 ps and 34.07 ps from a
+  top register against the top's 30 ps (listed); the skew over every sink of both levels
+  reads 44.56 ps and 48.77 ps against the 60 ps of the requirements.
+- Flat timing across the levels reads -6.1 ps of setup at SS in func mode on 28 endpoints:
+  the patched tile's own 7 in the CRC lane and the front end, in each of its four copies,
+  which the tile's repair leaves at -6.1 ps in the flow (listed). Hold at FF reads +2.4 ps
+  there and +2.7 ps at the top, below the flow's 10 ps margin.
+- The router's first nets: both levels' detailed routing hooks name the clock trunk nets to
+  be routed first, but `tools/router_first_nets.tcl` wraps the list once too often, so the
+  router gets it as one name and routes no net first (STA-0101 in both routing logs), and
+  the hooks' comments say otherwise. The trunk rule passes without it (98.25% and 95.55% on
+  M6 and M7); mending the script would route both levels again.
+- The frozen bench's `tb/README.rst` still gives the run `fault_causes` as failing on the
+  present RTL, with the front end's repair held back; the bench files may not change, and
+  the sign-off runs of this state give its present result.
+- The tile: 99 slew pins and 1 capacitance pin on nets that cross a macro column, where no
+  repeater can stand, since with the patched front end no reroute that gave their drivers
+  stronger cells routed (27 slew pins before the patch); mutation score 83.3% against 85%. The project's clock gating check catches survivors 2,
   4 and 5, which the sign-off command's bench may not see; 13 and 30 cannot reach the
   ports (listed).
 - The top's drop by the sign-off command counts each tile at 0 W, so the tiles' current
@@ -414,6 +437,6 @@ time, and the synthesis, layout, simulation and equivalence tools named in
 | `runs/dcmp_decoder_model.rst` | The tile's timing models against its flat timing: the setup tables' fault and their timing on the flat layout |
 | `runs/port_repairs.rst` | The repairs at the ports and in the constraints: faults, dispatch rule trials, the tile's routing trials, the levels built again and their sign-off runs |
 | `runs/keep_out.rst` | The released block's macro keep-out at the repaired RTL |
-| `eco/README.rst` | The front end's repair and the tile's functional patch stage, held back as patches |
+| `eco/README.rst` | The front end's repair and the tile's functional patch stage as patches of the files of 9303bbc, where they were held back; both stand in the tree since 42a5cdd and 326f664 |
 | `runs/functional_patch.rst` | The tile's functional patch to the front end's repair: the proofs, the trials, the patched tile and the top on its views |
 | `runs/ci_routed_levels.rst` | CI through detailed routing of both derivative levels: the dry run, its stage times, the top's route on the re-timed tile views |
