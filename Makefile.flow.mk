@@ -114,6 +114,25 @@ ifeq ($(LEVEL),chameleon_dcmp4)
 ECO_INPUTS += tools/routed_repair.tcl
 endif
 
+# The derivative's levels end their repair with a hold round on the
+# extracted parasitics of the repaired route (flow/eco_hold.tcl), at the
+# flow's 10 ps of hold margin, which the repair's own rounds keep only at
+# 0 ps; the top's data inputs get more in that round (eco_hold_inputs.tcl)
+ifeq ($(LEVEL),dcmp_decoder)
+ECO_HOLD_MARGIN       = 10
+ECO_HOLD_GLOBAL_ROUTE = flow/pre_global_route.tcl
+ECO_HOLD_EXTRA        =
+endif
+ifeq ($(LEVEL),chameleon_dcmp4)
+ECO_HOLD_MARGIN       = 10
+ECO_HOLD_GLOBAL_ROUTE = flow/chameleon_dcmp4/pre_global_route.tcl
+ECO_HOLD_EXTRA        = flow/chameleon_dcmp4/eco_hold_inputs.tcl
+endif
+ifdef ECO_HOLD_MARGIN
+ECO_INPUTS += flow/eco_hold.tcl $(ECO_HOLD_GLOBAL_ROUTE) $(ECO_HOLD_EXTRA)
+ECO_HOLD_KEY_TEXT = hold margin $(ECO_HOLD_MARGIN)
+endif
+
 # Scripts that a level may replace with its own in its stages.mk
 SKEW_SCRIPT ?= scripts/clock_skew.tcl
 RULE_SCRIPT ?= scripts/rule_report.tcl
@@ -148,7 +167,7 @@ CTS_KEY       := $(call content_hash,$(CTS_INPUTS),$(PLACE_KEY))
 endif
 GRT_KEY       := $(call content_hash,$(GRT_INPUTS),$(CTS_KEY))
 ROUTE_KEY     := $(call content_hash,$(ROUTE_INPUTS),$(GRT_KEY))
-ECO_KEY       := $(call content_hash,$(ECO_INPUTS),$(ROUTE_KEY))
+ECO_KEY       := $(call content_hash,$(ECO_INPUTS),$(ROUTE_KEY) $(ECO_HOLD_KEY_TEXT))
 FINAL_KEY     := $(call content_hash,$(FINAL_INPUTS),$(ECO_KEY))
 
 .PHONY: synth floorplan place patch stitch cts grt route eco final check-drop check-route check-rules check-skew check-skew-final \
@@ -286,8 +305,20 @@ $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/route.$(ROUTE_KEY)
 	$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_4_eco
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
-	$(call stage_timing,5_route,eco,$(ECO_MODES))
+	$(call stage_timing,5_route,$(if $(ECO_HOLD_MARGIN),eco_rounds,eco),$(ECO_MODES))
+	$(if $(ECO_HOLD_MARGIN),$(call eco_hold_round,$(ECO_MODES)))
 	touch $@
+
+# Hold round after a level's repair, timed again as the repair's result (the
+# repair's own rounds are then reported as eco_rounds)
+#   $(1) modes
+define eco_hold_round
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_GLOBAL_ROUTE_TCL=$(abspath $(ECO_HOLD_GLOBAL_ROUTE)) \
+	  ECO_HOLD_EXTRA_TCL=$(if $(ECO_HOLD_EXTRA),$(abspath $(ECO_HOLD_EXTRA))) \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_5_eco_hold
+	cp $(FLOW_RESULTS)/5_5_eco_hold.odb $(FLOW_RESULTS)/5_route.odb
+	$(call stage_timing,5_route,eco,$(1))
+endef
 
 # Router violations and unrouted nets of the detailed route and of the
 # repair, each against its own key in signoff/pending

@@ -43,7 +43,8 @@ $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/route.$(ROUTE_KEY)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/chameleon_dcmp4/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
-	$(call stage_timing,5_route,eco,func shift scan_enable)
+	$(call stage_timing,5_route,$(if $(ECO_HOLD_MARGIN),eco_rounds,eco),func shift scan_enable)
+	$(if $(ECO_HOLD_MARGIN),$(call eco_hold_round,func shift scan_enable))
 	touch $@
 
 # Rule report of the routed top with its tiles by their abstract: reserved
