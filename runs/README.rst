@@ -111,6 +111,11 @@ Top, tile corners spared   route          -127.0 ps -10,534 ps -3.5 ps (fast) 3 
 Top, sizing repair alone   repair         -29.4 ps  -2,420 ps  +2.8 ps (fast) 3 short    0          244,355
 Top, router's repair at 0  repair         -21.6 ps  -58.2 ps   +2.8 ps (fast) 3 short    0          244,355
 Top, router's repair at 25 GDS            +27.6 ps  0          +2.7 ps (fast) 3 short    0          244,355
+Tile, hold round at 15 ps  repair         -6.1 ps   -21.5 ps   +17 ps (fast)  217        0          42,625
+Top, hold round at 17 ps   repair         +27.5 ps  0          +16 ps (fast)  3 short    0          244,355
+Top, inputs re-referenced  repair         -0.1 ps   not read   +12 ps (fast)  3 short    0          244,355
+Tile, hold round, 33da31d  GDS            -5.9 ps   -22.5 ps   +12 ps (fast)  217        0          42,625
+Top on that tile's views   GDS            +8.6 ps   0          +12 ps (fast)  2 short    0          244,355
 ========================== ============== ========= ========== ============== ========== ========== ============
 
 The rows "Scan reorder, HB cells" and "Bump feed, M5 6 periods" (commits 59c6fef and
@@ -267,4 +272,10 @@ again (9303bbc). The four rows after it are the top on the same views with its g
 route sparing the tile corners at the channel between the tile rows, and its repair three
 ways: the sizing round alone, and with the router's own repair on extracted parasitics
 aimed at 0 and at 25 ps (section Tile corners and section The top's repair of that
-record; 326f664).
+record; 326f664). The last five rows are the hold round that ends both levels'
+repair (section Hold round of that record): the tile's round at a 15 ps margin (4,770 hold
+buffers on 1,428 scan links), the top's at 17 ps on its former layout (10,122 buffers), the
+top's with its inputs referred to a register picked again in the round's session, whose
+minimum input delays came out about 280 ps too early (7,680 buffers, setup lost), then the
+tile's round at 10 ps (33da31d) and the top built again from its synthesis on that tile's
+views, with its inputs 8 ps early in the round.

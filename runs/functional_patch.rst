@@ -306,10 +306,98 @@ The skew check now reads a level's rows by its key prefix (``dcmp_decoder.skew..
 the tile's keys were those of the released block; a row for an item that passes
 (``dcmp_decoder.skew.buffered.slow``) failed the tile's check, as it should.
 
+Hold round
+==========
+
+Both levels' repairs now end with a hold round on the extracted route (``flow/eco_hold.tcl``,
+33da31d): a session of its own reads the repaired database with the parasitics that the
+repair stage's timing report extracted from it, adds hold buffers wherever hold at either
+corner is under 10 ps, the flow's margin, with setup held at 0, and routes again only the
+nets on the new cells; a route with violations would keep the repaired database. The
+repair's own rounds aim hold at 0 ps and time their reroutes on estimated wires, which left
+the tile at +2.4 ps after its clock round and the top at +2.7 ps.
+
+Trials, each read at the repair stage (``make LEVEL=... eco``, 4 threads):
+
+- Tile at a 15 ps margin (3.5 ps of sign-off's gap on the scan link above the flow's 10
+  ps): 1,429 endpoints under the margin at FF, all but one scan links, and 4,770 hold
+  buffers (+0.9% of cell area); hold +16.8 ps, setup -6.1 ps, 0 router violations.
+- Top at a 17 ps margin on its former layout (6.3 ps of sign-off's gap on the fabric
+  inputs): 2,963 endpoints, 2,853 of them scan links that already had at least 10.1 ps, and
+  10,122 buffers; hold +16.4 ps in the functional report, setup +27.5 ps, 0 violations after
+  12 router calls. The inputs alone had needed the margin.
+- Top at 10 ps with every data input's minimum input delay set 8 ps early against a
+  register picked again in the round's session (``at_mean_arrival``): the minimum delays
+  came out about 280 ps early (hold -278.1 ps at FF in the session), and the repair added
+  7,680 buffers and took setup to -0.1 ps. Taken back.
+
+Kept: the tile at 10 ps, 14 scan links under the margin and 578 hold buffers (hold +2.4 to
++12.0 ps at FF, setup -6.1 to -5.9 ps, 0 router violations, 108 slew pins in the flow
+against 105); the top at 10 ps with each data input's minimum input delay set 8 ps earlier
+against the reference register that the layout constraints already name
+(``flow/chameleon_dcmp4/eco_hold_inputs.tcl``, read from ``5_route.sdc``), for the 10.9 ps
+by which the sign-off command, which picks that register on the final layout at each corner
+alone, read the fabric inputs below the repair's session on the former layout. The tile's
+new views changed its area and so keyed the top's synthesis, and the top was built again
+from it (about 12 min in all at 4 threads): placement -109.4 ps, clock tree -73.3 ps, global route
++12.2 ps (2 gcell edges short), route -17.6 ps with 0 violations, the router's repair round
++20.6 ps in its own session, +8.6 ps func and +111.8 ps shift by the repair stage's report;
+the hold round repaired 95 endpoints, 94 of them inputs, and leaves +12.0 ps at FF.
+
+The tile's whole run (``signoff run signoff/dcmp_decoder.toml -j 10 --record``, 25 min;
+an earlier run of the same build was stopped once its slack check had failed only on the
+row ``dcmp_decoder:slack``, which then had nothing under it) gave SIGNOFF OPEN with 25
+checks passed: setup +2.4 ps func and +64.2 ps shift at SS, hold +11.9 ps at FF, DRC, LVS,
+equivalence, the RTL check, gate-level runs, coverage 99.5%, 56.8 mW and 0.24% of drop;
+open as listed: mutants (83.3%, the same five survivors) and electrical (100 slew pins at
+SS, 63 at TT, 56 at FF, worst 0.643 ns, and the one capacitance pin, 28.18 fF).
+
+The top's whole run (``signoff run signoff/chameleon_dcmp4.toml -j 11 --record``, 53 min,
+after the tile's) gave SIGNOFF OPEN with 26 checks passed: setup +29.2 ps func (``u_parser``
+to tile 3's ``ib_wr_data[206]``, a hop across the channel) and +112.3 ps shift, hold +11.9 ps
+at FF; DRC, LVS, equivalence, crossings, gate-level runs, mutants 90% (27 of 30, 18 of 20 in
+control logic), coverage 99.7% of lines and branches, 315.1 mW and 0.23% of drop, 53,792
+cells by the size check; open: electrical (16 slew pins at each corner, worst 0.591 ns on the
+pass-through repeater ``pass_repeater_483_2``, listed), levels (the tile's run is OPEN) and
+goals (26.824 bytes a cycle, die area; listed). Before the whole run, a run of the slack
+check alone (``--only slack --out build/signoff/top_slack``) had shown the top's slack row
+with nothing under it, and the row was taken out first (ddcd99b). The runs read the pending
+rows of ddcd99b but for the reason texts of the two levels' electrical rows, which were given
+their new figures after the runs.
+
+Own checks on the final databases of both levels (the targets of ``signoff-four``, and the
+top's skew check again after the rows were mended): the tile's routing, rule report (trunk
+98.25%) and timing models (4,800 arcs within 2 ps or 2% at each corner) pass, its skew
+reads 33.38 ps slow and 33.62 ps fast against its 30 ps share (listed). The top's routing and
+rule report (trunk 96.84%) pass, its skew reads 39.77 ps slow and 32.24 ps fast against 60
+ps with the tiles' insertion points up to 22.14 ps and 22.22 ps from a top register (their
+two rows taken out), two reorder bank SRAM clock pins (banks 0 and 1) come 7.68 and 9.69 ps
+after the latest top register at SS and none at FF (listed; as late on the routing stage's
+database, before the repair), and 195 of 2,777 hops route over 1.25 times their span
+(listed). Across the levels: flat timing -5.9 ps of setup in func mode at SS on 28
+endpoints, the tile's own 7 in each copy (listed), hold +28.9 ps slow and +12.0 ps fast,
++167.0 ps in shift mode; flat skew 42.64 ps slow and 40.86 ps fast; flat drop 0.926% and
+0.905%; the rule report over the whole block (trunk 97.74%), the scan shift through all 28
+chains, the tile abstract's tracks, the tile's netlists in the second simulator, the
+floorplan targets but for the outline items (listed), and the reset and clock gating checks
+at four decoders pass.
+
+The verdicts, as the two runs printed them:
+
+.. code-block:: text
+
+    SIGNOFF OPEN dcmp_decoder (not signed off): 25 passed; open: mutants, electrical; not
+      applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF OPEN chameleon_dcmp4 (not signed off): 26 passed; open: electrical, levels,
+      goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The released block's build was not touched: its stage keys are unchanged, and its run of
+9aa15ca (SIGNOFF OPEN, only the throughput goal open) stands.
+
 Not done
 ========
 
-The tile's and the top's hold paths at FF and the two skew shares are not mended; a mend in
-the tile changes its views and the top's layout again, and each level then needs a new
-whole sign-off run. Continuations of the router from the stopped
-top's wires were tried only as above.
+The tile's 100 slew pins and one capacitance pin, its skew share, its mutation score, the
+top's 16 slew pins, its two late SRAM clock pins and the flat setup of the tile's 7
+endpoints are not mended. The top's placement still leaves part of the reorder buffer in the
+middle column; its setup rests on the router's repair round.

@@ -114,7 +114,12 @@ placement and the clock tree brings the present RTL into it, with every net pair
 reuses proved (`runs/functional_patch.rst`). The top built on the patched tile's views
 routes once its global route takes 30% of every layer round the tile corners at the channel
 between the tile rows, and its repair reaches its setup with a round of the router's own
-repair on extracted parasitics after the sizing round. The tile's
+repair on extracted parasitics after the sizing round. Both levels' repairs end with a hold
+round on the extracted route at the flow's 10 ps margin, where the repair's own rounds aim
+hold at 0 ps, and at the top every data input's minimum input delay is set 8 ps earlier for
+that round alone, since the sign-off command picks the inputs' reference register on the
+final layout and read the fabric inputs 10.9 ps below the flow (`runs/functional_patch.rst`,
+Hold round). The tile's
 repair has a second round that sizes the paths from `core_rst_n` through the reset bypass
 to its 450 ps half of the pin's shift bound, and the top places the east branch of each of
 the parser's 295 bits to all four tiles through the channel between the rows, a repeater at
@@ -123,38 +128,39 @@ one of which crossed tile 0 where no repeater can stand; the top's repair has a 
 for its own 450 ps on the reset pin's wire to the tiles (`runs/port_repairs.rst`, Reset
 bypass in the tile's layout and Broadcast bits at the top). The table below gives each
 level's figures from the whole sign-off runs (`--record`, the tile at `-j 10`, the top at
-`-j 11`), made on the builds of 9aa15ca (the tile's from b7bf025, whose stage keys are the
-same), with the flow's figures of the same layouts (4 threads each). Timing involving an
+`-j 11`), made on the builds of 33da31d with the pending rows of ddcd99b, with the flow's
+figures of the same layouts (4 threads each). Timing involving an
 SRAM rests on its typical-only view and is an estimate.
 
 | Item | Tile `dcmp_decoder` | Top `chameleon_dcmp4` | Run |
 | --- | --- | --- | --- |
-| Synthesized cells | 47,850 by the sign-off size check, buffers and ties aside (94,000 planned), in the patch stage's synthesis of the present RTL | 53,755 by the size check, without the tiles (92,000 planned) | whole sign-off runs |
+| Synthesized cells | 47,850 by the sign-off size check, buffers and ties aside (94,000 planned), in the patch stage's synthesis of the present RTL | 53,792 by the size check, without the tiles (92,000 planned) | whole sign-off runs |
 | Outline | die 248.832 x 176.032 um (43,802 um2), 9 SRAMs | die 637.224 x 390.420 um (248,785 um2 against 234,700 to 241,800, listed), core 1.639:1 and 58.4% over both levels, 44 SRAMs in all | whole runs |
-| Setup WNS at SS, func, by stage | placement +14.3 (after the patch stage), clock tree +35.7, global route -1,366.3 (estimated wires), route -122.3, repair -6.1 ps (all listed but the first two) | placement -407.2, clock tree -19.4, global route -139.5 (estimated wires), route -127.0, repair +27.6 ps (listed before the repair) | stage reports (`make LEVEL=... check-slack-level`) |
-| Setup and hold by the sign-off command | setup +2.4 ps func, +64.2 ps shift (the reset bypass against the tile's 450 ps); hold -1.1 ps (FF) on one scan link in the CRC lane (listed) | setup +19.8 ps func, +125.0 ps shift; hold -3.6 ps (FF) on three of the fabric pipe's inputs (listed) | whole runs |
-| Hold buffers | 1,800 (975 register, 443 scan link, 381 SRAM input) | 4,203 (3,473 register, 247 scan link, 483 SRAM input) | repair stage's census |
-| Global and detailed routing | 189 gcell edges over the adjusted capacity by 217 tracks, all with free tracks; 0 router violations | 3 gcell edges short of free tracks (listed), 30% less capacity round the tile corners at the channel between the tile rows; 0 router violations | stage logs, whole runs |
-| Slew and capacitance | 99 pins over 0.32 ns at SS and 1 over its capacitance limit (listed) | 12 pins over 0.32 ns at SS (listed), 0 over capacitance | whole runs |
-| Power | 56.8 mW | 317.3 mW (the tiles at their own runs) | whole runs |
-| Whole sign-off run | SIGNOFF FAIL, 24 passed; failed: slack (the hold path, listed after the run); open (listed): mutants (83.3%), electrical | SIGNOFF FAIL, 25 passed (crossings, DRC, LVS, equivalence, power, ir, mutants 90%, coverage 99.7%, gatesim pass); failed: slack (the hold paths, listed after the run), levels (the tile's run FAIL); open (listed): electrical, goals (throughput 26.824 by the bench, die area) | `runs/signoff.csv` |
+| Setup WNS at SS, func, by stage | placement +14.3 (after the patch stage), clock tree +35.7, global route -1,366.3 (estimated wires), route -122.3, repair -5.9 ps (all listed but the first two) | placement -109.4, clock tree -73.3, global route +12.2 (estimated wires), route -17.6, repair +8.6 ps (listed before the repair) | stage reports (`make LEVEL=... check-slack-level`) |
+| Setup and hold by the sign-off command | setup +2.4 ps func, +64.2 ps shift (the reset bypass against the tile's 450 ps); hold +11.9 ps (FF) | setup +29.2 ps func, +112.3 ps shift; hold +11.9 ps (FF) | whole runs |
+| Hold buffers | 2,378 (1,063 register, 898 scan link, 416 SRAM input, 1 output), 578 of them from the hold round | 3,420 (2,349 register, 410 scan link, 661 SRAM input) | repair stage's census |
+| Global and detailed routing | 189 gcell edges over the adjusted capacity by 217 tracks, all with free tracks; 0 router violations | 2 gcell edges short of free tracks (listed), 30% less capacity round the tile corners at the channel between the tile rows; 0 router violations | stage logs, whole runs |
+| Slew and capacitance | 100 pins over 0.32 ns at SS and 1 over its capacitance limit (listed) | 16 pins over 0.32 ns at SS (listed), 0 over capacitance | whole runs |
+| Power | 56.8 mW | 315.1 mW (the tiles at their own runs) | whole runs |
+| Whole sign-off run | SIGNOFF OPEN, 25 passed (slack, DRC, LVS, equivalence, power, ir, coverage 99.5%, gatesim pass); open (listed): mutants (83.3%), electrical | SIGNOFF OPEN, 26 passed (slack, crossings, DRC, LVS, equivalence, power, ir, mutants 90%, coverage 99.7%, gatesim pass); open: electrical (listed), levels (the tile's run OPEN), goals (throughput 26.824 by the bench, die area; listed) | `runs/signoff.csv` |
 
 The project's checks across the levels ran on both final databases of these builds. Flat
-timing reads -6.1 ps of setup in func mode at SS on 28 endpoints, the tile's own 7 in its
-CRC lane and front end in each copy (listed), hold +22.7 ps slow and +2.4 ps fast, and
-+165.4 ps in shift mode, the reset pin's scan bypass into the tiles included. Flat skew over
-every sink of both levels reads 44.56 ps slow and 48.77 ps fast against 60 ps, and the flat
-drop 0.928% on VDD and 0.906% on VSS against 2%. The floorplan targets over both levels pass
+timing reads -5.9 ps of setup in func mode at SS on 28 endpoints, the tile's own 7 in its
+CRC lane, front end and copy engine in each copy (listed), hold +28.9 ps slow and +12.0 ps fast, and +167.0 ps in
+shift mode, the reset pin's scan bypass into the tiles included. Flat skew over every sink
+of both levels reads 42.64 ps slow and 40.86 ps fast against 60 ps, and the flat drop
+0.926% on VDD and 0.905% on VSS against 2%. The floorplan targets over both levels pass
 but for the outline items (listed). The rule report over the whole block (clock trunk
-97.30% on M6 and M7), the scan shift through all 28 chains, the tile abstract's tracks, the
+97.74% on M6 and M7), the scan shift through all 28 chains, the tile abstract's tracks, the
 tile's netlists in the second simulator (the patch stage's synthesis and the final
 netlist), and the reset and clock gating checks at four decoders pass. The tile's own
 routing, rule report (trunk 98.25%) and timing models (4,800 arcs within 2 ps or 2% at each
-corner) pass, and its skew reads 33.36 ps slow and 33.60 ps fast against its 30 ps share
-(listed). The top's routing and rule report pass (trunk 95.55% against 95%); its skew reads
-41.94 ps slow and 34.07 ps fast against 60 ps, with the tiles' insertion points up to 32.46
-ps slow and 34.07 ps fast from a top register against the 30 ps share (listed), and 242 of
-2,755 hops route over 1.25 times their span at global routing (listed).
+corner) pass, and its skew reads 33.38 ps slow and 33.62 ps fast against its 30 ps share
+(listed). The top's routing and rule report pass (trunk 96.84% against 95%); its skew reads
+39.77 ps slow and 32.24 ps fast against 60 ps, with the tiles' insertion points up to 22.14
+ps slow and 22.22 ps fast from a top register against the 30 ps share, two reorder bank
+SRAM clock pins 7.68 and 9.69 ps after the latest top register at SS (none at FF, listed),
+and 195 of 2,777 hops route over 1.25 times their span at global routing (listed).
 
 The bench passes 16 of 16 items at both counts, and the edge bench (`tb/README.rst`) adds
 the runs `fault_causes`, `reset_entry` and `interleave` to the mutation and coverage checks
@@ -163,7 +169,7 @@ end's repair, passes at both counts on the present RTL (`make bench-edge`, `make
 bench-edge-four`). The tile's bench runs the top bench's twelve runs with the tile where it stands.
 At four decoders the mutation check catches 27 of 30 mutants (90%, bar 85%) and 18 of 20 in
 control logic, and the coverage check passes with 99.7% of lines and branches, in the top's
-whole run of 9aa15ca. The tile's check catches 25 of 30
+whole run on the builds of 33da31d. The tile's check catches 25 of 30
 (83.3%, bar 85%); none of its five survivors can change the block's ports (`tb/README.rst`), and the project's clock gating check (`make check-gating-four`) catches the three that change only a decoder's gated clocks. The four-state reset check passes 17 of 17 at both counts, and the RTL
 tile passes the workload from random starts and from all ones under the sign-off's
 gate-level options. Each bench change is listed with its reason in `tb/README.rst`.
@@ -211,8 +217,10 @@ and wrote the reset pin's budget into both levels' shift constraints; all three 
 released block's whole sign-off run on the present RTL leaves only the throughput goal
 open. Each derivative level now meets its half of the reset pin's shift bound by a second
 round of its repair, and the output register's valid flop and the flat shift timing
-across the levels meet their targets. The tiles' insertion points met the top's 30 ps share
-before the tile was patched and miss it again now (below).
+across the levels meet their targets. With the hold round that now ends both derivative
+levels' repair (33da31d), both levels meet setup and hold in every mode and corner by the
+sign-off command, and their whole runs are OPEN where they were FAIL; on the top's new layout
+the tiles' insertion points meet the top's 30 ps share again.
 
 RTL freeze: release 1.0 read the RTL of commit 4839894. The derivative's RTL was frozen at
 commit 654eb0c and is frozen again at 42a5cdd after the repairs at the ports and in the
@@ -235,7 +243,7 @@ over the adjusted capacity, all with free tracks (listed), 0 router violations, 
 +13.0, +38.8, +10.3, +19.0 and +19.0 ps at placement, clock tree, global route, route and
 repair, hold +12.3 ps fast after the repair. The whole sign-off run on it (`signoff run
 signoff/chameleon_dcmp.toml -j 8 --record` after `make final`, on the build of the files of
-9aa15ca, 2 h 40 min) gave SIGNOFF OPEN with 27 checks passed and only the throughput goal
+9aa15ca, whose stage keys are those of 33da31d, 2 h 40 min) gave SIGNOFF OPEN with 27 checks passed and only the throughput goal
 open (13.289 bytes a cycle, listed): setup +25.0 ps (func, SS; shift +172.7 ps) and hold
 +10.8 ps (FF) by the sign-off command, met in every mode and corner, mutants 90.0% (95% in
 control logic), coverage 99.7% of lines and 99.6% of branches, DRC, LVS, equivalence,
@@ -258,7 +266,7 @@ Open, each with its figure in `signoff/pending` or above:
 - The reset pin's bound in the layout stages: both derivative levels lay out with the pin at
   one core period, and only a later round of each level's repair sizes its paths to the
   level's 450 ps in shift mode; the stages before it read -195.3 ps (tile, at placement after
-  its patch stage) and -103.1 ps (top, at global routing) against that bound (listed).
+  its patch stage) and -205.3 ps (top, at global routing) against that bound (listed).
 - Size: release 1.0 has 131,395 synthesized cells and 26 SRAMs against about 85,000 cells
   and 44 SRAMs. A decoder costs about 48,000 cells against the 20,000 first planned, so the
   derivative hardens it as a tile to reach four decoders and 44 SRAMs.
@@ -283,44 +291,46 @@ Open, each with its figure in `signoff/pending` or above:
   share, or 2 short with all of M6 and M7, which leaves the top too few channel tracks
   (`runs/derivative_closure.rst`).
 - The hops across the tiles: a tile's `ib_wr_data` pins stand 80 to 124 um from the
-  channel, so hops to the east tiles climb the middle column. At the present layout 202 hops
+  channel, so hops to the east tiles climb the middle column. At the present layout 195 hops
   are routed over 1.25 times their span at global routing, and the top breaks the slew
-  limit on 19 pins (worst 0.491 ns). Pins at the channel end fix
+  limit on 16 pins (worst 0.591 ns, a pass-through repeater). Pins at the channel end fix
   the top's hops but not the tile's routing; giving the tile more of M6 over itself is what
   the trials point to. The parser's bits to all four tiles now reach the east tiles through
   the channel and a hub in the middle column.
-- Hold at FF by the sign-off command, which fails both derivative levels' slack checks
-  (listed after their runs): the tile -1.1 ps on one scan link in its CRC lane, where its
-  repair's clock round leaves +2.4 ps in the flow, and the top -3.6 ps on three of the fabric
-  pipe's inputs to their first registers, where its repair aims hold at 0 ps and leaves
-  +2.7 ps in the flow. Setup is met at both levels (+2.4 ps and +19.8 ps). A hold repair
-  with a margin in the tile changes its views and so the top's synthesis and layout, and
-  each needs a new whole sign-off run; the top's levels check fails with the tile's run.
-- The top's setup in the flow, on the patched tile's views: -407.2 ps at placement, -19.4 ps
-  after the clock tree, -139.5 ps at global routing and -127.0 ps after routing, most of it
-  inside the reorder buffer, where the placement leaves part of it in the middle column and
-  the channel, away from its banks' registers in the east band, whose clocks come about 65
-  ps earlier (listed). Only the repair's round by the router's own repair meets it (+27.6 ps;
-  sizing alone -29.4 ps), aimed 25 ps above zero since its quick pricing is about 2% off
-  (`runs/functional_patch.rst`). The global route's cut round the tile corners, without which
-  the detailed route stopped at 62 violations there, costs 87 ps at global routing.
-- Skew shares: the patched tile's skew reads 33.36 ps at SS and 33.60 ps at FF against its
-  30 ps share, and the top's tiles' insertion points stand up to 32.46 ps and 34.07 ps from a
-  top register against the top's 30 ps (listed); the skew over every sink of both levels
-  reads 44.56 ps and 48.77 ps against the 60 ps of the requirements.
-- Flat timing across the levels reads -6.1 ps of setup at SS in func mode on 28 endpoints:
-  the patched tile's own 7 in the CRC lane and the front end, in each of its four copies,
-  which the tile's repair leaves at -6.1 ps in the flow (listed). Hold at FF reads +2.4 ps
-  there and +2.7 ps at the top, below the flow's 10 ps margin.
+- The top's setup in the flow, on the tile's views of 33da31d: -109.4 ps at placement,
+  -73.3 ps after the clock tree (the reorder buffer's reset stage to `m_axis_tvalid`), +12.2
+  ps at global routing and -17.6 ps after routing, the rest inside the reorder buffer, where
+  the placement leaves part of it in the middle column and the channel, away from its banks
+  in the east band (listed). The repair meets it: its sizing round reads +0.6 ps in its own
+  session, and its round by the router's own repair, aimed 25 ps above zero since its quick
+  pricing is about 2% off, +20.6 ps there, +8.6 ps by the flow's report and +29.2 ps by the
+  sign-off command (`runs/functional_patch.rst`). The top's layout moves a great
+  deal with the tile's views: on the views before the hold round it read -407.2 ps at
+  placement. The global route's cut round the tile corners, without which the detailed route
+  stopped at 62 violations there, cost 87 ps at global routing on that layout.
+- Skew: the patched tile's skew reads 33.38 ps at SS and 33.62 ps at FF against its 30 ps
+  share (listed); the skew over every sink of both levels reads 42.64 ps and 40.86 ps
+  against the 60 ps of the requirements. At the top two reorder bank SRAM clock pins come
+  7.68 and 9.69 ps after the latest top register at SS, against the plan's SRAM pins at the
+  early end of the window (none at FF, where their input hold binds; listed).
+- Flat timing across the levels reads -5.9 ps of setup at SS in func mode on 28 endpoints:
+  the patched tile's own 7 in the CRC lane, the front end and the copy engine, in each of its
+  four copies, which the tile's repair leaves at -5.9 ps in the flow (listed; the tile's own
+  sign-off reads +2.4 ps). Hold at FF reads +12.0 ps there.
+- The hold round's margins: the sign-off command read hold 3.5 ps below the flow on the
+  tile's worst scan link and 10.9 ps below the repair's session on the top's fabric inputs,
+  whose reference register it picks on the final layout at each corner alone. The round
+  covers the second by setting the top's minimum input delays 8 ps early in its own session
+  only; the flow's stage reports keep the constraints as written.
 - The router's first nets: both levels' detailed routing hooks name the clock trunk nets to
   be routed first, but `tools/router_first_nets.tcl` wraps the list once too often, so the
   router gets it as one name and routes no net first (STA-0101 in both routing logs), and
-  the hooks' comments say otherwise. The trunk rule passes without it (98.25% and 95.55% on
+  the hooks' comments say otherwise. The trunk rule passes without it (98.25% and 96.84% on
   M6 and M7); mending the script would route both levels again.
 - The frozen bench's `tb/README.rst` still gives the run `fault_causes` as failing on the
   present RTL, with the front end's repair held back; the bench files may not change, and
   the sign-off runs of this state give its present result.
-- The tile: 99 slew pins and 1 capacitance pin on nets that cross a macro column, where no
+- The tile: 100 slew pins and 1 capacitance pin on nets that cross a macro column, where no
   repeater can stand, since with the patched front end no reroute that gave their drivers
   stronger cells routed (27 slew pins before the patch); mutation score 83.3% against 85%. The project's clock gating check catches survivors 2,
   4 and 5, which the sign-off command's bench may not see; 13 and 30 cannot reach the
