@@ -368,11 +368,13 @@ check (`check-slack-level`) on negative setup or hold at any stage from placemen
 repair or on pins over their slew and load limits after it, wherever `signoff/pending` does
 not list them. `equivalence` then proves the synthesized netlist and the repaired routed
 database of each level equal to the RTL. The top reads the tile's views from its final
-database, as `make signoff-four` does. A dry run of `.ci/run` in a clean clone of 2ae8871
-with an empty `HOME` and `CI=true` passed in 35 minutes 15 seconds (6.1 GB at its largest
-process), with a whole sign-off run and a rebuild of both levels running beside it; both
-levels routed with 0 violations and their repaired netlists were proved equal to the RTL.
-The run of a897056 before it failed at the top's detailed route (`runs/ci_routed_levels.rst`).
+database, as `make signoff-four` does. A run of `.ci/run` in a clean clone of 5c4abed
+(`env -i` with only `PATH` and an empty `HOME`) exited 0 in 17 minutes 12 seconds, with
+nothing else running; both derivative levels reached the same figures as the builds above
+(the hold round's +12.0 ps at FF at both) with 0 router violations, and their repaired
+netlists were proved equal to the RTL. The commits after it change no build input and no
+key of a row that its checks read. The
+run of a897056 failed at the top's detailed route (`runs/ci_routed_levels.rst`).
 
 | Target | What it does |
 | --- | --- |
