@@ -331,7 +331,9 @@ Trials, each read at the repair stage (``make LEVEL=... eco``, 4 threads):
   came out about 280 ps early (hold -278.1 ps at FF in the session), and the repair added
   7,680 buffers and took setup to -0.1 ps. Taken back.
 
-Kept: the tile at 10 ps, 14 scan links under the margin and 578 hold buffers (hold +2.4 to
+Kept: the tile at 10 ps, 14 scan links under the margin and 578 hold buffers, since the
+repair also pads ends that meet the margin narrowly (by the census 455 on scan links, 88 on
+registers, 35 at SRAM inputs; hold +2.4 to
 +12.0 ps at FF, setup -6.1 to -5.9 ps, 0 router violations, 108 slew pins in the flow
 against 105); the top at 10 ps with each data input's minimum input delay set 8 ps earlier
 against the reference register that the layout constraints already name
